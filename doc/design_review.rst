@@ -1,0 +1,128 @@
+Dunlin-FEC design review
+========================
+
+The plan was reviewed before design work by reading it against the requirements and
+working concrete cases through it. Each finding below gives the failing case, its
+severity, the fix now in the specification, and the test or run that covers it. Findings
+DR-1 to DR-10 come from the first review of the plan and R2-1 to R2-5 from a second one.
+A finding marked open is not fixed in this revision.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 28 28
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - DR-1
+     - A fixed zero at the top of the SC check chunk makes the used positions span
+       degrees 0 to 1023. g(x) divides x^1023 + 1, so two positions share a syndrome and
+       the component distance falls to 2. OF fails the same way.
+     - serious
+     - Unused check positions are the lowest degrees of the check chunk in every mode
+       (*Dunlin-FEC specification*, Codeword).
+     - The model's self-check (parity-check columns of all used positions distinct and
+       nonzero, and seen to fail with the zeros at the top); the bench's syndrome check
+       of every codeword in every run.
+   * - DR-2
+     - With R = 8 and writes in the slot's own cycle, SC cycles 504 to 509 ask one bank
+       for a read and a write at once. With R + d odd, a CI check word ready in the
+       boundary window can be written after its read.
+     - serious
+     - R = 5 and d = 4 (R + d odd); a check word waits for a free cycle on its bank; the
+       specification states each mode's write-before-read margin (CI: 12 cycles).
+     - An assertion in the slice that no bank gets a read and a payload write in one
+       cycle; the SRAM model's assertion that no word is read before it is written
+       again; both active in every bench run, across every mode change.
+   * - DR-3
+     - The parity-1 check word of a group is ready when the next group's first payload
+       word is written, so two writes meet in one pair.
+     - minor
+     - A slice writes one payload word and one check word a cycle into different banks,
+       with an address and write-data select a bank and a check word register for each
+       parity.
+     - The DR-2 assertions; the CI runs of three or more frames compared with the model.
+   * - DR-4
+     - After the last frame of a mode, a new mode with an all-zero frame n - 1 leaves the
+       old mode's last payload frame in one codeword only.
+     - serious
+     - One closing frame in the old mode with all-zero payload precedes the first frame
+       in the new mode.
+     - The bench run of all six ordered mode changes, compared with the model.
+   * - DR-5
+     - A register behind a clock gate enabled only at frame starts misses a synchronous
+       reset and keeps its old or random mode.
+     - serious
+     - Every gated bank with a reset takes (enable or reset) as its gate's enable.
+     - The bench run that resets with no traffic (gate-level from random starts by the
+       sign-off simulation); the four-state simulation with no control output unknown
+       after reset.
+   * - DR-6
+     - With two reset stages, a registered client_ready can still be high at the edge
+       where the FIFO takes reset.
+     - minor
+     - client_ready is cleared from reset stage 1.
+     - The bench run with transfers offered in the first and last cycles of reset and in
+       the first cycle after it.
+   * - DR-7
+     - A registered scan_en is itself a scan cell and turns shift into capture.
+     - minor
+     - clk and scan_en are exempt from the port-register rule; scan_en is a buffered
+       static net.
+     - The scan shift simulation through every chain at every level.
+   * - DR-8
+     - Two packets in a row with one pending slot, a packet in the last cycle of a frame
+       naming the next frame, and five packets in a row.
+     - minor
+     - The specification gives every packet outcome, the minimum lead and the burst that
+       the FIFO absorbs.
+     - The bench run of packet cases, with outcomes and status flags checked.
+   * - DR-9
+     - Region sizes were derived from different cell-area figures.
+     - minor
+     - Every region is sized from the first synthesis at 52% starting utilization.
+     - The floorplan check in CI, which reports each partition's starting utilization.
+   * - DR-10
+     - Crossbar pins in the middle of the sequencer's sides leave every crossbar net a
+       north-south leg over the slices.
+     - minor
+     - The sequencer sits at the north end of the central column with its crossbar pins
+       in its top rows, and the slices' mem and cross pins are on their north edges.
+     - The first placed and globally routed top level, with its congestion map.
+   * - R2-1
+     - The modes do not use the standard component codes and interleaves (G.709.2
+       staircase, oFEC), so a standard receiver cannot decode their frames.
+     - serious
+     - Open. The geometries follow the standards' constructions but not their frame
+       formats, so that every codeword part is whole 32-bit chunks on the 512-bit bus.
+       Adopting the standards' codes changes the slot schedule, SRAM map, crossbar and
+       sub-encoders, and needs the geometry to be derived again.
+     - Not covered; listed as open in the README.
+   * - R2-2
+     - One FIFO underrun shifts every later client frame against the coded frames.
+     - serious
+     - Payload slot 0 takes only a client_sof word. After an underrun the rest of the
+       frame is zero and the top hunts for the next client_sof.
+     - The bench runs of underflow and of a misplaced client_sof.
+   * - R2-3
+     - If the closing frame is counted, a packet's frame number means a different client
+       frame after each mode change.
+     - serious
+     - Frame numbers count client frames only; zero-filled and closing frames have none.
+     - The bench run of all six ordered mode changes, each named by client frame number.
+   * - R2-4
+     - Holding client_ready low through the closing frame starves the new mode's first
+       payload slots.
+     - minor
+     - During the closing frame only the FIFO reads stop, and client_ready follows FIFO
+       space.
+     - The bench's mode change runs, in which the new frame's words are loaded during
+       the closing frame.
+   * - R2-5
+     - client_ready can rise while the partitions are still in reset, so a packet is lost.
+     - serious
+     - client_ready rises only in the cycle after every stage-3 register is released.
+     - The bench run of reset in mid-traffic, with a transfer offered in every cycle
+       around the release.

@@ -1,0 +1,38 @@
+include = "signoff/dunlin_fec.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/dunlin_fec/results/asap7/dunlin_fec/base/1_synth.v"
+odb = "build/dunlin_fec/results/asap7/dunlin_fec/base/6_final.odb"
+gds = "build/dunlin_fec/results/asap7/dunlin_fec/base/6_final.gds"
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fec_slice"
+lef = "build/fec_slice/abstract/fec_slice.lef"
+gds = "build/fec_slice/results/asap7/fec_slice/base/6_final.gds"
+lib = { slow = "build/fec_slice/abstract/fec_slice_SS.lib", typical = "build/fec_slice/abstract/fec_slice_TT.lib", fast = "build/fec_slice/abstract/fec_slice_FF.lib" }
+
+[[macro]]
+name = "fec_seq"
+lef = "build/fec_seq/abstract/fec_seq.lef"
+gds = "build/fec_seq/results/asap7/fec_seq/base/6_final.gds"
+lib = { slow = "build/fec_seq/abstract/fec_seq_SS.lib", typical = "build/fec_seq/abstract/fec_seq_TT.lib", fast = "build/fec_seq/abstract/fec_seq_FF.lib" }
+
+[[mode]]
+name = "func"
+sdc = ["constraints/dunlin_fec_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/dunlin_fec_shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops and chains are inserted after global placement; the RTL passes scan_in through the partitions, whose RTL ties scan_out low"

@@ -1,0 +1,26 @@
+include = "signoff/fec_seq.limits.toml"
+design = "designs/fec_seq.json"
+patience = 3
+
+[files]
+synth = "build/fec_seq/results/asap7/fec_seq/base/1_synth.v"
+odb = "build/fec_seq/results/asap7/fec_seq/base/6_final.odb"
+gds = "build/fec_seq/results/asap7/fec_seq/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/fec_seq_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/fec_seq_shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops and chains are inserted after global placement; the RTL ties scan_out low"
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/fakeram_256x128.sv"]
