@@ -211,7 +211,7 @@ partitions takes exactly one cycle.
      - ``mem_word`` input register
    * - T
      - sequencer
-     - slot register; tile register loaded at the end of the cycle of the slot with e = 1
+     - slot register; for the slot with e = 0, the tile register is loaded at the end of this cycle
    * - T + 1
      - top
      - slot input register; the FIFO head is taken or discarded in this cycle
