@@ -107,8 +107,10 @@ module fec_slice
   end
 
   // Delay the payload to the next slot of the same parity
+  // Idle and check slots enter the delay as zero, so a slot with t = 0 finds no payload
+  // without a mask in the data term stage.
   always_ff @(posedge clk) begin
-    payload_early_q <= row_data_q;
+    payload_early_q <= (row_valid_q && !row_last_q) ? row_data_q : '0;
     payload_late_q <= payload_early_q;
   end
 
@@ -331,6 +333,8 @@ module fec_slice
         assert (!(read_hit[bank] && payload_hit[bank]))
           else $error("read and payload write on bank %0d in one cycle", bank);
       end
+      assert (!(row_valid_q && row_first_q) || payload_late_q == '0)
+        else $error("slot with t = 0 does not follow a check or idle slot of its parity");
       for (int parity = 0; parity < PARITIES; parity++) begin
         assert (!(check_load[parity] && check_pending_q[parity] && !check_issue[parity]))
           else $error("check word of parity %0d overwritten while pending", parity);

@@ -2,7 +2,6 @@
 
 module fec_subencoder
   import fec_pkg::*;
-  import fec_bch_pkg::*;
 (
   input  logic             clk,
   input  logic             reset_n,
@@ -16,6 +15,69 @@ module fec_subencoder
   output logic [CHUNK-1:0] state_next
 );
 
+  // Row i of a matrix gives the input bits of output bit i
+  typedef logic [CHUNK*CHUNK-1:0] matrix_t;
+
+  // Multiply a remainder by x
+  // Remainders are kept aligned to the check chunk, with coefficient i of p(x) on bit
+  // 32 - r + i, so the top coefficient is always bit 31 whatever the mode.
+  function automatic logic [CHUNK-1:0] times_x(logic [CHUNK-1:0] remainder, logic [1:0] code);
+    logic [CHUNK-1:0] feedback;
+    feedback = CHUNK'(generator_of(code) << (CHUNK - check_bits_of(code)));
+    if (remainder[CHUNK-1]) begin
+      return (remainder << 1) ^ feedback;
+    end
+    return remainder << 1;
+  endfunction
+
+  // Build the matrix of v(x) * x^shift mod g(x)
+  // An aligned input holds coefficient b - (32 - r) on bit b, and its bits below 32 - r
+  // get empty columns.
+  function automatic matrix_t remainder_matrix(logic [1:0] code, int unsigned shift,
+                                               bit aligned_input);
+    matrix_t matrix;
+    logic [CHUNK-1:0] column;
+    int unsigned lowest;
+    matrix = '0;
+    lowest = aligned_input ? CHUNK - check_bits_of(code) : 0;
+    column = '0;
+    column[CHUNK - check_bits_of(code)] = 1'b1;
+    for (int unsigned step = 0; step < shift; step++) begin
+      column = times_x(column, code);
+    end
+    for (int unsigned input_bit = lowest; input_bit < CHUNK; input_bit++) begin
+      for (int output_bit = 0; output_bit < CHUNK; output_bit++) begin
+        matrix[output_bit*CHUNK + input_bit] = column[output_bit];
+      end
+      column = times_x(column, code);
+    end
+    return matrix;
+  endfunction
+
+  // Tap matrix of the state, S(t) * x^32
+  function automatic matrix_t state_matrix(logic [1:0] code);
+    return remainder_matrix(code, CHUNK, 1'b1);
+  endfunction
+
+  // Data matrix of the cross chunk, X(t) * x^(32(C-1) + r)
+  function automatic matrix_t cross_matrix(logic [1:0] code);
+    return remainder_matrix(code, CHUNK * (chunks_of(code) - 1) + check_bits_of(code), 1'b0);
+  endfunction
+
+  // Data matrix of the payload chunk, R(t-1) * x^r
+  function automatic matrix_t payload_matrix(logic [1:0] code);
+    return remainder_matrix(code, check_bits_of(code), 1'b0);
+  endfunction
+
+  // Multiply a chunk by a constant matrix
+  function automatic logic [CHUNK-1:0] multiply(matrix_t matrix, logic [CHUNK-1:0] value);
+    logic [CHUNK-1:0] product;
+    for (int output_bit = 0; output_bit < CHUNK; output_bit++) begin
+      product[output_bit] = ^(matrix[output_bit*CHUNK +: CHUNK] & value);
+    end
+    return product;
+  endfunction
+
   localparam matrix_t STATE_SC = state_matrix(MODE_SC);
   localparam matrix_t STATE_CI = state_matrix(MODE_CI);
   localparam matrix_t STATE_OF = state_matrix(MODE_OF);
@@ -26,27 +88,21 @@ module fec_subencoder
   localparam matrix_t PAYLOAD_CI = payload_matrix(MODE_CI);
   localparam matrix_t PAYLOAD_OF = payload_matrix(MODE_OF);
 
-  logic [CHUNK-1:0] payload_term;
   logic [CHUNK-1:0] data_term;
   logic [CHUNK-1:0] data_term_q;
   logic             valid_q;
   logic             parity_q;
   logic [2:0]       tap_select_q;
-  logic [CHUNK-1:0] state;
-  logic [CHUNK-1:0] state_even;
-  logic [CHUNK-1:0] state_odd;
-  logic             even_clk;
-  logic             odd_clk;
-
-  // Drop the payload at t = 0
-  assign payload_term = first ? '0 : payload_chunk;
+  logic [CHUNK-1:0] state_recent;
+  logic [CHUNK-1:0] state_older;
+  logic             state_clk;
 
   // Form the data term
   always_comb begin
     case (mode)
-      MODE_SC: data_term = multiply(CROSS_SC, cross_chunk) ^ multiply(PAYLOAD_SC, payload_term);
-      MODE_CI: data_term = multiply(CROSS_CI, cross_chunk) ^ multiply(PAYLOAD_CI, payload_term);
-      MODE_OF: data_term = multiply(CROSS_OF, cross_chunk) ^ multiply(PAYLOAD_OF, payload_term);
+      MODE_SC: data_term = multiply(CROSS_SC, cross_chunk) ^ multiply(PAYLOAD_SC, payload_chunk);
+      MODE_CI: data_term = multiply(CROSS_CI, cross_chunk) ^ multiply(PAYLOAD_CI, payload_chunk);
+      MODE_OF: data_term = multiply(CROSS_OF, cross_chunk) ^ multiply(PAYLOAD_OF, payload_chunk);
       default: data_term = '0;
     endcase
   end
@@ -72,33 +128,31 @@ module fec_subencoder
   end
 
   // Update the state
-  assign state = parity_q ? state_odd : state_even;
+  // Slots alternate between the two parities, so the entry of this slot's codeword is
+  // always the older one. Rotating the two entries keeps a read select out of the loop.
   assign state_next = data_term_q
-                    ^ (({CHUNK{tap_select_q[0]}} & multiply(STATE_SC, state))
-                    |  ({CHUNK{tap_select_q[1]}} & multiply(STATE_CI, state))
-                    |  ({CHUNK{tap_select_q[2]}} & multiply(STATE_OF, state)));
+                    ^ (({CHUNK{tap_select_q[0]}} & multiply(STATE_SC, state_older))
+                    |  ({CHUNK{tap_select_q[1]}} & multiply(STATE_CI, state_older))
+                    |  ({CHUNK{tap_select_q[2]}} & multiply(STATE_OF, state_older)));
 
   // Write the state file
-  fec_clock_gate u_even_gate (
+  fec_clock_gate u_state_gate (
     .clk         (clk),
-    .enable      (valid_q && !parity_q),
+    .enable      (valid_q),
     .test_enable (scan_en),
-    .gated_clk   (even_clk)
+    .gated_clk   (state_clk)
   );
 
-  fec_clock_gate u_odd_gate (
-    .clk         (clk),
-    .enable      (valid_q && parity_q),
-    .test_enable (scan_en),
-    .gated_clk   (odd_clk)
-  );
-
-  always_ff @(posedge even_clk) begin
-    state_even <= state_next;
+  always_ff @(posedge state_clk) begin
+    state_recent <= state_next;
+    state_older <= state_recent;
   end
 
-  always_ff @(posedge odd_clk) begin
-    state_odd <= state_next;
+  // Check that the parities alternate
+  always @(posedge clk) begin
+    if (reset_n && valid_q && valid) begin
+      assert (parity != parity_q) else $error("two slots of one parity in a row");
+    end
   end
 
 endmodule
