@@ -1,0 +1,87 @@
+# Shared ORFS settings of the hardened levels
+
+COMMON_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_DIR := $(abspath $(COMMON_DIR)/../..)
+LEVEL_DIR := $(PROJECT_DIR)/flow/$(DESIGN_NAME)
+export FLOW_COMMON = $(COMMON_DIR)
+
+export PLATFORM = asap7
+export DESIGN_NICKNAME = $(DESIGN_NAME)
+
+# Sources, in the order of the level's design description (LEVEL_DESIGN)
+LEVEL_RTL := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(PROJECT_DIR)/$(LEVEL_DESIGN))
+export VERILOG_FILES = $(addprefix $(PROJECT_DIR)/,$(LEVEL_RTL))
+export SYNTH_HDL_FRONTEND = slang
+export SDC_FILE = $(PROJECT_DIR)/constraints/$(DESIGN_NAME)_func.sdc
+export LEVEL_SDC = $(SDC_FILE)
+
+# Leave scan_en free in the flow, so that shift paths get hold repair
+export SCAN_EN_FREE = 1
+
+# Libraries
+# The first Vt gives the flops, ties and clock buffers.
+export ASAP7_USE_VT = LVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# Synthesis
+export SYNTH_SCRIPT = $(COMMON_DIR)/synth.tcl
+export SYNTH_HIERARCHICAL = 0
+export ADDER_MAP_FILE =
+export ABC_AREA ?= 1
+export SYNTH_ARGS ?= -noabc
+export ABC_CLOCK_PERIOD_IN_PS = 941
+
+# Floorplan
+# size.tcl sizes the core from the scan netlist's cell area at LEVEL_UTILIZATION
+# and LEVEL_ASPECT (height over width); scan_swap.tcl then makes every flop a
+# scan flop.
+export LEVEL_UTILIZATION ?= 0.52
+export CORE_MARGIN_UM ?= 1.08
+export PRE_FLOORPLAN_TCL = $(COMMON_DIR)/size.tcl
+export FOOTPRINT_TCL = $(LEVEL_DIR)/floorplan.tcl
+export POST_FLOORPLAN_TCL = $(COMMON_DIR)/scan_swap.tcl
+export PDN_TCL = $(LEVEL_DIR)/pdn.tcl
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+
+# Placement
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(COMMON_DIR)/scan_stitch.tcl
+export SCAN_CHAINS = 8
+
+# Clock tree and repair
+# The SDC is read again once the tree is built, so that the port budgets count
+# from the clock's mean arrival (post_cts.tcl).
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(COMMON_DIR)/post_cts.tcl
+export HOLD_SLACK_MARGIN = 10
+export SKIP_REPORT_METRICS = 1
+
+# Floorplan and scan rules, on the floorplan and on the placed database
+.PHONY: level-check
+level-check:
+	CHECK_STAGE=floorplan CHECK_ODB=$(RESULTS_DIR)/2_floorplan.odb $(OPENROAD_CMD) $(COMMON_DIR)/check.tcl
+	CHECK_STAGE=placed CHECK_ODB=$(RESULTS_DIR)/3_3_place_gp.odb $(OPENROAD_CMD) $(COMMON_DIR)/check.tcl
+
+# Timing views, each corner in a session of its own, and the abstract LEF
+# Written without the SDC's port drivers (TIMING_VIEW) and with scan_en free,
+# so that the shift paths keep their arcs.
+export VIEW_DIR = $(WORK_HOME)/abstract
+.PHONY: level-abstract
+level-abstract:
+	mkdir -p $(VIEW_DIR)
+	TIMING_VIEW=1 VIEW_CORNER=SS VIEW_LIBS="$(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)" $(OPENROAD_CMD) $(COMMON_DIR)/abstract.tcl
+	TIMING_VIEW=1 VIEW_CORNER=TT VIEW_LIBS="$(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)" $(OPENROAD_CMD) $(COMMON_DIR)/abstract.tcl
+	TIMING_VIEW=1 VIEW_CORNER=FF VIEW_LIBS="$(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)" $(OPENROAD_CMD) $(COMMON_DIR)/abstract.tcl
+
+# Slack, size and worst paths of a stage (REPORT_STEM), for the run records
+export REPORT_STEM ?= 3_place
+export REPORT_SDC ?= $(REPORT_STEM).sdc
+export REPORT_PATHS ?= 20
+.PHONY: level-report
+level-report:
+	$(OPENROAD_CMD) $(COMMON_DIR)/report.tcl 2>&1 | tee $(REPORTS_DIR)/level_$(REPORT_STEM).txt

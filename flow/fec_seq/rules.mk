@@ -1,0 +1,3 @@
+# Sequencer targets
+
+$(eval $(call level_rules,fec_seq))

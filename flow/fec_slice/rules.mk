@@ -1,0 +1,3 @@
+# Encoder slice targets
+
+$(eval $(call level_rules,fec_slice))
