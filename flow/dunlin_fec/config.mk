@@ -1,0 +1,48 @@
+# Dunlin-FEC top level
+
+export DESIGN_NAME = dunlin_fec
+LEVEL_DESIGN = design.json
+
+include $(dir $(lastword $(MAKEFILE_LIST)))../common/config.mk
+
+# Sources
+# The partitions are read from their Liberty views alone. Reading their RTL
+# as black boxes fails: the reader then gives each instance the localparams of
+# the partition's generate loops, which its Liberty cell lacks. The top keeps
+# the files that the partitions share (the package and the clock gate) and
+# its own.
+TOP_RTL := $(shell python3 -c 'import json, sys; files = [json.load(open(f))["files"] for f in sys.argv[1:]]; \
+    print(" ".join(f for f in files[0] if (f in files[1]) == (f in files[2])))' \
+    $(PROJECT_DIR)/design.json $(PROJECT_DIR)/designs/fec_slice.json $(PROJECT_DIR)/designs/fec_seq.json)
+export VERILOG_FILES = $(addprefix $(PROJECT_DIR)/,$(TOP_RTL))
+
+# Partition abstracts
+# Each partition's abstract step writes its LEF and one Liberty view a corner.
+SLICE_ABSTRACT ?= $(PROJECT_DIR)/build/fec_slice/abstract
+SEQ_ABSTRACT ?= $(PROJECT_DIR)/build/fec_seq/abstract
+export ADDITIONAL_LEFS = $(SLICE_ABSTRACT)/fec_slice.lef $(SEQ_ABSTRACT)/fec_seq.lef
+export ADDITIONAL_LIBS = $(SLICE_ABSTRACT)/fec_slice_SS.lib $(SEQ_ABSTRACT)/fec_seq_SS.lib
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SLICE_ABSTRACT)/fec_slice_SS.lib $(SEQ_ABSTRACT)/fec_seq_SS.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SLICE_ABSTRACT)/fec_slice_FF.lib $(SEQ_ABSTRACT)/fec_seq_FF.lib
+
+# Floorplan
+# die.tcl sizes the die from the partitions' outlines, bands and channels, in
+# place of the partitions' sizing by utilization.
+export PRE_FLOORPLAN_TCL = $(LEVEL_DIR)/die.tcl
+export POST_FLOORPLAN_TCL = $(LEVEL_DIR)/post_floorplan.tcl
+export NORTH_BAND = 20
+export SOUTH_BAND = 25
+export EAST_COLUMN = 25
+export WEST_MARGIN = 5
+export CHANNEL_WIDTH = 10
+export PARTITION_HALO = 2
+
+# Routing M2 to M7, supply pins on M7
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# Placement
+# The top's logic fills about a third of the bands, so spread it at less than
+# the platform's 0.60.
+export PLACE_DENSITY = 0.45
+export POST_GLOBAL_PLACE_TCL = $(LEVEL_DIR)/scan_stitch.tcl

@@ -1,0 +1,73 @@
+# Top floorplan: partitions and pins
+
+source $::env(FLOW_COMMON)/floorplan_util.tcl
+
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set die_w [um [$die xMax]]
+set die_h [um [$die yMax]]
+set core_inset [um [[$block getCoreArea] xMin]]
+set halo [expr {round($::env(PARTITION_HALO) * [$block getDbUnitsPerMicron])}]
+
+# Find the partitions
+# Instance names give the floorplan order (u_slice0 to u_slice3).
+set slices {}
+set sequencer {}
+foreach inst [macro_insts] {
+    switch [[$inst getMaster] getName] {
+        fec_slice { lappend slices $inst }
+        fec_seq { lappend sequencer $inst }
+    }
+}
+if {[llength $slices] != 4 || [llength $sequencer] != 1} {
+    utl::error FLW 920 "Expected four fec_slice and one fec_seq, found [llength $slices] and [llength $sequencer]"
+}
+set partitions [dict create S0 [lindex $slices 0] S1 [lindex $slices 1] SEQ $sequencer \
+    S2 [lindex $slices 2] S3 [lindex $slices 3]]
+
+# Place the partitions at die.tcl's origins, with a halo each
+# S2 and S3 are mirrored, so that every slice's SRAM stacks and pins sit the
+# same way about the central column.
+set extent {}
+dict for {name inst} $partitions {
+    set orient [expr {$name in {S2 S3} ? "MY" : "R0"}]
+    place_macro -macro_name [$inst getName] -location [dict get $::partition_origins $name] -orientation $orient
+    set box [$inst getBBox]
+    dict set extent $name [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+    odb::dbBox_create $inst $halo $halo $halo $halo
+    utl::info FLW 921 "$name [$inst getName] [$inst getOrient] at [dict get $extent $name]"
+}
+
+# Pins
+# North and south pins are on vertical layers, west pins on M4. The
+# pass-through is on M7, so that it crosses S0 and S1 above their routing.
+
+# Place each slice's client lanes above it
+foreach name {S0 S1 S2 S3} slice {0 1 2 3} {
+    lassign [dict get $extent $name] x0 y0 x1
+    set low [expr {128 * $slice}]
+    place_edge_pins north M5 [bus_bits client_data $low [expr {$low + 127}]] $x0 $x1
+}
+
+# Place clk at the centre of the north edge, the client controls and reset beside it
+set centre [expr {$die_w / 2}]
+place_edge_pins north M5 {client_valid client_sof client_cfg client_ready} [expr {$centre - 5}] [expr {$centre - 1}]
+place_edge_pins north M5 {clk} [expr {$centre - 0.5}] [expr {$centre + 0.5}]
+place_edge_pins north M5 {rst_n} [expr {$centre + 1}] [expr {$centre + 2}]
+
+# Place pass_in along S0 and S1 on the south edge, pass_out straight above it
+set pass_from [lindex [dict get $extent S0] 0]
+set pass_to [lindex [dict get $extent S1] 2]
+place_edge_pins south M7 [bus_bits pass_in 0 519] $pass_from $pass_to
+place_edge_pins north M7 [bus_bits pass_out 0 519] $pass_from $pass_to
+
+# Place the coded bus at the east end of the south edge, under S3 and the east column
+set coded [concat [bus_bits coded_data 0 511] coded_valid coded_sof [bus_bits coded_mode 0 1]]
+place_edge_pins south M5 $coded [lindex [dict get $extent S3] 0] [expr {$die_w - $core_inset}]
+
+# Place status and scan on the west edge, beside the north band
+set west [concat [bus_bits scan_out 0 7] [bus_bits scan_in 0 7] scan_en \
+    [bus_bits status_frame 0 15] status_pending status_cfg_overrun status_cfg_error \
+    status_sof_error status_underflow status_sync]
+place_edge_pins west M4 $west [expr {$die_h - $::env(NORTH_BAND) - 10}] [expr {$die_h - $core_inset}]
+check_pins_placed

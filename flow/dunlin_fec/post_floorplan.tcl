@@ -1,0 +1,100 @@
+# Top scan flops and port register regions
+
+source $::env(FLOW_COMMON)/scan_swap.tcl
+source $::env(FLOW_COMMON)/floorplan_util.tcl
+
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+
+# Regions hold the registers that the specification ties to an edge: the
+# pass-through's two stages and the coded output registers. The placer keeps
+# every other cell out of a region, whatever its type, so each region is a
+# strip about five times its registers' area and leaves the rest of its band
+# to the top's other logic. The client input registers need no region, since
+# their pins hold them in the north band.
+set strip 7.56
+
+# Return the registers that capture or drive a group of ports, through any
+# buffers and inverters in between
+proc is_repeater {master} {
+    set inputs 0
+    set outputs 0
+    foreach mterm [$master getMTerms] {
+        if {[$mterm getSigType] ne "SIGNAL"} continue
+        switch [$mterm getIoType] {
+            INPUT { incr inputs }
+            OUTPUT { incr outputs }
+        }
+    }
+    return [expr {$inputs == 1 && $outputs == 1}]
+}
+
+proc port_registers {pattern} {
+    set found {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        if {![string match $pattern [$bterm getName]] || [$bterm getNet] eq "NULL"} continue
+        set outward [expr {[$bterm getIoType] eq "OUTPUT"}]
+        set nets [list [$bterm getNet]]
+        for {set depth 0} {$depth < 8 && [llength $nets]} {incr depth} {
+            set next {}
+            foreach net $nets {
+                foreach iterm [$net getITerms] {
+                    if {[$iterm isOutputSignal] != $outward} continue
+                    set inst [$iterm getInst]
+                    set master [$inst getMaster]
+                    if {[$master isBlock]} continue
+                    if {[$master isSequential]} {
+                        dict set found [$inst getName] $inst
+                    } elseif {[is_repeater $master]} {
+                        foreach other [$inst getITerms] {
+                            if {[$other getNet] ne "NULL" && [$other isOutputSignal] != $outward
+                                    && [$other getSigType] eq "SIGNAL"} {
+                                lappend next [$other getNet]
+                            }
+                        }
+                    }
+                }
+            }
+            set nets $next
+        }
+    }
+    return [dict values $found]
+}
+
+# Return the x extent (dbu) of a group of pins
+proc pin_span {pattern} {
+    set low {}
+    set high {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        if {![string match $pattern [$bterm getName]]} continue
+        set box [[lindex [$bterm getBPins] 0] getBBox]
+        set low [expr {$low eq "" ? [$box xMin] : min($low, [$box xMin])}]
+        set high [expr {$high eq "" ? [$box xMax] : max($high, [$box xMax])}]
+    }
+    return [list $low $high]
+}
+
+proc fence {name x0 y0 x1 y1 insts} {
+    set block [ord::get_db_block]
+    set region [odb::dbRegion_create $block $name]
+    $region setRegionType INCLUSIVE
+    odb::dbBox_create $region $x0 $y0 $x1 $y1
+    set group [odb::dbGroup_create $region $name]
+    foreach inst $insts {
+        $group addInst $inst
+    }
+    utl::info FLW 922 [format "Region %s: %d registers in %.2f %.2f %.2f %.2f um" $name [llength $insts] \
+        [um $x0] [um $y0] [um $x1] [um $y1]]
+}
+
+# Hold the first pass-through stage above pass_in, the second below pass_out
+set depth [expr {round($strip * [$block getDbUnitsPerMicron])}]
+lassign [pin_span pass_in*] pass_x0 pass_x1
+fence pass_in $pass_x0 [$core yMin] $pass_x1 [expr {[$core yMin] + $depth}] [port_registers pass_in*]
+fence pass_out $pass_x0 [expr {[$core yMax] - $depth}] $pass_x1 [$core yMax] [port_registers pass_out*]
+
+# Hold the coded output registers along the east edge of the east column, so
+# that they stay close whether the pins are on the south or the east edge
+set north_band [expr {round(($::env(NORTH_BAND)) * [$block getDbUnitsPerMicron])}]
+fence coded_out [expr {[$core xMax] - 2 * $depth}] [$core yMin] [$core xMax] \
+    [expr {[$core yMax] - $north_band}] [port_registers coded_*]
