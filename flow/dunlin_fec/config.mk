@@ -46,3 +46,7 @@ export MAX_ROUTING_LAYER = M7
 # the platform's 0.60.
 export PLACE_DENSITY = 0.45
 export POST_GLOBAL_PLACE_TCL = $(LEVEL_DIR)/scan_stitch.tcl
+
+# improve_placement ignores regions and carried pass-through registers out of
+# theirs (DPL-0008), so detailed placement stops after legalization.
+export ENABLE_DPO = 0

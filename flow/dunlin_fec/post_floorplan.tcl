@@ -61,7 +61,8 @@ proc port_registers {pattern} {
     return [dict values $found]
 }
 
-# Return the x extent (dbu) of a group of pins
+# Return the x extent (dbu) of a group of pins, widened to whole sites so that
+# legalized cells at its ends stay inside
 proc pin_span {pattern} {
     set low {}
     set high {}
@@ -71,7 +72,10 @@ proc pin_span {pattern} {
         set low [expr {$low eq "" ? [$box xMin] : min($low, [$box xMin])}]
         set high [expr {$high eq "" ? [$box xMax] : max($high, [$box xMax])}]
     }
-    return [list $low $high]
+    set origin [[[ord::get_db_block] getCoreArea] xMin]
+    set site [[[lindex [[ord::get_db_block] getRows] 0] getSite] getWidth]
+    return [list [expr {$origin + (($low - $origin) / $site) * $site}] \
+        [expr {$origin + (($high - $origin + $site - 1) / $site) * $site}]]
 }
 
 proc fence {name x0 y0 x1 y1 insts} {
