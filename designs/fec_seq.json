@@ -3,6 +3,11 @@
   "files": [
     "rtl/fec_pkg.sv",
     "rtl/fec_clock_gate.sv",
+    "rtl/fec_seq_control.sv",
+    "rtl/fec_seq_address_sc.sv",
+    "rtl/fec_seq_address_of.sv",
+    "rtl/fec_seq_address_ci.sv",
+    "rtl/fec_seq_crossbar.sv",
     "rtl/fec_seq.sv"
   ],
   "inc": [],
@@ -24,6 +29,15 @@
       "rtl/fec_sram_256x128.sv",
       "rtl/fec_subencoder.sv",
       "rtl/fec_slice.sv",
+      "rtl/fec_top_reset.sv",
+      "rtl/fec_top_input.sv",
+      "rtl/fec_top_config.sv",
+      "rtl/fec_top_fifo.sv",
+      "rtl/fec_top_sync.sv",
+      "rtl/fec_top_row.sv",
+      "rtl/fec_top_output.sv",
+      "rtl/fec_top_status.sv",
+      "rtl/fec_top_pass.sv",
       "rtl/dunlin_fec.sv",
       "tb/dunlin_fec_tb.sv"
     ],

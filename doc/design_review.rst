@@ -126,3 +126,12 @@ A finding marked open is not fixed in this revision.
      - client_ready rises only in the cycle after every stage-3 register is released.
      - The bench run of reset in mid-traffic, with a transfer offered in every cycle
        around the release.
+   * - IM-1
+     - With the registered client_ready and the input register, a word reaches the FIFO
+       head two cycles after it is accepted. A 4-entry FIFO then settles at two words in
+       a run of payload slots, so two packets in a row force a zero payload word, not
+       five as the plan intends.
+     - minor
+     - The FIFO has six entries: four of lead over the slot schedule and two for the
+       round trip of client_ready. The plan's 4-entry FIFO is changed accordingly.
+     - The bench's packet run with a burst of five packets in a payload run.

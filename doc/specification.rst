@@ -422,22 +422,24 @@ Packet rate
 ~~~~~~~~~~~
 
 Only one change can be pending, so at most one useful packet can be sent for each mode
-change. A packet costs one client cycle and no output cycle. With a steady client the
-FIFO is full at the start of each payload run, so a burst of up to four packets is absorbed
-without a zero payload word. A longer burst can empty the FIFO in a payload slot, which is
-then an underflow.
+change. A packet costs one client cycle and no output cycle. In a run of payload slots
+with a steady client, the FIFO holds four words ahead of the slot schedule, so a burst of
+up to four packets is absorbed without a zero payload word. A fifth packet in a row in a
+run of payload slots empties the FIFO in a payload slot, which is then an underflow.
 
 Client input stage and FIFO
 ---------------------------
 
 The client bus is captured in the input register. A captured payload word enters the
-4-entry FIFO in the next cycle, and a captured packet goes to the mode controller. A
+6-entry FIFO in the next cycle, and a captured packet goes to the mode controller. A
 transfer takes place in every cycle in which ``client_valid`` and ``client_ready`` are
 both high.
 
 ``client_ready`` is a register. It is high in cycle c + 1 when the FIFO, after the push
-and pop of cycle c, holds at most three words counting the word accepted in cycle c, and
-every reset stage is released.
+and pop of cycle c, holds at most five words counting the word accepted in cycle c, and
+every reset stage is released. A word accepted in cycle c can be taken from the FIFO in
+cycle c + 2 at the earliest, so two of the six entries cover the round trip of the
+registered ``client_ready``, and four are lead over the slot schedule.
 
 Output
 ------
