@@ -27,6 +27,10 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
+# The SRAM macro has a typical view only, so it is derated 10% each way
+set_timing_derate -early 0.90 -cell_delay [get_cells {u_bank*.u_macro}]
+set_timing_derate -late 1.10 -cell_delay [get_cells {u_bank*.u_macro}]
+
 # Partition budgets, from the mean clock arrival at the port registers
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]

@@ -75,9 +75,14 @@ foreach inst $macros {
  inside $inside, on a row $on_row, fixed $fixed, facing the centre [expr {$pins_east == $west_half}], clear $clear"
 }
 
-# Check that every port is placed on the die's edge
+# Check that every signal port is placed on the die's edge
 set loose {}
+set ports 0
 foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  incr ports
   set bpins [$bterm getBPins]
   if {![llength $bpins] || [[lindex $bpins 0] getPlacementStatus] eq "NONE"} {
     lappend loose [$bterm getName]
@@ -89,7 +94,7 @@ foreach bterm [$block getBTerms] {
     lappend loose [$bterm getName]
   }
 }
-verdict [expr {![llength $loose]}] "[llength [$block getBTerms]] ports on the die's edge [lrange $loose 0 4]"
+verdict [expr {![llength $loose]}] "$ports signal ports on the die's edge [lrange $loose 0 4]"
 
 # Count the SLVT share of the cells
 set fast 0
@@ -115,48 +120,47 @@ if {$::env(CHECK_STAGE) eq "placed"} {
   }
   verdict [expr {$plain == 0}] "$plain flops without scan"
 
-  # Follow the chain from a net through buffers to the next SI or the scan output
-  proc next_stop {net} {
-    while {1} {
+  # Follow a net through buffers to the SI pins and scan outputs that it reaches
+  proc next_stops {net} {
+    set stops {}
+    set nets [list $net]
+    while {[llength $nets]} {
+      set nets [lassign $nets net]
       foreach bterm [$net getBTerms] {
-        if {[$bterm getIoType] eq "OUTPUT"} {
-          return [list port [$bterm getName]]
+        if {[string match scan_out* [$bterm getName]]} {
+          lappend stops [list port [$bterm getName]]
         }
       }
-      set next ""
       foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal]} {
           continue
         }
         set inst [$iterm getInst]
         if {[is_scan_flop [$inst getMaster]] && [[$iterm getMTerm] getName] eq "SI"} {
-          return [list flop $inst]
-        }
-        if {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
-          set next [[$inst findITerm Y] getNet]
+          lappend stops [list flop $inst]
+        } elseif {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+          lappend nets [[$inst findITerm Y] getNet]
         }
       }
-      if {$next eq ""} {
-        return [list none ""]
-      }
-      set net $next
     }
+    return $stops
   }
 
   for {set chain 0} {$chain < $::env(SCAN_CHAINS)} {incr chain} {
     set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
     set length 0
     while {1} {
-      lassign [next_stop $net] kind stop
-      if {$kind ne "flop"} {
+      set stops [next_stops $net]
+      lassign [lindex $stops 0] kind stop
+      if {[llength $stops] != 1 || $kind ne "flop"} {
         break
       }
       dict incr flops [$stop getName]
       incr length
       set net [[$stop findITerm QN] getNet]
     }
-    verdict [expr {$kind eq "port" && $stop eq "scan_out\[$chain\]" && $length > 0}] \
-      "chain $chain: scan_in\[$chain\] through $length flops to $stop"
+    verdict [expr {[llength $stops] == 1 && $kind eq "port" && $stop eq "scan_out\[$chain\]" && $length > 0}] \
+      "chain $chain: scan_in\[$chain\] through $length flops to [join [lmap item $stops {lindex $item 1}]]"
   }
   set stray [llength [dict keys [dict filter $flops value 0]]]
   set twice [llength [dict keys [dict filter $flops script {name count} {expr {$count > 1}}]]]

@@ -30,8 +30,11 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export SYNTH_SCRIPT = $(COMMON_DIR)/synth.tcl
 export SYNTH_HIERARCHICAL = 0
 export ADDER_MAP_FILE =
-export ABC_AREA ?= 1
+# ABC's delay script on the first Vt alone, and no generic ABC pass before it:
+# the smallest netlist of the runs tried, with the same slack (runs/slice_synth.rst).
+export ABC_AREA ?= 0
 export SYNTH_ARGS ?= -noabc
+export SYNTH_FIRST_VT ?= 1
 export ABC_CLOCK_PERIOD_IN_PS = 941
 
 # Floorplan
@@ -85,3 +88,15 @@ export REPORT_PATHS ?= 20
 .PHONY: level-report
 level-report:
 	$(OPENROAD_CMD) $(COMMON_DIR)/report.tcl 2>&1 | tee $(REPORTS_DIR)/level_$(REPORT_STEM).txt
+
+# Layout picture of a stage (IMAGE_STEM), for the floorplan notes
+export IMAGE_STEM ?= 3_place
+export IMAGE_PNG ?= $(PROJECT_DIR)/doc/images/$(DESIGN_NAME)_$(IMAGE_STEM).png
+.PHONY: level-image
+level-image:
+	mkdir -p $(dir $(IMAGE_PNG))
+	printf 'read_db %s\nwrite_def %s\n' $(RESULTS_DIR)/$(IMAGE_STEM).odb $(OBJECTS_DIR)/$(IMAGE_STEM).def \
+	  > $(OBJECTS_DIR)/write_def.tcl
+	$(OPENROAD_CMD) $(OBJECTS_DIR)/write_def.tcl
+	IMAGE_DEF=$(OBJECTS_DIR)/$(IMAGE_STEM).def IMAGE_LEFS="$(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)" \
+	  $(KLAYOUT_CMD) -zz -r $(COMMON_DIR)/image.py

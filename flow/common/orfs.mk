@@ -19,7 +19,7 @@ results = $(BUILD_DIR)/$(1)/results/asap7/$(1)/base
 define level_rules
 LEVELS += $(1)
 .PHONY: synth-$(1) floorplan-$(1) gpl-$(1) place-$(1) cts-$(1) route-$(1) final-$(1) abstract-$(1)
-.PHONY: check-floorplan-$(1) report-$(1)
+.PHONY: check-floorplan-$(1) report-$(1) image-$(1)
 
 synth-$(1):
 	$$(call orfs,$(1),synth)
@@ -50,4 +50,7 @@ check-floorplan-$(1):
 
 report-$(1):
 	$$(call orfs,$(1),level-report)
+
+image-$(1):
+	$$(call orfs,$(1),level-image)
 endef

@@ -30,7 +30,9 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 puts [format "report: %d cells, %d flops, SLVT %d (%.1f%%)" $cells $flops $fast [expr {100.0 * $fast / $cells}]]
 
-# Worst paths at the slow corner
+# Worst paths at the slow corner, then those between registers
 report_checks -path_delay max -scenes slow -group_path_count $::env(REPORT_PATHS) -format end
 report_checks -path_delay max -scenes slow -fields {fanout cap slew} -digits 1
+report_checks -path_delay max -scenes slow -from [all_registers] -to [all_registers] -format end -group_path_count 5
+report_checks -path_delay max -scenes slow -from [all_registers] -to [all_registers] -fields {fanout cap slew} -digits 1
 report_checks -path_delay min -scenes fast -format end -group_path_count 5

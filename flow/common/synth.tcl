@@ -24,8 +24,14 @@ set flop_lib [lindex $::env(WC_NLDM_DFF_LIB_FILE) 0]
 dfflibmap -liberty $flop_lib {*}$lib_dont_use_args
 opt
 
-# Map the logic
+# Map the logic, with the first Vt alone if SYNTH_FIRST_VT is set
+# Repair then takes the faster Vt only on the paths that need it.
 setundef -zero
+if {[env_var_equals SYNTH_FIRST_VT 1]} {
+  foreach vt $::env(OTHER_VT) {
+    lappend abc_args -dont_use *_ASAP7_75t_[string map {VT {}} $vt]
+  }
+}
 abc {*}$abc_args
 splitnets
 opt_clean -purge
