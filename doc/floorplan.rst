@@ -189,8 +189,39 @@ tree. The slice has not been taken past detailed placement yet.
 Sequencer
 ---------
 
-The sequencer is planned at about 60 x 80 um, at 52% starting utilization, at the north end
-of the central column. Its ``mem_*`` and ``cross_*`` pins go on its west and east edges in
-its top rows (slices 0 and 1 to the west, 2 and 3 to the east), and ``cfg_*`` and
-``slot_*`` on its north edge. It routes on M1 to M6 with supply pins on M6. It has not
-been synthesized yet.
+The sequencer was synthesized the same way as the slice (run seq_place). It has 16,788
+cells, against 19,000 planned, of which 2,877 are flops, and no macro. Its core at 52% is
+
+    2,206.8 / 0.52 = 4,243.8 um2,
+
+shaped at the plan's aspect of 80 / 60 = 1.33 and rounded up to 56.538 x 75.330 um, with
+the same 1.08 um margin around it (die 58.698 x 77.490 um).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Layer
+   * - West, top half, from north to south
+     - ``mem_word`` and ``cross_chunk`` of slice 0, then of slice 1
+     - M4
+   * - East, top half, from north to south
+     - ``mem_word`` and ``cross_chunk`` of slice 2, then of slice 3
+     - M4
+   * - North, from west to east
+     - ``cfg_*``, ``clk``, ``rst_n``, ``scan_en``, ``scan_in``, ``scan_out``,
+       ``mem_rd_*``, ``slot_*``
+     - M5
+
+The read request ``mem_rd_*`` goes to all four slices, so it stands on the north edge
+with the control pins and not with one slice's crossbar pins.
+
+The grid has the slice's M1 and M2 rails and M5 straps, and adds M6 straps (0.288 um wide,
+0.096 um apart, 5.4 um pitch) that are also the supply pins. The scan chains hold 359 or
+360 flops.
+
+.. figure:: images/fec_seq_3_place.png
+   :height: 500px
+
+   The sequencer after detailed placement (run seq_place).

@@ -12,9 +12,10 @@ view.load_layout(os.environ["IMAGE_DEF"], options, True)
 view.max_hier()
 view.zoom_fit()
 
-# Keep the height near 1200 pixels, the width in the die's proportion
+# Keep the longer side at 900 pixels, and the die's proportions
 box = view.cellview(0).cell.dbbox()
-height = 1200
-width = max(200, int(height * box.width() / box.height()))
+scale = 900 / max(box.width(), box.height())
+width = max(100, int(box.width() * scale))
+height = max(100, int(box.height() * scale))
 view.save_image(os.environ["IMAGE_PNG"], width, height)
 print(f"image: {os.environ['IMAGE_PNG']} {width} x {height}")
