@@ -7,6 +7,15 @@ synth = "build/fec_seq/results/asap7/fec_seq/base/1_synth.v"
 odb = "build/fec_seq/results/asap7/fec_seq/base/6_final.odb"
 gds = "build/fec_seq/results/asap7/fec_seq/base/6_final.gds"
 
+# Partition port budgets (Dunlin-FEC interface, Partition budgets)
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+input_ns = [0.0, 0.700]
+output_ns = [0.0, 0.700]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5.0
+
 [[mode]]
 name = "func"
 sdc = ["constraints/fec_seq_func.sdc"]

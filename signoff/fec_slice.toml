@@ -11,6 +11,15 @@ gds = "build/fec_slice/results/asap7/fec_slice/base/6_final.gds"
 name = "fakeram_256x128"
 model = ["tb/fakeram_256x128.sv"]
 
+# Partition port budgets (Dunlin-FEC interface, Partition budgets)
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+input_ns = [0.0, 0.700]
+output_ns = [0.0, 0.700]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5.0
+
 [[mode]]
 name = "func"
 sdc = ["constraints/fec_slice_func.sdc"]
