@@ -225,3 +225,233 @@ The grid has the slice's M1 and M2 rails and M5 straps, and adds M6 straps (0.28
    :height: 500px
 
    The sequencer after detailed placement (run seq_place).
+
+Top level
+---------
+
+Size
+~~~~
+
+The top is sized by its partitions, not by a utilization. ``flow/dunlin_fec/die.tcl``
+reads each partition's outline from its abstract and lays the five partitions out in
+one row, west to east S0, S1, SEQ, S2, S3, between the bands that hold the top's own
+logic.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Setting
+     - Value (um)
+     - Holds
+   * - ``WEST_MARGIN``
+     - 5
+     - the status and scan pins' wiring
+   * - ``CHANNEL_WIDTH``
+     - 10
+     - the partition halos (2 each) and repeaters
+   * - ``SOUTH_BAND``
+     - 25
+     - the pass_in registers and the check chunks' path east
+   * - ``NORTH_BAND``
+     - 20
+     - client input registers, FIFO, reset, row and slot registers, pass_out registers
+   * - ``EAST_COLUMN``
+     - 25
+     - output merge, parity insertion and the coded registers
+   * - ``PARTITION_HALO``
+     - 2
+     - keep-out around every partition (rows are cut there)
+
+Each partition's origin is snapped to 1.728 um in x and 2.16 um in y, which are whole
+numbers of sites, rows and M4 to M7 tracks, so that the abstracts' pins stay on the top's
+tracks. Snapping widens each 10 um channel to between 10.4 and 10.8 um, inside the plan's
+12 um. The die is then
+
+    width = 5.184 + 4 x 57.564 + 58.698 + 4 channels + 25, rounded up to 1.728 um
+    height = 25.92 + 177.66 + 20, rounded up to 2.16 um
+
+which gives 359.424 x 224.640 um in run top_place_views, with the slice's placed
+outline (57.564 x 177.660 um) and the sequencer's (58.698 x 77.490 um). The core is inset
+by 1.08 um on every side, so that no grid strap reaches a pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Partition
+     - Instance
+     - Lower-left corner (um)
+     - Orientation
+   * - S0
+     - u_slice0
+     - 5.184, 25.920
+     - R0
+   * - S1
+     - u_slice1
+     - 72.576, 25.920
+     - R0
+   * - SEQ
+     - u_seq
+     - 139.968, 125.280
+     - R0
+   * - S2
+     - u_slice2
+     - 209.100, 25.920
+     - MY
+   * - S3
+     - u_slice3
+     - 276.492, 25.920
+     - MY
+
+SEQ's top edge lines up with the slices' north edges, so that the crossbar runs east-west
+on M6 just below the north band. S2 and S3 are mirrored. The rows in the central column
+below SEQ are cut away, so that the top's logic stays in the bands, the east column and
+the channels (runs top_place_slice and top_place_column).
+
+Regions
+~~~~~~~
+
+Three groups of registers are tied to a place by the specification, and each gets an
+inclusive region next to its pins. The placer keeps every other cell out of a region
+whatever its type, so each region is only a strip of about five times its registers'
+area. It also counts any placement blockage into every region's fixed area and then
+diverges, so the top uses no blockage (runs top_regions_1 and top_column_blockage).
+Detailed placement skips ``improve_placement``, which moved registers out of their
+regions (run top_dpo).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Registers
+     - Place
+   * - pass_in
+     - the first pass-through stage (520)
+     - 7.56 um strip along the south edge, under the pass_in pins
+   * - pass_out
+     - the second pass-through stage (520)
+     - 7.56 um strip along the north edge, under the pass_out pins
+   * - coded_out
+     - the coded output registers (516)
+     - 15.12 um strip along the east edge, from the south edge to the north band
+
+The registers are found by tracing each port through buffers and inverters to the first
+flip-flop, so the scripts need no instance names. The client input registers need no
+region, since their pins hold them in the north band.
+
+Pins
+~~~~
+
+Pins on the north and south edges are on vertical layers and those on the west edge on M4,
+each spread evenly over its span on the layer's tracks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Edge
+     - Layer
+     - Span
+   * - ``client_data`` lanes of slice s (bits 128s to 128s + 127)
+     - north
+     - M5
+     - above slice s
+   * - ``client_valid``, ``client_sof``, ``client_cfg``, ``client_ready``, ``clk``, ``rst_n``
+     - north
+     - M5
+     - 5 um either side of the die's centre, ``clk`` in the middle
+   * - ``pass_out``
+     - north
+     - M7
+     - above S0 and S1, straight above ``pass_in``
+   * - ``pass_in``
+     - south
+     - M7
+     - below S0 and S1
+   * - ``coded_*``
+     - south
+     - M5
+     - from S3's west edge to the east end
+   * - ``status_*``, ``scan_*``
+     - west
+     - M4
+     - beside the north band
+
+The pass-through uses M7 so that it crosses S0 and S1 above their M1 to M5 routing. The
+coded registers stay in the east column, so that the planned move of the ``coded_*``
+pins to the east edge keeps them close.
+
+Power grid
+~~~~~~~~~~
+
+The top routes on M2 to M7, and its supply pins are its M7 straps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Shape
+     - Width (um)
+     - Pitch (um)
+   * - M1, M2
+     - rails on every row
+     - 0.018
+     - 0.54
+   * - M5
+     - straps over the top's own rows
+     - 0.12
+     - 2.16
+   * - M6
+     - straps, also over the slices
+     - 0.288
+     - 4.32
+   * - M7
+     - straps and supply pins
+     - 0.544
+     - 8.64
+
+The M6 straps join the slices' M5 supply pins, and the M7 straps the sequencer's M6 supply
+pins, through macro grids with the partitions' 2 um halo. The V6 cuts are spaced at
+0.078 um, since pdngen's default array puts them 34 nm apart. The IR drop is not analysed
+yet.
+
+Scan
+~~~~
+
+The top's own flops become scan flops as in the partitions. After global placement they
+are ordered in a snake of 5.4 um stripes from the north edge down and cut into eight
+equal chains, of 1,050 or 1,051 flops in run top_place_column. Chain c runs from
+``scan_in[c]`` through its share, then into ``u_slice0/scan_in[c]``, and on through S1, SEQ,
+S2 and S3, as the RTL joins them, to ``scan_out[c]``.
+
+Clocks
+~~~~~~
+
+``clk`` enters at the centre of the north edge, above SEQ. Each partition's clock pin is on
+its north edge. The plan is that the top's tree reaches each partition's clock pin earlier
+by that partition's insertion delay, read from its routed abstract. The top has not been
+taken past detailed placement, so the tree is not built yet.
+
+Checks
+~~~~~~
+
+``make check-plan-LEVEL`` runs ``scripts/check_floorplan.tcl`` on a level's placed
+database with the level's own flow settings. It fails on any of these, with a line for each
+item:
+
+- a partition's starting utilization, measured on the same run's floorplan database,
+  more than 2 points from 52%
+- a row within the 2 um keep-out of any macro
+- a pin group off its planned edge or half of it
+- an SRAM whose pins do not face the slice's logic column
+- at the top, partitions out of the order S0, S1, SEQ, S2, S3, wrongly mirrored, or a
+  channel wider than 12 um
+- a top routing layer or supply pin layer other than M5 (slice), M6 (sequencer) or M7 (top)
+- fewer than eight scan chains from ``scan_in`` to ``scan_out``, or ``scan_en`` on an SI
+  pin, or a clock gate whose test pin is not on ``scan_en``
+
+Set ``CHECK_ODB`` to check another database.
+
+.. figure:: images/dunlin_fec_3_place.png
+   :width: 700px
+
+   The top after detailed placement (run top_place_views).

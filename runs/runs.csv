@@ -3,3 +3,11 @@ slice_map_area,fec_slice,detailed placement,29.7,0,-14.8,,,2543
 slice_map_delay,fec_slice,detailed placement,13.6,0,-14.5,,,2204
 slice_map_lvt,fec_slice,detailed placement,24.7,0,-14.4,,,2198
 seq_place,fec_seq,detailed placement,42.3,0,-0.4,,,2218
+top_regions_1,dunlin_fec,global placement (GPL-0305),,,,,,
+top_regions_2,dunlin_fec,global placement,,,,,,
+top_dpo,dunlin_fec,detailed placement (DPL-0008),,,,,,
+top_place_stub,dunlin_fec,detailed placement,-65.8,-347.0,-0.4,,,4111
+top_place_slice,dunlin_fec,detailed placement,-219.0,-10834.3,-0.4,,,4712
+top_column_blockage,dunlin_fec,global placement (GPL-0305),,,,,,
+top_place_column,dunlin_fec,detailed placement,-9.2,-14.8,-0.5,,,4697
+top_place_views,dunlin_fec,detailed placement,126.7,0,-0.5,,,4694

@@ -91,29 +91,37 @@ set tech [ord::get_db_tech]
 set die [$block getDieArea]
 set core [$block getCoreArea]
 
-# Sort the instances
-set macros {}
+# Starting utilization
+# It is measured on the same run's floorplan database, after the scan swap
+# and before placement removes Yosys's buffers and adds its own.
+set start_file [file join [file dirname $odb_file] 2_floorplan.odb]
+if {[info exists ::env(CHECK_START_ODB)]} {
+    set start_file $::env(CHECK_START_ODB)
+}
+if {![file exists $start_file]} {
+    check 0 "no floorplan database $start_file for the starting utilization"
+    finish
+}
+set start_db [odb::dbDatabase_create]
+odb::read_db $start_db $start_file
+set start_block [[$start_db getChip] getBlock]
 set macro_area 0.0
 set cell_area 0.0
 set cells 0
-foreach inst [$block getInsts] {
+foreach inst [$start_block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock]} {
-        lappend macros $inst
         set macro_area [expr {$macro_area + [area_um2 $master]}]
-    } elseif {[$master getType] eq "CORE" && [$inst getSourceType] in {NONE NETLIST}} {
+    } elseif {[$master getType] eq "CORE"} {
         incr cells
         set cell_area [expr {$cell_area + [area_um2 $master]}]
     }
 }
-
-# Starting utilization of the partitions
-# Cells that placement and repair added carry a source type of their own, so
-# the netlist's cells are those without one.
-set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
+set start_core [$start_block getCoreArea]
+set core_area [expr {[um [$start_core dx]] * [um [$start_core dy]]}]
 set utilization [expr {$cell_area / ($core_area - $macro_area)}]
-set summary [format "%d netlist cells of %.1f um2 over %.1f um2 of core less %.1f um2 of macros" \
-    $cells $cell_area $core_area $macro_area]
+set summary [format "%d cells of %.1f um2 over %.1f um2 of core less %.1f um2 of macros, in %s" \
+    $cells $cell_area $core_area $macro_area [file tail $start_file]]
 if {$level eq "dunlin_fec"} {
     puts [format "floorplan: note utilization %.1f%%, %s; the top is sized by its partitions" \
         [expr {100 * $utilization}] $summary]
@@ -121,6 +129,14 @@ if {$level eq "dunlin_fec"} {
     set target [setting LEVEL_UTILIZATION]
     check [expr {abs($utilization - $target) <= 0.02}] [format "starting utilization %.1f%% within 2 points of %.0f%%: %s" \
         [expr {100 * $utilization}] [expr {100 * $target}] $summary]
+}
+
+# Macros of the placed database
+set macros {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        lappend macros $inst
+    }
 }
 
 # Keep-out around every macro

@@ -50,3 +50,8 @@ export POST_GLOBAL_PLACE_TCL = $(LEVEL_DIR)/scan_stitch.tcl
 # improve_placement ignores regions and carried pass-through registers out of
 # theirs (DPL-0008), so detailed placement stops after legalization.
 export ENABLE_DPO = 0
+
+# Global placement leaves about 150 cells in the rowless column below SEQ, up
+# to 29 um from the nearest row, beyond the legalizer's default reach of 500
+# sites (DPL-0036).
+export DETAIL_PLACEMENT_ARGS = -max_displacement {1200 100}

@@ -38,6 +38,39 @@ dict for {name inst} $partitions {
     utl::info FLW 921 "$name [$inst getName] [$inst getOrient] at [dict get $extent $name]"
 }
 
+# Keep the top's logic out of the central column below SEQ
+# The rows there are cut away. A placement blockage, hard or soft, would do the
+# same, but the placer counts it into every region's fixed area, so that the
+# regions' target density turns negative (GPL-0302) or placement diverges
+# (GPL-0305).
+lassign [dict get $extent SEQ] seq_x0 seq_y0 seq_x1
+set column_x0 [expr {round($seq_x0 * [$block getDbUnitsPerMicron])}]
+set column_x1 [expr {round($seq_x1 * [$block getDbUnitsPerMicron])}]
+set column_y0 [expr {round([lindex [dict get $extent S0] 1] * [$block getDbUnitsPerMicron])}]
+set column_y1 [expr {round($seq_y0 * [$block getDbUnitsPerMicron])}]
+set cut 0
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMax] > $column_y1 || [$box yMin] < $column_y0} continue
+    set site [$row getSite]
+    set step [$site getWidth]
+    lassign [$row getOrigin] origin_x origin_y
+    set name [$row getName]
+    set orient [$row getOrient]
+    set west_sites [expr {($column_x0 - $origin_x) / $step}]
+    set east_x [expr {$origin_x + (($column_x1 - $origin_x + $step - 1) / $step) * $step}]
+    set east_sites [expr {([$box xMax] - $east_x) / $step}]
+    odb::dbRow_destroy $row
+    if {$west_sites > 0} {
+        odb::dbRow_create $block ${name}_west $site $origin_x $origin_y $orient HORIZONTAL $west_sites $step
+    }
+    if {$east_sites > 0} {
+        odb::dbRow_create $block ${name}_east $site $east_x $origin_y $orient HORIZONTAL $east_sites $step
+    }
+    incr cut
+}
+utl::info FLW 929 "Cut $cut rows below SEQ"
+
 # Pins
 # North and south pins are on vertical layers, west pins on M4. The
 # pass-through is on M7, so that it crosses S0 and S1 above their routing.
