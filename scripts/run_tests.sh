@@ -37,6 +37,9 @@ signoff_step() {
 # Reference model self-checks
 step model python3 model/check_model.py
 
+# Four-state reset check (no control output unknown after reset)
+step xcheck-reset scripts/xcheck_reset.sh
+
 # Sign-off function checks at every level
 for level in fec_slice fec_seq dunlin_fec; do
   step "signoff-function-$level" signoff_step "function-$level" signoff/$level.toml \

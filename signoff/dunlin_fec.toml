@@ -36,3 +36,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops and chains are inserted after global placement; the RTL passes scan_in through the partitions, whose RTL ties scan_out low"
+
+# Own checks seen to fail on a planted fault
+[[fault]]
+patch = "tests/faults/xcheck_lost_reset.patch"
+command = "scripts/xcheck_reset.sh"
+says = "XCHECK FAIL"
