@@ -69,7 +69,8 @@ these rules:
      - x - 6
    * - Word counted as present in the FIFO for a slot taking the head in cycle x
      - accepted in cycle x - 4 or earlier; accepted after x means absent
-   * - Rise of a sticky status bit after the event that sets it
+   * - Change of a sticky status bit, ``status_sync`` or ``status_frame`` after the
+       FIFO take or packet that causes it
      - at most 24 cycles
    * - ``client_ready`` low after ``rst_n`` is first sampled low in cycle A, for a reset
        of L cycles
@@ -140,5 +141,5 @@ Runs
      - two-cycle resets with no traffic; no unknown output, zero coded frames in SC,
        ``coded_valid`` rising the same number of cycles after each reset
    * - backpressure
-     - random gaps in ``client_valid`` from ``+seed``, SC then OF, with the syndrome and
-       payload-order checks only
+     - random one-cycle gaps in ``client_valid`` (3% to 8% from ``+seed``) and now and
+       then a pause of 8 to 40 cycles, SC then OF, with no vectors

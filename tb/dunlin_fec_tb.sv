@@ -180,6 +180,8 @@ module dunlin_fec_tb;
       $display("BENCH FAIL");
     end
     $finish;
+    // hold the caller so that nothing prints after the verdict
+    wait (!finishing);
   endtask
 
   function automatic logic [511:0] random_word();
@@ -208,6 +210,7 @@ module dunlin_fec_tb;
   item_t  drive_queue[$];
   bit     held = 1'b0;
   int     gap_percent = 0;
+  int     idle_left = 0;
   int     words_queued = 0;
 
   task automatic push_words(int count, bit first_sof);
@@ -276,6 +279,7 @@ module dunlin_fec_tb;
 
   event_t events[$];
   longint flag_rise[5];
+  bit     flag_fell[5];
 
   task automatic add_event(int kind, longint at, bit required);
     event_t item;
@@ -380,7 +384,7 @@ module dunlin_fec_tb;
 
   logic [519:0] pass_history[0:3];
 
-  // Check that every bit of the previous frame lies in one cross part, then every row
+  // Syndrome of every row codeword
   task automatic check_syndromes(bit use_previous);
     int chunks;
     int width;
@@ -398,7 +402,7 @@ module dunlin_fec_tb;
     generator = generator_of(frame_mode);
     bad = 0;
 
-    // Transpose the previous frame: transposed[column][t] bit i is row 32t + i
+    // transposed[column][t] bit i is row 32t + i of the previous frame
     if (use_previous)
       for (int row = 0; row < width; row++)
         for (int col = 0; col < width; col++)
@@ -438,7 +442,7 @@ module dunlin_fec_tb;
       end
   endtask
 
-  // 2: surely at the FIFO head by then, 0: surely not yet accepted, 1: either
+  // Client word at a FIFO take, 2 if surely there, 0 if surely not yet accepted, 1 if either
   function automatic int availability(int index, longint take);
     if (index >= stream_data.size()) return 0;
     if (stream_cycle[index] + 4 <= take) return 2;
@@ -634,7 +638,6 @@ module dunlin_fec_tb;
     bit use_previous;
     bit expected_sync;
     bit skip;
-    longint mid_take;
     string what;
     chunks = chunks_of(frame_mode);
     slots = slots_of(frame_mode);
@@ -697,13 +700,12 @@ module dunlin_fec_tb;
       if (vector_index >= expected_lines) vectors_active = 1'b0;
     end
 
-    // status_sync and status_frame at the middle of the frame
-    mid_take = frame_mid - 6;
+    // status_sync and status_frame at the middle of the frame, which follow the takes themselves
     expected_sync = sync_at_start;
     skip = 1'b0;
     foreach (sync_change_at[i]) begin
-      if (sync_change_at[i] <= mid_take - 10) expected_sync = sync_change_to[i];
-      else if (sync_change_at[i] <= mid_take + 2) skip = 1'b1;
+      if (sync_change_at[i] <= frame_mid - FLAG_LAG) expected_sync = sync_change_to[i];
+      else if (sync_change_at[i] <= frame_mid) skip = 1'b1;
     end
     if (!skip && mid_sync !== expected_sync)
       error($sformatf("frame %0d: status_sync is %b in cycle %0d, expected %b",
@@ -796,8 +798,10 @@ module dunlin_fec_tb;
       for (int flag = 0; flag < 5; flag++) begin
         if (flag == EV_EITHER) continue;
         if (sticky[flag] === 1'b1 && flag_rise[flag] < 0) flag_rise[flag] = cycle;
-        if (sticky[flag] !== 1'b1 && flag_rise[flag] >= 0)
+        if (sticky[flag] !== 1'b1 && flag_rise[flag] >= 0 && !flag_fell[flag]) begin
           error($sformatf("sticky status bit %0d fell without reset", flag));
+          flag_fell[flag] = 1'b1;
+        end
       end
     end
 
@@ -856,6 +860,13 @@ module dunlin_fec_tb;
       client_valid = 1'b0;
       if (drive_queue[0].data <= 1) void'(drive_queue.pop_front());
       else drive_queue[0].data = drive_queue[0].data - 1;
+    end else if (idle_left > 0) begin
+      client_valid = 1'b0;
+      idle_left--;
+    end else if (drive_queue.size() != 0 && gap_percent != 0 && !held && $urandom_range(399) == 0) begin
+      // now and then a long pause, which empties the FIFO at a random slot
+      client_valid = 1'b0;
+      idle_left = $urandom_range(40, 8);
     end else if (drive_queue.size() != 0 && (held || $urandom_range(99) >= gap_percent)) begin
       client_valid = 1'b1;
       client_data = drive_queue[0].data;
@@ -898,7 +909,7 @@ module dunlin_fec_tb;
     wait (!step_request);
   endtask
 
-  // Reset of the given length; poison offers a transfer in its first and last cycle and in the next
+  // Reset of the given length, with transfers offered in its first and last cycles and the next if asked
   task automatic reset_block(int length, bit offer_poison);
     item_t item;
     int poisoned;
@@ -911,6 +922,7 @@ module dunlin_fec_tb;
 
     drive_queue.delete();
     held = 1'b0;
+    idle_left = 0;
     if (offer_poison)
       for (int i = 0; i < 3; i++) begin
         item.gap = 1'b0;
@@ -936,6 +948,7 @@ module dunlin_fec_tb;
     after_closing = 1'b0;
     events.delete();
     foreach (flag_rise[i]) flag_rise[i] = -1;
+    foreach (flag_fell[i]) flag_fell[i] = 1'b0;
     carried_start.delete();
     carried_slots.delete();
     carried_modes = "";
@@ -1297,7 +1310,7 @@ module dunlin_fec_tb;
   task automatic run_backpressure();
     banner($sformatf("random client_valid gaps, seed %0d", seed));
     reset_block(INITIAL_RESET, 1'b0);
-    gap_percent = 3 + $urandom_range(5);
+    gap_percent = 3 + seed % 6;
     $display("gap probability %0d%%", gap_percent);
     push_words(200, 1'b1);
     push_packet(MODE_OF, 2, 1'b0);
