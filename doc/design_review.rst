@@ -132,6 +132,6 @@ A finding marked open is not fixed in this revision.
        a run of payload slots, so two packets in a row force a zero payload word, not
        five as the plan intends.
      - minor
-     - The FIFO has six entries: four of lead over the slot schedule and two for the
+     - The FIFO has seven entries: four of lead over the slot schedule and three for the
        round trip of client_ready. The plan's 4-entry FIFO is changed accordingly.
      - The bench's packet run with a burst of five packets in a payload run.

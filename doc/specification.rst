@@ -431,15 +431,16 @@ Client input stage and FIFO
 ---------------------------
 
 The client bus is captured in the input register. A captured payload word enters the
-6-entry FIFO in the next cycle, and a captured packet goes to the mode controller. A
+7-entry FIFO in the next cycle, and a captured packet goes to the mode controller. A
 transfer takes place in every cycle in which ``client_valid`` and ``client_ready`` are
 both high.
 
 ``client_ready`` is a register. It is high in cycle c + 1 when the FIFO, after the push
-and pop of cycle c, holds at most five words counting the word accepted in cycle c, and
+and pop of cycle c, holds at most six words counting the word accepted in cycle c, and
 every reset stage is released. A word accepted in cycle c can be taken from the FIFO in
-cycle c + 2 at the earliest, so two of the six entries cover the round trip of the
-registered ``client_ready``, and four are lead over the slot schedule.
+cycle c + 2 at the earliest, and ``client_ready`` answers a take one cycle later, so three
+of the seven entries cover the round trip of the registered ``client_ready``, and four are
+lead over the slot schedule.
 
 Output
 ------

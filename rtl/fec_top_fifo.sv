@@ -20,8 +20,8 @@ module fec_top_fifo
   output logic [BUS-1:0] head_data
 );
 
-  // Four words of lead plus two for the round trip of the registered client_ready
-  localparam int DEPTH = 6;
+  // Four words of lead plus three for the round trip of the registered client_ready
+  localparam int DEPTH = 7;
 
   // A packed array keeps synthesis from inferring a memory with four gated write clocks
   logic [DEPTH-1:0][BUS-1:0] entry_data;
@@ -80,7 +80,7 @@ module fec_top_fifo
     end
   end
 
-  // Offer room while at most five words are held, counting the one just accepted
+  // Offer room while at most six words are held, counting the one just accepted
   // client_ready is cleared from stage 1 and rises only once every stage is released,
   // so no transfer is accepted while the logic behind the port is in reset.
   assign accepted = client_valid && client_ready && !client_cfg;
