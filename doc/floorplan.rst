@@ -75,14 +75,16 @@ Core
 ~~~~
 
 The starting utilization is the cell area of the scan netlist over the core area less the
-macros' own area, 52% at every level. Each flop is counted as the scan flop that replaces
-it. The slice's core is therefore
+macros' own area. It is 52% at every level except the slice, which is sized at 50%, the
+low end of the specification's range (run slice_band_50). At 52% the north band could not
+hold the input registers' hold buffers. Each flop is counted as the scan flop that
+replaces it. The slice's core is therefore
 
-    2,130.8 / 0.52 + 5,617.9 = 9,715.6 um2,
+    2,130.8 / 0.50 + 5,617.9 = 9,879.5 um2,
 
 shaped at the plan's aspect of 190 / 60 = 3.17 and rounded up to whole sites and rows:
-55.404 x 175.500 um. A margin of 1.08 um (four rows) on every side holds the pins outside
-the power grid, which gives a die of 57.564 x 177.660 um. The core is smaller than the
+55.836 x 177.120 um. A margin of 1.08 um (four rows) on every side holds the pins outside
+the power grid, which gives a die of 57.996 x 179.280 um. The core is smaller than the
 plan's 60 x 190 um because the slice has fewer cells than planned.
 
 SRAM stacks
@@ -99,24 +101,25 @@ pins of every bank face the logic column between the stacks.
      - Lower-left corner (um)
      - Orientation
    * - u_bank0 (north-west)
-     - 1.080, 88.560
+     - 1.080, 86.400
      - MY
    * - u_bank1 (south-west)
-     - 1.080, 4.320
+     - 1.080, 2.160
      - MY
    * - u_bank2 (north-east)
-     - 39.744, 88.560
+     - 40.176, 86.400
      - R0
    * - u_bank3 (south-east)
-     - 39.744, 4.320
+     - 40.176, 2.160
      - R0
 
 Each macro's edge lies on a row and its M4 pins on the M4 tracks, which together put the
-macros on a grid of 2.16 um in y. The two banks of a stack are therefore 0.24 um apart.
-Rows are cut 2 um around every macro. Two thirds of the height left over by the stacks
-goes to the north band before the macros are moved up to their grid, which holds the registers of the row, cross and mem ports, three
-times as many as the check registers in the south band. The bands are 4.0 um (north) and
-3.2 um (south) high, and the logic column between the halos is about 18 um wide.
+macros on a grid of 2.16 um in y. The stacks stand on the core's south edge, so all the
+height that they leave goes to the north band (7.8 um), which holds the registers of the
+row, cross and mem ports and the inputs' hold buffers. Rows are cut 2 um beside every
+macro and 1.08 um above and below it, so the north band has 24 rows. The check registers
+sit at the foot of the column, above their pins. The logic column between the halos is
+about 18.6 um wide.
 
 Pins
 ~~~~
@@ -135,15 +138,15 @@ On the north edge each lane keeps its own quarter, so its sub-encoder sits below
        ``row_valid``, ``row_first``, ``row_last``, ``row_parity``, ``row_mode``,
        ``row_addr``, ``row_pair``, ``mem_rd_en``, ``mem_rd_bank``, ``mem_rd_addr``,
        then lanes 2 and 3
-   * - South
+   * - South, below the column
      - ``check_chunk[0]`` to ``check_chunk[127]``
 
 Note that in the mirrored copies S2 and S3 the lanes run from east to west.
 
-.. figure:: images/fec_slice_3_place.png
+.. figure:: images/fec_slice_4_cts.png
    :height: 600px
 
-   The slice after detailed placement (run slice_map_lvt).
+   The slice after the clock tree (run slice_band_50).
 
 Power grid
 ~~~~~~~~~~
@@ -181,10 +184,32 @@ their pin.
 Clocks
 ~~~~~~
 
-The slice has one clock pin, ``clk``, at the middle of the north edge. Its tree is built by
-the flow's clock tree step and repaired at both corners after the SDC is read again with
-the tree in place. Its insertion delay is read from the routed abstract for the top's
-tree. The slice has not been taken past detailed placement yet.
+The slice has one clock pin, ``clk``, at the middle of the north edge. The flow's clock
+tree step builds the tree from BUFx4, BUFx8 and BUFx12 in clusters of at most 20 sinks
+and 20 um, with clock wires estimated on M4 and M5. Three changes follow the tree, and
+the SDC is then read again so that the port budgets count from the tree's mean arrival.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Reason
+   * - Each SRAM clock pin is taken off the net before the tree is built, and then
+       driven by a BUFx8 of its own next to it, fed from the register tree's root net.
+     - The SRAM inputs need 50 ps of hold. Clocked about 45 ps ahead of their write
+       registers at the fast corner, the SRAMs need hold buffers on 54 pins, against
+       1,024 when hung on a leaf.
+   * - Each leaf whose sinks are at least half port registers is fed one buffer
+       higher in the tree.
+     - The inputs must hold for 0 ps from the mean arrival, so every picosecond by
+       which a port register is clocked after the mean costs a hold buffer.
+   * - Hold repair may add buffers up to 40% of the instances.
+     - The inputs alone take about 2,000.
+
+The slice does not route yet. Its global route overflows over the SRAMs and in the middle
+of the column, and the inputs miss setup by up to 60 ps once their hold buffers are
+legalized (run record *Slice: clock tree and routing*). Its insertion delay for the
+top's tree is therefore not known yet.
 
 Sequencer
 ---------

@@ -11,3 +11,8 @@ top_place_slice,dunlin_fec,detailed placement,-219.0,-10834.3,-0.4,,,4712
 top_column_blockage,dunlin_fec,global placement (GPL-0305),,,,,,
 top_place_column,dunlin_fec,detailed placement,-9.2,-14.8,-0.5,,,4697
 top_place_views,dunlin_fec,detailed placement,126.7,0,-0.5,,,4694
+slice_cts_stock,fec_slice,clock tree (RSZ-0060),,,-62.3,,,
+slice_cts_early,fec_slice,clock tree (DPL-0036),,,,,,
+slice_band,fec_slice,clock tree (DPL-0036),,,,,,
+slice_band_50,fec_slice,clock tree,-59.7,-2983.8,9.1,,,2444
+slice_grt,fec_slice,global route (5 iterations),-63.4,,-21.2,11336,,2444

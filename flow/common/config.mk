@@ -47,8 +47,8 @@ export PRE_FLOORPLAN_TCL = $(COMMON_DIR)/size.tcl
 export FOOTPRINT_TCL = $(LEVEL_DIR)/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(COMMON_DIR)/scan_swap.tcl
 export PDN_TCL = $(LEVEL_DIR)/pdn.tcl
-export MACRO_ROWS_HALO_X = 2
-export MACRO_ROWS_HALO_Y = 2
+export MACRO_ROWS_HALO_X ?= 2
+export MACRO_ROWS_HALO_Y ?= 2
 
 # Placement
 export GPL_TIMING_DRIVEN = 1
@@ -58,9 +58,25 @@ export SCAN_CHAINS = 8
 
 # Clock tree and repair
 # The SDC is read again once the tree is built, so that the port budgets count
-# from the clock's mean arrival (post_cts.tcl).
+# from the clock's mean arrival (post_cts.tcl). The macros' clock pins stay off
+# the tree while it is built, and each then gets a buffer of its own on the net
+# MACRO_CLOCK_LEVELS buffers above its nearest leaf. Four levels is the register
+# tree's root net in the slice, which clocks the SRAMs ahead of the registers
+# that write them. The leaves of the port registers are fed PORT_CLOCK_LEVELS
+# buffers higher up.
+export LAYER_PARASITICS_FILE = $(COMMON_DIR)/parasitics.tcl
+export PRE_CTS_TCL = $(COMMON_DIR)/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(COMMON_DIR)/post_cts.tcl
+export MACRO_CLOCK_LEVELS ?= 4
+export MACRO_CLOCK_BUFFER = BUFx8_ASAP7_75t_L
+export PORT_CLOCK_LEVELS ?= 1
+# Smaller buffers and clusters than the tree builder picks alone (BUFx24 only,
+# clusters of 30 sinks 50 um across): 23 ps less skew at the slow corner.
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+export CTS_CLUSTER_SIZE = 20
+export CTS_CLUSTER_DIAMETER = 20
+export CLOCK_PORT = clk
 export HOLD_SLACK_MARGIN = 10
 export SKIP_REPORT_METRICS = 1
 

@@ -1,12 +1,179 @@
 # Timing repair once the clock tree is built
 
+# Return the instance that drives a net, or ""
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+# Return the nets from a tree net up to the root through buffers, or {} if a
+# clock gate or inverter lies between them
+proc path_to_root {net root} {
+  set path [list $net]
+  while {$net ne $root} {
+    set driver [net_driver $net]
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+      return {}
+    }
+    set net [[$driver findITerm A] getNet]
+    if {$net eq "NULL"} {
+      return {}
+    }
+    lappend path $net
+  }
+  return $path
+}
+
+proc is_flop {inst} {
+  return [regexp {^(SDF|DFF)} [[$inst getMaster] getName]]
+}
+
+# Return the flops behind a port: those whose data pin an input reaches through
+# buffers, or whose output reaches an output port through buffers and inverters
+proc port_flops {bterm} {
+  set flops {}
+  set nets [list [$bterm getNet]]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    if {[$bterm getIoType] eq "INPUT"} {
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        if {[is_flop $inst] && [[$iterm getMTerm] getName] eq "D"} {
+          lappend flops $inst
+        } elseif {[string match BUF* [[$inst getMaster] getName]]} {
+          lappend nets [[$inst findITerm Y] getNet]
+        }
+      }
+    } else {
+      set inst [net_driver $net]
+      if {$inst eq ""} {
+        continue
+      }
+      if {[is_flop $inst]} {
+        lappend flops $inst
+      } elseif {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+        lappend nets [[$inst findITerm A] getNet]
+      }
+    }
+  }
+  return $flops
+}
+
+set block [ord::get_db_block]
+set root $::macro_clock_root
+if {$root eq "NULL"} {
+  set root [[$block findBTerm $::env(CLOCK_PORT)] getNet]
+}
+
+# Find the ungated leaf nets of the register tree, with their root paths
+set leaves {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set flops 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [is_flop [$iterm getInst]]} {
+      incr flops
+    }
+  }
+  if {$flops == 0} {
+    continue
+  }
+  set path [path_to_root $net $root]
+  if {[llength $path] > 1} {
+    lappend leaves [list [net_driver $net] $path]
+  }
+}
+utl::info FLW 912 "[llength $leaves] ungated leaf nets on the register tree"
+
+# Hang each macro clock pin on the tree through a buffer of its own, fed from
+# MACRO_CLOCK_LEVELS buffers above the leaf nearest to it
+# A macro clocked ahead of its registers gains hold margin on its inputs, which
+# need 50 ps at every corner. The buffer keeps the macro's 25 fF clock pin and
+# its wire off the tree's upper nets, which it would slow.
+set levels $::env(MACRO_CLOCK_LEVELS)
+set buffer_master [[ord::get_db] findMaster $::env(MACRO_CLOCK_BUFFER)]
+foreach pin $::macro_clock_pins {
+  lassign $pin inst_name pin_name
+  set iterm [[$block findInst $inst_name] findITerm $pin_name]
+  lassign [$iterm getAvgXY] found x y
+  set best ""
+  set nearest 1e30
+  foreach leaf $leaves {
+    lassign $leaf driver path
+    lassign [$driver getLocation] dx dy
+    set distance [expr {abs($dx - $x) + abs($dy - $y)}]
+    if {$distance < $nearest} {
+      set nearest $distance
+      set best $path
+    }
+  }
+  set net [lindex $best [expr {min($levels, [llength $best] - 1)}]]
+  set name [string map {. _ / _} "${inst_name}_${pin_name}"]
+  set buffer [odb::dbInst_create $block $buffer_master "${name}_buffer"]
+  set local [odb::dbNet_create $block "${name}_net"]
+  $local setSigType CLOCK
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $local
+  $iterm connect $local
+  set core [$block getCoreArea]
+  $buffer setLocation [expr {min(max($x, [$core xMin]), [$core xMax] - [$buffer_master getWidth])}] \
+    [expr {min($y, [$core yMax] - [$buffer_master getHeight])}]
+  $buffer setPlacementStatus PLACED
+  utl::info FLW 913 [format "%s/%s buffered from %s, %d levels above a leaf %.1f um away" \
+    $inst_name $pin_name [$net getName] $levels [expr {$nearest / 1000.0}]]
+}
+
+# Clock the leaves of the port registers early, by skipping buffers above them
+# The budgets count from the mean clock arrival with a minimum of 0 ps, so a
+# port register clocked after the mean needs hold buffers on its input or
+# loses setup on its output.
+set ports {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] eq "SIGNAL" && [$bterm getName] ni [list $::env(CLOCK_PORT) scan_en]} {
+    foreach flop [port_flops $bterm] {
+      dict set ports [$flop getName] 1
+    }
+  }
+}
+set levels $::env(PORT_CLOCK_LEVELS)
+set moved 0
+foreach leaf $leaves {
+  lassign $leaf driver path
+  set flops 0
+  set port 0
+  foreach iterm [[lindex $path 0] getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [is_flop $inst]} {
+      incr flops
+      incr port [dict exists $ports [$inst getName]]
+    }
+  }
+  if {$levels > 0 && 2 * $port >= $flops && [llength $path] > $levels + 1} {
+    [$driver findITerm A] connect [lindex $path [expr {$levels + 1}]]
+    incr moved
+  }
+}
+utl::info FLW 914 "[dict size $ports] port registers, $moved of their leaves clocked $levels buffers early"
+
 # Read the SDC again, so that the port budgets count from the clock's mean arrival
 set ::clock_tree_built 1
 source $::env(LEVEL_SDC)
 estimate_parasitics -placement
 
 # Repair setup and hold at both corners, then legalize
-repair_timing_helper
+# Every input needs hold buffers, since the budget's minimum is 0 ps from the
+# mean clock arrival: about 2,900 in the slice, over the default limit of 20%
+# of the instances.
+repair_timing_helper -max_buffer_percent 40
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -15,11 +15,11 @@ set master [[lindex $srams 0] getMaster]
 set sram_width [um [$master getWidth]]
 set sram_height [um [$master getHeight]]
 
-# Leave two thirds of the spare height to the north band
-# It holds the registers of the row, cross and mem ports, three times the
-# south band's check_chunk registers.
-set spare [expr {[um [$core dy]] - 2 * $sram_height}]
-set south_y [macro_row $master [expr {[um [$core yMin]] + $spare / 3}] M4]
+# Leave all the spare height to the north band
+# It holds the registers of the row, cross and mem ports and their hold
+# buffers (run record "Slice: clock tree and routing"). The check registers
+# sit at the foot of the column, above their pins.
+set south_y [macro_row $master [um [$core yMin]] M4]
 set north_y [macro_row $master [expr {$south_y + $sram_height}] M4]
 set site [um [[[lindex [$block getRows] 0] getSite] getWidth]]
 set west_x [um [$core xMin]]
@@ -51,6 +51,8 @@ set north [concat [lane_pins 0] [lane_pins 1] $control [lane_pins 2] [lane_pins 
 set width [um [$die dx]]
 place_edge_pins north M5 $north 1.0 [expr {$width - 1.0}]
 
-# Check chunks on the south edge, lane by lane from west to east
-place_edge_pins south M5 [bus_bits check_chunk 0 127] 1.0 [expr {$width - 1.0}]
+# Check chunks on the south edge below the column, lane by lane from west to east
+set halo $::env(MACRO_ROWS_HALO_X)
+place_edge_pins south M5 [bus_bits check_chunk 0 127] [expr {$west_x + $sram_width + $halo}] \
+  [expr {$east_x - $halo}]
 check_pins_placed
