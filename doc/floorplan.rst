@@ -405,6 +405,15 @@ The pass-through uses M7 so that it crosses S0 and S1 above their M1 to M5 routi
 coded registers stay in the east column, so that the planned move of the ``coded_*``
 pins to the east edge keeps them close.
 
+Routing
+~~~~~~~
+
+Over a slice the top has M6 and M7, and over SEQ only M7, so the crossbar's 512 nets on
+each side of SEQ cross the slices east-west on M6. In the first global route this gave
+23,495 overflows, almost all over SEQ and the slices and mostly on crossbar nets (run
+top_grt_views). The crossbar's room is therefore still open: see the options in that
+run's record.
+
 Power grid
 ~~~~~~~~~~
 
