@@ -48,7 +48,7 @@ done
 
 # Partition flow through global placement and the floorplan rules
 step flow-fec_slice make gpl-fec_slice NUM_CORES="$threads"
-step floorplan-fec_slice make check-floorplan-fec_slice
+step floorplan-fec_slice make check-plan-fec_slice CHECK_STEM=3_3_place_gp NUM_CORES="$threads"
 
 # Constraints and taps before routing
 step early-fec_slice signoff_step early-fec_slice signoff/fec_slice.toml \

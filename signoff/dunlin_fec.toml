@@ -23,6 +23,23 @@ lef = "build/fec_seq/abstract/fec_seq.lef"
 gds = "build/fec_seq/results/asap7/fec_seq/base/6_final.gds"
 lib = { slow = "build/fec_seq/abstract/fec_seq_SS.lib", typical = "build/fec_seq/abstract/fec_seq_TT.lib", fast = "build/fec_seq/abstract/fec_seq_FF.lib" }
 
+# Budgets of the ports that the locked limits leave to the specification (Dunlin-FEC interface)
+[[timing.port]]
+name = ["rst_n", "status_*", "scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.400]
+output_ns = [0.0, 0.400]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5.0
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5.0
+
 [[mode]]
 name = "func"
 sdc = ["constraints/dunlin_fec_func.sdc"]
