@@ -246,10 +246,28 @@ The grid has the slice's M1 and M2 rails and M5 straps, and adds M6 straps (0.28
 0.096 um apart, 5.4 um pitch) that are also the supply pins. The scan chains hold 359 or
 360 flops.
 
-.. figure:: images/fec_seq_3_place.png
+The sequencer's clock tree is built like the slice's. It routes without overflow and
+with no router violation, and keeps +18.9 ps of setup and +2.9 ps of hold at sign-off
+(run seq_route). Its abstract is written under ``build/fec_seq/abstract``. The top's
+tree must reach the sequencer's ``clk`` pin earlier by the mean clock arrival at its
+registers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - SS
+     - TT
+     - FF
+   * - Insertion delay (ps)
+     - 201.1
+     - 147.8
+     - 117.2
+
+.. figure:: images/fec_seq_6_final.png
    :height: 500px
 
-   The sequencer after detailed placement (run seq_place).
+   The routed sequencer (run seq_route).
 
 Top level
 ---------
