@@ -18,12 +18,27 @@ export VERILOG_FILES = $(addprefix $(PROJECT_DIR)/,$(TOP_RTL))
 
 # Partition abstracts
 # Each partition's abstract step writes its LEF and one Liberty view a corner.
+# A partition without an abstract yet (as in a clean checkout) is read from a
+# port-only stub made from its RTL under build/, so that synthesis still runs.
+# The floorplan stops on a stub (die.tcl).
 SLICE_ABSTRACT ?= $(PROJECT_DIR)/build/fec_slice/abstract
 SEQ_ABSTRACT ?= $(PROJECT_DIR)/build/fec_seq/abstract
-export ADDITIONAL_LEFS = $(SLICE_ABSTRACT)/fec_slice.lef $(SEQ_ABSTRACT)/fec_seq.lef
-export ADDITIONAL_LIBS = $(SLICE_ABSTRACT)/fec_slice_SS.lib $(SEQ_ABSTRACT)/fec_seq_SS.lib
-export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SLICE_ABSTRACT)/fec_slice_SS.lib $(SEQ_ABSTRACT)/fec_seq_SS.lib
-export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SLICE_ABSTRACT)/fec_slice_FF.lib $(SEQ_ABSTRACT)/fec_seq_FF.lib
+PARTITION_STUBS = $(WORK_HOME)/stubs
+partition_view = $(if $(wildcard $(2)/$(1).lef),$(2)/$(1),$(PARTITION_STUBS)/$(1))
+SLICE_VIEW = $(call partition_view,fec_slice,$(SLICE_ABSTRACT))
+SEQ_VIEW = $(call partition_view,fec_seq,$(SEQ_ABSTRACT))
+export ADDITIONAL_LEFS = $(SLICE_VIEW).lef $(SEQ_VIEW).lef
+export ADDITIONAL_LIBS = $(SLICE_VIEW)_SS.lib $(SEQ_VIEW)_SS.lib
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SLICE_VIEW)_SS.lib $(SEQ_VIEW)_SS.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SLICE_VIEW)_FF.lib $(SEQ_VIEW)_FF.lib
+
+# Make a stub from the partition's own design description. Its RTL
+# instantiates the clock gate cell and the SRAM macro, which are read as
+# Liberty cells.
+$(PARTITION_STUBS)/%.lef $(PARTITION_STUBS)/%_SS.lib $(PARTITION_STUBS)/%_FF.lib: \
+		$(PROJECT_DIR)/designs/%.json $(wildcard $(PROJECT_DIR)/rtl/*.sv) $(LEVEL_DIR)/partition_stub.py
+	python3 $(LEVEL_DIR)/partition_stub.py --project $(PROJECT_DIR) --level $* --out $(PARTITION_STUBS) \
+		--lib $(firstword $(WC_NLDM_DFF_LIB_FILE)) --lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
 
 # Floorplan
 # die.tcl sizes the die from the partitions' outlines, bands and channels, in

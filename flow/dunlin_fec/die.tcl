@@ -11,8 +11,21 @@ proc snap {value step} {
     return [expr {round($value / $step) * $step}]
 }
 
-# Read the outlines
+# Stop on a partition that is still its synthesis stub, whose pins have no shapes
 set db [ord::get_db]
+foreach name {fec_slice fec_seq} {
+    set bare 0
+    foreach mterm [[$db findMaster $name] getMTerms] {
+        if {![llength [$mterm getMPins]]} {
+            incr bare
+        }
+    }
+    if {$bare} {
+        utl::error FLW 930 "$name has $bare pins without shapes: it is the port-only stub, so write its abstract first"
+    }
+}
+
+# Read the outlines
 set slice_w [ord::dbu_to_microns [[$db findMaster fec_slice] getWidth]]
 set slice_h [ord::dbu_to_microns [[$db findMaster fec_slice] getHeight]]
 set seq_w [ord::dbu_to_microns [[$db findMaster fec_seq] getWidth]]
