@@ -357,6 +357,7 @@ partition is given 213 ps from its clock to an output pin and from an input pin 
 register's setup, so that the top has 487 ps for the wire between them (up to about
 350 um of buffered M6 or M7). The partitions' SDC therefore sets an input delay and an
 output delay of 700 ps on every port but ``clk`` and ``scan_en``, with a minimum of 0 ps.
+The shift mode keeps the same port delays, which the 10 ns ``scan_clk`` meets easily.
 
 Requests that meet on one resource
 ----------------------------------

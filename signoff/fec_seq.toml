@@ -10,7 +10,7 @@ gds = "build/fec_seq/results/asap7/fec_seq/base/6_final.gds"
 # Partition port budgets (Dunlin-FEC interface, Partition budgets)
 [[timing.port]]
 name = ["*"]
-modes = ["func"]
+modes = ["func", "shift"]
 input_ns = [0.0, 0.700]
 output_ns = [0.0, 0.700]
 driver = "BUFx4_ASAP7_75t_L"

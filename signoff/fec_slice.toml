@@ -14,7 +14,7 @@ model = ["tb/fakeram_256x128.sv"]
 # Partition port budgets (Dunlin-FEC interface, Partition budgets)
 [[timing.port]]
 name = ["*"]
-modes = ["func"]
+modes = ["func", "shift"]
 input_ns = [0.0, 0.700]
 output_ns = [0.0, 0.700]
 driver = "BUFx4_ASAP7_75t_L"
