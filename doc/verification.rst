@@ -20,7 +20,8 @@ in ``design.json``:
 You can also build it yourself with ``verilator --binary --timing`` and start it from the
 repository root with ``+test=NAME`` and ``+period_ns=0.941``. The backpressure run also
 takes ``+seed=N``. The bench stops itself with an error if a run is still busy after
-60,000 cycles.
+60,000 cycles, or 120,000 cycles in the packets run, which is the longest at about
+57,000 cycles.
 
 Checks in every run
 -------------------
@@ -46,11 +47,23 @@ payload slots of each coded frame against it. A coded frame either carries no cl
 frame, or it carries the next client frame from its first word on, in order. Zero fill
 is accepted only where the specification allows it, and words are skipped only where
 the specification discards them. Every client frame that was sent must be carried by
-the end of the run, and no word accepted during reset may appear.
+the end of the run. At each reset, every word accepted and not yet carried by a complete
+coded frame is added to the words that reset discards, together with those accepted in
+the first two cycles of reset, and none of them may appear afterwards.
 
 The bench keeps its own copy of the packet outcome table and of the frame sequence. It
 predicts which frames are closing frames and the mode of every frame, and it checks
 ``status_pending``, ``status_sync`` and ``status_frame`` in the middle of each frame.
+``status_pending`` must fall within 24 cycles after the first frame in the new mode
+begins, and not before it.
+
+A packet is judged 12 cycles after it is accepted, once ``coded_data`` has shown every
+take of payload slot 0 that could have reached the mode controller ahead of it. The
+specification does not give the cycle in which a packet reaches the controller, so when
+a take or the start of the new mode's first frame falls inside the windows below, the
+bench allows both outcomes. It then waits 24 cycles and takes the one that
+``status_pending``, ``status_cfg_error`` and ``status_cfg_overrun`` show, and the frame
+sequence that follows must match it. If neither outcome shows, the run fails.
 
 Timing rules and margins
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -79,6 +92,17 @@ these rules:
      - cycles A + 4 to A + L + 3
    * - Status bits cleared
      - by cycle A + L + 4
+   * - Take of payload slot 0 in cycle x counted for a packet accepted in cycle a
+     - surely if x <= a - 2, never if x >= a + 4, either in between; never for a
+       ``client_sof`` word behind the packet in the client stream
+   * - Change pending for a packet accepted in cycle a, with the new mode's first frame
+       beginning in cycle T (its slot 0 on ``coded_data`` in T + 7)
+     - surely if T >= a + 6, no longer if T <= a - 2, either in between
+   * - ``status_pending`` falls after the new mode's first frame begins in cycle T
+     - in cycles T to T + 24
+   * - Words accepted into an empty FIFO with ``client_valid`` held high while nothing is
+       taken
+     - exactly 7, in consecutive cycles
 
 A zero payload word where the word arrived within the tolerance is accepted as an
 underflow, but it is then not required to set ``status_underflow``.
@@ -123,23 +147,86 @@ Runs
        the current mode; a packet after the last word of client frame 1 naming frame 2
        (too near); mode 3 sent with ``client_sof``; a past frame number; four packets in
        a row in a run of payload slots (no zero payload word); five packets of mixed
-       outcomes in a row (underflow in client frame 1, both packet flags, one change)
+       outcomes in a row (underflow in client frame 1, both packet flags, one change);
+       a change to OF for client frame 2 sent at 12 offsets from 8 cycles before to 19
+       cycles after the commit point of the frame that takes client frame 1 (accepted
+       before that take, too near after it); a second change sent at 8 offsets from 20
+       cycles before to 3 cycles after the start of the new mode's first frame (overrun
+       before it, a new change after it)
    * - underflow
      - the client stops for 40 cycles inside client frame 1, then sends the rest of it;
        zero fill to the end of the coded frame, ``status_underflow``, hunting and the next
        client frame at the start of a coded frame; a client frame that arrives after
-       payload slot 0
+       payload slot 0; the client idle after the last word before an SC to CI and a CI to
+       OF change, then the new mode's first client frame offered three cycles into the
+       closing frame with ``client_valid`` held high (first word accepted at once, seven
+       words in the closing frame, the frame taken at the new mode's first payload slot 0
+       with no zero payload word and no underflow)
    * - sof_error
      - stray words before client frame 0; a client frame one word short and, after a
        reset, one word long; zero fill, ``status_sof_error`` and realignment
    * - reset_mid
      - a two-cycle reset in mid-traffic and one in a closing frame, with transfers
-       offered in the first and last cycles of reset and the cycle after; the
-       ``client_ready`` and ``coded_valid`` windows, discarded words, status cleared,
-       the pending change dropped and clean traffic afterwards
+       offered in the first and last cycles of reset and the cycle after; before the
+       second reset the FIFO is empty and five words are accepted in the cycles just
+       before it, so that seven words are accepted and must be discarded; the
+       ``client_ready`` and ``coded_valid`` windows, status cleared, the pending change
+       dropped and clean traffic afterwards
    * - reset_idle
      - two-cycle resets with no traffic; no unknown output, zero coded frames in SC,
        ``coded_valid`` rising the same number of cycles after each reset
    * - backpressure
      - random one-cycle gaps in ``client_valid`` (3% to 8% from ``+seed``) and now and
        then a pause of 8 to 40 cycles, SC then OF, with no vectors
+
+Not covered
+-----------
+
+``status_frame`` is not run through its wrap from 65,535 to 0, because that needs
+65,536 client frames, about 2.6 million SC cycles, which does not fit the time budget of
+the bench. The packet distance D is computed modulo 2^16 by the bench all the same.
+
+Surviving mutants
+-----------------
+
+Six mutants survive the mutant check. Each sits in logic that repeats a zero or an
+enable that another part of the design already provides, so no input sequence makes it
+visible at the ports, and no test is added for them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Mutant
+     - Why the ports cannot show it
+   * - ``rtl/fec_top_row.sv:34``, ``u_row.row_valid[3]`` stuck at 1, and
+       ``rtl/fec_top_row.sv:35``, ``u_sync.slot_valid`` stuck at 1 in the logic of
+       ``u_row.row_valid``
+     - ``row_valid`` is high in every cycle from the first slot after reset until the
+       next reset, because frames run back to back. The mutants differ only in the idle
+       cycles after reset. The slices then absorb idle slots, which writes zero or
+       unused check words to address 0 of pair 0 and to low addresses of pair 1, and
+       loads a check register that the first real check slot overwrites. Frame 0 writes
+       pair 0, and frame 1, which is always an SC frame (normal or closing), writes every
+       word of pair 1, before either pair is read.
+   * - ``rtl/fec_slice.sv:113``, ``!row_last_q`` stuck at 1 in the logic of
+       ``payload_early_q``
+     - The top already sends ``row_data`` as zero in every slot that takes no word,
+       which includes every check slot, so the mask repeats a zero.
+   * - ``rtl/fec_slice.sv:229``, ``row_last_q`` stuck at 0 in ``!row_last_q`` in the
+       logic of ``payload_hit``
+     - Check slots then also write their zero payload into bank e of their pair, at
+       address mC + C - 1 in cycle T + 4. That is the address of the slot's own check
+       word, which is written in T + 6 or later and so replaces the zero before any read.
+       The extra write needs the bank in a cycle in which no check word is yet waiting
+       for it, and it never meets a read, since R + d is odd.
+   * - ``rtl/fec_subencoder.sv:118``, ``gen_lane[3].u_subencoder.valid_q`` stuck at 1
+     - ``valid_q`` only enables the clock gate of the state file. It is low only in the
+       idle cycles after reset, and every codeword restarts from the data term at t = 0,
+       so state written in those cycles is never used.
+   * - ``rtl/fec_seq_crossbar.sv:70``, ``!select_zero`` stuck at 1 in the logic of
+       ``u_crossbar.cross_chunk``
+     - A frame with an all-zero frame n - 1 presents no reads, and the slices mask idle
+       banks to zero, so the tile loaded for such a frame is already zero. Before the
+       first slot the tile holds stale data, but the slices take no slot then, so the
+       cross chunks are not absorbed.

@@ -289,38 +289,149 @@ module dunlin_fec_tb;
     events.push_back(item);
   endtask
 
-  // Packet outcome table
-  task automatic judge_packet(logic [511:0] data, longint at);
+  // Packet outcomes
+  localparam int OUT_ERROR = 0;
+  localparam int OUT_OVERRUN = 1;
+  localparam int OUT_SAME = 2;
+  localparam int OUT_CHANGE = 3;
+
+  // Packets wait until the takes around them are seen on coded_data
+  typedef struct {
+    logic [511:0] data;
+    longint       at;
+    int           ahead;
+  } packet_t;
+
+  packet_t packet_queue[$];
+  longint  take_cycle[$];
+  longint  pending_end = -1000;
+  longint  pending_fall_check = -1;
+  longint  pending_fell_at = -1;
+  logic    pending_seen = 1'b0;
+  longint  last_packet_at = -1;
+  int      last_outcome = -1;
+
+  function automatic string outcome_name(int outcome);
+    case (outcome)
+      OUT_ERROR:   return "rejected, status_cfg_error";
+      OUT_OVERRUN: return "rejected, a change is pending";
+      OUT_SAME:    return "accepted, mode unchanged";
+      default:     return "accepted, change pending";
+    endcase
+  endfunction
+
+  function automatic int packet_outcome(int mode, int frame, int next, bit pending);
+    int distance;
+    distance = (frame - next) & 16'hffff;
+    if (mode == 3 || distance == 0 || distance >= 32768) return OUT_ERROR;
+    if (pending) return OUT_OVERRUN;
+    if (mode == current_mode) return OUT_SAME;
+    return OUT_CHANGE;
+  endfunction
+
+  function automatic int takes_until(longint limit, int ahead);
+    int count;
+    count = 0;
+    foreach (take_cycle[i])
+      if (take_cycle[i] <= limit) count++;
+    return count < ahead ? count : ahead;
+  endfunction
+
+  function automatic bit flag_rose_for(int flag, longint at);
+    return flag_rise[flag] >= at - 2 && flag_rise[flag] <= at + FLAG_LAG;
+  endfunction
+
+  // Judge the oldest packet, or leave done low to wait
+  task automatic judge_packet(packet_t packet, output bit done);
     int mode;
     int frame;
-    int distance;
-    string outcome;
-    mode = int'(data[1:0]);
-    frame = int'(data[31:16]);
-    distance = (frame - sof_sent) & 16'hffff;
-    if (mode == 3) begin
-      outcome = "rejected for mode 3";
-      add_event(EV_CFG_ERROR, at, 1'b1);
-    end else if (distance == 0 || distance >= 32768) begin
-      outcome = "rejected, frame too near or past";
-      add_event(EV_CFG_ERROR, at, 1'b1);
-    end else if (pending_valid) begin
-      outcome = "rejected, a change is pending";
-      add_event(EV_OVERRUN, at, 1'b1);
-    end else if (mode == current_mode) begin
-      outcome = "accepted, mode unchanged";
+    int next_low;
+    int next_high;
+    bit pending_low;
+    bit pending_high;
+    bit possible[4];
+    int choice;
+    int count;
+    string how;
+    mode = int'(packet.data[1:0]);
+    frame = int'(packet.data[31:16]);
+
+    // Takes and the start of a new mode near the packet may reach the controller either side of it
+    next_low = takes_until(packet.at - 2, packet.ahead);
+    next_high = takes_until(packet.at + 3, packet.ahead);
+    if (pending_valid || pending_end >= packet.at + 6) begin
+      pending_low = 1'b1;
+      pending_high = 1'b1;
+    end else if (pending_end >= packet.at - 1) begin
+      pending_low = 1'b0;
+      pending_high = 1'b1;
     end else begin
-      outcome = "accepted, change pending";
-      pending_valid = 1'b1;
-      pending_mode = mode;
-      pending_frame = frame;
-      pending_cycle = at;
+      pending_low = 1'b0;
+      pending_high = 1'b0;
     end
-    $display("%0d: packet mode %0d for client frame %0d (next %0d): %s",
-             at, mode, frame, sof_sent, outcome);
+
+    foreach (possible[i]) possible[i] = 1'b0;
+    possible[packet_outcome(mode, frame, next_low, pending_low)] = 1'b1;
+    possible[packet_outcome(mode, frame, next_low, pending_high)] = 1'b1;
+    possible[packet_outcome(mode, frame, next_high, pending_low)] = 1'b1;
+    possible[packet_outcome(mode, frame, next_high, pending_high)] = 1'b1;
+    count = 0;
+    choice = OUT_ERROR;
+    foreach (possible[i])
+      if (possible[i]) begin
+        count++;
+        choice = i;
+      end
+
+    done = 1'b0;
+    how = "";
+    if (count > 1) begin
+      if (cycle < packet.at + FLAG_LAG) return;
+      // Take the outcome that the status outputs show
+      if (possible[OUT_CHANGE] && status_pending === 1'b1)
+        choice = OUT_CHANGE;
+      else if (possible[OUT_ERROR] && flag_rose_for(EV_CFG_ERROR, packet.at))
+        choice = OUT_ERROR;
+      else if (possible[OUT_OVERRUN] && flag_rose_for(EV_OVERRUN, packet.at))
+        choice = OUT_OVERRUN;
+      else if (possible[OUT_SAME])
+        choice = OUT_SAME;
+      else begin
+        error($sformatf("packet of cycle %0d: none of its possible outcomes shows on the status outputs",
+                        packet.at));
+        choice = possible[OUT_ERROR] ? OUT_ERROR : OUT_OVERRUN;
+      end
+      how = ", either outcome allowed, seen on the status outputs";
+    end
+
+    case (choice)
+      OUT_ERROR:   add_event(EV_CFG_ERROR, packet.at, 1'b1);
+      OUT_OVERRUN: add_event(EV_OVERRUN, packet.at, 1'b1);
+      OUT_CHANGE: begin
+        pending_valid = 1'b1;
+        pending_mode = mode;
+        pending_frame = frame;
+        pending_cycle = packet.at;
+      end
+      default: ;
+    endcase
+    last_outcome = choice;
+    $display("%0d: packet mode %0d for client frame %0d (next %0d to %0d): %s%s",
+             packet.at, mode, frame, next_low, next_high, outcome_name(choice), how);
+    done = 1'b1;
+  endtask
+
+  task automatic judge_packets();
+    bit done;
+    done = 1'b1;
+    while (done && packet_queue.size() != 0 && cycle >= packet_queue[0].at + 12) begin
+      judge_packet(packet_queue[0], done);
+      if (done) void'(packet_queue.pop_front());
+    end
   endtask
 
   task automatic accept(item_t item);
+    packet_t packet;
     if (cycle < reset_at + 2) begin
       // taken in the first two cycles of reset, so reset discards it
       if (!item.cfg) poison.push_back(item.data);
@@ -329,7 +440,11 @@ module dunlin_fec_tb;
       error("transfer accepted while the block is in reset");
       if (!item.cfg) poison.push_back(item.data);
     end else if (item.cfg) begin
-      judge_packet(item.data, cycle);
+      packet.data = item.data;
+      packet.at = cycle;
+      packet.ahead = sof_sent;
+      packet_queue.push_back(packet);
+      last_packet_at = cycle;
     end else begin
       stream_data.push_back(item.data);
       stream_sof.push_back(item.sof);
@@ -526,6 +641,9 @@ module dunlin_fec_tb;
       error($sformatf("frame %0d: payload slot 0 on the output in cycle %0d, word accepted in cycle %0d",
                       frames_done, payload_cycle[0], stream_cycle[head]));
     carried = frames_taken;
+    if (take_cycle.size() <= carried || take_cycle[carried] != take)
+      error($sformatf("frame %0d: the take of client frame %0d was not noted at payload slot 0",
+                      frames_done, carried));
     frames_taken++;
     if (!in_sync) begin
       sync_change_at.push_back(take);
@@ -572,6 +690,7 @@ module dunlin_fec_tb;
 
   task automatic start_frame();
     int expected_mode;
+    int head;
     frame_open = 1'b1;
     frame_fill = 0;
     frame_mode = int'(coded_mode);
@@ -587,12 +706,23 @@ module dunlin_fec_tb;
       current_mode = pending_mode;
       pending_valid = 1'b0;
       after_closing = 1'b0;
+      pending_end = cycle - 7;
+      pending_fall_check = cycle - 7 + FLAG_LAG;
     end else if (pending_valid && frames_taken == pending_frame) begin
       if (pending_cycle > cycle - 40)
         $display("NOTE: cycle %0d: packet of cycle %0d is close to the commit point", cycle, pending_cycle);
       frame_closing = 1'b1;
       after_closing = 1'b1;
     end
+    // Note the take of a client frame as soon as payload slot 0 shows it, for the packet judge
+    if (!frame_closing) begin
+      head = stream_pos;
+      if (!in_sync)
+        while (head < stream_data.size() && !stream_sof[head]) head++;
+      if (head < stream_data.size() && stream_sof[head] && coded_data == stream_data[head])
+        take_cycle.push_back(cycle - 6);
+    end
+
     expected_mode = current_mode;
     if (frame_mode != expected_mode)
       error($sformatf("frame %0d starts in mode %s, expected %s%s", frames_done,
@@ -664,7 +794,7 @@ module dunlin_fec_tb;
     foreach (poison[i])
       for (int p = 0; p < payload; p++)
         if (payload_words[p] == poison[i])
-          error($sformatf("frame %0d payload slot %0d carries a word accepted during reset",
+          error($sformatf("frame %0d payload slot %0d carries a word that reset should have discarded",
                           frames_done, p));
 
     sync_at_start = in_sync;
@@ -688,6 +818,9 @@ module dunlin_fec_tb;
       end else begin
         what = "zero payload";
       end
+      if (take_cycle.size() != frames_taken)
+        error($sformatf("frame %0d: %0d takes noted at payload slot 0 but %0d client frames carried",
+                        frames_done, take_cycle.size(), frames_taken));
       if (cut >= 0) begin
         truncated_frames++;
         if (carried >= 0) cut_clients.push_back(carried);
@@ -805,6 +938,22 @@ module dunlin_fec_tb;
       end
     end
 
+    // Check the fall of status_pending
+    if (since >= reset_length + 4) begin
+      if (pending_seen === 1'b1 && status_pending !== 1'b1) pending_fell_at = cycle;
+      pending_seen = status_pending;
+    end
+    if (cycle == pending_fall_check) begin
+      if (pending_fell_at < pending_end || pending_fell_at > pending_end + FLAG_LAG)
+        error($sformatf("status_pending fell in cycle %0d, expected when the new mode's first frame begins in cycle %0d",
+                        pending_fell_at, pending_end));
+    end
+
+    monitor_coded(since);
+    judge_packets();
+  endtask
+
+  task automatic monitor_coded(longint since);
     // Coded stream
     if (since < 4) return;
     if (coded_valid !== 1'b1) begin
@@ -838,7 +987,8 @@ module dunlin_fec_tb;
       frame_mid = cycle;
       mid_sync = status_sync;
       mid_frame_number = status_frame;
-      if (!(pending_valid && pending_cycle > cycle - FLAG_LAG) && status_pending !== pending_valid)
+      if (!(pending_valid && pending_cycle > cycle - FLAG_LAG) && packet_queue.size() == 0 &&
+          status_pending !== pending_valid)
         error($sformatf("status_pending is %b in frame %0d, expected %b", status_pending,
                         frames_done, pending_valid));
     end
@@ -932,6 +1082,13 @@ module dunlin_fec_tb;
         drive_queue.push_back(item);
       end
 
+    // Discard the words not yet sent
+    for (int i = stream_pos; i < stream_data.size(); i++) poison.push_back(stream_data[i]);
+    if (stream_data.size() > stream_pos)
+      $display("%0d: %0d accepted words not yet sent, to be discarded", cycle,
+               stream_data.size() - stream_pos);
+    poisoned = poison.size();
+
     frame_open = 1'b0;
     previous_valid = 1'b0;
     previous_closing = 1'b0;
@@ -946,6 +1103,12 @@ module dunlin_fec_tb;
     current_mode = MODE_SC;
     pending_valid = 1'b0;
     after_closing = 1'b0;
+    packet_queue.delete();
+    take_cycle.delete();
+    pending_end = -1000;
+    pending_fall_check = -1;
+    pending_fell_at = -1;
+    pending_seen = 1'b0;
     events.delete();
     foreach (flag_rise[i]) flag_rise[i] = -1;
     foreach (flag_fell[i]) flag_fell[i] = 1'b0;
@@ -1174,7 +1337,22 @@ module dunlin_fec_tb;
     if (flag_rise[EV_UNDERFLOW] < burst_at || flag_rise[EV_UNDERFLOW] > burst_at + 40)
       error($sformatf("status_underflow rose in cycle %0d, not within 40 cycles of the burst in cycle %0d",
                       flag_rise[EV_UNDERFLOW], burst_at));
+
+    // Offsets from the commit point, which lies 17 cycles before the take of client frame 1
+    foreach (commit_offsets[i]) begin
+      banner({"packet at commit point ", offset_text(commit_offsets[i])});
+      packet_near_commit(commit_offsets[i]);
+    end
+
+    // Offsets from the first cycle of the new mode's first frame, whose commit point is 16 earlier
+    foreach (new_mode_offsets[i]) begin
+      banner({"second packet at the new mode's first frame ", offset_text(new_mode_offsets[i])});
+      packet_near_new_mode(new_mode_offsets[i]);
+    end
   endtask
+
+  int commit_offsets[12] = '{-8, -2, 0, 2, 8, 13, 14, 15, 16, 17, 18, 19};
+  int new_mode_offsets[8] = '{-20, -16, -12, -6, -4, -3, -1, 2};
 
   // Words of one client frame, with a packet burst early in a run of SC payload slots
   longint burst_at = -1;
@@ -1209,6 +1387,96 @@ module dunlin_fec_tb;
     end
   endtask
 
+  function automatic string offset_text(longint value);
+    return value < 0 ? $sformatf("%0d", value) : $sformatf("+%0d", value);
+  endfunction
+
+  // Send a client frame from words_at and a packet from packet_at
+  // The packet goes ahead of queued words but never replaces a word held for client_ready.
+  task automatic feed_timed(int words, longint words_at, int mode, int frame, longint packet_at);
+    int sent;
+    bit packet_sent;
+    sent = 0;
+    packet_sent = 1'b0;
+    while (sent < words || !packet_sent || drive_queue.size() != 0) begin
+      if (!packet_sent && cycle >= packet_at && !held) begin
+        push_packet(mode, frame, 1'b0);
+        drive_queue.push_front(drive_queue.pop_back());
+        packet_sent = 1'b1;
+      end else if (drive_queue.size() == 0 && sent < words && cycle >= words_at) begin
+        push_words(1, sent == 0);
+        sent++;
+      end
+      step();
+    end
+    while (packet_queue.size() != 0) step();
+  endtask
+
+  // A packet for client frame 2 around the commit point of the frame that takes client frame 1
+  task automatic packet_near_commit(int offset);
+    longint take_at;
+    longint commit_at;
+    int limit;
+    reset_block(INITIAL_RESET, 1'b0);
+    push_words(480, 1'b1);
+    limit = frames_done + 3;
+    while (take_cycle.size() == 0 && frames_done < limit) step();
+    if (take_cycle.size() == 0) begin
+      error("client frame 0 was never taken");
+      return;
+    end
+    take_at = take_cycle[0] + slots_of(MODE_SC);
+    commit_at = take_at - 17;
+    feed_timed(480, take_at - 6, MODE_OF, 2, commit_at + offset);
+    $display("%0d: packet for client frame 2 at commit point %s, client frame 1 taken at commit point %s: %s",
+             cycle, offset_text(last_packet_at - commit_at), offset_text(take_cycle[1] - commit_at),
+             outcome_name(last_outcome));
+    if (last_outcome == OUT_CHANGE) begin
+      push_words(112, 1'b1);
+      settle();
+      expect_status(1'b1, 1'b0, 1'b0, 1'b0);
+      expect_modes("SSO", 1);
+    end else begin
+      push_words(480, 1'b1);
+      settle();
+      expect_status(1'b1, 1'b0, 1'b1, 1'b0);
+      expect_modes("SSS", 0);
+    end
+  endtask
+
+  // A second packet around the start of the first frame in the new mode
+  task automatic packet_near_new_mode(int offset);
+    longint new_at;
+    int limit;
+    reset_block(INITIAL_RESET, 1'b0);
+    push_words(100, 1'b1);
+    push_packet(MODE_OF, 2, 1'b0);
+    push_words(380, 1'b0);
+    push_words(480, 1'b1);
+    limit = frames_done + 4;
+    while ((drive_queue.size() != 0 || take_cycle.size() < 2) && frames_done < limit) step();
+    if (take_cycle.size() < 2) begin
+      error("client frame 1 was never taken");
+      return;
+    end
+    new_at = take_cycle[1] - 1 + 2 * slots_of(MODE_SC);
+    feed_timed(112, new_at - 6, MODE_SC, 4, new_at + offset);
+    $display("%0d: packet for client frame 4 at the new mode's first frame %s: %s", cycle,
+             offset_text(last_packet_at - new_at), outcome_name(last_outcome));
+    push_words(112, 1'b1);
+    if (last_outcome == OUT_CHANGE) begin
+      push_words(480, 1'b1);
+      settle();
+      expect_status(1'b1, 1'b0, 1'b0, 1'b0);
+      expect_modes("SSOOS", 2);
+    end else begin
+      push_words(112, 1'b1);
+      settle();
+      expect_status(1'b1, 1'b0, 1'b0, 1'b1);
+      expect_modes("SSOOO", 1);
+    end
+  endtask
+
   // FIFO underflow in the middle of a frame and at payload slot 0
   task automatic run_underflow();
     banner("client stops for 40 cycles inside client frame 1");
@@ -1234,6 +1502,79 @@ module dunlin_fec_tb;
     settle();
     expect_status(1'b1, 1'b0, 1'b0, 1'b0);
     expect_modes("SSS", 0);
+
+    run_closing_refill();
+  endtask
+
+  // Offer a client frame three cycles into the closing frame
+  task automatic offer_in_closing(int client, int words, int packet_after, int packet_mode,
+                                  int packet_frame, int more_words);
+    longint closing_at;
+    longint offered_at;
+    longint new_at;
+    int first;
+    int early;
+    int limit;
+    limit = frames_done + 4;
+    while ((drive_queue.size() != 0 || take_cycle.size() < client) && frames_done < limit) step();
+    if (take_cycle.size() < client) begin
+      error($sformatf("client frame %0d was never taken", client - 1));
+      return;
+    end
+    closing_at = take_cycle[client - 1] - 1 + slots_of(current_mode);
+    new_at = closing_at + slots_of(current_mode);
+    offered_at = closing_at + 3;
+    while (cycle < offered_at) step();
+
+    first = stream_data.size();
+    if (packet_after > 0) begin
+      push_words(packet_after, 1'b1);
+      push_packet(packet_mode, packet_frame, 1'b0);
+      push_words(words - packet_after, 1'b0);
+    end else begin
+      push_words(words, 1'b1);
+    end
+    if (more_words > 0) push_words(more_words, 1'b1);
+
+    // Check the words accepted during the closing frame
+    limit = frames_done + 3;
+    while (take_cycle.size() <= client && frames_done < limit) step();
+    if (take_cycle.size() <= client || stream_data.size() < first + 8) begin
+      error($sformatf("client frame %0d was never taken", client));
+      return;
+    end
+    early = 0;
+    for (int i = first; i < stream_data.size(); i++)
+      if (stream_cycle[i] <= take_cycle[client]) early++;
+    $display("%0d: closing frame from cycle %0d, client frame %0d offered in cycle %0d, first word accepted in cycle %0d, %0d words accepted before its take in cycle %0d",
+             cycle, closing_at, client, offered_at, stream_cycle[first], early, take_cycle[client]);
+    if (stream_cycle[first] != offered_at)
+      error($sformatf("client frame %0d: first word offered in cycle %0d but accepted in cycle %0d",
+                      client, offered_at, stream_cycle[first]));
+    if (early != 7 || stream_cycle[first + 6] != offered_at + 6)
+      error($sformatf("client frame %0d: %0d words accepted in the closing frame, the seventh in cycle %0d; expected 7 in cycles %0d to %0d",
+                      client, early, stream_cycle[first + 6], offered_at, offered_at + 6));
+    if (take_cycle[client] != new_at + 1)
+      error($sformatf("client frame %0d taken in cycle %0d, expected at payload slot 0 of the new mode's first frame in cycle %0d",
+                      client, take_cycle[client], new_at + 1));
+  endtask
+
+  task automatic run_closing_refill();
+    banner("client frames offered three cycles into an SC and a CI closing frame");
+    reset_block(INITIAL_RESET, 1'b0);
+    push_words(100, 1'b1);
+    push_packet(MODE_CI, 2, 1'b0);
+    push_words(380, 1'b0);
+    push_words(480, 1'b1);
+    offer_in_closing(2, 264, 50, MODE_OF, 4, 264);
+    offer_in_closing(4, 112, 0, MODE_SC, 0, 112);
+    settle();
+    expect_modes("SSCCOO", 2);
+    if (cut_clients.size() != 0)
+      error($sformatf("client frame %0d has a zero payload word", cut_clients[0]));
+    if (take_cycle.size() == 6 && flag_rise[EV_UNDERFLOW] >= 0 &&
+        flag_rise[EV_UNDERFLOW] < take_cycle[5] + slots_of(MODE_OF))
+      error($sformatf("status_underflow rose in cycle %0d, before the end of traffic", flag_rise[EV_UNDERFLOW]));
   endtask
 
   // Misplaced client_sof
@@ -1262,6 +1603,7 @@ module dunlin_fec_tb;
 
   // Minimum-length resets in mid-traffic and in a closing frame
   task automatic run_reset_mid();
+    int early_words;
     banner("traffic, then a two-cycle reset inside client frame 1");
     reset_block(INITIAL_RESET, 1'b0);
     push_words(480, 1'b1);
@@ -1277,11 +1619,24 @@ module dunlin_fec_tb;
     push_packet(MODE_CI, 2, 1'b0);
     push_words(380, 1'b0);
     push_words(480, 1'b1);
-    push_words(264, 1'b1);
     while (!(frame_open && frame_closing && frame_fill >= 100) && frames_done < 40) step();
     if (!frame_closing) error("no closing frame seen");
     expect_modes("SS", 0);
+
+    // Offer words in the five cycles before reset
+    // Five leave room in the FIFO for the two transfers in reset.
+    push_words(5, 1'b1);
+    run_cycles(5);
+    early_words = 0;
+    foreach (stream_cycle[i])
+      if (stream_cycle[i] >= cycle - 5) early_words++;
+    $display("%0d: %0d of 5 words offered in the cycles before reset were accepted", cycle, early_words);
+    if (early_words != 5)
+      error($sformatf("only %0d of the 5 words offered before reset were accepted", early_words));
+    early_words = poison.size();
     reset_block(2, 1'b1);
+    if (poison.size() - early_words != 7)
+      error($sformatf("%0d words to be discarded by the second reset, expected 7", poison.size() - early_words));
 
     banner("traffic after the second reset stays in SC");
     push_words(480, 1'b1);
@@ -1337,6 +1692,7 @@ module dunlin_fec_tb;
     foreach (pass_history[i]) pass_history[i] = '0;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    if (test_name == "packets") watchdog_cycles = 120000;
     void'($urandom(seed));
     $display("run %s, seed %0d", test_name, seed);
     check_generators();
