@@ -118,8 +118,9 @@ A finding marked open is not fixed in this revision.
      - minor
      - During the closing frame only the FIFO reads stop, and client_ready follows FIFO
        space.
-     - The bench's mode change runs, in which the new frame's words are loaded during
-       the closing frame.
+     - The bench's underflow run: the client drains the FIFO before a mode change and
+       offers the new mode's first client frame three cycles into the closing frame; the
+       words must be accepted at once and the frame carried with no zero payload word.
    * - R2-5
      - client_ready can rise while the partitions are still in reset, so a packet is lost.
      - serious

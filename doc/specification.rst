@@ -381,9 +381,11 @@ mode in ``client_data[1:0]`` and the client frame number N from which it takes e
 ``client_data[31:16]``. The other bits and ``client_sof`` are ignored. A packet never
 enters the FIFO and uses no payload slot.
 
-A packet reaches the mode controller after every word that was ahead of it in the client
-stream has been counted, if it was taken. Let D = (N - next) mod 2^16, where next is the
-number of the next client frame to be taken at that time. The outcome is:
+A packet accepted at the client port in cycle c is judged by the mode controller in cycle
+c + 3, against every client frame whose first word was taken from the FIFO in cycle c + 1
+or earlier. A word that follows the packet in the client stream is taken in cycle c + 3 at
+the earliest, so it is never counted before the packet is judged. Let D = (N - next) mod
+2^16, where next is the number of the next client frame to be taken. The outcome is:
 
 .. list-table:: Packet outcomes
    :header-rows: 1
@@ -408,7 +410,8 @@ may be rejected as too near.
 At each commit point, if a change to mode M for frame N is pending and next = N, the next
 frame is a closing frame in the old mode, and the frame after it is the first frame in
 mode M. Client frame N is then sent in the first frame in mode M (if it has arrived by
-then), and ``status_pending`` falls when that frame begins.
+then), and ``status_pending`` falls when that frame begins. A packet judged in the cycle
+of a commit point counts from the next commit point.
 
 The closing frame is a normal frame of the old mode with all-zero payload. It makes the
 last payload frame of the old mode lie in two codewords. The first frame in the new mode
