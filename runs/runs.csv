@@ -18,3 +18,6 @@ slice_band_50,fec_slice,clock tree,-59.7,-2983.8,9.1,,,2444
 slice_grt,fec_slice,global route (5 iterations),-63.4,,-21.2,11336,,2444
 top_grt_views,dunlin_fec,global route (2 congestion iterations),,,,23495,,
 seq_route,fec_seq,final (sign-off timing layout routing),18.9,0,2.9,0,0,2368
+slice_util40,fec_slice,global route,-71.4,,9.7,0,,
+slice_util46,fec_slice,global route,-27.5,,9.6,0,,
+slice_util52,fec_slice,global route (not converged; stopped),,,,,,
