@@ -32,6 +32,11 @@ output_ns = [0.0, 0.400]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5.0
 
+# The clock port's driver, in both modes
+[[timing.port]]
+name = ["clk"]
+driver = "BUFx4_ASAP7_75t_L"
+
 [[timing.port]]
 name = ["*"]
 modes = ["shift"]
