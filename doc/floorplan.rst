@@ -115,11 +115,13 @@ pins of every bank face the logic column between the stacks.
 
 Each macro's edge lies on a row and its M4 pins on the M4 tracks, which together put the
 macros on a grid of 2.16 um in y. The stacks stand on the core's south edge, so all the
-height that they leave goes to the north band (7.8 um), which holds the registers of the
-row, cross and mem ports and the inputs' hold buffers. Rows are cut 2 um beside every
-macro and 1.08 um above and below it, so the north band has 24 rows. The check registers
-sit at the foot of the column, above their pins. The logic column between the halos is
-about 18.6 um wide.
+height that they leave goes to the north band (7.8 um). Rows are cut 2 um beside every
+macro and over the whole band above the stacks, so the band has rows only above the
+logic column, which is about 18.6 um wide between the halos. The band over the stacks
+then carries only the wires from the north pins to the column, and the registers of the
+row, cross and mem ports, with the inputs' hold buffers, stay at the column's top (runs
+slice_halo_8 and slice_halo_4). The check registers sit at the foot of the column, above
+their pins.
 
 Pins
 ~~~~
@@ -146,7 +148,7 @@ Note that in the mirrored copies S2 and S3 the lanes run from east to west.
 .. figure:: images/fec_slice_4_cts.png
    :height: 600px
 
-   The slice after the clock tree (run slice_band_50).
+   The slice after the clock tree (run slice_halo_8).
 
 Power grid
 ~~~~~~~~~~
@@ -204,12 +206,17 @@ the SDC is then read again so that the port budgets count from the tree's mean a
      - The inputs must hold for 0 ps from the mean arrival, so every picosecond by
        which a port register is clocked after the mean costs a hold buffer.
    * - Hold repair may add buffers up to 40% of the instances.
-     - The inputs alone take about 2,000.
+     - The slice takes about 2,000 (run slice_halo_8), most of them on the inputs.
 
-The slice does not route yet. Its global route overflows over the SRAMs and in the middle
-of the column, and the inputs miss setup by up to 60 ps once their hold buffers are
-legalized (run record *Slice: clock tree and routing*). Its insertion delay for the
-top's tree is therefore not known yet.
+Routing
+~~~~~~~
+
+The slice routes on M2 to M5. The global router derates M2 by 25%, as the platform does,
+and M3 to M5 by 5% only, because the column between the stacks is the only place to
+route (run slice_grt_adjust), and it runs 60 congestion iterations in place of 30.
+The slice does not route yet: 153 overflows are left at the column's top, and setup is
+17 ps short after the tree (run record *Slice: clock tree and routing*). Its insertion
+delay for the top's tree is therefore not known yet.
 
 Sequencer
 ---------

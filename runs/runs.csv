@@ -21,3 +21,7 @@ seq_route,fec_seq,final (sign-off timing layout routing),18.9,0,2.9,0,0,2368
 slice_util40,fec_slice,global route,-71.4,,9.7,0,,
 slice_util46,fec_slice,global route,-27.5,,9.6,0,,
 slice_util52,fec_slice,global route (not converged; stopped),,,,,,
+slice_grt_adjust,fec_slice,global route (5 iterations),,,,3884,,2444
+slice_halo_8,fec_slice,clock tree; global route (30 iterations),-17.2,,8.7,113,,
+slice_halo_4,fec_slice,clock tree; global route (30 iterations),-99.9,,8.0,8401,,
+slice_grt_60,fec_slice,global route (GRT-0116),,,,153,,

@@ -36,6 +36,22 @@ parasitics in slice_grt.
      - global route of slice_band_50, five congestion iterations
      -
      - overflow 11,336
+   * - slice_grt_adjust
+     - layer adjustment 0.05 on M3 to M5 (0.25 on M2)
+     -
+     - overflow 3,884, none in the column
+   * - slice_halo_8
+     - no rows above the SRAMs (``MACRO_ROWS_HALO_Y = 8``)
+     - 1,963
+     - setup -17.2 ps, hold +8.7 ps; overflow 113
+   * - slice_grt_60
+     - slice_halo_8 through the flow's global route, 60 congestion iterations
+     -
+     - GRT-0116, overflow 153
+   * - slice_halo_4
+     - rows in the top 3.8 um of the band above the SRAMs
+     - 2,473
+     - setup -99.9 ps; overflow 8,401
 
 Clock tree
 ----------
@@ -117,11 +133,58 @@ is about 18 um wide and carries 1,070 SRAM pins and 2,400 um2 of cells at about 
 local density. The router spills into the space over the SRAMs, which has no capacity
 across.
 
+Layer adjustments
+-----------------
+
+The platform derates every layer by 25%. M3 to M5 at 5% (slice_grt_adjust) took the
+overflow to 3,884 in 18 s, and a further 0.1 on M2 with 30 iterations left it at 3,936::
+
+    M2              117294         51568           43.96%             4 /  0 / 2424
+    M3              203645        146532           71.95%             0 /  3 / 412
+    M4              150438         31795           21.13%             4 /  0 / 978
+    M5              144108         74555           51.74%             0 /  3 / 70
+    Total           615485        304450           49.47%             8 /  5 / 3884
+
+None of it is left in the column. 3,200 is over the north SRAMs, where the router runs
+nets from the north band's corners down on M5 and then across the SRAM, where there is no
+layer across, and 637 is across the north band itself::
+
+    net31: hold2476/A(37.8,162.1) input32/Y(55.8,176.2)
+    net1811: place1812/Y(54.1,174.0) _16343_/A(26.7,102.2) ...
+
+The slice keeps the 5% adjustment on M3 to M5 (flow/fec_slice/fastroute.tcl).
+
+North band over the SRAMs
+-------------------------
+
+The band above the SRAMs held the input buffers, the input registers and about 2,000
+hold buffers, all of which connect to the column. With no rows above the SRAMs
+(slice_halo_8), the port logic sits above the column, the band over the stacks carries
+only the wires from the pins, and the hold buffers fell by a fifth, since the input
+registers are no longer clocked from the band's long leaves::
+
+    [INFO RSZ-0032] Inserted 1963 hold buffers.
+    worst slack max -17.16
+    worst slack min 8.68
+    M3              204160        145394           71.22%             0 /  2 / 60
+    M5              146382         81059           55.37%             0 /  1 / 49
+    Total           619747        305398           49.28%             2 /  3 / 113
+
+The 113 left are vertical, all at the column's top (160 to 170 um), where the port logic
+meets the column. The flow's own global route with 60 congestion iterations (slice_grt_60)
+ended with 153 and stopped::
+
+    Total           619747        307664           49.64%             2 /  3 / 153
+    [ERROR GRT-0116] Global routing finished with congestion. Keeping rows in the upper half of the band (slice_halo_4) brought the
+spill back (overflow 8,401, setup -99.9 ps).
+
 Not done
 --------
 
-No detailed routing, final database, abstract or sign-off run of the slice. Open
-options, each to be judged at global route: layer adjustments below 0.25 on M3 to M5,
-fewer hold buffers on the inputs (a tree that clocks the port registers ahead of the
-mean), and a wider column, which needs a lower utilization or a routing layer above M5
-than the specification allows.
+No detailed routing, final database, abstract or sign-off run of the slice, since its
+global route still overflows (153, at the column's top) and setup is 17 ps short after
+the tree. The next steps, each to be judged at global route: fewer hold buffers on the
+inputs (a first try that gave the input registers leaves of their own, aimed 25 ps ahead
+of the mean, missed its aim at 176 ps for 132 ps and was dropped), a layer adjustment
+below 5% on M3 and M5 at the column's top only, and spreading the port logic further
+down the column.

@@ -13,12 +13,18 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
 export LEVEL_ASPECT = 3.17
 export LEVEL_UTILIZATION = 0.50
 
-# Rows up to 1.08 um (four rows) from the SRAMs' ends, in place of 2 um, for
-# the north band's registers
-export MACRO_ROWS_HALO_Y = 1.08
+# No rows above the SRAMs: the north band over the stacks stays free for the
+# wires from the pins to the column, and the port logic stays above the column.
+# With rows there, the band's cells spilled their wires across the SRAMs
+# (overflow 3,884 and 8,401 against 113, runs slice_grt_adjust, slice_halo_4 and
+# slice_halo_8).
+export MACRO_ROWS_HALO_Y = 8
 
 # Routing M2 to M5, supply pins on M5
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M5
+# Sixty congestion iterations in place of 30, for the column's top
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 60 -congestion_report_iter_step 10 -verbose
+export FASTROUTE_TCL := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))/fastroute.tcl
 
 include $(dir $(lastword $(MAKEFILE_LIST)))../common/config.mk
