@@ -356,8 +356,16 @@ the other in one cycle. Of the 941 ps period, 28 ps are setup uncertainty. Each
 partition is given 213 ps from its clock to an output pin and from an input pin to its
 register's setup, so that the top has 487 ps for the wire between them (up to about
 350 um of buffered M6 or M7). The partitions' SDC therefore sets an input delay and an
-output delay of 700 ps on every port but ``clk`` and ``scan_en``, with a minimum of 0 ps.
-The shift mode keeps the same port delays, which the 10 ns ``scan_clk`` meets easily.
+output delay of 700 ps on every port but ``clk`` and ``scan_en``.
+
+For hold, every partition output comes straight from a scan flip-flop, whose clock to
+output at the fast corner is at least 28 ps after the 5% early derate. Each partition
+therefore guarantees that an output holds its value for 20 ps after the mean clock
+arrival (an output minimum delay of -20 ps), and each input counts on that 20 ps (an
+input minimum delay of 20 ps). Without this, every one of the about 280 inputs of a slice
+needs some 30 ps of hold buffers in the slice's narrow north band. The flat timing of the
+routed hierarchy checks the two sides together. The shift mode keeps the same port
+delays, which the 10 ns ``scan_clk`` meets easily.
 
 Requests that meet on one resource
 ----------------------------------

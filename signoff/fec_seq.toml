@@ -11,8 +11,8 @@ gds = "build/fec_seq/results/asap7/fec_seq/base/6_final.gds"
 [[timing.port]]
 name = ["*"]
 modes = ["func", "shift"]
-input_ns = [0.0, 0.700]
-output_ns = [0.0, 0.700]
+input_ns = [0.020, 0.700]
+output_ns = [-0.020, 0.700]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5.0
 

@@ -15,8 +15,8 @@ model = ["tb/fakeram_256x128.sv"]
 [[timing.port]]
 name = ["*"]
 modes = ["func", "shift"]
-input_ns = [0.0, 0.700]
-output_ns = [0.0, 0.700]
+input_ns = [0.020, 0.700]
+output_ns = [-0.020, 0.700]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5.0
 
