@@ -179,6 +179,28 @@ Runs
      - random one-cycle gaps in ``client_valid`` (3% to 8% from ``+seed``) and now and
        then a pause of 8 to 40 cycles, SC then OF, with no vectors
 
+Four-state reset check
+----------------------
+
+Verilator has two states, so the bench cannot show an unknown output. The script
+``scripts/xcheck_reset.sh`` covers that (design review DR-5). Yosys reads the RTL and
+flattens it to generic cells, and Icarus Verilog simulates it from an all-unknown start,
+with ``rst_n`` low for the minimum two cycles and no traffic. Four cycles after the
+release, every control output (``client_ready``, ``coded_valid``, ``coded_sof``,
+``coded_mode`` and every ``status_*`` bit) and ``coded_data`` must be known in each of
+the next 1,200 cycles, and ``coded_valid`` must rise. The script prints ``XCHECK PASS`` or
+``XCHECK FAIL``:
+
+.. code-block:: sh
+
+   scripts/xcheck_reset.sh
+
+The clock gate cell is simulated by the model in ``tests/models``, which opens its latch
+while the clock is low, as the cell does. The sign-off configuration plants the fault
+``tests/faults/xcheck_lost_reset.patch``, which drops the reset of one sticky status
+bit, and the check must then fail. It runs on the RTL only; the netlists are held to
+random starts by the sign-off tool's gate-level runs, in two states.
+
 Not covered
 -----------
 
