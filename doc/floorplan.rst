@@ -287,6 +287,13 @@ reads each partition's outline from its abstract and lays the five partitions ou
 one row, west to east S0, S1, SEQ, S2, S3, between the bands that hold the top's own
 logic.
 
+A partition that has no abstract yet, as in a clean checkout, is read from a port-only
+stub. ``flow/dunlin_fec/partition_stub.py`` writes its LEF and Liberty under
+``build/dunlin_fec/stubs`` from the partition's own RTL, so that ``make synth-dunlin_fec``
+and the early sign-off checks run without the partitions' flows. The stub's pins have no
+shapes, and the floorplan stops on it (FLW-0930). Once the abstract is there, the flow
+reads it instead.
+
 .. list-table::
    :header-rows: 1
 
@@ -298,7 +305,7 @@ logic.
      - the status and scan pins' wiring
    * - ``CHANNEL_WIDTH``
      - 10
-     - the partition halos (2 each) and repeaters
+     - the partition halos (2 each) and the wires between partitions
    * - ``SOUTH_BAND``
      - 25
      - the pass_in registers and the check chunks' path east
@@ -307,7 +314,7 @@ logic.
      - client input registers, FIFO, reset, row and slot registers, pass_out registers
    * - ``EAST_COLUMN``
      - 25
-     - output merge, parity insertion and the coded registers
+     - payload delay line, output merge, parity insertion and the coded registers
    * - ``PARTITION_HALO``
      - 2
      - keep-out around every partition (rows are cut there)
@@ -320,9 +327,11 @@ tracks. Snapping widens each 10 um channel to between 10.4 and 10.8 um, inside t
     width = 5.184 + 4 x 57.564 + 58.698 + 4 channels + 25, rounded up to 1.728 um
     height = 25.92 + 177.66 + 20, rounded up to 2.16 um
 
-which gives 359.424 x 224.640 um in run top_place_views, with the slice's placed
-outline (57.564 x 177.660 um) and the sequencer's (58.698 x 77.490 um). The core is inset
-by 1.08 um on every side, so that no grid strap reaches a pin.
+which gave 359.424 x 224.640 um in run top_place_views, with the slice's placed
+outline (57.564 x 177.660 um). With the slice's present outline (57.996 x 179.280 um) and
+the routed sequencer's abstract (58.698 x 77.490 um) it is 361.152 x 226.800 um (1.59:1,
+runs top_grt_seq and later). The core is inset by 1.08 um on every side, so that no
+grid strap reaches a pin.
 
 .. list-table::
    :header-rows: 1
@@ -341,7 +350,7 @@ by 1.08 um on every side, so that no grid strap reaches a pin.
      - R0
    * - SEQ
      - u_seq
-     - 139.968, 125.280
+     - 139.968, 127.440
      - R0
    * - S2
      - u_slice2
@@ -352,10 +361,13 @@ by 1.08 um on every side, so that no grid strap reaches a pin.
      - 276.492, 25.920
      - MY
 
-SEQ's top edge lines up with the slices' north edges, so that the crossbar runs east-west
-on M6 just below the north band. S2 and S3 are mirrored. The rows in the central column
-below SEQ are cut away, so that the top's logic stays in the bands, the east column and
-the channels (runs top_place_slice and top_place_column).
+SEQ's top edge lines up with the slices' north edges, and S2 and S3 are mirrored. The
+rows in the four channels and in the central column below SEQ are cut away, so that the
+top's logic stays in the bands and the east column (runs top_place_column and
+top_grt_channels). Logic in a channel sends its nets east-west over a partition, where
+the top has no free horizontal layer but M6, or over SEQ, where it has none. The channels
+therefore hold wires only. Global placement still leaves some cells there, which the
+legalizer carries to the nearest rows, up to 91 um away.
 
 Regions
 ~~~~~~~
@@ -381,12 +393,18 @@ regions (run top_dpo).
      - the second pass-through stage (520)
      - 7.56 um strip along the north edge, under the pass_out pins
    * - coded_out
-     - the coded output registers (516)
+     - the coded output registers (516) and the payload delay line (2,048)
      - 15.12 um strip along the east edge, from the south edge to the north band
 
-The registers are found by tracing each port through buffers and inverters to the first
-flip-flop, so the scripts need no instance names. The client input registers need no
-region, since their pins hold them in the north band.
+The port registers are found by tracing each port through buffers and inverters to the
+first flip-flop, and the payload delay line by its register name, so the scripts need no
+instance lists. The client input registers need no region, since their pins hold them in
+the north band. Left free, the payload delay line was placed in the south band below
+SEQ, and its 512 inputs from the row registers crossed SEQ on M7 (run top_grt_channels).
+
+With the payload delay line in a region, the placer's timing-driven mode made its first
+repair on the unspread placement and had not ended after seven minutes, so the top is
+placed by wire length alone (``GPL_TIMING_DRIVEN = 0``).
 
 Pins
 ~~~~
@@ -433,11 +451,108 @@ pins to the east edge keeps them close.
 Routing
 ~~~~~~~
 
-Over a slice the top has M6 and M7, and over SEQ only M7, so the crossbar's 512 nets on
-each side of SEQ cross the slices east-west on M6. In the first global route this gave
-23,495 overflows, almost all over SEQ and the slices and mostly on crossbar nets (run
-top_grt_views). The crossbar's room is therefore still open: see the options in that
-run's record.
+The top routes on M2 to M7. Over a slice it has M6 and M7 (the slice uses M1 to M5), and
+over SEQ only M7, so M6 is the only east-west layer over the partitions. The crossbar
+(``mem_word`` and ``cross_chunk``, 512 nets on each side of SEQ) runs from the slices'
+north-edge pins to SEQ's west and east edges. Every one of the 512 nets of a side crosses
+S1 (or S2) on M6, since S1's own 256 start over S1 and S0's 256 cross all of it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - M6 pitch
+     - 0.064 um, 15.6 tracks a um
+   * - Top's M6 straps (two of 0.288 um, 0.096 um apart, 4.32 um pitch)
+     - 12 of 67.5 tracks with their spacing, 18%
+   * - Free M6 tracks a um of slice height
+     - 12.8 with the straps, 15.6 without
+   * - Slice height for 512 nets
+     - 40.0 um with the straps, 32.8 um without
+   * - The same, with the global router's 25% reserve
+     - 53.3 um with the straps, 43.7 um without
+   * - SEQ's crossbar pins, top half of its edge (38.8 to 76.5 um)
+     - 37.7 um, so 483 tracks with the straps and 589 without
+   * - SEQ's whole edge (1.0 to 76.5 um)
+     - 75.5 um, so 1,178 tracks without the straps, 43% of them used
+
+The crossbar therefore cannot run just below the north band as planned: the top half of
+SEQ's edge holds 483 free tracks for 512 nets even with no reserve for the router. In the
+first global route with the routed sequencer (run top_grt_seq) the overflow was highest
+over the east part of S1 and the west part of S2, where the nets converge on SEQ's pins.
+
+These changes followed, each judged at global route with two congestion rounds (run
+record *Top level: crossbar routing*):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Reason
+     - Overflow after (before)
+   * - No top M6 straps over the slices level with SEQ. Each slice gets M6 straps of
+       its own from its south edge to below SEQ (pdn.tcl).
+     - 18% more M6 tracks where the crossbar runs
+     - 17,808 (20,022), run top_grt_straps
+   * - No rows in the channels (floorplan.tcl)
+     - The top's logic there crossed S3 and SEQ east-west
+     - 16,397 against 21,204 with the rows kept (run top_grt_keep_channels, with
+       every other change)
+   * - The payload delay line in the coded_out region
+     - Placed in the south band below SEQ, its inputs crossed SEQ on M7
+     - 22,392 (23,626), run top_grt_payload
+   * - Global-route reserve 10% on M6 and M7, 25% on M2 to M5 (fastroute.tcl)
+     - Over the partitions M6 and M7 carry only long wires, with no pin access
+     - 17,231 (22,392), run top_grt_layers
+   * - SEQ's crossbar pins over its whole west and east edges (proposal, tested on a
+       scratch view)
+     - Spreads the crossbar over 75 um of height
+     - 16,397 (17,231), run top_grt_seq_pins
+
+Two congestion rounds leave the router far from its best, so the counts compare runs and
+do not predict detailed routing. What overflows in run top_grt_seq_pins is the north band
+(the payload's 512 nets on their way east, beside the FIFO and the row registers), the
+north-east corner of S1 where the north band meets SEQ's west edge, the pass-through's
+repeaters, which the cut channels push to the 5 um west margin and whose wires then cross
+S0, and the coded registers' south end.
+
+.. figure:: images/dunlin_fec_grt_overflow.png
+   :width: 700px
+
+   Global-route overflow of run top_grt_seq_pins: red east-west, blue north-south.
+
+Proposed sequencer pins
+^^^^^^^^^^^^^^^^^^^^^^^
+
+The sequencer's pins belong to its own floorplan. The top needs them changed as follows,
+and run top_grt_seq_pins tested it with a copy of the routed abstract whose pins were
+moved so:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports, from north to south
+     - Layer
+     - Span
+   * - West
+     - ``mem_word[0:127]``, ``cross_chunk[0:127]``, ``mem_word[128:255]``,
+       ``cross_chunk[128:255]``
+     - M4
+     - 1.0 um to 1.0 um below the top, evenly on M4 tracks (about 0.147 um apart)
+   * - East
+     - ``mem_word[384:511]``, ``cross_chunk[384:511]``, ``mem_word[256:383]``,
+       ``cross_chunk[256:383]``
+     - M4
+     - the same
+
+This is the present order and layer over the whole edge instead of its top half. In the
+sequencer's floorplan script that is ``place_edge_pins west M4 $west 1.0
+[expr {$height - 1.0}]``, and the same for the east edge. The interface notes, which place
+these pins in the sequencer's top rows, would change with it. Alternating M4 and M6 pins
+were prepared as well (the top's M6 wires would then enter without a via stack in the
+channel) but not routed, so M4 alone is proposed.
 
 Power grid
 ~~~~~~~~~~
@@ -460,7 +575,11 @@ The top routes on M2 to M7, and its supply pins are its M7 straps.
      - 0.12
      - 2.16
    * - M6
-     - straps, also over the slices
+     - straps over the bands, the east column and the channels
+     - 0.288
+     - 4.32
+   * - M6
+     - straps over each slice, from its south edge to below SEQ (22 pairs)
      - 0.288
      - 4.32
    * - M7
@@ -468,17 +587,22 @@ The top routes on M2 to M7, and its supply pins are its M7 straps.
      - 0.544
      - 8.64
 
-The M6 straps join the slices' M5 supply pins, and the M7 straps the sequencer's M6 supply
-pins, through macro grids with the partitions' 2 um halo. The V6 cuts are spaced at
-0.078 um, since pdngen's default array puts them 34 nm apart. The IR drop is not analysed
-yet.
+Each slice has a macro grid of its own, with the partitions' 2 um halo, which keeps the
+top's M6 straps off it (``-obstructions M6``) and lays its own M6 straps over the slice's
+south part only. They join the slice's M5 supply pins below and the top's M7 straps
+above, so the slice's north part, where the crossbar runs, has no M6 strap. The
+sequencer's M6 supply pins meet the M7 straps through a macro grid too. The V6 cuts are
+spaced at 0.078 um, since pdngen's default array puts them 34 nm apart. The IR drop is not
+analysed yet. Note that each slice is now fed at its south part only, so the current
+for its north band runs up its own M5 straps.
 
 Scan
 ~~~~
 
 The top's own flops become scan flops as in the partitions. After global placement they
 are ordered in a snake of 5.4 um stripes from the north edge down and cut into eight
-equal chains, of 1,050 or 1,051 flops in run top_place_column. Chain c runs from
+equal chains, of 1,114 or 1,115 flops in run top_grt_seq_pins (1,050 or 1,051 in run
+top_place_column, before the client FIFO grew to seven entries). Chain c runs from
 ``scan_in[c]`` through its share, then into ``u_slice0/scan_in[c]``, and on through S1, SEQ,
 S2 and S3, as the RTL joins them, to ``scan_out[c]``.
 
@@ -486,9 +610,47 @@ Clocks
 ~~~~~~
 
 ``clk`` enters at the centre of the north edge, above SEQ. Each partition's clock pin is on
-its north edge. The plan is that the top's tree reaches each partition's clock pin earlier
-by that partition's insertion delay, read from its routed abstract. The top has not been
-taken past detailed placement, so the tree is not built yet.
+its north edge. The top's tree must reach each partition's clock pin earlier than the
+mean arrival at the top's own registers by the partition's insertion delay, which is the
+mean clock arrival at its registers, as its routed abstract gives it
+(``max_clock_tree_path`` of its ``clk`` pin).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Partition
+     - SS (ps)
+     - TT (ps)
+     - FF (ps)
+     - Source
+   * - SEQ
+     - 201.1
+     - 147.8
+     - 117.2
+     - routed abstract (run seq_route)
+   * - slice
+     -
+     -
+     -
+     - not routed yet
+
+The plan for the top's tree is:
+
+1. Take the partitions' clock pins off the clock net before the tree is built, as the
+   partitions do with their SRAMs, and build the tree for the top's own registers.
+2. Read the mean arrival at the top's registers at the slow corner (call it A).
+3. Drive each partition's ``clk`` from a buffer of its own next to its pin, fed from the
+   tree net whose arrival is closest to A minus the partition's insertion delay, and
+   less the buffer and its wire.
+4. Check at every corner that the arrival at the pin plus the insertion delay is within
+   30 ps of A, which is signoff's bound for the registers on port paths.
+
+The sequencer needs its pin about 200 ps before A at the slow corner. If A is shorter
+than that, the top's registers must be clocked later (a deeper tree) rather than the
+partitions earlier. The common tree hooks hang every macro's clock pin at a fixed depth
+(``MACRO_CLOCK_LEVELS``), which is right for the slice's SRAMs but not for a partition,
+so the top will need hooks of its own. They are not written yet, since the slice is not
+routed and the top has not been taken past placement.
 
 Checks
 ~~~~~~

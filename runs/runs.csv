@@ -25,3 +25,10 @@ slice_grt_adjust,fec_slice,global route (5 iterations),,,,3884,,2444
 slice_halo_8,fec_slice,clock tree; global route (30 iterations),-17.2,,8.7,113,,
 slice_halo_4,fec_slice,clock tree; global route (30 iterations),-99.9,,8.0,8401,,
 slice_grt_60,fec_slice,global route (GRT-0116),,,,153,,
+top_grt_seq,dunlin_fec,global route (2 congestion iterations),,,,20022,,
+top_grt_straps,dunlin_fec,global route (2 congestion iterations),,,,17808,,
+top_grt_channels,dunlin_fec,global route (2 congestion iterations),,,,23626,,
+top_grt_payload,dunlin_fec,global route (2 congestion iterations),,,,22392,,
+top_grt_layers,dunlin_fec,global route (2 congestion iterations),,,,17231,,
+top_grt_seq_pins,dunlin_fec,global route (2 congestion iterations),-212.4,-1871.6,-9.1,16397,,5314
+top_grt_keep_channels,dunlin_fec,global route (2 congestion iterations),,,,21204,,

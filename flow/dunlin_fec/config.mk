@@ -62,11 +62,23 @@ export MAX_ROUTING_LAYER = M7
 export PLACE_DENSITY = 0.45
 export POST_GLOBAL_PLACE_TCL = $(LEVEL_DIR)/scan_stitch.tcl
 
+# With the payload delay line in the coded_out region, the placer's first
+# timing-driven repair came at its first iteration, on the unspread placement,
+# and had not ended after seven minutes. The top's paths are register to
+# register across the bands, so placement runs by wire length alone.
+export GPL_TIMING_DRIVEN = 0
+
 # improve_placement ignores regions and carried pass-through registers out of
 # theirs (DPL-0008), so detailed placement stops after legalization.
 export ENABLE_DPO = 0
 
-# Global placement leaves about 150 cells in the rowless column below SEQ, up
-# to 29 um from the nearest row, beyond the legalizer's default reach of 500
-# sites (DPL-0036).
+# Global placement leaves cells in the rowless channels and column below SEQ,
+# up to 91 um from the nearest row, beyond the legalizer's default reach of
+# 500 sites (DPL-0036). The reach is given in um.
 export DETAIL_PLACEMENT_ARGS = -max_displacement {1200 100}
+
+# Global routing
+# Ten congestion rounds at most: with the default 50, the first route was still
+# congested at round 34 after 36 minutes (run top_grt_views).
+export FASTROUTE_TCL = $(LEVEL_DIR)/fastroute.tcl
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -verbose

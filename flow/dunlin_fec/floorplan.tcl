@@ -38,38 +38,52 @@ dict for {name inst} $partitions {
     utl::info FLW 921 "$name [$inst getName] [$inst getOrient] at [dict get $extent $name]"
 }
 
-# Keep the top's logic out of the central column below SEQ
+# Keep the top's logic out of the channels and the central column below SEQ
 # The rows there are cut away. A placement blockage, hard or soft, would do the
 # same, but the placer counts it into every region's fixed area, so that the
 # regions' target density turns negative (GPL-0302) or placement diverges
-# (GPL-0305).
-lassign [dict get $extent SEQ] seq_x0 seq_y0 seq_x1
-set column_x0 [expr {round($seq_x0 * [$block getDbUnitsPerMicron])}]
-set column_x1 [expr {round($seq_x1 * [$block getDbUnitsPerMicron])}]
-set column_y0 [expr {round([lindex [dict get $extent S0] 1] * [$block getDbUnitsPerMicron])}]
-set column_y1 [expr {round($seq_y0 * [$block getDbUnitsPerMicron])}]
-set cut 0
-foreach row [$block getRows] {
-    set box [$row getBBox]
-    if {[$box yMax] > $column_y1 || [$box yMin] < $column_y0} continue
-    set site [$row getSite]
-    set step [$site getWidth]
-    lassign [$row getOrigin] origin_x origin_y
-    set name [$row getName]
-    set orient [$row getOrient]
-    set west_sites [expr {($column_x0 - $origin_x) / $step}]
-    set east_x [expr {$origin_x + (($column_x1 - $origin_x + $step - 1) / $step) * $step}]
-    set east_sites [expr {([$box xMax] - $east_x) / $step}]
-    odb::dbRow_destroy $row
-    if {$west_sites > 0} {
-        odb::dbRow_create $block ${name}_west $site $origin_x $origin_y $orient HORIZONTAL $west_sites $step
+# (GPL-0305). Logic in a channel sends its nets east-west over the partitions,
+# where the top has no free horizontal layer but M6 (run top_grt_channels).
+proc cut_rows {x0 y0 x1 y1} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set cut_x0 [expr {round($x0 * $dbu)}]
+    set cut_y0 [expr {round($y0 * $dbu)}]
+    set cut_x1 [expr {round($x1 * $dbu)}]
+    set cut_y1 [expr {round($y1 * $dbu)}]
+    set cut 0
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {[$box yMin] < $cut_y0 || [$box yMax] > $cut_y1 || [$box xMax] <= $cut_x0 || [$box xMin] >= $cut_x1} continue
+        set site [$row getSite]
+        set step [$site getWidth]
+        lassign [$row getOrigin] origin_x origin_y
+        set name [$row getName]
+        set orient [$row getOrient]
+        set west_sites [expr {max(0, ($cut_x0 - $origin_x) / $step)}]
+        set east_x [expr {$origin_x + (($cut_x1 - $origin_x + $step - 1) / $step) * $step}]
+        set east_sites [expr {([$box xMax] - $east_x) / $step}]
+        odb::dbRow_destroy $row
+        if {$west_sites > 0} {
+            odb::dbRow_create $block ${name}_west $site $origin_x $origin_y $orient HORIZONTAL $west_sites $step
+        }
+        if {$east_sites > 0} {
+            odb::dbRow_create $block ${name}_east $site $east_x $origin_y $orient HORIZONTAL $east_sites $step
+        }
+        incr cut
     }
-    if {$east_sites > 0} {
-        odb::dbRow_create $block ${name}_east $site $east_x $origin_y $orient HORIZONTAL $east_sites $step
-    }
-    incr cut
+    return $cut
 }
-utl::info FLW 929 "Cut $cut rows below SEQ"
+
+set order {S0 S1 SEQ S2 S3}
+lassign [dict get $extent S0] - slice_y0 - slice_y1
+set cut 0
+foreach west [lrange $order 0 end-1] east [lrange $order 1 end] {
+    incr cut [cut_rows [lindex [dict get $extent $west] 2] $slice_y0 [lindex [dict get $extent $east] 0] $slice_y1]
+}
+lassign [dict get $extent SEQ] seq_x0 seq_y0 seq_x1
+incr cut [cut_rows $seq_x0 $slice_y0 $seq_x1 $seq_y0]
+utl::info FLW 929 "Cut $cut rows in the channels and below SEQ"
 
 # Pins
 # North and south pins are on vertical layers, west pins on M4. The

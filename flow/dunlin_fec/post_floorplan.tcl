@@ -99,6 +99,15 @@ fence pass_out $pass_x0 [expr {[$core yMax] - $depth}] $pass_x1 [$core yMax] [po
 
 # Hold the coded output registers along the east edge of the east column, so
 # that they stay close whether the pins are on the south or the east edge
+# The payload delay line goes with them. Left free, the placer put it in the
+# south band below SEQ, and its 512 inputs from the north band then crossed
+# SEQ, where the top has only M7 (run top_grt_channels).
+set payload {}
+foreach inst [$block getInsts] {
+    if {[string match {u_output.payload_delay*} [$inst getName]] && [[$inst getMaster] isSequential]} {
+        lappend payload $inst
+    }
+}
 set north_band [expr {round(($::env(NORTH_BAND)) * [$block getDbUnitsPerMicron])}]
 fence coded_out [expr {[$core xMax] - 2 * $depth}] [$core yMin] [$core xMax] \
-    [expr {[$core yMax] - $north_band}] [port_registers coded_*]
+    [expr {[$core yMax] - $north_band}] [concat [port_registers coded_*] $payload]
