@@ -24,6 +24,8 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival scan_clk]
 set budget_in [get_ports {rst_n scan_in[*] cfg_* mem_word[*]}]
 set_input_delay {*}$outside -max 700 $budget_in
-set_input_delay {*}$outside -min 0 $budget_in
 set_output_delay {*}$outside -max 700 [all_outputs]
-set_output_delay {*}$outside -min 0 [all_outputs]
+
+# Hold contract between partitions: each output holds 20 ps past the mean clock arrival
+set_input_delay {*}$outside -min 20 $budget_in
+set_output_delay {*}$outside -min -20 [all_outputs]

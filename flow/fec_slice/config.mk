@@ -8,10 +8,12 @@ export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
 
 # Tall core of the plan (about 60 x 190 um), with both SRAM stacks along its sides
-# Sized at 50%, the low end of the specification's 52% +-2 points: at 52% the
-# north band could not hold the input registers' hold buffers (DPL-0036).
+# Sized at 46%, the highest starting utilization that routed: 40% and 46% route
+# with no overflow, 52% does not converge (runs slice_util40, slice_util46 and
+# slice_util52). The miss against the specification's 52% is listed in
+# signoff/pending (fec_slice-starting-utilization).
 export LEVEL_ASPECT = 3.17
-export LEVEL_UTILIZATION = 0.50
+export LEVEL_UTILIZATION = 0.46
 
 # No rows above the SRAMs: the north band over the stacks stays free for the
 # wires from the pins to the column, and the port logic stays above the column.
