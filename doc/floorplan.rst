@@ -511,7 +511,8 @@ record *Top level: crossbar routing*):
      - 16,397 (17,231), run top_grt_seq_pins
 
 Two congestion rounds leave the router far from its best, so the counts compare runs and
-do not predict detailed routing. What overflows in run top_grt_seq_pins is the north band
+do not predict detailed routing. With the flow's ten rounds the same placement still
+overflows 14,713 times (run top_grt_seq_pins_10), so the top does not route yet. What overflows in run top_grt_seq_pins is the north band
 (the payload's 512 nets on their way east, beside the FIFO and the row registers), the
 north-east corner of S1 where the north band meets SEQ's west edge, the pass-through's
 repeaters, which the cut channels push to the 5 um west margin and whose wires then cross

@@ -32,3 +32,4 @@ top_grt_payload,dunlin_fec,global route (2 congestion iterations),,,,22392,,
 top_grt_layers,dunlin_fec,global route (2 congestion iterations),,,,17231,,
 top_grt_seq_pins,dunlin_fec,global route (2 congestion iterations),-212.4,-1871.6,-9.1,16397,,5314
 top_grt_keep_channels,dunlin_fec,global route (2 congestion iterations),,,,21204,,
+top_grt_seq_pins_10,dunlin_fec,global route (10 congestion iterations),-212.4,-1871.6,-9.1,14713,,5314

@@ -72,8 +72,15 @@ Fix
      - SEQ 4,641 east-west
 
 The flow now has the first five changes. The sequencer's pins are a proposal to its own
-floorplan. Run top_grt_seq_pins, with ten congestion rounds instead of two, is in the run
-table. Its placement, before any timing repair, misses setup by 212 ps at the slow corner::
+floorplan. With ten congestion rounds, as the flow now sets, the same placement
+(top_grt_seq_pins_10) still overflows, on M4 above all, in four and a half minutes::
+
+    M4              972459        286060           29.42%             8 /  0 / 6424
+    M6             1099400        248429           22.60%             6 /  0 / 3693
+    Total          6831404       1508842           22.09%            21 / 16 / 14713
+
+Its 2-D overflow is 842 gcell edges: north band 297, south band 246 (the coded registers'
+south end), S0 158 (the pass-through's repeaters), S1 101 and S3 33. Its placement, before any timing repair, misses setup by 212 ps at the slow corner::
 
     Startpoint: u_fifo.read_index[1]$_SDFFE_PN0P_
     Endpoint: u_row.row_data[21]$_SDFF_PN0_
