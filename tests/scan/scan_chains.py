@@ -615,7 +615,8 @@ def main():
             return 2
         if bad:
             enable_ok = False
-            print(f"scan: FAIL {name}: {len(bad)} scan enables not fed from scan_en through buffers: {', '.join(bad[:5])}")
+            print(f"scan: FAIL {name}: {len(bad)} of {good + len(bad)} scan enables not fed from scan_en "
+                  f"through buffers: {', '.join(bad[:5])}")
         else:
             print(f"scan: {name}: scan_en reaches all {good} scan enables through buffers only")
 
