@@ -326,9 +326,20 @@ module fec_slice
     mem_word <= capture_q;
   end
 
+  // Arm the checks once reset has acted, since a random power-up state can break them before
+  logic checks_armed;
+
+  initial checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (!reset_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // Check the bank rules
   always @(posedge clk) begin
-    if (reset_n) begin
+    if (checks_armed && reset_n) begin
       for (int bank = 0; bank < BANKS; bank++) begin
         assert (!(read_hit[bank] && payload_hit[bank]))
           else $error("read and payload write on bank %0d in one cycle", bank);

@@ -148,9 +148,20 @@ module fec_subencoder
     state_older <= state_recent;
   end
 
+  // Arm the checks once reset has acted, since a random power-up state can break them before
+  logic checks_armed;
+
+  initial checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (!reset_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // Check that the parities alternate
   always @(posedge clk) begin
-    if (reset_n && valid_q && valid) begin
+    if (checks_armed && reset_n && valid_q && valid) begin
       assert (parity != parity_q) else $error("two slots of one parity in a row");
     end
   end

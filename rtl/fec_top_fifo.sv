@@ -73,9 +73,20 @@ module fec_top_fifo
     end
   end
 
+  // Arm the checks once reset has acted, since a random power-up state can break them before
+  logic checks_armed;
+
+  initial checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (!reset_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // Check that a push always finds room
-  always_ff @(posedge clk) begin
-    if (reset_n && push) begin
+  always @(posedge clk) begin
+    if (checks_armed && reset_n && push) begin
       assert (count != 3'(DEPTH)) else $error("fec_top_fifo: push into a full FIFO");
     end
   end
