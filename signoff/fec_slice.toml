@@ -33,3 +33,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops and chains are inserted after global placement; the RTL ties scan_out low"
+
+# The SRAM model's write-before-read check, seen to fail on a planted fault
+[[fault]]
+patch = "tests/faults/sram_wrong_address.patch"
+fails = "bench"
