@@ -62,6 +62,17 @@ for {set c 0} {$c < $chains} {incr c} {
   set old [$scan_out getNet]
   if {$old ne "NULL"} {
     $scan_out disconnect
+
+    # Remove the tie with its net, which keeps the port's name and would drive it again in the netlist
+    foreach iterm [$old getITerms] {
+      set tie [$iterm getInst]
+      if {[string match TIE* [[$tie getMaster] getName]]} {
+        odb::dbInst_destroy $tie
+      }
+    }
+    if {![llength [$old getITerms]] && ![llength [$old getBTerms]]} {
+      odb::dbNet_destroy $old
+    }
   }
   $scan_out connect $net
 
@@ -73,3 +84,6 @@ for {set c 0} {$c < $chains} {incr c} {
 
 # Remove the ties and port buffers that drove the scan outputs
 eliminate_dead_logic
+
+# Tie the supplies of the cells that placement and stitching added
+global_connect
