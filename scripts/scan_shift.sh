@@ -4,7 +4,7 @@ set -euo pipefail
 cd "$(dirname "$0")/.."
 
 level=${1:-}
-own_netlist=${2:-}
+given=("${@:2}")
 fail() {
   echo "scan: ERROR $*"
   echo "SCAN SHIFT FAIL $level"
@@ -14,7 +14,7 @@ trap 'fail "command failed at line $LINENO"' ERR
 
 case "$level" in
   fec_seq | fec_slice | dunlin_fec) ;;
-  *) fail "usage: scripts/scan_shift.sh fec_seq|fec_slice|dunlin_fec [NETLIST]" ;;
+  *) fail "usage: scripts/scan_shift.sh fec_seq|fec_slice|dunlin_fec [NETLIST...]" ;;
 esac
 for tool in yosys iverilog vvp python3 timeout; do
   command -v "$tool" > /dev/null || fail "$tool not found"
@@ -29,16 +29,21 @@ final() {
 
 # Pick the netlists: the level's own, then those of its partitions
 netlists=()
-if [ -n "$own_netlist" ]; then
-  [ -f "$own_netlist" ] || fail "$own_netlist does not exist"
-  echo "scan: checking $own_netlist in place of the final netlist"
-  netlists+=("$own_netlist")
+if [ ${#given[@]} -gt 0 ]; then
+  # Netlists named on the command line replace all of them, the level's own first.
+  for netlist in "${given[@]}"; do
+    [ -f "$netlist" ] || fail "$netlist does not exist"
+    echo "scan: checking $netlist in place of the final netlists"
+  done
+  netlists=("${given[@]}")
 elif [ -f "$(final "$level")" ]; then
   netlists+=("$(final "$level")")
 elif [ "$level" = dunlin_fec ]; then
   # The top is checked on its placed netlist until it is routed.
-  placed=build/dunlin_fec/results/asap7/dunlin_fec/base/3_place.odb
-  [ -f "$placed" ] || fail "neither $(final dunlin_fec) nor $placed exists"
+  base=build/dunlin_fec/results/asap7/dunlin_fec/base
+  placed=$base/3_place.odb
+  [ -f "$placed" ] || placed=$base/3_3_place_gp.odb
+  [ -f "$placed" ] || fail "none of $(final dunlin_fec), $base/3_place.odb and $placed exists"
   command -v openroad > /dev/null || fail "openroad not found"
   echo "scan: dunlin_fec is not routed, writing the netlist of $placed"
   echo "read_db $placed; write_verilog $out/dunlin_fec_place.v" > "$out/write_netlist.tcl"
@@ -48,7 +53,7 @@ elif [ "$level" = dunlin_fec ]; then
 else
   fail "$(final "$level") does not exist"
 fi
-if [ "$level" = dunlin_fec ]; then
+if [ "$level" = dunlin_fec ] && [ ${#given[@]} -eq 0 ]; then
   for partition in fec_slice fec_seq; do
     [ -f "$(final "$partition")" ] || fail "$(final "$partition") does not exist"
     netlists+=("$(final "$partition")")

@@ -471,6 +471,7 @@ class Design:
         drivers = self.drivers_of(module_name)
         source = flat.net("scan_en")
         good = 0
+        deepest = 0
         bad = []
         for instance, (cell, bits) in flat.pins.items():
             if self.is_scan_flop(cell) or cell == CLOCK_GATE:
@@ -481,25 +482,35 @@ class Design:
                 continue
             net = bits.get(pin, "x")
             inverted = 0
-            for _ in range(64):
+            stop = "no driver"
+            passed = set()
+            while True:
                 if net in CONSTANTS:
+                    stop = f"constant {net}"
                     break
                 root = flat.net(net)
                 if root == source:
                     break
-                if len(drivers.get(root, [])) != 1:
+                if root in passed:
+                    stop = f"loop at {root}"
                     break
-                cell, instance, pin = drivers[root][0]
-                kind = self.buffer_kind(cell)
+                passed.add(root)
+                if len(drivers.get(root, [])) != 1:
+                    stop = f"{len(drivers.get(root, []))} drivers on {root}"
+                    break
+                driver_cell, driver, driver_pin = drivers[root][0]
+                kind = self.buffer_kind(driver_cell)
                 if kind is None:
+                    stop = f"{driver_cell} {driver}/{driver_pin}"
                     break
                 inverted ^= kind
-                net = flat.pins[instance][1].get("A", "x")
+                net = flat.pins[driver][1].get("A", "x")
             if net not in CONSTANTS and flat.net(net) == source and not inverted:
                 good += 1
+                deepest = max(deepest, len(passed))
             else:
-                bad.append(f"{instance}/{pin}")
-        return good, bad
+                bad.append(f"{instance}/{pin} ({stop if flat.net(net) != source else 'inverted'})")
+        return good, deepest, bad
 
 
 def sram_ports(path):
@@ -609,7 +620,7 @@ def main():
     enable_ok = True
     for name in modules:
         try:
-            good, bad = design.scan_enable(name)
+            good, deepest, bad = design.scan_enable(name)
         except NetlistError as error:
             print(f"scan: ERROR {error}")
             return 2
@@ -618,7 +629,8 @@ def main():
             print(f"scan: FAIL {name}: {len(bad)} of {good + len(bad)} scan enables not fed from scan_en "
                   f"through buffers: {', '.join(bad[:5])}")
         else:
-            print(f"scan: {name}: scan_en reaches all {good} scan enables through buffers only")
+            print(f"scan: {name}: scan_en reaches all {good} scan enables through buffers only, "
+                  f"up to {deepest} in a row")
 
     # Trace the chains
     plusargs = []
