@@ -33,3 +33,16 @@ top_grt_layers,dunlin_fec,global route (2 congestion iterations),,,,17231,,
 top_grt_seq_pins,dunlin_fec,global route (2 congestion iterations),-212.4,-1871.6,-9.1,16397,,5314
 top_grt_keep_channels,dunlin_fec,global route (2 congestion iterations),,,,21204,,
 top_grt_seq_pins_10,dunlin_fec,global route (10 congestion iterations),-212.4,-1871.6,-9.1,14713,,5314
+top_place_unbuffer,dunlin_fec,detailed placement,-456.8,-42882.1,-12.8,,,5223
+top_place_density60,dunlin_fec,global placement (coded_out region not converged; stopped),,,,,,
+top_place_band,dunlin_fec,detailed placement,41.7,0,-13.8,,,5254
+top_grt_band,dunlin_fec,global route (10 congestion iterations),41.7,0,-13.8,16086,,5254
+top_place_north24,dunlin_fec,detailed placement,24.3,0,-13.5,,,5233
+top_grt_north24,dunlin_fec,global route (10 congestion iterations),24.3,0,-13.5,18666,,5233
+top_place_north22,dunlin_fec,detailed placement,42.8,0,-13.7,,,5222
+top_grt_north22,dunlin_fec,global route (10 congestion iterations),42.8,0,-13.7,19621,,5222
+top_grt_band_2,dunlin_fec,global route (2 congestion iterations),41.7,0,-13.8,18039,,5254
+top_place_strip54,dunlin_fec,detailed placement,39.0,0,-13.2,,,5269
+top_grt_strip54,dunlin_fec,global route (10 congestion iterations),39.0,0,-13.2,15354,,5269
+slice_grt_46,fec_slice,global route (flow's repair),0.8,0,8.0,0,,
+slice_route_46,fec_slice,final (sign-off timing layout routing),-73.3,-2006.8,1.5,0,0,2378.4
