@@ -391,7 +391,7 @@ regions (run top_dpo).
      - 7.56 um strip along the south edge, under the pass_in pins
    * - pass_out
      - the second pass-through stage (520)
-     - 7.56 um strip along the north edge, under the pass_out pins
+     - 5.4 um strip along the north edge, under the pass_out pins
    * - coded_out
      - the coded output registers (516) and the payload delay line (2,048)
      - 15.12 um strip along the east edge, from the south edge to the north band
@@ -402,9 +402,65 @@ instance lists. The client input registers need no region, since their pins hold
 the north band. Left free, the payload delay line was placed in the south band below
 SEQ, and its 512 inputs from the row registers crossed SEQ on M7 (run top_grt_channels).
 
-With the payload delay line in a region, the placer's timing-driven mode made its first
-repair on the unspread placement and had not ended after seven minutes, so the top is
-placed by wire length alone (``GPL_TIMING_DRIVEN = 0``).
+The pass_out strip is shallower than the others, because it shares the north band above
+S0 and S1 with lanes 0 and 1 of the FIFO and the row registers. At 7.56 um it took 946
+um2 of the 2,600 um2 of rows there for 171 um2 of registers. The rest of the band was
+then fuller than the target density, and the placer spread 410 FIFO entries and 80 row
+registers out of the band, some as far as the south band. At 5.4 um all but 191 and 47 of
+them stay in the band (run top_place_strip54). A 3.78 um strip keeps a few more there,
+but the band's global-route overflow rises further (run top_place_band).
+
+Placement
+~~~~~~~~~
+
+The top is placed by wire length alone (``GPL_TIMING_DRIVEN = 0``) at a target density
+of 0.45, and keeps the buffer trees that synthesis built. The timing-driven mode is not
+used for two reasons. With the payload delay line in a region, its first repair came on
+the unspread placement and had not ended after seven minutes. It also removes the
+synthesis buffers first, and repair_design then drove the FIFO's read select, which
+reaches the multiplexers of all 512 row registers, through a chain of 23 buffers along
+the band (run top_place_unbuffer). A target density of 0.60 would hold the band's logic
+closer together, but the coded_out region does not converge at it (run
+top_place_density60).
+
+An output port has no slew limit of its own, so repair_design leaves a single buffer to
+drive a long wire to the pin. ``flow/dunlin_fec/port_repeaters.tcl`` therefore cuts every
+output wire longer than ``PORT_REPEATER_PITCH`` (100 um) into equal spans, with a
+BUFx12f at each joint, before repair_design runs. This matters for ``scan_out``, which
+runs about 330 um from S3 to the west edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - WNS (ps)
+     - TNS (ps)
+     - Worst endpoint
+   * - top_grt_seq_pins
+     - before
+     - -212.4
+     - -1,871.6
+     - ``u_row.row_data[21]``, from the FIFO's read select
+   * - top_place_unbuffer
+     - synthesis buffers removed
+     - -456.8
+     - -42,882.1
+     - ``u_row.row_data[66]``, from the FIFO's read select
+   * - top_place_band
+     - pass_out strip 3.78 um, output repeaters
+     - +41.7
+     - 0
+     - ``scan_out[5]``
+   * - top_place_strip54
+     - pass_out strip 5.4 um, output repeaters
+     - +39.0
+     - 0
+     - ``scan_out[5]``
+
+Slack is given at the slow corner with ideal clocks and placement parasitics, before any
+timing repair. The worst path between registers in run top_place_strip54 is the read
+select into ``u_row.row_data[1]``, with 143.7 ps to spare.
 
 Pins
 ~~~~
@@ -522,6 +578,14 @@ S0, and the coded registers' south end.
    :width: 700px
 
    Global-route overflow of run top_grt_seq_pins: red east-west, blue north-south.
+
+With the FIFO and the row registers held in the north band (run top_place_strip54), ten
+rounds leave 15,354 overflows (run top_grt_strip54), 4% more than before, on 4% less
+wire. The 2-D overflow falls from 842 to 592 gcell edges, most of it over S0, where the
+displaced registers' wires had crossed, while M4 and M6 in the band carry more. With the
+3.78 um strip the count is 16,086 (run top_grt_band). A north band of 22 or 24 um clears
+most of the band's own 2-D overflow but leaves 19,621 and 18,666 overflows, most of the
+rise on M5 and M7 (runs top_grt_north22 and top_grt_north24), so the band stays at 20 um.
 
 Proposed sequencer pins
 ^^^^^^^^^^^^^^^^^^^^^^^
@@ -676,4 +740,4 @@ Set ``CHECK_ODB`` to check another database.
 .. figure:: images/dunlin_fec_3_place.png
    :width: 700px
 
-   The top after detailed placement (run top_place_views).
+   The top after detailed placement (run top_place_strip54).

@@ -45,6 +45,12 @@ $(PARTITION_STUBS)/%.lef $(PARTITION_STUBS)/%_SS.lib $(PARTITION_STUBS)/%_FF.lib
 # place of the partitions' sizing by utilization.
 export PRE_FLOORPLAN_TCL = $(LEVEL_DIR)/die.tcl
 export POST_FLOORPLAN_TCL = $(LEVEL_DIR)/post_floorplan.tcl
+# The pass_out region is a strip of 20 rows, shallower than the others. At
+# their 7.56 um the FIFO and row registers of lane 0 had too little of the
+# north band left and were spread as far as the south band. At 3.78 um the
+# band's global-route overflow rose further (runs top_place_strip54 and
+# top_place_band).
+export PASS_OUT_STRIP = 5.4
 export NORTH_BAND = 20
 export SOUTH_BAND = 25
 export EAST_COLUMN = 25
@@ -58,15 +64,27 @@ export MAX_ROUTING_LAYER = M7
 
 # Placement
 # The top's logic fills about a third of the bands, so spread it at less than
-# the platform's 0.60.
+# the platform's 0.60. At 0.60 the coded_out region did not converge (run
+# top_place_density60).
 export PLACE_DENSITY = 0.45
 export POST_GLOBAL_PLACE_TCL = $(LEVEL_DIR)/scan_stitch.tcl
 
-# With the payload delay line in the coded_out region, the placer's first
-# timing-driven repair came at its first iteration, on the unspread placement,
-# and had not ended after seven minutes. The top's paths are register to
-# register across the bands, so placement runs by wire length alone.
+# Placement runs by wire length alone. With the payload delay line in the
+# coded_out region, the timing-driven mode's first repair came on the unspread
+# placement and had not ended after seven minutes. That mode also removes the
+# synthesis buffers first, and repair_design then drove the FIFO's read select
+# through a chain of 23 buffers along the north band, 457 ps short (run
+# top_place_unbuffer).
 export GPL_TIMING_DRIVEN = 0
+
+# Long output wires get repeaters ahead of repair_design, which sees no slew
+# limit at a port (port_repeaters.tcl). scan_out crosses the north band from
+# S3 to the west edge. On the placement of run top_grt_seq_pins, a BUFx12f
+# every 100 um took scan_out[6] to +4 ps at the slow corner, against -126 ps
+# with a BUFx4 every 50 um, since each stage costs about 50 ps there.
+export PRE_RESIZE_TCL = $(LEVEL_DIR)/port_repeaters.tcl
+export PORT_REPEATER_PITCH = 100
+export PORT_REPEATER_CELL = BUFx12f_ASAP7_75t_L
 
 # improve_placement ignores regions and carried pass-through registers out of
 # theirs (DPL-0008), so detailed placement stops after legalization.

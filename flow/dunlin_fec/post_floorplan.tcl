@@ -92,10 +92,13 @@ proc fence {name x0 y0 x1 y1 insts} {
 }
 
 # Hold the first pass-through stage above pass_in, the second below pass_out
+# The pass_out strip is shallower (PASS_OUT_STRIP), since above S0 and S1 it
+# shares the north band with lanes 0 and 1 of the FIFO and the row registers.
 set depth [expr {round($strip * [$block getDbUnitsPerMicron])}]
+set north_depth [expr {round($::env(PASS_OUT_STRIP) * [$block getDbUnitsPerMicron])}]
 lassign [pin_span pass_in*] pass_x0 pass_x1
 fence pass_in $pass_x0 [$core yMin] $pass_x1 [expr {[$core yMin] + $depth}] [port_registers pass_in*]
-fence pass_out $pass_x0 [expr {[$core yMax] - $depth}] $pass_x1 [$core yMax] [port_registers pass_out*]
+fence pass_out $pass_x0 [expr {[$core yMax] - $north_depth}] $pass_x1 [$core yMax] [port_registers pass_out*]
 
 # Hold the coded output registers along the east edge of the east column, so
 # that they stay close whether the pins are on the south or the east edge
