@@ -75,17 +75,20 @@ Core
 ~~~~
 
 The starting utilization is the cell area of the scan netlist over the core area less the
-macros' own area. It is 52% at every level except the slice, which is sized at 50%, the
-low end of the specification's range (run slice_band_50). At 52% the north band could not
-hold the input registers' hold buffers. Each flop is counted as the scan flop that
-replaces it. The slice's core is therefore
+macros' own area. It is 52% at every level except the slice, which is sized at 46%. At
+52% the slice's global route does not converge, while 40% and 46% route with no overflow
+(runs slice_util40, slice_util46 and slice_util52). The routing demand comes from the
+SRAM pins and the 128-bit buses in the column between the stacks, not from the cell
+area, so the column's width sets it. The miss against the specification's 52% is listed
+in ``signoff/pending``. Each flop is counted as the scan flop that replaces it. The
+slice's core is therefore
 
-    2,130.8 / 0.50 + 5,617.9 = 9,879.5 um2,
+    2,130.8 / 0.46 + 5,617.9 = 10,250.1 um2,
 
 shaped at the plan's aspect of 190 / 60 = 3.17 and rounded up to whole sites and rows:
-55.836 x 177.120 um. A margin of 1.08 um (four rows) on every side holds the pins outside
-the power grid, which gives a die of 57.996 x 179.280 um. The core is smaller than the
-plan's 60 x 190 um because the slice has fewer cells than planned.
+56.916 x 180.360 um. A margin of 1.08 um (four rows) on every side holds the pins outside
+the power grid, which gives a die of 59.076 x 182.520 um. This is close to the plan's
+60 x 190 um.
 
 SRAM stacks
 ~~~~~~~~~~~
@@ -107,21 +110,21 @@ pins of every bank face the logic column between the stacks.
      - 1.080, 2.160
      - MY
    * - u_bank2 (north-east)
-     - 40.176, 86.400
+     - 41.256, 86.400
      - R0
    * - u_bank3 (south-east)
-     - 40.176, 2.160
+     - 41.256, 2.160
      - R0
 
 Each macro's edge lies on a row and its M4 pins on the M4 tracks, which together put the
 macros on a grid of 2.16 um in y. The stacks stand on the core's south edge, so all the
-height that they leave goes to the north band (7.8 um). Rows are cut 2 um beside every
-macro and over the whole band above the stacks, so the band has rows only above the
-logic column, which is about 18.6 um wide between the halos. The band over the stacks
-then carries only the wires from the north pins to the column, and the registers of the
-row, cross and mem ports, with the inputs' hold buffers, stay at the column's top (runs
-slice_halo_8 and slice_halo_4). The check registers sit at the foot of the column, above
-their pins.
+height that they leave goes to the north band (11.0 um). Rows are cut 2 um beside every
+macro and 8 um above the stacks, so the band has rows over the stacks only in its top
+3.0 um (11 rows) and otherwise only above the logic column, which is about 19.5 um wide
+between the halos. The band's lower part over the stacks carries only the wires from the
+north pins to the column, and most of the port registers and their hold buffers stay at
+the column's top (runs slice_halo_8, slice_halo_4 and slice_route_46). The check
+registers sit at the foot of the column, above their pins.
 
 Pins
 ~~~~
@@ -144,11 +147,6 @@ On the north edge each lane keeps its own quarter, so its sub-encoder sits below
      - ``check_chunk[0]`` to ``check_chunk[127]``
 
 Note that in the mirrored copies S2 and S3 the lanes run from east to west.
-
-.. figure:: images/fec_slice_4_cts.png
-   :height: 600px
-
-   The slice after the clock tree (run slice_halo_8).
 
 Power grid
 ~~~~~~~~~~
@@ -203,10 +201,11 @@ the SDC is then read again so that the port budgets count from the tree's mean a
        1,024 when hung on a leaf.
    * - Each leaf whose sinks are at least half port registers is fed one buffer
        higher in the tree.
-     - The inputs must hold for 0 ps from the mean arrival, so every picosecond by
-       which a port register is clocked after the mean costs a hold buffer.
+     - An input holds for only 20 ps after the mean arrival, so every picosecond by
+       which a port register is clocked later than that costs a hold buffer.
    * - Hold repair may add buffers up to 40% of the instances.
-     - The slice takes about 2,000 (run slice_halo_8), most of them on the inputs.
+     - The slice takes 1,876 (run slice_route_46), 1,152 of them on the inputs and
+       706 on the scan chains.
 
 Routing
 ~~~~~~~
@@ -214,9 +213,36 @@ Routing
 The slice routes on M2 to M5. The global router derates M2 by 25%, as the platform does,
 and M3 to M5 by 5% only, because the column between the stacks is the only place to
 route (run slice_grt_adjust), and it runs 60 congestion iterations in place of 30.
-The slice does not route yet: 153 overflows are left at the column's top, and setup is
-17 ps short after the tree (run record *Slice: clock tree and routing*). Its insertion
-delay for the top's tree is therefore not known yet.
+At 46% the global route has no overflow, and detailed routing ends with no violation
+(run slice_route_46).
+
+The flow's hold repair, which sees both corners in one session, puts four or five hold
+buffers on many inputs that need one or two, and those inputs then miss setup at the slow
+corner. ``flow/fec_slice/eco_input_hold.tcl`` takes the surplus buffers off the routed
+slice, timed at the slow corner alone as sign-off times it, and reroutes their nets. You
+run it on ``6_final.odb`` with sign-off's slow-corner SPEF, and the result goes back into
+the flow as ``6_1_fill.odb``, from which the final report, the GDS and the abstract are
+made again (run record *Slice: routed at 46% with the hold contract*).
+
+The abstract is written under ``build/fec_slice/abstract``. The top's tree must reach
+each slice's ``clk`` pin earlier by the mean clock arrival at its registers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - SS
+     - TT
+     - FF
+   * - Insertion delay (ps)
+     - 299.2
+     - 221.5
+     - 178.2
+
+.. figure:: images/fec_slice_6_final.png
+   :height: 600px
+
+   The routed slice (run slice_route_46).
 
 Sequencer
 ---------
@@ -255,7 +281,9 @@ The grid has the slice's M1 and M2 rails and M5 straps, and adds M6 straps (0.28
 
 The sequencer's clock tree is built like the slice's. It routes without overflow and
 with no router violation, and keeps +18.9 ps of setup and +2.9 ps of hold at sign-off
-(run seq_route). Its abstract is written under ``build/fec_seq/abstract``. The top's
+(run seq_route). Its abstract is written under ``build/fec_seq/abstract``. Note that run
+seq_route was timed with a minimum port delay of 0 ps, before the 20 ps hold contract of
+the interface, so its outputs are not yet checked to hold 20 ps after the mean arrival. The top's
 tree must reach the sequencer's ``clk`` pin earlier by the mean clock arrival at its
 registers:
 

@@ -133,9 +133,9 @@ foreach pin $::macro_clock_pins {
 }
 
 # Clock the leaves of the port registers early, by skipping buffers above them
-# The budgets count from the mean clock arrival with a minimum of 0 ps, so a
-# port register clocked after the mean needs hold buffers on its input or
-# loses setup on its output.
+# The budgets count from the mean clock arrival, and an input holds for only
+# 20 ps after it, so a port register clocked later needs hold buffers on its
+# input or loses setup on its output.
 set ports {}
 foreach bterm [$block getBTerms] {
   if {[$bterm getSigType] eq "SIGNAL" && [$bterm getName] ni [list $::env(CLOCK_PORT) scan_en]} {
@@ -170,9 +170,9 @@ source $::env(LEVEL_SDC)
 estimate_parasitics -placement
 
 # Repair setup and hold at both corners, then legalize
-# Every input needs hold buffers, since the budget's minimum is 0 ps from the
-# mean clock arrival: about 2,900 in the slice, over the default limit of 20%
-# of the instances.
+# The slice takes about 1,900 hold buffers, over the default limit of 20% of
+# the instances. With both corners in this session the repair overshoots on
+# the inputs, which flow/fec_slice/eco_input_hold.tcl trims after routing.
 repair_timing_helper -max_buffer_percent 40
 detailed_placement
 check_placement -verbose

@@ -15,11 +15,12 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
 export LEVEL_ASPECT = 3.17
 export LEVEL_UTILIZATION = 0.46
 
-# No rows above the SRAMs: the north band over the stacks stays free for the
-# wires from the pins to the column, and the port logic stays above the column.
-# With rows there, the band's cells spilled their wires across the SRAMs
+# No rows in the 8 um above the SRAMs: that part of the north band stays free for
+# the wires from the pins to the column, and the port logic stays above the
+# column. With rows there, the band's cells spilled their wires across the SRAMs
 # (overflow 3,884 and 8,401 against 113, runs slice_grt_adjust, slice_halo_4 and
-# slice_halo_8).
+# slice_halo_8). At 46% the band is 11 um high, so its top 3 um keep their rows
+# (run slice_route_46, no overflow).
 export MACRO_ROWS_HALO_Y = 8
 
 # Routing M2 to M5, supply pins on M5
