@@ -281,9 +281,10 @@ The grid has the slice's M1 and M2 rails and M5 straps, and adds M6 straps (0.28
 
 The sequencer's clock tree is built like the slice's. It routes without overflow and
 with no router violation, and keeps +18.9 ps of setup and +2.9 ps of hold at sign-off
-(run seq_route). Its abstract is written under ``build/fec_seq/abstract``. Note that run
-seq_route was timed with a minimum port delay of 0 ps, before the 20 ps hold contract of
-the interface, so its outputs are not yet checked to hold 20 ps after the mean arrival. The top's
+(run seq_route). Its abstract is written under ``build/fec_seq/abstract``. Run seq_route
+was repaired with a minimum port delay of 0 ps, before the 20 ps hold contract of the
+interface. Timed again with the contract (run seq_contract), the same database keeps
++18.9 ps of setup and +3.6 ps of hold, so its layout and abstract stand. The top's
 tree must reach the sequencer's ``clk`` pin earlier by the mean clock arrival at its
 registers:
 

@@ -47,3 +47,4 @@ top_grt_strip54,dunlin_fec,global route (10 congestion iterations),39.0,0,-13.2,
 slice_grt_46,fec_slice,global route (flow's repair),0.8,0,8.0,0,,
 slice_route_46,fec_slice,final (sign-off timing layout routing),-73.3,-2006.8,1.5,0,0,2378.4
 slice_eco_46,fec_slice,final after two ECO rounds (sign-off timing layout routing),1.4,0,1.0,0,0,2369.9
+seq_contract,fec_seq,final (sign-off timing with the hold contract),18.9,0,3.6,,,

@@ -64,3 +64,16 @@ session of its own from the SDC without its port drivers. The clock to ``slot_va
 the smallest load is 324, 233 and 182 ps.
 
 Not checked: drc and lvs (not run), the scan shift by simulation.
+
+Hold contract
+-------------
+
+Run seq_contract timed the routed sequencer of seq_route again, with the SDCs that carry
+the interface's hold contract (inputs ``-min 20``, outputs ``-min -20``), through
+``signoff run signoff/fec_seq.toml --only timing``::
+
+    PASS  slack        30 of 30 items passed
+    figures: period_ns=0.941 setup_slack_ns=0.018912 hold_slack_ns=0.003633
+
+Every output already holds 20 ps after the mean arrival, so the database and the abstract
+were not rebuilt. Hold slack rose from +2.9 to +3.6 ps, as the inputs now count on 20 ps.
