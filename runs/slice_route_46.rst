@@ -74,7 +74,7 @@ report, the GDS and the abstract again.
     [INFO FLW-0921] Removed 116 hold buffers, rerouting 79 nets
     [INFO DRT-0199]   Number of violations = 0.
     fail setup/func/SS: -0.008744 ns (at least 0), row_data[2] to row_data_q[2]$_DFF_P_/D; 6 of 4823 endpoints miss, by 0.02286 ns in all
-    [INFO FLW-0922] 24 cells swapped, worst setup slack 0.0 ps
+    [INFO FLW-0922] 24 cells swapped
 
 .. list-table::
    :header-rows: 1

@@ -45,8 +45,8 @@ proc swap_failing {} {
 set total 0
 while {[set swapped [swap_failing]] > 0} {
   incr total $swapped
-  utl::info FLW 921 [format "Swapped %d cells to SLVT, worst setup slack %.1f ps" $swapped [sta::worst_slack_cmd max]]
+  utl::info FLW 921 [format "Swapped %d cells to SLVT, worst setup slack %.1f ps" $swapped [expr {[sta::worst_slack_cmd max] * 1e12}]]
 }
-utl::info FLW 922 [format "%d cells swapped, worst setup slack %.1f ps" $total [sta::worst_slack_cmd max]]
+utl::info FLW 922 [format "%d cells swapped, worst setup slack %.1f ps" $total [expr {[sta::worst_slack_cmd max] * 1e12}]]
 report_checks -path_delay max -format end -group_path_count 10
 write_db $::env(ECO_OUT)
