@@ -11,6 +11,7 @@ CHAINS = 8
 CLOCK_GATE = "ICGx1_ASAP7_75t_L"
 SRAM = "fakeram_256x128"
 CONSTANTS = {"0", "1", "x"}
+PARTITION_ORDER = {"dunlin_fec": ["u_slice0", "u_slice1", "u_seq", "u_slice2", "u_slice3"]}
 PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)\w*_ASAP7_75t_\w+$")
 
 TOKEN = re.compile(
@@ -287,6 +288,7 @@ class Design:
         self.outputs = {}
         self.drivers = {}
         self.chain_cache = {}
+        self.routes = {}
 
     # Pin widths and directions of every kind of cell
     def cell_ports(self, cell):
@@ -421,6 +423,7 @@ class Design:
         length = 0
         inverted = 0
         visited = set()
+        route = []
         where = port
         while True:
             stops = self.stops(module_name, net)
@@ -452,6 +455,7 @@ class Design:
             cell, bits = flat.pins[instance]
             inner = int(pin[len("scan_in["):-1])
             inner_length, inner_inverted = self.chain(cell, inner)
+            route.append((instance, inner))
             length += inner_length
             inverted ^= inner_inverted
             where = f"{instance}/scan_out[{inner}]"
@@ -463,6 +467,7 @@ class Design:
         if length == 0:
             raise NetlistError(f"chain {index} has no flops")
         self.chain_cache[key] = (length, inverted)
+        self.routes[key] = route
         return length, inverted
 
     # Check that every scan enable is fed from scan_en through buffers only
@@ -637,6 +642,12 @@ def main():
     for index in range(CHAINS):
         try:
             length, inverted = design.chain(args.level, index)
+            order = PARTITION_ORDER.get(args.level)
+            route = design.routes[(args.level, index)]
+            if order and route != [(instance, index) for instance in order]:
+                passed = ", ".join(f"{instance} chain {inner}" for instance, inner in route)
+                raise NetlistError(f"chain {index} runs through {passed or 'no partition'}, "
+                                   f"not chain {index} of {', '.join(order)}")
             print(f"scan: chain {index}: {length} flops, {'inverting' if inverted else 'not inverting'}")
         except NetlistError as error:
             length, inverted = 0, 0
