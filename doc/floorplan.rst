@@ -455,8 +455,10 @@ top_place_density60).
 An output port has no slew limit of its own, so repair_design leaves a single buffer to
 drive a long wire to the pin. ``flow/dunlin_fec/port_repeaters.tcl`` therefore cuts every
 output wire longer than ``PORT_REPEATER_PITCH`` (100 um) into equal spans, with a
-BUFx12f at each joint, before repair_design runs. This matters for ``scan_out``, which
-runs about 330 um from S3 to the west edge.
+BUFx12f at each joint, before repair_design runs. The port buffer is moved beside its own
+source and given the same cell, because the placer can leave it anywhere along the wire
+(run top_place_head). This matters for ``scan_out``, which runs about 310 um from S3 to
+the west edge.
 
 .. list-table::
    :header-rows: 1
@@ -489,7 +491,9 @@ runs about 330 um from S3 to the west edge.
 
 Slack is given at the slow corner with ideal clocks and placement parasitics, before any
 timing repair. The worst path between registers in run top_place_strip54 is the read
-select into ``u_row.row_data[1]``, with 143.7 ps to spare.
+select into ``u_row.row_data[1]``, with 143.7 ps to spare. With the present synthesis
+the same path is the worst endpoint of the top, at +11.2 ps (run
+top_place_head_source).
 
 Pins
 ~~~~
@@ -615,6 +619,9 @@ displaced registers' wires had crossed, while M4 and M6 in the band carry more. 
 3.78 um strip the count is 16,086 (run top_grt_band). A north band of 22 or 24 um clears
 most of the band's own 2-D overflow but leaves 19,621 and 18,666 overflows, most of the
 rise on M5 and M7 (runs top_grt_north22 and top_grt_north24), so the band stays at 20 um.
+With the present synthesis and the final flow the top meets 941 ps at placement by 11.2
+ps (run top_place_head_source), and ten rounds leave 14,983 overflows (run
+top_grt_head_source).
 
 Proposed sequencer pins
 ^^^^^^^^^^^^^^^^^^^^^^^

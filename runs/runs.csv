@@ -48,3 +48,7 @@ slice_grt_46,fec_slice,global route (flow's repair),0.8,0,8.0,0,,
 slice_route_46,fec_slice,final (sign-off timing layout routing),-73.3,-2006.8,1.5,0,0,2378.4
 slice_eco_46,fec_slice,final after two ECO rounds (sign-off timing layout routing),1.4,0,1.0,0,0,2369.9
 seq_contract,fec_seq,final (sign-off timing with the hold contract),18.9,0,3.6,,,
+top_place_head,dunlin_fec,detailed placement,-86.2,-161.1,-8.8,,,5315
+top_place_head_drive,dunlin_fec,detailed placement,-33.4,-56.1,-8.8,,,5320
+top_place_head_source,dunlin_fec,detailed placement,11.2,0,-8.8,,,5321
+top_grt_head_source,dunlin_fec,global route (10 congestion iterations),11.2,0,-8.8,14983,,5321

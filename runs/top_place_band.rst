@@ -196,8 +196,68 @@ Why is not known. The band stays at the plan's 20 um.
 Ten rounds leave the router far from its best, so these counts compare runs and do not
 predict detailed routing.
 
+Present synthesis
+-----------------
+
+Run top_place_head took the flow of this fix through synthesis again, on the RTL of the
+day (which now arms its checks after reset) and the same views. Global placement then
+needed 17 routability rounds and 4,862 iterations, against 5 and 1,794 in
+top_place_strip54, and ``scan_out`` missed again, since the placer had left the port
+buffer, a BUFx2, 388 um from the pin of ``scan_out[6]``::
+
+     1   26.2  167.3  108.9  355.3 ^ output2089/Y (BUFx2_ASAP7_75t_L)
+     1   17.1   26.7  103.7  459.0 ^ port_repeater2132/Y (BUFx12f_ASAP7_75t_L)
+                             -86.2   slack (VIOLATED)
+
+``port_repeaters.tcl`` now gives the port buffer the repeaters' cell (run
+top_place_head_drive, -33.4 ps), and moves it beside its own source, the slice's pin, so
+that the spans are measured from there (run top_place_head_source). Both ran on the
+global placement of top_place_head::
+
+    [INFO FLW-0931] scan_out[6]: 3 repeaters over 310 um
+    worst slack max 11.17
+    tns max 0.00
+    u_row.row_data[4]$_SDFF_PN0_/D (SDFHx1_ASAP7_75t_L)  888.86  877.68   11.17 (MET)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Port buffer
+     - WNS (ps)
+     - TNS (ps)
+     - Worst endpoint
+   * - top_place_head
+     - as placed (BUFx2)
+     - -86.2
+     - -161.1
+     - ``scan_out[6]``
+   * - top_place_head_drive
+     - BUFx12f, as placed
+     - -33.4
+     - -56.1
+     - ``scan_out[6]``
+   * - top_place_head_source
+     - BUFx12f, beside the slice's pin
+     - +11.2
+     - 0
+     - ``u_row.row_data[4]``, from the FIFO's read select
+
+Its global route with ten rounds (run top_grt_head_source) leaves 14,983 overflows, 2%
+more than top_grt_seq_pins_10, on 952,897 um of wire, with 537 gcell edges of 2-D
+overflow (north band 202, S1 106, south band 88, S3 82, S0 55)::
+
+    M4              972459        289535           29.77%             8 /  0 / 6911
+    M6             1099400        249635           22.71%             6 /  0 / 3905
+    Total          6831645       1501923           21.98%            20 / 17 / 14983
+
 Not checked
 -----------
+
+- Global placement's convergence depends on small changes of the netlist: the
+  routability rounds inflate the coded_out region's cells up to 2.5 times, and run
+  top_place_head converged 138 iterations before the limit of 5,000. The cause is not
+  found.
 
 - The clock tree, timing repair and detailed routing have not run on the top, so the
   hold misses of up to 14 ps at the fast corner are not repaired yet.

@@ -23,11 +23,36 @@ foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
   set iterms [$net getITerms]
   if {[llength $iterms] != 1 || [llength [$net getBTerms]] != 1} continue
-  lassign [terminal_xy [lindex $iterms 0]] x0 y0
+  set driver [lindex $iterms 0]
+  set port_buffer [$driver getInst]
+  set buffered [string match BUF* [[$port_buffer getMaster] getName]]
+  lassign [terminal_xy $driver] x0 y0
   lassign [terminal_xy $bterm] x1 y1
+
+  # Measure from the port buffer's own source
+  # Placement leaves the buffer anywhere along the wire (scan_out[6] ran 388 um
+  # from it to the pin in run top_place_head).
+  set source {}
+  if {$buffered} {
+    foreach iterm [[[$port_buffer findITerm A] getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set source $iterm
+      }
+    }
+  }
+  if {$source ne ""} {
+    lassign [terminal_xy $source] x0 y0
+  }
   set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
   set spans [expr {int($length / $pitch) + 1}]
   if {$spans < 2} continue
+
+  # Put the port buffer beside its source with the repeaters' drive
+  # repair_design keeps its BUFx2 while the slew is legal.
+  if {$buffered} {
+    $port_buffer setLocation $x0 $y0
+    $port_buffer swapMaster [[ord::get_db] findMaster $::env(PORT_REPEATER_CELL)]
+  }
 
   # Insert from the pin back to the driver, each repeater driving the last
   for {set step [expr {$spans - 1}]} {$step >= 1} {incr step -1} {
