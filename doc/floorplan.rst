@@ -776,4 +776,4 @@ Set ``CHECK_ODB`` to check another database.
 .. figure:: images/dunlin_fec_3_place.png
    :width: 700px
 
-   The top after detailed placement (run top_place_strip54).
+   The top after detailed placement (run top_place_head_source).
