@@ -33,3 +33,9 @@ reason = "scan flip-flops and chains are inserted after global placement; the RT
 [[macro]]
 name = "fakeram_256x128"
 model = ["tb/fakeram_256x128.sv"]
+
+# The scan shift simulation, seen to fail on a planted fault
+[[fault]]
+patch = "tests/scan/lost_scan_enable.patch"
+command = "scripts/scan_shift.sh fec_seq"
+says = "scan: 7 passed, 1 failed"
