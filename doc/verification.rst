@@ -201,6 +201,42 @@ while the clock is low, as the cell does. The sign-off configuration plants the 
 bit, and the check must then fail. It runs on the RTL only; the netlists are held to
 random starts by the sign-off tool's gate-level runs, in two states.
 
+Project checks of the netlists and layouts
+------------------------------------------
+
+These scripts cover what the sign-off tool does not check. Each prints what it checked,
+exits non-zero on a miss or on anything that cannot run, and is seen to fail on a planted
+fault.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 45 30
+
+   * - Script
+     - What it holds
+     - Planted fault
+   * - ``scripts/xcheck_reset.sh``
+     - no control output unknown after the minimum reset (above)
+     - ``tests/faults/xcheck_lost_reset.patch``
+   * - ``scripts/scan_shift.sh LEVEL``
+     - every chain traced from ``scan_in[c]`` to ``scan_out[c]``, every SE pin fed from
+       ``scan_en`` through buffers only, the top's chains through the partitions in
+       floorplan order, and a shift of an LFSR stream through all eight chains in Icarus
+       (*tests/scan* user guide)
+     - ``tests/scan/lost_scan_enable.patch``
+   * - ``scripts/check_floorplan.tcl`` (``make check-plan-LEVEL``)
+     - starting utilization against 52%, keep-outs, pin edges, SRAM facing, channels,
+       routing layers, supply pin layer, eight chains
+     - a pin moved to the wrong edge in a copy of the database
+   * - ``scripts/check_placed.tcl``
+     - every supply pin on a supply net of its kind, every macro fixed inside the die, on
+       the grid and clear of the others
+     - the slice's placed database from before the flow tied the supplies of the cells
+       that placement adds (2,264 loose pins)
+
+The SRAM model ``tb/fakeram_256x128.sv`` also fails any read of a word that was not
+written since its last read, which ``tests/faults/sram_wrong_address.patch`` shows.
+
 Not covered
 -----------
 
