@@ -39,3 +39,4 @@ model = ["tb/fakeram_256x128.sv"]
 patch = "tests/scan/lost_scan_enable.patch"
 command = "scripts/scan_shift.sh fec_seq"
 says = "scan: 7 passed, 1 failed"
+needs = ["build/fec_seq/results/asap7/fec_seq/base/6_final.v"]
