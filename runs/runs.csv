@@ -52,3 +52,4 @@ top_place_head,dunlin_fec,detailed placement,-86.2,-161.1,-8.8,,,5315
 top_place_head_drive,dunlin_fec,detailed placement,-33.4,-56.1,-8.8,,,5320
 top_place_head_source,dunlin_fec,detailed placement,11.2,0,-8.8,,,5321
 top_grt_head_source,dunlin_fec,global route (10 congestion iterations),11.2,0,-8.8,14983,,5321
+seq_signoff,fec_seq,full sign-off,25.6,0,4.7,0,0,2314.7

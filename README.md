@@ -13,13 +13,14 @@ encoder slices with four 256 x 128 SRAMs each, one hardened sequencer and a top 
 
 This revision is **not signed off**. The RTL, the testbench and the function checks are
 complete at every level, and every level is synthesized at full size and placed on its
-designed floorplan. Both partitions are routed with their abstracts; the top level is
-placed but does not route yet, and no level has passed a full sign-off run. The figures
+designed floorplan. Both partitions are routed with their abstracts, and the sequencer
+is signed off at its level (SIGNOFF PASS, run seq_signoff). The slice has open misses,
+and the top level is placed but does not route yet. The figures
 below are from commits eae7772 and later; each names its run in `runs/runs.csv`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock, slow corner with 5% OCV | 941 ps | slice +1.4 ps setup, +1.0 ps hold after routing and two ECO rounds; sequencer +18.9 ps setup, +3.6 ps hold after routing; top +11.2 ps at placement (ideal clocks, before repair) | slice_eco_46, seq_contract, top_place_head_source |
+| Clock, slow corner with 5% OCV | 941 ps | slice +1.4 ps setup, +1.0 ps hold after routing and two ECO rounds; sequencer +25.6 ps setup, +4.7 ps hold at sign-off; top +11.2 ps at placement (ideal clocks, before repair) | slice_eco_46, seq_signoff, top_place_head_source |
 | Coded bits a cycle (workload) | at least 512 | 512 | bench, workload run |
 | Cells | about 121,000 (slice 23,000, sequencer 19,000, top 10,000) | about 102,700: slice 15,274 x 4 routed, sequencer 18,566 routed, top about 23,000 own after synthesis | slice_eco_46, seq_route, top_place_head_source |
 | SLVT share | at most 25% a level | slice 0.7%, sequencer 4 of 18,566 cells | slice_eco_46, seq_route |
@@ -64,7 +65,8 @@ Closed in this revision:
 - The testbench: 10 runs in 7 s, all passing at every level, with coverage and mutants
   within their bars (the six surviving mutants are explained in the verification guide).
 - Constraints by level and mode, the flow through placement at every level, and both
-  partitions through routing with their abstracts.
+  partitions through routing with their abstracts. The sequencer passes every sign-off
+  check (run seq_signoff).
 - The project's own checks: the four-state reset check, the scan shift simulation of
   every chain, the floorplan check and the supply and macro check, each seen to fail on
   a planted fault.
@@ -85,5 +87,5 @@ Open:
   *Top level: crossbar routing* and *Top level: placement in the bands*). The sequencer
   pin arrangement that the top proposes is not in the sequencer's flow yet, and the top
   has not been run on the routed slice's abstract.
-- No GDS of the top, full sign-off run of any level, flat timing, IR drop at the top, or
-  late-change ECO. RTL freeze has not been declared.
+- No GDS of the top, full sign-off run of the slice or the top, flat timing, IR drop at
+  the top, or late-change ECO. RTL freeze has not been declared.
