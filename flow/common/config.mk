@@ -31,7 +31,7 @@ export SYNTH_SCRIPT = $(COMMON_DIR)/synth.tcl
 export SYNTH_HIERARCHICAL = 0
 export ADDER_MAP_FILE =
 # ABC's delay script on the first Vt alone, and no generic ABC pass before it:
-# the smallest netlist of the runs tried, with the same slack (runs/slice_synth.rst).
+# the smallest netlist of the runs tried, with the same slack (run record *Slice mapping: ABC script and Vt*).
 export ABC_AREA ?= 0
 export SYNTH_ARGS ?= -noabc
 export SYNTH_FIRST_VT ?= 1
