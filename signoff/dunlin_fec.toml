@@ -64,3 +64,9 @@ reason = "scan flip-flops and chains are inserted after global placement; the RT
 patch = "tests/faults/xcheck_lost_reset.patch"
 command = "scripts/xcheck_reset.sh"
 says = "XCHECK FAIL"
+
+# Code that no input reaches
+[[coverage.exclude]]
+module = "fec_subencoder"
+text = ["default: data_term = '0;"]
+reason = "mode code 3 never reaches a sub-encoder: the sequencer rejects it in every packet, and every register from its mode to the slice's row_mode_q resets to SC"
