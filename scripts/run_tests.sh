@@ -43,7 +43,7 @@ step xcheck-reset scripts/xcheck_reset.sh
 # Sign-off function checks at every level
 for level in fec_slice fec_seq dunlin_fec; do
   step "signoff-function-$level" signoff_step "function-$level" signoff/$level.toml \
-    --only lock,design,bench,mutants --out build/signoff/$level.ci
+    --only lock,design,bench,mutants,coverage --out build/signoff/$level.ci
 done
 
 # Partition flow through global placement and the floorplan rules
