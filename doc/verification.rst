@@ -179,6 +179,49 @@ Runs
      - random one-cycle gaps in ``client_valid`` (3% to 8% from ``+seed``) and now and
        then a pause of 8 to 40 cycles, SC then OF, with no vectors
 
+Coverage
+--------
+
+The sign-off tool measures line and branch coverage of the RTL over all runs together.
+Both arms of each ``if`` and ``?:`` and every ``case`` item count as branches, and the
+instances of a module count as one. Each level must reach 90% of its lines and of its
+branches, and CI checks this at every level together with the bench and the mutants. To
+measure one level, run:
+
+.. code-block:: sh
+
+   signoff run signoff/fec_slice.toml --only coverage --out build/cov/fec_slice
+
+``coverage/uncovered.txt`` in the output folder lists every line and branch that no run
+reached.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Lines
+     - Branches
+   * - ``fec_slice``
+     - 111 of 112 (99.1%)
+     - 30 of 31 (96.8%)
+   * - ``fec_seq``
+     - 182 of 182 (100%)
+     - 43 of 43 (100%)
+   * - ``dunlin_fec``
+     - 471 of 471 (100%)
+     - 119 of 119 (100%)
+
+The figures come from the function sign-off run of each level
+(``--only lock,design,bench,mutants,coverage``) at commit 0d49f16, with the ten runs
+listed above.
+
+The one point left open in the slice is the ``default`` arm of the data-term ``case`` in
+``fec_subencoder``, which only mode code 3 selects. No input of the top reaches it,
+because the sequencer rejects mode 3 in every packet and every register that carries the
+mode from the sequencer to the slice resets to SC. The top level therefore excludes it in
+``signoff/dunlin_fec.toml``, with that reason. The slice level still counts it, because
+the slice's own ``row_mode`` port can carry any code.
+
 Four-state reset check
 ----------------------
 
