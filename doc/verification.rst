@@ -247,9 +247,11 @@ random starts by the sign-off tool's gate-level runs, in two states.
 Project checks of the netlists and layouts
 ------------------------------------------
 
-These scripts cover what the sign-off tool does not check. Each prints what it checked,
-exits non-zero on a miss or on anything that cannot run, and is seen to fail on a planted
-fault.
+These scripts cover what the sign-off tool does not check. Each prints a line for every
+item it checked, exits non-zero on a miss or on anything that it cannot read or run, and
+is seen to fail on a planted fault. The layout checks read each level's sign-off run
+under ``build/signoff/LEVEL`` (``report.json``, ``layout/final.odb``, ``layout/final.v``
+and ``parasitics/CORNER.spef``). Set ``SIGNOFF_DIR`` to read the runs from another folder.
 
 .. list-table::
    :header-rows: 1
@@ -267,15 +269,124 @@ fault.
        floorplan order, and a shift of an LFSR stream through all eight chains in Icarus
        (*tests/scan* user guide)
      - ``tests/scan/lost_scan_enable.patch``
-   * - ``scripts/check_floorplan.tcl`` (``make check-plan-LEVEL``)
-     - starting utilization against 52%, keep-outs, pin edges, SRAM facing, channels,
-       routing layers, supply pin layer, eight chains
-     - a pin moved to the wrong edge in a copy of the database
+   * - ``scripts/check_floorplan.tcl`` (``make check-floorplan-LEVEL``)
+     - starting utilization within 1 point of 52% in the slice and the sequencer,
+       macros inside the core and on a row, keep-outs, pin groups on their edges and
+       layers, the sequencer's crossbar pins, every port on the die's edge, SRAM
+       facing, the top's outline, partition order, mirroring and channels, routing and
+       supply pin layers, SLVT share at placement, eight chains with every flop in
+       exactly one, ``scan_en`` off the SI pins and on every clock gate
+     - ``tests/signoff_faults/move_pin.tcl``: ``mem_word[0]`` of the sequencer moved to
+       the north edge
    * - ``scripts/check_placed.tcl``
      - every supply pin on a supply net of its kind, every macro fixed inside the die, on
        the grid and clear of the others
      - the slice's placed database from before the flow tied the supplies of the cells
        that placement adds (2,264 loose pins)
+   * - ``scripts/check_slvt.tcl``
+     - SLVT at most 25% of the standard cells of each level's layout
+     - ``tests/signoff_faults/swap_slvt.tcl``: every third cell of the sequencer
+       swapped to SLVT (33.3%)
+   * - ``scripts/count_cells.tcl``
+     - standard cells as placed over the hierarchy within 25% of the plan's 121,000
+     - ``tests/signoff_faults/drop_cells.tcl``: three quarters of the slice's cells
+       removed (-49.3%)
+   * - ``scripts/check_ir.py``
+     - static IR drop of the worst partition plus the top's at most 3% on each rail
+     - ``tests/signoff_faults/raise_drop.py``: the slice's VDD drop set to 2.6% in a
+       copy of its report
+   * - ``scripts/flat_timing.py``
+     - no negative setup or hold slack in the flat hierarchy at the slow and the fast
+       corner in every mode, and every driven net with its parasitics
+     - the sequencer's layout netlist with every LVT cell swapped to RVT (-208.9 ps of
+       setup)
+
+``tests/signoff_faults/run_faults.sh`` makes each of the five new faults under
+``build/signoff_faults`` from the present sign-off runs and expects its check to fail with
+the line given there. It prints ``N faults seen to fail, M not`` and fails if any check
+passes its fault. Set ``FLAT_TOP`` to time the flat fault under a level other than the
+top.
+
+Floorplan rules
+~~~~~~~~~~~~~~~
+
+The starting utilization is the standard-cell area of the scan netlist over the core
+area less the macros' area, read from the run's ``2_floorplan.odb``. The slice is sized
+at 46%, and its miss is listed in ``signoff/pending`` under the key
+``fec_slice-starting-utilization``. A miss listed there under the check's own key is
+reported as ``OPEN`` and does not fail the check, while a listed item that passes fails
+it, so that the row is removed once the slice meets 52%.
+
+The sequencer's ``mem_word`` and ``cross_chunk`` pins are on M4 and cover its west edge
+(slices 0 and 1) and its east edge (slices 2 and 3) from 1.0 um above the south end to
+1.0 um below the north end. The end pins must lie within 0.5 um of those points, which
+covers half a pin step and the snap to the track, and slice 0 (west) and slice 3 (east)
+must be the northern group of their edge. The top's die must be 1.52 to 1.68 times as
+wide as it is high, which puts the long sides north and south, and every channel between
+two partitions must be at most 12 um wide.
+
+Cells and IR drop
+~~~~~~~~~~~~~~~~~
+
+The cell count takes the CORE cells of each level's layout, so fill, taps and the
+partitions themselves are left out, and adds four slices, the sequencer and the top's own
+cells. The plan's 121,000 (23,000 a slice, 19,000 for the sequencer and 10,000 for the top)
+was made before synthesis, and every region was sized from its own first synthesis
+instead, so the count is held to the plan only within 25% either way. The script prints
+each level's count beside its planned figure, the sum and the difference.
+
+The IR drop check reads the worst static drop of each rail from the ``ir`` items of each
+level's ``report.json``. The sign-off tool holds a partition to 2% and the top to 1% on
+their own. This check adds the worse of the two partitions to the top, rail by rail,
+and holds the sum to 3%. It fails if a level has no measured drop for a rail.
+
+Flat timing
+~~~~~~~~~~~
+
+``scripts/flat_timing.py`` reads the top's ``[[macro]]`` and ``[[mode]]`` entries from
+``signoff/dunlin_fec.toml``. It starts one ``sta`` session (``scripts/flat_timing.tcl``)
+for each mode at the slow (SS) and the fast (FF) corner, which reads every level's
+``layout/final.v``, links ``dunlin_fec``, and reads the top's SPEF and each block's SPEF
+under every instance of the block (``read_spef -path``). The mode's SDC is read as
+listed, with the tree built. Each session writes the worst setup and hold slack of every
+region (each partition instance and the top's own logic) and the worst paths to
+``build/flat/dunlin_fec``, and the script prints each region's slack beside its level's
+own figure in ``report.json``:
+
+.. code-block:: sh
+
+   scripts/flat_timing.py
+   scripts/flat_timing.py --top fec_seq --corners SS --modes func
+
+The run fails on negative slack, on a session that stops, and on any driven net without
+its full parasitics. A net that crosses into a partition is joined at the partition's
+pin only if the top's SPEF reaches that pin, so a missing piece shows up only as a driver
+without parasitics. Note that the port budgets then count from the mean clock arrival
+at every register of the hierarchy, not at the top's own registers only. The SEQ
+libraries are read from a copy under ``build/flat`` without the clock gate's condition on
+ENA and SE, because OpenSTA passes no clock through a gate whose SE is held at 1 in the
+shift mode.
+
+Timed on its own, the sequencer's sign-off run gives the same figures as its report
+(+25.6 ps setup and +6.7 ps hold at SS in func), and the slice's comes within 0.5 ps.
+
+Full sign-off
+~~~~~~~~~~~~~
+
+``make signoff`` builds the slice and the sequencer to GDS with their abstracts, then the
+top, through the stage targets (``make abstract-LEVEL`` and ``make final-LEVEL``). It
+then runs ``signoff run signoff/LEVEL.toml --out build/signoff/LEVEL`` in full for each
+level, the partitions first, then the scan shift, floorplan and placed checks at every
+level, the four-state reset check, the four layout checks above and the planted faults.
+A build that fails skips its level's sign-off run and, for a partition, the top's build,
+and each skipped step counts as failed. Every step's log is kept under
+``build/signoff_all``, and the run ends with a table of the steps and the line
+``SIGNOFF ALL: N passed, M open, K failed``. It exits non-zero if any step failed. A step
+is open when the sign-off tool ends with ``SIGNOFF OPEN`` or the floorplan check
+reports an open item.
+
+The stage targets rerun only what changed, so on a clean checkout ``make signoff``
+builds everything, which takes several hours. It uses ``NUM_CORES`` threads.
 
 The SRAM model ``tb/fakeram_256x128.sv`` also fails any read of a word that was not
 written since its last read, which ``tests/faults/sram_wrong_address.patch`` shows.

@@ -1,12 +1,18 @@
 # Floorplan rules of a placed level
 
 set failures 0
+set opened 0
 proc check {ok text {key ""}} {
-    global failures
-    if {$ok} {
+    global failures opened
+    set pending [expr {$key ne "" && [listed $key]}]
+    if {$ok && $pending} {
+        puts "floorplan: FAIL $text (passes, but signoff/pending still lists $key)"
+        incr failures
+    } elseif {$ok} {
         puts "floorplan: PASS $text"
-    } elseif {$key ne "" && [listed $key]} {
+    } elseif {$pending} {
         puts "floorplan: OPEN $text (listed in signoff/pending as $key)"
+        incr opened
     } else {
         puts "floorplan: FAIL $text"
         incr failures
@@ -31,8 +37,8 @@ proc listed {key} {
 }
 
 proc finish {} {
-    global failures
-    puts "floorplan: $failures failed"
+    global failures opened
+    puts "floorplan: $failures failed, $opened open"
     exit [expr {$failures > 0}]
 }
 
@@ -54,8 +60,9 @@ proc area_um2 {master} {
 }
 
 # Plan of each level: top routing layer, supply pin layer, pin groups
-# A pin group is {pattern first_bit last_bit edge part}, where part is the
-# half of the edge that the pins must lie in (any, west, east, upper).
+# A pin group is {pattern first_bit last_bit edge part layer}, where part is
+# the half of the edge that the pins must lie in (any, west, east, upper) and
+# an empty layer allows any.
 set plans {
     dunlin_fec {
         layer M7
@@ -84,10 +91,10 @@ set plans {
         pins {
             {cfg_* {} {} north any}
             {slot_* {} {} north any}
-            {mem_word* 0 255 west upper}
-            {cross_chunk* 0 255 west upper}
-            {mem_word* 256 511 east upper}
-            {cross_chunk* 256 511 east upper}
+            {mem_word* 0 255 west any M4}
+            {cross_chunk* 0 255 west any M4}
+            {mem_word* 256 511 east any M4}
+            {cross_chunk* 256 511 east any M4}
         }
     }
 }
@@ -159,6 +166,17 @@ foreach inst [$block getInsts] {
     }
 }
 
+# Macros inside the core, on a row boundary
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+foreach inst $macros {
+    set box [$inst getBBox]
+    set inside [expr {[$box xMin] >= [$core xMin] && [$box xMax] <= [$core xMax] && \
+        [$box yMin] >= [$core yMin] && [$box yMax] <= [$core yMax]}]
+    set on_row [expr {([$box yMin] - [$core yMin]) % $row_height == 0}]
+    check [expr {$inside && $on_row}] [format "%s at %.3f %.3f: inside the core %d, on a row boundary %d" \
+        [$inst getName] [um [$box xMin]] [um [$box yMin]] $inside $on_row]
+}
+
 # Keep-out around every macro
 # No row may come within the tapcell halo of a macro, so no cell can either.
 set halo_x [expr {round([setting MACRO_ROWS_HALO_X] * [$block getDbUnitsPerMicron])}]
@@ -205,14 +223,16 @@ proc in_part {box part} {
 }
 
 set pin_boxes {}
+set pin_layers {}
 foreach bterm [$block getBTerms] {
     set bpins [$bterm getBPins]
     if {[llength $bpins] && [[lindex $bpins 0] getPlacementStatus] ne "NONE"} {
         dict set pin_boxes [$bterm getName] [[lindex $bpins 0] getBBox]
+        dict set pin_layers [$bterm getName] [[[lindex [[lindex $bpins 0] getBoxes] 0] getTechLayer] getName]
     }
 }
 foreach rule [dict get $plan pins] {
-    lassign $rule pattern first last edge part
+    lassign $rule pattern first last edge part layer
     set count 0
     set wrong {}
     foreach bterm [$block getBTerms] {
@@ -225,13 +245,77 @@ foreach rule [dict get $plan pins] {
             continue
         }
         set box [dict get $pin_boxes $name]
-        if {[pin_edge $box] ne $edge || ![in_part $box $part]} {
-            lappend wrong [format "%s at %.2f %.2f" $name [um [$box xMin]] [um [$box yMin]]]
+        set pin_layer [dict get $pin_layers $name]
+        if {[pin_edge $box] ne $edge || ![in_part $box $part] || ($layer ne "" && $pin_layer ne $layer)} {
+            lappend wrong [format "%s at %.2f %.2f on %s" $name [um [$box xMin]] [um [$box yMin]] $pin_layer]
         }
     }
     set range [expr {$first eq "" ? "" : " bits $first to $last"}]
+    set on [expr {$layer eq "" ? "" : " on $layer"}]
     check [expr {$count > 0 && ![llength $wrong]}] \
-        "$count pins $pattern$range on the $edge edge ($part): [llength $wrong] off [lrange $wrong 0 3]"
+        "$count pins $pattern$range on the $edge edge ($part)$on: [llength $wrong] off [lrange $wrong 0 3]"
+}
+
+# Every signal port on the die's edge
+set loose {}
+set ports 0
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    incr ports
+    set name [$bterm getName]
+    if {![dict exists $pin_boxes $name] || [pin_edge [dict get $pin_boxes $name]] eq "inside"} {
+        lappend loose $name
+    }
+}
+check [expr {![llength $loose]}] "$ports signal ports on the die's edge: [llength $loose] not [lrange $loose 0 3]"
+
+# Sequencer crossbar pins over the whole west and east edges
+# Each side runs from 1.0 um above the south end to 1.0 um below the north
+# end, with the northern slice of the pair on top. Half a micron covers the
+# half step and the track snap at each end.
+proc crossbar_bits {low high} {
+    set names {}
+    foreach bus {mem_word cross_chunk} {
+        for {set bit $low} {$bit <= $high} {incr bit} {
+            lappend names "$bus\[$bit\]"
+        }
+    }
+    return $names
+}
+
+proc pin_span {names} {
+    global pin_boxes
+    set low ""
+    set high ""
+    foreach name $names {
+        if {![dict exists $pin_boxes $name]} {
+            return {}
+        }
+        set box [dict get $pin_boxes $name]
+        set y [um [expr {([$box yMin] + [$box yMax]) / 2}]]
+        if {$low eq "" || $y < $low} { set low $y }
+        if {$high eq "" || $y > $high} { set high $y }
+    }
+    return [list $low $high]
+}
+
+if {$level eq "fec_seq"} {
+    set south [um [$die yMin]]
+    set north [um [$die yMax]]
+    foreach {side upper lower} {west 0 1 east 3 2} {
+        set upper_span [pin_span [crossbar_bits [expr {128 * $upper}] [expr {128 * $upper + 127}]]]
+        set lower_span [pin_span [crossbar_bits [expr {128 * $lower}] [expr {128 * $lower + 127}]]]
+        if {![llength $upper_span] || ![llength $lower_span]} {
+            check 0 "crossbar pins of slices $upper and $lower on the $side edge: some are not placed"
+            continue
+        }
+        set from [expr {[lindex $lower_span 0] - $south}]
+        set to [expr {$north - [lindex $upper_span 1]}]
+        set ordered [expr {[lindex $lower_span 1] < [lindex $upper_span 0]}]
+        check [expr {abs($from - 1.0) <= 0.5 && abs($to - 1.0) <= 0.5 && $ordered}] [format \
+            "crossbar pins on the %s edge from %.2f um above the south end to %.2f um below the north end (1.0 each), slice %d above slice %d: %s" \
+            $side $from $to $upper $lower [expr {$ordered ? "yes" : "no"}]]
+    }
 }
 
 # SRAMs face the slice's central logic column
@@ -255,8 +339,14 @@ foreach inst $macros {
         [$inst getName] [$inst getOrient] [um [$box xMin]] [expr {$pins > $middle ? "east" : "west"}]]
 }
 
-# Partitions of the top: order, mirroring and channels
+# Partitions of the top: outline, order, mirroring and channels
+# The plan asks for about 1.6:1 with the long sides north and south, and 5%
+# either way covers the snap of every partition to the track grid.
 if {$level eq "dunlin_fec"} {
+    set ratio [expr {double([$die dx]) / [$die dy]}]
+    check [expr {abs($ratio - 1.6) <= 0.08}] [format "outline %.3f x %.3f um, %.2f:1 east-west over north-south (1.52 to 1.68)" \
+        [um [$die dx]] [um [$die dy]] $ratio]
+
     set row {}
     foreach inst $macros {
         lappend row [list [[$inst getBBox] xMin] $inst]
@@ -307,6 +397,21 @@ foreach bterm [$block getBTerms] {
 }
 check [expr {[dict keys $supply_layers] eq [list $planned]}] "supply pins on [dict keys $supply_layers] (plan $planned)"
 check [expr {![llength $high_pins]}] "[llength $high_pins] signal pins above $planned [lrange $high_pins 0 3]"
+
+# SLVT share of the standard cells
+# The sign-off figure is taken on the final database; this is the early view.
+set cells 0
+set fast 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] ne "CORE"} continue
+    incr cells
+    if {[string match *_ASAP7_75t_SL [$master getName]]} {
+        incr fast
+    }
+}
+set share [expr {$cells ? 100.0 * $fast / $cells : 0.0}]
+check [expr {$cells > 0 && $share <= 25.0}] [format "SLVT %d of %d cells, %.1f%% (at most 25%%)" $fast $cells $share]
 
 # Scan chains
 # Follow each chain from its scan input through repeaters, scan flops and
@@ -363,6 +468,7 @@ proc next_stops {net} {
 set chains [setting SCAN_CHAINS]
 set complete 0
 set reached {}
+set chained {}
 for {set chain 0} {$chain < $chains} {incr chain} {
     set bterm [$block findBTerm "scan_in\[$chain\]"]
     set net [expr {$bterm eq "NULL" ? "NULL" : [$bterm getNet]}]
@@ -381,6 +487,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
             break
         } elseif {$kind eq "flop"} {
             incr flops
+            dict incr chained [$stop getName]
             set output [$stop findITerm QN]
             if {$output eq "NULL"} {
                 set output [$stop findITerm Q]
@@ -397,6 +504,27 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     check $ok "chain $chain: scan_in\[$chain\], $flops flops[expr {[llength $blocks] ? ", then [join $blocks {, }]" : ""}], to $end"
 }
 check [expr {$complete == $chains && $chains == 8}] "$complete complete scan chains (flow $chains, plan 8)"
+
+# Every flop a scan flop, in exactly one chain
+set scan_flops 0
+set plain {}
+set stray {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} continue
+    if {[$master findMTerm SI] ne "NULL"} {
+        incr scan_flops
+        if {![dict exists $chained [$inst getName]]} {
+            lappend stray [$inst getName]
+        }
+    } elseif {[string match DFF* [$master getName]]} {
+        lappend plain [$inst getName]
+    }
+}
+set twice [dict keys [dict filter $chained script {name count} {expr {$count > 1}}]]
+check [expr {![llength $plain]}] "[llength $plain] flops without scan [lrange $plain 0 3]"
+check [expr {$scan_flops > 0 && ![llength $stray] && ![llength $twice]}] \
+    "$scan_flops scan flops: [llength $stray] in no chain, [llength $twice] passed twice [lrange [concat $stray $twice] 0 3]"
 
 # Keep scan_en out of the chains: it drives no SI pin and every clock gate's test pin
 set scan_en [$block findBTerm scan_en]

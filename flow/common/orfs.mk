@@ -46,7 +46,8 @@ abstract-$(1): final-$(1)
 	$$(call orfs,$(1),level-abstract)
 
 check-floorplan-$(1):
-	$$(call orfs,$(1),level-check)
+	$$(call orfs,$(1),run RUN_SCRIPT=$(PROJECT_DIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_plan \
+		CHECK_ODB=$$(or $$(CHECK_ODB),$$(call results,$(1))/$$(or $$(CHECK_STEM),3_place).odb))
 
 report-$(1):
 	$$(call orfs,$(1),level-report)

@@ -1,0 +1,93 @@
+#!/usr/bin/env bash
+# Full build and sign-off of every level
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+threads=${NUM_CORES:-8}
+partitions=${SIGNOFF_PARTITIONS:-"fec_slice fec_seq"}
+top=${SIGNOFF_TOP:-dunlin_fec}
+levels="$partitions $top"
+mkdir -p build/signoff_all
+summary=build/signoff_all/summary.txt
+: > "$summary"
+passed=0
+opened=0
+failed=0
+declare -A broken
+
+# Run one step, keep its log and sort the outcome
+# A step is open when it passes with items that signoff/pending lists.
+step() {
+  local name=$1
+  shift
+  local log=build/signoff_all/$name.log
+  echo "== $name: $*"
+  local start=$SECONDS
+  "$@" 2>&1 | tee "$log"
+  local status=${PIPESTATUS[0]}
+  local outcome=PASS
+  if [ "$status" -ne 0 ]; then
+    outcome=FAIL
+    failed=$((failed + 1))
+  elif grep -Eq '^SIGNOFF OPEN|^floorplan: 0 failed, [1-9][0-9]* open' "$log"; then
+    outcome=OPEN
+    opened=$((opened + 1))
+  else
+    passed=$((passed + 1))
+  fi
+  echo "== $name: $outcome in $((SECONDS - start)) s"
+  echo "$outcome $name ($((SECONDS - start)) s)" >> "$summary"
+  [ "$outcome" != FAIL ]
+}
+
+# Mark a step as not run because an earlier one failed
+skip() {
+  echo "== $1: not run, $2 failed"
+  echo "FAIL $1 (not run, $2 failed)" >> "$summary"
+  failed=$((failed + 1))
+}
+
+# Build the partitions to GDS with their abstracts, then the top
+for level in $partitions; do
+  step "build-$level" make --no-print-directory abstract-$level NUM_CORES="$threads" || broken[$level]=1
+done
+blocked=""
+for level in $partitions; do
+  [ -z "${broken[$level]:-}" ] || blocked="${blocked:+$blocked, }build-$level"
+done
+if [ -z "$blocked" ]; then
+  step "build-$top" make --no-print-directory final-$top NUM_CORES="$threads" || broken[$top]=1
+else
+  skip "build-$top" "$blocked"
+  broken[$top]=1
+fi
+
+# Sign off every level in full, the partitions first
+for level in $levels; do
+  if [ -n "${broken[$level]:-}" ]; then
+    skip "signoff-$level" "build-$level"
+    continue
+  fi
+  step "signoff-$level" signoff run -j "$threads" signoff/$level.toml --out build/signoff/$level
+done
+
+# Own checks of every level
+for level in $levels; do
+  step "scan-shift-$level" scripts/scan_shift.sh "$level"
+  step "floorplan-$level" make --no-print-directory check-floorplan-$level NUM_CORES="$threads"
+  step "placed-$level" env CHECK_ODB="build/$level/results/asap7/$level/base/6_final.odb" \
+    openroad -no_init -no_splash -threads "$threads" -exit scripts/check_placed.tcl
+done
+step xcheck-reset scripts/xcheck_reset.sh
+step slvt openroad -no_init -no_splash -threads "$threads" -exit scripts/check_slvt.tcl
+step cells openroad -no_init -no_splash -threads "$threads" -exit scripts/count_cells.tcl
+step ir-drop python3 scripts/check_ir.py
+step flat-timing python3 scripts/flat_timing.py --top "$top"
+
+# Planted faults of the own layout checks
+step planted-faults env NUM_CORES="$threads" FLAT_TOP="$top" tests/signoff_faults/run_faults.sh
+
+echo
+cat "$summary"
+echo "SIGNOFF ALL: $passed passed, $opened open, $failed failed"
+[ "$failed" -eq 0 ]

@@ -1,0 +1,110 @@
+#!/usr/bin/env bash
+# Planted faults of the project's own layout checks
+set -uo pipefail
+cd "$(dirname "$0")/../.."
+
+runs=${SIGNOFF_DIR:-build/signoff}
+flat_top=${FLAT_TOP:-dunlin_fec}
+threads=${NUM_CORES:-2}
+out=build/signoff_faults
+faults=tests/signoff_faults
+seen=0
+missed=0
+rm -rf "$out"
+mkdir -p "$out"
+
+# Run a check on its fault and expect it to fail with a given line
+expect_failure() {
+  local name=$1
+  local says=$2
+  shift 2
+  echo "== fault $name: $*"
+  "$@" > "$out/$name.log" 2>&1
+  local status=$?
+  if [ "$status" -ne 0 ] && grep -q -- "$says" "$out/$name.log"; then
+    echo "== fault $name: seen to fail ($(grep -m 1 -- "$says" "$out/$name.log"))"
+    seen=$((seen + 1))
+  else
+    echo "== fault $name: NOT seen to fail (exit $status, see $out/$name.log)"
+    missed=$((missed + 1))
+  fi
+}
+
+# Copy the sign-off runs, with links to every level but the faulty one
+fault_runs() {
+  local name=$1
+  local level=$2
+  mkdir -p "$out/$name/$level"
+  for other in fec_slice fec_seq dunlin_fec; do
+    [ "$other" = "$level" ] || ln -sfn "$PWD/$runs/$other" "$out/$name/$other"
+  done
+}
+
+# Make a faulty copy of a database; a fault that cannot be made counts as missed
+patch_db() {
+  local script=$1
+  local source=$2
+  local target=$3
+  mkdir -p "$(dirname "$target")"
+  FAULT_SOURCE=$source FAULT_TARGET=$target timeout 900 \
+    openroad -no_init -no_splash -threads "$threads" -exit "$faults/$script" > "$target.log" 2>&1 &&
+    grep '^fault:' "$target.log"
+}
+
+openroad=(timeout 1800 openroad -no_init -no_splash -threads "$threads" -exit)
+
+# Floorplan: mem_word[0] of the sequencer on the north edge
+base=build/fec_seq/results/asap7/fec_seq/base
+mkdir -p "$out/floorplan"
+ln -sfn "$PWD/$base/2_floorplan.odb" "$out/floorplan/2_floorplan.odb"
+if patch_db move_pin.tcl "$base/3_place.odb" "$out/floorplan/3_place.odb"; then
+  expect_failure floorplan "FAIL 256 pins mem_word\* bits 0 to 255 on the west edge" \
+    make --no-print-directory check-floorplan-fec_seq CHECK_ODB="$PWD/$out/floorplan/3_place.odb" NUM_CORES="$threads"
+else
+  echo "== fault floorplan: could not be made from $base/3_place.odb"
+  missed=$((missed + 1))
+fi
+
+# SLVT: a third of the sequencer's cells swapped to SLVT
+if patch_db swap_slvt.tcl "$runs/fec_seq/layout/final.odb" "$out/slvt/fec_seq/layout/final.odb"; then
+  expect_failure slvt "slvt: FAIL fec_seq: SLVT" \
+    env SIGNOFF_DIR="$out/slvt" LEVELS=fec_seq "${openroad[@]}" scripts/check_slvt.tcl
+else
+  echo "== fault slvt: could not be made from $runs/fec_seq/layout/final.odb"
+  missed=$((missed + 1))
+fi
+
+# Cells: a slice layout that lost three quarters of its cells
+fault_runs cells fec_slice
+if patch_db drop_cells.tcl "$runs/fec_slice/layout/final.odb" "$out/cells/fec_slice/layout/final.odb"; then
+  expect_failure cells "cells: FAIL [0-9]* cells as placed" \
+    env SIGNOFF_DIR="$out/cells" "${openroad[@]}" scripts/count_cells.tcl
+else
+  echo "== fault cells: could not be made from $runs/fec_slice/layout/final.odb"
+  missed=$((missed + 1))
+fi
+
+# IR drop: the slice's VDD drop at 2.6% in a copy of its report
+fault_runs ir fec_slice
+if python3 "$faults/raise_drop.py" "$runs/fec_slice/report.json" "$out/ir/fec_slice/report.json"; then
+  expect_failure ir "ir: FAIL VDD" env SIGNOFF_DIR="$out/ir" python3 scripts/check_ir.py
+else
+  echo "== fault ir: could not be made from $runs/fec_slice/report.json"
+  missed=$((missed + 1))
+fi
+
+# Flat timing: the sequencer's layout netlist with every LVT cell swapped to RVT
+fault_runs flat fec_seq
+mkdir -p "$out/flat/fec_seq/layout"
+ln -sfn "$PWD/$runs/fec_seq/parasitics" "$out/flat/fec_seq/parasitics"
+ln -sfn "$PWD/$runs/fec_seq/report.json" "$out/flat/fec_seq/report.json"
+if sed 's/_ASAP7_75t_L /_ASAP7_75t_R /' "$runs/fec_seq/layout/final.v" > "$out/flat/fec_seq/layout/final.v"; then
+  expect_failure flat "flat: FAIL setup" python3 scripts/flat_timing.py --top "$flat_top" \
+    --signoff "$out/flat" --corners SS --modes func --out "$out/flat_timing"
+else
+  echo "== fault flat: could not be made from $runs/fec_seq/layout/final.v"
+  missed=$((missed + 1))
+fi
+
+echo "$seen faults seen to fail, $missed not"
+[ "$missed" -eq 0 ]
