@@ -277,7 +277,8 @@ and ``parasitics/CORNER.spef``). Set ``SIGNOFF_DIR`` to read the runs from anoth
        supply pin layers, SLVT share at placement, eight chains with every flop in
        exactly one, ``scan_en`` off the SI pins and on every clock gate
      - ``tests/signoff_faults/move_pin.tcl``: ``mem_word[0]`` of the sequencer moved to
-       the north edge
+       the north edge; ``widen_channel.tcl``: S3 moved 12 um east (21.4 um channel);
+       ``stretch_die.tcl``: the top's die 30 um taller (1.41:1)
    * - ``scripts/check_placed.tcl``
      - every supply pin on a supply net of its kind, every macro fixed inside the die, on
        the grid and clear of the others
@@ -301,11 +302,12 @@ and ``parasitics/CORNER.spef``). Set ``SIGNOFF_DIR`` to read the runs from anoth
      - the sequencer's layout netlist with every LVT cell swapped to RVT (-208.9 ps of
        setup)
 
-``tests/signoff_faults/run_faults.sh`` makes each of the five new faults under
-``build/signoff_faults`` from the present sign-off runs and expects its check to fail with
-the line given there. It prints ``N faults seen to fail, M not`` and fails if any check
-passes its fault. Set ``FLAT_TOP`` to time the flat fault under a level other than the
-top.
+``tests/signoff_faults/run_faults.sh`` makes each of the seven faults in that folder under
+``build/signoff_faults``, from the placed sequencer and top and from the present sign-off
+runs, and expects its check to fail with the line given there. It prints ``N faults seen
+to fail, M not`` and fails if any check passes its fault or a fault cannot be made. Set
+``TOP_PLACED_DIR`` to take the top's faults from another placed database, and
+``FLAT_TOP`` to time the flat fault under a level other than the top.
 
 Floorplan rules
 ~~~~~~~~~~~~~~~

@@ -54,16 +54,31 @@ patch_db() {
 openroad=(timeout 1800 openroad -no_init -no_splash -threads "$threads" -exit)
 
 # Floorplan: mem_word[0] of the sequencer on the north edge
-base=build/fec_seq/results/asap7/fec_seq/base
-mkdir -p "$out/floorplan"
-ln -sfn "$PWD/$base/2_floorplan.odb" "$out/floorplan/2_floorplan.odb"
-if patch_db move_pin.tcl "$base/3_place.odb" "$out/floorplan/3_place.odb"; then
-  expect_failure floorplan "FAIL 256 pins mem_word\* bits 0 to 255 on the west edge" \
-    make --no-print-directory check-floorplan-fec_seq CHECK_ODB="$PWD/$out/floorplan/3_place.odb" NUM_CORES="$threads"
-else
-  echo "== fault floorplan: could not be made from $base/3_place.odb"
-  missed=$((missed + 1))
-fi
+# The check runs through the level's flow settings, with its logs kept here.
+floorplan_fault() {
+  local name=$1
+  local script=$2
+  local level=$3
+  local base=$4
+  local says=$5
+  mkdir -p "$out/$name"
+  ln -sfn "$PWD/$base/2_floorplan.odb" "$out/$name/2_floorplan.odb"
+  if patch_db "$script" "$base/3_place.odb" "$out/$name/3_place.odb"; then
+    expect_failure "$name" "$says" make --no-print-directory check-floorplan-$level BUILD_DIR="$PWD/$out/work" \
+      CHECK_ODB="$PWD/$out/$name/3_place.odb" NUM_CORES="$threads"
+  else
+    echo "== fault $name: could not be made from $base/3_place.odb"
+    missed=$((missed + 1))
+  fi
+}
+
+floorplan_fault floorplan-pin move_pin.tcl fec_seq build/fec_seq/results/asap7/fec_seq/base \
+  "FAIL 256 pins mem_word\* bits 0 to 255 on the west edge"
+
+# Floorplan: a wide channel and a square outline at the top
+top_base=${TOP_PLACED_DIR:-build/dunlin_fec/results/asap7/dunlin_fec/base}
+floorplan_fault floorplan-channel widen_channel.tcl dunlin_fec "$top_base" "FAIL channel u_slice2 to u_slice3"
+floorplan_fault floorplan-outline stretch_die.tcl dunlin_fec "$top_base" "FAIL outline"
 
 # SLVT: a third of the sequencer's cells swapped to SLVT
 if patch_db swap_slvt.tcl "$runs/fec_seq/layout/final.odb" "$out/slvt/fec_seq/layout/final.odb"; then
