@@ -278,7 +278,8 @@ and ``parasitics/CORNER.spef``). Set ``SIGNOFF_DIR`` to read the runs from anoth
        exactly one, ``scan_en`` off the SI pins and on every clock gate
      - ``tests/signoff_faults/move_pin.tcl``: ``mem_word[0]`` of the sequencer moved to
        the north edge; ``widen_channel.tcl``: S3 moved 12 um east (21.4 um channel);
-       ``stretch_die.tcl``: the top's die 30 um taller (1.41:1)
+       ``stretch_die.tcl``: the top's die 30 um taller (1.41:1); a copy of
+       ``signoff/pending`` that lists the sequencer's utilization, which passes
    * - ``scripts/check_placed.tcl``
      - every supply pin on a supply net of its kind, every macro fixed inside the die, on
        the grid and clear of the others
@@ -302,7 +303,7 @@ and ``parasitics/CORNER.spef``). Set ``SIGNOFF_DIR`` to read the runs from anoth
      - the sequencer's layout netlist with every LVT cell swapped to RVT (-208.9 ps of
        setup)
 
-``tests/signoff_faults/run_faults.sh`` makes each of the seven faults in that folder under
+``tests/signoff_faults/run_faults.sh`` makes each of the eight faults above under
 ``build/signoff_faults``, from the placed sequencer and top and from the present sign-off
 runs, and expects its check to fail with the line given there. It prints ``N faults seen
 to fail, M not`` and fails if any check passes its fault or a fault cannot be made. Set
@@ -317,7 +318,8 @@ area less the macros' area, read from the run's ``2_floorplan.odb``. The slice i
 at 46%, and its miss is listed in ``signoff/pending`` under the key
 ``fec_slice-starting-utilization``. A miss listed there under the check's own key is
 reported as ``OPEN`` and does not fail the check, while a listed item that passes fails
-it, so that the row is removed once the slice meets 52%.
+it, so that the row is removed once the slice meets 52%. Set ``PENDING_FILE`` to read
+another list.
 
 The sequencer's ``mem_word`` and ``cross_chunk`` pins are on M4 and cover its west edge
 (slices 0 and 1) and its east edge (slices 2 and 3) from 1.0 um above the south end to

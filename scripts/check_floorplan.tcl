@@ -20,8 +20,12 @@ proc check {ok text {key ""}} {
 }
 
 # A miss that signoff/pending lists under the project's own key stays open
+# PENDING_FILE names another list.
 proc listed {key} {
     set pending [file join [file dirname [info script]] .. signoff pending]
+    if {[info exists ::env(PENDING_FILE)]} {
+        set pending $::env(PENDING_FILE)
+    }
     if {![file exists $pending]} {
         return 0
     }

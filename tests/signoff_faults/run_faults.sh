@@ -53,7 +53,7 @@ patch_db() {
 
 openroad=(timeout 1800 openroad -no_init -no_splash -threads "$threads" -exit)
 
-# Floorplan: mem_word[0] of the sequencer on the north edge
+# Check a faulty copy of a placed database
 # The check runs through the level's flow settings, with its logs kept here.
 floorplan_fault() {
   local name=$1
@@ -72,8 +72,18 @@ floorplan_fault() {
   fi
 }
 
-floorplan_fault floorplan-pin move_pin.tcl fec_seq build/fec_seq/results/asap7/fec_seq/base \
+# Floorplan: mem_word[0] of the sequencer on the north edge
+seq_base=build/fec_seq/results/asap7/fec_seq/base
+floorplan_fault floorplan-pin move_pin.tcl fec_seq "$seq_base" \
   "FAIL 256 pins mem_word\* bits 0 to 255 on the west edge"
+
+# Floorplan: a row in a copy of signoff/pending for a rule that the sequencer meets
+mkdir -p "$out/floorplan-pending"
+cp signoff/pending "$out/floorplan-pending/pending"
+echo "fec_seq-starting-utilization  planted row" >> "$out/floorplan-pending/pending"
+expect_failure floorplan-pending "but signoff/pending still lists fec_seq-starting-utilization" \
+  env PENDING_FILE="$PWD/$out/floorplan-pending/pending" make --no-print-directory check-floorplan-fec_seq \
+  BUILD_DIR="$PWD/$out/work" CHECK_ODB="$PWD/$seq_base/3_place.odb" NUM_CORES="$threads"
 
 # Floorplan: a wide channel and a square outline at the top
 top_base=${TOP_PLACED_DIR:-build/dunlin_fec/results/asap7/dunlin_fec/base}
