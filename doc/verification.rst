@@ -249,9 +249,10 @@ Project checks of the netlists and layouts
 
 These scripts cover what the sign-off tool does not check. Each prints a line for every
 item it checked, exits non-zero on a miss or on anything that it cannot read or run, and
-is seen to fail on a planted fault. The layout checks read each level's sign-off run
+is seen to fail on a planted fault. The floorplan and placed checks read the flow's
+databases. The SLVT, cell, IR drop and flat timing checks read each level's sign-off run
 under ``build/signoff/LEVEL`` (``report.json``, ``layout/final.odb``, ``layout/final.v``
-and ``parasitics/CORNER.spef``). Set ``SIGNOFF_DIR`` to read the runs from another folder.
+and ``parasitics/CORNER.spef``), and ``SIGNOFF_DIR`` points them to another folder.
 
 .. list-table::
    :header-rows: 1
@@ -303,7 +304,7 @@ and ``parasitics/CORNER.spef``). Set ``SIGNOFF_DIR`` to read the runs from anoth
      - the sequencer's layout netlist with every LVT cell swapped to RVT (-208.9 ps of
        setup)
 
-``tests/signoff_faults/run_faults.sh`` makes each of the eight faults above under
+``tests/signoff_faults/run_faults.sh`` makes each of the eight faults in that folder under
 ``build/signoff_faults``, from the placed sequencer and top and from the present sign-off
 runs, and expects its check to fail with the line given there. It prints ``N faults seen
 to fail, M not`` and fails if any check passes its fault or a fault cannot be made. Set
