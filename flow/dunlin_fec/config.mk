@@ -96,7 +96,30 @@ export ENABLE_DPO = 0
 export DETAIL_PLACEMENT_ARGS = -max_displacement {1200 100}
 
 # Global routing
-# Ten congestion rounds at most: with the default 50, the first route was still
-# congested at round 34 after 36 minutes (run top_grt_views).
+# Twenty congestion rounds at most: with the default 50, the first route was
+# still congested at round 34 after 36 minutes (run top_grt_views). The route
+# goes on to detailed routing with the overflow that is left, which the
+# detailed router clears or reports as violations.
 export FASTROUTE_TCL = $(LEVEL_DIR)/fastroute.tcl
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -verbose
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 20 -congestion_report_iter_step 5 -allow_congestion -verbose
+
+# Clock tree
+# Each band gets a tree of its own, fed from the clock port through a trunk
+# buffer and a tap buffer at its registers' centroid (pre_cts.tcl), and the
+# partitions' clock pins stay off the tree while it is built. post_cts.tcl then feeds each pin through repeaters from the
+# latest net of the top's register tree from which the pin can still lead the
+# top's mean register arrival by the partition's insertion delay, and pads the
+# rest with delay buffers of about CLOCK_DELAY_STEP ps each at the slow corner
+# (Dunlin-FEC floorplan and clocking, Top level, Clocks).
+export PRE_CTS_TCL = $(LEVEL_DIR)/pre_cts.tcl
+export POST_CTS_TCL = $(LEVEL_DIR)/post_cts.tcl
+export CLOCK_TRUNK_BUFFER = BUFx16f_ASAP7_75t_L
+export CLOCK_TAP_BUFFER = BUFx12_ASAP7_75t_L
+export PARTITION_VIEWS = $(SLICE_VIEW) $(SEQ_VIEW)
+export PARTITION_CLOCK_BUFFER = BUFx12_ASAP7_75t_L
+export PARTITION_CLOCK_PITCH = 60
+export CLOCK_DELAY_BUFFER = BUFx4_ASAP7_75t_L
+export CLOCK_DELAY_STEP = 25
+export CLOCK_DELAY_STAGES_MAX = 16
+export CLOCK_TAP_TRIALS = 8
+export CLOCK_TAP_WINDOW = 80

@@ -7,3 +7,13 @@ CHECK_STEM ?= 3_place
 check-plan-%:
 	$(call orfs,$*,run RUN_SCRIPT=$(PROJECT_DIR)/scripts/check_floorplan.tcl \
 		CHECK_ODB=$(or $(CHECK_ODB),$(call results,$*)/$(CHECK_STEM).odb) RUN_LOG_NAME_STEM=check_plan)
+
+# Late change budgets (client inputs and coded outputs at 470 ps) timed on the
+# routed top beside the base budgets, at the slow corner
+.PHONY: late-trial
+late-trial:
+	for sdc in dunlin_fec_func dunlin_fec_late_func; do \
+	  $(call orfs,dunlin_fec,run RUN_SCRIPT=$(PROJECT_DIR)/scripts/late_change_trial.tcl \
+	    TRIAL_ODB=$(call results,dunlin_fec)/6_final.odb TRIAL_SPEF=$(call results,dunlin_fec)/6_final.spef \
+	    TRIAL_SDC=$(PROJECT_DIR)/constraints/$$sdc.sdc RUN_LOG_NAME_STEM=late_trial_$$sdc) || exit 1; \
+	done

@@ -1,0 +1,407 @@
+# Clock balance and timing repair at the top
+
+# Each band's tree (pre_cts.tcl) and each clock gate's tree comes out with its
+# own insertion delay, and the partitions' clock pins are still off the net.
+# This hook first pads the early branches with delay buffers, from the root
+# down, until every branch's registers meet its latest sibling's mean. It
+# then feeds each partition from the net of the tree from which the
+# partition's registers come closest to the top's mean arrival, as its
+# abstract gives their insertion delay. Tapping the tree rather than the port
+# keeps the common clock path long, which cuts the derate between the two
+# sides of a path.
+set block [ord::get_db_block]
+set ::clock_tree_built 1
+source $::env(LEVEL_SDC)
+estimate_parasitics -placement
+
+set ::views {slow SS fast FF}
+set ::feed_master [[ord::get_db] findMaster $::env(PARTITION_CLOCK_BUFFER)]
+set ::delay_master [[ord::get_db] findMaster $::env(CLOCK_DELAY_BUFFER)]
+set ::dbu [$block getDbUnitsPerMicron]
+set ::pitch [expr {int($::env(PARTITION_CLOCK_PITCH) * $::dbu)}]
+set ::partition_views {}
+foreach view $::env(PARTITION_VIEWS) {
+  dict set ::partition_views [file tail $view] $view
+}
+
+# Return {slow ps fast ps}, a partition's insertion delay: the mean clock
+# arrival at its registers, which its abstract step wrote beside its views
+proc partition_insertion {master} {
+  set found {}
+  foreach corner {slow fast} {
+    set path [dict get $::partition_views $master]_[dict get $::views $corner].insertion
+    if {![file exists $path]} {
+      utl::error FLW 940 "$master: no insertion delay at $path"
+    }
+    set file [open $path]
+    dict set found $corner [string trim [read $file]]
+    close $file
+  }
+  return $found
+}
+
+# Return {clock-pin-name {corner ps ...}} for every register of the top
+# Names are compared without the escapes that the database keeps.
+proc register_latencies {} {
+  set found {}
+  dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
+    dict for {pin corners} $pins {
+      dict for {corner seconds} $corners {
+        dict set found [string map {\\ {}} [sta::get_full_name $pin]] $corner [expr {$seconds * 1e12}]
+      }
+    }
+  }
+  return $found
+}
+
+# Return {corner ps ...}, the mean over a list of registers' clock pins
+proc mean_arrival {latencies names} {
+  set found {}
+  foreach corner {slow fast} {
+    set sum 0.0
+    foreach name $names {
+      set sum [expr {$sum + [dict get $latencies $name $corner]}]
+    }
+    dict set found $corner [expr {$sum / max(1, [llength $names])}]
+  }
+  return $found
+}
+
+# Return {corner ps ...}, the rising clock's arrival at a pin
+proc pin_arrival {name} {
+  sta::worst_slack_cmd max
+  set pin [get_pins $name]
+  set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+  if {![dict exists $times core_clk]} {
+    utl::error FLW 941 "$name: no core_clk arrival"
+  }
+  set found {}
+  dict for {corner seconds} [dict get $times core_clk] {
+    dict set found $corner [expr {$seconds * 1e12}]
+  }
+  return $found
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+# Return 1 if a net reaches the root through buffers alone
+proc ungated {net root} {
+  while {$net ne $root} {
+    set driver [net_driver $net]
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+      return 0
+    }
+    set net [[$driver findITerm A] getNet]
+    if {$net eq "NULL"} {
+      return 0
+    }
+  }
+  return 1
+}
+
+proc add_buffer {master name input x y} {
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block $master $name]
+  set net [odb::dbNet_create $block "${name}_net"]
+  $net setSigType CLOCK
+  [$inst findITerm A] connect $input
+  [$inst findITerm Y] connect $net
+  set core [$block getCoreArea]
+  $inst setLocation [expr {min(max($x, [$core xMin]), [$core xMax] - [$master getWidth])}] \
+    [expr {min(max($y, [$core yMin]), [$core yMax] - [$master getHeight])}]
+  $inst setPlacementStatus PLACED
+  return $net
+}
+
+# Build a feed from a tap net to a sink's clock pin: delay buffers at the tap,
+# then one repeater every PARTITION_CLOCK_PITCH, the last at the pin. Return
+# the feed's instances.
+proc build_feed {iterm tap from_x from_y delays} {
+  set block [ord::get_db_block]
+  lassign [$iterm getAvgXY] found pin_x pin_y
+  set name [string map {. _ / _ \[ _ \] _} [[$iterm getInst] getName]]_clock
+  set made {}
+  set net $tap
+  for {set stage 1} {$stage <= $delays} {incr stage} {
+    set net [add_buffer $::delay_master ${name}_delay$stage $net $from_x \
+      [expr {$from_y - int(0.27 * $::dbu) * $stage}]]
+    lappend made [$block findInst ${name}_delay$stage]
+  }
+  set span [expr {abs($pin_x - $from_x) + abs($pin_y - $from_y)}]
+  set stages [expr {max(1, int(ceil(double($span) / $::pitch)))}]
+  for {set stage 1} {$stage <= $stages} {incr stage} {
+    set fraction [expr {double($stage) / $stages}]
+    set x [expr {int($from_x + ($pin_x - $from_x) * $fraction)}]
+    set y [expr {int($from_y + ($pin_y - $from_y) * $fraction)}]
+    set net [add_buffer $::feed_master ${name}_feed$stage $net $x $y]
+    lappend made [$block findInst ${name}_feed$stage]
+  }
+  $iterm disconnect
+  $iterm connect $net
+  estimate_parasitics -placement
+  return $made
+}
+
+proc remove_feed {made} {
+  foreach inst $made {
+    set net [[$inst findITerm Y] getNet]
+    foreach iterm [$net getITerms] {
+      if {[$iterm getInst] ne $inst} {
+        $iterm disconnect
+      }
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+  }
+}
+
+# Return the larger miss, at the slow and the fast corner, of a sink's own
+# registers against the mean
+proc balance_error {iterm insertion mean} {
+  set worst 0.0
+  set arrival [pin_arrival [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+  foreach corner {slow fast} {
+    set miss [expr {[dict get $arrival $corner] + [dict get $insertion $corner] - [dict get $mean $corner]}]
+    set worst [expr {max($worst, abs($miss))}]
+  }
+  return $worst
+}
+
+# Feed one sink from the tap that balances it best
+# A trial feed from the port gives the feed's delay per um, which overstates
+# a short feed. The CLOCK_TAP_TRIALS taps with the latest estimated arrival
+# at the pin, up to CLOCK_TAP_WINDOW past the target, are then tried, and of
+# those that do not pass the target at the slow corner the one with the
+# smaller miss at its worse corner is kept. Delay buffers are then added at
+# the tap while they bring the worse corner closer.
+proc balance_sink {iterm insertion mean taps} {
+  set pin_name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  set target [expr {[dict get $mean slow] - [dict get $insertion slow]}]
+  lassign [$iterm getAvgXY] found pin_x pin_y
+
+  lassign [lindex $taps 0] net time x y
+  set made [build_feed $iterm $net $x $y 0]
+  set direct [dict get [pin_arrival $pin_name] slow]
+  set per_um [expr {$direct / max(1.0, (abs($pin_x - $x) + abs($pin_y - $y)) / double($::dbu))}]
+  remove_feed $made
+
+  set ranked {}
+  foreach tap $taps {
+    lassign $tap net time x y
+    set estimate [expr {$time + $per_um * (abs($pin_x - $x) + abs($pin_y - $y)) / double($::dbu)}]
+    if {$estimate <= $target + $::env(CLOCK_TAP_WINDOW)} {
+      lappend ranked [list $estimate $tap]
+    }
+  }
+  set best 1e9
+  foreach candidate [lrange [lsort -real -decreasing -index 0 $ranked] 0 $::env(CLOCK_TAP_TRIALS)] {
+    lassign [lindex $candidate 1] tap_net tap_time tap_x tap_y
+    set trial [build_feed $iterm $tap_net $tap_x $tap_y 0]
+    set arrival [dict get [pin_arrival $pin_name] slow]
+    set error [balance_error $iterm $insertion $mean]
+    remove_feed $trial
+    if {$arrival <= $target + $::env(CLOCK_DELAY_STEP) / 2.0 && $error < $best} {
+      set best $error
+      lassign [list $tap_net $tap_time $tap_x $tap_y] net time x y
+    }
+  }
+  if {$best == 1e9} {
+    lassign [lindex $taps 0] net time x y
+  }
+  set made [build_feed $iterm $net $x $y 0]
+
+  set delays 0
+  set error [balance_error $iterm $insertion $mean]
+  while {$delays < $::env(CLOCK_DELAY_STAGES_MAX)} {
+    remove_feed $made
+    set made [build_feed $iterm $net $x $y [expr {$delays + 1}]]
+    set next [balance_error $iterm $insertion $mean]
+    if {$next >= $error} {
+      remove_feed $made
+      set made [build_feed $iterm $net $x $y $delays]
+      break
+    }
+    incr delays
+    set error $next
+  }
+  utl::info FLW 943 [format "%s fed from %s (%.1f ps) through %d delay buffers: worst corner %.1f ps off" \
+    $pin_name [$net getName] $time $delays $error]
+  return $made
+}
+
+# Return the clock cells that a tree net drives, with their output nets
+proc tree_children {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match BUF* $master]} {
+      set output [[$inst findITerm Y] getNet]
+    } elseif {[string match ICG* $master]} {
+      set output [[$inst findITerm GCLK] getNet]
+    } else {
+      continue
+    }
+    if {$output ne "NULL"} {
+      lappend found [list $iterm $output]
+    }
+  }
+  return $found
+}
+
+# Return the clock pins of the registers on a net and below it
+proc tree_registers {net} {
+  set names {}
+  foreach iterm [$net getITerms] {
+    set name [string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]
+    if {[$iterm isInputSignal] && [dict exists $::latencies $name]} {
+      lappend names $name
+    }
+  }
+  foreach child [tree_children $net] {
+    lappend names {*}[tree_registers [lindex $child 1]]
+  }
+  return $names
+}
+
+# Pad each child branch of a net whose registers come earlier than its latest
+# sibling's, then go down into every child. Registers on the net itself count
+# as a sibling that cannot be padded. Return the number of buffers added.
+proc balance_branches {net step} {
+  set groups {}
+  set direct {}
+  foreach iterm [$net getITerms] {
+    set name [string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]
+    if {[$iterm isInputSignal] && [dict exists $::latencies $name]} {
+      lappend direct $name
+    }
+  }
+  if {[llength $direct]} {
+    lappend groups [list {} [mean_arrival $::latencies $direct]]
+  }
+  set children [tree_children $net]
+  foreach child $children {
+    set names [tree_registers [lindex $child 1]]
+    if {[llength $names]} {
+      lappend groups [list [lindex $child 0] [mean_arrival $::latencies $names]]
+    }
+  }
+  set target -1e9
+  foreach group $groups {
+    set target [expr {max($target, [dict get [lindex $group 1] slow])}]
+  }
+  set added 0
+  foreach group $groups {
+    lassign $group iterm mean
+    set stages [expr {int(round(($target - [dict get $mean slow]) / $step))}]
+    if {$iterm eq "" || $stages < 1} {
+      continue
+    }
+    lassign [[$iterm getInst] getLocation] x y
+    set name [string map {. _ / _ \[ _ \] _} [[$iterm getInst] getName]]_skew
+    set input [$iterm getNet]
+    $iterm disconnect
+    set chain $input
+    for {set stage 1} {$stage <= $stages} {incr stage} {
+      set chain [add_buffer $::delay_master ${name}$stage $chain $x [expr {$y + int(0.27 * $::dbu) * $stage}]]
+    }
+    $iterm connect $chain
+    incr added $stages
+  }
+  foreach child $children {
+    incr added [balance_branches [lindex $child 1] $step]
+  }
+  return $added
+}
+
+# Start the taps at the clock port
+set port [$block findBTerm $::env(CLOCK_PORT)]
+set root [$port getNet]
+set port_box [$port getBBox]
+set taps [list [list $root 0.0 [expr {([$port_box xMin] + [$port_box xMax]) / 2}] \
+  [expr {([$port_box yMin] + [$port_box yMax]) / 2}]]]
+
+# Pad the early branches of the tree, from the root down
+set step $::env(CLOCK_DELAY_STEP)
+for {set pass 1} {$pass <= 2} {incr pass} {
+  set ::latencies [register_latencies]
+  set added [balance_branches $root $step]
+  estimate_parasitics -placement
+  utl::info FLW 946 "Branch balance pass $pass: $added delay buffers"
+}
+
+# List the tree's nets as taps for the partitions, with their arrival and place
+# The port net itself is left out, so that its load stays that of the trunks.
+set taps [list]
+foreach net [$block getNets] {
+  set driver [net_driver $net]
+  if {[$net getSigType] ne "CLOCK" || $driver eq "" || ![ungated $net $root]} {
+    continue
+  }
+  lassign [$driver getLocation] x y
+  lappend taps [list $net [dict get [pin_arrival [$driver getName]/Y] slow] $x $y]
+}
+set taps [lsort -real -index 1 $taps]
+set feeds {}
+
+# Balance the partitions against all the top's registers
+# Each feed loads its tap, which moves the top's mean a little, so the
+# partitions are balanced twice.
+for {set pass 1} {$pass <= 2} {incr pass} {
+  set latencies [register_latencies]
+  set mean [mean_arrival $latencies [dict keys $latencies]]
+  foreach pin $::macro_clock_pins {
+    lassign $pin inst_name pin_name
+    set inst [$block findInst $inst_name]
+    if {[dict exists $feeds $inst_name]} {
+      remove_feed [dict get $feeds $inst_name]
+    }
+    dict set feeds $inst_name [balance_sink [$inst findITerm $pin_name] \
+      [partition_insertion [[$inst getMaster] getName]] $mean $taps]
+  }
+}
+estimate_parasitics -placement
+
+# Report the balance at each corner
+set latencies [register_latencies]
+set mean [mean_arrival $latencies [dict keys $latencies]]
+set spread {}
+foreach corner {slow fast} {
+  set low 1e9
+  set high -1e9
+  dict for {name corners} $latencies {
+    set low [expr {min($low, [dict get $corners $corner])}]
+    set high [expr {max($high, [dict get $corners $corner])}]
+  }
+  utl::info FLW 944 [format "%s: top registers from %.1f to %.1f ps, mean %.1f ps" $corner $low $high [dict get $mean $corner]]
+  foreach pin $::macro_clock_pins {
+    lassign $pin inst_name pin_name
+    set arrival [dict get [pin_arrival $inst_name/$pin_name] $corner]
+    set inside [dict get [partition_insertion [[[$block findInst $inst_name] getMaster] getName]] $corner]
+    utl::info FLW 945 [format "%s: %s pin %.1f + insertion %.1f = %.1f ps (%+.1f)" \
+      $corner $inst_name $arrival $inside [expr {$arrival + $inside}] \
+      [expr {$arrival + $inside - [dict get $mean $corner]}]]
+  }
+}
+
+# Read the SDC again, so that the port budgets count from the final tree
+source $::env(LEVEL_SDC)
+estimate_parasitics -placement
+
+# Repair setup and hold at both corners, then legalize
+repair_timing_helper -max_buffer_percent 40
+detailed_placement {*}$::env(DETAIL_PLACEMENT_ARGS)
+check_placement -verbose
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
