@@ -53,3 +53,6 @@ top_place_head_drive,dunlin_fec,detailed placement,-33.4,-56.1,-8.8,,,5320
 top_place_head_source,dunlin_fec,detailed placement,11.2,0,-8.8,,,5321
 top_grt_head_source,dunlin_fec,global route (10 congestion iterations),11.2,0,-8.8,14983,,5321
 seq_signoff,fec_seq,full sign-off,25.6,0,4.7,0,0,2314.7
+top_cts_first,dunlin_fec,clock tree (hold repair stopped),,,-373.7,,,
+top_cts_skew,dunlin_fec,clock tree (hold repair stopped),,,-243.9,,,
+top_cts_bands,dunlin_fec,clock tree (RSZ-0060 after 13362 hold buffers),,,-32.0,,,

@@ -123,3 +123,6 @@ export CLOCK_DELAY_STEP = 25
 export CLOCK_DELAY_STAGES_MAX = 16
 export CLOCK_TAP_TRIALS = 8
 export CLOCK_TAP_WINDOW = 80
+# A hold margin of 4 ps in place of the partitions' 10: the top has several
+# thousand interface and scan paths that need hold buffers (run top_cts_bands)
+export HOLD_SLACK_MARGIN = 4

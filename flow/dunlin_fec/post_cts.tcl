@@ -399,7 +399,10 @@ source $::env(LEVEL_SDC)
 estimate_parasitics -placement
 
 # Repair setup and hold at both corners, then legalize
-repair_timing_helper -max_buffer_percent 40
+# Every interface path to a partition has a long uncommon clock path on both
+# sides, so the derates alone ask tens of ps of hold on each, over 13,000
+# buffers at the 10 ps margin of the partitions (run top_cts_bands).
+repair_timing_helper -max_buffer_percent 60
 detailed_placement {*}$::env(DETAIL_PLACEMENT_ARGS)
 check_placement -verbose
 estimate_parasitics -placement
