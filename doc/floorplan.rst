@@ -261,16 +261,27 @@ the same 1.08 um margin around it (die 58.698 x 77.490 um).
    * - Edge
      - Ports
      - Layer
-   * - West, top half, from north to south
+   * - West, from north to south
      - ``mem_word`` and ``cross_chunk`` of slice 0, then of slice 1
      - M4
-   * - East, top half, from north to south
-     - ``mem_word`` and ``cross_chunk`` of slice 2, then of slice 3
+   * - East, from north to south
+     - ``mem_word`` and ``cross_chunk`` of slice 3, then of slice 2
      - M4
    * - North, from west to east
      - ``cfg_*``, ``clk``, ``rst_n``, ``scan_en``, ``scan_in``, ``scan_out``,
        ``mem_rd_*``, ``slot_*``
      - M5
+
+The crossbar pins are spread evenly over the whole west and east edges, from 1.0 um
+above the south end to 1.0 um below the north end, on M4 tracks 0.144 or 0.192 um apart
+(about 0.147 um on average). Within a slice ``mem_word`` stands above ``cross_chunk``,
+each with bit 0 at the north end, so the west edge runs ``mem_word[0]`` to
+``cross_chunk[255]`` and the east edge ``mem_word[384]`` to ``cross_chunk[383]``. The
+top's 512 crossbar nets on each side reach these pins on M6 over the slices, and the top
+half of the edge holds too few free M6 tracks for them (see Sequencer pins under Top
+level). With the pins over the whole edge, the crossbar registers also spread over the
+whole height, and the sequencer's own global-route demand and wire length both fell by
+12% (runs seq_signoff and seq_pins).
 
 The read request ``mem_rd_*`` goes to all four slices, so it stands on the north edge
 with the control pins and not with one slice's crossbar pins.
@@ -623,37 +634,18 @@ With the present synthesis and the final flow the top meets 941 ps at placement 
 ps (run top_place_head_source), and ten rounds leave 14,983 overflows (run
 top_grt_head_source).
 
-Proposed sequencer pins
-^^^^^^^^^^^^^^^^^^^^^^^
+Sequencer pins
+^^^^^^^^^^^^^^
 
-The sequencer's pins belong to its own floorplan. The top needs them changed as follows,
-and run top_grt_seq_pins tested it with a copy of the routed abstract whose pins were
-moved so:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Edge
-     - Ports, from north to south
-     - Layer
-     - Span
-   * - West
-     - ``mem_word[0:127]``, ``cross_chunk[0:127]``, ``mem_word[128:255]``,
-       ``cross_chunk[128:255]``
-     - M4
-     - 1.0 um to 1.0 um below the top, evenly on M4 tracks (about 0.147 um apart)
-   * - East
-     - ``mem_word[384:511]``, ``cross_chunk[384:511]``, ``mem_word[256:383]``,
-       ``cross_chunk[256:383]``
-     - M4
-     - the same
-
-This is the present order and layer over the whole edge instead of its top half. In the
-sequencer's floorplan script that is ``place_edge_pins west M4 $west 1.0
-[expr {$height - 1.0}]``, and the same for the east edge. The interface notes, which place
-these pins in the sequencer's top rows, would change with it. Alternating M4 and M6 pins
-were prepared as well (the top's M6 wires would then enter without a via stack in the
-channel) but not routed, so M4 alone is proposed.
+The sequencer's crossbar pins stand over its whole west and east edges, in the order and
+on the layer (M4) that they had in the top half of each edge (see Sequencer). Since the
+top has no M6 straps over the slices level with SEQ, the 512 nets of a side then have
+75.5 um of edge with 1,178 free M6 tracks, in place of 37.7 um with 589. Run
+top_grt_seq_pins tested this on a copy of the routed abstract with its pins moved, and
+the sequencer was then rebuilt with the pins in its own floorplan (run seq_pins_slew10).
+Its outline stays 58.698 x 77.490 um, so the top's die does not change. Alternating M4
+and M6 pins were prepared as well (the top's M6 wires would then enter without a via
+stack in the channel) but not routed.
 
 Power grid
 ~~~~~~~~~~
@@ -710,13 +702,32 @@ S2 and S3, as the RTL joins them, to ``scan_out[c]``.
 Clocks
 ~~~~~~
 
-``clk`` enters at the centre of the north edge, above SEQ. Each partition's clock pin is on
-its north edge. The top's tree must reach each partition's clock pin earlier than the
-mean arrival at the top's own registers by the partition's insertion delay, which is the
-mean clock arrival at its registers, as its routed abstract gives it
-(``max_clock_tree_path`` of its ``clk`` pin).
+``clk`` enters at the centre of the north edge, above SEQ. The top's registers lie in a
+ring around the partitions (the north band, the east column and the south band), so a
+single tree over the die would put its branch points over the partitions, where no buffer
+can stand. Run top_cts_skew showed that such a tree runs between the bands and back, with
+912 ps of mean insertion and 266 ps of spread (run record *Top level: clock tree and
+partition clocks*). The top's tree is therefore built in three steps.
 
-.. list-table::
+1. ``flow/dunlin_fec/pre_cts.tcl`` takes the partitions' clock pins off the net, sorts
+   the other clock sinks into the three bands and moves each band's sinks to a tap
+   buffer (``CLOCK_TAP_BUFFER``) at their centroid. Each tap is fed straight from the
+   port by a trunk buffer (``CLOCK_TRUNK_BUFFER``) beside the clock pin. The tree
+   builder then builds only the bands' trees and the clock gates' trees
+   (``-clk_nets``).
+2. ``post_cts.tcl`` pads the early branches with BUFx4 delay buffers, from the root
+   down, until the registers of every branch meet the mean of their latest sibling at
+   the slow corner. A clock gate counts as a branch, so the FIFO's gated trees are
+   padded too.
+3. Each partition's clock pin is fed from the tree net that brings the partition's
+   registers closest to the top's mean register arrival at both corners, through a
+   BUFx12 every ``PARTITION_CLOCK_PITCH`` (60 um) and as many delay buffers as help. A
+   partition's insertion delay is the mean clock arrival at its registers, which its
+   abstract step writes beside its timing views (``NAME_CORNER.insertion``). Taps on the
+   tree, rather than on the port, keep the common clock path of an interface path long,
+   which cuts the derate between its two ends.
+
+.. list-table:: Insertion delays of the partitions
    :header-rows: 1
 
    * - Partition
@@ -725,33 +736,20 @@ mean clock arrival at its registers, as its routed abstract gives it
      - FF (ps)
      - Source
    * - SEQ
-     - 201.1
-     - 147.8
-     - 117.2
-     - routed abstract (run seq_route)
+     - 184.7
+     - 137.3
+     - 110.2
+     - abstract of the rebuilt sequencer
    * - slice
-     -
-     -
-     -
-     - not routed yet
+     - 299.2
+     - 221.5
+     - 178.2
+     - abstract of run slice_route_46
 
-The plan for the top's tree is:
-
-1. Take the partitions' clock pins off the clock net before the tree is built, as the
-   partitions do with their SRAMs, and build the tree for the top's own registers.
-2. Read the mean arrival at the top's registers at the slow corner (call it A).
-3. Drive each partition's ``clk`` from a buffer of its own next to its pin, fed from the
-   tree net whose arrival is closest to A minus the partition's insertion delay, and
-   less the buffer and its wire.
-4. Check at every corner that the arrival at the pin plus the insertion delay is within
-   30 ps of A, which is signoff's bound for the registers on port paths.
-
-The sequencer needs its pin about 200 ps before A at the slow corner. If A is shorter
-than that, the top's registers must be clocked later (a deeper tree) rather than the
-partitions earlier. The common tree hooks hang every macro's clock pin at a fixed depth
-(``MACRO_CLOCK_LEVELS``), which is right for the slice's SRAMs but not for a partition,
-so the top will need hooks of its own. They are not written yet, since the slice is not
-routed and the top has not been taken past placement.
+With the bands' trees, the top's registers spread from 460 to 542 ps at the slow corner,
+against 769 to 1,035 ps with a single tree, and the partitions came within 28 ps of the
+top's mean at both corners (run top_cts_bands). The delay buffers scale less than the
+band trees between the corners, so the balance is a compromise of the two.
 
 Checks
 ~~~~~~
@@ -761,7 +759,7 @@ database with the level's own flow settings. It fails on any of these, with a li
 item:
 
 - a partition's starting utilization, measured on the same run's floorplan database,
-  more than 2 points from 52%
+  more than 1 point from 52%
 - a row within the 2 um keep-out of any macro
 - a pin group off its planned edge or half of it
 - an SRAM whose pins do not face the slice's logic column
