@@ -7,8 +7,10 @@ set die [$block getDieArea]
 set width [um [$die dx]]
 set height [um [$die dy]]
 
-# Crossbar pins in the top half of the west and east edges, from north to south
-# Slices 0 and 1 are to the west, slices 2 and 3 to the east.
+# Crossbar pins over the whole west and east edges, from north to south
+# Slices 0 and 1 are to the west, slices 2 and 3 to the east. The top's 512
+# nets a side reach these pins on M6 over the slices, and the top half of the
+# edge holds too few free M6 tracks for them.
 proc slice_pins {slice} {
   set low [expr {128 * $slice}]
   set high [expr {$low + 127}]
@@ -16,8 +18,8 @@ proc slice_pins {slice} {
 }
 set west [lreverse [concat [slice_pins 0] [slice_pins 1]]]
 set east [lreverse [concat [slice_pins 3] [slice_pins 2]]]
-place_edge_pins west M4 $west [expr {$height / 2}] [expr {$height - 1.0}]
-place_edge_pins east M4 $east [expr {$height / 2}] [expr {$height - 1.0}]
+place_edge_pins west M4 $west 1.0 [expr {$height - 1.0}]
+place_edge_pins east M4 $east 1.0 [expr {$height - 1.0}]
 
 # Configuration, slot and control pins on the north edge
 # The read request goes to all four slices, so it sits with them in the middle.
