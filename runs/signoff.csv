@@ -1,14 +1,14 @@
 name,figure,value
 fec_seq,bench_coded_bits_per_cycle,512
-fec_seq,cell_area_um2,2314.75
+fec_seq,cell_area_um2,2421.4
 fec_seq,core_area_um2,4259.01
 fec_seq,die_area_um2,4548.51
 fec_seq,excepted_endpoints,0
 fec_seq,exceptions,2
-fec_seq,hold_slack_ns,0.004654
+fec_seq,hold_slack_ns,0.007354
 fec_seq,period_ns,0.941
-fec_seq,power_mw,12.2828
-fec_seq,setup_slack_ns,0.025632
+fec_seq,power_mw,12.4908
+fec_seq,setup_slack_ns,0.028982
 fec_seq,synth_cells,16788
 fec_seq,timed_endpoints,12654
-fec_seq,wire_length_um,89892.9
+fec_seq,wire_length_um,80809.3
