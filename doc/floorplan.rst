@@ -290,14 +290,20 @@ The grid has the slice's M1 and M2 rails and M5 straps, and adds M6 straps (0.28
 0.096 um apart, 5.4 um pitch) that are also the supply pins. The scan chains hold 359 or
 360 flops.
 
-The sequencer's clock tree is built like the slice's. It routes without overflow and
-with no router violation, and keeps +18.9 ps of setup and +2.9 ps of hold at sign-off
-(run seq_route). Its abstract is written under ``build/fec_seq/abstract``. Run seq_route
-was repaired with a minimum port delay of 0 ps, before the 20 ps hold contract of the
-interface. Timed again with the contract (run seq_contract), the same database keeps
-+18.9 ps of setup and +3.6 ps of hold, so its layout and abstract stand. The top's
-tree must reach the sequencer's ``clk`` pin earlier by the mean clock arrival at its
-registers:
+The sequencer's clock tree is built like the slice's. Its hold repair aims at 15 ps in
+place of the shared 10 ps, because the flow, with both corners in one session, reads the
+fast corner's hold 6 to 8 ps better than sign-off does, and the block must keep at least
+4 ps of hold for flat timing at the top. With that margin two select nets of about 90
+sinks reached 332 ps of slew at the fast corner, against the 320 ps limit, so slew repair
+aims 10% under the limit (runs seq_pins and seq_pins_hold15). The sequencer routes
+without overflow and with no router violation, and keeps +29.0 ps of setup and +7.4 ps
+of hold at sign-off (run seq_pins_slew10).
+
+The abstract is written under ``build/fec_seq/abstract``, with each corner's mean clock
+arrival at the registers beside its timing view (``fec_seq_CORNER.insertion``). The top's
+tree must reach the sequencer's ``clk`` pin earlier by that arrival. Sign-off reads the
+same arrival about 7 to 15 ps later, since its SDC drives ``clk`` through a BUFx4 and
+counts that cell's delay too.
 
 .. list-table::
    :header-rows: 1
@@ -306,15 +312,20 @@ registers:
      - SS
      - TT
      - FF
-   * - Insertion delay (ps)
-     - 201.1
-     - 147.8
-     - 117.2
+   * - Insertion delay from the ``clk`` pin (ps)
+     - 185.2
+     - 137.7
+     - 110.6
+   * - Mean clock arrival at sign-off, with the BUFx4 driver (ps)
+     - 200.6
+     - 147.6
+     - 117.3
 
 .. figure:: images/fec_seq_6_final.png
    :height: 500px
 
-   The routed sequencer (run seq_route).
+   The routed sequencer with its crossbar pins over the whole west and east edges (run
+   seq_pins_slew10).
 
 Top level
 ---------

@@ -247,8 +247,9 @@ Partition: fec_seq
 ------------------
 
 One copy at the north end of the central column. Every port except ``clk`` and
-``scan_en`` is registered inside the sequencer. ``mem_*`` and ``cross_*`` are on its west
-and east edges in its top rows, split by slice, and ``cfg_*`` and ``slot_*`` on its north
+``scan_en`` is registered inside the sequencer. ``mem_word`` and ``cross_chunk`` are spread
+over its whole west and east edges, slices 0 and 1 on the west edge and slices 2 and 3 on
+the east edge. ``cfg_*``, ``slot_*``, ``mem_rd_*`` and the remaining ports are on its north
 edge.
 
 .. list-table::

@@ -56,3 +56,6 @@ seq_signoff,fec_seq,full sign-off,25.6,0,4.7,0,0,2314.7
 top_cts_first,dunlin_fec,clock tree (hold repair stopped),,,-373.7,,,
 top_cts_skew,dunlin_fec,clock tree (hold repair stopped),,,-243.9,,,
 top_cts_bands,dunlin_fec,clock tree (RSZ-0060 after 13362 hold buffers),,,-32.0,,,
+seq_pins,fec_seq,full sign-off,26.6,0,3.9,0,0,2314.4
+seq_pins_hold15,fec_seq,sign-off stopped (electrical: slew at FF),30.3,0,7.9,0,,2421.0
+seq_pins_slew10,fec_seq,full sign-off,29.0,0,7.4,0,0,2421.4
