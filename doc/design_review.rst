@@ -5,6 +5,7 @@ The plan was reviewed before design work by reading it against the requirements 
 working concrete cases through it. Each finding below gives the failing case, its
 severity, the fix now in the specification, and the test or run that covers it. Findings
 DR-1 to DR-10 come from the first review of the plan and R2-1 to R2-5 from a second one.
+IM-1 and IM-2 were found during implementation and reviewed the same way.
 A finding marked open is not fixed in this revision.
 
 .. list-table::
@@ -136,3 +137,15 @@ A finding marked open is not fixed in this revision.
      - The FIFO has seven entries: four of lead over the slot schedule and three for the
        round trip of client_ready. The plan's 4-entry FIFO is changed accordingly.
      - The bench's packet run with a burst of five packets in a payload run.
+   * - IM-2
+     - The crossbar pins in the sequencer's top rows (the fix of DR-10) span 37.7 um of
+       its west edge. Over a slice only M6 runs east-west at the top, and that height
+       holds 483 free M6 tracks for the 512 nets of a side, before the global router's
+       reserve.
+     - serious
+     - The crossbar pins stand over the sequencer's whole west and east edges (75.5 um,
+       1,178 free M6 tracks). The nets then take a north-south leg over the slices on
+       M7, which DR-10 avoided, and the top keeps M7 free of its own cells over the
+       slices for them.
+     - Runs top_grt_seq and top_grt_seq_pins (global route of the top), the rebuilt
+       sequencer's sign-off (run seq_pins_slew10) and the top's routed database.

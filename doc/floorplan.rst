@@ -616,8 +616,8 @@ record *Top level: crossbar routing*):
    * - Global-route reserve 10% on M6 and M7, 25% on M2 to M5 (fastroute.tcl)
      - Over the partitions M6 and M7 carry only long wires, with no pin access
      - 17,231 (22,392), run top_grt_layers
-   * - SEQ's crossbar pins over its whole west and east edges (proposal, tested on a
-       scratch view)
+   * - SEQ's crossbar pins over its whole west and east edges (tested on a scratch
+       view, then built into the sequencer, design review IM-2)
      - Spreads the crossbar over 75 um of height
      - 16,397 (17,231), run top_grt_seq_pins
 
