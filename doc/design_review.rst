@@ -145,7 +145,6 @@ A finding marked open is not fixed in this revision.
      - serious
      - The crossbar pins stand over the sequencer's whole west and east edges (75.5 um,
        1,178 free M6 tracks). The nets then take a north-south leg over the slices on
-       M7, which DR-10 avoided, and the top keeps M7 free of its own cells over the
-       slices for them.
+       M7, which DR-10 avoided, beside the pass-through over S0 and S1.
      - Runs top_grt_seq and top_grt_seq_pins (global route of the top), the rebuilt
        sequencer's sign-off (run seq_pins_slew10) and the top's routed database.
