@@ -164,6 +164,67 @@ foreach leaf $leaves {
 }
 utl::info FLW 914 "[dict size $ports] port registers, $moved of their leaves clocked $levels buffers early"
 
+# Give the far sinks of a leaf a buffer of their own, next to them
+# The tree builder's H-tree can hang a few flops on a leaf far away when a gated
+# branch spans a tall region, and their clock slew then breaks the limit. Only
+# levels that set CLOCK_SINK_REACH_UM do this.
+if {[info exists ::env(CLOCK_SINK_REACH_UM)]} {
+  set reach [expr {$::env(CLOCK_SINK_REACH_UM) * [$block getDbUnitsPerMicron]}]
+  set far_leaves {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set driver [net_driver $net]
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+      continue
+    }
+    lassign [$driver getLocation] driver_x driver_y
+    set far {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [is_flop [$iterm getInst]]} {
+        lassign [[$iterm getInst] getLocation] x y
+        if {abs($x - $driver_x) + abs($y - $driver_y) > $reach} {
+          lappend far $iterm
+        }
+      }
+    }
+    if {[llength $far]} {
+      lappend far_leaves [list $driver $far]
+    }
+  }
+
+  # Feed each group from the net above its leaf, so that it keeps its depth
+  set rehung 0
+  set index 0
+  foreach leaf $far_leaves {
+    lassign $leaf driver far
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $far {
+      lassign [[$iterm getInst] getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set name "clkbuf_far_[incr index]"
+    set buffer [odb::dbInst_create $block $buffer_master $name]
+    set local [odb::dbNet_create $block "${name}_net"]
+    $local setSigType CLOCK
+    [$buffer findITerm A] connect [[$driver findITerm A] getNet]
+    [$buffer findITerm Y] connect $local
+    foreach iterm $far {
+      $iterm disconnect
+      $iterm connect $local
+    }
+    $buffer setLocation [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
+    $buffer setPlacementStatus PLACED
+    incr rehung [llength $far]
+    utl::info FLW 915 "[llength $far] clock sinks of [$driver getName] moved to $name"
+  }
+  utl::info FLW 916 "$rehung clock sinks over $::env(CLOCK_SINK_REACH_UM) um from their leaf buffer rehung"
+  global_connect
+}
+
 # Read the SDC again, so that the port budgets count from the clock's mean arrival
 set ::clock_tree_built 1
 source $::env(LEVEL_SDC)

@@ -25,6 +25,13 @@ set row_height 0.27
 set width [expr {ceil(sqrt($core_area / $::env(LEVEL_ASPECT)) / $site_width) * $site_width}]
 set height [expr {ceil($core_area / $width / $row_height) * $row_height}]
 
+# Keep a level's core where its outline is fixed (LEVEL_CORE_SIZE, width and height)
+# A partition's outline sets the top's die, so a small change of the netlist
+# must not move it by a row.
+if {[info exists ::env(LEVEL_CORE_SIZE)]} {
+  lassign $::env(LEVEL_CORE_SIZE) width height
+}
+
 # Leave the margin for the pins around the core
 set margin $::env(CORE_MARGIN_UM)
 set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin $margin \

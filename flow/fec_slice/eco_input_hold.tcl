@@ -1,16 +1,15 @@
-# Slice ECO: surplus hold buffers on the inputs
+# Slice ECO: surplus hold buffers on the inputs, and slew
+
+source [file join [file dirname [info script]] eco_util.tcl]
 
 # Read the routed slice at the slow corner alone, as sign-off times it
 # With both corners in one session the flow's hold repair saw input misses that
 # sign-off does not, and put four or five hold buffers on inputs that then fail
 # setup. Those buffers hold 42 ps or more of surplus at the fast corner.
-foreach lib $::env(ECO_LIBS) {
-  read_liberty $lib
-}
-read_db $::env(ECO_ODB)
-read_spef $::env(ECO_SPEF)
-set ::clock_tree_built 1
-source $::env(LEVEL_SDC)
+eco_read $::env(ECO_ODB) $::env(ECO_SPEF)
+eco_slack "routed"
+remove_fillers
+set before [eco_snapshot]
 
 # Find the hold buffers to remove on input paths that fail setup
 # Each BUFx2 takes about 35 ps at the slow corner and 11 ps at the fast one.
@@ -39,42 +38,25 @@ foreach path [find_timing_paths -path_delay max -group_path_count 2000 -endpoint
   puts [format "eco: %s %.1f ps, %d hold buffers, %d removed" [get_full_name [get_property $path endpoint]] \
     $slack [llength $holds] $count]
 }
-if {[llength $surplus] == 0} {
-  utl::error FLW 920 "No surplus hold buffer found"
-}
 
 # Note the nets around each buffer, whose wires must go
 set block [ord::get_db_block]
 set nets {}
 foreach name $surplus {
-  foreach iterm [[$block findInst $name] getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
-      lappend nets [$net getName]
-    }
-  }
+  lappend nets {*}[eco_inst_nets [$block findInst $name]]
 }
 
-# Remove the buffers and take the wires off the nets they joined
-# remove_buffers with no name strips every buffer, hence the check above.
-remove_buffers {*}$surplus
-set rerouted 0
-foreach name [lsort -unique $nets] {
-  set net [$block findNet $name]
-  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr rerouted
-  }
+# Remove the buffers
+# remove_buffers with no name strips every buffer, so it only runs on a list.
+if {[llength $surplus]} {
+  remove_buffers {*}$surplus
 }
-utl::info FLW 921 "Removed [llength $surplus] hold buffers, rerouting $rerouted nets"
+utl::info FLW 921 "Removed [llength $surplus] hold buffers"
 
-# Route the open nets, keeping the wires of all others
-source $::env(FASTROUTE_TCL)
-global_route -congestion_iterations 60
-detailed_route -output_drc $::env(ECO_DIR)/eco_drc.rpt -droute_end_iter 64 -verbose 1
+# Repair slew and capacitance on the extracted wires
+# New nets have no parasitics yet and are estimated (EST-0027).
+repair_design -slew_margin 10 -cap_margin 10
 
-# Fill the gaps and connect the supplies again
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement
+# Place the new cells and free the nets that changed
+eco_legalize $before $nets
 write_db $::env(ECO_OUT)

@@ -1,13 +1,10 @@
 # Slice ECO: SLVT cells on the last failing paths
 
-# Read the routed slice at the slow corner alone, as sign-off times it
-foreach lib $::env(ECO_LIBS) {
-  read_liberty $lib
-}
-read_db $::env(ECO_ODB)
-read_spef $::env(ECO_SPEF)
-set ::clock_tree_built 1
-source $::env(LEVEL_SDC)
+source [file join [file dirname [info script]] eco_util.tcl]
+
+# Read the rerouted slice at the slow corner alone, as sign-off times it
+eco_read $::env(ECO_ODB) $::env(ECO_SPEF)
+eco_slack "rerouted"
 
 # Swap every LVT cell on a failing path for its SLVT twin
 # The twin has the same footprint and pins, so the routing stays as it is and
@@ -49,4 +46,5 @@ while {[set swapped [swap_failing]] > 0} {
 }
 utl::info FLW 922 [format "%d cells swapped, worst setup slack %.1f ps" $total [expr {[sta::worst_slack_cmd max] * 1e12}]]
 report_checks -path_delay max -format end -group_path_count 10
+report_check_types -max_slew -max_capacitance -violators
 write_db $::env(ECO_OUT)

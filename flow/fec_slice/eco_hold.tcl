@@ -1,0 +1,33 @@
+# Slice ECO: hold margin at the fast corner, and routing
+
+source [file join [file dirname [info script]] eco_util.tcl]
+
+# Read the slice at the fast corner alone, as sign-off times it
+# The parasitics are those of the routed slice before the first round.
+eco_read $::env(ECO_ODB) $::env(ECO_SPEF)
+eco_slack "after the input round"
+set before [eco_snapshot]
+
+# Repair hold to ECO_HOLD_MARGIN
+# Flat timing of the hierarchy reads hold inside a block 4 to 6 ps worse than
+# the block alone, so the slice keeps that much in hand.
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent 5 -verbose
+eco_slack "after hold repair"
+
+# Place the new cells and free the nets that changed, and those that the
+# router left with a violation
+# Supply nets stay, since only signal wires are taken off.
+set stubborn [eco_drc_nets $::env(REPORTS_DIR)/5_route_drc.rpt]
+utl::info FLW 925 "[llength $stubborn] nets at the router's last violations: $stubborn"
+eco_legalize $before $stubborn
+
+# Route the open nets, keeping the wires of all others
+source $::env(FASTROUTE_TCL)
+global_route -congestion_iterations 60
+detailed_route -output_drc $::env(ECO_DIR)/eco_drc.rpt -droute_end_iter 64 -verbose 1
+
+# Fill the gaps and connect the supplies again
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+write_db $::env(ECO_OUT)

@@ -1,0 +1,102 @@
+# Slice ECO helpers
+
+# Read one corner's libraries, a database and its extracted parasitics
+proc eco_read {odb spef} {
+  foreach lib $::env(ECO_LIBS) {
+    read_liberty $lib
+  }
+  read_db $odb
+  read_spef $spef
+  set ::clock_tree_built 1
+  source $::env(LEVEL_SDC)
+}
+
+# Return the placed cells by name with their masters
+proc eco_snapshot {} {
+  set cells {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set cells [$inst getName] [[$inst getMaster] getName]
+  }
+  return $cells
+}
+
+# Return the signal nets on an instance's pins
+proc eco_inst_nets {inst} {
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+      lappend nets [$net getName]
+    }
+  }
+  return $nets
+}
+
+# Legalize new and resized cells with every other cell locked, and take the
+# wires off each net whose pins were added, removed or moved
+# The detailed placer would otherwise move routed cells next to the new ones.
+# Nets noted before the edit (extra) lose their wires too.
+proc eco_legalize {before extra} {
+  set block [ord::get_db_block]
+  set changed {}
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq $master} {
+      if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+      }
+    } else {
+      lappend changed $inst
+    }
+  }
+  set origins {}
+  foreach inst $changed {
+    dict set origins [$inst getName] [$inst getLocation]
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+
+  # Collect the nets of the changed cells and of the cells that moved
+  set nets $extra
+  foreach inst $changed {
+    lappend nets {*}[eco_inst_nets $inst]
+  }
+  set rerouted 0
+  foreach name [lsort -unique $nets] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr rerouted
+    }
+  }
+  utl::info FLW 923 "[llength $changed] new or resized cells placed, $rerouted nets to reroute"
+}
+
+# Return the nets that a router's violation report names
+proc eco_drc_nets {report} {
+  set nets {}
+  if {![file exists $report]} {
+    return $nets
+  }
+  set file [open $report]
+  foreach line [split [read $file] "\n"] {
+    foreach {- name} [regexp -all -inline {net:(\S+)} $line] {
+      lappend nets $name
+    }
+  }
+  close $file
+  return [lsort -unique $nets]
+}
+
+# Report the worst slack of the loaded corner in ps
+proc eco_slack {label} {
+  set setup [expr {[sta::worst_slack_cmd max] * 1e12}]
+  set hold [expr {[sta::worst_slack_cmd min] * 1e12}]
+  utl::info FLW 924 [format "%s: worst setup %.1f ps, worst hold %.1f ps at %s" $label $setup $hold \
+    $::env(ECO_CORNER)]
+}
