@@ -28,6 +28,13 @@ sdc = ["constraints/fec_slice_func.sdc"]
 name = "shift"
 sdc = ["constraints/fec_slice_shift.sdc"]
 
+# Bit 0 of each lane's check chunk is always zero, since every mode has at least
+# one fixed zero (Dunlin-FEC specification, Codeword), so synthesis ties it low
+[[allow]]
+what = "constant_output"
+names = ["check_chunk[0]", "check_chunk[32]", "check_chunk[64]", "check_chunk[96]"]
+reason = "bits 0 to z - 1 of a check chunk are stored and sent as zero, and z is at least 1 in every mode (Dunlin-FEC specification, Codeword)"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
