@@ -29,6 +29,9 @@ SLICE_VIEW = $(call partition_view,fec_slice,$(SLICE_ABSTRACT))
 SEQ_VIEW = $(call partition_view,fec_seq,$(SEQ_ABSTRACT))
 export ADDITIONAL_LEFS = $(SLICE_VIEW).lef $(SEQ_VIEW).lef
 export ADDITIONAL_LIBS = $(SLICE_VIEW)_SS.lib $(SEQ_VIEW)_SS.lib
+# The partitions' own layouts go into the top's GDS
+export ADDITIONAL_GDS = $(wildcard $(PROJECT_DIR)/build/fec_slice/results/asap7/fec_slice/base/6_final.gds \
+    $(PROJECT_DIR)/build/fec_seq/results/asap7/fec_seq/base/6_final.gds)
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SLICE_VIEW)_SS.lib $(SEQ_VIEW)_SS.lib
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SLICE_VIEW)_FF.lib $(SEQ_VIEW)_FF.lib
 
@@ -103,6 +106,11 @@ export DETAIL_PLACEMENT_ARGS = -max_displacement {1200 100}
 export FASTROUTE_TCL = $(LEVEL_DIR)/fastroute.tcl
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 20 -congestion_report_iter_step 5 -allow_congestion -verbose
 
+# Detailed routing
+# Thirty rounds at most, so that a run whose violations do not converge still
+# ends with a database and a violation report to read.
+export DETAILED_ROUTE_END_ITERATION = 30
+
 # Clock tree
 # Each band gets a tree of its own, fed from the clock port through a trunk
 # buffer and a tap buffer at its registers' centroid (pre_cts.tcl), and the
@@ -121,8 +129,13 @@ export PARTITION_CLOCK_PITCH = 60
 export CLOCK_DELAY_BUFFER = BUFx4_ASAP7_75t_L
 export CLOCK_DELAY_STEP = 25
 export CLOCK_DELAY_STAGES_MAX = 16
-export CLOCK_TAP_TRIALS = 8
-export CLOCK_TAP_WINDOW = 80
+export CLOCK_TAP_TRIALS = 12
+export CLOCK_TAP_WINDOW = 120
+export CLOCK_FEED_FIXED = 15
+export CLOCK_BALANCE_TOLERANCE = 12
+# The flow drops DETAIL_PLACEMENT_ARGS in the clock tree stage, so the reach of
+# the legalizer after repair is given again under a name of its own
+export CLOCK_LEGALIZE_ARGS = $(DETAIL_PLACEMENT_ARGS)
 # A hold margin of 4 ps in place of the partitions' 10: the top has several
 # thousand interface and scan paths that need hold buffers (run top_cts_bands)
 export HOLD_SLACK_MARGIN = 4

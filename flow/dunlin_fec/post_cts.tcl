@@ -174,13 +174,14 @@ proc balance_error {iterm insertion mean} {
   return $worst
 }
 
-# Feed one sink from the tap that balances it best
-# A trial feed from the port gives the feed's delay per um, which overstates
-# a short feed. The CLOCK_TAP_TRIALS taps with the latest estimated arrival
-# at the pin, up to CLOCK_TAP_WINDOW past the target, are then tried, and of
-# those that do not pass the target at the slow corner the one with the
-# smaller miss at its worse corner is kept. Delay buffers are then added at
-# the tap while they bring the worse corner closer.
+# Feed one sink from the latest tap that balances it
+# A trial feed from the earliest tap gives the feed's delay per um beyond its
+# last buffer (CLOCK_FEED_FIXED). Taps whose estimated arrival at the pin lies
+# within CLOCK_TAP_WINDOW below the target at the slow corner are then tried
+# from the latest down, since a later tap shares more of the tree with the
+# top's registers. The first within CLOCK_BALANCE_TOLERANCE at both corners is
+# kept, or else the best of CLOCK_TAP_TRIALS, and delay buffers are then added
+# at the tap while they bring the worse corner closer.
 proc balance_sink {iterm insertion mean taps} {
   set pin_name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
   set target [expr {[dict get $mean slow] - [dict get $insertion slow]}]
@@ -189,20 +190,21 @@ proc balance_sink {iterm insertion mean taps} {
   lassign [lindex $taps 0] net time x y
   set made [build_feed $iterm $net $x $y 0]
   set direct [dict get [pin_arrival $pin_name] slow]
-  set per_um [expr {$direct / max(1.0, (abs($pin_x - $x) + abs($pin_y - $y)) / double($::dbu))}]
+  set span [expr {max(1.0, (abs($pin_x - $x) + abs($pin_y - $y)) / double($::dbu))}]
+  set per_um [expr {max(0.0, $direct - $time - $::env(CLOCK_FEED_FIXED)) / $span}]
   remove_feed $made
 
   set ranked {}
   foreach tap $taps {
     lassign $tap net time x y
-    set estimate [expr {$time + $per_um * (abs($pin_x - $x) + abs($pin_y - $y)) / double($::dbu)}]
-    if {$estimate <= $target + $::env(CLOCK_TAP_WINDOW)} {
-      lappend ranked [list $estimate $tap]
+    set estimate [expr {$time + $::env(CLOCK_FEED_FIXED) + $per_um * (abs($pin_x - $x) + abs($pin_y - $y)) / double($::dbu)}]
+    if {$estimate <= $target + $::env(CLOCK_DELAY_STEP) / 2.0 && $estimate >= $target - $::env(CLOCK_TAP_WINDOW)} {
+      lappend ranked $tap
     }
   }
   set best 1e9
-  foreach candidate [lrange [lsort -real -decreasing -index 0 $ranked] 0 $::env(CLOCK_TAP_TRIALS)] {
-    lassign [lindex $candidate 1] tap_net tap_time tap_x tap_y
+  foreach tap [lrange [lsort -real -decreasing -index 1 $ranked] 0 [expr {$::env(CLOCK_TAP_TRIALS) - 1}]] {
+    lassign $tap tap_net tap_time tap_x tap_y
     set trial [build_feed $iterm $tap_net $tap_x $tap_y 0]
     set arrival [dict get [pin_arrival $pin_name] slow]
     set error [balance_error $iterm $insertion $mean]
@@ -210,6 +212,9 @@ proc balance_sink {iterm insertion mean taps} {
     if {$arrival <= $target + $::env(CLOCK_DELAY_STEP) / 2.0 && $error < $best} {
       set best $error
       lassign [list $tap_net $tap_time $tap_x $tap_y] net time x y
+      if {$error <= $::env(CLOCK_BALANCE_TOLERANCE)} {
+        break
+      }
     }
   }
   if {$best == 1e9} {
@@ -403,7 +408,7 @@ estimate_parasitics -placement
 # sides, so the derates alone ask tens of ps of hold on each, over 13,000
 # buffers at the 10 ps margin of the partitions (run top_cts_bands).
 repair_timing_helper -max_buffer_percent 60
-detailed_placement {*}$::env(DETAIL_PLACEMENT_ARGS)
+detailed_placement {*}$::env(CLOCK_LEGALIZE_ARGS)
 check_placement -verbose
 estimate_parasitics -placement
 report_worst_slack -max
