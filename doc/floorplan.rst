@@ -738,7 +738,7 @@ partition clocks*). The top's tree is therefore built in three steps.
    tree, rather than on the port, keep the common clock path of an interface path long,
    which cuts the derate between its two ends.
 
-.. list-table:: Insertion delays of the partitions
+.. list-table:: Insertion delays of the partitions, from the clock pin
    :header-rows: 1
 
    * - Partition
@@ -747,20 +747,23 @@ partition clocks*). The top's tree is therefore built in three steps.
      - FF (ps)
      - Source
    * - SEQ
-     - 184.7
-     - 137.3
-     - 110.2
-     - abstract of the rebuilt sequencer
+     - 185.2
+     - 137.7
+     - 110.6
+     - abstract of run seq_pins_slew10
    * - slice
-     - 299.2
-     - 221.5
-     - 178.2
-     - abstract of run slice_route_46
+     - 275.1
+     - 209.3
+     - 171.5
+     - abstract of the rebuilt slice with its ECO stage
 
 With the bands' trees, the top's registers spread from 460 to 542 ps at the slow corner,
-against 769 to 1,035 ps with a single tree, and the partitions came within 28 ps of the
-top's mean at both corners (run top_cts_bands). The delay buffers scale less than the
-band trees between the corners, so the balance is a compromise of the two.
+against 769 to 1,035 ps with a single tree (run top_cts_bands). On the rebuilt
+partitions the top's registers spread from 422 to 534 ps (mean 472 ps) at the slow corner
+and from 265 to 313 ps (mean 287 ps) at the fast one, and every partition's registers
+came within 27 ps of the top's mean at both corners (run top_route_1). The delay buffers
+and the band trees scale differently between the corners, so the balance is a compromise
+of the two.
 
 Checks
 ~~~~~~
