@@ -90,6 +90,10 @@ shaped at the plan's aspect of 190 / 60 = 3.17 and rounded up to whole sites and
 the power grid, which gives a die of 59.076 x 182.520 um. This is close to the plan's
 60 x 190 um.
 
+The top's die is built around this outline, so the slice's flow holds the core at that
+size (``LEVEL_CORE_SIZE``) rather than sizing it afresh. The present netlist has
+2,130.5 um2 of scan cells and would come out one row lower (run slice_rebuild).
+
 SRAM stacks
 ~~~~~~~~~~~
 
@@ -186,7 +190,7 @@ Clocks
 
 The slice has one clock pin, ``clk``, at the middle of the north edge. The flow's clock
 tree step builds the tree from BUFx4, BUFx8 and BUFx12 in clusters of at most 20 sinks
-and 20 um, with clock wires estimated on M4 and M5. Three changes follow the tree, and
+and 20 um, with clock wires estimated on M4 and M5. Four changes follow the tree, and
 the SDC is then read again so that the port budgets count from the tree's mean arrival.
 
 .. list-table::
@@ -203,9 +207,17 @@ the SDC is then read again so that the port budgets count from the tree's mean a
        higher in the tree.
      - An input holds for only 20 ps after the mean arrival, so every picosecond by
        which a port register is clocked later than that costs a hold buffer.
+   * - Every flop more than 30 um from its leaf buffer (``CLOCK_SINK_REACH_UM``) is
+       moved to a BUFx8 of its own, placed at the middle of those flops and fed from
+       the net above their leaf.
+     - The tree builder hung the address registers of check word 1, which sit about
+       50 um north of the rest of their gated branch, on leaves up to 93 um away, at
+       89.8 ps of clock slew at TT against the limit of 60 (run slice_eco_46). Run
+       slice_rebuild moved 16 flops to four such buffers, and its worst clock slew at
+       TT is 32.6 ps.
    * - Hold repair may add buffers up to 40% of the instances.
-     - The slice takes 1,876 (run slice_route_46), 1,152 of them on the inputs and
-       706 on the scan chains.
+     - The slice takes 2,134 (run slice_rebuild), most of them on the inputs and the
+       scan chains.
 
 Routing
 ~~~~~~~
@@ -213,19 +225,62 @@ Routing
 The slice routes on M2 to M5. The global router derates M2 by 25%, as the platform does,
 and M3 to M5 by 5% only, because the column between the stacks is the only place to
 route (run slice_grt_adjust), and it runs 60 congestion iterations in place of 30.
-At 46% the global route has no overflow, and detailed routing ends with no violation
-(run slice_route_46).
+At 46% the global route has no overflow. Detailed routing ended with no violation in run
+slice_route_46, and with one in run slice_rebuild (``capture_q[95]`` against
+``u_bank2`` on M2), which the ECO rounds routed again.
+
+Slew is repaired to 75% of the limit (``SLEW_MARGIN = 25``). On estimated wires the flow
+had left 32 pins over the 320 ps limit at the slow corner, most of them XNOR inputs in
+the column's middle, driven by port registers about 75 um to the north (run
+slice_eco_46). Run slice_rebuild has none.
+
+ECO rounds
+~~~~~~~~~~
 
 The flow's hold repair, which sees both corners in one session, puts four or five hold
 buffers on many inputs that need one or two, and those inputs then miss setup at the slow
-corner. ``flow/fec_slice/eco_input_hold.tcl`` takes the surplus buffers off the routed
-slice, timed at the slow corner alone as sign-off times it, and reroutes their nets. You
-run it on ``6_final.odb`` with sign-off's slow-corner SPEF, and the result goes back into
-the flow as ``6_1_fill.odb``, from which the final report, the GDS and the abstract are
-made again (run record *Slice: routed at 46% with the hold contract*).
+corner (-90.7 ps on ``row_data_q[114]`` in run slice_rebuild). ``make final-fec_slice``
+therefore runs ``make eco-fec_slice`` between routing and the final report. Each round is
+an OpenROAD session of one corner, as sign-off times it, on parasitics extracted from the
+routed slice with the platform's rules.
 
-The abstract is written under ``build/fec_slice/abstract``. The top's tree must reach
-each slice's ``clk`` pin earlier by the mean clock arrival at its registers:
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - Corner
+     - What it does
+   * - ``eco_input_hold.tcl``
+     - SS
+     - takes off the hold buffers that each failing input path does not need (about
+       35 ps each, keeping two), and repairs slew and capacitance
+   * - ``eco_hold.tcl``
+     - FF
+     - repairs hold to 6 ps (``ECO_HOLD_MARGIN``), places the new cells with every other
+       cell locked, and routes the changed nets and those at the router's last
+       violations
+   * - ``eco_slvt.tcl``
+     - SS
+     - swaps the LVT cells on paths that still fail for their SLVT twins, which keep
+       the footprint and the wires
+   * - ``eco_check.tcl``
+     - FF
+     - reports the slack of the result
+
+The 6 ps of hold are kept because flat timing of the hierarchy reads hold inside a block 4
+to 6 ps worse than the block alone. The result is written as ``6_1_fill.odb``, from which
+the flow makes the final report, the GDS and the abstract. In run slice_rebuild the
+rounds removed 114 hold buffers, added 36 and swapped 20 cells, and sign-off reads
++0.05 ps of setup at SS and +5.9 ps of hold at FF (run record *Slice: rebuilt with the
+ECO stage*).
+
+Abstract
+~~~~~~~~
+
+The abstract is written under ``build/fec_slice/abstract``, each corner's view in a
+session of its own and from the SDC without its driving cells. The top's tree must reach
+each slice's ``clk`` pin earlier by the mean clock arrival at its registers, which the
+abstract records beside each view (``fec_slice_CORNER.insertion``):
 
 .. list-table::
    :header-rows: 1
@@ -235,14 +290,17 @@ each slice's ``clk`` pin earlier by the mean clock arrival at its registers:
      - TT
      - FF
    * - Insertion delay (ps)
-     - 299.2
-     - 221.5
-     - 178.2
+     - 275.1
+     - 209.3
+     - 171.5
+
+These are from the ``clk`` pin (run slice_rebuild). Sign-off's mean arrivals of 304.2,
+225.9 and 182.0 ps also count the BUFx4 that the slice's SDC puts on ``clk``.
 
 .. figure:: images/fec_slice_6_final.png
    :height: 600px
 
-   The routed slice (run slice_route_46).
+   The routed slice (run slice_rebuild).
 
 Sequencer
 ---------

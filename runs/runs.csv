@@ -59,3 +59,6 @@ top_cts_bands,dunlin_fec,clock tree (RSZ-0060 after 13362 hold buffers),,,-32.0,
 seq_pins,fec_seq,full sign-off,26.6,0,3.9,0,0,2314.4
 seq_pins_hold15,fec_seq,sign-off stopped (electrical: slew at FF),30.3,0,7.9,0,,2421.0
 seq_pins_slew10,fec_seq,full sign-off,29.0,0,7.4,0,0,2421.4
+slice_eco_stage,fec_slice,ECO stage on the database of slice_route_46 (its own timing at SS and FF),0.3,0,5.9,,0,
+slice_rebuild_grt,fec_slice,global route (flow's repair),0.1,0,9.1,0,,
+slice_rebuild,fec_slice,final after the ECO stage (full sign-off),0.05,0,5.9,0,0,2387.7

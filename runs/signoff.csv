@@ -12,3 +12,16 @@ fec_seq,setup_slack_ns,0.028982
 fec_seq,synth_cells,16788
 fec_seq,timed_endpoints,12654
 fec_seq,wire_length_um,80809.3
+fec_slice,bench_coded_bits_per_cycle,512
+fec_slice,cell_area_um2,2387.72
+fec_slice,core_area_um2,10265.4
+fec_slice,die_area_um2,10782.6
+fec_slice,excepted_endpoints,0
+fec_slice,exceptions,2
+fec_slice,hold_slack_ns,0.005935
+fec_slice,period_ns,0.941
+fec_slice,power_mw,40.4574
+fec_slice,setup_slack_ns,5.4e-05
+fec_slice,synth_cells,12414
+fec_slice,timed_endpoints,10166
+fec_slice,wire_length_um,175267
