@@ -19,7 +19,7 @@ results = $(BUILD_DIR)/$(1)/results/asap7/$(1)/base
 define level_rules
 LEVELS += $(1)
 .PHONY: synth-$(1) floorplan-$(1) gpl-$(1) place-$(1) cts-$(1) route-$(1) final-$(1) abstract-$(1)
-.PHONY: check-floorplan-$(1) report-$(1) image-$(1) eco-$(1)
+.PHONY: check-floorplan-$(1) report-$(1) image-$(1)
 
 synth-$(1):
 	$$(call orfs,$(1),synth)
@@ -44,9 +44,6 @@ route-$(1):
 final-$(1):
 	$$(if $$(filter $(1),$$(ECO_LEVELS)),$$(call orfs,$(1),route level-eco))
 	$$(call orfs,$(1),finish)
-
-eco-$(1):
-	$$(call orfs,$(1),route level-eco)
 
 abstract-$(1): final-$(1)
 	$$(call orfs,$(1),level-abstract)
