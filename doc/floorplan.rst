@@ -92,7 +92,8 @@ the power grid, which gives a die of 59.076 x 182.520 um. This is close to the p
 
 The top's die is built around this outline, so the slice's flow holds the core at that
 size (``LEVEL_CORE_SIZE``) rather than sizing it afresh. The present netlist has
-2,130.5 um2 of scan cells and would come out one row lower (run slice_rebuild).
+2,130.5 um2 of scan cells and would come out one row lower, so its starting utilization
+is 45.8% (run slice_rebuild).
 
 SRAM stacks
 ~~~~~~~~~~~
