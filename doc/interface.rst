@@ -166,8 +166,11 @@ Partition: fec_slice
 --------------------
 
 Four copies, S0 to S3, one for each group of four lanes. Every port except ``clk`` and
-``scan_en`` is registered inside the slice. ``row_*``, ``mem_*`` and ``cross_*`` are on the
-north edge and ``check_*`` on the south edge.
+``scan_en`` is registered inside the slice, with one exception: ``check_chunk[0]``,
+``[32]``, ``[64]`` and ``[96]`` are the lowest bit of each lane's check chunk, which is a
+fixed zero in every mode (*Dunlin-FEC specification*, Codeword), so synthesis ties them
+low. ``row_*``, ``mem_*`` and ``cross_*`` are on the north edge and ``check_*`` on the
+south edge.
 
 .. list-table::
    :header-rows: 1
