@@ -31,8 +31,14 @@ make reruns only the stages whose inputs changed. Each stage writes its database
      - through port buffering, repair and detailed placement
    * - ``make cts-LEVEL``, ``route-LEVEL``, ``final-LEVEL``
      - clock tree with timing repair, routing, and the final database
+   * - ``make eco-LEVEL``
+     - the slice's scripted ECO rounds on the routed database, which ``make final-fec_slice``
+       also runs
    * - ``make abstract-LEVEL``
-     - LEF and a Liberty view for each corner under ``build/LEVEL/abstract``
+     - LEF, a Liberty view and the insertion delay for each corner under
+       ``build/LEVEL/abstract``
+   * - ``make handoff-LEVEL``
+     - GDS, LEF, Liberty views, netlist, SPEF and SDC under ``build/handoff/LEVEL``
    * - ``make check-floorplan-LEVEL``
      - starting utilization, macros, pins, SLVT share and scan chains
    * - ``make report-LEVEL``
@@ -827,7 +833,7 @@ of the two.
 Checks
 ~~~~~~
 
-``make check-plan-LEVEL`` runs ``scripts/check_floorplan.tcl`` on a level's placed
+``make check-floorplan-LEVEL`` runs ``scripts/check_floorplan.tcl`` on a level's placed
 database with the level's own flow settings. It fails on any of these, with a line for each
 item:
 

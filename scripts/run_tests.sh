@@ -48,7 +48,7 @@ done
 
 # Partition flow through global placement and the floorplan rules
 step flow-fec_slice make gpl-fec_slice NUM_CORES="$threads"
-step floorplan-fec_slice make check-plan-fec_slice CHECK_STEM=3_3_place_gp NUM_CORES="$threads"
+step floorplan-fec_slice make check-floorplan-fec_slice CHECK_STEM=3_3_place_gp NUM_CORES="$threads"
 step placed-fec_slice env CHECK_ODB=build/fec_slice/results/asap7/fec_slice/base/3_3_place_gp.odb \
   openroad -exit -no_init scripts/check_placed.tcl
 

@@ -80,12 +80,6 @@ export CLOCK_PORT = clk
 export HOLD_SLACK_MARGIN = 10
 export SKIP_REPORT_METRICS = 1
 
-# Floorplan and scan rules, on the floorplan and on the placed database
-.PHONY: level-check
-level-check:
-	CHECK_STAGE=floorplan CHECK_ODB=$(RESULTS_DIR)/2_floorplan.odb $(OPENROAD_CMD) $(COMMON_DIR)/check.tcl
-	CHECK_STAGE=placed CHECK_ODB=$(RESULTS_DIR)/3_3_place_gp.odb $(OPENROAD_CMD) $(COMMON_DIR)/check.tcl
-
 # Timing views, each corner in a session of its own, and the abstract LEF
 # Written without the SDC's port drivers (TIMING_VIEW) and with scan_en free,
 # so that the shift paths keep their arcs.
