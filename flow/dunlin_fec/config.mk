@@ -106,10 +106,15 @@ export DETAIL_PLACEMENT_ARGS = -max_displacement {1200 100}
 export FASTROUTE_TCL = $(LEVEL_DIR)/fastroute.tcl
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 20 -congestion_report_iter_step 5 -allow_congestion -verbose
 
+# No repair after global routing: its incremental reroute of the congested top
+# had not ended after 25 minutes (run top_route_1), so timing rests on the
+# repair after the clock tree.
+export SKIP_INCREMENTAL_REPAIR = 1
+
 # Detailed routing
-# Thirty rounds at most, so that a run whose violations do not converge still
+# Fifteen rounds at most, so that a run whose violations do not converge still
 # ends with a database and a violation report to read.
-export DETAILED_ROUTE_END_ITERATION = 30
+export DETAILED_ROUTE_END_ITERATION = 15
 
 # Clock tree
 # Each band gets a tree of its own, fed from the clock port through a trunk
