@@ -710,6 +710,19 @@ With the present synthesis and the final flow the top meets 941 ps at placement 
 ps (run top_place_head_source), and ten rounds leave 14,983 overflows (run
 top_grt_head_source).
 
+On the rebuilt partitions, with the bands' clock trees and 12,217 hold buffers from the
+repair after the tree, twenty rounds leave 8,980 overflows (run top_route_1)::
+
+    M4              987917        277160           28.05%             7 /  1 / 3078
+    M5              879786        270471           30.74%             1 /  6 / 1566
+    M6             1114902        271181           24.32%             8 /  0 / 3341
+    M7             1635616        233992           14.31%             1 /  6 /  813
+    Total          6959709       1660509           23.86%            21 / 17 / 8980
+
+The flow goes on to detailed routing with that overflow (``-allow_congestion``), so that
+the top reaches a GDS and a full sign-off run, and the detailed router's violations are
+counted there.
+
 Sequencer pins
 ^^^^^^^^^^^^^^
 
