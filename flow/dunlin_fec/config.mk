@@ -104,6 +104,7 @@ export DETAIL_PLACEMENT_ARGS = -max_displacement {1200 100}
 # goes on to detailed routing with the overflow that is left, which the
 # detailed router clears or reports as violations.
 export FASTROUTE_TCL = $(LEVEL_DIR)/fastroute.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/pre_global_route.tcl
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 20 -congestion_report_iter_step 5 -allow_congestion -verbose
 
 # No repair after global routing: its incremental reroute of the congested top
