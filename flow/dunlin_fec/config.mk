@@ -99,13 +99,15 @@ export ENABLE_DPO = 0
 export DETAIL_PLACEMENT_ARGS = -max_displacement {1200 100}
 
 # Global routing
-# Twenty congestion rounds at most: with the default 50, the first route was
-# still congested at round 34 after 36 minutes (run top_grt_views). The route
-# goes on to detailed routing with the overflow that is left, which the
-# detailed router clears or reports as violations.
+# Ten congestion rounds: with the default 50, the first route was still
+# congested at round 34 after 36 minutes (run top_grt_views), and twenty took
+# 20 minutes for 8,980 overflows (run top_route_1). The route goes on to
+# detailed routing with the overflow that is left, which the detailed router
+# clears or reports as violations. The stage is the project's own
+# (global_route.tcl, make grt-dunlin_fec).
 export FASTROUTE_TCL = $(LEVEL_DIR)/fastroute.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/pre_global_route.tcl
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 20 -congestion_report_iter_step 5 -allow_congestion -verbose
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose
 
 # No repair after global routing: its incremental reroute of the congested top
 # had not ended after 25 minutes (run top_route_1), so timing rests on the

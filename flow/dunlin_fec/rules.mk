@@ -11,3 +11,11 @@ late-trial:
 	    TRIAL_ODB=$(call results,dunlin_fec)/6_final.odb TRIAL_SPEF=$(call results,dunlin_fec)/6_final.spef \
 	    TRIAL_SDC=$(PROJECT_DIR)/constraints/$$sdc.sdc RUN_LOG_NAME_STEM=late_trial_$$sdc) || exit 1; \
 	done
+
+# Global route as a stage of the project's own (flow/dunlin_fec/global_route.tcl),
+# which route-dunlin_fec then takes up at detailed routing
+.PHONY: grt-dunlin_fec
+grt-dunlin_fec:
+	$(call orfs,dunlin_fec,run RUN_SCRIPT=$(PROJECT_DIR)/flow/dunlin_fec/global_route.tcl RUN_LOG_NAME_STEM=5_1_grt)
+route-dunlin_fec: grt-dunlin_fec
+final-dunlin_fec: route-dunlin_fec
