@@ -62,3 +62,6 @@ seq_pins_slew10,fec_seq,full sign-off,29.0,0,7.4,0,0,2421.4
 slice_eco_stage,fec_slice,ECO stage on the database of slice_route_46 (its own timing at SS and FF),0.3,0,5.9,,0,
 slice_rebuild_grt,fec_slice,global route (flow's repair),0.1,0,9.1,0,,
 slice_rebuild,fec_slice,final after the ECO stage (full sign-off),0.05,0,5.9,0,0,2387.7
+top_route_1,dunlin_fec,global route (20 rounds; repair's incremental reroute stopped after 25 min),0.4,,2.4,8980,,
+top_route_2,dunlin_fec,global route (GRT-0116 in the reroute after power recovery),,,,8980,,
+top_route_3,dunlin_fec,global route (EST-0005 after the allowed reroute),,,,8980,,
