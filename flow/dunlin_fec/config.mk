@@ -115,9 +115,9 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_ste
 export SKIP_INCREMENTAL_REPAIR = 1
 
 # Detailed routing
-# Fifteen rounds at most, so that a run whose violations do not converge still
+# Five rounds at most, so that a run whose violations do not converge still
 # ends with a database and a violation report to read.
-export DETAILED_ROUTE_END_ITERATION = 15
+export DETAILED_ROUTE_END_ITERATION = 5
 
 # Clock tree
 # Each band gets a tree of its own, fed from the clock port through a trunk

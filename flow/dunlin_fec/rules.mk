@@ -13,9 +13,12 @@ late-trial:
 	done
 
 # Global route as a stage of the project's own (flow/dunlin_fec/global_route.tcl),
-# which route-dunlin_fec then takes up at detailed routing
+# which the flow's detailed routing then takes up
+TOP_RESULTS := $(call results,dunlin_fec)
 .PHONY: grt-dunlin_fec
-grt-dunlin_fec:
+grt-dunlin_fec: $(TOP_RESULTS)/5_1_grt.odb
+$(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb
 	$(call orfs,dunlin_fec,run RUN_SCRIPT=$(PROJECT_DIR)/flow/dunlin_fec/global_route.tcl RUN_LOG_NAME_STEM=5_1_grt)
-route-dunlin_fec: grt-dunlin_fec
-final-dunlin_fec: route-dunlin_fec
+$(TOP_RESULTS)/4_cts.odb:
+	$(call orfs,dunlin_fec,cts)
+route-dunlin_fec final-dunlin_fec: grt-dunlin_fec
