@@ -126,7 +126,7 @@ proc add_buffer {master name input x y} {
 proc build_feed {iterm tap from_x from_y delays} {
   set block [ord::get_db_block]
   lassign [$iterm getAvgXY] found pin_x pin_y
-  set name [string map {. _ / _ \[ _ \] _} [[$iterm getInst] getName]]_clock
+  set name [string map {\\ {} . _ / _ \[ _ \] _} [[$iterm getInst] getName]]_clock
   set made {}
   set net $tap
   for {set stage 1} {$stage <= $delays} {incr stage} {
@@ -313,7 +313,7 @@ proc balance_branches {net step} {
       continue
     }
     lassign [[$iterm getInst] getLocation] x y
-    set name [string map {. _ / _ \[ _ \] _} [[$iterm getInst] getName]]_skew
+    set name [string map {\\ {} . _ / _ \[ _ \] _} [[$iterm getInst] getName]]_skew
     set input [$iterm getNet]
     $iterm disconnect
     set chain $input
