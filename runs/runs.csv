@@ -65,3 +65,4 @@ slice_rebuild,fec_slice,final after the ECO stage (full sign-off),0.05,0,5.9,0,0
 top_route_1,dunlin_fec,global route (20 rounds; repair's incremental reroute stopped after 25 min),0.4,,2.4,8980,,
 top_route_2,dunlin_fec,global route (GRT-0116 in the reroute after power recovery),,,,8980,,
 top_route_3,dunlin_fec,global route (EST-0005 after the allowed reroute),,,,8980,,
+top_route_4,dunlin_fec,detailed route (six rounds; not converged),-208.3,,-101.9,11253,700,

@@ -57,7 +57,29 @@ took 20 minutes for 8,980 overflows. Run top_route_4::
      - EST-0005 in the parasitics estimate
    * - top_route_4
      - project's stage, 10 rounds, 11,253 overflows
-     - detailed routing
+     - 700 violations after six detailed-routing rounds
+
+Detailed routing
+----------------
+
+Detailed routing ran six rounds (``DETAILED_ROUTE_END_ITERATION = 5``) on 15 threads in
+54 minutes and 22 GB, since a first attempt at fifteen rounds took about ten minutes a
+round and was stopped in its first round. The violations fell round by round but did
+not reach zero::
+
+    [INFO DRT-0199]   Number of violations = 30043.
+    [INFO DRT-0199]   Number of violations = 8358.
+    [INFO DRT-0199]   Number of violations = 6245.
+    [INFO DRT-0199]   Number of violations = 1609.
+    [INFO DRT-0199]   Number of violations = 905.
+    [INFO DRT-0199]   Number of violations = 700.
+
+The flow's final report then stopped on the extracted SPEF (STA-1670): the clock hook
+had named its delay buffers and their nets after clock-gate nets whose names keep the
+database's escapes (``clkbuf_1_0_0_u_fifo_g_entry\_3\__entry_clk_skew1_net``). The
+hook now drops the escapes. The 215 nets and 215 buffers of this run were renamed the
+same way in its ``6_1_fill.odb`` by a one-off session before the final report was run
+again, so the database matches what the corrected hook writes.
 
 Not checked
 -----------
