@@ -719,9 +719,18 @@ repair after the tree, twenty rounds leave 8,980 overflows (run top_route_1)::
     M7             1635616        233992           14.31%             1 /  6 /  813
     Total          6959709       1660509           23.86%            21 / 17 / 8980
 
-The flow goes on to detailed routing with that overflow (``-allow_congestion``), so that
-the top reaches a GDS and a full sign-off run, and the detailed router's violations are
-counted there.
+The flow's own global route stage does not finish on a route that leaves overflow, so
+the top runs a global route stage of its own (``flow/dunlin_fec/global_route.tcl``, ten
+rounds) and takes up the flow at detailed routing. Ten rounds leave 11,253 overflows, and
+six rounds of detailed routing bring the violations from 30,043 down to 700, not to zero
+(run top_route_4, run record *Top level: routing on the rebuilt partitions*). The top's
+routing is therefore open, and so is its timing after routing, since no repair runs
+after the clock tree's (setup -208 ps, hold -102 ps at global route).
+
+.. figure:: images/dunlin_fec_6_final.png
+   :width: 700px
+
+   The routed top with its 700 remaining violations (run top_route_4).
 
 Sequencer pins
 ^^^^^^^^^^^^^^
