@@ -81,8 +81,25 @@ hook now drops the escapes. The 215 nets and 215 buffers of this run were rename
 same way in its ``6_1_fill.odb`` by a one-off session before the final report was run
 again, so the database matches what the corrected hook writes.
 
+Sign-off timing
+---------------
+
+The sign-off tool's timing checks alone (``signoff run signoff/dunlin_fec.toml --only
+timing``) on the final database of run top_route_4, with the partitions timed by their
+Liberty views::
+
+    fail setup/func/SS: -0.34774 ns (at least 0), u_fifo.read_index[1]$_SDFFE_PN0P_/QN to u_row.row_data[1]$_SDFF_PN0_/D; 587 of 19528 endpoints miss
+    fail hold/func/FF: -0.090747 ns (at least 0), u_output.control[20]$_SDFF_PN0_/QN to u_fifo.g_entry[3].data[496]$_DFF_P_/SI; 2450 of 19528 endpoints miss
+    fail slew/func/SS: 554 pins over; worst wire3692/A 0.7893 ns (at most 0.32)
+
+The setup miss is the FIFO's read select into the row registers, which met timing at
+placement; the hold misses are mostly scan paths between registers of different
+clock-gate trees. Both are listed in ``signoff/pending``.
+
 Not checked
 -----------
 
+- The rest of the top's sign-off (function, equivalence, layout, DRC, LVS, IR drop) has
+  not run on this database.
 - No timing repair runs after global routing, so the slack above is that of the clock
   tree's repair read on global-route parasitics.

@@ -24,7 +24,7 @@ cd1d1d6 (top).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock, slow corner with 5% OCV | 941 ps | slice +0.05 ps setup, +5.9 ps hold; sequencer +29.0 ps setup, +7.4 ps hold (both at sign-off); top -208 ps setup and -102 ps hold on global-route parasitics, with no repair after the tree's (open) | slice_rebuild, seq_pins_slew10, top_route_4 |
+| Clock, slow corner with 5% OCV | 941 ps | slice +0.05 ps setup, +5.9 ps hold; sequencer +29.0 ps setup, +7.4 ps hold (both at sign-off); top -347.7 ps setup at SS and -106.3 ps hold, with 554 slew misses, from sign-off's timing checks alone on a database with no repair after the tree's (open) | slice_rebuild, seq_pins_slew10, top_route_4 |
 | Coded bits a cycle (workload) | at least 512 | 512 | bench, workload run |
 | Cells | about 121,000 (slice 23,000, sequencer 19,000, top 10,000) | about 122,400 as placed: slice 15,430 x 4, sequencer 19,321, top 41,390 own at global route, 12,217 of them hold buffers (the top misses its 20,000 ceiling) | slice_rebuild, seq_pins_slew10, top_route_1 |
 | SLVT share | at most 25% a level | slice 0.7%, sequencer 4 of 19,321 cells, top 52 of 41,390 cells | slice_rebuild, seq_pins_slew10, top_route_1 |
