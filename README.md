@@ -94,6 +94,10 @@ Open:
   six detailed-routing rounds leave 700 violations (run record *Top level: routing on
   the rebuilt partitions*). Its timing after routing is not repaired, and its full
   sign-off run, flat timing, IR drop and the late-change trial have not run on it.
+- Sign-off's timing checks on the routed top also fail on clock skew at the port
+  registers (90.5 ps at SS against 47.1 ps), clock slew on 30 FIFO registers at TT, and
+  16 unconstrained check registers behind the slices' fixed-zero check bits
+  (`signoff/pending`).
 - The top needs 12,217 hold buffers after its tree: about 3,200 on scan paths between
   registers of different clock-gate trees, which the stitch by location puts side by
   side, and most of the rest on interface paths to the partitions, whose clocks share
