@@ -420,12 +420,19 @@ visible at the ports, and no test is added for them.
        ``rtl/fec_top_row.sv:35``, ``u_sync.slot_valid`` stuck at 1 in the logic of
        ``u_row.row_valid``
      - ``row_valid`` is high in every cycle from the first slot after reset until the
-       next reset, because frames run back to back. The mutants differ only in the idle
-       cycles after reset. The slices then absorb idle slots, which writes zero or
-       unused check words to address 0 of pair 0 and to low addresses of pair 1, and
-       loads a check register that the first real check slot overwrites. Frame 0 writes
-       pair 0, and frame 1, which is always an SC frame (normal or closing), writes every
-       word of pair 1, before either pair is read.
+       next reset, because frames run back to back. The mutants differ only in the up to
+       18 idle cycles after reset, in which the slice absorbs idle slots with zero
+       payload. These write zero to address 0 of pair 0 and to addresses 0 to 2 of
+       pair 1, and the two idle slots with t = C - 1 load check words for address 3 of
+       pair 1 and the ``check_chunk`` register. Frame 0 reads nothing and writes every
+       word of pair 0, and frame 1, which is always an SC frame (normal or closing),
+       writes every word of pair 1 before it is read. The first check slot of frame 0
+       reloads ``check_chunk``, and its slots with t = 0 restart every codeword with the
+       taps closed, so the state that the idle slots leave is never used. A reset in
+       those cycles clears the waiting check words. Note that the sub-encoder's
+       assertion that parities alternate fires on both mutants in an RTL run, but it is
+       not part of the bench's verdict, and the netlist that the mutant check simulates
+       has no assertions.
    * - ``rtl/fec_slice.sv:113``, ``!row_last_q`` stuck at 1 in the logic of
        ``payload_early_q``
      - The top already sends ``row_data`` as zero in every slot that takes no word,
