@@ -54,7 +54,12 @@ export POST_FLOORPLAN_TCL = $(LEVEL_DIR)/post_floorplan.tcl
 # band's global-route overflow rose further (runs top_place_strip54 and
 # top_place_band).
 export PASS_OUT_STRIP = 5.4
-export NORTH_BAND = 20
+# The north band is 26 um high, not the plan's 20. At 20 um its east-west
+# wires filled M4 and M6 to 100 to 120% of their tracks, and it held 696 of
+# the 1,183 overflows in the global route's congestion report (run
+# top_route_4), while M6 over the slices carried 1 to 3 of its 14 tracks a
+# micrometre.
+export NORTH_BAND = 26
 export SOUTH_BAND = 25
 export EAST_COLUMN = 25
 export WEST_MARGIN = 5
@@ -109,9 +114,10 @@ export FASTROUTE_TCL = $(LEVEL_DIR)/fastroute.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/pre_global_route.tcl
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose
 
-# No repair after global routing: its incremental reroute of the congested top
-# had not ended after 25 minutes (run top_route_1), so timing rests on the
-# repair after the clock tree.
+# The flow's repair after global routing is skipped: its incremental reroute
+# of the congested top had not ended after 25 minutes (run top_route_1). The
+# project's stage repairs on a first global route and routes again
+# (grt_repair.tcl, then global_route.tcl).
 export SKIP_INCREMENTAL_REPAIR = 1
 
 # Detailed routing
@@ -141,9 +147,12 @@ export CLOCK_TAP_TRIALS = 12
 export CLOCK_TAP_WINDOW = 120
 export CLOCK_FEED_FIXED = 15
 export CLOCK_BALANCE_TOLERANCE = 12
+export CLOCK_NET_SPAN = 60
 # The flow drops DETAIL_PLACEMENT_ARGS in the clock tree stage, so the reach of
 # the legalizer after repair is given again under a name of its own
 export CLOCK_LEGALIZE_ARGS = $(DETAIL_PLACEMENT_ARGS)
 # A hold margin of 4 ps in place of the partitions' 10: the top has several
 # thousand interface and scan paths that need hold buffers (run top_cts_bands)
 export HOLD_SLACK_MARGIN = 4
+# Repair setup to 20 ps after the tree, against the longer routed wires
+export SETUP_SLACK_MARGIN = 20

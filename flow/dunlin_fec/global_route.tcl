@@ -3,10 +3,10 @@
 # The flow's global route stage stops on the overflow that the first route is
 # allowed to leave: its incremental reroutes and its parasitics estimate after
 # them fail on a congested route (GRT-0116, then EST-0005, runs top_route_1
-# and top_route_2). This stage runs the one route and writes what detailed
-# routing reads.
+# and top_route_2). This stage runs the one route on the database that the
+# repair stage wrote (grt_repair.tcl) and writes what detailed routing reads.
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 4_cts.odb 4_cts.sdc
+load_design 5_0_grt_repair.odb 5_0_grt_repair.sdc
 
 pin_access
 global_route -congestion_report_file $::env(REPORTS_DIR)/congestion.rpt {*}$::env(GLOBAL_ROUTE_ARGS)

@@ -19,25 +19,14 @@ add_pdn_connect -grid top -layers {M5 M6}
 # apart, which the KLayout deck flags.
 add_pdn_connect -grid top -layers {M6 M7} -cut_pitch 0.078
 
-# Slices: their M5 supply pins meet M6 straps of their own below the crossbar
-# The crossbar runs east-west on M6 over the slices' north part, level with
-# SEQ, so the top's M6 straps are kept off the slices there (run
-# top_grt_straps). The slice grid's straps start at the slice's south edge and
-# stop below SEQ.
-foreach inst [[ord::get_db_block] getInsts] {
-    switch [[$inst getMaster] getName] {
-        fec_slice { set slice_box [$inst getBBox] }
-        fec_seq { set seq_box [$inst getBBox] }
-    }
-}
-set strap_pitch 4.32
-set strap_offset 2.0
-set slice_straps [expr {int(floor(([ord::dbu_to_microns [expr {[$seq_box yMin] - [$slice_box yMin]}]] \
-    - $::env(PARTITION_HALO) - $strap_offset) / $strap_pitch))}]
+# Slices: their M5 supply pins meet M6 straps of their own over the whole slice
+# The straps once stopped below SEQ to leave M6 to the crossbar, which left
+# the slices' north half unfed. The crossbar and payload then used 1 to 3 of
+# about 14 M6 tracks a micrometre over the slices (run top_route_4), so the
+# straps now take their 1.7 tracks a micrometre there too.
 define_pdn_grid -macro -cells fec_slice -name slice_grid -voltage_domains CORE -obstructions M6 \
     -halo "$::env(PARTITION_HALO) $::env(PARTITION_HALO) $::env(PARTITION_HALO) $::env(PARTITION_HALO)"
-add_pdn_stripe -grid slice_grid -layer M6 -width 0.288 -spacing 0.096 -pitch $strap_pitch -offset $strap_offset \
-    -number_of_straps $slice_straps
+add_pdn_stripe -grid slice_grid -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 2.0
 add_pdn_connect -grid slice_grid -layers {M5 M6}
 add_pdn_connect -grid slice_grid -layers {M6 M7} -cut_pitch 0.078
 

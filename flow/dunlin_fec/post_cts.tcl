@@ -329,6 +329,68 @@ proc balance_branches {net step} {
   return $added
 }
 
+# Split long tree nets
+# The tree builder gave each FIFO entry's gate, whose bank spans the north
+# band, levels in which one buffer drives up to 15 leaf buffers over 200 um.
+# One such net was routed 45% longer than its placement estimate, and its
+# leaves came 56 ps later at the fast corner than the padding had allowed
+# for (run top_route_4). Each tree net whose loads spread wider than
+# CLOCK_NET_SPAN is therefore cut into groups along its long side, each
+# driven by a copy of the net's driver at the group's centre.
+set span_limit [expr {int($::env(CLOCK_NET_SPAN) * $::dbu)}]
+set clock_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "CLOCK"} {
+    lappend clock_nets $net
+  }
+}
+set split 0
+foreach net $clock_nets {
+  set driver [net_driver $net]
+  if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+    continue
+  }
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [$iterm getAvgXY] found x y
+      lappend loads [list $iterm $x $y]
+    }
+  }
+  if {[llength $loads] < 2} {
+    continue
+  }
+  set xs [lmap load $loads {lindex $load 1}]
+  set ys [lmap load $loads {lindex $load 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set axis [expr {$width >= $height ? 1 : 2}]
+  set groups [expr {int(ceil(double(max($width, $height)) / $span_limit))}]
+  if {$groups < 2} {
+    continue
+  }
+  set loads [lsort -integer -index $axis $loads]
+  set name [string map {\\ {} . _ / _ \[ _ \] _} [$driver getName]]
+  for {set group 0} {$group < $groups} {incr group} {
+    set members [lrange $loads [expr {$group * [llength $loads] / $groups}] \
+      [expr {($group + 1) * [llength $loads] / $groups - 1}]]
+    if {![llength $members]} {
+      continue
+    }
+    set x [expr {int([tcl::mathop::+ {*}[lmap load $members {lindex $load 1}]] / [llength $members])}]
+    set y [expr {int([tcl::mathop::+ {*}[lmap load $members {lindex $load 2}]] / [llength $members])}]
+    set branch [add_buffer [$driver getMaster] ${name}_split$group $net $x $y]
+    foreach load $members {
+      set iterm [lindex $load 0]
+      $iterm disconnect
+      $iterm connect $branch
+    }
+    incr split
+  }
+}
+estimate_parasitics -placement
+utl::info FLW 947 "Split long clock nets: $split buffers"
+
 # Start the taps at the clock port
 set port [$block findBTerm $::env(CLOCK_PORT)]
 set root [$port getNet]

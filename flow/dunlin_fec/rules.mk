@@ -17,8 +17,17 @@ late-trial:
 TOP_RESULTS := $(call results,dunlin_fec)
 .PHONY: grt-dunlin_fec
 grt-dunlin_fec: $(TOP_RESULTS)/5_1_grt.odb
-$(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb
+$(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/5_0_grt_repair.odb
 	$(call orfs,dunlin_fec,run RUN_SCRIPT=$(PROJECT_DIR)/flow/dunlin_fec/global_route.tcl RUN_LOG_NAME_STEM=5_1_grt)
+$(TOP_RESULTS)/5_0_grt_repair.odb: $(TOP_RESULTS)/4_cts.odb
+	$(call orfs,dunlin_fec,run RUN_SCRIPT=$(PROJECT_DIR)/flow/dunlin_fec/grt_repair.tcl RUN_LOG_NAME_STEM=5_0_grt_repair)
 $(TOP_RESULTS)/4_cts.odb:
 	$(call orfs,dunlin_fec,cts)
 route-dunlin_fec final-dunlin_fec: grt-dunlin_fec
+
+# Global route of a placed database alone, to judge a floorplan or placement
+# by its overflow (PROBE_ODB names a database in the results folder)
+.PHONY: grt-probe-dunlin_fec
+grt-probe-dunlin_fec:
+	$(call orfs,dunlin_fec,run RUN_SCRIPT=$(PROJECT_DIR)/flow/dunlin_fec/grt_probe.tcl RUN_LOG_NAME_STEM=grt_probe \
+		PROBE_ODB=$(or $(PROBE_ODB),3_place.odb))

@@ -1,4 +1,4 @@
-# Top scan chains, stitched by placement
+# Top scan chains, stitched by clock group
 
 source $::env(FLOW_COMMON)/scan_util.tcl
 
@@ -10,18 +10,66 @@ set chains $::env(SCAN_CHAINS)
 set stripe [expr {round(5.4 * [$block getDbUnitsPerMicron])}]
 set die_top [[$block getDieArea] yMax]
 
-# Order the flops in a snake of 5.4 um stripes from the north edge down
-# lsort is stable, so the second sort keeps the order along each stripe.
-set ranked {}
+# Find the partitions' extent, which splits the top's ungated flops into the
+# same bands as the clock trees (pre_cts.tcl)
+set north -1
+set south 1e12
+set east -1
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        set north [expr {max($north, [$box yMax])}]
+        set south [expr {min($south, [$box yMin])}]
+        set east [expr {max($east, [$box xMax])}]
+    }
+}
+set middle [expr {($north + $south) / 2}]
+
+# Group the flops by the clock tree that will reach them
+# A flop behind a clock gate joins its gate's group, any other its band's.
+# Consecutive flops of one group share most of their clock path, so the shift
+# path between them needs little hold repair. A snake of 5.4 um stripes from
+# the north edge down orders each group.
+set groups {}
 foreach inst [$block getInsts] {
     if {![is_scan_flop [$inst getMaster]]} continue
     lassign [$inst getLocation] x y
+    set clock [[$inst findITerm CLK] getNet]
+    set gate ""
+    foreach iterm [$clock getITerms] {
+        if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+            set gate [$clock getName]
+        }
+    }
+    if {$gate ne ""} {
+        set group $gate
+    } elseif {$x >= $east} {
+        set group east
+    } elseif {$y >= $middle} {
+        set group north
+    } else {
+        set group south
+    }
     set stripe_index [expr {($die_top - $y) / $stripe}]
-    lappend ranked [list $stripe_index [expr {$stripe_index % 2 ? -$x : $x}] $inst]
+    dict lappend groups $group [list $stripe_index [expr {$stripe_index % 2 ? -$x : $x}] $inst]
 }
-set ranked [lsort -integer -index 1 $ranked]
-set ranked [lsort -integer -index 0 $ranked]
-set flops [lmap entry $ranked {lindex $entry 2}]
+
+# Take the bands first and the gated groups by name, so that the chain moves
+# from the south band through the east column to the north band, where the
+# gated banks lie
+set order {}
+foreach group [list south east north {*}[lsort [dict keys $groups]]] {
+    if {[dict exists $groups $group] && $group ni $order} {
+        lappend order $group
+    }
+}
+set flops {}
+foreach group $order {
+    set ranked [lsort -integer -index 1 [dict get $groups $group]]
+    set ranked [lsort -integer -index 0 $ranked]
+    lappend flops {*}[lmap entry $ranked {lindex $entry 2}]
+    utl::info FLW 929 [format "Scan group %s: %d flops" $group [llength $ranked]]
+}
 set total [llength $flops]
 if {$total < $chains} {
     utl::error FLW 926 "$total scan flops for $chains chains"
@@ -36,7 +84,7 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Stitch each chain's share of the snake between scan_in[c] and the slice
+# Stitch each chain's share between scan_in[c] and the slice
 for {set chain 0} {$chain < $chains} {incr chain} {
     set first [expr {$chain * $total / $chains}]
     set last [expr {($chain + 1) * $total / $chains - 1}]
