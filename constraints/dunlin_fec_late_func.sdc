@@ -13,6 +13,12 @@ if {![info exists ::env(SCAN_EN_FREE)]} {
     set_case_analysis 0 [get_ports scan_en]
 }
 
+# Fixed-zero check bits
+# Each slice ties check_chunk bits 0, 32, 64 and 96 low (Dunlin-FEC interface,
+# Partition fec_slice), so its timing view has no arc for them and the top's
+# check registers behind them see a constant.
+set_case_analysis 0 [get_pins {u_slice*/check_chunk[0] u_slice*/check_chunk[32] u_slice*/check_chunk[64] u_slice*/check_chunk[96]}]
+
 # Board drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 5 [all_outputs]

@@ -57,7 +57,7 @@ sdc = ["constraints/dunlin_fec_shift.sdc"]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flip-flops and chains are inserted after global placement; the RTL passes scan_in through the partitions, whose RTL ties scan_out low"
+reason = "scan flip-flops and chains are inserted after global placement; the RTL passes scan_in through the partitions, whose RTL ties scan_out low, and each chain runs on from the last slice through the top's own flops to scan_out"
 
 # Own checks seen to fail on a planted fault
 [[fault]]

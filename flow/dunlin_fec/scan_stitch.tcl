@@ -2,9 +2,11 @@
 
 source $::env(FLOW_COMMON)/scan_util.tcl
 
-# Top chain c runs from scan_in[c] through the top's own flops, then through
-# chain c of S0, S1, SEQ, S2 and S3, which the RTL already joins. The top's
-# flops therefore go in ahead of u_slice0/scan_in[c].
+# Top chain c runs from scan_in[c] through chain c of S0, S1, SEQ, S2 and S3,
+# which the RTL already joins, and then through the top's own flops to
+# scan_out[c]. The top's flops go behind u_slice3/scan_out[c] rather than
+# ahead of u_slice0/scan_in[c], so that every partition input keeps the RTL's
+# net and equivalence compares it. Only the scan_out ports are rewired.
 set block [ord::get_db_block]
 set chains $::env(SCAN_CHAINS)
 set stripe [expr {round(5.4 * [$block getDbUnitsPerMicron])}]
@@ -75,25 +77,27 @@ if {$total < $chains} {
     utl::error FLW 926 "$total scan flops for $chains chains"
 }
 
-# Find the first partition of every chain
-set first_slice ""
+# Find the last partition of every chain
+set last_slice ""
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne "fec_slice"} continue
-    if {$first_slice eq "" || [string compare [$inst getName] [$first_slice getName]] < 0} {
-        set first_slice $inst
+    if {$last_slice eq "" || [string compare [$inst getName] [$last_slice getName]] > 0} {
+        set last_slice $inst
     }
 }
 
-# Stitch each chain's share between scan_in[c] and the slice
+# Stitch each chain's share between the slice and scan_out[c]
 for {set chain 0} {$chain < $chains} {incr chain} {
     set first [expr {$chain * $total / $chains}]
     set last [expr {($chain + 1) * $total / $chains - 1}]
-    set entry [$first_slice findITerm "scan_in\[$chain\]"]
-    set net [$entry getNet]
-    if {$net eq "NULL"} {
-        utl::error FLW 927 "[$first_slice getName]/scan_in\[$chain\] is not connected"
+    set port [$block findBTerm "scan_out\[$chain\]"]
+    set net [[$last_slice findITerm "scan_out\[$chain\]"] getNet]
+    if {$net eq "NULL" || [$port getNet] ne $net} {
+        utl::error FLW 927 "[$last_slice getName]/scan_out\[$chain\] does not drive scan_out\[$chain\]"
     }
-    $entry disconnect
+    # Rename the slice's net, which would keep the port's name
+    $port disconnect
+    $net rename "chain_slice3_out${chain}"
     set link 0
     foreach flop [lrange $flops $first $last] {
         [$flop findITerm SI] connect $net
@@ -105,6 +109,6 @@ for {set chain 0} {$chain < $chains} {incr chain} {
         }
         incr link
     }
-    $entry connect $net
-    utl::info FLW 928 [format "Scan chain %d: %d top flops, then [$first_slice getName]" $chain $link]
+    $port connect $net
+    utl::info FLW 928 [format "Scan chain %d: [$last_slice getName], then %d top flops" $chain $link]
 }
