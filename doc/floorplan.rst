@@ -770,7 +770,7 @@ The top routes on M2 to M7, and its supply pins are its M7 straps.
      - 0.288
      - 4.32
    * - M6
-     - straps over each slice, from its south edge to below SEQ (22 pairs)
+     - straps over each slice, over its whole height
      - 0.288
      - 4.32
    * - M7
@@ -779,23 +779,39 @@ The top routes on M2 to M7, and its supply pins are its M7 straps.
      - 8.64
 
 Each slice has a macro grid of its own, with the partitions' 2 um halo, which keeps the
-top's M6 straps off it (``-obstructions M6``) and lays its own M6 straps over the slice's
-south part only. They join the slice's M5 supply pins below and the top's M7 straps
-above, so the slice's north part, where the crossbar runs, has no M6 strap. The
+top's M6 straps off it (``-obstructions M6``) and lays its own M6 straps over the whole
+slice. They join the slice's M5 supply pins below and the top's M7 straps above. The
 sequencer's M6 supply pins meet the M7 straps through a macro grid too. The V6 cuts are
-spaced at 0.078 um, since pdngen's default array puts them 34 nm apart. The IR drop is not
-analysed yet. Note that each slice is now fed at its south part only, so the current
-for its north band runs up its own M5 straps.
+spaced at 0.078 um, since pdngen's default array puts them 34 nm apart.
+
+Up to run top_route_4 the slice grid's straps stopped below SEQ, to leave M6 over the
+slices' north part to the crossbar. That part of each slice then had no strap. In a
+static IR experiment on the database of run top_route_4, with each slice's 40.5 mW
+spread over its height, its north rows dropped up to 404 mV through the slice's own M5
+pins alone (an upper bound, since the slice's internal grid is not in its abstract).
+With the straps added over the whole slice, the same model dropped 1.5 mV (0.22%). The crossbar and payload used 1 to 3 of about 14 M6 tracks a
+micrometre over the slices in run top_route_4, and the straps take 1.7.
 
 Scan
 ~~~~
 
 The top's own flops become scan flops as in the partitions. After global placement they
-are ordered in a snake of 5.4 um stripes from the north edge down and cut into eight
-equal chains, of 1,114 or 1,115 flops in run top_grt_seq_pins (1,050 or 1,051 in run
-top_place_column, before the client FIFO grew to seven entries). Chain c runs from
-``scan_in[c]`` through its share, then into ``u_slice0/scan_in[c]``, and on through S1, SEQ,
-S2 and S3, as the RTL joins them, to ``scan_out[c]``.
+are sorted by the clock tree that will reach them: the flops behind each clock gate
+form a group, and the others are grouped by band (south, east, north), as the clock
+trees are. Within a group the flops are ordered in a snake of 5.4 um stripes from the
+north edge down, and the groups follow one another (the bands, then the FIFO entries'
+gates). The whole order is cut into eight equal chains, of 1,114 or 1,115 flops. Shift
+paths then stay inside one clock tree except at the few group boundaries. With the
+chains stitched by location alone across gate groups, about 3,200 of the hold buffers
+after the tree sat on shift paths (run top_route_4).
+
+Chain c runs from ``scan_in[c]`` through S0, S1, SEQ, S2 and S3, as the RTL joins them,
+and then through its share of the top's flops to ``scan_out[c]``. The top's flops come
+after the partitions rather than before them, so that every partition input keeps the
+net that the RTL gives it. Sign-off's equivalence check compares every partition input
+with the RTL in functional mode, and with the top's flops ahead of S0 it found
+``u_slice0/scan_in[0]`` to ``[7]`` changed (run top_route_4). Only the ``scan_out``
+ports are rewired, which the sign-off configuration lists as inserted.
 
 Clocks
 ~~~~~~

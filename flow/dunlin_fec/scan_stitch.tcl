@@ -87,17 +87,41 @@ foreach inst [$block getInsts] {
 }
 
 # Stitch each chain's share between the slice and scan_out[c]
+# Placement has buffered the ports by now, so the chain's last flop drives the
+# port buffer's input, or the port itself where there is none.
 for {set chain 0} {$chain < $chains} {incr chain} {
     set first [expr {$chain * $total / $chains}]
     set last [expr {($chain + 1) * $total / $chains - 1}]
     set port [$block findBTerm "scan_out\[$chain\]"]
     set net [[$last_slice findITerm "scan_out\[$chain\]"] getNet]
-    if {$net eq "NULL" || [$port getNet] ne $net} {
+    set tail ""
+    set reached [$port getNet]
+    while {$reached ne "NULL" && $reached ne $net} {
+        set driver ""
+        foreach iterm [$reached getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+            set reached "NULL"
+            break
+        }
+        set tail [$driver findITerm A]
+        set reached [$tail getNet]
+    }
+    if {$net eq "NULL" || $reached ne $net} {
         utl::error FLW 927 "[$last_slice getName]/scan_out\[$chain\] does not drive scan_out\[$chain\]"
     }
-    # Rename the slice's net, which would keep the port's name
-    $port disconnect
-    $net rename "chain_slice3_out${chain}"
+
+    # Free the slice's net, renamed where it would keep the port's name
+    if {$tail eq ""} {
+        $port disconnect
+        $net rename "chain_slice3_out${chain}"
+    } else {
+        $tail disconnect
+    }
+
     set link 0
     foreach flop [lrange $flops $first $last] {
         [$flop findITerm SI] connect $net
@@ -109,6 +133,10 @@ for {set chain 0} {$chain < $chains} {incr chain} {
         }
         incr link
     }
-    $port connect $net
+    if {$tail eq ""} {
+        $port connect $net
+    } else {
+        $tail connect $net
+    }
     utl::info FLW 928 [format "Scan chain %d: [$last_slice getName], then %d top flops" $chain $link]
 }
