@@ -67,3 +67,4 @@ top_route_2,dunlin_fec,global route (GRT-0116 in the reroute after power recover
 top_route_3,dunlin_fec,global route (EST-0005 after the allowed reroute),,,,8980,,
 top_route_4,dunlin_fec,detailed route (six rounds; not converged),-208.3,,-101.9,11253,700,
 top_route_4_signoff_timing,dunlin_fec,sign-off timing checks on the final database,-347.7,,-106.3,,700,
+top_route_4_signoff,dunlin_fec,full sign-off (FAIL: equiv rtl crossings ir drc lvs record),-347.7,,-106.3,,700,6231.3
