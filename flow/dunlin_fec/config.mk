@@ -156,3 +156,37 @@ export CLOCK_LEGALIZE_ARGS = $(DETAIL_PLACEMENT_ARGS)
 export HOLD_SLACK_MARGIN = 4
 # Repair setup to 20 ps after the tree, against the longer routed wires
 export SETUP_SLACK_MARGIN = 20
+
+# ECO rounds on the routed top
+# Each round runs in a session of one corner on parasitics extracted afresh:
+# slew, capacitance and setup at the slow corner, then hold at the fast corner
+# and routing, then a look at both corners. The result goes back into the flow
+# as 6_1_fill.odb, from which the final report and the GDS are made.
+export ECO_HOLD_MARGIN = 4
+export ECO_HOLD_BUFFER_PERCENT = 20
+export ECO_SETUP_MARGIN = 5
+export ECO_SETUP_BUFFER_PERCENT = 10
+export ECO_GLOBAL_ROUTE_ARGS = $(GLOBAL_ROUTE_ARGS)
+export ECO_DROUTE_END_ITER = 10
+export ECO_DIR = $(RESULTS_DIR)/eco
+ECO_SLOW = ECO_CORNER=SS ECO_LIBS="$(SLOW_LIB_FILES)"
+ECO_FAST = ECO_CORNER=FF ECO_LIBS="$(FAST_LIB_FILES)"
+.PHONY: level-eco
+level-eco:
+	mkdir -p $(ECO_DIR)
+	if [ $(RESULTS_DIR)/5_route.odb -nt $(RESULTS_DIR)/5_4_eco.odb ]; then \
+	  $(ECO_SLOW) ECO_ODB=$(RESULTS_DIR)/5_route.odb ECO_SPEF=$(ECO_DIR)/route.spef \
+	    $(OPENROAD_CMD) $(COMMON_DIR)/eco_extract.tcl 2>&1 | tee $(LOG_DIR)/5_4_eco_1_extract.log && \
+	  $(ECO_SLOW) ECO_ODB=$(RESULTS_DIR)/5_route.odb ECO_SPEF=$(ECO_DIR)/route.spef ECO_OUT=$(ECO_DIR)/setup.odb \
+	    $(OPENROAD_CMD) $(LEVEL_DIR)/eco_setup.tcl 2>&1 | tee $(LOG_DIR)/5_4_eco_2_setup.log && \
+	  $(ECO_FAST) ECO_ODB=$(ECO_DIR)/setup.odb ECO_SPEF=$(ECO_DIR)/route.spef ECO_OUT=$(RESULTS_DIR)/5_4_eco.odb \
+	    $(OPENROAD_CMD) $(COMMON_DIR)/eco_hold.tcl 2>&1 | tee $(LOG_DIR)/5_4_eco_3_hold.log && \
+	  $(ECO_SLOW) ECO_ODB=$(RESULTS_DIR)/5_4_eco.odb ECO_SPEF=$(ECO_DIR)/eco.spef \
+	    $(OPENROAD_CMD) $(COMMON_DIR)/eco_extract.tcl 2>&1 | tee $(LOG_DIR)/5_4_eco_4_extract.log && \
+	  $(ECO_SLOW) ECO_ODB=$(RESULTS_DIR)/5_4_eco.odb ECO_SPEF=$(ECO_DIR)/eco.spef \
+	    $(OPENROAD_CMD) $(COMMON_DIR)/eco_check.tcl 2>&1 | tee $(LOG_DIR)/5_4_eco_5_check_slow.log && \
+	  $(ECO_FAST) ECO_ODB=$(RESULTS_DIR)/5_4_eco.odb ECO_SPEF=$(ECO_DIR)/eco.spef \
+	    $(OPENROAD_CMD) $(COMMON_DIR)/eco_check.tcl 2>&1 | tee $(LOG_DIR)/5_4_eco_6_check_fast.log; \
+	fi
+	cmp -s $(RESULTS_DIR)/5_4_eco.odb $(RESULTS_DIR)/6_1_fill.odb || cp $(RESULTS_DIR)/5_4_eco.odb $(RESULTS_DIR)/6_1_fill.odb
+	cmp -s $(RESULTS_DIR)/5_route.sdc $(RESULTS_DIR)/6_1_fill.sdc || cp $(RESULTS_DIR)/5_route.sdc $(RESULTS_DIR)/6_1_fill.sdc

@@ -1,6 +1,12 @@
 # Top-level targets
 
+ECO_LEVELS += dunlin_fec
 $(eval $(call level_rules,dunlin_fec))
+
+# ECO rounds alone, on the routed top
+.PHONY: eco-dunlin_fec
+eco-dunlin_fec:
+	$(call orfs,dunlin_fec,level-eco)
 
 # Late change budgets (client inputs and coded outputs at 470 ps) timed on the
 # routed top beside the base budgets, at the slow corner
@@ -31,3 +37,10 @@ route-dunlin_fec final-dunlin_fec: grt-dunlin_fec
 grt-probe-dunlin_fec:
 	$(call orfs,dunlin_fec,run RUN_SCRIPT=$(PROJECT_DIR)/flow/dunlin_fec/grt_probe.tcl RUN_LOG_NAME_STEM=grt_probe \
 		PROBE_ODB=$(or $(PROBE_ODB),3_place.odb))
+
+# Static IR drop of the routed top with each partition's power spread along its
+# supply pins (scripts/top_ir.tcl), in place of the sign-off tool's top figure
+.PHONY: ir-dunlin_fec
+ir-dunlin_fec:
+	FLOW_HOME=$(FLOW_HOME) IR_ODB=$(call results,dunlin_fec)/6_final.odb IR_POWER=$(or $(IR_POWER),$(BUILD_DIR)/signoff) \
+	  IR_DIR=$(BUILD_DIR)/dunlin_fec/ir openroad -no_init -no_splash -threads $(NUM_CORES) -exit $(PROJECT_DIR)/scripts/top_ir.tcl

@@ -55,7 +55,12 @@ include $(dir $(lastword $(MAKEFILE_LIST)))../common/config.mk
 # failing paths at the slow corner, and a last look at the fast corner. The
 # result goes back into the flow as
 # 6_1_fill.odb, from which the final report, the GDS and the abstract are made.
+# Flat timing of the hierarchy reads hold inside a block 4 to 6 ps worse than
+# the block alone, so the slice keeps that much in hand.
 export ECO_HOLD_MARGIN = 6
+export ECO_HOLD_BUFFER_PERCENT = 5
+export ECO_GLOBAL_ROUTE_ARGS = -congestion_iterations 60
+export ECO_DROUTE_END_ITER = 64
 export ECO_DIR = $(RESULTS_DIR)/eco
 ECO_SCRIPTS = $(LEVEL_DIR)
 ECO_SLOW = ECO_CORNER=SS ECO_LIBS="$(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)"
@@ -65,17 +70,17 @@ level-eco:
 	mkdir -p $(ECO_DIR)
 	if [ $(RESULTS_DIR)/5_route.odb -nt $(RESULTS_DIR)/5_4_eco.odb ]; then \
 	  $(ECO_SLOW) ECO_ODB=$(RESULTS_DIR)/5_route.odb ECO_SPEF=$(ECO_DIR)/route.spef \
-	    $(OPENROAD_CMD) $(ECO_SCRIPTS)/eco_extract.tcl 2>&1 | tee $(LOG_DIR)/5_4_eco_1_extract.log && \
+	    $(OPENROAD_CMD) $(COMMON_DIR)/eco_extract.tcl 2>&1 | tee $(LOG_DIR)/5_4_eco_1_extract.log && \
 	  $(ECO_SLOW) ECO_ODB=$(RESULTS_DIR)/5_route.odb ECO_SPEF=$(ECO_DIR)/route.spef ECO_OUT=$(ECO_DIR)/inputs.odb \
 	    $(OPENROAD_CMD) $(ECO_SCRIPTS)/eco_input_hold.tcl 2>&1 | tee $(LOG_DIR)/5_4_eco_2_inputs.log && \
 	  $(ECO_FAST) ECO_ODB=$(ECO_DIR)/inputs.odb ECO_SPEF=$(ECO_DIR)/route.spef ECO_OUT=$(ECO_DIR)/hold.odb \
-	    $(OPENROAD_CMD) $(ECO_SCRIPTS)/eco_hold.tcl 2>&1 | tee $(LOG_DIR)/5_4_eco_3_hold.log && \
+	    $(OPENROAD_CMD) $(COMMON_DIR)/eco_hold.tcl 2>&1 | tee $(LOG_DIR)/5_4_eco_3_hold.log && \
 	  $(ECO_SLOW) ECO_ODB=$(ECO_DIR)/hold.odb ECO_SPEF=$(ECO_DIR)/hold.spef \
-	    $(OPENROAD_CMD) $(ECO_SCRIPTS)/eco_extract.tcl 2>&1 | tee $(LOG_DIR)/5_4_eco_4_extract.log && \
+	    $(OPENROAD_CMD) $(COMMON_DIR)/eco_extract.tcl 2>&1 | tee $(LOG_DIR)/5_4_eco_4_extract.log && \
 	  $(ECO_SLOW) ECO_ODB=$(ECO_DIR)/hold.odb ECO_SPEF=$(ECO_DIR)/hold.spef ECO_OUT=$(RESULTS_DIR)/5_4_eco.odb \
 	    $(OPENROAD_CMD) $(ECO_SCRIPTS)/eco_slvt.tcl 2>&1 | tee $(LOG_DIR)/5_4_eco_5_slvt.log && \
 	  $(ECO_FAST) ECO_ODB=$(RESULTS_DIR)/5_4_eco.odb ECO_SPEF=$(ECO_DIR)/hold.spef \
-	    $(OPENROAD_CMD) $(ECO_SCRIPTS)/eco_check.tcl 2>&1 | tee $(LOG_DIR)/5_4_eco_6_check.log; \
+	    $(OPENROAD_CMD) $(COMMON_DIR)/eco_check.tcl 2>&1 | tee $(LOG_DIR)/5_4_eco_6_check.log; \
 	fi
 	cmp -s $(RESULTS_DIR)/5_4_eco.odb $(RESULTS_DIR)/6_1_fill.odb || cp $(RESULTS_DIR)/5_4_eco.odb $(RESULTS_DIR)/6_1_fill.odb
 	cmp -s $(RESULTS_DIR)/5_route.sdc $(RESULTS_DIR)/6_1_fill.sdc || cp $(RESULTS_DIR)/5_route.sdc $(RESULTS_DIR)/6_1_fill.sdc

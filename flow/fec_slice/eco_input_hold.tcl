@@ -1,6 +1,6 @@
 # Slice ECO: surplus hold buffers on the inputs, and slew
 
-source [file join [file dirname [info script]] eco_util.tcl]
+source $::env(FLOW_COMMON)/eco_util.tcl
 
 # Read the routed slice at the slow corner alone, as sign-off times it
 # With both corners in one session the flow's hold repair saw input misses that

@@ -1,6 +1,6 @@
 # Slice ECO: SLVT cells on the last failing paths
 
-source [file join [file dirname [info script]] eco_util.tcl]
+source $::env(FLOW_COMMON)/eco_util.tcl
 
 # Read the rerouted slice at the slow corner alone, as sign-off times it
 eco_read $::env(ECO_ODB) $::env(ECO_SPEF)

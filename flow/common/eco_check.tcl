@@ -1,4 +1,4 @@
-# Slice ECO: slack of the result at one corner
+# ECO: slack of the result at one corner
 
 source [file join [file dirname [info script]] eco_util.tcl]
 

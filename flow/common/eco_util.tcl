@@ -1,4 +1,4 @@
-# Slice ECO helpers
+# ECO helpers
 
 # Read one corner's libraries, a database and its extracted parasitics
 proc eco_read {odb spef} {

@@ -1,17 +1,15 @@
-# Slice ECO: hold margin at the fast corner, and routing
+# ECO: hold margin at the fast corner, and routing
 
 source [file join [file dirname [info script]] eco_util.tcl]
 
-# Read the slice at the fast corner alone, as sign-off times it
-# The parasitics are those of the routed slice before the first round.
+# Read the level at the fast corner alone, as sign-off times it
+# The parasitics are those of the routed level before the first round.
 eco_read $::env(ECO_ODB) $::env(ECO_SPEF)
-eco_slack "after the input round"
+eco_slack "before hold repair"
 set before [eco_snapshot]
 
 # Repair hold to ECO_HOLD_MARGIN
-# Flat timing of the hierarchy reads hold inside a block 4 to 6 ps worse than
-# the block alone, so the slice keeps that much in hand.
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent 5 -verbose
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent $::env(ECO_HOLD_BUFFER_PERCENT) -verbose
 eco_slack "after hold repair"
 
 # Place the new cells and free the nets that changed, and those that the
@@ -23,8 +21,8 @@ eco_legalize $before $stubborn
 
 # Route the open nets, keeping the wires of all others
 source $::env(FASTROUTE_TCL)
-global_route -congestion_iterations 60
-detailed_route -output_drc $::env(ECO_DIR)/eco_drc.rpt -droute_end_iter 64 -verbose 1
+global_route {*}$::env(ECO_GLOBAL_ROUTE_ARGS)
+detailed_route -output_drc $::env(ECO_DIR)/eco_drc.rpt -droute_end_iter $::env(ECO_DROUTE_END_ITER) -verbose 1
 
 # Fill the gaps and connect the supplies again
 filler_placement $::env(FILL_CELLS)

@@ -1,4 +1,4 @@
-# Slice ECO: parasitics of the routed slice
+# ECO: parasitics of a routed level
 
 # Extract with the platform's rules and via resistances, as sign-off does
 # Run in a session of its own, since extraction drops the router's patches
