@@ -298,18 +298,25 @@ and ``parasitics/CORNER.spef``), and ``SIGNOFF_DIR`` points them to another fold
      - static IR drop of the worst partition plus the top's at most 3% on each rail
      - ``tests/signoff_faults/raise_drop.py``: the slice's VDD drop set to 2.6% in a
        copy of its report
+   * - ``scripts/top_ir.tcl`` (``make ir-dunlin_fec``)
+     - static IR drop of the routed top at most 1% on each rail, with each partition's
+       power spread along its supply pins (below)
+     - ``tests/signoff_faults/cut_straps.tcl``: the M6 straps and their vias removed
+       over the slices' north half; ``drop_power.py``: the sequencer's ``power_mw``
+       removed from a copy of its report
    * - ``scripts/flat_timing.py``
      - no negative setup or hold slack in the flat hierarchy at the slow and the fast
        corner in every mode, and every driven net with its parasitics
      - the sequencer's layout netlist with every LVT cell swapped to RVT (-208.9 ps of
        setup)
 
-``tests/signoff_faults/run_faults.sh`` makes each of the eight faults in that folder under
+``tests/signoff_faults/run_faults.sh`` makes each of the ten faults in that folder under
 ``build/signoff_faults``, from the placed sequencer and top and from the present sign-off
 runs, and expects its check to fail with the line given there. It prints ``N faults seen
 to fail, M not`` and fails if any check passes its fault or a fault cannot be made. Set
 ``TOP_PLACED_DIR`` to take the top's faults from another placed database, and
-``FLAT_TOP`` to time the flat fault under a level other than the top.
+``FLAT_TOP`` to time the flat fault under a level other than the top, and ``TOP_FINAL_DIR``
+to cut the straps of another routed top.
 
 Floorplan rules
 ~~~~~~~~~~~~~~~
@@ -344,6 +351,20 @@ The IR drop check reads the worst static drop of each rail from the ``ir`` items
 level's ``report.json``. The sign-off tool holds a partition to 2% and the top to 1% on
 their own. This check adds the worse of the two partitions to the top, rail by rail,
 and holds the sum to 3%. It fails if a level has no measured drop for a rail.
+
+The sign-off tool's top figure ties each partition's supply pins to one node at their
+mid-height, so the whole slice current runs through a short M5 stub and reads as about 4%.
+``make ir-dunlin_fec`` measures the top's share instead with ``scripts/top_ir.tcl``, which
+solves VDD and VSS on the routed top with the sign-off tool's layer resistances and
+every M7 supply pin held at the rail, as a bump grid over every strap would. Each
+partition draws its ``power_mw`` from its own ``report.json``, spread over 20 shadow
+rows along its supply pins (a row ties a slice's M5 pins together every 9.1 um of its
+height), and the top's cells draw the top's power less its partitions, shared out in
+proportion to their OpenSTA power at TT. The script prints the worst partition row and
+the worst top cell of each rail and ends with ``top IR: PASS`` or ``top IR: FAIL``; it
+fails on more than ``IR_LIMIT_PCT`` (1%) and on a missing report, figure, SPEF or SDC.
+Set ``IR_ODB``, ``IR_SPEF``, ``IR_SDC`` and ``IR_POWER`` (a folder of sign-off runs) to
+check another database.
 
 Flat timing
 ~~~~~~~~~~~

@@ -118,6 +118,26 @@ else
   missed=$((missed + 1))
 fi
 
+# Top IR drop: no M6 straps over the slices' north half in a copy of the routed top
+top_final=${TOP_FINAL_DIR:-build/dunlin_fec/results/asap7/dunlin_fec/base}
+if patch_db cut_straps.tcl "$top_final/6_final.odb" "$out/ir-top/6_final.odb"; then
+  expect_failure ir-top "top IR: FAIL VDD" env IR_ODB="$out/ir-top/6_final.odb" IR_SPEF="$top_final/6_final.spef" \
+    IR_SDC="$top_final/6_final.sdc" IR_POWER="$runs" IR_DIR="$out/ir-top" "${openroad[@]}" scripts/top_ir.tcl
+else
+  echo "== fault ir-top: could not be made from $top_final/6_final.odb"
+  missed=$((missed + 1))
+fi
+
+# Top IR drop: the sequencer's power figure missing from a copy of its report
+fault_runs ir-power fec_seq
+if python3 "$faults/drop_power.py" "$runs/fec_seq/report.json" "$out/ir-power/fec_seq/report.json"; then
+  expect_failure ir-power "top IR: FAIL no figure power_mw of fec_seq" env IR_POWER="$out/ir-power" \
+    IR_DIR="$out/ir-power" "${openroad[@]}" scripts/top_ir.tcl
+else
+  echo "== fault ir-power: could not be made from $runs/fec_seq/report.json"
+  missed=$((missed + 1))
+fi
+
 # Flat timing: the sequencer's layout netlist with every LVT cell swapped to RVT
 fault_runs flat fec_seq
 mkdir -p "$out/flat/fec_seq/layout"
