@@ -122,26 +122,8 @@ for {set chain 0} {$chain < $chains} {incr chain} {
         $tail disconnect
     }
 
-    # End the chain on its flop nearest the scan_out pin
-    # The chain's share otherwise ends wherever the cut falls, up to 300 um
-    # from the pin, and the functional mode times scan_out at 400 ps (run
-    # top_route_5).
-    set share [lrange $flops $first $last]
-    set pin [[lindex [$port getBPins] 0] getBBox]
-    set nearest 0
-    set best -1
-    for {set index 0} {$index < [llength $share]} {incr index} {
-        lassign [[lindex $share $index] getLocation] x y
-        set distance [expr {abs($x - [$pin xMin]) + abs($y - [$pin yMin])}]
-        if {$best < 0 || $distance < $best} {
-            set best $distance
-            set nearest $index
-        }
-    }
-    set share [concat [lreplace $share $nearest $nearest] [list [lindex $share $nearest]]]
-
     set link 0
-    foreach flop $share {
+    foreach flop [lrange $flops $first $last] {
         [$flop findITerm SI] connect $net
         set output [$flop findITerm QN]
         set net [$output getNet]
