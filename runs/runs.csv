@@ -68,3 +68,11 @@ top_route_3,dunlin_fec,global route (EST-0005 after the allowed reroute),,,,8980
 top_route_4,dunlin_fec,detailed route (six rounds; not converged),-208.3,,-101.9,11253,700,
 top_route_4_signoff_timing,dunlin_fec,sign-off timing checks on the final database,-347.7,,-106.3,,700,
 top_route_4_signoff,dunlin_fec,full sign-off (FAIL: equiv rtl crossings ir drc lvs record),-347.7,,-106.3,,700,6231.3
+top_grt_probe_4,dunlin_fec,global route of run top_route_4's placement alone (10 rounds),,,,13227,,
+top_grt_probe_5,dunlin_fec,global route of the placement with a 26 um north band (10 rounds),,,,18086,,
+top_grt_probe_5_straps,dunlin_fec,as top_grt_probe_5 without the slice M6 straps north of SEQ (session only),,,,19061,,
+top_grt_probe_6,dunlin_fec,as top_grt_probe_5 with the coded registers in a strip above their pins,,,,17215,,
+top_route_5_cts,dunlin_fec,clock tree with scan stitched by clock group and long tree nets split (6474 hold buffers),33.8,,2.4,,,
+top_route_5_grt1,dunlin_fec,first global route before repair,-290.9,,-68.5,17655,,
+top_route_5_grt,dunlin_fec,global route after repair on the first route,-27.4,,-17.1,18590,,
+top_route_6_grt1,dunlin_fec,first global route with the coded strip (9055 hold buffers after the tree; hold repair stopped after 40 min),-174.7,,-80.0,18506,,
