@@ -47,7 +47,26 @@ def drops(level):
     return found
 
 
-levels = {level: drops(level) for level in PARTITIONS + [TOP]}
+# Read the top's drop from the project's own check (scripts/top_ir.tcl)
+# Sign-off feeds each partition's current into one node row at the centre of
+# its supply pins, which is listed as a tool limitation in signoff/pending, so
+# the top's figure comes from the check that spreads it along the pins.
+def own_top_drops():
+    path = Path(os.environ.get("TOP_IR_JSON", f"build/{TOP}/ir/drop.json"))
+    if not path.exists():
+        problems.append(f"{path} does not exist; run make ir-{TOP} first")
+        return {}
+    found = json.loads(path.read_text())
+    for rail in RAILS:
+        if rail not in found:
+            problems.append(f"{TOP}: no drop figure for {rail} in {path}")
+        else:
+            print(f"ir: {TOP:10} drop/{rail:4} {found[rail]:.3f} % on {found.get('odb')} ({path})")
+    return found
+
+
+levels = {level: drops(level) for level in PARTITIONS}
+levels[TOP] = own_top_drops()
 for problem in problems:
     print(f"ir: FAIL {problem}")
 if problems:

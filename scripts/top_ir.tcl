@@ -246,8 +246,14 @@ foreach net_name {VDD VSS} {
     puts [format "top IR: %s %s worst %.2f mV (%.3f%% of %.2f V, at most %g%%) at %s (%.2f, %.2f) of %d loads" \
         [expr {$ok ? "pass" : "fail"}] $net_name [expr {$drop * 1e3}] $pct $supply $limit_pct $inst $x $y $loads]
     lappend summary [format "%s %.3f%%" $net_name $pct]
+    lappend figures [format {"%s": %.4f} $net_name $pct]
     incr failures [expr {!$ok}]
 }
+
+# Leave the figures for the sum over the levels (check_ir.py)
+set file [open [file join $out_dir drop.json] w]
+puts $file "{[join $figures {, }], \"odb\": \"$odb_file\"}"
+close $file
 
 puts "top IR: [expr {$failures ? "FAIL" : "PASS"}] [join $summary {, }] (at most $limit_pct%) on $odb_file"
 exit [expr {$failures > 0}]
