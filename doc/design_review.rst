@@ -5,7 +5,7 @@ The plan was reviewed before design work by reading it against the requirements 
 working concrete cases through it. Each finding below gives the failing case, its
 severity, the fix now in the specification, and the test or run that covers it. Findings
 DR-1 to DR-10 come from the first review of the plan and R2-1 to R2-5 from a second one.
-IM-1 and IM-2 were found during implementation and reviewed the same way.
+IM-1 to IM-5 were found during implementation and reviewed the same way.
 A finding marked open is not fixed in this revision.
 
 .. list-table::
@@ -148,3 +148,29 @@ A finding marked open is not fixed in this revision.
        M7, which DR-10 avoided, beside the pass-through over S0 and S1.
      - Runs top_grt_seq and top_grt_seq_pins (global route of the top), the rebuilt
        sequencer's sign-off (run seq_pins_slew10) and the top's routed database.
+   * - IM-3
+     - Top-level chain c runs through the top's own flops and then into S0. The
+       partition's scan inputs then carry a flop's output where the RTL has the scan
+       port, and sign-off's equivalence check compares every partition input with the
+       RTL in functional mode, so it fails on ``u_slice0/scan_in[0]`` to ``[7]``.
+     - minor
+     - Chain c runs from ``scan_in[c]`` through S0, S1, SEQ, S2 and S3 and then through
+       the top's own flops to ``scan_out[c]``. Only the scan output ports are rewired.
+     - The top's full sign-off on run top_route_4 (equiv and rtl failed) and the floorplan
+       check's chain trace on the top's placed database.
+   * - IM-4
+     - With a north band of 20 um, the band's east-west wires (FIFO, row data, crossbar
+       legs, payload) fill M4 and M6 to 100 to 120% of their tracks, and the band holds
+       most of the top's congestion.
+     - serious
+     - The north band is 26 um high, which leaves the die at 366.3 x 235.4 um (1.56:1).
+     - Placement probes top_grt_probe_4 and top_grt_probe_5 (run record *Top level:
+       north band, clock groups and repair on a first global route*).
+   * - IM-5
+     - The slice grid's M6 straps stop below SEQ, so the slices' north part has no
+       connection to the top's grid, and its current runs up to 80 um along the
+       slice's 0.12 um M5 pins.
+     - serious
+     - The slice grid's M6 straps run over the whole slice.
+     - The project's top IR check (``make ir-dunlin_fec``), which fails run top_route_4's
+       database and is run on the present one.
