@@ -426,8 +426,9 @@ reads it instead.
      - 25
      - the pass_in registers and the check chunks' path east
    * - ``NORTH_BAND``
-     - 20
-     - client input registers, FIFO, reset, row and slot registers, pass_out registers
+     - 26
+     - client input registers, FIFO, reset, row and slot registers, pass_out registers;
+       at the plan's 20 um its east-west wires overflowed M4 and M6 (design review IM-4)
    * - ``EAST_COLUMN``
      - 25
      - payload delay line, output merge, parity insertion and the coded registers
@@ -441,13 +442,14 @@ tracks. Snapping widens each 10 um channel to between 10.4 and 10.8 um, inside t
 12 um. The die is then
 
     width = 5.184 + 4 x 57.564 + 58.698 + 4 channels + 25, rounded up to 1.728 um
-    height = 25.92 + 177.66 + 20, rounded up to 2.16 um
+    height = 25.92 + slice height + north band, rounded up to 2.16 um
 
 which gave 359.424 x 224.640 um in run top_place_views, with the slice's placed
 outline (57.564 x 177.660 um). With the slice's present outline (57.996 x 179.280 um) and
 the routed sequencer's abstract (58.698 x 77.490 um) it is 361.152 x 226.800 um (1.59:1,
-runs top_grt_seq and later). The core is inset by 1.08 um on every side, so that no
-grid strap reaches a pin.
+runs top_grt_seq and later). With the rebuilt slice (59.076 x 182.520 um) and the north
+band at 26 um it is 366.336 x 235.440 um (1.56:1, run top_route_5). The core is inset by
+1.08 um on every side, so that no grid strap reaches a pin.
 
 .. list-table::
    :header-rows: 1
