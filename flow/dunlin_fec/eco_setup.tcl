@@ -11,6 +11,7 @@ set before [eco_snapshot]
 # the repairs before routing used, so both limits and setup are repaired again
 # on the extracted wires.
 set_dont_use $::env(DONT_USE_CELLS)
+source $::env(FLOW_COMMON)/parasitics.tcl
 repair_design -slew_margin 10 -cap_margin 10
 eco_slack "after slew and capacitance repair"
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -max_buffer_percent $::env(ECO_SETUP_BUFFER_PERCENT) -verbose
