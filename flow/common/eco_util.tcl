@@ -56,7 +56,7 @@ proc eco_legalize {before extra} {
   foreach inst $changed {
     dict set origins [$inst getName] [$inst getLocation]
   }
-  detailed_placement
+  detailed_placement {*}[expr {[info exists ::env(ECO_LEGALIZE_ARGS)] ? $::env(ECO_LEGALIZE_ARGS) : ""}]
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }

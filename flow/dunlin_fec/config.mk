@@ -168,6 +168,8 @@ export ECO_SETUP_MARGIN = 5
 export ECO_SETUP_BUFFER_PERCENT = 10
 export ECO_GLOBAL_ROUTE_ARGS = $(GLOBAL_ROUTE_ARGS)
 export ECO_DROUTE_END_ITER = 10
+# Resized cells in the port regions may have to move far to a free site
+export ECO_LEGALIZE_ARGS = $(DETAIL_PLACEMENT_ARGS)
 export ECO_DIR = $(RESULTS_DIR)/eco
 ECO_SLOW = ECO_CORNER=SS ECO_LIBS="$(SLOW_LIB_FILES)"
 ECO_FAST = ECO_CORNER=FF ECO_LIBS="$(FAST_LIB_FILES)"
