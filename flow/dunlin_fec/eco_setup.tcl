@@ -4,6 +4,9 @@ source $::env(FLOW_COMMON)/eco_util.tcl
 
 eco_read $::env(ECO_ODB) $::env(ECO_SPEF)
 eco_slack "after routing"
+
+# Free the filler sites, which the hold round fills again
+remove_fillers
 set before [eco_snapshot]
 
 # Repair slew and capacitance, then setup
