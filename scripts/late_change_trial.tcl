@@ -17,14 +17,15 @@ proc worst {args} {
     error "no path for $args"
   }
   set path [lindex $paths 0]
-  return [list [expr {[get_property $path slack] * 1e12}] [get_full_name [get_property $path endpoint]]]
+  # Slack comes in the libraries' time unit, ps
+  return [list [get_property $path slack] [get_full_name [get_property $path endpoint]]]
 }
 set failed 0
-foreach {bus args} {
-  client_inputs {-from [get_ports {client_data[*] client_valid client_sof client_cfg}]}
-  coded_outputs {-to [get_ports {coded_data[*] coded_valid coded_sof coded_mode[*]}]}
+foreach {bus direction pattern} {
+  client_inputs -from {client_data[*] client_valid client_sof client_cfg}
+  coded_outputs -to {coded_data[*] coded_valid coded_sof coded_mode[*]}
 } {
-  if {[catch {worst {*}[subst $args]} result]} {
+  if {[catch {worst $direction [get_ports $pattern]} result]} {
     puts "late change trial: $bus: $result"
     set failed 1
     continue
