@@ -76,3 +76,6 @@ top_route_5_cts,dunlin_fec,clock tree with scan stitched by clock group and long
 top_route_5_grt1,dunlin_fec,first global route before repair,-290.9,,-68.5,17655,,
 top_route_5_grt,dunlin_fec,global route after repair on the first route,-27.4,,-17.1,18590,,
 top_route_6_grt1,dunlin_fec,first global route with the coded strip (9055 hold buffers after the tree; hold repair stopped after 40 min),-174.7,,-80.0,18506,,
+top_route_5_route,dunlin_fec,detailed route (six rounds),,,,18590,429,
+top_route_5_eco,dunlin_fec,ECO round (setup at SS +17.2 and hold at FF +4.0 before its routing; 165 violations after it),-173.3,,-7.4,,165,
+top_route_5_signoff,dunlin_fec,full sign-off (FAIL: ir drc lvs parasitics; open: routing slack clocks electrical),-173.3,,-7.4,,165,6102.5

@@ -7,38 +7,41 @@ three product-like codes chosen in-band: a staircase code (SC), a continuously
 interleaved BCH code (CI) and an oFEC-style code (OF). It is built as four hardened
 encoder slices with four 256 x 128 SRAMs each, one hardened sequencer and a top level.
 
-![Routed top level, not yet clean (run top_route_4)](doc/images/dunlin_fec_6_final.png)
+![Routed top level after its ECO round, not yet clean (run top_route_5)](doc/images/dunlin_fec_6_final.png)
 
 ## Status
 
 This revision is **not signed off**. Both partitions pass every sign-off check at their
 level (SIGNOFF PASS in both modes: the slice in run slice_rebuild, the sequencer in run
-seq_pins_slew10). The top level is taken through its own clock plan and routing to a GDS
-(run top_route_4), but its routing does not converge and its timing after routing is not
-repaired; its full sign-off run has not been made, and its known misses are listed below
-and in `signoff/pending`.
+seq_pins_slew10). The top level is built from a clean checkout to a GDS by the flow,
+including its own global-route repair and ECO stages (run top_route_5), and its full
+sign-off run ends SIGNOFF FAIL: function, equivalence, coverage, mutants, gate-level
+simulation, crossings, constraints, exceptions, placement, the grid and power pass; the
+routing of the south-east corner, timing on a few endpoints, clock skew and slew at some
+registers, IR drop and DRC do not (listed below and in `signoff/pending`).
 The RTL is frozen at commit a825fbc: from there on an RTL change needs a reason from a
 report, a review or a failing test. The figures below come from the runs named beside
 them (`runs/runs.csv`), made from commits 8c3784a (slice), 4665995 (sequencer) and
-cd1d1d6 (top).
+daf84a7 (top, run top_route_5, whose stages before the ECO round ran on the
+same flow files at 6b0eea4).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock, slow corner with 5% OCV | 941 ps | slice +0.05 ps setup, +5.9 ps hold; sequencer +29.0 ps setup, +7.4 ps hold (both at sign-off); top -347.7 ps setup at SS and -106.3 ps hold, with 554 slew misses, from sign-off's timing checks alone on a database with no repair after the tree's (open) | slice_rebuild, seq_pins_slew10, top_route_4 |
+| Clock, slow corner with 5% OCV | 941 ps | slice +0.05 ps setup, +5.9 ps hold; sequencer +29.0 ps setup, +7.4 ps hold (both at sign-off); top -14.4 ps setup at SS on 7 register endpoints, -173.3 ps on `scan_out[2]`, -7.4 ps hold at FF on 4 shift paths, 86 slew misses (open) | slice_rebuild, seq_pins_slew10, top_route_5 |
 | Coded bits a cycle (workload) | at least 512 | 512 | bench, workload run |
-| Cells | about 121,000 (slice 23,000, sequencer 19,000, top 10,000) | about 122,400 as placed: slice 15,430 x 4, sequencer 19,321, top 41,390 own at global route, 12,217 of them hold buffers (the top misses its 20,000 ceiling) | slice_rebuild, seq_pins_slew10, top_route_1 |
-| SLVT share | at most 25% a level | slice 0.7%, sequencer 4 of 19,321 cells, top 52 of 41,390 cells | slice_rebuild, seq_pins_slew10, top_route_1 |
+| Cells | about 121,000 (slice 23,000, sequencer 19,000, top 10,000) | 119,853 as placed: slice 15,426 x 4, sequencer 19,321, top 38,828 own (the top misses its 20,000 ceiling) | slice_rebuild, seq_pins_slew10, top_route_5 |
+| SLVT share | at most 25% a level | slice 0.7%, sequencer 4 of 19,321 cells, top 1.1% | slice_rebuild, seq_pins_slew10, top_route_5 |
 | Starting utilization | 52% in slices and sequencer | sequencer 51.8%; slice 45.8%, the highest at which it routes (open) | seq_pins_slew10, slice_util46, slice_rebuild |
-| Channels | at most 12 um | 10.0 to 10.4 um | top_route_1 |
-| Outline | about 1.6:1, long sides north and south | 366.3 x 229.0 um, 1.60:1 | top_route_1 |
-| Static IR drop | 3% a rail (2% a partition, 1% top) | slice 0.76%, sequencer 0.32% (sign-off); top 0.29% VDD and 0.32% VSS in the flow's own report, fed over all its straps, not by sign-off (estimate) | slice_rebuild, seq_pins_slew10, top_route_4 |
-| Routing | no overflow, no router violation | slice and sequencer 0 and 0; top 11,253 overflows at global route and 700 violations after six detailed-routing rounds (open) | slice_rebuild, seq_pins_slew10, top_route_4 |
+| Channels | at most 12 um | 10.0 to 10.4 um | top_route_5 |
+| Outline | about 1.6:1, long sides north and south | 366.3 x 235.4 um, 1.56:1, with a 26 um north band in place of the plan's 20 (design review IM-4) | top_route_5 |
+| Static IR drop | 3% a rail (2% a partition, 1% top) | slice 0.76%, sequencer 0.32% (sign-off); top 0.74% VDD and 0.67% VSS by the project's own check, which spreads each partition's power along its pins; sign-off reads 4.19%, a figure set by how it feeds the partitions (open, `tool:` row) | slice_rebuild, seq_pins_slew10, top_route_5 |
+| Routing | no overflow, no router violation | slice and sequencer 0 and 0; top 18,590 overflows at global route, 165 router violations and 9 open clock nets after the ECO round, all in the south-east corner (open) | slice_rebuild, seq_pins_slew10, top_route_5 |
 
 The slice's cell count came in below the plan, because its remainder matrices map into
 compact XOR trees; the top's own count is above the plan, mostly for its 8,900 port,
 FIFO and delay-line flip-flops, the inverters that the QN-only flip-flops need, and the
-hold buffers of its interface and scan paths. Nothing is padded or cut (*Dunlin-FEC
-floorplan and clocking*).
+6,474 hold buffers after its tree and 999 in its ECO round. Nothing is padded or cut
+(*Dunlin-FEC floorplan and clocking*).
 
 ## Using it
 
@@ -73,41 +76,51 @@ Closed in this revision:
 - The RTL of all three levels, one module per file, with SRAMs and clock gates behind
   wrappers, frozen at commit a825fbc.
 - The testbench: 10 runs, all passing at every level, with 99 to 100% of lines and
-  branches covered and the mutants within their bars (the six surviving mutants are
-  explained in the verification guide). Coverage runs in CI.
+  branches covered and the mutants within their bars (the surviving mutants are
+  explained in the verification guide; the top's two are equivalent at its ports).
+  Coverage runs in CI.
 - Both partitions, built by `make abstract-LEVEL` from a clean checkout with no hand
   step and signed off in every mode (SIGNOFF PASS), with their abstracts and hand-off
   views. The slice's ECO rounds are a flow stage.
-- The top's clock plan: a tree for each band, early branches padded to their siblings,
-  and each partition's clock pin fed from the tree net that balances its registers with
-  the top's within 27 ps at both corners (run record *Top level: clock tree and
-  partition clocks*).
+- The top's flow from synthesis to GDS with no hand step: a clock tree for each band with
+  long tree nets split and early branches padded, partitions fed from the tree net that
+  balances them, scan chains stitched by clock group behind the partitions, repair on a
+  first global route before the final one, and an ECO stage (`make final-dunlin_fec`).
+- The top's sign-off checks for function, equivalence with the RTL, coverage, mutants,
+  gate-level simulation, crossings, constraints, exceptions, placement, the grid and
+  power pass (run record *Top level: north band, clock groups and repair on a first
+  global route*).
 - The project's own checks: four-state reset, scan shift through every chain, one
   floorplan check (utilization, keep-outs, pins, outline, channels, layers, chains),
-  supplies and macros, SLVT share, cells against the plan, IR drop added over the levels
-  and flat timing in sta, each seen to fail on a planted fault, and `make signoff`.
+  supplies and macros, SLVT share, cells against the plan, the top's IR drop with the
+  partitions' power spread along their pins, IR drop added over the levels and flat
+  timing in sta, each seen to fail on a planted fault, and `make signoff`.
 
 Open:
 
-- The top level does not route cleanly: ten global-route rounds leave 11,253 overflows,
-  mostly M4 and M6 in the north band and where the crossbar enters the channels, and
-  six detailed-routing rounds leave 700 violations (run record *Top level: routing on
-  the rebuilt partitions*). Its timing after routing is not repaired, and its full
-  sign-off run, flat timing, IR drop and the late-change trial have not run on it.
-- Sign-off's timing checks on the routed top also fail on clock skew at the port
-  registers (90.5 ps at SS against 47.1 ps), clock slew on 30 FIFO registers at TT, and
-  16 unconstrained check registers behind the slices' fixed-zero check bits
-  (`signoff/pending`).
-- The top needs 12,217 hold buffers after its tree: about 3,200 on scan paths between
-  registers of different clock-gate trees, which the stitch by location puts side by
-  side, and most of the rest on interface paths to the partitions, whose clocks share
-  little of the tree with the top's registers. The top's own cells (41,390) miss the
-  20,000 ceiling.
+- The top's routing does not close in its south-east corner, where the coded
+  registers, held along the east edge, send their outputs west along the south band to
+  their pins: 165 router violations, 18 shorts and 9 open clock nets after the ECO
+  round, and the DRC markers that follow from them. Holding the coded registers in a
+  strip above their pins cleared the corner at placement (run top_grt_probe_6) but left
+  more hold to repair, and it has no routed result (run top_route_6, stopped).
+- The top misses setup by 14.4 ps on 7 row-register endpoints, and `scan_out[2]` and
+  `[6]` miss their 400 ps functional budget, because each chain ends where the cut of
+  the chain order falls; ending each chain on its flop nearest the pin was written and
+  taken back untried. Hold misses by 7.4 ps on 4 shift paths, 86 pins break the slew
+  limit, 68 port registers exceed the clock skew bar by up to 13 ps, and 40 FIFO clock
+  pins the clock slew bar at TT.
+- Sign-off's IR check feeds each slice's current into one node row at the centre of its
+  supply pins and reads 4.19% at the top, whatever the grid. The item stays open as a
+  `tool:` row in `signoff/pending`; the project's own check `make ir-dunlin_fec`
+  stands in for the top's figure.
+- The top's own cells (38,828) miss the 20,000 ceiling.
 - The slice misses the 52% starting utilization: at 52% its global route does not
   converge, at 46% it routes cleanly (`signoff/pending`, run record *Slice: routability
   against starting utilization*). Its setup margin at sign-off is +0.05 ps.
 - The modes use standard-like component codes and interleaves, not the standards' own
   formats (design review R2-1).
 - The late-change ECO (coded bus on the east edge, client inputs at 470 ps) has not
-  started. Its SDC (`constraints/dunlin_fec_late_func.sdc`) and the trial on the routed
-  top (`make late-trial`) are written.
+  started. The trial of its budgets on the routed top (`make late-trial`, run
+  top_route_5) leaves 37.4 ps on the client inputs and 160.1 ps on the coded outputs at
+  SS, with every coded driver within 84.2 um of the east edge.
