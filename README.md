@@ -110,6 +110,10 @@ Open:
   taken back untried. Hold misses by 7.4 ps on 4 shift paths, 86 pins break the slew
   limit, 68 port registers exceed the clock skew bar by up to 13 ps, and 40 FIFO clock
   pins the clock slew bar at TT.
+- Flat timing of the whole hierarchy fails: besides the top's own misses, hold inside
+  `u_slice0` reads -3.3 ps at FF on an input register fed by the top's row register,
+  9.2 ps worse than the slice alone (run record *Top level: north band, clock groups
+  and repair on a first global route*).
 - Sign-off's IR check feeds each slice's current into one node row at the centre of its
   supply pins and reads 4.19% at the top, whatever the grid. The item stays open as a
   `tool:` row in `signoff/pending`; the project's own check `make ir-dunlin_fec`
