@@ -295,7 +295,8 @@ and ``parasitics/CORNER.spef``), and ``SIGNOFF_DIR`` points them to another fold
      - ``tests/signoff_faults/drop_cells.tcl``: three quarters of the slice's cells
        removed (-49.3%)
    * - ``scripts/check_ir.py``
-     - static IR drop of the worst partition plus the top's at most 3% on each rail
+     - static IR drop of the worst partition plus the top's (from ``scripts/top_ir.tcl``)
+       at most 3% on each rail
      - ``tests/signoff_faults/raise_drop.py``: the slice's VDD drop set to 2.6% in a
        copy of its report
    * - ``scripts/top_ir.tcl`` (``make ir-dunlin_fec``)
@@ -348,9 +349,10 @@ instead, so the count is held to the plan only within 25% either way. The script
 each level's count beside its planned figure, the sum and the difference.
 
 The IR drop check reads the worst static drop of each rail from the ``ir`` items of each
-level's ``report.json``. The sign-off tool holds a partition to 2% and the top to 1% on
-their own. This check adds the worse of the two partitions to the top, rail by rail,
-and holds the sum to 3%. It fails if a level has no measured drop for a rail.
+partition's ``report.json`` and the top's from the ``drop.json`` that ``make
+ir-dunlin_fec`` writes (below). The sign-off tool holds a partition to 2% on its own.
+This check adds the worse of the two partitions to the top, rail by rail, and holds the
+sum to 3%. It fails if a level has no measured drop for a rail.
 
 The sign-off tool's top figure ties each partition's supply pins to one node at their
 mid-height, so the whole slice current runs through a short M5 stub and reads as about 4%.
