@@ -725,14 +725,24 @@ The flow's own global route stage does not finish on a route that leaves overflo
 the top runs a global route stage of its own (``flow/dunlin_fec/global_route.tcl``, ten
 rounds) and takes up the flow at detailed routing. Ten rounds leave 11,253 overflows, and
 six rounds of detailed routing bring the violations from 30,043 down to 700, not to zero
-(run top_route_4, run record *Top level: routing on the rebuilt partitions*). The top's
-routing is therefore open, and so is its timing after routing, since no repair runs
-after the clock tree's (setup -208 ps, hold -102 ps at global route).
+(run top_route_4, run record *Top level: routing on the rebuilt partitions*).
+
+The present flow adds a repair stage ahead of that route (``grt_repair.tcl``): it routes
+once, repairs slew, setup and hold on that route's parasitics, legalizes, and the global
+route stage then routes the result afresh. An ECO stage on the routed top
+(``make eco-dunlin_fec``, also run by ``make final-dunlin_fec``) repairs slew and setup at
+SS and hold at FF on extracted parasitics and routes the changed nets. With the 26 um
+north band, detailed routing leaves 429 violations and the ECO round 165, all in the
+south-east corner, where the coded registers along the east edge send their outputs
+west along the south band to their pins (run top_route_5, run record *Top level: north
+band, clock groups and repair on a first global route*). The top's routing is therefore
+still open there.
 
 .. figure:: images/dunlin_fec_6_final.png
    :width: 700px
 
-   The routed top with its 700 remaining violations (run top_route_4).
+   The routed top after its ECO round, with 165 violations left in its south-east
+   corner (run top_route_5).
 
 Sequencer pins
 ^^^^^^^^^^^^^^
