@@ -13,6 +13,11 @@ help:
 	@echo "                          LEVEL: $(LEVELS)"
 	@echo "make check-floorplan-LEVEL  floorplan rules of a placed level (scripts/check_floorplan.tcl)"
 	@echo "make handoff-LEVEL        GDS, LEF, Liberty, netlist, SPEF and SDC under build/handoff/LEVEL"
+	@echo "make grt-dunlin_fec       the top's repair on a first global route, then its final global route"
+	@echo "make eco-dunlin_fec       the top's ECO round on its routed database (also run by final-dunlin_fec)"
+	@echo "make grt-probe-dunlin_fec global route of a placed top alone (PROBE_ODB), to judge a floorplan"
+	@echo "make ir-dunlin_fec        the top's static IR drop with the partitions' power spread along their pins"
+	@echo "make late-trial           the late change's budgets timed on the routed top"
 	@echo "NUM_CORES=$(NUM_CORES) threads for every run"
 
 test:

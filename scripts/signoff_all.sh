@@ -81,6 +81,7 @@ done
 step xcheck-reset scripts/xcheck_reset.sh
 step slvt openroad -no_init -no_splash -threads "$threads" -exit scripts/check_slvt.tcl
 step cells openroad -no_init -no_splash -threads "$threads" -exit scripts/count_cells.tcl
+step ir-top make --no-print-directory ir-$top NUM_CORES="$threads"
 step ir-drop python3 scripts/check_ir.py
 step flat-timing python3 scripts/flat_timing.py --top "$top"
 
