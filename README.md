@@ -13,12 +13,14 @@ encoder slices with four 256 x 128 SRAMs each, one hardened sequencer and a top 
 
 This revision is **not signed off**. Both partitions pass every sign-off check at their
 level (SIGNOFF PASS in both modes: the slice in run slice_rebuild, the sequencer in run
-seq_pins_slew10). The top level is built from a clean checkout to a GDS by the flow,
-including its own global-route repair and ECO stages (run top_route_5), and its full
-sign-off run ends SIGNOFF FAIL: function, equivalence, coverage, mutants, gate-level
-simulation, crossings, constraints, exceptions, placement, the grid and power pass; the
-routing of the south-east corner, timing on a few endpoints, clock skew and slew at some
-registers, IR drop and DRC do not (listed below and in `signoff/pending`).
+seq_pins_slew10). The top level is built to a GDS by the flow's stages alone, including
+its own global-route repair and ECO stages (`make final-dunlin_fec`, run top_route_5,
+made in a build folder of its own with an earlier folder's synthesis copied in). Its
+full sign-off run ends SIGNOFF FAIL: function, equivalence, coverage, mutants,
+gate-level simulation, crossings, constraints, exceptions, placement, the grid and power
+pass; the routing of the south-east corner (with the LVS shorts and opens and DRC
+markers that follow from it), timing on a few endpoints, clock skew and slew at some
+registers, and sign-off's IR figure do not (listed below and in `signoff/pending`).
 The RTL is frozen at commit a825fbc: from there on an RTL change needs a reason from a
 report, a review or a failing test. The figures below come from the runs named beside
 them (`runs/runs.csv`), made from commits 8c3784a (slice), 4665995 (sequencer) and
