@@ -15,14 +15,14 @@ eco_slack "after hold repair"
 # Place the new cells and free the nets that changed, and those that the
 # router left with a violation
 # Supply nets stay, since only signal wires are taken off.
-set stubborn [eco_drc_nets $::env(REPORTS_DIR)/5_route_drc.rpt]
+set stubborn [eco_drc_nets [eco_env ECO_DRC_IN $::env(REPORTS_DIR)/5_route_drc.rpt]]
 utl::info FLW 925 "[llength $stubborn] nets at the router's last violations: $stubborn"
 eco_legalize $before $stubborn
 
 # Route the open nets, keeping the wires of all others
 source $::env(FASTROUTE_TCL)
 global_route {*}$::env(ECO_GLOBAL_ROUTE_ARGS)
-detailed_route -output_drc $::env(ECO_DIR)/eco_drc.rpt -droute_end_iter $::env(ECO_DROUTE_END_ITER) -verbose 1
+detailed_route -output_drc [eco_env ECO_DRC_OUT $::env(ECO_DIR)/eco_drc.rpt] -droute_end_iter $::env(ECO_DROUTE_END_ITER) -verbose 1
 
 # Fill the gaps and connect the supplies again
 filler_placement $::env(FILL_CELLS)

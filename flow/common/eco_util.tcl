@@ -77,6 +77,15 @@ proc eco_legalize {before extra} {
   utl::info FLW 923 "[llength $changed] new or resized cells placed, $rerouted nets to reroute"
 }
 
+# Return an environment variable's value, or a default where it is unset
+# A level that runs one ECO round leaves the router reports at their defaults.
+proc eco_env {name default} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  return $default
+}
+
 # Return the nets that a router's violation report names
 proc eco_drc_nets {report} {
   set nets {}

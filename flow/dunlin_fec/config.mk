@@ -148,6 +148,11 @@ export CLOCK_TAP_WINDOW = 120
 export CLOCK_FEED_FIXED = 15
 export CLOCK_BALANCE_TOLERANCE = 12
 export CLOCK_NET_SPAN = 60
+# Leaf nets whose earliest register leads the top's mean clock arrival by more
+# than this get delay buffers at their head (post_cts.tcl). Sign-off holds
+# registers at ports to 47.1 ps of the mean (5% of the period); the rest is
+# left for the difference between the placement estimate and the routed tree.
+export CLOCK_LEAF_TOLERANCE = 30
 # The flow drops DETAIL_PLACEMENT_ARGS in the clock tree stage, so the reach of
 # the legalizer after repair is given again under a name of its own
 export CLOCK_LEGALIZE_ARGS = $(DETAIL_PLACEMENT_ARGS)
@@ -158,10 +163,15 @@ export HOLD_SLACK_MARGIN = 4
 export SETUP_SLACK_MARGIN = 20
 
 # ECO rounds on the routed top
-# Each round runs in a session of one corner on parasitics extracted afresh:
-# slew, capacitance and setup at the slow corner, then hold at the fast corner
-# and routing, then a look at both corners. The result goes back into the flow
-# as 6_1_fill.odb, from which the final report and the GDS are made.
+# Each round runs in sessions of one corner on parasitics extracted afresh
+# from its input: slew, capacitance and setup at the slow corner, then hold at
+# the fast corner and routing. The second round starts from the first's result
+# and its router report: in run top_route_5 one round left setup at -173 ps
+# on a rerouted net, hold at -7.4 ps and 165 router violations, which only
+# the final look showed. A look at both corners follows the last round. The
+# result goes back into the flow as 6_1_fill.odb, from which the final report
+# and the GDS are made.
+export ECO_ROUNDS = 2
 export ECO_HOLD_MARGIN = 4
 export ECO_HOLD_BUFFER_PERCENT = 20
 export ECO_SETUP_MARGIN = 5
@@ -176,19 +186,25 @@ ECO_FAST = ECO_CORNER=FF ECO_LIBS="$(FAST_LIB_FILES)"
 .PHONY: level-eco
 level-eco:
 	mkdir -p $(ECO_DIR)
-	if [ $(RESULTS_DIR)/5_route.odb -nt $(RESULTS_DIR)/5_4_eco.odb ]; then \
-	  $(ECO_SLOW) ECO_ODB=$(RESULTS_DIR)/5_route.odb ECO_SPEF=$(ECO_DIR)/route.spef \
-	    $(OPENROAD_CMD) $(COMMON_DIR)/eco_extract.tcl 2>&1 | tee $(LOG_DIR)/5_4_eco_1_extract.log && \
-	  $(ECO_SLOW) ECO_ODB=$(RESULTS_DIR)/5_route.odb ECO_SPEF=$(ECO_DIR)/route.spef ECO_OUT=$(ECO_DIR)/setup.odb \
-	    $(OPENROAD_CMD) $(LEVEL_DIR)/eco_setup.tcl 2>&1 | tee $(LOG_DIR)/5_4_eco_2_setup.log && \
-	  $(ECO_FAST) ECO_ODB=$(ECO_DIR)/setup.odb ECO_SPEF=$(ECO_DIR)/route.spef ECO_OUT=$(RESULTS_DIR)/5_4_eco.odb \
-	    $(OPENROAD_CMD) $(COMMON_DIR)/eco_hold.tcl 2>&1 | tee $(LOG_DIR)/5_4_eco_3_hold.log && \
-	  $(ECO_SLOW) ECO_ODB=$(RESULTS_DIR)/5_4_eco.odb ECO_SPEF=$(ECO_DIR)/eco.spef \
-	    $(OPENROAD_CMD) $(COMMON_DIR)/eco_extract.tcl 2>&1 | tee $(LOG_DIR)/5_4_eco_4_extract.log && \
-	  $(ECO_SLOW) ECO_ODB=$(RESULTS_DIR)/5_4_eco.odb ECO_SPEF=$(ECO_DIR)/eco.spef \
-	    $(OPENROAD_CMD) $(COMMON_DIR)/eco_check.tcl 2>&1 | tee $(LOG_DIR)/5_4_eco_5_check_slow.log && \
-	  $(ECO_FAST) ECO_ODB=$(RESULTS_DIR)/5_4_eco.odb ECO_SPEF=$(ECO_DIR)/eco.spef \
+	set -e; if [ $(RESULTS_DIR)/5_route.odb -nt $(RESULTS_DIR)/5_4_eco.odb ]; then \
+	  odb=$(RESULTS_DIR)/5_route.odb; drc=$(REPORTS_DIR)/5_route_drc.rpt; \
+	  for round in $$(seq 1 $(ECO_ROUNDS)); do \
+	    at=$(ECO_DIR)/round$$round; \
+	    $(ECO_SLOW) ECO_ODB=$$odb ECO_SPEF=$$at.spef \
+	      $(OPENROAD_CMD) $(COMMON_DIR)/eco_extract.tcl 2>&1 | tee $(LOG_DIR)/5_4_eco_$${round}_1_extract.log; \
+	    $(ECO_SLOW) ECO_ODB=$$odb ECO_SPEF=$$at.spef ECO_DRC_IN=$$drc ECO_OUT=$${at}_setup.odb \
+	      $(OPENROAD_CMD) $(LEVEL_DIR)/eco_setup.tcl 2>&1 | tee $(LOG_DIR)/5_4_eco_$${round}_2_setup.log; \
+	    $(ECO_FAST) ECO_ODB=$${at}_setup.odb ECO_SPEF=$$at.spef ECO_DRC_IN=$$drc ECO_DRC_OUT=$${at}_drc.rpt \
+	      ECO_OUT=$$at.odb $(OPENROAD_CMD) $(COMMON_DIR)/eco_hold.tcl 2>&1 | tee $(LOG_DIR)/5_4_eco_$${round}_3_hold.log; \
+	    odb=$$at.odb; drc=$${at}_drc.rpt; \
+	  done; \
+	  $(ECO_SLOW) ECO_ODB=$$odb ECO_SPEF=$(ECO_DIR)/eco.spef \
+	    $(OPENROAD_CMD) $(COMMON_DIR)/eco_extract.tcl 2>&1 | tee $(LOG_DIR)/5_4_eco_4_extract.log; \
+	  $(ECO_SLOW) ECO_ODB=$$odb ECO_SPEF=$(ECO_DIR)/eco.spef \
+	    $(OPENROAD_CMD) $(COMMON_DIR)/eco_check.tcl 2>&1 | tee $(LOG_DIR)/5_4_eco_5_check_slow.log; \
+	  $(ECO_FAST) ECO_ODB=$$odb ECO_SPEF=$(ECO_DIR)/eco.spef \
 	    $(OPENROAD_CMD) $(COMMON_DIR)/eco_check.tcl 2>&1 | tee $(LOG_DIR)/5_4_eco_6_check_fast.log; \
+	  cp $$odb $(RESULTS_DIR)/5_4_eco.odb; \
 	fi
 	cmp -s $(RESULTS_DIR)/5_4_eco.odb $(RESULTS_DIR)/6_1_fill.odb || cp $(RESULTS_DIR)/5_4_eco.odb $(RESULTS_DIR)/6_1_fill.odb
 	cmp -s $(RESULTS_DIR)/5_route.sdc $(RESULTS_DIR)/6_1_fill.sdc || cp $(RESULTS_DIR)/5_route.sdc $(RESULTS_DIR)/6_1_fill.sdc

@@ -22,7 +22,7 @@ eco_slack "after setup repair"
 
 # Place the new and resized cells, and free their nets and those at the
 # router's last violations
-set stubborn [eco_drc_nets $::env(REPORTS_DIR)/5_route_drc.rpt]
+set stubborn [eco_drc_nets [eco_env ECO_DRC_IN $::env(REPORTS_DIR)/5_route_drc.rpt]]
 utl::info FLW 925 "[llength $stubborn] nets at the router's last violations"
 eco_legalize $before $stubborn
 write_db $::env(ECO_OUT)

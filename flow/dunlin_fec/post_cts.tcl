@@ -407,6 +407,75 @@ for {set pass 1} {$pass <= 2} {incr pass} {
   utl::info FLW 946 "Branch balance pass $pass: $added delay buffers"
 }
 
+# Pad the early leaf nets
+# The branch padding balances means, so a band's early leaves keep their lead:
+# the pass-through's input registers came 60.4 ps before the mean clock
+# arrival at sign-off, against the specification's 47.1 ps for registers at
+# ports (run top_route_5). Each leaf net whose earliest register comes more
+# than CLOCK_LEAF_TOLERANCE before the top's mean gets delay buffers at its
+# head, as many as bring that register within the tolerance without taking the
+# net's latest register more than the tolerance past the mean.
+proc pad_early_leaves {mean tolerance step} {
+  set block [ord::get_db_block]
+  set added 0
+  set padded 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set driver [net_driver $net]
+    if {$driver eq "" || [[$driver getMaster] isBlock]} {
+      continue
+    }
+    set loads {}
+    set low 1e9
+    set high -1e9
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set name [string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]
+      if {![dict exists $::latencies $name]} {
+        continue
+      }
+      lappend loads $iterm
+      set arrival [dict get $::latencies $name slow]
+      set low [expr {min($low, $arrival)}]
+      set high [expr {max($high, $arrival)}]
+    }
+    if {![llength $loads]} {
+      continue
+    }
+    set target [dict get $mean slow]
+    set stages [expr {int(ceil(($target - $tolerance - $low) / $step))}]
+    set room [expr {int(floor(($target + $tolerance - $high) / $step))}]
+    set stages [expr {min($stages, $room)}]
+    if {$stages < 1} {
+      continue
+    }
+    # Move the registers behind a chain of delay buffers beside the driver
+    lassign [$driver getLocation] x y
+    set name [string map {\\ {} . _ / _ \[ _ \] _} [$net getName]]_lead
+    set chain $net
+    for {set stage 1} {$stage <= $stages} {incr stage} {
+      set chain [add_buffer $::delay_master ${name}$stage $chain $x [expr {$y + int(0.27 * $::dbu) * $stage}]]
+    }
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $chain
+    }
+    incr added $stages
+    incr padded
+  }
+  return [list $padded $added]
+}
+
+set ::latencies [register_latencies]
+lassign [pad_early_leaves [mean_arrival $::latencies [dict keys $::latencies]] \
+  $::env(CLOCK_LEAF_TOLERANCE) $step] padded added
+estimate_parasitics -placement
+utl::info FLW 948 "Early leaves: $padded nets padded with $added delay buffers"
+
 # List the tree's nets as taps for the partitions, with their arrival and place
 # The port net itself is left out, so that its load stays that of the trunks.
 set taps [list]

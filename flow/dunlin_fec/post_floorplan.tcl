@@ -100,11 +100,20 @@ lassign [pin_span pass_in*] pass_x0 pass_x1
 fence pass_in $pass_x0 [$core yMin] $pass_x1 [expr {[$core yMin] + $depth}] [port_registers pass_in*]
 fence pass_out $pass_x0 [expr {[$core yMax] - $north_depth}] $pass_x1 [$core yMax] [port_registers pass_out*]
 
-# Hold the coded output registers along the east edge of the east column, so
-# that they stay close whether the pins are on the south or the east edge
-# The payload delay line goes with them. Left free, the placer put it in the
-# south band below SEQ, and its 512 inputs from the north band then crossed
-# SEQ, where the top has only M7 (run top_grt_channels).
+# Hold the coded output registers in a strip above their pins
+# Along the east edge of the east column they sent all 516 outputs down to the
+# south-east corner and then west along the south band to their pins, and the
+# corner held most of the remaining horizontal overflow (runs top_route_4 and
+# top_grt_probe_5). Above the pins the outputs run straight down. The
+# strip reaches the east edge, so the late move of coded_* to the east edge
+# keeps the same registers within 85 um of their new pins.
+lassign [pin_span coded_*] coded_x0 coded_x1
+fence coded_out $coded_x0 [$core yMin] [$core xMax] [expr {[$core yMin] + 2 * $depth}] [port_registers coded_*]
+
+# Hold the payload delay line along the east edge of the east column
+# Left free, the placer put it in the south band below SEQ, and its 512 inputs
+# from the north band then crossed SEQ, where the top has only M7 (run
+# top_grt_channels).
 set payload {}
 foreach inst [$block getInsts] {
     if {[string match {u_output.payload_delay*} [$inst getName]] && [[$inst getMaster] isSequential]} {
@@ -112,5 +121,5 @@ foreach inst [$block getInsts] {
     }
 }
 set north_band [expr {round(($::env(NORTH_BAND)) * [$block getDbUnitsPerMicron])}]
-fence coded_out [expr {[$core xMax] - 2 * $depth}] [$core yMin] [$core xMax] \
-    [expr {[$core yMax] - $north_band}] [concat [port_registers coded_*] $payload]
+fence payload [expr {[$core xMax] - 2 * $depth}] [expr {[$core yMin] + 2 * $depth}] [$core xMax] \
+    [expr {[$core yMax] - $north_band}] $payload

@@ -35,13 +35,21 @@ foreach inst [$block getInsts] {
 set middle [expr {($north + $south) / 2}]
 
 # Sort the clock sinks into the bands
+# The coded output registers join the east band wherever their strip lies,
+# together with the payload delay line and the parity that feed them. On the
+# south band's tree, which then spanned the die, their capture clock came late
+# against the east column's launch, and the first global route read -80 ps of
+# hold and 63 ns of total hold miss, against 8 ns with the registers in the
+# east column (runs top_route_6 and top_route_5).
 set sinks {}
 foreach iterm [$root getITerms] {
   if {![$iterm isInputSignal]} {
     continue
   }
-  lassign [[$iterm getInst] getLocation] x y
-  if {$x >= $east} {
+  set inst [$iterm getInst]
+  lassign [$inst getLocation] x y
+  set group [$inst getGroup]
+  if {$x >= $east || ($group ne "NULL" && [$group getName] eq "coded_out")} {
     set band east
   } elseif {$y >= $middle} {
     set band north

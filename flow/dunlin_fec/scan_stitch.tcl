@@ -29,6 +29,8 @@ set middle [expr {($north + $south) / 2}]
 
 # Group the flops by the clock tree that will reach them
 # A flop behind a clock gate joins its gate's group, any other its band's.
+# The coded output registers are on the east band's tree wherever their strip
+# lies (pre_cts.tcl), so they join the east group.
 # Consecutive flops of one group share most of their clock path, so the shift
 # path between them needs little hold repair. A snake of 5.4 um stripes from
 # the north edge down orders each group.
@@ -43,9 +45,10 @@ foreach inst [$block getInsts] {
             set gate [$clock getName]
         }
     }
+    set region [$inst getGroup]
     if {$gate ne ""} {
         set group $gate
-    } elseif {$x >= $east} {
+    } elseif {$x >= $east || ($region ne "NULL" && [$region getName] eq "coded_out")} {
         set group east
     } elseif {$y >= $middle} {
         set group north
@@ -86,6 +89,36 @@ foreach inst [$block getInsts] {
     }
 }
 
+# Reserve each chain's last flop: the top flop nearest its scan_out pin
+# The functional mode times scan_out at 400 ps from the chain's last flop.
+# Cut from the group order alone, chains 1 and 2 lay wholly in the east
+# column, and their last flop stood 350 to 430 um from its pin on the west
+# edge: scan_out[2] missed by 173 ps (run top_route_5). Each chain therefore
+# ends on a flop of its own near its pin, after a long shift link, which the
+# functional mode times at the full period. The reset pipeline's flops are
+# left out, since no chain may end on a synchronizer's first stage.
+set tails {}
+for {set chain 0} {$chain < $chains} {incr chain} {
+    set pin [[lindex [[$block findBTerm "scan_out\[$chain\]"] getBPins] 0] getBBox]
+    set nearest -1
+    set best -1
+    for {set index 0} {$index < [llength $flops]} {incr index} {
+        set flop [lindex $flops $index]
+        if {[string match {u_reset.*} [$flop getName]]} continue
+        lassign [$flop getLocation] x y
+        set distance [expr {abs($x - [$pin xMin]) + abs($y - [$pin yMin])}]
+        if {$best < 0 || $distance < $best} {
+            set best $distance
+            set nearest $index
+        }
+    }
+    lappend tails [lindex $flops $nearest]
+    set flops [lreplace $flops $nearest $nearest]
+    utl::info FLW 933 [format "Scan chain %d ends on %s, %.1f um from its pin" $chain \
+        [[lindex $tails end] getName] [expr {$best / double([$block getDbUnitsPerMicron])}]]
+}
+set total [llength $flops]
+
 # Stitch each chain's share between the slice and scan_out[c]
 # Placement has buffered the ports by now, so the chain's last flop drives the
 # port buffer's input, or the port itself where there is none.
@@ -122,8 +155,11 @@ for {set chain 0} {$chain < $chains} {incr chain} {
         $tail disconnect
     }
 
+    # The chain's share of the group order, then its reserved last flop
+    set share [concat [lrange $flops $first $last] [list [lindex $tails $chain]]]
+
     set link 0
-    foreach flop [lrange $flops $first $last] {
+    foreach flop $share {
         [$flop findITerm SI] connect $net
         set output [$flop findITerm QN]
         set net [$output getNet]
