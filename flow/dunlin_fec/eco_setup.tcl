@@ -9,6 +9,60 @@ eco_slack "after routing"
 remove_fillers
 set before [eco_snapshot]
 
+# Bring the buffers of each scan_out chain back beside its pin
+# Scan stitching after global placement ends each chain on a flop near its
+# pin, but the port's buffer stays where global placement had put it, between
+# S3 and the pin, and repair then strings repeaters out to it: in run
+# top_route_7 every scan_out ran about 200 um east and back, and scan_out[1]
+# read -56 ps on the global route. A buffer of the chain from the flop to the
+# port that stands farther from the pin than the flop does is moved to the
+# pin, and legalized and rerouted with the round's other changes.
+proc port_detours {pattern} {
+  set block [ord::get_db_block]
+  set moved {}
+  foreach bterm [$block getBTerms] {
+    if {![string match $pattern [$bterm getName]] || [$bterm getNet] eq "NULL"} continue
+    set pin [[lindex [$bterm getBPins] 0] getBBox]
+    set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+    set buffers {}
+    set net [$bterm getNet]
+    set source ""
+    while {$source eq ""} {
+      set driver ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        }
+      }
+      if {$driver eq ""} break
+      if {[string match BUF* [[$driver getMaster] getName]]} {
+        lappend buffers $driver
+        set net [[$driver findITerm A] getNet]
+      } else {
+        set source $driver
+      }
+    }
+    if {$source eq ""} continue
+    lassign [$source getLocation] x y
+    set reach [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    foreach buffer $buffers {
+      lassign [$buffer getLocation] x y
+      if {abs($x - $pin_x) + abs($y - $pin_y) > $reach} {
+        set core [$block getCoreArea]
+        $buffer setLocation [expr {max($pin_x, [$core xMin])}] [expr {min(max($pin_y, [$core yMin]), [$core yMax])}]
+        lappend moved [$buffer getName]
+      }
+    }
+  }
+  return $moved
+}
+set detours [port_detours scan_out*]
+foreach name $detours {
+  dict unset before $name
+}
+utl::info FLW 926 "[llength $detours] scan_out buffers moved to their pins: $detours"
+
 # Repair slew and capacitance, then setup
 # The routed long nets of the bands carry more wire than the estimates that
 # the repairs before routing used, so both limits and setup are repaired again
