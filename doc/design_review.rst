@@ -5,7 +5,7 @@ The plan was reviewed before design work by reading it against the requirements 
 working concrete cases through it. Each finding below gives the failing case, its
 severity, the fix now in the specification, and the test or run that covers it. Findings
 DR-1 to DR-10 come from the first review of the plan and R2-1 to R2-5 from a second one.
-IM-1 to IM-5 were found during implementation and reviewed the same way.
+IM-1 to IM-8 were found during implementation and reviewed the same way.
 A finding marked open is not fixed in this revision.
 
 .. list-table::
@@ -174,3 +174,29 @@ A finding marked open is not fixed in this revision.
      - The slice grid's M6 straps run over the whole slice.
      - The project's top IR check (``make ir-dunlin_fec``), which fails run top_route_4's
        database and is run on the present one.
+   * - IM-6
+     - With the coded registers along the east edge of the east column, all 516 coded
+       outputs run down to the south-east corner and turn west along the south band to
+       their pins, and the corner holds most of the top's overflow and every router
+       violation, LVS short and DRC marker.
+     - serious
+     - The coded registers stand in a strip above their pins, from S3's west edge to
+       the east edge, on the east band's clock tree and in its scan group.
+     - Placement probes top_grt_probe_5 and top_grt_probe_7 and the routed run
+       top_route_7 (run record *Top level: coded strip, chain ends and two ECO rounds*).
+   * - IM-7
+     - Cut from the group order alone, two of the top's chains lie wholly in the east
+       column and end 350 to 430 um from their ``scan_out`` pins on the west edge, which
+       the functional mode times at 400 ps.
+     - minor
+     - Each chain ends on a reserved flop nearest its pin, outside the reset pipeline.
+     - The top's sign-off slack check on run top_route_7 and the project's scan shift
+       check on its final netlist.
+   * - IM-8
+     - Padding the clock tree's branches to their siblings' means leaves a band's
+       earliest leaves early: the pass-through's input registers came 60.4 ps before the
+       mean clock arrival, against 47.1 ps for registers at ports.
+     - minor
+     - Leaf nets whose earliest register leads the mean by more than 30 ps get delay
+       buffers at their head.
+     - The top's sign-off clocks check on run top_route_7.

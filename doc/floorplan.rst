@@ -511,8 +511,12 @@ regions (run top_dpo).
      - the second pass-through stage (520)
      - 5.4 um strip along the north edge, under the pass_out pins
    * - coded_out
-     - the coded output registers (516) and the payload delay line (2,048)
-     - 15.12 um strip along the east edge, from the south edge to the north band
+     - the coded output registers (516)
+     - 15.12 um strip along the south edge, above the ``coded_*`` pins, from S3's west
+       edge to the east edge
+   * - payload
+     - the payload delay line (2,048)
+     - 15.12 um strip along the east edge, from the coded_out strip to the north band
 
 The port registers are found by tracing each port through buffers and inverters to the
 first flip-flop, and the payload delay line by its register name, so the scripts need no
@@ -623,8 +627,12 @@ each spread evenly over its span on the layer's tracks.
      - beside the north band
 
 The pass-through uses M7 so that it crosses S0 and S1 above their M1 to M5 routing. The
-coded registers stay in the east column, so that the planned move of the ``coded_*``
-pins to the east edge keeps them close.
+coded registers stand in a strip straight above their pins, and the strip reaches the
+east edge, so that the planned move of the ``coded_*`` pins to the east edge keeps every
+coded register within about 85 um of its new pin. Held along the east edge of the east
+column instead, they sent all 516 outputs down to the south-east corner and then west
+along the south band, and the corner held most of the top's remaining overflow and, after
+detailed routing, every router violation (runs top_grt_probe_5 and top_route_5).
 
 Routing
 ~~~~~~~
@@ -810,10 +818,18 @@ Scan
 The top's own flops become scan flops as in the partitions. After global placement they
 are sorted by the clock tree that will reach them: the flops behind each clock gate
 form a group, and the others are grouped by band (south, east, north), as the clock
-trees are. Within a group the flops are ordered in a snake of 5.4 um stripes from the
+trees are. The coded registers join the east group wherever their strip lies, since
+their clock comes from the east band's tree. Within a group the flops are ordered in a snake of 5.4 um stripes from the
 north edge down, and the groups follow one another (the bands, then the FIFO entries'
 gates). The whole order is cut into eight equal chains, of 1,114 or 1,115 flops. Shift
-paths then stay inside one clock tree except at the few group boundaries. With the
+paths then stay inside one clock tree except at the few group boundaries. Ahead of the
+cut, each chain's last flop is set aside: the top flop nearest its ``scan_out`` pin,
+outside the reset pipeline, since no chain may end on a synchronizer's first stage. The
+functional mode times ``scan_out`` at 400 ps from that flop. Cut from the group order
+alone, two chains lay wholly in the east column and ended 350 to 430 um from their pins
+on the west edge, and ``scan_out[2]`` missed by 173 ps (run top_route_5). The long link
+into the reserved flop is a shift path, which the functional mode times at the full
+period. With the
 chains stitched by location alone across gate groups, about 3,200 of the hold buffers
 after the tree sat on shift paths (run top_route_4).
 
@@ -840,11 +856,22 @@ partition clocks*). The top's tree is therefore built in three steps.
    buffer (``CLOCK_TAP_BUFFER``) at their centroid. Each tap is fed straight from the
    port by a trunk buffer (``CLOCK_TRUNK_BUFFER``) beside the clock pin. The tree
    builder then builds only the bands' trees and the clock gates' trees
-   (``-clk_nets``).
+   (``-clk_nets``). The coded registers go on the east band's tree, although their
+   strip lies along the south edge under S3: on the south band's tree, which then
+   spanned the die, their capture clock came late against the east column's payload
+   registers, and the first global route read -80 ps of hold and 63 ns of total hold
+   miss, against 8 ns with the registers in the east column (runs top_route_6 and
+   top_route_5).
 2. ``post_cts.tcl`` pads the early branches with BUFx4 delay buffers, from the root
    down, until the registers of every branch meet the mean of their latest sibling at
    the slow corner. A clock gate counts as a branch, so the FIFO's gated trees are
-   padded too.
+   padded too. Padding balances means, so a band's earliest leaves keep their lead:
+   the pass-through's input registers came 60.4 ps before the mean at sign-off, where
+   the specification allows registers at ports 47.1 ps (run top_route_5). Every leaf
+   net whose earliest register leads the top's mean by more than
+   ``CLOCK_LEAF_TOLERANCE`` (30 ps) therefore gets delay buffers at its head, as many
+   as bring that register within the tolerance without taking the net's latest
+   register more than the tolerance past the mean.
 3. Each partition's clock pin is fed from the tree net that brings the partition's
    registers closest to the top's mean register arrival at both corners, through a
    BUFx12 every ``PARTITION_CLOCK_PITCH`` (60 um) and as many delay buffers as help. A
@@ -903,4 +930,6 @@ Set ``CHECK_ODB`` to check another database.
 .. figure:: images/dunlin_fec_3_place.png
    :width: 700px
 
-   The top after detailed placement (run top_place_head_source).
+   The top after detailed placement, with the coded registers in their strip along the
+   south edge under S3 and the east column, and the payload delay line along the east
+   edge (run top_route_7).
