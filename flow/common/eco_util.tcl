@@ -66,6 +66,37 @@ proc eco_legalize {before extra} {
   foreach inst $changed {
     lappend nets {*}[eco_inst_nets $inst]
   }
+  # Free the nets of the cells beside each new or moved cell too, where the
+  # level asks for it
+  # At the top, the ECO's detailed routing stopped on a pin of an unchanged
+  # register that had no access point once a new cell stood beside it
+  # (DRT-1231 on u_output.coded_data[393]/SI, run top_route_7), as it does
+  # on nets that were not touched. Their nets are routed again with the rest.
+  if {[eco_env ECO_FREE_NEIGHBOURS 0]} {
+    set gap [[[lindex [$block getRows] 0] getSite] getWidth]
+    set rows {}
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] isBlock]} continue
+      set box [$inst getBBox]
+      dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
+    }
+    set neighbours {}
+    foreach inst $changed {
+      set box [$inst getBBox]
+      if {![dict exists $rows [$box yMin]]} continue
+      foreach entry [dict get $rows [$box yMin]] {
+        lassign $entry x0 x1 other
+        if {$other ne $inst && $x1 >= [$box xMin] - $gap && $x0 <= [$box xMax] + $gap} {
+          dict set neighbours [$other getName] $other
+        }
+      }
+    }
+    dict for {name other} $neighbours {
+      lappend nets {*}[eco_inst_nets $other]
+    }
+    utl::info FLW 927 "[dict size $neighbours] cells beside the new or moved ones have their nets routed again"
+  }
+
   set rerouted 0
   foreach name [lsort -unique $nets] {
     set net [$block findNet $name]
@@ -100,6 +131,20 @@ proc eco_drc_nets {report} {
   }
   close $file
   return [lsort -unique $nets]
+}
+
+# Return the pins that a detailed route's log names as without access point
+proc eco_access_failures {log} {
+  set pins {}
+  if {$log eq "" || ![file exists $log]} {
+    return $pins
+  }
+  set file [open $log]
+  foreach {- pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $file]] {
+    lappend pins $pin
+  }
+  close $file
+  return [lsort -unique $pins]
 }
 
 # Report the worst slack of the loaded corner in ps

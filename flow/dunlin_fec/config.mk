@@ -165,13 +165,13 @@ export SETUP_SLACK_MARGIN = 20
 # ECO rounds on the routed top
 # Each round runs in sessions of one corner on parasitics extracted afresh
 # from its input: slew, capacitance and setup at the slow corner, then hold at
-# the fast corner and routing. The second round starts from the first's result
-# and its router report: in run top_route_5 one round left setup at -173 ps
-# on a rerouted net, hold at -7.4 ps and 165 router violations, which only
-# the final look showed. A look at both corners follows the last round. The
-# result goes back into the flow as 6_1_fill.odb, from which the final report
-# and the GDS are made.
-export ECO_ROUNDS = 2
+# the fast corner and routing. A look at both corners follows the last round.
+# The result goes back into the flow as 6_1_fill.odb, from which the final
+# report and the GDS are made. With ECO_ROUNDS = 2 a second round starts from
+# the first's result and router report (in run top_route_5 one round left
+# setup at -173 ps on a rerouted net and hold at -7.4 ps, which only the final
+# look showed). Run top_route_7 ran one round, for time; two have not been run.
+export ECO_ROUNDS = 1
 export ECO_HOLD_MARGIN = 4
 export ECO_HOLD_BUFFER_PERCENT = 20
 export ECO_SETUP_MARGIN = 5
@@ -180,6 +180,12 @@ export ECO_GLOBAL_ROUTE_ARGS = $(GLOBAL_ROUTE_ARGS)
 export ECO_DROUTE_END_ITER = 10
 # Resized cells in the port regions may have to move far to a free site
 export ECO_LEGALIZE_ARGS = $(DETAIL_PLACEMENT_ARGS)
+# The cells beside each new or moved cell have their nets routed again, and a
+# route that stops on a pin without access point runs again with that cell's
+# nets freed, up to three times: the first ECO round of run top_route_7
+# stopped on DRT-1231 at an unchanged register beside a hold buffer.
+export ECO_FREE_NEIGHBOURS = 1
+export ECO_ACCESS_RETRIES = 3
 export ECO_DIR = $(RESULTS_DIR)/eco
 ECO_SLOW = ECO_CORNER=SS ECO_LIBS="$(SLOW_LIB_FILES)"
 ECO_FAST = ECO_CORNER=FF ECO_LIBS="$(FAST_LIB_FILES)"
@@ -195,7 +201,8 @@ level-eco:
 	    $(ECO_SLOW) ECO_ODB=$$odb ECO_SPEF=$$at.spef ECO_DRC_IN=$$drc ECO_OUT=$${at}_setup.odb \
 	      $(OPENROAD_CMD) $(LEVEL_DIR)/eco_setup.tcl 2>&1 | tee $(LOG_DIR)/5_4_eco_$${round}_2_setup.log; \
 	    $(ECO_FAST) ECO_ODB=$${at}_setup.odb ECO_SPEF=$$at.spef ECO_DRC_IN=$$drc ECO_DRC_OUT=$${at}_drc.rpt \
-	      ECO_OUT=$$at.odb $(OPENROAD_CMD) $(COMMON_DIR)/eco_hold.tcl 2>&1 | tee $(LOG_DIR)/5_4_eco_$${round}_3_hold.log; \
+	      ECO_LOG=$(LOG_DIR)/5_4_eco_$${round}_3_hold.log ECO_OUT=$$at.odb \
+	      $(OPENROAD_CMD) $(COMMON_DIR)/eco_hold.tcl 2>&1 | tee $(LOG_DIR)/5_4_eco_$${round}_3_hold.log; \
 	    odb=$$at.odb; drc=$${at}_drc.rpt; \
 	  done; \
 	  $(ECO_SLOW) ECO_ODB=$$odb ECO_SPEF=$(ECO_DIR)/eco.spef \
