@@ -20,12 +20,16 @@ proc eco_snapshot {} {
   return $cells
 }
 
-# Return the signal nets on an instance's pins
+# Return the signal and clock nets on an instance's pins
+# A resized register's clock pin moves with its new master, so its clock net
+# is routed again too: left with its old wire, it stayed open at the pin
+# (8 leaf clock nets of the coded registers in run top_route_7, 13 in run
+# top_route_5).
 proc eco_inst_nets {inst} {
   set nets {}
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+    if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
       lappend nets [$net getName]
     }
   }
