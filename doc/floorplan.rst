@@ -739,18 +739,20 @@ The present flow adds a repair stage ahead of that route (``grt_repair.tcl``): i
 once, repairs slew, setup and hold on that route's parasitics, legalizes, and the global
 route stage then routes the result afresh. An ECO stage on the routed top
 (``make eco-dunlin_fec``, also run by ``make final-dunlin_fec``) repairs slew and setup at
-SS and hold at FF on extracted parasitics and routes the changed nets. With the 26 um
-north band, detailed routing leaves 429 violations and the ECO round 165, all in the
-south-east corner, where the coded registers along the east edge send their outputs
-west along the south band to their pins (run top_route_5, run record *Top level: north
-band, clock groups and repair on a first global route*). The top's routing is therefore
-still open there.
+SS and hold at FF on extracted parasitics, moves any ``scan_out`` buffer that stands
+farther from its pin than the chain's last flop back to the pin, and routes the changed
+nets together with the nets of every cell beside a changed one (``ECO_ROUNDS`` rounds,
+one by default). With the coded registers along the east edge, detailed routing left
+429 violations and the ECO round 165, all in the south-east corner (run top_route_5).
+With the coded registers in their strip above the pins, detailed routing leaves 4
+violations in the north band and the ECO round none (run top_route_7, run record *Top
+level: coded strip, chain ends and the ECO stage*). The global route still reports
+18,086 overflows, 4,991 of them on M4 and 7,288 on M5, which detailed routing clears.
 
 .. figure:: images/dunlin_fec_6_final.png
    :width: 700px
 
-   The routed top after its ECO round, with 165 violations left in its south-east
-   corner (run top_route_5).
+   The routed top after its ECO round, with no router violation (run top_route_7).
 
 Sequencer pins
 ^^^^^^^^^^^^^^

@@ -79,3 +79,8 @@ top_route_6_grt1,dunlin_fec,first global route with the coded strip (9055 hold b
 top_route_5_route,dunlin_fec,detailed route (six rounds),,,,18590,429,
 top_route_5_eco,dunlin_fec,ECO round (setup at SS +17.2 and hold at FF +4.0 before its routing; 165 violations after it),-173.3,,-7.4,,165,
 top_route_5_signoff,dunlin_fec,full sign-off (FAIL: ir drc lvs parasitics; open: routing slack clocks electrical),-173.3,,-7.4,,165,6102.5
+top_grt_probe_7,dunlin_fec,placement probe: coded strip on the east band's tree (2-D overflow 70; 31 in the south-east corner),,,,17415,,
+top_route_7_cts,dunlin_fec,clock tree and its repair (7054 hold buffers; 10 early leaves padded),27.9,,3.0,,,
+top_route_7_grt1,dunlin_fec,first global route before repair,-157.8,,-49.0,18308,,
+top_route_7_grt,dunlin_fec,global route after repair on the first route,-33.4,,-21.5,18086,,
+top_route_7_route,dunlin_fec,detailed route (six rounds),,,,18086,4,
