@@ -196,7 +196,11 @@ A finding marked open is not fixed in this revision.
      - Padding the clock tree's branches to their siblings' means leaves a band's
        earliest leaves early: the pass-through's input registers came 60.4 ps before the
        mean clock arrival, against 47.1 ps for registers at ports.
-     - minor
-     - Leaf nets whose earliest register leads the mean by more than 30 ps get delay
-       buffers at their head.
-     - The top's sign-off clocks check on run top_route_7.
+     - minor, open
+     - Leaf nets whose earliest register leads the mean by more than 30 ps at placement
+       get delay buffers at their head. Open: this padded 10 nets, and on the routed
+       tree the south band's registers still came up to 76.1 ps before the mean, since
+       the routed trees' spread differs from the placement estimate. The padding has to
+       be made on extracted parasitics, in the ECO stage.
+     - The top's sign-off clocks check on run top_route_7 (fails, listed in the pending
+       list).

@@ -182,3 +182,89 @@ row was removed. What was still open:
   leaves did not reach the routed tree's spread: the south band's tree comes out early
   against the others once routed.
 - ir: the ``tool:`` row, retried with signoff 1.6d (4.19%, the same figure).
+
+The ECO stage again, with the clock nets
+----------------------------------------
+
+The stage ran a third time on the same routed database, with the flow files of commit
+136aa77, in ``build/dunlin_fec`` (the run's folder, moved there before the first
+sign-off). Its repairs were the same as in the second try (389 slew buffers, 589 hold
+buffers); the clock nets of the changed cells raised the nets to reroute to 1,126 and
+1,397. The detailed route took 30 minutes and ended with no violation (23,758, 1,249,
+598, 50, 15, 14, 14, 0)::
+
+    [INFO FLW-0924] after the ECO rounds: worst setup -28.6 ps, worst hold -7.9 ps at SS
+    [INFO FLW-0924] after the ECO rounds: worst setup 246.9 ps, worst hold -5.2 ps at FF
+
+The folder had moved after the run's tech file was written, so the first GDS merge
+found no LEF for the partitions ("Macro not found in LEF file: fec_slice - creating dummy
+macro") and a sign-off started on it found the mirrored slices out of place. It was
+stopped, the tech file was written again in place and the GDS merged again. A build from
+a clean checkout writes the tech file in its own folder and does not meet this.
+
+Sign-off
+--------
+
+``signoff run signoff/dunlin_fec.toml -j 12 --record`` on the final database, about 22
+minutes, most of it in drc. The pending list had been updated from the first ECO
+result's sign-off: the DRC row removed, which that run showed clear, and the rows for
+routing, parasitics and LVS, whose misses were the open clock nets that the third ECO
+try rerouted. A sign-off started before that update was stopped, as was the one on the
+GDS merged without the partitions' LEF (above)::
+
+    SIGNOFF OPEN dunlin_fec (not signed off): 26 passed; open: ir, slack, clocks,
+        electrical; not applicable: frozen, antenna, rebuilt, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - top_route_5
+     - top_route_7
+   * - Setup at SS (worst register endpoint)
+     - -14.4 ps, 7 endpoints
+     - -28.6 ps, 1 endpoint (``u_fifo.read_index[1]`` to ``u_row.row_data[1]``)
+   * - Setup at SS (``scan_out`` in func)
+     - -173.3 ps
+     - met
+   * - Hold
+     - -7.4 ps at FF, 4 endpoints
+     - -7.9 ps at SS (2), -1.5 ps at TT (2), -5.2 ps at FF (15)
+   * - Slew over 320 ps at SS
+     - 86 pins
+     - 119 pins (worst ``wire4059/A``, 860 ps)
+   * - Port-register skew at SS
+     - 60.4 ps, 68 registers
+     - 76.1 ps, 783 registers (48.5 ps at TT, 31)
+   * - Clock slew at TT
+     - 95.0 ps, 40 pins
+     - 111.9 ps, 79 pins (``u_fifo.g_entry[5]``)
+   * - Router violations and opens
+     - 165 and 9 opens
+     - none (routing passes)
+   * - LVS
+     - 18 shorts, 9 opens
+     - pass
+   * - DRC markers outside the stock rules (178 windows)
+     - 73
+     - none
+   * - Sign-off IR drop (VDD)
+     - 4.19%
+     - 4.19%
+
+The coded strip cleared the south-east corner: routing, parasitics, DRC and LVS now
+pass. What is left:
+
+- slack: one setup endpoint on the FIFO's read select into the row registers, and hold
+  on two pass-through paths at SS and fifteen endpoints at FF, after one ECO round whose
+  own last look read the same figures. A second round (``ECO_ROUNDS = 2``) was not run.
+- electrical: the ECO round's repair buffers on nets that cross a slice are legalized
+  into the nearest band: ``wire13851`` in the north band at x = 246 um drives
+  ``wire4059`` in the east column 200 um away, and ``wire13914`` in the south band drives
+  ``wire3309`` in the north band. The repair has to keep its buffers off the slices, or
+  be left to the stage before routing, where the bands' rows are known.
+- clocks: the south band's routed tree comes out early against the others (the
+  pass-through's input registers at 412 ps against a mean of 488 ps at SS), and the
+  FIFO entries' gated trees give 79 clock pins over the slew bar at TT. Padding at
+  placement (10 leaves) did not reach the routed spread.
+- ir: the ``tool:`` row, unchanged.

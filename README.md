@@ -7,42 +7,42 @@ three product-like codes chosen in-band: a staircase code (SC), a continuously
 interleaved BCH code (CI) and an oFEC-style code (OF). It is built as four hardened
 encoder slices with four 256 x 128 SRAMs each, one hardened sequencer and a top level.
 
-![Routed top level after its ECO round, not yet clean (run top_route_5)](doc/images/dunlin_fec_6_final.png)
+![Routed top level after its ECO round, with no router violation (run top_route_7)](doc/images/dunlin_fec_6_final.png)
 
 ## Status
 
 This revision is **not signed off**. Both partitions pass every sign-off check at their
 level (SIGNOFF PASS in both modes: the slice in run slice_rebuild, the sequencer in run
 seq_pins_slew10). The top level is built to a GDS by the flow's stages alone, including
-its own global-route repair and ECO stages (`make final-dunlin_fec`, run top_route_5,
-made in a build folder of its own with an earlier folder's synthesis copied in). Its
-full sign-off run ends SIGNOFF FAIL: function, equivalence, coverage, mutants,
-gate-level simulation, crossings, constraints, exceptions, placement, the grid and power
-pass; the routing of the south-east corner (with the LVS shorts and opens and DRC
-markers that follow from it), timing on a few endpoints, clock skew and slew at some
-registers, and sign-off's IR figure do not (listed below and in `signoff/pending`).
+its own global-route repair and ECO stages (`make final-dunlin_fec`, run top_route_7).
+Its full sign-off run ends SIGNOFF OPEN, not signed off: 26 checks pass, among them
+function, equivalence, coverage, mutants, gate-level simulation, crossings, constraints,
+exceptions, placement, the grid, power, routing, parasitics, DRC and LVS; timing on a
+few endpoints, slew on 119 pins, clock skew at the registers at ports and clock slew at
+some FIFO registers, and sign-off's IR figure do not, and each is listed below and in
+`signoff/pending`.
 The RTL is frozen at commit a825fbc: from there on an RTL change needs a reason from a
 report, a review or a failing test. The figures below come from the runs named beside
-them (`runs/runs.csv`), made from commits 8c3784a (slice), 4665995 (sequencer) and
-daf84a7 (top, run top_route_5, whose stages before the ECO round ran on the
-same flow files at 6b0eea4).
+them (`runs/runs.csv`), made from commits 8c3784a (slice), 4665995 (sequencer) and,
+for the top, run top_route_7: its stages up to detailed routing ran on the flow files of
+commit 300d225 and its ECO stage on those of commit 136aa77.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock, slow corner with 5% OCV | 941 ps | slice +0.05 ps setup, +5.9 ps hold; sequencer +29.0 ps setup, +7.4 ps hold (both at sign-off); top -14.4 ps setup at SS on 7 register endpoints, -173.3 ps on `scan_out[2]`, -7.4 ps hold at FF on 4 shift paths, 86 slew misses (open) | slice_rebuild, seq_pins_slew10, top_route_5 |
+| Clock, slow corner with 5% OCV | 941 ps | slice +0.05 ps setup, +5.9 ps hold; sequencer +29.0 ps setup, +7.4 ps hold (both at sign-off); top -28.6 ps setup at SS on 1 register endpoint, hold -7.9 ps at SS on 2 endpoints and -5.2 ps at FF on 15, 119 slew misses (open) | slice_rebuild, seq_pins_slew10, top_route_7 |
 | Coded bits a cycle (workload) | at least 512 | 512 | bench, workload run |
-| Cells | about 121,000 (slice 23,000, sequencer 19,000, top 10,000) | 119,853 as placed: slice 15,426 x 4, sequencer 19,321, top 38,828 own (the top misses its 20,000 ceiling) | slice_rebuild, seq_pins_slew10, top_route_5 |
-| SLVT share | at most 25% a level | slice 0.7%, sequencer 4 of 19,321 cells, top 1.1% | slice_rebuild, seq_pins_slew10, top_route_5 |
+| Cells | about 121,000 (slice 23,000, sequencer 19,000, top 10,000) | 120,084 as placed: slice 15,426 x 4, sequencer 19,321, top 39,059 own (the top misses its 20,000 ceiling) | slice_rebuild, seq_pins_slew10, top_route_7 |
+| SLVT share | at most 25% a level | slice 0.7%, sequencer 4 of 19,321 cells, top 1.2% | slice_rebuild, seq_pins_slew10, top_route_7 |
 | Starting utilization | 52% in slices and sequencer | sequencer 51.8%; slice 45.8%, the highest at which it routes (open) | seq_pins_slew10, slice_util46, slice_rebuild |
-| Channels | at most 12 um | 10.0 to 10.4 um | top_route_5 |
-| Outline | about 1.6:1, long sides north and south | 366.3 x 235.4 um, 1.56:1, with a 26 um north band in place of the plan's 20 (design review IM-4) | top_route_5 |
+| Channels | at most 12 um | 10.0 to 10.4 um | top_route_7 |
+| Outline | about 1.6:1, long sides north and south | 366.3 x 235.4 um, 1.56:1, with a 26 um north band in place of the plan's 20 (design review IM-4) | top_route_7 |
 | Static IR drop | 3% a rail (2% a partition, 1% top) | slice 0.76%, sequencer 0.32% (sign-off); top 0.74% VDD and 0.67% VSS by the project's own check, which spreads each partition's power along its pins; sign-off reads 4.19%, a figure set by how it feeds the partitions (open, `tool:` row) | slice_rebuild, seq_pins_slew10, top_route_5 |
-| Routing | no overflow, no router violation | slice and sequencer 0 and 0; top 18,590 overflows at global route, 165 router violations and 9 open clock nets after the ECO round, all in the south-east corner (open) | slice_rebuild, seq_pins_slew10, top_route_5 |
+| Routing | no overflow, no router violation | slice and sequencer 0 and 0; top 18,086 overflows at global route, 4 router violations after detailed routing and none after the ECO round | slice_rebuild, seq_pins_slew10, top_route_7 |
 
 The slice's cell count came in below the plan, because its remainder matrices map into
 compact XOR trees; the top's own count is above the plan, mostly for its 8,900 port,
 FIFO and delay-line flip-flops, the inverters that the QN-only flip-flops need, and the
-6,474 hold buffers after its tree and 999 in its ECO round. Nothing is padded or cut
+7,054 hold buffers after its tree and 589 in its ECO round (run top_route_7). Nothing is padded or cut
 (*Dunlin-FEC floorplan and clocking*).
 
 ## Using it
@@ -84,14 +84,18 @@ Closed in this revision:
 - Both partitions, built by `make abstract-LEVEL` from a clean checkout with no hand
   step and signed off in every mode (SIGNOFF PASS), with their abstracts and hand-off
   views. The slice's ECO rounds are a flow stage.
-- The top's flow from synthesis to GDS with no hand step: a clock tree for each band with
-  long tree nets split and early branches padded, partitions fed from the tree net that
-  balances them, scan chains stitched by clock group behind the partitions, repair on a
-  first global route before the final one, and an ECO stage (`make final-dunlin_fec`).
+- The top's flow from synthesis to GDS: the coded registers in a strip above their
+  pins, a clock tree for each band with long tree nets split and early branches and
+  leaves padded, partitions fed from the tree net that balances them, scan chains
+  stitched by clock group behind the partitions and ending beside their pins, repair on
+  a first global route before the final one, and an ECO stage (`make final-dunlin_fec`).
+  Run top_route_7 ran its ECO stage three times on one routed database, as two flow
+  bugs showed themselves, and was moved to `build/dunlin_fec` with its GDS merged again
+  there (run record *Top level: coded strip, chain ends and the ECO stage*).
 - The top's sign-off checks for function, equivalence with the RTL, coverage, mutants,
-  gate-level simulation, crossings, constraints, exceptions, placement, the grid and
-  power pass (run record *Top level: north band, clock groups and repair on a first
-  global route*).
+  gate-level simulation, crossings, constraints, exceptions, placement, the grid,
+  power, routing, parasitics, DRC (on the deck's 178 sampled windows) and LVS (traced
+  to the cells' pins, since the kit has no LVS deck) pass (run top_route_7).
 - The project's own checks: four-state reset, scan shift through every chain, one
   floorplan check (utilization, keep-outs, pins, outline, channels, layers, chains),
   supplies and macros, SLVT share, cells against the plan, the top's IR drop with the
@@ -100,18 +104,19 @@ Closed in this revision:
 
 Open:
 
-- The top's routing does not close in its south-east corner, where the coded
-  registers, held along the east edge, send their outputs west along the south band to
-  their pins: 165 router violations, 18 shorts and 9 open clock nets after the ECO
-  round, and the DRC markers that follow from them. Holding the coded registers in a
-  strip above their pins cleared the corner at placement (run top_grt_probe_6) but left
-  more hold to repair, and it has no routed result (run top_route_6, stopped).
-- The top misses setup by 14.4 ps on 7 row-register endpoints, and `scan_out[2]` and
-  `[6]` miss their 400 ps functional budget, because each chain ends where the cut of
-  the chain order falls; ending each chain on its flop nearest the pin was written and
-  taken back untried. Hold misses by 7.4 ps on 4 shift paths, 86 pins break the slew
-  limit, 68 port registers exceed the clock skew bar by up to 13 ps, and 40 FIFO clock
-  pins the clock slew bar at TT.
+- The top misses setup by 28.6 ps at SS on one row-register endpoint (the FIFO's read
+  select) and hold by up to 7.9 ps on 2 pass-through endpoints at SS and 5.2 ps on 15
+  endpoints at FF (the worst a shift path in a FIFO entry), after one ECO round. Its ECO round's repair buffers on nets that
+  cross a slice are legalized into the nearest band, up to 200 um from their loads, and
+  119 pins break the slew limit. A second ECO round (`ECO_ROUNDS = 2`) is in the flow
+  but has not been run (run record *Top level: coded strip, chain ends and the ECO
+  stage*).
+- Registers at ports reach up to 76.1 ps from the mean clock arrival at SS against 47.1
+  ps (the pass-through's input registers, whose south-band tree comes out early once
+  routed), and 79 FIFO clock pins exceed the 60 ps clock slew bar at TT (111.9 ps).
+  Padding the early leaves at placement (10 nets) did not reach the routed spread.
+- The `scan_out` buffers are moved back beside their pins by the ECO stage; the stitch
+  script leaves them where global placement put them.
 - Flat timing of the whole hierarchy fails: besides the top's own misses, hold inside
   `u_slice0` reads -3.3 ps at FF on an input register fed by the top's row register,
   9.2 ps worse than the slice alone (run record *Top level: north band, clock groups
@@ -120,7 +125,7 @@ Open:
   supply pins and reads 4.19% at the top, whatever the grid. The item stays open as a
   `tool:` row in `signoff/pending`; the project's own check `make ir-dunlin_fec`
   stands in for the top's figure.
-- The top's own cells (38,828) miss the 20,000 ceiling.
+- The top's own cells (39,059) miss the 20,000 ceiling.
 - The slice misses the 52% starting utilization: at 52% its global route does not
   converge, at 46% it routes cleanly (`signoff/pending`, run record *Slice: routability
   against starting utilization*). Its setup margin at sign-off is +0.05 ps.
@@ -128,5 +133,6 @@ Open:
   formats (design review R2-1).
 - The late-change ECO (coded bus on the east edge, client inputs at 470 ps) has not
   started. The trial of its budgets on the routed top (`make late-trial`, run
-  top_route_5) leaves 37.4 ps on the client inputs and 160.1 ps on the coded outputs at
-  SS, with every coded driver within 84.2 um of the east edge.
+  top_route_7) leaves 104.2 ps on the client inputs and 238.5 ps on the coded outputs at
+  SS, with every coded driver within 89.8 um of the east edge (37.4 ps, 160.1 ps and
+  84.2 um in run top_route_5).
