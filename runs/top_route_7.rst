@@ -268,3 +268,31 @@ pass. What is left:
   FIFO entries' gated trees give 79 clock pins over the slew bar at TT. Padding at
   placement (10 leaves) did not reach the routed spread.
 - ir: the ``tool:`` row, unchanged.
+
+Own checks
+----------
+
+On the same outputs:
+
+- ``scripts/scan_shift.sh dunlin_fec``: ``SCAN SHIFT PASS dunlin_fec`` on the final netlist.
+- ``scripts/count_cells.tcl``: 120,084 cells as placed against 121,000 (top 39,059 own).
+- ``scripts/check_slvt.tcl``: the top's SLVT share is 470 of 39,059 cells, 1.2%.
+- ``make ir-dunlin_fec``: ``top IR: PASS VDD 0.825%, VSS 0.778% (at most 1.0%)``, the worst
+  load ``wire5121``, a buffer on the east band's clock trunk in the north band. With the
+  slice's own drop (``scripts/check_ir.py``): 1.582% VDD and 1.451% VSS against 3%.
+- ``scripts/flat_timing.py --top dunlin_fec``: ``FLAT TIMING FAIL`` on the top's own misses
+  alone (setup -28.6 ps at SS, hold -7.9 ps at SS and -5.2 ps at FF, the sign-off figures).
+  Every net has parasitics, and every partition passes inside: hold inside the slices
+  reads +6.1 ps at FF flat against +5.9 ps alone.
+- ``make check-floorplan-dunlin_fec`` on the placed database: ``floorplan: 0 failed, 0
+  open`` (channels, pins, outline, layers, eight complete chains, 8,916 scan flops).
+- ``make late-trial``: with the late change's budgets the client inputs keep 104.2 ps
+  and the coded outputs 238.5 ps at SS, and every coded driver stands within 89.8 um of
+  the east edge (174.2 ps and 328.5 ps with the present budgets).
+
+Not run
+-------
+
+- A second ECO round, and a clock ECO that pads early leaves on extracted parasitics.
+- The move of the ``scan_out`` buffers in the stitch script itself (it is made in the
+  ECO stage).

@@ -36,7 +36,7 @@ commit 300d225 and its ECO stage on those of commit 136aa77.
 | Starting utilization | 52% in slices and sequencer | sequencer 51.8%; slice 45.8%, the highest at which it routes (open) | seq_pins_slew10, slice_util46, slice_rebuild |
 | Channels | at most 12 um | 10.0 to 10.4 um | top_route_7 |
 | Outline | about 1.6:1, long sides north and south | 366.3 x 235.4 um, 1.56:1, with a 26 um north band in place of the plan's 20 (design review IM-4) | top_route_7 |
-| Static IR drop | 3% a rail (2% a partition, 1% top) | slice 0.76%, sequencer 0.32% (sign-off); top 0.74% VDD and 0.67% VSS by the project's own check, which spreads each partition's power along its pins; sign-off reads 4.19%, a figure set by how it feeds the partitions (open, `tool:` row) | slice_rebuild, seq_pins_slew10, top_route_5 |
+| Static IR drop | 3% a rail (2% a partition, 1% top) | slice 0.76%, sequencer 0.32% (sign-off); top 0.83% VDD and 0.78% VSS by the project's own check, which spreads each partition's power along its pins (1.58% and 1.45% with the slice's own); sign-off reads 4.19%, a figure set by how it feeds the partitions (open, `tool:` row) | slice_rebuild, seq_pins_slew10, top_route_7 |
 | Routing | no overflow, no router violation | slice and sequencer 0 and 0; top 18,086 overflows at global route, 4 router violations after detailed routing and none after the ECO round | slice_rebuild, seq_pins_slew10, top_route_7 |
 
 The slice's cell count came in below the plan, because its remainder matrices map into
@@ -117,10 +117,10 @@ Open:
   Padding the early leaves at placement (10 nets) did not reach the routed spread.
 - The `scan_out` buffers are moved back beside their pins by the ECO stage; the stitch
   script leaves them where global placement put them.
-- Flat timing of the whole hierarchy fails: besides the top's own misses, hold inside
-  `u_slice0` reads -3.3 ps at FF on an input register fed by the top's row register,
-  9.2 ps worse than the slice alone (run record *Top level: north band, clock groups
-  and repair on a first global route*).
+- Flat timing of the whole hierarchy (`scripts/flat_timing.py`, run top_route_7) fails
+  only on the top's own misses, the same as sign-off's. Inside the partitions it passes:
+  hold inside the slices reads +6.1 ps at FF, 0.2 ps better than a slice alone, where
+  run top_route_5's top left -3.3 ps inside `u_slice0`.
 - Sign-off's IR check feeds each slice's current into one node row at the centre of its
   supply pins and reads 4.19% at the top, whatever the grid. The item stays open as a
   `tool:` row in `signoff/pending`; the project's own check `make ir-dunlin_fec`
