@@ -183,7 +183,7 @@ A finding marked open is not fixed in this revision.
      - The coded registers stand in a strip above their pins, from S3's west edge to
        the east edge, on the east band's clock tree and in its scan group.
      - Placement probes top_grt_probe_5 and top_grt_probe_7 and the routed run
-       top_route_7 (run record *Top level: coded strip, chain ends and two ECO rounds*).
+       top_route_7 (run record *Top level: coded strip, chain ends and the ECO stage*).
    * - IM-7
      - Cut from the group order alone, two of the top's chains lie wholly in the east
        column and end 350 to 430 um from their ``scan_out`` pins on the west edge, which

@@ -106,9 +106,9 @@ Open:
 
 - The top misses setup by 28.6 ps at SS on one row-register endpoint (the FIFO's read
   select) and hold by up to 7.9 ps on 2 pass-through endpoints at SS and 5.2 ps on 15
-  endpoints at FF (the worst a shift path in a FIFO entry), after one ECO round. Its ECO round's repair buffers on nets that
-  cross a slice are legalized into the nearest band, up to 200 um from their loads, and
-  119 pins break the slew limit. A second ECO round (`ECO_ROUNDS = 2`) is in the flow
+  endpoints at FF (the worst a shift path in a FIFO entry), after one ECO round. That
+  round's repair buffers on nets that cross a slice are legalized into the nearest band,
+  up to 200 um from their loads, and 119 pins break the slew limit. A second ECO round (`ECO_ROUNDS = 2`) is in the flow
   but has not been run (run record *Top level: coded strip, chain ends and the ECO
   stage*).
 - Registers at ports reach up to 76.1 ps from the mean clock arrival at SS against 47.1
