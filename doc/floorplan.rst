@@ -873,7 +873,9 @@ partition clocks*). The top's tree is therefore built in three steps.
    net whose earliest register leads the top's mean by more than
    ``CLOCK_LEAF_TOLERANCE`` (30 ps) therefore gets delay buffers at its head, as many
    as bring that register within the tolerance without taking the net's latest
-   register more than the tolerance past the mean.
+   register more than the tolerance past the mean. In run top_route_7 this padded 10
+   nets, and once routed the south band's tree still came out early: registers at
+   ports reached 76.1 ps before the mean at sign-off (design review IM-8, open).
 3. Each partition's clock pin is fed from the tree net that brings the partition's
    registers closest to the top's mean register arrival at both corners, through a
    BUFx12 every ``PARTITION_CLOCK_PITCH`` (60 um) and as many delay buffers as help. A
