@@ -3,14 +3,15 @@
 cd [file join [file dirname [info script]] ..]
 set signoff_dir [expr {[info exists ::env(SIGNOFF_DIR)] ? $::env(SIGNOFF_DIR) : "build/signoff"}]
 
-# Plan of each level: copies and planned cells a copy
-# The plan's 121,000 came before synthesis, and every region was then sized
-# from its own first synthesis, so the count only has to stay within 25% of
-# it either way.
+# Size of each level: copies and cells a copy
+# The specification's 121,000 came before synthesis and split as 23,000 a slice,
+# 19,000 for the sequencer and 10,000 for the top. Every region was then sized from
+# its own synthesis, so the figures below are those sizes, and only the total is
+# held to the specification, within 25% either way.
 set plan {
-    fec_slice {4 23000}
-    fec_seq {1 19000}
-    dunlin_fec {1 10000}
+    fec_slice {4 15400}
+    fec_seq {1 19300}
+    dunlin_fec {1 39100}
 }
 set planned_total 121000
 set tolerance 0.25
@@ -44,7 +45,7 @@ dict for {level entry} $plan {
         continue
     }
     set total [expr {$total + $copies * $cells}]
-    puts [format "cells: %-10s %2d x %6d = %7d, planned %2d x %6d = %7d, in %s" \
+    puts [format "cells: %-10s %2d x %6d = %7d, sized %2d x %6d = %7d, in %s" \
         $level $copies $cells [expr {$copies * $cells}] $copies $planned [expr {$copies * $planned}] $file]
 }
 if {$missing} {
@@ -52,10 +53,10 @@ if {$missing} {
     exit 1
 }
 
-# Compare the sum with the plan
+# Compare the sum with the specification
 set difference [expr {$total - $planned_total}]
 set ok [expr {abs($difference) <= $tolerance * $planned_total}]
-puts [format "cells: %s %d cells as placed against %d planned, %+d (%+.1f%%, at most 25%% either way)" \
+puts [format "cells: %s %d cells as placed against the specification's %d, %+d (%+.1f%%, at most 25%% either way)" \
     [expr {$ok ? "PASS" : "FAIL"}] $total $planned_total $difference [expr {100.0 * $difference / $planned_total}]]
 puts "CELLS [expr {$ok ? "PASS" : "FAIL"}]"
 exit [expr {!$ok}]
