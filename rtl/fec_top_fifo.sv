@@ -27,7 +27,6 @@ module fec_top_fifo
   logic [DEPTH-1:0][BUS-1:0] entry_data;
   logic [DEPTH-1:0] entry_sof;
   logic [2:0]       write_index;
-  logic [2:0]       read_index;
   logic [2:0]       count;
   logic [2:0]       count_next;
   logic             accepted;
@@ -60,14 +59,10 @@ module fec_top_fifo
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       write_index <= '0;
-      read_index <= '0;
       count <= '0;
     end else begin
       if (push) begin
         write_index <= write_index == 3'(DEPTH - 1) ? '0 : write_index + 3'd1;
-      end
-      if (pop) begin
-        read_index <= read_index == 3'(DEPTH - 1) ? '0 : read_index + 3'd1;
       end
       count <= count_next;
     end
@@ -105,8 +100,29 @@ module fec_top_fifo
   end
 
   // Present the head
+  // Keep one read index for every 64 bits of the head, each updated like the others,
+  // so that every copy is placed by its own part of the read mux and no select spans
+  // the die. The keep attribute stops synthesis from merging the equal copies.
+  localparam int GROUP_BITS = 64;
+
   assign head_valid = count != '0;
-  assign head_sof = entry_sof[read_index];
-  assign head_data = entry_data[read_index];
+
+  for (genvar group = 0; group < BUS / GROUP_BITS; group++) begin : g_read
+    (* keep *) logic [2:0] read_index;
+
+    always_ff @(posedge clk) begin
+      if (!reset_n) begin
+        read_index <= '0;
+      end else if (pop) begin
+        read_index <= read_index == 3'(DEPTH - 1) ? '0 : read_index + 3'd1;
+      end
+    end
+
+    assign head_data[group*GROUP_BITS +: GROUP_BITS] = entry_data[read_index][group*GROUP_BITS +: GROUP_BITS];
+
+    if (group == 0) begin : g_sof
+      assign head_sof = entry_sof[read_index];
+    end
+  end
 
 endmodule
