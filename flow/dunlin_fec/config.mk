@@ -60,7 +60,11 @@ export PASS_OUT_STRIP = 5.4
 # top_route_4), while M6 over the slices carried 1 to 3 of its 14 tracks a
 # micrometre.
 export NORTH_BAND = 26
-export SOUTH_BAND = 25
+# The south band holds the pass_in strip (7.56 um) and the coded strip (15.12
+# um) with the check chunks' wires, and its cells filled 14% of it at 25.92 um
+# (run top_route_7). At 17.28 um the die meets the 83,500 um2 outline of the
+# specification with the slices as they are.
+export SOUTH_BAND = 17
 export EAST_COLUMN = 25
 export WEST_MARGIN = 5
 export CHANNEL_WIDTH = 10
@@ -148,6 +152,7 @@ export CLOCK_TAP_WINDOW = 120
 export CLOCK_FEED_FIXED = 15
 export CLOCK_BALANCE_TOLERANCE = 12
 export CLOCK_NET_SPAN = 60
+export CLOCK_LEAF_SPAN = 30
 # Leaf nets whose earliest register leads the top's mean clock arrival by more
 # than this get delay buffers at their head (post_cts.tcl). Sign-off holds
 # registers at ports to 47.1 ps of the mean (5% of the period); the rest is
@@ -170,8 +175,19 @@ export SETUP_SLACK_MARGIN = 20
 # report and the GDS are made. With ECO_ROUNDS = 2 a second round starts from
 # the first's result and router report (in run top_route_5 one round left
 # setup at -173 ps on a rerouted net and hold at -7.4 ps, which only the final
-# look showed). Run top_route_7 ran one round, for time; two have not been run.
-export ECO_ROUNDS = 1
+# look showed). Run top_route_7 ran one round, which left its repair buffers'
+# slew and a few hold misses for a second to see.
+export ECO_ROUNDS = 2
+# The first round starts by padding the early leaves of the registers at
+# ports on the routed wires (eco_clock.tcl), after which the tree is left as
+# it is. Sign-off holds those registers to 47.1 ps of the mean arrival (5% of
+# the period); the padding aims at 30 ps, which leaves the rest for the
+# difference between the corners and for the rerouted leaves.
+export CLOCK_ECO_TOLERANCE = 30
+export CLOCK_PORT_SKEW = 47.1
+# Repair buffers that land off the rows go next to their driver as a strong
+# buffer that drives the whole crossing (repeater_util.tcl)
+export CROSSING_REPEATER = BUFx16f_ASAP7_75t_L
 export ECO_HOLD_MARGIN = 4
 export ECO_HOLD_BUFFER_PERCENT = 20
 export ECO_SETUP_MARGIN = 5
@@ -198,6 +214,11 @@ level-eco:
 	    at=$(ECO_DIR)/round$$round; \
 	    $(ECO_SLOW) ECO_ODB=$$odb ECO_SPEF=$$at.spef \
 	      $(OPENROAD_CMD) $(COMMON_DIR)/eco_extract.tcl 2>&1 | tee $(LOG_DIR)/5_4_eco_$${round}_1_extract.log; \
+	    if [ $$round = 1 ]; then \
+	      $(ECO_SLOW) ECO_ODB=$$odb ECO_SPEF=$$at.spef ECO_OUT=$${at}_clock.odb \
+	        $(OPENROAD_CMD) $(LEVEL_DIR)/eco_clock.tcl 2>&1 | tee $(LOG_DIR)/5_4_eco_$${round}_0_clock.log; \
+	      odb=$${at}_clock.odb; \
+	    fi; \
 	    $(ECO_SLOW) ECO_ODB=$$odb ECO_SPEF=$$at.spef ECO_DRC_IN=$$drc ECO_OUT=$${at}_setup.odb \
 	      $(OPENROAD_CMD) $(LEVEL_DIR)/eco_setup.tcl 2>&1 | tee $(LOG_DIR)/5_4_eco_$${round}_2_setup.log; \
 	    $(ECO_FAST) ECO_ODB=$${at}_setup.odb ECO_SPEF=$$at.spef ECO_DRC_IN=$$drc ECO_DRC_OUT=$${at}_drc.rpt \

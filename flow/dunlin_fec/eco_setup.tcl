@@ -1,6 +1,7 @@
 # Top ECO: slew, capacitance and setup at the slow corner
 
 source $::env(FLOW_COMMON)/eco_util.tcl
+source [file join [file dirname [info script]] repeater_util.tcl]
 
 eco_read $::env(ECO_ODB) $::env(ECO_SPEF)
 eco_slack "after routing"
@@ -73,6 +74,8 @@ repair_design -slew_margin 10 -cap_margin 10
 eco_slack "after slew and capacitance repair"
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -max_buffer_percent $::env(ECO_SETUP_BUFFER_PERCENT) -verbose
 eco_slack "after setup repair"
+pull_in_repeaters $before
+eco_slack "after the repeaters off the rows were moved to their drivers"
 
 # Place the new and resized cells, and free their nets and those at the
 # router's last violations

@@ -20,8 +20,12 @@ estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 set_dont_use $::env(DONT_USE_CELLS)
+source $::env(FLOW_COMMON)/eco_util.tcl
+source [file join [file dirname [info script]] repeater_util.tcl]
+set before [eco_snapshot]
 repair_design_helper
 repair_timing_helper -max_buffer_percent 60
+pull_in_repeaters $before
 
 # Legalize the new cells
 detailed_placement {*}$::env(CLOCK_LEGALIZE_ARGS)

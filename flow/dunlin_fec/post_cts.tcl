@@ -336,8 +336,12 @@ proc balance_branches {net step} {
 # leaves came 56 ps later at the fast corner than the padding had allowed
 # for (run top_route_4). Each tree net whose loads spread wider than
 # CLOCK_NET_SPAN is therefore cut into groups along its long side, each
-# driven by a copy of the net's driver at the group's centre.
+# driven by a copy of the net's driver at the group's centre. Leaf nets, which
+# drive registers, are held to the shorter CLOCK_LEAF_SPAN: a FIFO entry's
+# leaf of 20 registers over 59 um read 111.9 ps of clock slew at TT against
+# the 60 ps limit (run top_route_7).
 set span_limit [expr {int($::env(CLOCK_NET_SPAN) * $::dbu)}]
+set leaf_limit [expr {int($::env(CLOCK_LEAF_SPAN) * $::dbu)}]
 set clock_nets {}
 foreach net [$block getNets] {
   if {[$net getSigType] eq "CLOCK"} {
@@ -351,10 +355,14 @@ foreach net $clock_nets {
     continue
   }
   set loads {}
+  set limit $span_limit
   foreach iterm [$net getITerms] {
     if {[$iterm isInputSignal]} {
       lassign [$iterm getAvgXY] found x y
       lappend loads [list $iterm $x $y]
+      if {[regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]]} {
+        set limit $leaf_limit
+      }
     }
   }
   if {[llength $loads] < 2} {
@@ -365,7 +373,7 @@ foreach net $clock_nets {
   set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
   set axis [expr {$width >= $height ? 1 : 2}]
-  set groups [expr {int(ceil(double(max($width, $height)) / $span_limit))}]
+  set groups [expr {int(ceil(double(max($width, $height)) / $limit))}]
   if {$groups < 2} {
     continue
   }

@@ -1,0 +1,157 @@
+# Top ECO: clock balance on extracted parasitics
+
+source $::env(FLOW_COMMON)/eco_util.tcl
+source $::env(FLOW_COMMON)/clock_util.tcl
+
+eco_read $::env(ECO_ODB) $::env(ECO_SPEF)
+eco_slack "after routing"
+remove_fillers
+set before [eco_snapshot]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Read each register's clock arrival and their mean
+# The port budgets and the skew bar at the registers at ports both count from
+# the mean arrival over every register of the top. The placement estimates
+# that the tree stage padded against read the south band's tree about 50 ps
+# later than it came out once routed (run top_route_7), so the registers at
+# ports are balanced again here, on the routed wires.
+proc arrivals {} {
+  set found {}
+  dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
+    dict for {pin corners} $pins {
+      dict set found [string map {\\ {}} [sta::get_full_name $pin]] [expr {[lindex [dict values $corners] 0] * 1e12}]
+    }
+  }
+  return $found
+}
+
+proc report_ports {label arrival ports} {
+  set mean [expr {[tcl::mathop::+ {*}[dict values $arrival]] / [dict size $arrival]}]
+  set worst 0.0
+  set over 0
+  dict for {name -} $ports {
+    if {![dict exists $arrival $name]} continue
+    set off [expr {abs([dict get $arrival $name] - $mean)}]
+    set worst [expr {max($worst, $off)}]
+    incr over [expr {$off > $::env(CLOCK_PORT_SKEW)}]
+  }
+  utl::info FLW 960 [format "%s: mean arrival %.1f ps at %s, registers at ports up to %.1f ps from it, %d over %.1f ps" \
+    $label $mean $::env(ECO_CORNER) $worst $over $::env(CLOCK_PORT_SKEW)]
+  return $mean
+}
+
+# Find the registers at ports
+set ports {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] eq "SIGNAL" && [$bterm getName] ni [list $::env(CLOCK_PORT) scan_en]} {
+    foreach flop [port_flops $bterm] {
+      dict set ports [string map {\\ {}} [$flop getName]]/CLK 1
+    }
+  }
+}
+set arrival [arrivals]
+set mean [report_ports "after routing" $arrival $ports]
+
+# Pad each leaf net whose earliest register at a port leads the mean
+# A leaf gets as many delay buffers at its head as bring that register within
+# CLOCK_ECO_TOLERANCE of the mean, and never so many that the leaf's latest
+# register passes the mean by more than the tolerance.
+set delay_master [[ord::get_db] findMaster $::env(CLOCK_DELAY_BUFFER)]
+set step $::env(CLOCK_DELAY_STEP)
+set tolerance $::env(CLOCK_ECO_TOLERANCE)
+set padded 0
+set added 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver [net_driver $net]
+  if {$driver eq "" || [[$driver getMaster] isBlock]} continue
+  set loads {}
+  set low 1e9
+  set high -1e9
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set name [string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]
+    if {![dict exists $arrival $name]} continue
+    lappend loads $iterm
+    set high [expr {max($high, [dict get $arrival $name])}]
+    if {[dict exists $ports $name]} {
+      set low [expr {min($low, [dict get $arrival $name])}]
+    }
+  }
+  if {$low > 1e8} continue
+  set stages [expr {min(int(ceil(($mean - $tolerance - $low) / $step)), \
+    int(floor(($mean + $tolerance - $high) / $step)))}]
+  if {$stages < 1} continue
+
+  # Move the registers behind a chain of delay buffers beside the driver
+  lassign [$driver getLocation] x y
+  set stem [string map {\\ {} . _ / _ \[ _ \] _} [$net getName]]_eco
+  set chain $net
+  for {set stage 1} {$stage <= $stages} {incr stage} {
+    set inst [odb::dbInst_create $block $delay_master ${stem}$stage]
+    set next [odb::dbNet_create $block ${stem}${stage}_net]
+    $next setSigType CLOCK
+    [$inst findITerm A] connect $chain
+    [$inst findITerm Y] connect $next
+    $inst setLocation $x [expr {$y + int(0.27 * $dbu) * $stage}]
+    $inst setPlacementStatus PLACED
+    set chain $next
+  }
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $chain
+  }
+  incr added $stages
+  incr padded
+}
+utl::info FLW 961 "Early leaves: $padded nets padded with $added delay buffers"
+
+# Hang each late leaf one level higher
+# The north band's leaves of client and pass_out registers came up to 58 ps
+# after the mean (run top_route_7), and no padding elsewhere moves a mean of
+# about 9,000 registers that far. Such a leaf's buffer is fed from the net
+# above its parent buffer, which takes that buffer's delay off its registers,
+# where that does not take the leaf's earliest register more than the
+# tolerance before the mean.
+proc pin_time {iterm} {
+  set pin [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+  set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+  return [expr {[lindex [dict values [lindex [dict values $times] 0]] 0] * 1e12}]
+}
+set lifted 0
+set freed {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver [net_driver $net]
+  if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} continue
+  set low 1e9
+  set high -1e9
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set name [string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]
+    if {![dict exists $arrival $name]} continue
+    set low [expr {min($low, [dict get $arrival $name])}]
+    if {[dict exists $ports $name]} {
+      set high [expr {max($high, [dict get $arrival $name])}]
+    }
+  }
+  if {$high < $mean + $tolerance} continue
+  set parent_net [[$driver findITerm A] getNet]
+  set parent [net_driver $parent_net]
+  if {$parent eq "" || ![string match BUF* [[$parent getMaster] getName]]} continue
+  set grand_net [[$parent findITerm A] getNet]
+  if {$grand_net eq "NULL"} continue
+  set gain [expr {[pin_time [$driver findITerm A]] - [pin_time [$parent findITerm A]]}]
+  if {$low - $gain < $mean - $tolerance} continue
+  [$driver findITerm A] disconnect
+  [$driver findITerm A] connect $grand_net
+  lappend freed [$parent_net getName] [$grand_net getName]
+  incr lifted
+}
+utl::info FLW 962 "Late leaves: $lifted nets fed one level higher"
+
+# Place the delay buffers and free the nets they touch
+eco_legalize $before [lsort -unique $freed]
+report_ports "after padding, before routing" [arrivals] $ports
+write_db $::env(ECO_OUT)
