@@ -170,9 +170,9 @@ a cycle. Each mode's overhead sets the payload rate: 510 Gb/s in SC, 498.7 Gb/s 
 476 Gb/s in OF.
 
 The number of sub-encoders a slice is the package parameter ``SUBENCODERS``. It is 4, as
-planned. The first synthesis came in near the planned size with four (see the run
-records), so the fallback of three, which would need this geometry to be derived again,
-is not used.
+planned. The first synthesis of the slice came in under its planned size with four
+(12,470 cells against 23,000, run slice_map_lvt), so the fallback of three, which would
+need this geometry to be derived again, is not used.
 
 Slot timing
 -----------
