@@ -95,11 +95,11 @@ A finding marked open is not fixed in this revision.
    * - R2-1
      - The modes do not use the standard component codes and interleaves (G.709.2
        staircase, oFEC), so a standard receiver cannot decode their frames.
-     - serious
-     - Open. The geometries follow the standards' constructions but not their frame
-       formats, so that every codeword part is whole 32-bit chunks on the 512-bit bus.
-       Adopting the standards' codes changes the slot schedule, SRAM map, crossbar and
-       sub-encoders, and needs the geometry to be derived again.
+     - serious, open
+     - Open in this revision. The geometries follow the standards' constructions but not
+       their frame formats, so that every codeword part is whole 32-bit chunks on the
+       512-bit bus. Adopting the standards' codes changes the slot schedule, SRAM map,
+       crossbar and sub-encoders, and needs the geometry to be derived again.
      - Not covered; listed as open in the README.
    * - R2-2
      - One FIFO underrun shifts every later client frame against the coded frames.
