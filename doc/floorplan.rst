@@ -235,6 +235,7 @@ reads each partition's outline from its abstract and lays the five partitions ou
 row, west to east S0, S1, SEQ, S2, S3, between the bands that hold the top's own logic.
 A partition without an abstract is read from a port-only stub (``partition_stub.py``), on
 which synthesis and the early sign-off checks run and the floorplan stops (FLW-0930).
+The top's settings and figures below are those of run top_route_7.
 
 ====================  ==========  ==========================================================
 Setting               Value (um)  Holds
@@ -369,7 +370,7 @@ runs its own (``global_route.tcl``, ten rounds), after a first route on which
 ``grt_repair.tcl`` repairs slew, setup and hold. The ECO stage (``make eco-dunlin_fec``,
 part of ``make final-dunlin_fec``) repairs slew and setup at SS and hold at FF on
 extracted parasitics, moves stray ``scan_out`` buffers back to their pins, and reroutes
-the changed nets with their neighbours' (``ECO_ROUNDS``, one round by default).
+the changed nets with their neighbours' (``ECO_ROUNDS``, one round in run top_route_7).
 
 In run top_route_7 the global route reports 18,086 overflows, 4,991 of them on M4 and
 7,288 on M5, which detailed routing clears. Detailed routing leaves 4 violations in the
