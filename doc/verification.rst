@@ -293,7 +293,7 @@ and ``parasitics/CORNER.spef``), and ``SIGNOFF_DIR`` points them to another fold
    * - ``scripts/count_cells.tcl``
      - standard cells as placed over the hierarchy within 25% of the plan's 121,000
      - ``tests/signoff_faults/drop_cells.tcl``: three quarters of the slice's cells
-       removed (-49.3%)
+       removed (73,804 cells, -39.0%)
    * - ``scripts/check_ir.py``
      - static IR drop of the worst partition plus the top's (from ``scripts/top_ir.tcl``)
        at most 3% on each rail
@@ -346,7 +346,8 @@ partitions themselves are left out, and adds four slices, the sequencer and the 
 cells. The plan's 121,000 (23,000 a slice, 19,000 for the sequencer and 10,000 for the top)
 was made before synthesis, and every region was sized from its own first synthesis
 instead, so the count is held to the plan only within 25% either way. The script prints
-each level's count beside its planned figure, the sum and the difference.
+each level's count beside its size as corrected from synthesis (slice 15,400, sequencer
+19,300, top 39,100), the sum and the difference.
 
 The IR drop check reads the worst static drop of each rail from the ``ir`` items of each
 partition's ``report.json`` and the top's from the ``drop.json`` that ``make
