@@ -74,6 +74,12 @@ repair_design -slew_margin 10 -cap_margin 10
 eco_slack "after slew and capacitance repair"
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -max_buffer_percent $::env(ECO_SETUP_BUFFER_PERCENT) -verbose
 eco_slack "after setup repair"
+
+# Repair hold at the slow corner too
+# The fast corner's round leaves a path that is short only at SS untouched:
+# the pass-through's two stages missed hold by 7.9 ps there (run top_route_7).
+repair_timing -hold -hold_margin $::env(ECO_SLOW_HOLD_MARGIN) -max_buffer_percent 5 -verbose
+eco_slack "after hold repair at the slow corner"
 pull_in_repeaters $before
 eco_slack "after the repeaters off the rows were moved to their drivers"
 
