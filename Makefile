@@ -12,7 +12,8 @@ help:
 	@echo "make STAGE-LEVEL          STAGE: synth floorplan gpl place cts route final abstract"
 	@echo "                          LEVEL: $(LEVELS)"
 	@echo "make check-floorplan-LEVEL  floorplan rules of a placed level (scripts/check_floorplan.tcl)"
-	@echo "make handoff-LEVEL        GDS, LEF, Liberty, netlist, SPEF and SDC under build/handoff/LEVEL"
+	@echo "make handoff-LEVEL        GDS, LEF, Liberty a corner, netlist, SPEF, SDC a mode and corner and a manifest of a"
+	@echo "                          finished level under HANDOFF_DIR/REVISION/LEVEL (REVISION: base, late)"
 	@echo "make grt-dunlin_fec       the top's repair on a first global route, then its final global route"
 	@echo "make eco-dunlin_fec       the top's ECO round on its routed database (also run by final-dunlin_fec)"
 	@echo "make grt-probe-dunlin_fec global route of a placed top alone (PROBE_ODB), to judge a floorplan"
@@ -29,10 +30,4 @@ signoff:
 include flow/common/orfs.mk
 include $(sort $(wildcard flow/*/rules.mk))
 
-# Hand-off views of a finished level, gathered in one folder
-handoff-%: abstract-%
-	mkdir -p $(BUILD_DIR)/handoff/$*
-	cp $(call results,$*)/6_final.gds $(call results,$*)/6_final.v $(call results,$*)/6_final.spef \
-	  $(call results,$*)/6_final.sdc $(BUILD_DIR)/$*/abstract/$*.lef $(BUILD_DIR)/$*/abstract/$*_*.lib \
-	  $(BUILD_DIR)/handoff/$*/
-	ls -l $(BUILD_DIR)/handoff/$*
+include flow/common/handoff.mk
