@@ -1,0 +1,300 @@
+Dunlin-FEC integration notes
+============================
+
+Dunlin-FEC reaches your chip as one hard macro, ``dunlin_fec``, with four encoder slices
+(``fec_slice``) and the sequencer (``fec_seq``) hardened inside it. You place it as one
+block, clock it from one pin, feed it from its M7 supply pins and read its timing from
+the hand-off views described below. In run top_route_7 the block is 366.336 x 235.440 um.
+What the ports carry is described in *Dunlin-FEC interface*, and the behaviour behind them
+in *Dunlin-FEC specification*.
+
+The block comes in two revisions. The base revision is the block as ``make`` builds it. The
+late revision is an ECO of the finished base that moves the coded bus to the east edge
+and changes two budgets (Revisions, below). Every figure of the top level in these notes
+comes from run top_route_7, which is not signed off (Open items), and will change with
+the next top run. Take the figures of the run that you integrate from its own views and
+sign-off report.
+
+Pins and budgets
+----------------
+
+Every port is synchronous to ``clk`` and sampled on its rising edge. Positions are the
+span of a group along its edge in run top_route_7, in um from the west end of the north
+and south edges and from the south end of the west and east edges.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Base: edge, layer, span
+     - Late: edge, layer
+     - Base budget
+     - Late budget
+   * - ``clk``
+     - north, M5, 183.2
+     - as base
+     - ``core_clk`` 941 ps, ``scan_clk`` 10 ns
+     - as base
+   * - ``rst_n``
+     - north, M5, 184.7
+     - as base
+     - input 400 ps
+     - input 400 ps
+   * - ``client_data``, ``client_valid``, ``client_sof``, ``client_cfg``
+     - north, M5, 5.4 to 340.5 (lane of slice s above slice s)
+     - as base
+     - input 400 ps
+     - input 470 ps
+   * - ``client_ready``
+     - north, M5, 181.7
+     - as base
+     - output 400 ps
+     - output 400 ps
+   * - ``coded_data``, ``coded_valid``, ``coded_sof``, ``coded_mode``
+     - south, M5, 281.8 to 365.2
+     - east, M4, lowest 85 um
+     - output 380 ps
+     - output 470 ps
+   * - ``pass_in``
+     - south, M7, 5.3 to 133.3
+     - as base
+     - input 470 ps
+     - input 470 ps
+   * - ``pass_out``
+     - north, M7, 5.3 to 133.3
+     - as base
+     - output 470 ps
+     - output 470 ps
+   * - ``status_*``
+     - west, M4, 215.1 to 233.9
+     - as base
+     - output 400 ps
+     - output 400 ps
+   * - ``scan_en``
+     - west, M4, 214.2
+     - as base
+     - static
+     - static
+   * - ``scan_in``, ``scan_out``
+     - west, M4, 199.9 to 213.3
+     - as base
+     - 400 ps in func, 2 ns in shift
+     - as base
+
+Every budget counts from the mean clock arrival at the block's own registers, not from
+the edge at the ``clk`` pin (Clock, below). An input budget is the latest arrival at the
+pin after that edge, and an output budget the time that your side needs after the pin.
+Every minimum delay is 0 ps, so an input must hold until the mean arrival and an output
+is held at least until then. The budgets hold for a ``BUFx4_ASAP7_75t_L`` driving each
+input and a 5 fF load on each output, which is how the block is signed off.
+
+Clock
+-----
+
+``clk`` is the only clock pin. In the functional mode it carries ``core_clk`` at 941 ps
+(1.0625 GHz) with ``scan_en`` low, and in the shift mode ``scan_clk`` at 10 ns with
+``scan_en`` high. The two never run together. The block is timed with 28 ps of setup and
+8 ps of hold uncertainty and a derate of 5% each way on cells and wires.
+
+The block's insertion delay is the mean clock arrival at its registers. Because the
+budgets count from that arrival, your tree must deliver ``clk`` to the block's pin this
+much earlier than to your own registers at the interface.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mean clock arrival at the block's registers (ps)
+     - SS
+     - TT
+     - FF
+   * - At sign-off, with a BUFx4 on ``clk`` (``clock_arrival_core_clk_func_*_ns``)
+     - 488.2
+     - 371.8
+     - 304.3
+   * - From the ``clk`` pin, as in the hand-off views (``dunlin_fec_*.insertion``)
+     - 476.9
+     - 363.8
+     - 298.4
+
+Both rows come from run top_route_7, the first from its sign-off report and the second
+from the hand-off trial on its database (run record *Hand-off views: trial*). The
+registers at the block's ports are not yet within the specification's 47.1 ps of the mean
+(Open items).
+
+Reset
+-----
+
+``rst_n`` is synchronous and active low, and must come from your reset synchronizer. It
+is timed like a data input (400 ps). Hold it low for at least two cycles of ``core_clk``.
+The block registers it in stages, so that every level leaves reset on the same edge
+(*Dunlin-FEC specification*, Reset). ``client_ready`` falls in the second cycle after
+``rst_n`` is first sampled low and rises again in the cycle after the last stage is
+released, so no transfer is accepted while the logic behind the client port is in reset.
+The pass-through has no reset. No flip-flop in the block has an asynchronous reset.
+
+Pass-through
+------------
+
+``pass_in`` (520 bits) reaches ``pass_out`` through exactly two registers, with no reset
+and no enable. The first stage stands at the south edge under ``pass_in``, the second at
+the north edge under ``pass_out``, which is straight across from it. Both buses are on
+M7 above slices S0 and S1. Their budgets of 470 ps are the largest of the block, because
+each stage stands right at its pins.
+
+Scan
+----
+
+The block has eight scan chains. Chain c runs from ``scan_in[c]`` through chain c of S0,
+S1, SEQ, S2 and S3, in that order, and then through the top's own flip-flops to
+``scan_out[c]`` (*Dunlin-FEC floorplan and clocking*, Scan). To shift, hold ``scan_en``
+high and clock ``clk`` at 10 ns or slower. ``scan_en`` is also the test enable of every
+clock gate, and it must stay static in each mode. The lengths below come from the scan
+shift simulation of run top_route_7's netlists, which shifted 2,671 bits through every
+chain intact. An inverting chain shows the complement of the bits at ``scan_in``.
+
+=====  =====  =========
+Chain  Flops  Inverting
+=====  =====  =========
+0      2,537  yes
+1      2,539  yes
+2      2,537  yes
+3      2,543  yes
+4      2,538  no
+5      2,538  no
+6      2,538  no
+7      2,543  yes
+=====  =====  =========
+
+Each chain holds 266 or 267 flip-flops of each slice, 359 or 360 of the sequencer and
+1,114 or 1,115 of the top. The chains are cut after placement, so their lengths and
+inversions change with every top run.
+
+Power and routing
+-----------------
+
+The block's supply pins are ``VDD`` and ``VSS``, its M7 straps (0.544 um wide at a pitch
+of 8.64 um). Connect them from M8. Each level routes on its own layers, and the abstract
+of the block obstructs M1 to M7 over its whole outline, so your wires may cross the
+block on M8 and M9 only.
+
+==========  ===============  ============  =============================================
+Level       Signal routing   Supply pins   Layers over it
+==========  ===============  ============  =============================================
+fec_slice   M2 to M5         M5 straps     the top's M6 and M7
+fec_seq     M2 to M6         M6 straps     the top's M7
+dunlin_fec  M2 to M7         M7 straps     your M8 and M9
+==========  ===============  ============  =============================================
+
+The specification gives the block 3% of each rail as static IR drop, 2% inside a
+partition and 1% in the top's grid. The block is analysed with every M7 supply pin held
+at the rail, as a bump grid over every strap would hold it, so the drop in your grid up
+to those pins is yours to budget on top of the block's share. In run top_route_7 the
+worst partition (the slice, 0.76%, run slice_rebuild) and the top's grid (0.825% on VDD
+and 0.778% on VSS) add up to 1.58% on VDD and 1.45% on VSS. The top's figure is an
+estimate of the project's own check, which spreads each partition's power along its
+supply pins. Sign-off's own figure for the top is 4.19% (Open items).
+
+Hand-off views
+--------------
+
+``make handoff-dunlin_fec`` writes the block's views from its finished database under
+``build/handoff/base/dunlin_fec``, and ``make handoff-dunlin_fec REVISION=late`` those of
+the late revision under ``build/handoff/late/dunlin_fec``. The same targets exist for
+``fec_slice`` and ``fec_seq``. ``HANDOFF_DIR`` moves the output, ``HANDOFF_JOBS`` runs
+that many sessions at once and ``NUM_CORES`` gives each its threads. The rule builds
+nothing. It stops with a list of what is missing if the level's database or a view it
+needs is not there, and it reads the constraints of each mode from the level's sign-off
+configuration (``signoff/LEVEL.toml``, or ``signoff/LEVEL_late.toml`` for the late
+revision).
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``NAME.gds``
+     - the layout, with the partitions' layouts merged in at the top
+   * - ``NAME.lef``
+     - the abstract: outline, pins and obstructions
+   * - ``NAME_SS.lib``, ``NAME_TT.lib``, ``NAME_FF.lib``
+     - one timing model a corner, each written in an openroad session of its own and
+       without port drivers, so that no corner borrows another's clock-to-output and no
+       arc holds the driver of ``clk``
+   * - ``NAME_SS.insertion`` and so on
+     - the mean clock arrival at the level's registers from its ``clk`` pin (ps)
+   * - ``NAME.v``
+     - the netlist
+   * - ``NAME.spef``
+     - the parasitics. ASAP7 has one RC extraction set, so there is one SPEF, which
+       serves all three corners
+   * - ``NAME_func_SS.sdc`` and so on
+     - the constraints of each mode (``func``, ``shift``) at each corner, as sign-off
+       reads them. The port budgets refer to the register nearest the mean clock arrival,
+       which differs by corner
+   * - ``manifest.txt``
+     - every view with its size in bytes and its md5 sum
+
+The partitions' timing views hold their SRAMs through the kit's typical SRAM model, which
+is derated 10% each way at every corner. Every slice figure at SS or FF, and every figure
+of the top that passes through a slice, is therefore an estimate.
+
+To rebuild a revision from a clean checkout, build each level first. For the base, run
+``make abstract-fec_slice`` and ``make abstract-fec_seq``, then ``make final-dunlin_fec``.
+For the late revision, run ``make eco-late-fec_slice``, ``make eco-late-fec_seq`` and
+then ``make eco-late-dunlin_fec`` on the finished base. Then run the hand-off of each
+level.
+
+Revisions
+---------
+
+The late revision starts from the finished base of every level and changes only the
+top's two buses.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Base
+     - Late
+   * - ``coded_*`` pins
+     - south edge, M5, from S3's west edge to the east end
+     - east edge, M4, in the lowest 85 um, each pin at the height at which it stood west of
+       the corner
+   * - ``coded_*`` output budget
+     - 380 ps
+     - 470 ps
+   * - ``client_*`` input budget
+     - 400 ps
+     - 470 ps (``client_ready`` stays at 400 ps)
+   * - Top level
+     - as built
+     - the coded nets routed again, and only the cells between the client and coded
+       ports and their registers resized or buffered; clock tree, registers, outline and
+       the other pins unchanged; at most 10% of the top's cells touched
+   * - Partitions
+     - as built
+     - the base databases, reported and streamed again; their timing views, abstracts,
+       netlists and parasitics are the same as the base's
+   * - Shift mode constraints
+     - as signed off
+     - unchanged
+
+The late top has not been built yet. Its budgets were timed on the base's routing (``make
+late-trial``, run top_route_7), where the client inputs keep 104.2 ps and the coded
+outputs 238.5 ps of setup at SS with the late budgets. These are estimates until the
+late revision is routed and signed off.
+
+Open items
+----------
+
+- The block is not signed off. Run top_route_7 ends SIGNOFF OPEN: setup misses by 28.6 ps
+  at SS on one endpoint and hold by 7.9 ps at SS (two pass-through paths) and by 5.2 ps
+  at FF, 119 pins exceed the slew limit, and sign-off's IR figure for the top is 4.19%.
+- The registers at the block's ports reach 76.1 ps from the mean clock arrival at SS,
+  against the specification's 47.1 ps (*Dunlin-FEC design review*, IM-8).
+- The die of run top_route_7 (86,250 um2) is larger than the specification's 83,500 um2.
+  The next top run has a narrower south band, which changes the outline and moves the
+  pins of the west edge.
+- The late revision's functional constraints set the port drivers without the
+  ``TIMING_VIEW`` guard at the time of writing, so ``make handoff-dunlin_fec
+  REVISION=late`` stops at its first timing view until they have it.
