@@ -86,3 +86,4 @@ top_route_7_grt,dunlin_fec,global route after repair on the first route,-33.4,,-
 top_route_7_route,dunlin_fec,detailed route (six rounds),,,,18086,4,
 top_route_7_eco,dunlin_fec,ECO round with the clock nets of changed cells (589 hold buffers; no router violation after it),-28.6,,-7.9,,0,
 top_route_7_signoff,dunlin_fec,full sign-off (OPEN: ir slack clocks electrical; 26 passed),-28.6,,-7.9,,0,6142.1
+handoff_trial,all levels,hand-off views of the finished databases (base of every level and the late partitions; no flow stage run),,,,,,

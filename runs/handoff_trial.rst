@@ -1,0 +1,111 @@
+Hand-off views: trial
+=====================
+
+Run handoff_trial wrote the hand-off views of every finished database there is with
+``make handoff-LEVEL`` (flow files of commit d23f052), into a scratch folder given by
+``HANDOFF_DIR``, with three sessions of one thread each (``HANDOFF_JOBS=3 NUM_CORES=1``).
+It built nothing, and no file under ``build/`` changed while it ran.
+
+==========  ========  ===================================================  =============
+Level       Revision  Database                                             Result
+==========  ========  ===================================================  =============
+fec_slice   base      run slice_rebuild                                    all views
+fec_seq     base      run seq_pins_slew10                                  all views
+dunlin_fec  base      run top_route_7, after its ECO stage                 all views
+fec_slice   late      ``make eco-late-fec_slice``, in a build folder of    all views
+                      its own (``BUILD_DIR``)
+fec_seq     late      ``make eco-late-fec_seq``, the same                  all views
+dunlin_fec  late      none yet: the late top was still in its ECO stage    stopped, none
+==========  ========  ===================================================  =============
+
+Each partition took 34 s and the top 76 s, from the configuration check to the manifest.
+
+Views and sizes
+---------------
+
+Sizes in bytes of the base views, as listed in each manifest with its md5 sum:
+
+====================  ===========  ===========  ===========
+View                  fec_slice    fec_seq      dunlin_fec
+====================  ===========  ===========  ===========
+GDS                   23,171,548   21,462,060   124,105,190
+LEF                   89,217       175,326      336,568
+Liberty SS            453,186      929,335      1,758,337
+Liberty TT            452,458      926,476      1,755,183
+Liberty FF            452,080      924,941      1,754,085
+Netlist               1,723,492    2,126,399    4,657,537
+SPEF (one)            29,249,972   24,119,959   91,747,815
+SDC func SS, TT, FF   244,927      467,590      920,075
+                      262,687      469,806      920,075
+                      229,387      469,806      898,965
+SDC shift SS, TT, FF  244,929      467,592      922,188
+                      262,689      469,808      922,188
+                      229,389      469,808      901,078
+====================  ===========  ===========  ===========
+
+The insertion files read, in ps at SS, TT and FF: slice 275.1, 209.3 and 171.5,
+sequencer 185.2, 137.7 and 110.6, top 476.9, 363.8 and 298.4.
+
+Checks on the views
+-------------------
+
+- The partitions' Liberty views and insertion figures have the same md5 sums as those
+  that their abstract step wrote for the top's build, at every corner.
+- Every SDC refers its port budgets to the same register as sign-off's own constraints
+  for that level, mode and corner (18 of 18), and holds the same number of each command
+  (the top's functional SDC at SS: 2,088 input delays, 2,134 output delays, 1,046
+  driving cells, 17 case analyses).
+- The late partitions' Liberty, LEF, netlist and SDC views have the base's md5 sums.
+  Their SPEF differs in its ``*DATE`` line only, and their GDS in its time stamps; KLayout
+  reads both layouts as the same.
+- With the top's port drivers left in, as before the ``TIMING_VIEW`` guard in its SDCs,
+  a view of the same database reads ``clk`` to ``coded_data[0]`` 12.3 ps later at SS
+  (601.95 ps against 589.66 ps at the smallest slew and load) and 6.3 ps later at FF, in
+  every arc. Its insertion figures (488.2 ps at SS, 304.3 ps at FF) are then exactly the
+  sign-off report's clock arrivals, which drive ``clk`` through a BUFx4.
+
+Shift-mode constraints
+----------------------
+
+In the first try the shift-mode SDCs referred their budgets to other registers than
+sign-off did (the sequencer's ``u_crossbar.word[3]`` against ``u_crossbar.tile[91]`` at
+SS), while the functional ones matched. The mean arrival in that session counted 1,795
+of the sequencer's 2,877 registers (197.7 ps against 200.6 ps at SS). The clock gate's
+arc to ``GCLK`` carries the condition ``when : "(ENA) + (!ENA * SE)"``, and once the
+shift mode holds ``SE`` at 1 the timer gives the gated registers no clock at all. The
+constraint sessions now read copies of the SEQ libraries without the condition, as the
+flat timing check does, and all 18 files match.
+
+Stops
+-----
+
+Both stops were seen on real inputs. A level whose database is missing::
+
+    handoff: missing, so nothing is written (the hand-off builds no level):
+      build/fec_seq/results/asap7/fec_seq/late/6_final.odb
+      build/fec_seq/results/asap7/fec_seq/late/6_final.gds
+      build/fec_seq/results/asap7/fec_seq/late/6_final.v
+      build/fec_seq/results/asap7/fec_seq/late/6_final.spef
+    make: *** [flow/common/handoff.mk:19: handoff-fec_seq] Error 1
+
+The late top stops the same way, on its own four files and, in ``build``, on the late
+partitions' views as well. A copy of
+the sequencer's functional SDC without the guard, given as the view's SDC::
+
+    Error: handoff_view.tcl, 9 set_driving_cell in fec_seq_func_unguarded.sdc while TIMING_VIEW is set: guard it with TIMING_VIEW, since the timing view would count the driver into every arc
+
+Not done
+--------
+
+- The late top's views. Its database was not finished during the run, and its
+  functional SDC (``constraints/dunlin_fec_late_func.sdc``) sets the port drivers without
+  the ``TIMING_VIEW`` guard, so its hand-off will stop at its first timing view until the
+  guard is added there.
+- The default output folder ``build/handoff`` was not written, and the top's views come
+  from run top_route_7, which the next top run replaces.
+- No view was read back at a level above its own: the top's Liberty and LEF were not
+  placed in a test chip, the timing models were not compared against flat timing of the
+  same database, and the abstracts were not checked against their GDS.
+- The slice's views at SS and FF rest on the SRAM's typical model, derated 10% each way,
+  and are estimates.
+- The hand-off is not part of ``make test``.
