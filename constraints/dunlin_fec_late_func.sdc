@@ -20,7 +20,11 @@ if {![info exists ::env(SCAN_EN_FREE)]} {
 set_case_analysis 0 [get_pins {u_slice*/check_chunk[0] u_slice*/check_chunk[32] u_slice*/check_chunk[64] u_slice*/check_chunk[96]}]
 
 # Board drivers and loads
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+# A timing view is written without the drivers, since write_timing_model would
+# count the clock driver into every arc.
+if {![info exists ::env(TIMING_VIEW)]} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+}
 set_load 5 [all_outputs]
 
 # On-chip variation

@@ -1,0 +1,37 @@
+# Late change: ECO revision of every level
+
+# Base databases and revision outputs
+# The revision starts from each level's finished base database under
+# LATE_BASE_DIR, and is written as the flow variant "late" under BUILD_DIR.
+LATE_DIR := $(PROJECT_DIR)/flow/late
+LATE_BASE_DIR ?= $(BUILD_DIR)
+late_base = $(LATE_BASE_DIR)/$(1)/results/asap7/$(1)/base
+late_results = $(BUILD_DIR)/$(1)/results/asap7/$(1)/late
+late_views = $(call late_results,$(1))/abstract
+LATE_THREADS ?= $(NUM_CORES)
+late_orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	FLOW_HOME=$(FLOW_HOME) DESIGN_CONFIG=$(PROJECT_DIR)/flow/$(1)/config.mk \
+	WORK_HOME=$(BUILD_DIR)/$(1) NUM_CORES=$(LATE_THREADS) DONT_USE_CELLS='$(DONT_USE)' FLOW_VARIANT=late $(2)
+
+# Final report, GDS and timing views of a revision whose 6_1_fill.odb is written
+define late_finish
+	$(call late_orfs,$(1),$(2) do-6_report do-gds)
+	$(call late_orfs,$(1),$(2) VIEW_DIR=$(call late_views,$(1)) level-abstract)
+endef
+
+# Partitions
+# Neither partition changes: its revision is the base's finished database,
+# reported, streamed and characterized again in the variant's own folder.
+define late_partition_rules
+.PHONY: eco-late-$(1)
+eco-late-$(1): $(call late_views,$(1))/$(1).lef
+
+$(call late_views,$(1))/$(1).lef: $(call late_base,$(1))/6_final.odb $(call late_base,$(1))/6_final.sdc
+	mkdir -p $(call late_results,$(1))
+	cp $(call late_base,$(1))/6_final.odb $(call late_results,$(1))/6_1_fill.odb
+	cp $(call late_base,$(1))/6_final.sdc $(call late_results,$(1))/6_1_fill.sdc
+	cp $(call late_base,$(1))/6_final.sdc $(call late_results,$(1))/6_final.sdc
+	$(call late_finish,$(1))
+endef
+$(eval $(call late_partition_rules,fec_slice))
+$(eval $(call late_partition_rules,fec_seq))
