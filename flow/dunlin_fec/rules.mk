@@ -44,3 +44,13 @@ grt-probe-dunlin_fec:
 ir-dunlin_fec:
 	FLOW_HOME=$(FLOW_HOME) IR_ODB=$(call results,dunlin_fec)/6_final.odb IR_POWER=$(or $(IR_POWER),$(BUILD_DIR)/signoff) \
 	  IR_DIR=$(BUILD_DIR)/dunlin_fec/ir openroad -no_init -no_splash -threads $(NUM_CORES) -exit $(PROJECT_DIR)/scripts/top_ir.tcl
+
+# Global route of a repaired database with its usage map by layer and region
+# (flow/dunlin_fec/grt_map.tcl, scripts/grt_regions.py). The map needs the GUI,
+# which runs off screen.
+.PHONY: grt-map-dunlin_fec
+grt-map-dunlin_fec:
+	QT_QPA_PLATFORM=offscreen $(call orfs,dunlin_fec,run RUN_SCRIPT=$(PROJECT_DIR)/flow/dunlin_fec/grt_map.tcl \
+		RUN_LOG_NAME_STEM=grt_map OPENROAD_CMD="openroad -gui -exit -no_init -threads $(NUM_CORES)" \
+		MAP_ODB=$(or $(MAP_ODB),5_0_grt_repair.odb) MAP_DIR=$(or $(MAP_DIR),$(BUILD_DIR)/dunlin_fec/grt_map))
+	python3 scripts/grt_regions.py $(or $(MAP_DIR),$(BUILD_DIR)/dunlin_fec/grt_map) | tee $(or $(MAP_DIR),$(BUILD_DIR)/dunlin_fec/grt_map)/regions.txt
