@@ -189,8 +189,8 @@ The specification gives the block 3% of each rail as static IR drop, 2% inside a
 partition and 1% in the top's grid. The block is analysed with every M7 supply pin held
 at the rail, as a bump grid over every strap would hold it, so the drop in your grid up
 to those pins is yours to budget on top of the block's share. In run top_route_7 the
-worst partition (the slice, 0.76%, run slice_rebuild) and the top's grid (0.825% on VDD
-and 0.778% on VSS) add up to 1.58% on VDD and 1.45% on VSS. The top's figure is an
+worst partition (the slice, 0.76% on VDD and 0.67% on VSS, run slice_rebuild) and the
+top's grid (0.825% on VDD and 0.778% on VSS) add up to 1.58% on VDD and 1.45% on VSS. The top's figure is an
 estimate of the project's own check, which spreads each partition's power along its
 supply pins. Sign-off's own figure for the top is 4.19% (Open items).
 
@@ -233,6 +233,10 @@ revision).
        which differs by corner
    * - ``manifest.txt``
      - every view with its size in bytes and its md5 sum
+
+The GDS holds the SRAM macro (``fakeram_256x128``, four in each slice) as an empty cell,
+because the kit gives it as a LEF abstract and a typical timing model only. You must
+merge the SRAM's own layout when you stream out the chip.
 
 The partitions' timing views hold their SRAMs through the kit's typical SRAM model, which
 is derated 10% each way at every corner. Every slice figure at SS or FF, and every figure

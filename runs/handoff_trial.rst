@@ -58,11 +58,21 @@ Checks on the views
 - The late partitions' Liberty, LEF, netlist and SDC views have the base's md5 sums.
   Their SPEF differs in its ``*DATE`` line only, and their GDS in its time stamps; KLayout
   reads both layouts as the same.
+- The slice's and the top's GDS hold the SRAM macro ``fakeram_256x128`` as an empty
+  cell (no shapes), as the kit gives it. The slice and sequencer cells in the top's GDS
+  hold as many shapes as the partitions' own GDS (178,015 and 156,711).
 - With the top's port drivers left in, as before the ``TIMING_VIEW`` guard in its SDCs,
   a view of the same database reads ``clk`` to ``coded_data[0]`` 12.3 ps later at SS
   (601.95 ps against 589.66 ps at the smallest slew and load) and 6.3 ps later at FF, in
   every arc. Its insertion figures (488.2 ps at SS, 304.3 ps at FF) are then exactly the
   sign-off report's clock arrivals, which drive ``clk`` through a BUFx4.
+
+The top's SDCs with the guard still pass sign-off's constraint checks, which read them
+without ``TIMING_VIEW`` (``signoff run signoff/dunlin_fec.toml --only sdc,exceptions`` on
+run top_route_7's database)::
+
+    PASS  exceptions   3 of 3 items passed, 760 s
+    PASS  sdc          20 of 20 items passed, 761 s
 
 Shift-mode constraints
 ----------------------
