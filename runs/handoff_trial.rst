@@ -104,6 +104,15 @@ the sequencer's functional SDC without the guard, given as the view's SDC::
 
     Error: handoff_view.tcl, 9 set_driving_cell in fec_seq_func_unguarded.sdc while TIMING_VIEW is set: guard it with TIMING_VIEW, since the timing view would count the driver into every arc
 
+The configuration reader's other stops were seen once each on scratch inputs: a
+database that the sign-off configuration does not sign off, a main mode with two SDC
+files, a mode with ``vars``, and a revision without a sign-off configuration::
+
+    handoff: signoff/fec_seq.toml signs off .../build/fec_seq/results/asap7/fec_seq/base, not .../build/fec_slice/results/asap7/fec_slice/base
+    handoff: the main mode func reads 2 SDC files; its timing views take one
+    handoff: mode shift sets vars or corners, which the hand-off does not pass on
+    handoff: no sign-off configuration signoff/fec_seq_nothing.toml for this level and revision
+
 Not done
 --------
 
