@@ -190,9 +190,9 @@ partition and 1% in the top's grid. The block is analysed with every M7 supply p
 at the rail, as a bump grid over every strap would hold it, so the drop in your grid up
 to those pins is yours to budget on top of the block's share. In run top_route_7 the
 worst partition (the slice, 0.76% on VDD and 0.67% on VSS, run slice_rebuild) and the
-top's grid (0.825% on VDD and 0.778% on VSS) add up to 1.58% on VDD and 1.45% on VSS. The top's figure is an
-estimate of the project's own check, which spreads each partition's power along its
-supply pins. Sign-off's own figure for the top is 4.19% (Open items).
+top's grid (0.825% on VDD and 0.778% on VSS) add up to 1.58% on VDD and 1.45% on VSS.
+The top's figure is an estimate of the project's own check, which spreads each
+partition's power along its supply pins. Sign-off's own figure for the top is 4.19% (Open items).
 
 Hand-off views
 --------------
@@ -262,8 +262,8 @@ top's two buses.
      - Late
    * - ``coded_*`` pins
      - south edge, M5, from S3's west edge to the east end
-     - east edge, M4, in the lowest 85 um, each pin at the height at which it stood west of
-       the corner
+     - east edge, M4, in the lowest 85 um, each pin as high above the south edge as it
+       stood west of the east edge, as the revision's ECO step places them
    * - ``coded_*`` output budget
      - 380 ps
      - 470 ps
@@ -278,7 +278,7 @@ top's two buses.
    * - Partitions
      - as built
      - the base databases, reported and streamed again; their timing views, abstracts,
-       netlists and parasitics are the same as the base's
+       netlists and parasitics are the same as the base's (run handoff_trial)
    * - Shift mode constraints
      - as signed off
      - unchanged
