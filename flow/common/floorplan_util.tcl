@@ -17,13 +17,17 @@ proc macro_insts {} {
 
 # Lowest y (um) at or above a value where a macro's rows of pins on a
 # horizontal layer meet the layer's tracks, and its edge meets a row
-proc macro_row {master y layer} {
+# A macro flipped about its x axis (MX or R180) has its pins mirrored in height.
+proc macro_row {master y layer {flipped 0}} {
   set block [ord::get_db_block]
   set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
   set core_y [[$block getCoreArea] yMin]
   set grid [$block findTrackGrid [[ord::get_db_tech] findLayer $layer]]
   lassign [$grid getGridPatternY 0] origin count pitch
   set offset [pin_offset $master $layer]
+  if {$flipped} {
+    set offset [expr {[$master getHeight] - $offset}]
+  }
   set rows [expr {int(ceil(($y * [$block getDbUnitsPerMicron] - $core_y) / double($row_height)))}]
   while {($core_y + $rows * $row_height + $offset - $origin) % $pitch != 0} {
     incr rows

@@ -19,7 +19,10 @@ set sram_height [um [$master getHeight]]
 # It holds the registers of the row, cross and mem ports and their hold
 # buffers (run record "Slice: clock tree and routing"). The check registers
 # sit at the foot of the column, above their pins.
-set south_y [macro_row $master [um [$core yMin]] M4]
+# Banks 1 and 3 can be flipped upside down (SLICE_FLIP_SOUTH_BANKS=1), which brings
+# their read pins up against those of banks 0 and 2 at the seam of the stacks.
+set flip_south [expr {[info exists ::env(SLICE_FLIP_SOUTH_BANKS)] && $::env(SLICE_FLIP_SOUTH_BANKS)}]
+set south_y [macro_row $master [um [$core yMin]] M4 $flip_south]
 set north_y [macro_row $master [expr {$south_y + $sram_height}] M4]
 set site [um [[[lindex [$block getRows] 0] getSite] getWidth]]
 set west_x [um [$core xMin]]
@@ -27,11 +30,13 @@ set east_x [expr {$west_x + floor(([um [$core dx]] - $sram_width) / $site) * $si
 
 # Stack banks 0 and 1 on the west side, mirrored so that their pins face the centre
 place_macro -macro_name [[lindex $srams 0] getName] -location [list $west_x $north_y] -orientation MY
-place_macro -macro_name [[lindex $srams 1] getName] -location [list $west_x $south_y] -orientation MY
+place_macro -macro_name [[lindex $srams 1] getName] -location [list $west_x $south_y] \
+  -orientation [expr {$flip_south ? "R180" : "MY"}]
 
 # Stack banks 2 and 3 on the east side
 place_macro -macro_name [[lindex $srams 2] getName] -location [list $east_x $north_y] -orientation R0
-place_macro -macro_name [[lindex $srams 3] getName] -location [list $east_x $south_y] -orientation R0
+place_macro -macro_name [[lindex $srams 3] getName] -location [list $east_x $south_y] \
+  -orientation [expr {$flip_south ? "MX" : "R0"}]
 foreach sram $srams {
   $sram setPlacementStatus FIRM
 }
