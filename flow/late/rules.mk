@@ -35,3 +35,29 @@ $(call late_views,$(1))/$(1).lef: $(call late_base,$(1))/6_final.odb $(call late
 endef
 $(eval $(call late_partition_rules,fec_slice))
 $(eval $(call late_partition_rules,fec_seq))
+
+# Reports
+# Each level's cells and clock tree are dumped from the base and the revision,
+# the clock arrivals written at SS, TT and FF in a session each, and both
+# compared in LEVEL/late_report.txt, against the share of cells that the level
+# may disturb (10% at the top, 1% in a partition).
+define late_report_rules
+.PHONY: eco-late-report-$(1)
+eco-late-report-$(1):
+	mkdir -p $(BUILD_DIR)/$(1)/late_report
+	set -e; for revision in base late; do \
+	  if [ $$$$revision = base ]; then folder=$(call late_base,$(1)); else folder=$(call late_results,$(1)); fi; \
+	  $(call late_orfs,$(1),$(2) run RUN_SCRIPT=$(LATE_DIR)/late_dump.tcl RUN_LOG_NAME_STEM=late_dump_$$$$revision \
+	    DUMP_ODB=$$$$folder/6_final.odb DUMP_OUT=$(BUILD_DIR)/$(1)/late_report/$$$$revision.dump); \
+	  for corner in SS TT FF; do \
+	    $(call late_orfs,$(1),$(2) run RUN_SCRIPT=$(LATE_DIR)/clock_timing.tcl RUN_LOG_NAME_STEM=late_clock_$$$${revision}_$$$$corner \
+	      CLOCK_CORNER=$$$$corner CLOCK_ODB=$$$$folder/6_final.odb CLOCK_SPEF=$$$$folder/6_final.spef \
+	      CLOCK_OUT=$(BUILD_DIR)/$(1)/late_report/$$$${revision}_$$$$corner.txt); \
+	  done; \
+	done
+	python3 $(LATE_DIR)/late_report.py --level $(1) --folder $(BUILD_DIR)/$(1)/late_report \
+	  --base-def $(call late_base,$(1))/6_final.def --late-def $(call late_results,$(1))/6_final.def \
+	  --limit $(3) --out $(BUILD_DIR)/$(1)/late_report.txt
+endef
+$(eval $(call late_report_rules,fec_slice,,0.01))
+$(eval $(call late_report_rules,fec_seq,,0.01))
