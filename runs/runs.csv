@@ -89,3 +89,6 @@ top_route_7_signoff,dunlin_fec,full sign-off (OPEN: ir slack clocks electrical; 
 handoff_trial,all levels,hand-off views of the finished databases (base of every level and the late partitions; no flow stage run),,,,,,
 slice_late,fec_slice,late revision (the base database reported and streamed again); full sign-off FAIL on record alone (30 passed; no signoff.csv row),0.05,0,5.9,0,0,2387.7
 seq_late,fec_seq,late revision (the base database reported and streamed again); full sign-off FAIL on record alone (29 passed; no signoff.csv row),29.0,0,7.4,0,0,2421.4
+slice52_narrow,fec_slice,global route at 52.1% with the core height held (not converged; stopped in its third round; first pass 1080),,,,478,,
+slice52_flip,fec_slice,global route at 52.1% with the south SRAM banks flipped (converged with no overflow; the flow's repair then stopped on GRT-0232 with 1 overflow; slack on the global routes before repair),-19.4,-177.6,-30.7,1,,
+slice52_halo1,fec_slice,global route at 52.1% with the south banks flipped and rows 1 um from the SRAMs (not converged; stopped in its first round; first pass 3324),,,,2368,,
