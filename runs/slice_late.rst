@@ -67,10 +67,10 @@ no change), and the goal on the disturbed share: 0 cells added, resized or moved
 ``make eco-late-report-fec_slice`` (``late_report.txt`` in the level's build folder)
 finds no cell added, removed, resized or moved, and the same clock tree: 417 cells, 273
 nets and 2,134 sinks, no clock net with other wires in the final DEF, and the same
-arrivals at every sink at SS, TT and FF. At SS the sinks see 201.7 to 356.1 ps (mean
-324.5 ps), at TT 144.1 to 265.0 ps and at FF 112.5 to 219.6 ps, the early end being the
-SRAMs, which the tree clocks ahead of the registers. The late revision's abstract LEF
-has the base's md5 sum.
+arrivals at every sink at SS, TT and FF. The 2,130 registers see 296.2 to 356.1 ps at SS
+(mean 324.8 ps), 219.1 to 265.0 ps at TT and 175.2 to 219.6 ps at FF. The four SRAMs,
+which the tree clocks ahead of the registers, see 201.7 to 222.5 ps at SS. The late
+revision's abstract LEF has the base's md5 sum.
 
 Not done
 --------

@@ -199,18 +199,28 @@ def main():
     lines.append("")
 
     # Compare the insertion delay and spread at each corner
+    # Registers and macros (SRAMs or partitions) are summed up apart, since the
+    # tree clocks the macros early on purpose.
     lines.append("Clock arrival at the sinks, rising edge, late (ps), each corner in a session of its own")
     lines.append("  corner  revision  sinks     min    mean     max  spread  largest change")
+    macro_pins = {}
     for corner in CORNERS:
         base = read_arrivals(args.folder / f"base_{corner}.txt")
         late = read_arrivals(args.folder / f"late_{corner}.txt")
         if set(base) != set(late):
             failures.append(f"{corner}: the sinks differ ({len(base)} against {len(late)})")
-        change = max(abs(late[pin] - base[pin]) for pin in set(base) & set(late))
+        common_pins = set(base) & set(late)
+        macros_here = {pin for pin in common_pins if own.get(pin.rsplit("/", 1)[0], ("", ""))[1] == "BLOCK"}
+        registers_here = common_pins - macros_here
+        change = max(abs(late[pin] - base[pin]) for pin in registers_here)
         for label, times, note in (("base", base, ""), ("late", late, f"{change:8.2f}")):
-            values = list(times.values())
+            values = [times[pin] for pin in registers_here]
             lines.append(f"  {corner:6s}  {label:8s}  {len(values):5d} {min(values):7.1f} {statistics.mean(values):7.1f} "
                          f"{max(values):7.1f} {max(values) - min(values):7.1f}  {note}")
+        for pin in macros_here:
+            macro_pins.setdefault(pin, []).append(f"{corner} {base[pin]:.1f} -> {late[pin]:.1f}")
+    for pin in sorted(macro_pins):
+        lines.append(f"  macro {pin}: {', '.join(macro_pins[pin])}")
     lines.append("")
 
     verdict = "PASS" if not failures else "FAIL"
