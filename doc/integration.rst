@@ -299,6 +299,3 @@ Open items
 - The die of run top_route_7 (86,250 um2) is larger than the specification's 83,500 um2.
   The next top run has a narrower south band, which changes the outline and moves the
   pins of the west edge.
-- The late revision's functional constraints set the port drivers without the
-  ``TIMING_VIEW`` guard at the time of writing, so ``make handoff-dunlin_fec
-  REVISION=late`` stops at its first timing view until they have it.

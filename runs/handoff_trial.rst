@@ -116,10 +116,10 @@ files, a mode with ``vars``, and a revision without a sign-off configuration::
 Not done
 --------
 
-- The late top's views. Its database was not finished during the run, and its
-  functional SDC (``constraints/dunlin_fec_late_func.sdc``) sets the port drivers without
-  the ``TIMING_VIEW`` guard, so its hand-off will stop at its first timing view until the
-  guard is added there.
+- The late top's views, since its database was not finished during the run. Its
+  functional SDC (``constraints/dunlin_fec_late_func.sdc``) set the port drivers without
+  the ``TIMING_VIEW`` guard when the run began, which would have stopped its first timing
+  view. The guard has since been added there (commit b125a71).
 - The default output folder ``build/handoff`` was not written, and the top's views come
   from run top_route_7, which the next top run replaces.
 - No view was read back at a level above its own: the top's Liberty and LEF were not
