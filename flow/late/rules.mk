@@ -36,6 +36,39 @@ endef
 $(eval $(call late_partition_rules,fec_slice))
 $(eval $(call late_partition_rules,fec_seq))
 
+# Top
+# The coded pins move to the east edge, their nets are routed again, and only
+# the port chains of both buses may be resized or buffered (eco_top.tcl). The
+# revision's parasitics are then extracted, both buses timed at the slow
+# corner, and the partitions' revisions used for the views and the GDS.
+LATE_TOP = $(call late_results,dunlin_fec)
+LATE_TOP_LOGS = $(BUILD_DIR)/dunlin_fec/logs/asap7/dunlin_fec/late
+LATE_SDC = $(PROJECT_DIR)/constraints/dunlin_fec_late_func.sdc
+LATE_SETUP_MARGIN ?= 20
+# The router found no access point at the scan input of coded register 393 in
+# the base's ECO round and again in the first late trial, after two rounds,
+# and started over (DRT-1231): its nets are routed again from the start.
+LATE_FREE_CELLS ?= u_output.coded_data*393*_SDFF_*
+LATE_PARTITIONS = SLICE_ABSTRACT=$(call late_views,fec_slice) SEQ_ABSTRACT=$(call late_views,fec_seq) \
+	ADDITIONAL_GDS='$(call late_results,fec_slice)/6_final.gds $(call late_results,fec_seq)/6_final.gds'
+
+.PHONY: eco-late-dunlin_fec
+eco-late-dunlin_fec: $(LATE_TOP)/6_final.gds
+
+$(LATE_TOP)/6_final.gds: $(call late_base,dunlin_fec)/6_final.odb $(call late_views,fec_slice)/fec_slice.lef \
+		$(call late_views,fec_seq)/fec_seq.lef $(LATE_SDC) $(LATE_DIR)/eco_top.tcl
+	mkdir -p $(LATE_TOP)/eco
+	$(call late_orfs,dunlin_fec,$(LATE_PARTITIONS) run RUN_SCRIPT=$(LATE_DIR)/eco_top.tcl RUN_LOG_NAME_STEM=6_0_late_eco \
+		LATE_BASE_ODB=$(call late_base,dunlin_fec)/6_final.odb LATE_BASE_SPEF=$(call late_base,dunlin_fec)/6_final.spef \
+		LEVEL_SDC=$(LATE_SDC) LATE_SETUP_MARGIN=$(LATE_SETUP_MARGIN) LATE_FREE_CELLS='$(LATE_FREE_CELLS)' LATE_OUT=$(LATE_TOP)/6_1_fill.odb \
+		LATE_SDC_OUT=$(LATE_TOP)/6_1_fill.sdc LATE_DRC_OUT=$(LATE_TOP)/eco/late_drc.rpt LATE_LOG=$(LATE_TOP_LOGS)/6_0_late_eco.log)
+	cp $(LATE_TOP)/6_1_fill.sdc $(LATE_TOP)/6_final.sdc
+	$(call late_orfs,dunlin_fec,$(LATE_PARTITIONS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/common/eco_extract.tcl RUN_LOG_NAME_STEM=6_0_late_extract \
+		ECO_LIBS='$$(SLOW_LIB_FILES)' ECO_ODB=$(LATE_TOP)/6_1_fill.odb ECO_SPEF=$(LATE_TOP)/eco/late.spef)
+	$(call late_orfs,dunlin_fec,$(LATE_PARTITIONS) run RUN_SCRIPT=$(PROJECT_DIR)/scripts/late_change_trial.tcl RUN_LOG_NAME_STEM=6_0_late_trial \
+		TRIAL_ODB=$(LATE_TOP)/6_1_fill.odb TRIAL_SPEF=$(LATE_TOP)/eco/late.spef TRIAL_SDC=$(LATE_SDC))
+	$(call late_orfs,dunlin_fec,$(LATE_PARTITIONS) do-6_report do-gds)
+
 # Reports
 # Each level's cells and clock tree are dumped from the base and the revision,
 # the clock arrivals written at SS, TT and FF in a session each, and both
@@ -61,3 +94,4 @@ eco-late-report-$(1):
 endef
 $(eval $(call late_report_rules,fec_slice,,0.01))
 $(eval $(call late_report_rules,fec_seq,,0.01))
+$(eval $(call late_report_rules,dunlin_fec,$(LATE_PARTITIONS) LEVEL_SDC=$(LATE_SDC),0.10))
