@@ -71,5 +71,8 @@ total.
 
 Not done in this revision: relieving the channels (wider channels, up to the 12 um that
 the specification allows, would add about 8 um to the die) or taking the reserve off M4
-and M5 in the north band by a region adjustment. The same map of run top_route_8 is in
-its run record.
+and M5 in the north band by a region adjustment. The map of the first route after the
+clock tree in runs top_route_8 and top_route_9 (runs grt_map_8 and grt_map_9) is in the
+record *Top level: a south band of 17.28 um*. With the south band at 25.92 um it shows
+the same two places as above, and with the band at 17.28 um a third, the south band and
+the wires over S3 beside the coded strip.
