@@ -21,6 +21,8 @@ proc pull_in_repeaters {before} {
   foreach inst [$block getInsts] {
     if {[dict exists $before [$inst getName]]} continue
     if {![string match BUF* [[$inst getMaster] getName]]} continue
+    # Leave hold buffers as they are, since their delay is their purpose
+    if {[string match hold* [$inst getName]]} continue
     lassign [$inst getLocation] x y
     set on_row 0
     foreach box $rows {
