@@ -52,7 +52,7 @@ and south edges and from the south end of the west and east edges.
      - output 400 ps
    * - ``coded_data``, ``coded_valid``, ``coded_sof``, ``coded_mode``
      - south, M5, 281.8 to 365.2
-     - east, M4, lowest 85 um
+     - east, M4, 1.2 to 84.6
      - output 380 ps
      - output 470 ps
    * - ``pass_in``
@@ -262,8 +262,8 @@ top's two buses.
      - Late
    * - ``coded_*`` pins
      - south edge, M5, from S3's west edge to the east end
-     - east edge, M4, in the lowest 85 um, each pin as high above the south edge as it
-       stood west of the east edge, as the revision's ECO step places them
+     - east edge, M4, from 1.2 to 84.6 um, each pin as high above the south edge as it
+       stood west of the east edge
    * - ``coded_*`` output budget
      - 380 ps
      - 470 ps
@@ -283,10 +283,13 @@ top's two buses.
      - as signed off
      - unchanged
 
-The late top has not been built yet. Its budgets were timed on the base's routing (``make
-late-trial``, run top_route_7), where the client inputs keep 104.2 ps and the coded
-outputs 238.5 ps of setup at SS with the late budgets. These are estimates until the
-late revision is routed and signed off.
+The late top is built on run top_route_7's database but not yet signed off. Its netlist
+is the base's, since no cell was added or resized, and its insertion delays from the
+``clk`` pin are 477.1, 364.0 and 298.5 ps at SS, TT and FF (run handoff_trial). Before
+it was built, its budgets were timed on the base's routing (``make late-trial``, run
+top_route_7), where the client inputs keep 104.2 ps and the coded outputs 238.5 ps of
+setup at SS with the late budgets. These are estimates until the revision is signed
+off.
 
 Open items
 ----------
@@ -297,5 +300,5 @@ Open items
 - The registers at the block's ports reach 76.1 ps from the mean clock arrival at SS,
   against the specification's 47.1 ps (*Dunlin-FEC design review*, IM-8).
 - The die of run top_route_7 (86,250 um2) is larger than the specification's 83,500 um2.
-  The next top run has a narrower south band, which changes the outline and moves the
-  pins of the west edge.
+  A top run that closes this will change the outline and can move the pins of the west
+  edge.

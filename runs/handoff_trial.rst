@@ -12,39 +12,48 @@ Level       Revision  Database                                             Resul
 fec_slice   base      run slice_rebuild                                    all views
 fec_seq     base      run seq_pins_slew10                                  all views
 dunlin_fec  base      run top_route_7, after its ECO stage                 all views
-fec_slice   late      ``make eco-late-fec_slice``, in a build folder of    all views
-                      its own (``BUILD_DIR``)
-fec_seq     late      ``make eco-late-fec_seq``, the same                  all views
-dunlin_fec  late      none yet: the late top was still in its ECO stage    stopped, none
+fec_slice   late      run slice_late, in a build folder of its own         all views
+                      (``BUILD_DIR``)
+fec_seq     late      run seq_late, the same                               all views
+dunlin_fec  late      ``make eco-late-dunlin_fec`` on run top_route_7's    all views
+                      database, the same folder, read once it had
+                      finished
 ==========  ========  ===================================================  =============
 
-Each partition took 34 s and the top 76 s, from the configuration check to the manifest.
+Each partition took 34 s and each revision of the top 76 to 84 s, from the configuration
+check to the manifest.
 
 Views and sizes
 ---------------
 
-Sizes in bytes of the base views, as listed in each manifest with its md5 sum:
+Sizes in bytes, as listed in each manifest with its md5 sum (the late partitions' views
+are the base's, below):
 
-====================  ===========  ===========  ===========
-View                  fec_slice    fec_seq      dunlin_fec
-====================  ===========  ===========  ===========
-GDS                   23,171,548   21,462,060   124,105,190
-LEF                   89,217       175,326      336,568
-Liberty SS            453,186      929,335      1,758,337
-Liberty TT            452,458      926,476      1,755,183
-Liberty FF            452,080      924,941      1,754,085
-Netlist               1,723,492    2,126,399    4,657,537
-SPEF (one)            29,249,972   24,119,959   91,747,815
-SDC func SS, TT, FF   244,927      467,590      920,075
-                      262,687      469,806      920,075
-                      229,387      469,806      898,965
-SDC shift SS, TT, FF  244,929      467,592      922,188
-                      262,689      469,808      922,188
-                      229,389      469,808      901,078
-====================  ===========  ===========  ===========
+====================  ===========  ===========  ===========  ===========
+View                  fec_slice    fec_seq      dunlin_fec   dunlin_fec
+                                                             late
+====================  ===========  ===========  ===========  ===========
+GDS                   23,171,548   21,462,060   124,105,190  125,494,896
+LEF                   89,217       175,326      336,568      339,561
+Liberty SS            453,186      929,335      1,758,337    1,758,691
+Liberty TT            452,458      926,476      1,755,183    1,755,537
+Liberty FF            452,080      924,941      1,754,085    1,754,439
+Netlist               1,723,492    2,126,399    4,657,537    4,657,537
+SPEF (one)            29,249,972   24,119,959   91,747,815   94,149,285
+SDC func SS, TT, FF   244,927      467,590      920,075      920,075
+                      262,687      469,806      920,075      915,853
+                      229,387      469,806      898,965      920,075
+SDC shift SS, TT, FF  244,929      467,592      922,188      922,188
+                      262,689      469,808      922,188      917,966
+                      229,389      469,808      901,078      922,188
+====================  ===========  ===========  ===========  ===========
 
 The insertion files read, in ps at SS, TT and FF: slice 275.1, 209.3 and 171.5,
-sequencer 185.2, 137.7 and 110.6, top 476.9, 363.8 and 298.4.
+sequencer 185.2, 137.7 and 110.6, top 476.9, 363.8 and 298.4, and the late top 477.1,
+364.0 and 298.5. The late top's netlist has the base's md5 sum, since its ECO step added
+and resized no cell, and its LEF holds the coded pins on the east edge on M4, from 1.16
+to 84.59 um above the south edge. Its functional SDCs hold the late budgets (470 ps on
+``client_data[0]`` and ``coded_data[0]``, against 400 ps and 380 ps in the base's).
 
 Checks on the views
 -------------------
@@ -98,8 +107,8 @@ Both stops were seen on real inputs. A level whose database is missing::
       build/fec_seq/results/asap7/fec_seq/late/6_final.spef
     make: *** [flow/common/handoff.mk:19: handoff-fec_seq] Error 1
 
-The late top stops the same way, on its own four files and, in ``build``, on the late
-partitions' views as well. A copy of
+Before its database was finished, the late top stopped the same way, on its own four
+files and, in ``build``, on the late partitions' views as well. A copy of
 the sequencer's functional SDC without the guard, given as the view's SDC::
 
     Error: handoff_view.tcl, 9 set_driving_cell in fec_seq_func_unguarded.sdc while TIMING_VIEW is set: guard it with TIMING_VIEW, since the timing view would count the driver into every arc
@@ -116,12 +125,13 @@ files, a mode with ``vars``, and a revision without a sign-off configuration::
 Not done
 --------
 
-- The late top's views, since its database was not finished during the run. Its
-  functional SDC (``constraints/dunlin_fec_late_func.sdc``) set the port drivers without
-  the ``TIMING_VIEW`` guard when the run began, which would have stopped its first timing
-  view. The guard has since been added there (commit b125a71).
+- The late top's SDCs were not compared with sign-off's, which had not been run on the
+  revision. Its functional SDC (``constraints/dunlin_fec_late_func.sdc``) set the port
+  drivers without the ``TIMING_VIEW`` guard when the run began, which would have stopped
+  its first timing view. The guard was added there (commit b125a71) before its views
+  were written.
 - The default output folder ``build/handoff`` was not written, and the top's views come
-  from run top_route_7, which the next top run replaces.
+  from run top_route_7, which a later top run will replace.
 - No view was read back at a level above its own: the top's Liberty and LEF were not
   placed in a test chip, the timing models were not compared against flat timing of the
   same database, and the abstracts were not checked against their GDS.

@@ -86,7 +86,7 @@ top_route_7_grt,dunlin_fec,global route after repair on the first route,-33.4,,-
 top_route_7_route,dunlin_fec,detailed route (six rounds),,,,18086,4,
 top_route_7_eco,dunlin_fec,ECO round with the clock nets of changed cells (589 hold buffers; no router violation after it),-28.6,,-7.9,,0,
 top_route_7_signoff,dunlin_fec,full sign-off (OPEN: ir slack clocks electrical; 26 passed),-28.6,,-7.9,,0,6142.1
-handoff_trial,all levels,hand-off views of the finished databases (base of every level and the late partitions; no flow stage run),,,,,,
+handoff_trial,all levels,hand-off views of the finished databases (base and late revision of every level; no flow stage run),,,,,,
 slice_late,fec_slice,late revision (the base database reported and streamed again); full sign-off FAIL on record alone (30 passed; no signoff.csv row),0.05,0,5.9,0,0,2387.7
 seq_late,fec_seq,late revision (the base database reported and streamed again); full sign-off FAIL on record alone (29 passed; no signoff.csv row),29.0,0,7.4,0,0,2421.4
 slice52_narrow,fec_slice,global route at 52.1% with the core height held (not converged; stopped in its third round; first pass 1080),,,,478,,
