@@ -60,8 +60,8 @@ Checks on the views
 
 - The partitions' Liberty views and insertion figures have the same md5 sums as those
   that their abstract step wrote for the top's build, at every corner.
-- Every SDC refers its port budgets to the same register as sign-off's own constraints
-  for that level, mode and corner (18 of 18), and holds the same number of each command
+- Every base SDC refers its port budgets to the same register as sign-off's own
+  constraints for that level, mode and corner (18 of 18), and holds the same number of each command
   (the top's functional SDC at SS: 2,088 input delays, 2,134 output delays, 1,046
   driving cells, 17 case analyses).
 - The late partitions' Liberty, LEF, netlist and SDC views have the base's md5 sums.
@@ -72,8 +72,8 @@ Checks on the views
   hold as many shapes as the partitions' own GDS (178,015 and 156,711).
 - With the top's port drivers left in, as before the ``TIMING_VIEW`` guard in its SDCs,
   a view of the same database reads ``clk`` to ``coded_data[0]`` 12.3 ps later at SS
-  (601.95 ps against 589.66 ps at the smallest slew and load) and 6.3 ps later at FF, in
-  every arc. Its insertion figures (488.2 ps at SS, 304.3 ps at FF) are then exactly the
+  (601.95 ps against 589.66 ps at the smallest slew and load) and 6.3 ps later at FF, at
+  every slew and load of the table. Its insertion figures (488.2 ps at SS, 304.3 ps at FF) are then exactly the
   sign-off report's clock arrivals, which drive ``clk`` through a BUFx4.
 
 The top's SDCs with the guard still pass sign-off's constraint checks, which read them
