@@ -92,3 +92,4 @@ seq_late,fec_seq,late revision (the base database reported and streamed again); 
 slice52_narrow,fec_slice,global route at 52.1% with the core height held (not converged; stopped in its third round; first pass 1080),,,,478,,
 slice52_flip,fec_slice,global route at 52.1% with the south SRAM banks flipped (converged with no overflow; the flow's repair then stopped on GRT-0232 with 1 overflow; slack on the global routes before repair),-19.4,-177.6,-30.7,1,,
 slice52_halo1,fec_slice,global route at 52.1% with the south banks flipped and rows 1 um from the SRAMs (not converged; stopped in its first round; first pass 3324),,,,2368,,
+top_late_trial,dunlin_fec,late ECO on the database of run top_route_7: coded pins on the east edge and their nets rerouted (no router violation; GDS); coded +71.7 ps and client +103.6 ps at SS; 0 cells disturbed; 22 clock nets rerouted (own report FAIL),,,,,0,6142.1
