@@ -19,6 +19,9 @@ help:
 	@echo "make grt-probe-dunlin_fec global route of a placed top alone (PROBE_ODB), to judge a floorplan"
 	@echo "make ir-dunlin_fec        the top's static IR drop with the partitions' power spread along their pins"
 	@echo "make late-trial           the late change's budgets timed on the routed top"
+	@echo "make eco-late-LEVEL       late revision of a level from its finished base (LATE_BASE_DIR), as flow variant late"
+	@echo "make eco-late-report-LEVEL  cells disturbed and clock tree of the late revision against its base (LEVEL/late_report.txt)"
+	@echo "make grt-map-dunlin_fec   global route of a repaired top with its usage by layer and region (MAP_ODB, MAP_DIR)"
 	@echo "NUM_CORES=$(NUM_CORES) threads for every run"
 
 test:
