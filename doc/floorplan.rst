@@ -258,8 +258,18 @@ tracks. Snapping widens each channel to between 10.04 and 10.46 um, inside the p
     width = 5.184 + 4 x slice width + SEQ width + 4 channels + 25, rounded up to 1.728 um
     height = 25.92 + slice height + north band, rounded up to 2.16 um
 
-which gives 366.336 x 235.440 um (1.56:1) with the slice at 59.076 x 182.520 um and the
-sequencer at 58.698 x 77.490 um. The core is inset by 1.08 um on every side, so that no
+which gives 366.336 x 235.440 um (1.56:1), 86,250.1 um2, with the slice at 59.076 x
+182.520 um and the sequencer at 58.698 x 77.490 um.
+
+The specification holds the die to at most 83,500 um2 from the RTL freeze on. That is
+the die that its 52% starting utilization gives. The slice's 2,130.5 um2 of scan cells
+at 52%, with its core height of 180.36 um held, need a core of 2,130.5 / 0.52 + 5,617.9
+= 9,715 um2 (the second term is the four SRAMs), which is 53.86 um wide, 3.05 um
+narrower than now. Four such slices take 12.2 um off the die, which gives 354.24 x
+235.44 um, 83,402 um2. The slice does not route at that width yet (run record *Slice:
+three attempts at 52%*), and taking the area from the south band instead (17.28 um,
+83,085 um2) left the coded strip no room (run record *Top level: a south band of 17.28
+um*), so the die stays at 86,250.1 um2 and the miss is listed in ``signoff/pending``. The core is inset by 1.08 um on every side, so that no
 grid strap reaches a pin. In run top_route_7 the partitions' lower-left corners are:
 
 =========  ==========  ==================  ===========
@@ -368,9 +378,16 @@ the crossbar uses 43%. Four settings follow (run record *Top level: crossbar rou
 The flow's global route stage does not finish on a route that leaves overflow, so the top
 runs its own (``global_route.tcl``, ten rounds), after a first route on which
 ``grt_repair.tcl`` repairs slew, setup and hold. The ECO stage (``make eco-dunlin_fec``,
-part of ``make final-dunlin_fec``) repairs slew and setup at SS and hold at FF on
-extracted parasitics, moves stray ``scan_out`` buffers back to their pins, and reroutes
-the changed nets with their neighbours' (``ECO_ROUNDS``, one round in run top_route_7).
+part of ``make final-dunlin_fec``) works on extracted parasitics. Its first round starts
+with the clock balance (Clocks, step 4). Each round then repairs slew, setup and hold at
+SS and hold at FF, moves stray ``scan_out`` buffers back to their pins, and reroutes the
+changed nets with their neighbours' (``ECO_ROUNDS``, two by default).
+
+A repair buffer that lands off the rows, over a partition, a channel or the column below
+SEQ, would be legalized into the nearest band, up to 200 um from the wire it was meant
+to cut. After each repair on a global route and in the ECO stage such a buffer is moved
+next to its driver and made a BUFx16f, which drives the whole crossing
+(``repeater_util.tcl``, design review IM-10).
 
 In run top_route_7 the global route reports 18,086 overflows, 4,991 of them on M4 and
 7,288 on M5, which detailed routing clears. Detailed routing leaves 4 violations in the
@@ -438,15 +455,27 @@ clock tree and partition clocks*). The tree is therefore built in three steps.
    net whose earliest register leads the top's mean by more than ``CLOCK_LEAF_TOLERANCE``
    (30 ps) therefore gets delay buffers at its head, as many as bring that register
    within the tolerance without taking its latest register more than the tolerance past
-   the mean. In run top_route_7 this padded 10 nets, and once routed the south band's
-   registers at ports still came up to 76.1 ps before the mean at sign-off, against the
-   47.1 ps that the specification allows (design review IM-8, open).
+   the mean. Before that, every tree net whose loads spread wider than
+   ``CLOCK_NET_SPAN`` (60 um), or ``CLOCK_LEAF_SPAN`` (30 um) for a leaf that drives
+   registers, is cut into groups, each driven by a copy of its driver. A FIFO entry's
+   leaf of 20 registers over 59 um had read 111.9 ps of clock slew at TT against the 60
+   ps limit (run top_route_7).
 3. Each partition's clock pin is fed from the tree net that brings the partition's
    registers closest to the top's mean at both corners, through a BUFx12 every
    ``PARTITION_CLOCK_PITCH`` (60 um) and delay buffers. A tap on the tree keeps the
    common clock path of an interface path long, which cuts the derate between its ends.
    The delay buffers and the band trees scale differently between the corners, so the
    balance is a compromise.
+4. The placement estimates that steps 2 and 3 work on differ from the routed wires: in
+   run top_route_7 the south band's registers at ports came up to 76.1 ps before the
+   mean at sign-off, and the north band's up to 58 ps after it, against the 47.1 ps
+   that the specification allows. The first ECO round therefore starts with a clock
+   balance on the extracted wires at SS (``eco_clock.tcl``). Each leaf whose earliest
+   register at a port leads the mean by more than ``CLOCK_ECO_TOLERANCE`` (30 ps) gets
+   delay buffers at its head, and each leaf whose latest one trails the mean by more is
+   fed from the net above its parent buffer, in both cases only as far as the leaf's
+   other registers stay within the tolerance. The tree is not changed after that
+   (design review IM-8).
 
 A partition's insertion delay is the mean clock arrival at its registers, which its
 abstract step writes beside its timing views (``NAME_CORNER.insertion``). Sign-off's

@@ -78,11 +78,16 @@ every level, and ends with a count of passed and failed steps.
 in full at every level and then the project's own checks (scan shift, four-state reset,
 floorplan, SLVT share, cells against the plan, IR drop added over the levels, flat
 timing), and ends with a summary. It takes hours and runs outside CI.
-`make handoff-LEVEL` gathers a level's GDS, LEF, Liberty views, netlist, SPEF and SDC.
+`make handoff-LEVEL` writes a finished level's GDS, abstract LEF, one Liberty view a
+corner, netlist, SPEF, each mode's SDC and a manifest under `build/handoff/base/LEVEL`,
+and `make handoff-LEVEL REVISION=late` does the same for the late revision
+(*Dunlin-FEC integration notes*). `make eco-late-LEVEL` builds a level's late revision
+from its finished base, and `make eco-late-report-LEVEL` lists the cells and clock
+nets that it changed.
 
 `make help` lists the flow targets (`make STAGE-LEVEL`). The documents are in `doc/`:
 *Dunlin-FEC specification*, *Dunlin-FEC interface*, *Dunlin-FEC floorplan and clocking*,
-*Dunlin-FEC verification* and *Dunlin-FEC design review*.
+*Dunlin-FEC verification*, *Dunlin-FEC design review* and *Dunlin-FEC integration notes*.
 
 ## Closed and open
 
