@@ -93,3 +93,5 @@ slice52_narrow,fec_slice,global route at 52.1% with the core height held (not co
 slice52_flip,fec_slice,global route at 52.1% with the south SRAM banks flipped (converged with no overflow; the flow's repair then stopped on GRT-0232 with 1 overflow; slack on the global routes before repair),-19.4,-177.6,-30.7,1,,
 slice52_halo1,fec_slice,global route at 52.1% with the south banks flipped and rows 1 um from the SRAMs (not converged; stopped in its first round; first pass 3324),,,,2368,,
 top_late_trial,dunlin_fec,late ECO on the database of run top_route_7: coded pins on the east edge and their nets rerouted (no router violation; GDS); coded +71.7 ps and client +103.6 ps at SS; 0 cells disturbed; 22 clock nets rerouted (own report FAIL),,,,,0,6142.1
+slice_late_record,fec_slice,late revision: full sign-off with record (SIGNOFF PASS),0.05,0,5.9,0,0,2387.7
+seq_late_record,fec_seq,late revision: full sign-off with record (SIGNOFF PASS),29.0,0,7.4,0,0,2421.4

@@ -22,13 +22,13 @@ Result
 
 The run ends::
 
-SIGNOFF FAIL fec_seq_late (not signed off): 29 passed; failed: record; not applicable:
-macros, antenna, rebuilt, levels
+    SIGNOFF FAIL fec_seq_late (not signed off): 29 passed; failed: record; not applicable:
+    macros, antenna, rebuilt, levels
 
 The only failing item is the record::
 
-ERROR record       0 of 1 items passed, 0 s error run: runs/signoff.csv has no row for
-fec_seq_late: run once with --record, and commit it
+    ERROR record       0 of 1 items passed, 0 s error run: runs/signoff.csv has no row for
+    fec_seq_late: run once with --record, and commit it
 
 The configuration is new, so ``runs/signoff.csv`` has no row for it yet. The run was
 not repeated with ``--record``, and the revision is not signed off until it is.
@@ -69,10 +69,18 @@ with other wires in the final DEF, and the same arrivals at every sink at SS, TT
 At SS the sinks see 192.2 to 244.2 ps (mean 215.4 ps), at TT 140.0 to 179.6 ps and at FF
 110.4 to 142.4 ps. The late revision's abstract LEF has the base's md5 sum.
 
+Recorded sign-off
+-----------------
+
+Run seq_late_record built the revision in the project's own build folder with ``make
+eco-late-fec_seq`` (commit 3760020, two threads) and ran every check of
+``signoff/fec_seq_late.toml`` with ``--record`` and ``-j 3``. It ends::
+
+    SIGNOFF PASS fec_seq_late: 29 passed; not applicable: macros, antenna, rebuilt, levels, record
+
+The record row is the one this run wrote into ``runs/signoff.csv``, so the revision is
+signed off at its level.
+
 Not done
 --------
 
-- The record row for ``fec_seq_late`` (``signoff run ... --record``), so the verdict
-  stays FAIL.
-- No build under ``build/`` was written: the revision stands in a scratch build folder,
-  and the configuration's ``late`` folder was given to sign-off with ``-D late=...``.

@@ -25,6 +25,20 @@ fec_seq,setup_slack_ns,0.028982
 fec_seq,synth_cells,16788
 fec_seq,timed_endpoints,12654
 fec_seq,wire_length_um,80809.3
+fec_seq_late,bench_coded_bits_per_cycle,512
+fec_seq_late,cell_area_um2,2421.4
+fec_seq_late,core_area_um2,4259.01
+fec_seq_late,die_area_um2,4548.51
+fec_seq_late,disturbed_share,0
+fec_seq_late,excepted_endpoints,0
+fec_seq_late,exceptions,2
+fec_seq_late,hold_slack_ns,0.007354
+fec_seq_late,period_ns,0.941
+fec_seq_late,power_mw,12.4908
+fec_seq_late,setup_slack_ns,0.028982
+fec_seq_late,synth_cells,16788
+fec_seq_late,timed_endpoints,12654
+fec_seq_late,wire_length_um,80809.3
 fec_slice,bench_coded_bits_per_cycle,512
 fec_slice,cell_area_um2,2387.72
 fec_slice,core_area_um2,10265.4
@@ -38,3 +52,17 @@ fec_slice,setup_slack_ns,5.4e-05
 fec_slice,synth_cells,12414
 fec_slice,timed_endpoints,10166
 fec_slice,wire_length_um,175267
+fec_slice_late,bench_coded_bits_per_cycle,512
+fec_slice_late,cell_area_um2,2387.72
+fec_slice_late,core_area_um2,10265.4
+fec_slice_late,die_area_um2,10782.6
+fec_slice_late,disturbed_share,0
+fec_slice_late,excepted_endpoints,0
+fec_slice_late,exceptions,2
+fec_slice_late,hold_slack_ns,0.005935
+fec_slice_late,period_ns,0.941
+fec_slice_late,power_mw,40.4574
+fec_slice_late,setup_slack_ns,5.4e-05
+fec_slice_late,synth_cells,12414
+fec_slice_late,timed_endpoints,10166
+fec_slice_late,wire_length_um,175267

@@ -25,13 +25,13 @@ Result
 
 The run ends::
 
-SIGNOFF FAIL fec_slice_late (not signed off): 30 passed; failed: record; not applicable:
-antenna, rebuilt, levels
+    SIGNOFF FAIL fec_slice_late (not signed off): 30 passed; failed: record; not applicable:
+    antenna, rebuilt, levels
 
 The only failing item is the record::
 
-ERROR record       0 of 1 items passed, 0 s error run: runs/signoff.csv has no row for
-fec_slice_late: run once with --record, and commit it
+    ERROR record       0 of 1 items passed, 0 s error run: runs/signoff.csv has no row for
+    fec_slice_late: run once with --record, and commit it
 
 The configuration is new, so ``runs/signoff.csv`` has no row for it yet. The run was
 not repeated with ``--record``, and the revision is not signed off until it is.
@@ -72,10 +72,18 @@ arrivals at every sink at SS, TT and FF. The 2,130 registers see 296.2 to 356.1 
 which the tree clocks ahead of the registers, see 201.7 to 222.5 ps at SS. The late
 revision's abstract LEF has the base's md5 sum.
 
+Recorded sign-off
+-----------------
+
+Run slice_late_record built the revision in the project's own build folder with ``make
+eco-late-fec_slice`` (commit 3760020, two threads) and ran every check of
+``signoff/fec_slice_late.toml`` with ``--record`` and ``-j 3``. It ends::
+
+    SIGNOFF PASS fec_slice_late: 30 passed; not applicable: antenna, rebuilt, levels, record
+
+The record row is the one this run wrote into ``runs/signoff.csv``, so the revision is
+signed off at its level.
+
 Not done
 --------
 
-- The record row for ``fec_slice_late`` (``signoff run ... --record``), so the verdict
-  stays FAIL.
-- No build under ``build/`` was written: the revision stands in a scratch build folder,
-  and the configuration's ``late`` folder was given to sign-off with ``-D late=...``.
