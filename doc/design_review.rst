@@ -5,7 +5,7 @@ The plan was reviewed before design work by reading it against the requirements 
 working concrete cases through it. Each finding below gives the failing case, its
 severity, the fix now in the specification, and the test or run that covers it. Findings
 DR-1 to DR-10 come from the first review of the plan and R2-1 to R2-5 from a second one.
-IM-1 to IM-8 were found during implementation and reviewed the same way.
+IM-1 to IM-11 were found during implementation and reviewed the same way.
 A finding marked open is not fixed in this revision.
 
 .. list-table::
@@ -195,12 +195,45 @@ A finding marked open is not fixed in this revision.
    * - IM-8
      - Padding the clock tree's branches to their siblings' means leaves a band's
        earliest leaves early: the pass-through's input registers came 60.4 ps before the
-       mean clock arrival, against 47.1 ps for registers at ports.
+       mean clock arrival, against 47.1 ps for registers at ports. Padded at placement,
+       the south band's registers still came 76.1 ps early once routed (run
+       top_route_7), and the north band's client and pass_out registers up to 58 ps late.
      - minor, open
-     - Leaf nets whose earliest register leads the mean by more than 30 ps at placement
-       get delay buffers at their head. Open: this padded 10 nets, and on the routed
-       tree the south band's registers still came up to 76.1 ps before the mean, since
-       the routed trees' spread differs from the placement estimate. The padding has to
-       be made on extracted parasitics, in the ECO stage.
-     - The top's sign-off clocks check on run top_route_7 (fails, listed in the pending
-       list).
+     - The first ECO round starts with a clock balance on the extracted wires
+       (``eco_clock.tcl``): each leaf whose earliest register at a port leads the mean by
+       more than 30 ps gets delay buffers at its head, and each leaf whose latest one
+       trails it by more is fed from the net above its parent buffer. After that the tree
+       is left as it is. On run top_route_7's database it took the registers at ports from
+       76.1 to 33.3 ps of the mean at SS, before rerouting.
+     - The top's sign-off clocks check on run top_route_9, which has not run yet, so
+       the finding stays open until it has.
+   * - IM-9
+     - One read index register selects all 512 bits of the FIFO's head, so its nets span
+       the north band and the row registers' setup misses by 28.6 ps at SS (run
+       top_route_7).
+     - minor
+     - The FIFO keeps one copy of the read index for every 64 bits of the head, each
+       placed by its own part of the read multiplexer (a change after the RTL freeze, for
+       this reason).
+     - The top's bench, mutants and coverage on the changed RTL (they pass); its sign-off
+       slack check on run top_route_9 has not run yet.
+   * - IM-10
+     - Repair puts a repeater on a wire's Steiner tree, which over a partition has no
+       row, and the legalizer carries it to the nearest band: a BUFx2 so carried drove
+       200 um across S3 at 860 ps of slew, one of 119 slew misses (run top_route_7).
+     - serious
+     - After each repair on a global route and in the ECO stage, a new buffer left off
+       the rows is moved next to its driver and made a BUFx16f, which drives the whole
+       crossing. Hold buffers are left as they are.
+     - The top's sign-off electrical check on run top_route_9, which has not run yet.
+   * - IM-11
+     - The die area of at most 83,500 um2 taken from the south band alone (17.28 um in
+       place of 25.92 um) leaves the coded strip no rows above it, and the first global
+       route overflows 24,845 times against 17,428, with -136 ps of hold at the coded
+       registers (run top_route_8).
+     - serious, open
+     - Open in this revision. The south band stays at 25.92 um and the die at 86,250.1
+       um2. The area has to come from the slices' outline at 52% or from the east
+       column.
+     - Run top_route_8 and its congestion maps (run record *Top level: a south band of
+       17.28 um*); the die area row in ``signoff/pending``.

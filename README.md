@@ -13,19 +13,24 @@ encoder slices with four 256 x 128 SRAMs each, one hardened sequencer and a top 
 
 This revision is **not signed off**. Both partitions pass every sign-off check at their
 level (SIGNOFF PASS in both modes: the slice in run slice_rebuild, the sequencer in run
-seq_pins_slew10). The top level is built to a GDS by the flow's stages alone, including
-its own global-route repair and ECO stages (`make final-dunlin_fec`, run top_route_7).
-Its full sign-off run ends SIGNOFF OPEN, not signed off: 26 checks pass, among them
-function, equivalence, coverage, mutants, gate-level simulation, crossings, constraints,
-exceptions, placement, the grid, power, routing, parasitics, DRC and LVS; timing on a
-few endpoints, slew on 119 pins, clock skew at the registers at ports and clock slew at
-some FIFO registers, and sign-off's IR figure do not, and each is listed below and in
-`signoff/pending`.
-The RTL is frozen at commit a825fbc: from there on an RTL change needs a reason from a
-report, a review or a failing test. The figures below come from the runs named beside
-them (`runs/runs.csv`), made from commits 8c3784a (slice), 4665995 (sequencer) and,
-for the top, run top_route_7: its stages up to detailed routing ran on the flow files of
-commit 300d225 and its ECO stage on those of commit 136aa77.
+seq_pins_slew10), and so do their late revisions, which are the same databases signed
+off again under configurations that freeze everything (runs slice_late_record and
+seq_late_record). The top level's last signed-off build is run top_route_7, whose full
+sign-off ends SIGNOFF OPEN, not signed off: 26 checks pass, among them function,
+equivalence, coverage, mutants, gate-level simulation, crossings, constraints,
+exceptions, placement, the grid, power, routing, parasitics, DRC and LVS; timing on a few
+endpoints, slew on 119 pins, clock skew at the registers at ports, clock slew at some
+FIFO registers, the die area and sign-off's IR figure do not, and each is listed below
+and in `signoff/pending`. The top is being rebuilt with the fixes for those misses (run
+top_route_9, record *Top level: clock balance on the routed wires*), and its figures are
+not in this table until its sign-off has run.
+
+The RTL was frozen at commit a825fbc. One change followed, for the reason given in design
+review IM-9: the FIFO keeps its read index once for every 64 bits of its head (commit
+923d0d3, with the bench, mutants and coverage passing on it). The figures below come from
+the runs named beside them (`runs/runs.csv`), made from commits 8c3784a (slice),
+4665995 (sequencer) and, for the top, run top_route_7: its stages up to detailed routing
+ran on the flow files of commit 300d225 and its ECO stage on those of commit 136aa77.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -35,7 +40,7 @@ commit 300d225 and its ECO stage on those of commit 136aa77.
 | SLVT share | at most 25% a level | slice 0.7%, sequencer 4 of 19,321 cells, top 1.2% | slice_rebuild, seq_pins_slew10, top_route_7 |
 | Starting utilization | 52% in slices and sequencer | sequencer 51.8%; slice 45.8%, the highest at which it routes (open) | seq_pins_slew10, slice_util46, slice_rebuild |
 | Channels | at most 12 um | 10.0 to 10.4 um | top_route_7 |
-| Outline | about 1.6:1, long sides north and south | 366.3 x 235.4 um, 1.56:1, with a 26 um north band in place of the plan's 20 (design review IM-4) | top_route_7 |
+| Outline | about 1.6:1, long sides north and south, at most 83,500 um2 | 366.3 x 235.4 um, 1.56:1, 86,250.1 um2 (open: the slices at 52% would give 83,402 um2; a 17.28 um south band gave 83,085 um2 but did not route, design review IM-11) | top_route_7, top_route_8 |
 | Static IR drop | 3% a rail (2% a partition, 1% top) | slice 0.76%, sequencer 0.32% (sign-off); top 0.83% VDD and 0.78% VSS by the project's own check, which spreads each partition's power along its pins (1.58% and 1.45% with the slice's own); sign-off reads 4.19%, a figure set by how it feeds the partitions (open, `tool:` row) | slice_rebuild, seq_pins_slew10, top_route_7 |
 | Routing | no overflow, no router violation | slice and sequencer 0 and 0; top 18,086 overflows at global route, 4 router violations after detailed routing and none after the ECO round | slice_rebuild, seq_pins_slew10, top_route_7 |
 
@@ -115,6 +120,15 @@ Closed in this revision:
   gate-level simulation, crossings, constraints, exceptions, placement, the grid,
   power, routing, parasitics, DRC (on the deck's 178 sampled windows) and LVS (traced
   to the cells' pins, since the kit has no LVS deck) pass (run top_route_7).
+- The late change as an ECO revision: `make eco-late-LEVEL` builds each level's
+  revision from its finished base, with its own sign-off configuration
+  (`signoff/LEVEL_late.toml`: the same locked limits, a frozen table against the base,
+  the revision's 470 ps budgets and the share of cells disturbed held to 10% at the
+  top and 1% in a partition) and a report of the cells disturbed and each clock tree
+  before and after (`make eco-late-report-LEVEL`). Both partitions' revisions sign off
+  (SIGNOFF PASS, no cell disturbed, clock trees unchanged).
+- Hand-off views of both revisions (`make handoff-LEVEL [REVISION=late]`) and the
+  integration notes for the chip team (*Dunlin-FEC integration notes*).
 - The project's own checks: four-state reset, scan shift through every chain, one
   floorplan check (utilization, keep-outs, pins, outline, channels, layers, chains),
   supplies and macros, SLVT share, cells against the plan, the top's IR drop with the
@@ -123,34 +137,41 @@ Closed in this revision:
 
 Open:
 
-- The top misses setup by 28.6 ps at SS on one row-register endpoint (the FIFO's read
-  select) and hold by up to 7.9 ps on 2 pass-through endpoints at SS and 5.2 ps on 15
-  endpoints at FF (the worst a shift path in a FIFO entry), after one ECO round. That
-  round's repair buffers on nets that cross a slice are legalized into the nearest band,
-  up to 200 um from their loads, and 119 pins break the slew limit. A second ECO round (`ECO_ROUNDS = 2`) is in the flow
-  but has not been run (run record *Top level: coded strip, chain ends and the ECO
-  stage*).
-- Registers at ports reach up to 76.1 ps from the mean clock arrival at SS against 47.1
-  ps (the pass-through's input registers, whose south-band tree comes out early once
-  routed), and 79 FIFO clock pins exceed the 60 ps clock slew bar at TT (111.9 ps).
-  Padding the early leaves at placement (10 nets) did not reach the routed spread.
+- The top's last signed-off build (run top_route_7) misses setup by 28.6 ps at SS on one
+  row-register endpoint (the FIFO's read select, since replicated, design review IM-9)
+  and hold by up to 7.9 ps on 2 pass-through endpoints at SS and 5.2 ps on 15 endpoints
+  at FF. Its ECO round's repair buffers on nets that cross a slice were legalized into
+  the nearest band, up to 200 um from their loads, and 119 pins break the slew limit
+  (now moved to their drivers as strong buffers, design review IM-10). Registers at
+  ports reach up to 76.1 ps from the mean clock arrival at SS against 47.1 ps, and 79
+  FIFO clock pins exceed the 60 ps clock slew bar at TT (now balanced on the routed
+  wires in the ECO stage and split at 30 um, design review IM-8). Run top_route_9 is
+  the build with these fixes; its result is not in this revision's figures.
+- The die area: 86,250.1 um2 against at most 83,500. The slice does not route at 52%
+  in three attempts (run record *Slice: three attempts at 52%*), and a south band of
+  17.28 um crowds the coded strip (run top_route_8, design review IM-11).
+- The slice misses the 52% starting utilization: three attempts at 52.1% with the core
+  height held, the best of which converges at global route and stops in the flow's
+  repair (`signoff/pending`).
+- The top's global route overflows about 18,000 times, in the north band on M4 and M6
+  and in the channels on M5 and M7 where the crossbar runs down beside SEQ, while
+  detailed routing ends clean. Most of it on M4 and M5 lies within the router's reserve
+  (run record *Top level: where the global route overflows*). Neither place is relieved.
+- The top's late revision (`make eco-late-dunlin_fec`, run top_late_trial on run
+  top_route_7's database) routes the 516 coded nets to the east edge clean with 71.7 ps
+  of slack on the coded outputs and 103.6 ps on the client inputs at SS and no cell
+  disturbed, but the detailed router rerouted 22 clock nets, which the late change does
+  not allow, so it is not signed off. It has not been made from run top_route_9.
 - The `scan_out` buffers are moved back beside their pins by the ECO stage; the stitch
   script leaves them where global placement put them.
 - Flat timing of the whole hierarchy (`scripts/flat_timing.py`, run top_route_7) fails
   only on the top's own misses, the same as sign-off's. Inside the partitions it passes:
-  hold inside the slices reads +6.1 ps at FF, 0.2 ps better than a slice alone, where
-  run top_route_5's top left -3.3 ps inside `u_slice0`.
+  hold inside the slices reads +6.1 ps at FF.
 - Sign-off's IR check feeds each slice's current into one node row at the centre of its
   supply pins and reads 4.19% at the top, whatever the grid. The item stays open as a
   `tool:` row in `signoff/pending`; the project's own check `make ir-dunlin_fec`
   stands in for the top's figure.
-- The slice misses the 52% starting utilization: at 52% its global route does not
-  converge, at 46% it routes cleanly (`signoff/pending`, run record *Slice: routability
-  against starting utilization*).
 - The modes use standard-like component codes and interleaves, not the standards' own
-  formats (design review R2-1).
-- The late-change ECO (coded bus on the east edge, client inputs at 470 ps) has not
-  started. The trial of its budgets on the routed top (`make late-trial`, run
-  top_route_7) leaves 104.2 ps on the client inputs and 238.5 ps on the coded outputs at
-  SS, with every coded driver within 89.8 um of the east edge (37.4 ps, 160.1 ps and
-  84.2 um in run top_route_5).
+  formats (design review R2-1, open).
+- Release 1.0 has not been made: no `make signoff` from a clean checkout has given SIGNOFF
+  PASS at every level, and `signoff run --release` has not been run.
