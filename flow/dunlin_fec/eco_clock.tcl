@@ -121,6 +121,7 @@ proc pin_time {iterm} {
 }
 set lifted 0
 set freed {}
+set parents {}
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} continue
   set driver [net_driver $net]
@@ -147,9 +148,28 @@ foreach net [$block getNets] {
   [$driver findITerm A] disconnect
   [$driver findITerm A] connect $grand_net
   lappend freed [$parent_net getName] [$grand_net getName]
+  dict set parents [$parent getName] $parent
   incr lifted
 }
 utl::info FLW 962 "Late leaves: $lifted nets fed one level higher"
+
+# Remove the parent buffers left with no load
+# A net with its driver alone gets no route guide, and detailed routing then
+# stops on the driver's pin (DRT-0222).
+set removed 0
+foreach {name parent} $parents {
+  set net [[$parent findITerm Y] getNet]
+  set loads 0
+  foreach iterm [$net getITerms] {
+    incr loads [$iterm isInputSignal]
+  }
+  if {!$loads} {
+    odb::dbInst_destroy $parent
+    odb::dbNet_destroy $net
+    incr removed
+  }
+}
+utl::info FLW 963 "$removed parent buffers left without load removed"
 
 # Place the delay buffers and free the nets they touch
 eco_legalize $before [lsort -unique $freed]
