@@ -17,6 +17,25 @@ eco_slack "after hold repair"
 # Supply nets stay, since only signal wires are taken off.
 set stubborn [eco_drc_nets [eco_env ECO_DRC_IN $::env(REPORTS_DIR)/5_route_drc.rpt]]
 utl::info FLW 925 "[llength $stubborn] nets at the router's last violations: $stubborn"
+
+# Free the nets of the cells that ECO_FREE_CELLS matches from the start
+# A retry after a pin without access point (DRT-1231) runs the router a second time
+# in the same session, and at the top that second run stalled at 6,321 violations
+# (run top_route_9): the nets of a cell known to stop the router are better freed
+# before the first run.
+foreach pattern [eco_env ECO_FREE_CELLS {}] {
+  set matched 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match $pattern [string map {\\ {}} [$inst getName]]]} {
+      lappend stubborn {*}[eco_inst_nets $inst]
+      incr matched
+    }
+  }
+  if {!$matched} {
+    utl::error FLW 929 "ECO_FREE_CELLS: no instance matches $pattern"
+  }
+  utl::info FLW 930 "ECO_FREE_CELLS: $matched cells match $pattern, their nets routed again"
+}
 eco_legalize $before $stubborn
 
 # Route the open nets, keeping the wires of all others
