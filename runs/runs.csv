@@ -95,3 +95,5 @@ slice52_halo1,fec_slice,global route at 52.1% with the south banks flipped and r
 top_late_trial,dunlin_fec,late ECO on the database of run top_route_7: coded pins on the east edge and their nets rerouted (no router violation; GDS); coded +71.7 ps and client +103.6 ps at SS; 0 cells disturbed; 22 clock nets rerouted (own report FAIL),,,,,0,6142.1
 slice_late_record,fec_slice,late revision: full sign-off with record (SIGNOFF PASS),0.05,0,5.9,0,0,2387.7
 seq_late_record,fec_seq,late revision: full sign-off with record (SIGNOFF PASS),29.0,0,7.4,0,0,2421.4
+top_route_8,dunlin_fec,detailed routing (stopped after its first pass with 65849 violations),-385.4,,-21.2,29344,65849,
+top_route_9,dunlin_fec,final after one ECO round whose route stalled at 6321 violations (slack clocks electrical signed off only),3.6,,-38.9,17911,6321,

@@ -21,9 +21,13 @@ equivalence, coverage, mutants, gate-level simulation, crossings, constraints,
 exceptions, placement, the grid, power, routing, parasitics, DRC and LVS; timing on a few
 endpoints, slew on 119 pins, clock skew at the registers at ports, clock slew at some
 FIFO registers, the die area and sign-off's IR figure do not, and each is listed below
-and in `signoff/pending`. The top is being rebuilt with the fixes for those misses (run
-top_route_9, record *Top level: clock balance on the routed wires*), and its figures are
-not in this table until its sign-off has run.
+and in `signoff/pending`. The top was rebuilt with the fixes for those misses (run
+top_route_9, record *Top level: clock balance on the routed wires*). Its main route
+ended clean, but the route of its ECO round stalled at 6,321 violations, so only its
+timing, clocks and electrical checks were run: setup passes (+3.6 ps at SS), the
+registers at ports are within the bar at SS and TT and 0.3 ps over it at FF, and 3 clock
+pins and 103 slew pins still miss, with hold at -38.9 ps at FF. Its figures are not in
+this table, and its ECO stage is being run again on a copy of its routed database.
 
 The RTL was frozen at commit a825fbc. One change followed, for the reason given in design
 review IM-9: the FIFO keeps its read index once for every 64 bits of its head (commit
@@ -146,7 +150,10 @@ Open:
   ports reach up to 76.1 ps from the mean clock arrival at SS against 47.1 ps, and 79
   FIFO clock pins exceed the 60 ps clock slew bar at TT (now balanced on the routed
   wires in the ECO stage and split at 30 um, design review IM-8). Run top_route_9 is
-  the build with these fixes; its result is not in this revision's figures.
+  the build with these fixes; on its database, whose ECO route left violations, setup
+  passes, the registers at ports pass at SS and TT and miss by 0.3 ps at FF, 3 clock
+  pins still exceed 60 ps at TT, and 103 pins still break the slew limit, because a
+  strong driver does not cut a 270 um wire's own delay (design review IM-10, open).
 - The die area: 86,250.1 um2 against at most 83,500. The slice does not route at 52%
   in three attempts (run record *Slice: three attempts at 52%*), and a south band of
   17.28 um crowds the coded strip (run top_route_8, design review IM-11).
