@@ -132,10 +132,22 @@ open). The hold misses at FF are on the coded registers (``u_output.check`` to
 ``u_output.coded_data``), whose leaves the balance fed a level higher, and one ECO round
 did not repair them on the new wires.
 
-Third attempt
--------------
+Third and fourth attempts
+-------------------------
 
-The ECO stage runs again on a copy of the routed database (run top_route_9b), with the
-nets of ``u_pass.pass_out[385]`` freed before the first route (``ECO_FREE_CELLS``, commit
-005d28d) and the default two rounds, so that the second round repairs hold and slew on
-the first round's extracted wires. Its result is not in this record.
+Run top_route_9b ran the ECO stage again on a copy of the routed database, on 12
+threads, with the nets of ``u_pass.pass_out[385]`` freed before the first route
+(``ECO_FREE_CELLS``, commit 005d28d) and the default two rounds. The first round's route
+needed no retry and converged (23,851, 1,323, 626, 37, 1, 1, 0). On its extracted wires
+the second round started from +1.9 ps of setup and -20.6 ps of hold at SS and -31.7 ps
+of hold at FF, and repaired 155 slew misses (130 buffers, 95 of them moved to their
+drivers), hold at SS (15 buffers) and hold at FF (333 buffers). Its route then stopped
+on another scan enable pin without access point (``u_fifo.g_entry[0].data[309]/SE``),
+retried in the same session, and stalled again: 16,929, 7,446, 7,054, 6,789 and then
+6,787 for six rounds. Both stalled routes followed a retry and the one clean route did
+not, so the retry in the same session is what breaks the route. The run was stopped
+there.
+
+Run top_route_9c takes the second round's repaired database (``round2_setup.odb``)
+and runs the round's hold step in a fresh session, with both cells' nets freed before
+the first route, then the stage's extraction and checks, and finishes the flow.
