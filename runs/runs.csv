@@ -97,3 +97,5 @@ slice_late_record,fec_slice,late revision: full sign-off with record (SIGNOFF PA
 seq_late_record,fec_seq,late revision: full sign-off with record (SIGNOFF PASS),29.0,0,7.4,0,0,2421.4
 top_route_8,dunlin_fec,detailed routing (stopped after its first pass with 65849 violations),-385.4,,-21.2,29344,65849,
 top_route_9,dunlin_fec,final after one ECO round whose route stalled at 6321 violations (slack clocks electrical signed off only),3.6,,-38.9,17911,6321,
+top_route_9b,dunlin_fec,ECO stage again (stopped: its second round stalled at 6787 router violations after a retry),,,,,6787,
+top_route_9c,dunlin_fec,final after two ECO rounds (second round hold step in a fresh session),-102.7,,-8.2,17911,0,

@@ -151,3 +151,34 @@ there.
 Run top_route_9c takes the second round's repaired database (``round2_setup.odb``)
 and runs the round's hold step in a fresh session, with both cells' nets freed before
 the first route, then the stage's extraction and checks, and finishes the flow.
+
+Result of run top_route_9c
+--------------------------
+
+The fresh session's route converged without a retry (9,992, 643, 277, 18, 6, 6, 0), and
+the flow finished the GDS. The stage's own check on the extracted wires read -102.7 ps
+of setup and +5.9 ps of hold at SS, and +131.7 ps of setup and -8.2 ps of hold at FF.
+The full sign-off of this database (``signoff run signoff/dunlin_fec.toml --record``,
+run top_route_9c) is summarized in the table below against run top_route_7.
+
+====================================  ==========================  ==========================
+Item                                  run top_route_7             run top_route_9c
+====================================  ==========================  ==========================
+Setup, SS                             -28.6 ps (1 endpoint)       -102.7 ps (1 endpoint)
+Hold, SS / FF                         -7.9 ps (2) / -5.2 ps (15)  pass / -8.2 ps (17)
+Registers at ports from the mean, SS  76.1 ps (783 over)          42.9 ps (pass)
+Same, TT / FF                         48.5 ps (31 over) / pass    45.5 ps / 48.0 ps (9 over)
+Clock slew at TT                      111.9 ps (79 pins)          79.6 ps (3 pins)
+Slew over 320 ps at SS                119 pins, 860 ps            74 pins, 1,220 ps
+Router violations after the ECO       0                           0
+====================================  ==========================  ==========================
+
+The setup miss is a single path, ``u_row.row_data[44]`` to ``u_output.payload_delay[44]``,
+one of the payload nets that run from the row registers in the north band to the
+payload delay line in the east column, and the slew misses lie on the same kind of
+net: a BUFx16f at the driver's end does not cut the RC delay of 200 to 270 um of wire.
+These nets need repeaters at planned sites in the bands along their path (design review
+IM-10, open). The clock balance brought the registers at ports within the bar at SS and
+TT. At FF the coded registers, whose leaves were fed a level higher, come 48.0 ps after
+the mean, 0.9 ps over (IM-8, open), and three FIFO clock pins remain over the clock slew
+bar at TT.
