@@ -15,19 +15,17 @@ This revision is **not signed off**. Both partitions pass every sign-off check a
 level (SIGNOFF PASS in both modes: the slice in run slice_rebuild, the sequencer in run
 seq_pins_slew10), and so do their late revisions, which are the same databases signed
 off again under configurations that freeze everything (runs slice_late_record and
-seq_late_record). The top level's last signed-off build is run top_route_7, whose full
-sign-off ends SIGNOFF OPEN, not signed off: 26 checks pass, among them function,
-equivalence, coverage, mutants, gate-level simulation, crossings, constraints,
-exceptions, placement, the grid, power, routing, parasitics, DRC and LVS; timing on a few
-endpoints, slew on 119 pins, clock skew at the registers at ports, clock slew at some
-FIFO registers, the die area and sign-off's IR figure do not, and each is listed below
-and in `signoff/pending`. The top was rebuilt with the fixes for those misses (run
-top_route_9, record *Top level: clock balance on the routed wires*). Its main route
-ended clean, but the route of its ECO round stalled at 6,321 violations, so only its
-timing, clocks and electrical checks were run: setup passes (+3.6 ps at SS), the
-registers at ports are within the bar at SS and TT and 0.3 ps over it at FF, and 3 clock
-pins and 103 slew pins still miss, with hold at -38.9 ps at FF. Its figures are not in
-this table, and its ECO stage is being run again on a copy of its routed database.
+seq_late_record). The top level's latest build is run top_route_9c (record *Top level: clock balance on
+the routed wires*): the flow of commit 56d94a4 with the south band at 25.92 um, its ECO
+stage's second round taken through a fresh session. It routes clean, and sign-off's
+timing, clocks and electrical checks on it read: setup -102.7 ps at SS on one payload
+path, hold -8.2 ps at FF on 17 endpoints, registers at ports within the 47.1 ps bar at
+SS and TT and 48.0 ps at FF on 9, 3 clock pins over the clock slew bar at TT, and 74 pins
+over the slew limit. Every other check of its first full sign-off run had passed, the
+IR figure aside, when that run was stopped to correct the pending list; the full run
+was started again. The last complete sign-off of the top is run top_route_7's (SIGNOFF
+OPEN, 26 passed), and the table below still gives that run's figures for the top.
+Each miss is listed below and in `signoff/pending`.
 
 The RTL was frozen at commit a825fbc. One change followed, for the reason given in design
 review IM-9: the FIFO keeps its read index once for every 64 bits of its head (commit
