@@ -21,9 +21,9 @@ stage's second round taken through a fresh session. It routes clean, and sign-of
 timing, clocks and electrical checks on it read: setup -102.7 ps at SS on one payload
 path, hold -8.2 ps at FF on 17 endpoints, registers at ports within the 47.1 ps bar at
 SS and TT and 48.0 ps at FF on 9, 3 clock pins over the clock slew bar at TT, and 74 pins
-over the slew limit. Every other check of its first full sign-off run had passed, the
-IR figure aside, when that run was stopped to correct the pending list; the full run
-was started again. The last complete sign-off of the top is run top_route_7's (SIGNOFF
+over the slew limit. Every other check that its first full sign-off run reached passed,
+the IR figure aside, LVS and routing included, when that run was stopped before DRC to
+correct the pending list; the full run was started again. The last complete sign-off of the top is run top_route_7's (SIGNOFF
 OPEN, 26 passed), and the table below still gives that run's figures for the top.
 Each miss is listed below and in `signoff/pending`.
 
