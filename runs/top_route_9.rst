@@ -182,3 +182,19 @@ IM-10, open). The clock balance brought the registers at ports within the bar at
 TT. At FF the coded registers, whose leaves were fed a level higher, come 48.0 ps after
 the mean, 0.9 ps over (IM-8, open), and three FIFO clock pins remain over the clock slew
 bar at TT.
+
+Rebuilding
+----------
+
+Run top_route_9c was made in three sessions: the build up to detailed routing (run
+top_route_9), the ECO stage with ``ECO_ROUNDS=2`` and the first cell freed (run
+top_route_9b, stopped in its second round's route), and the second round's hold step
+in a fresh session with both cells freed, followed by the stage's extraction and checks
+and ``make final-dunlin_fec``. The nearest single command from the committed files is::
+
+    make final-dunlin_fec SOUTH_BAND=25 ECO_ROUNDS=2 \
+        "ECO_FREE_CELLS=u_pass.pass_out?385?* u_fifo.g_entry?0?.data?309?*"
+
+which frees both cells in both rounds, so its database is not the same bit for bit.
+Until the ECO stage restarts its route in a fresh session after a pin without access
+point, a route that meets one can stall as runs top_route_9 and top_route_9b did.
