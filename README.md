@@ -24,7 +24,8 @@ SS and TT and 48.0 ps at FF on 9, 3 clock pins over the clock slew bar at TT, an
 over the slew limit. Every other check that its first full sign-off run reached passed,
 the IR figure aside, LVS and routing included, when that run was stopped before DRC to
 correct the pending list; the full run was started again. The last complete sign-off of the top is run top_route_7's (SIGNOFF
-OPEN, 26 passed), and the table below still gives that run's figures for the top.
+OPEN, 26 passed). The table below gives run top_route_9c's figures for the top, from
+the checks that have run on it.
 Each miss is listed below and in `signoff/pending`.
 
 The RTL was frozen at commit a825fbc. One change followed, for the reason given in design
@@ -36,15 +37,15 @@ ran on the flow files of commit 300d225 and its ECO stage on those of commit 136
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock, slow corner with 5% OCV | 941 ps | slice +0.05 ps setup, +5.9 ps hold; sequencer +29.0 ps setup, +7.4 ps hold (both at sign-off); top -28.6 ps setup at SS on 1 register endpoint, hold -7.9 ps at SS on 2 endpoints and -5.2 ps at FF on 15, 119 slew misses (open) | slice_rebuild, seq_pins_slew10, top_route_7 |
+| Clock, slow corner with 5% OCV | 941 ps | slice +0.05 ps setup, +5.9 ps hold; sequencer +29.0 ps setup, +7.4 ps hold (both at sign-off); top -102.7 ps setup at SS on 1 payload path, hold -8.2 ps at FF on 17 endpoints, 74 slew misses (open) | slice_rebuild, seq_pins_slew10, top_route_9c |
 | Coded bits a cycle (workload) | at least 512 | 512 | bench, workload run |
-| Cells | about 121,000 as placed in all, within 25% | 120,084 as placed (-0.8%): slice 15,426 x 4, sequencer 19,321, top 39,059 own | slice_rebuild, seq_pins_slew10, top_route_7 |
-| SLVT share | at most 25% a level | slice 0.7%, sequencer 4 of 19,321 cells, top 1.2% | slice_rebuild, seq_pins_slew10, top_route_7 |
+| Cells | about 121,000 as placed in all, within 25% | 122,904 as placed (+1.6%): slice 15,426 x 4, sequencer 19,321, top 41,879 own | slice_rebuild, seq_pins_slew10, top_route_9c |
+| SLVT share | at most 25% a level | slice 0.7%, sequencer 4 of 19,321 cells, top 0.8% | slice_rebuild, seq_pins_slew10, top_route_9c |
 | Starting utilization | 52% in slices and sequencer | sequencer 51.8%; slice 45.8%, the highest at which it routes (open) | seq_pins_slew10, slice_util46, slice_rebuild |
-| Channels | at most 12 um | 10.0 to 10.4 um | top_route_7 |
-| Outline | about 1.6:1, long sides north and south, at most 83,500 um2 | 366.3 x 235.4 um, 1.56:1, 86,250.1 um2 (open: the slices at 52% would give 83,402 um2; a 17.28 um south band gave 83,085 um2 but did not route, design review IM-11) | top_route_7, top_route_8 |
+| Channels | at most 12 um | 10.0 to 10.5 um | top_route_9c |
+| Outline | about 1.6:1, long sides north and south, at most 83,500 um2 | 366.3 x 235.4 um, 1.56:1, 86,250.1 um2 (open: the slices at 52% would give 83,402 um2; a 17.28 um south band gave 83,085 um2 but did not route, design review IM-11) | top_route_9c, top_route_8 |
 | Static IR drop | 3% a rail (2% a partition, 1% top) | slice 0.76%, sequencer 0.32% (sign-off); top 0.83% VDD and 0.78% VSS by the project's own check, which spreads each partition's power along its pins (1.58% and 1.45% with the slice's own); sign-off reads 4.19%, a figure set by how it feeds the partitions (open, `tool:` row) | slice_rebuild, seq_pins_slew10, top_route_7 |
-| Routing | no overflow, no router violation | slice and sequencer 0 and 0; top 18,086 overflows at global route, 4 router violations after detailed routing and none after the ECO round | slice_rebuild, seq_pins_slew10, top_route_7 |
+| Routing | no overflow, no router violation | slice and sequencer 0 and 0; top 17,911 overflows at global route (in the north band and the channels, most within the router's reserve), no router violation after detailed routing and after the ECO rounds | slice_rebuild, seq_pins_slew10, top_route_9c |
 
 The slice signs off with +0.05 ps of setup at SS (run slice_rebuild). This is a very
 thin margin, and any change to the slice or its constraints can use it up. The slice
@@ -58,8 +59,9 @@ Each level was then sized from its own synthesis, which gives about 15,400 a sli
 19,300 for the sequencer and 39,100 for the top's own cells as placed. The slice came in
 below the first split, because its remainder matrices map into compact XOR trees. The
 top came in above it, mostly for its 8,900 port, FIFO and delay-line flip-flops, the
-inverters that the QN-only flip-flops need, and the 7,054 hold buffers after its tree
-and 589 in its ECO round (run top_route_7). Nothing is padded or cut.
+inverters that the QN-only flip-flops need, and the 6,203 hold buffers after its tree
+and 1,159 in its two ECO rounds (run top_route_9c; 7,054 and 589 in run top_route_7).
+Nothing is padded or cut.
 
 The `cells` setting in each level's limits file is a different figure. Sign-off's size
 check allows up to 1.5 times it in synthesized cells, buffers and ties aside, so the
@@ -139,19 +141,23 @@ Closed in this revision:
 
 Open:
 
-- The top's last signed-off build (run top_route_7) misses setup by 28.6 ps at SS on one
-  row-register endpoint (the FIFO's read select, since replicated, design review IM-9)
-  and hold by up to 7.9 ps on 2 pass-through endpoints at SS and 5.2 ps on 15 endpoints
-  at FF. Its ECO round's repair buffers on nets that cross a slice were legalized into
-  the nearest band, up to 200 um from their loads, and 119 pins break the slew limit
-  (now moved to their drivers as strong buffers, design review IM-10). Registers at
-  ports reach up to 76.1 ps from the mean clock arrival at SS against 47.1 ps, and 79
-  FIFO clock pins exceed the 60 ps clock slew bar at TT (now balanced on the routed
-  wires in the ECO stage and split at 30 um, design review IM-8). Run top_route_9 is
-  the build with these fixes; on its database, whose ECO route left violations, setup
-  passes, the registers at ports pass at SS and TT and miss by 0.3 ps at FF, 3 clock
-  pins still exceed 60 ps at TT, and 103 pins still break the slew limit, because a
-  strong driver does not cut a 270 um wire's own delay (design review IM-10, open).
+- The top (run top_route_9c) misses setup by 102.7 ps at SS on one payload path
+  (``u_row.row_data[44]`` to ``u_output.payload_delay[44]``) and hold by 8.2 ps at FF on
+  17 FIFO entry endpoints, and 74 pins break the slew limit, all on long nets from the
+  north band to the east column and across the partitions. Repair buffers that land
+  off the rows are moved to their drivers as BUFx16f, which ends the 200 um legalization
+  detours of run top_route_7 but does not cut the wire's own delay; such nets need
+  repeaters at planned sites in the bands (design review IM-10). The replicated FIFO
+  read select removed run top_route_7's setup miss (IM-9).
+- The clock balance on the routed wires brought the registers at ports within the 47.1
+  ps bar at SS and TT (from 76.1 ps), but at FF the coded registers come 48.0 ps after
+  the mean, and 3 FIFO clock pins stay over the 60 ps clock slew bar at TT (79.6 ps,
+  from 79 pins at 111.9 ps), design review IM-8.
+- The ECO stage's retry after a pin without access point runs the router again in the
+  same session, and both routes that did so stalled (6,321 and 6,787 violations, runs
+  top_route_9 and top_route_9b). Run top_route_9c was finished by running that step in a
+  fresh session with the cells' nets freed (``ECO_FREE_CELLS``); the stage itself still
+  retries in the session.
 - The die area: 86,250.1 um2 against at most 83,500. The slice does not route at 52%
   in three attempts (run record *Slice: three attempts at 52%*), and a south band of
   17.28 um crowds the coded strip (run top_route_8, design review IM-11).
