@@ -158,8 +158,20 @@ Result of run top_route_9c
 The fresh session's route converged without a retry (9,992, 643, 277, 18, 6, 6, 0), and
 the flow finished the GDS. The stage's own check on the extracted wires read -102.7 ps
 of setup and +5.9 ps of hold at SS, and +131.7 ps of setup and -8.2 ps of hold at FF.
-The full sign-off of this database (``signoff run signoff/dunlin_fec.toml --record``,
-run top_route_9c) is summarized in the table below against run top_route_7.
+The full sign-off of this database (``signoff run signoff/dunlin_fec.toml --record``, on
+14 threads) ends::
+
+    SIGNOFF FAIL dunlin_fec (not signed off): 24 passed; failed: levels; open: ir, slack, clocks, electrical, goals; not applicable: frozen, antenna, rebuilt, record
+
+Routing, DRC (178 windows), LVS, equivalence, function, coverage, mutants, gate-level
+simulation and the rest pass. The one failure not on the pending list is ``levels``,
+which finds both partitions' sign-off reports older than the FIFO's RTL change::
+
+    fail fec_slice: build/signoff/fec_slice/report.json says PASS, but changed since: rtl/fec_top_fifo.sv
+
+The partitions' own databases do not change, and their sign-off was started again at
+the end of this session to renew the reports. Timing, clocks and electrical are
+summarized below against run top_route_7.
 
 ====================================  ==========================  ==========================
 Item                                  run top_route_7             run top_route_9c
@@ -198,3 +210,9 @@ and ``make final-dunlin_fec``. The nearest single command from the committed fil
 which frees both cells in both rounds, so its database is not the same bit for bit.
 Until the ECO stage restarts its route in a fresh session after a pin without access
 point, a route that meets one can stall as runs top_route_9 and top_route_9b did.
+
+Own checks on run top_route_9c: scan shift through all 8 chains, the floorplan check and
+the placement check pass; SLVT is 0.8% of the top's 41,879 cells; the cells as placed
+over the hierarchy are 122,904, 1.6% over the specification's 121,000 (pass). The top's
+own IR check, the IR sum over the levels and flat timing were not run on it, because
+they read the partitions' sign-off folders, which were being rewritten.
