@@ -17,16 +17,15 @@ seq_pins_slew10), and so do their late revisions, which are the same databases s
 off again under configurations that freeze everything (runs slice_late_record and
 seq_late_record). The top level's latest build is run top_route_9c (record *Top level: clock balance on
 the routed wires*): the flow of commit 56d94a4 with the south band at 25.92 um, its ECO
-stage's second round taken through a fresh session. It routes clean, and sign-off's
-timing, clocks and electrical checks on it read: setup -102.7 ps at SS on one payload
-path, hold -8.2 ps at FF on 17 endpoints, registers at ports within the 47.1 ps bar at
-SS and TT and 48.0 ps at FF on 9, 3 clock pins over the clock slew bar at TT, and 74 pins
-over the slew limit. Every other check that its first full sign-off run reached passed,
-the IR figure aside, LVS and routing included, when that run was stopped before DRC to
-correct the pending list; the full run was started again. The last complete sign-off of the top is run top_route_7's (SIGNOFF
-OPEN, 26 passed). The table below gives run top_route_9c's figures for the top, from
-the checks that have run on it.
-Each miss is listed below and in `signoff/pending`.
+stage's second round taken through a fresh session. Its full sign-off ends SIGNOFF FAIL,
+not signed off: 24 checks pass, among them function, equivalence, coverage, mutants,
+gate-level simulation, crossings, constraints, exceptions, placement, the grid, power,
+routing, DRC (on the deck's 178 sampled windows) and LVS. Timing on a few endpoints,
+slew on 74 pins, clock skew at FF and clock slew at 3 FIFO registers, the die area and
+sign-off's IR figure are open, each listed below and in `signoff/pending`. The check
+`levels` fails because both partitions' sign-off reports predate the FIFO's RTL change,
+although their databases are unchanged. Their sign-off was started again at the end of
+this session, and the top's run must follow it.
 
 The RTL was frozen at commit a825fbc. One change followed, for the reason given in design
 review IM-9: the FIFO keeps its read index once for every 64 bits of its head (commit
