@@ -205,9 +205,9 @@ A finding marked open is not fixed in this revision.
        trails it by more is fed from the net above its parent buffer. After that the tree
        is left as it is. On run top_route_7's database it took the registers at ports from
        76.1 to 33.3 ps of the mean at SS, before rerouting.
-     - The top's sign-off clocks check on run top_route_9 (on a database whose ECO
-       route left violations): registers at ports within 47.1 ps at SS and TT, 47.4 ps at
-       FF on 5 of 2,103. Open until a clean route passes it at every corner.
+     - The top's sign-off clocks check on run top_route_9c: registers at ports within
+       47.1 ps at SS (42.9) and TT (45.5), 48.0 ps at FF on 9 of 2,103 coded registers.
+       Open until it passes at every corner.
    * - IM-9
      - One read index register selects all 512 bits of the FIFO's head, so its nets span
        the north band and the row registers' setup misses by 28.6 ps at SS (run
@@ -217,7 +217,8 @@ A finding marked open is not fixed in this revision.
        placed by its own part of the read multiplexer (a change after the RTL freeze, for
        this reason).
      - The top's bench, mutants and coverage on the changed RTL (they pass), and its
-       sign-off slack check on run top_route_9 (setup +3.6 ps at SS).
+       sign-off slack check on run top_route_9c, where no FIFO read path misses (the one
+       setup miss left is a payload path, IM-10).
    * - IM-10
      - Repair puts a repeater on a wire's Steiner tree, which over a partition has no
        row, and the legalizer carries it to the nearest band: a BUFx2 so carried drove
@@ -226,11 +227,11 @@ A finding marked open is not fixed in this revision.
      - After each repair on a global route and in the ECO stage, a new buffer left off
        the rows is moved next to its driver and made a BUFx16f, which drives the whole
        crossing. Hold buffers are left as they are. Open: this moves the buffer back to
-       the band, but a strong driver does not cut the wire's own RC, and 103 pins still
-       broke the limit in run top_route_9 (a BUFx16f driving 270 um from the north band
-       to the payload delay line at 1,086 ps). Such nets need repeaters at planned sites
-       along their path in the bands.
-     - The top's sign-off electrical check on run top_route_9 (fails, 103 pins at SS).
+       the band, but a strong driver does not cut the wire's own RC, and 74 pins still
+       broke the limit in run top_route_9c (up to 1,220 ps, on nets from the north band
+       to the payload delay line), where one such path also misses setup by 102.7 ps.
+       Such nets need repeaters at planned sites along their path in the bands.
+     - The top's sign-off electrical and slack checks on run top_route_9c (open).
    * - IM-11
      - The die area of at most 83,500 um2 taken from the south band alone (17.28 um in
        place of 25.92 um) leaves the coded strip no rows above it, and the first global
