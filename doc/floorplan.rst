@@ -235,7 +235,8 @@ reads each partition's outline from its abstract and lays the five partitions ou
 row, west to east S0, S1, SEQ, S2, S3, between the bands that hold the top's own logic.
 A partition without an abstract is read from a port-only stub (``partition_stub.py``), on
 which synthesis and the early sign-off checks run and the floorplan stops (FLW-0930).
-The top's settings and figures below are those of run top_route_7.
+The top's settings and figures below are those of runs top_route_7 and top_route_9c,
+which share the floorplan.
 
 ====================  ==========  ==========================================================
 Setting               Value (um)  Holds
@@ -390,7 +391,8 @@ next to its driver and made a BUFx16f, which drives the whole crossing
 (``repeater_util.tcl``, design review IM-10).
 
 In run top_route_7 the global route reports 18,086 overflows, 4,991 of them on M4 and
-7,288 on M5, which detailed routing clears. Detailed routing leaves 4 violations in the
+7,288 on M5, which detailed routing clears, and 17,911 in run top_route_9c, whose
+detailed routing and ECO rounds also end with no violation. Detailed routing leaves 4 violations in the
 north band and the ECO round none (run record *Top level: coded strip, chain ends and the
 ECO stage*).
 
