@@ -169,8 +169,10 @@ which finds both partitions' sign-off reports older than the FIFO's RTL change::
 
     fail fec_slice: build/signoff/fec_slice/report.json says PASS, but changed since: rtl/fec_top_fifo.sv
 
-The partitions' own databases do not change, and their sign-off was started again at
-the end of this session to renew the reports. Timing, clocks and electrical are
+The partitions' own databases do not change. Their sign-off, run again, gives SIGNOFF
+PASS for fec_slice (29 passed) and fec_seq (28 passed), after which ``levels`` passes on
+the top (``--only levels``, 2 of 2). The full top run was not repeated, so its recorded
+verdict stays FAIL; with the renewed reports its checks are all passed or open. Timing, clocks and electrical are
 summarized below against run top_route_7.
 
 ====================================  ==========================  ==========================

@@ -23,9 +23,10 @@ gate-level simulation, crossings, constraints, exceptions, placement, the grid, 
 routing, DRC (on the deck's 178 sampled windows) and LVS. Timing on a few endpoints,
 slew on 74 pins, clock skew at FF and clock slew at 3 FIFO registers, the die area and
 sign-off's IR figure are open, each listed below and in `signoff/pending`. The check
-`levels` fails because both partitions' sign-off reports predate the FIFO's RTL change,
-although their databases are unchanged. Their sign-off was started again at the end of
-this session, and the top's run must follow it.
+`levels` fails because both partitions' sign-off reports predated the FIFO's RTL change,
+although their databases are unchanged. Their sign-off, run again, passes (SIGNOFF PASS
+at both), and `levels` then passes on the top on its own; the full top run has not been
+repeated after it.
 
 The RTL was frozen at commit a825fbc. One change followed, for the reason given in design
 review IM-9: the FIFO keeps its read index once for every 64 bits of its head (commit
