@@ -44,7 +44,7 @@ ran on the flow files of commit 300d225 and its ECO stage on those of commit 136
 | Starting utilization | 52% in slices and sequencer | sequencer 51.8%; slice 45.8%, the highest at which it routes (open) | seq_pins_slew10, slice_util46, slice_rebuild |
 | Channels | at most 12 um | 10.0 to 10.5 um | top_route_9c |
 | Outline | about 1.6:1, long sides north and south, at most 83,500 um2 | 366.3 x 235.4 um, 1.56:1, 86,250.1 um2 (open: the slices at 52% would give 83,402 um2; a 17.28 um south band gave 83,085 um2 but did not route, design review IM-11) | top_route_9c, top_route_8 |
-| Static IR drop | 3% a rail (2% a partition, 1% top) | slice 0.76%, sequencer 0.32% (sign-off); top 0.83% VDD and 0.78% VSS by the project's own check, which spreads each partition's power along its pins (1.58% and 1.45% with the slice's own); sign-off reads 4.19%, a figure set by how it feeds the partitions (open, `tool:` row) | slice_rebuild, seq_pins_slew10, top_route_7 |
+| Static IR drop | 3% a rail (2% a partition, 1% top) | slice 0.76%, sequencer 0.32% (sign-off); top 0.92% VDD and 0.90% VSS by the project's own check, which spreads each partition's power along its pins (1.68% and 1.57% with the slice's own); sign-off reads 4.19%, a figure set by how it feeds the partitions (open, `tool:` row) | slice_rebuild, seq_pins_slew10, top_route_9c |
 | Routing | no overflow, no router violation | slice and sequencer 0 and 0; top 17,911 overflows at global route (in the north band and the channels, most within the router's reserve), no router violation after detailed routing and after the ECO rounds | slice_rebuild, seq_pins_slew10, top_route_9c |
 
 The slice signs off with +0.05 ps of setup at SS (run slice_rebuild). This is a very
