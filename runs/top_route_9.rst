@@ -217,4 +217,7 @@ Own checks on run top_route_9c: scan shift through all 8 chains, the floorplan c
 the placement check pass; SLVT is 0.8% of the top's 41,879 cells; the cells as placed
 over the hierarchy are 122,904, 1.6% over the specification's 121,000 (pass). The top's
 own IR check reads 0.922% on VDD and 0.895% on VSS (at most 1%), and 1.680% and 1.569%
-with the slice's own (at most 3%), both passing.
+with the slice's own (at most 3%), both passing. Flat timing of the whole hierarchy
+fails only on the top's own misses, the same as sign-off's (setup -102.7 ps on
+``u_output.payload_delay[44]``, hold -8.2 ps at FF on ``u_fifo.g_entry[5].data[409]``),
+and inside the partitions it passes, with hold inside the slices at +6.1 ps at FF.

@@ -175,7 +175,7 @@ Open:
   not allow, so it is not signed off. It has not been made from run top_route_9.
 - The `scan_out` buffers are moved back beside their pins by the ECO stage; the stitch
   script leaves them where global placement put them.
-- Flat timing of the whole hierarchy (`scripts/flat_timing.py`, run top_route_7) fails
+- Flat timing of the whole hierarchy (`scripts/flat_timing.py`, run top_route_9c) fails
   only on the top's own misses, the same as sign-off's. Inside the partitions it passes:
   hold inside the slices reads +6.1 ps at FF.
 - Sign-off's IR check feeds each slice's current into one node row at the centre of its
