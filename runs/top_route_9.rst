@@ -172,7 +172,16 @@ which finds both partitions' sign-off reports older than the FIFO's RTL change::
 The partitions' own databases do not change. Their sign-off, run again, gives SIGNOFF
 PASS for fec_slice (29 passed) and fec_seq (28 passed), after which ``levels`` passes on
 the top (``--only levels``, 2 of 2). The full top run was not repeated, so its recorded
-verdict stays FAIL; with the renewed reports its checks are all passed or open. Timing, clocks and electrical are
+verdict stayed FAIL at first; with the renewed reports its checks are all passed or open.
+
+The full sign-off of run top_route_9c was then repeated with the renewed partition
+reports (``signoff run signoff/dunlin_fec.toml --record -j 12``, signoff 1.6d, run
+so9c_record2)::
+
+    SIGNOFF OPEN dunlin_fec (not signed off): 25 passed; open: ir, slack, clocks, electrical, goals; not applicable: frozen, antenna, rebuilt, record
+
+Every open item is on the pending list with the same figures as above; the IR row's
+premise still holds (4.19% VDD and 3.95% VSS at u_slice3's centre row). Timing, clocks and electrical are
 summarized below against run top_route_7.
 
 ====================================  ==========================  ==========================

@@ -17,16 +17,14 @@ seq_pins_slew10), and so do their late revisions, which are the same databases s
 off again under configurations that freeze everything (runs slice_late_record and
 seq_late_record). The top level's latest build is run top_route_9c (record *Top level: clock balance on
 the routed wires*): the flow of commit 56d94a4 with the south band at 25.92 um, its ECO
-stage's second round taken through a fresh session. Its full sign-off ends SIGNOFF FAIL,
-not signed off: 24 checks pass, among them function, equivalence, coverage, mutants,
+stage's second round taken through a fresh session. Its full sign-off ends SIGNOFF OPEN,
+not signed off: 25 checks pass, among them function, equivalence, coverage, mutants,
 gate-level simulation, crossings, constraints, exceptions, placement, the grid, power,
-routing, DRC (on the deck's 178 sampled windows) and LVS. Timing on a few endpoints,
-slew on 74 pins, clock skew at FF and clock slew at 3 FIFO registers, the die area and
-sign-off's IR figure are open, each listed below and in `signoff/pending`. The check
-`levels` fails because both partitions' sign-off reports predated the FIFO's RTL change,
-although their databases are unchanged. Their sign-off, run again, passes (SIGNOFF PASS
-at both), and `levels` then passes on the top on its own; the full top run has not been
-repeated after it.
+routing, DRC (on the deck's 178 sampled windows), LVS and levels. Timing on a few
+endpoints, slew on 74 pins, clock skew at FF and clock slew at 3 FIFO registers, the die
+area and sign-off's IR figure are open, each listed below and in `signoff/pending`
+(run so9c_record2; an earlier full run failed `levels` only because the partitions'
+reports predated the FIFO's RTL change, and passed it once they were renewed).
 
 The RTL was frozen at commit a825fbc. One change followed, for the reason given in design
 review IM-9: the FIFO keeps its read index once for every 64 bits of its head (commit
