@@ -65,3 +65,74 @@ proc port_flops {bterm} {
   }
   return $flops
 }
+
+# Return the first cell above a tree net that is not a buffer (the clock
+# gate or the port's net), as the name of the net it drives
+proc tree_root {net} {
+  while {1} {
+    set driver [net_driver $net]
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+      return [$net getName]
+    }
+    set net [[$driver findITerm A] getNet]
+    if {$net eq "NULL"} {
+      return ""
+    }
+  }
+}
+
+# Hang each register clock pin that stands more than reach (um) from its leaf
+# buffer on the nearest leaf of the same tree (below the same clock gate)
+# whose buffer is within reach, and return the nets that changed
+proc clock_sinks_in_reach {reach} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set limit [expr {$reach * $dbu}]
+  # Leaves: clock nets driven by a buffer whose loads are all register clock pins
+  set leaves {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [net_driver $net]
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} continue
+    set sinks 1
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && ![is_flop [$iterm getInst]]} {
+        set sinks 0
+        break
+      }
+    }
+    if {!$sinks} continue
+    lassign [$driver getLocation] x y
+    dict lappend leaves [tree_root $net] [list $net $x $y]
+  }
+  set changed {}
+  dict for {root nets} $leaves {
+    foreach entry $nets {
+      lassign $entry net x y
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        lassign [$iterm getAvgXY] - px py
+        if {abs($px - $x) + abs($py - $y) <= $limit} continue
+        set best ""
+        set best_reach $limit
+        foreach other $nets {
+          lassign $other candidate ox oy
+          set d [expr {abs($px - $ox) + abs($py - $oy)}]
+          if {$candidate ne $net && $d <= $best_reach} {
+            set best $candidate
+            set best_reach $d
+          }
+        }
+        if {$best eq ""} {
+          utl::warn FLW 966 "clock pin [$iterm getName] stands [expr {(abs($px - $x) + abs($py - $y)) / $dbu}] um from its leaf buffer, with no other leaf of its tree within $reach um"
+          continue
+        }
+        $iterm disconnect
+        $iterm connect $best
+        lappend changed [$net getName] [$best getName]
+        utl::info FLW 965 "clock pin [$iterm getName] moved from [$net getName] to [$best getName], [expr {$best_reach / $dbu}] um from its buffer"
+      }
+    }
+  }
+  return [lsort -unique $changed]
+}

@@ -38,41 +38,5 @@ foreach pattern [eco_env ECO_FREE_CELLS {}] {
 }
 eco_legalize $before $stubborn
 
-# Route the open nets, keeping the wires of all others
-source $::env(FASTROUTE_TCL)
-global_route {*}$::env(ECO_GLOBAL_ROUTE_ARGS)
-# A pin left without access point (DRT-1231) stops the router: the nets of
-# its cell then lose their wires and the route runs again, as often as
-# ECO_ACCESS_RETRIES allows. The pins are read from the stage's log (ECO_LOG).
-set retries [eco_env ECO_ACCESS_RETRIES 0]
-for {set attempt 0} {1} {incr attempt} {
-  if {![catch {detailed_route -output_drc [eco_env ECO_DRC_OUT $::env(ECO_DIR)/eco_drc.rpt] \
-        -droute_end_iter $::env(ECO_DROUTE_END_ITER) -verbose 1} message]} {
-    break
-  }
-  set pins [eco_access_failures [eco_env ECO_LOG ""]]
-  if {$attempt >= $retries || ![llength $pins]} {
-    error $message
-  }
-  set freed 0
-  foreach pin $pins {
-    set inst [[ord::get_db_block] findInst [file dirname $pin]]
-    if {$inst eq "NULL"} {
-      error "$message: no instance for $pin"
-    }
-    foreach name [eco_inst_nets $inst] {
-      set net [[ord::get_db_block] findNet $name]
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        incr freed
-      }
-    }
-  }
-  utl::warn FLW 928 "Detailed route stopped on pins without access point ($pins): $freed nets freed, routing again"
-}
-
-# Fill the gaps and connect the supplies again
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement
-write_db $::env(ECO_OUT)
+# Route the open nets, keeping the wires of all others, and fill
+eco_route

@@ -158,3 +158,45 @@ proc eco_slack {label} {
   utl::info FLW 924 [format "%s: worst setup %.1f ps, worst hold %.1f ps at %s" $label $setup $hold \
     $::env(ECO_CORNER)]
 }
+
+# Route the open nets, keeping the wires of all others, then fill the gaps,
+# connect the supplies and write ECO_OUT
+# A pin left without access point (DRT-1231) stops the detailed router. A
+# second run in the same session after freeing the nets of that pin's cell
+# stalled twice at the top (6,321 and 6,787 violations, runs top_route_9 and
+# top_route_9b), while the same change routed in a fresh session converged
+# (run top_route_9c). So the nets of the cell lose their wires, the database
+# is written to ECO_RETRY_OUT, and the stage starts a new session on it
+# (eco_reroute.tcl), as often as ECO_ACCESS_RETRIES allows.
+proc eco_route {} {
+  source $::env(FASTROUTE_TCL)
+  global_route {*}$::env(ECO_GLOBAL_ROUTE_ARGS)
+  if {[catch {detailed_route -output_drc [eco_env ECO_DRC_OUT $::env(ECO_DIR)/eco_drc.rpt] \
+        -droute_end_iter $::env(ECO_DROUTE_END_ITER) -verbose 1} message]} {
+    set pins [eco_access_failures [eco_env ECO_LOG ""]]
+    if {![llength $pins] || [eco_env ECO_RETRY_OUT ""] eq ""} {
+      error $message
+    }
+    set freed 0
+    foreach pin $pins {
+      set inst [[ord::get_db_block] findInst [file dirname $pin]]
+      if {$inst eq "NULL"} {
+        error "$message: no instance for $pin"
+      }
+      foreach name [eco_inst_nets $inst] {
+        set net [[ord::get_db_block] findNet $name]
+        if {[$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+          incr freed
+        }
+      }
+    }
+    write_db $::env(ECO_RETRY_OUT)
+    utl::warn FLW 928 "Detailed route stopped on pins without access point ($pins): $freed nets freed, written to $::env(ECO_RETRY_OUT) for a fresh session"
+    return
+  }
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  check_placement
+  write_db $::env(ECO_OUT)
+}

@@ -62,9 +62,11 @@ export PASS_OUT_STRIP = 5.4
 export NORTH_BAND = 26
 # The south band holds the pass_in strip (7.56 um) and the coded strip (15.12
 # um) with the check chunks' wires, and its cells filled 14% of it at 25.92 um
-# (run top_route_7). At 17.28 um the die meets the 83,500 um2 outline of the
-# specification with the slices as they are.
-export SOUTH_BAND = 17
+# (run top_route_7). At 17.28 um the die would meet the 83,500 um2 outline of
+# the specification with the slices as they are, but the coded strip then had
+# no room and the route did not converge (run top_route_8), so it stays at
+# 25 um (25.92 once snapped).
+export SOUTH_BAND = 25
 export EAST_COLUMN = 25
 export WEST_MARGIN = 5
 export CHANNEL_WIDTH = 10
@@ -116,7 +118,12 @@ export DETAIL_PLACEMENT_ARGS = -max_displacement {1200 100}
 # (global_route.tcl, make grt-dunlin_fec).
 export FASTROUTE_TCL = $(LEVEL_DIR)/fastroute.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/pre_global_route.tcl
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose
+# Layers are assigned by their resistance (-resistance_aware): with the
+# default assignment, nets from the south band to the north band and from the
+# north band to the east column ran 180 to 210 um on M2 and M3, up to 1,220 ps
+# of slew (run top_route_9c), and a trial route of the same nets with it put
+# them on M6 and M7.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose -resistance_aware
 
 # The flow's repair after global routing is skipped: its incremental reroute
 # of the congested top had not ended after 25 minutes (run top_route_1). The
@@ -188,6 +195,18 @@ export CLOCK_PORT_SKEW = 47.1
 # Repair buffers that land off the rows go next to their driver as a strong
 # buffer that drives the whole crossing (repeater_util.tcl)
 export CROSSING_REPEATER = BUFx16f_ASAP7_75t_L
+# Long nets whose loads come within 25% of the slew limit (320 ps) or 20 ps
+# of setup get repeaters every 60 um along the leg of an L that lies on rows
+# (band_repeaters in repeater_util.tcl): in run top_route_9c a payload net
+# ran 265 um from the north band to the east column at 1,220 ps of slew.
+export BAND_REPEATER = BUFx6f_ASAP7_75t_L
+export BAND_REPEATER_SPAN = 120
+export BAND_REPEATER_PITCH = 60
+export BAND_REPEATER_SLEW = 240
+export BAND_REPEATER_SLACK = 20
+# A register clock pin farther than this from its leaf buffer moves to the
+# nearest leaf of its tree (clock_sinks_in_reach in clock_util.tcl)
+export CLOCK_SINK_REACH = 40
 export ECO_HOLD_MARGIN = 4
 export ECO_HOLD_BUFFER_PERCENT = 20
 export ECO_SETUP_MARGIN = 5
@@ -204,36 +223,17 @@ export ECO_LEGALIZE_ARGS = $(DETAIL_PLACEMENT_ARGS)
 export ECO_FREE_NEIGHBOURS = 1
 export ECO_ACCESS_RETRIES = 3
 export ECO_DIR = $(RESULTS_DIR)/eco
-ECO_SLOW = ECO_CORNER=SS ECO_LIBS="$(SLOW_LIB_FILES)"
-ECO_FAST = ECO_CORNER=FF ECO_LIBS="$(FAST_LIB_FILES)"
 .PHONY: level-eco
+# The stage (eco_stage.sh) runs when the routed database is newer than its
+# result, or on request from round ECO_FIRST_ROUND on
+ECO_FIRST_ROUND ?= 1
 level-eco:
 	mkdir -p $(ECO_DIR)
-	set -e; if [ $(RESULTS_DIR)/5_route.odb -nt $(RESULTS_DIR)/5_4_eco.odb ]; then \
-	  odb=$(RESULTS_DIR)/5_route.odb; drc=$(REPORTS_DIR)/5_route_drc.rpt; \
-	  for round in $$(seq 1 $(ECO_ROUNDS)); do \
-	    at=$(ECO_DIR)/round$$round; \
-	    $(ECO_SLOW) ECO_ODB=$$odb ECO_SPEF=$$at.spef \
-	      $(OPENROAD_CMD) $(COMMON_DIR)/eco_extract.tcl 2>&1 | tee $(LOG_DIR)/5_4_eco_$${round}_1_extract.log; \
-	    if [ $$round = 1 ]; then \
-	      $(ECO_SLOW) ECO_ODB=$$odb ECO_SPEF=$$at.spef ECO_OUT=$${at}_clock.odb \
-	        $(OPENROAD_CMD) $(LEVEL_DIR)/eco_clock.tcl 2>&1 | tee $(LOG_DIR)/5_4_eco_$${round}_0_clock.log; \
-	      odb=$${at}_clock.odb; \
-	    fi; \
-	    $(ECO_SLOW) ECO_ODB=$$odb ECO_SPEF=$$at.spef ECO_DRC_IN=$$drc ECO_OUT=$${at}_setup.odb \
-	      $(OPENROAD_CMD) $(LEVEL_DIR)/eco_setup.tcl 2>&1 | tee $(LOG_DIR)/5_4_eco_$${round}_2_setup.log; \
-	    $(ECO_FAST) ECO_ODB=$${at}_setup.odb ECO_SPEF=$$at.spef ECO_DRC_IN=$$drc ECO_DRC_OUT=$${at}_drc.rpt \
-	      ECO_LOG=$(LOG_DIR)/5_4_eco_$${round}_3_hold.log ECO_OUT=$$at.odb \
-	      $(OPENROAD_CMD) $(COMMON_DIR)/eco_hold.tcl 2>&1 | tee $(LOG_DIR)/5_4_eco_$${round}_3_hold.log; \
-	    odb=$$at.odb; drc=$${at}_drc.rpt; \
-	  done; \
-	  $(ECO_SLOW) ECO_ODB=$$odb ECO_SPEF=$(ECO_DIR)/eco.spef \
-	    $(OPENROAD_CMD) $(COMMON_DIR)/eco_extract.tcl 2>&1 | tee $(LOG_DIR)/5_4_eco_4_extract.log; \
-	  $(ECO_SLOW) ECO_ODB=$$odb ECO_SPEF=$(ECO_DIR)/eco.spef \
-	    $(OPENROAD_CMD) $(COMMON_DIR)/eco_check.tcl 2>&1 | tee $(LOG_DIR)/5_4_eco_5_check_slow.log; \
-	  $(ECO_FAST) ECO_ODB=$$odb ECO_SPEF=$(ECO_DIR)/eco.spef \
-	    $(OPENROAD_CMD) $(COMMON_DIR)/eco_check.tcl 2>&1 | tee $(LOG_DIR)/5_4_eco_6_check_fast.log; \
-	  cp $$odb $(RESULTS_DIR)/5_4_eco.odb; \
+	if [ $(RESULTS_DIR)/5_route.odb -nt $(RESULTS_DIR)/5_4_eco.odb ] || [ $(ECO_FIRST_ROUND) -gt 1 ]; then \
+	  OPENROAD_CMD="$(OPENROAD_CMD)" COMMON_DIR=$(COMMON_DIR) LEVEL_DIR=$(LEVEL_DIR) LOG_DIR=$(LOG_DIR) \
+	  RESULTS_DIR=$(RESULTS_DIR) REPORTS_DIR=$(REPORTS_DIR) ECO_FIRST_ROUND=$(ECO_FIRST_ROUND) \
+	  SLOW_LIB_FILES="$(SLOW_LIB_FILES)" FAST_LIB_FILES="$(FAST_LIB_FILES)" \
+	  $(LEVEL_DIR)/eco_stage.sh; \
 	fi
 	cmp -s $(RESULTS_DIR)/5_4_eco.odb $(RESULTS_DIR)/6_1_fill.odb || cp $(RESULTS_DIR)/5_4_eco.odb $(RESULTS_DIR)/6_1_fill.odb
 	cmp -s $(RESULTS_DIR)/5_route.sdc $(RESULTS_DIR)/6_1_fill.sdc || cp $(RESULTS_DIR)/5_route.sdc $(RESULTS_DIR)/6_1_fill.sdc

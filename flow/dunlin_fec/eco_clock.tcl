@@ -149,9 +149,26 @@ foreach net [$block getNets] {
   [$driver findITerm A] connect $grand_net
   lappend freed [$parent_net getName] [$grand_net getName]
   dict set parents [$parent getName] $parent
+  dict set feeders [[net_driver $grand_net] getName] [$parent getMaster]
   incr lifted
 }
 utl::info FLW 962 "Late leaves: $lifted nets fed one level higher"
+
+# Give each buffer that now feeds lifted leaves at least the strength of the
+# parent it stands in for
+# The net above a parent can be driven by one of the tree's delay buffers (a
+# BUFx4): in run top_route_9c nine lifted leaf buffers over 62 um hung on
+# one, and their coded registers came 48.0 ps after the mean at FF against
+# the bar of 47.1. Made a BUFx8 like the parent, it brought them to 41.8.
+set upsized 0
+dict for {name master} [expr {[info exists feeders] ? $feeders : {}}] {
+  set feeder [$block findInst $name]
+  if {[[$feeder getMaster] getName] eq $::env(CLOCK_DELAY_BUFFER) && [$master getName] ne $::env(CLOCK_DELAY_BUFFER)} {
+    $feeder swapMaster $master
+    incr upsized
+  }
+}
+utl::info FLW 959 "$upsized delay buffers that feed lifted leaves given their parent's master"
 
 # Remove the parent buffers left with no load
 # A net with its driver alone gets no route guide, and detailed routing then

@@ -1,7 +1,9 @@
 # Top ECO: slew, capacitance and setup at the slow corner
 
 source $::env(FLOW_COMMON)/eco_util.tcl
+source $::env(FLOW_COMMON)/clock_util.tcl
 source [file join [file dirname [info script]] repeater_util.tcl]
+source [file join [file dirname [info script]] eco_edits.tcl]
 
 eco_read $::env(ECO_ODB) $::env(ECO_SPEF)
 eco_slack "after routing"
@@ -64,12 +66,40 @@ foreach name $detours {
 }
 utl::info FLW 926 "[llength $detours] scan_out buffers moved to their pins: $detours"
 
+# Hand edits for one database (eco_edits.tcl), in the run's first round
+set edits [eco_env ECO_EDITS ""]
+if {$edits ne "" && [eco_env ECO_ROUND 0] == [eco_env ECO_FIRST_ROUND 1]} {
+  if {[info procs eco_edits_$edits] eq ""} {
+    utl::error FLW 969 "ECO_EDITS: no procedure eco_edits_$edits in eco_edits.tcl"
+  }
+  eco_edits_$edits
+}
+
+# Keep every register within reach of its leaf clock buffer
+# The leaf split after the tree cuts a leaf into groups by count, and a group
+# can keep one register far from the rest: in run top_route_9c a FIFO leaf
+# buffer drove four registers beside it and one 65 um away, at 79.6 ps of
+# clock slew at TT (the bar is 60).
+set clock_nets [clock_sinks_in_reach $::env(CLOCK_SINK_REACH)]
+utl::info FLW 964 "[llength $clock_nets] leaf clock nets changed by CLOCK_SINK_REACH"
+
+# Repeaters at band sites on long nets near the slew or setup limit, and
+# those without a path on rows routed again, on the layers that their
+# resistance calls for (ECO_GLOBAL_ROUTE_ARGS)
+set_dont_use $::env(DONT_USE_CELLS)
+lassign [band_repeaters] repeaters unplanned
+
 # Repair slew and capacitance, then setup
 # The routed long nets of the bands carry more wire than the estimates that
 # the repairs before routing used, so both limits and setup are repaired again
 # on the extracted wires.
 set_dont_use $::env(DONT_USE_CELLS)
 source $::env(FLOW_COMMON)/parasitics.tcl
+# The nets to be routed again keep their old wires' parasitics until then,
+# so repair leaves them alone
+if {[llength $unplanned]} {
+  set_dont_touch [get_nets $unplanned]
+}
 repair_design -slew_margin 10 -cap_margin 10
 eco_slack "after slew and capacitance repair"
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -max_buffer_percent $::env(ECO_SETUP_BUFFER_PERCENT) -verbose
@@ -80,6 +110,9 @@ eco_slack "after setup repair"
 # the pass-through's two stages missed hold by 7.9 ps there (run top_route_7).
 repair_timing -hold -hold_margin $::env(ECO_SLOW_HOLD_MARGIN) -max_buffer_percent 5 -verbose
 eco_slack "after hold repair at the slow corner"
+if {[llength $unplanned]} {
+  unset_dont_touch [get_nets $unplanned]
+}
 pull_in_repeaters $before
 eco_slack "after the repeaters off the rows were moved to their drivers"
 
@@ -87,5 +120,5 @@ eco_slack "after the repeaters off the rows were moved to their drivers"
 # router's last violations
 set stubborn [eco_drc_nets [eco_env ECO_DRC_IN $::env(REPORTS_DIR)/5_route_drc.rpt]]
 utl::info FLW 925 "[llength $stubborn] nets at the router's last violations"
-eco_legalize $before $stubborn
+eco_legalize $before [concat $stubborn $clock_nets $unplanned]
 write_db $::env(ECO_OUT)

@@ -23,6 +23,8 @@ set_dont_use $::env(DONT_USE_CELLS)
 source $::env(FLOW_COMMON)/eco_util.tcl
 source [file join [file dirname [info script]] repeater_util.tcl]
 set before [eco_snapshot]
+# Long nets near the slew or setup limit get repeaters at band sites first
+lassign [band_repeaters] repeaters unplanned
 repair_design_helper
 repair_timing_helper -max_buffer_percent 60
 pull_in_repeaters $before

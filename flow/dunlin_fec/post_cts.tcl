@@ -377,14 +377,23 @@ foreach net $clock_nets {
   if {$groups < 2} {
     continue
   }
-  set loads [lsort -integer -index $axis $loads]
+  # Cut along the long side into windows of equal width, so that no group
+  # spans more than the limit. Cutting into groups of equal count left one
+  # FIFO register 65 um from its leaf buffer, at 79.6 ps of clock slew at TT
+  # (run top_route_9c).
+  set low [tcl::mathfunc::min {*}[lindex [list $xs $ys] [expr {$axis - 1}]]]
+  set window [expr {double(max($width, $height)) / $groups}]
+  set binned {}
+  foreach load $loads {
+    set group [expr {min($groups - 1, int(([lindex $load $axis] - $low) / $window))}]
+    dict lappend binned $group $load
+  }
   set name [string map {\\ {} . _ / _ \[ _ \] _} [$driver getName]]
   for {set group 0} {$group < $groups} {incr group} {
-    set members [lrange $loads [expr {$group * [llength $loads] / $groups}] \
-      [expr {($group + 1) * [llength $loads] / $groups - 1}]]
-    if {![llength $members]} {
+    if {![dict exists $binned $group]} {
       continue
     }
+    set members [dict get $binned $group]
     set x [expr {int([tcl::mathop::+ {*}[lmap load $members {lindex $load 1}]] / [llength $members])}]
     set y [expr {int([tcl::mathop::+ {*}[lmap load $members {lindex $load 2}]] / [llength $members])}]
     set branch [add_buffer [$driver getMaster] ${name}_split$group $net $x $y]

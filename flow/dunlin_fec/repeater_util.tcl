@@ -63,3 +63,186 @@ proc pull_in_repeaters {before} {
   utl::info FLW 970 "[dict size $stray] repair buffers off the rows moved to their drivers as $::env(CROSSING_REPEATER)"
   return [dict size $stray]
 }
+
+# Repeaters at band sites along long nets
+# A long net from one band to another (the payload nets from the row
+# registers in the north band to the delay line in the east column) keeps
+# the RC delay of its wire however strong its driver: in run top_route_9c a
+# BUFx16f drove 265 um of such a wire at 1,220 ps of slew, and the same net
+# missed setup by 102.7 ps. Each long net whose loads see a slew or a setup
+# slack near their limit gets a chain of repeaters along the leg of an L from
+# its driver to its loads that lies on rows, one every BAND_REPEATER_PITCH um,
+# each on the nearest row site. Nets to a partition or a port are left alone,
+# since their path ends over a partition or at the die's edge.
+
+# Return the point of a row within reach of a point (database units), or
+# an empty list
+# Pins stand up to a cell's height from the row's edge, and a band's first
+# row starts a partition halo above the partition, so a path at a pin's
+# height is taken to lie on the rows within reach.
+proc row_site {rows x y reach} {
+  foreach box $rows {
+    lassign $box x0 y0 x1 y1
+    if {$x >= $x0 - $reach && $x < $x1 + $reach && $y >= $y0 - $reach && $y < $y1 + $reach} {
+      return [list [expr {min(max($x, $x0), $x1 - 1)}] [expr {min(max($y, $y0), $y1 - 1)}]]
+    }
+  }
+  return {}
+}
+
+# Return the points of an L path from (x0, y0) through (xc, yc) to (x1, y1)
+# every step database units
+proc l_path_points {x0 y0 xc yc x1 y1 step} {
+  set points {}
+  foreach {ax ay bx by} [list $x0 $y0 $xc $yc $xc $yc $x1 $y1] {
+    set length [expr {abs($bx - $ax) + abs($by - $ay)}]
+    for {set d 0} {$d < $length} {incr d $step} {
+      set t [expr {double($d) / $length}]
+      lappend points [list [expr {round($ax + $t * ($bx - $ax))}] [expr {round($ay + $t * ($by - $ay))}]]
+    }
+  }
+  lappend points [list $x1 $y1]
+  return $points
+}
+
+proc band_repeaters {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set span [expr {$::env(BAND_REPEATER_SPAN) * $dbu}]
+  set pitch [expr {$::env(BAND_REPEATER_PITCH) * $dbu}]
+  set slew_bar $::env(BAND_REPEATER_SLEW)
+  set slack_bar $::env(BAND_REPEATER_SLACK)
+  set step [expr {$dbu}]
+  set reach [expr {3 * $dbu}]
+  set rows {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    lappend rows [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+
+  # Find the long nets whose loads are near a limit
+  set chosen {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]]} continue
+    set driver ""
+    set loads {}
+    set skip 0
+    foreach iterm [$net getITerms] {
+      if {[[[$iterm getInst] getMaster] isBlock]} {
+        set skip 1
+        break
+      }
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } elseif {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    if {$skip || $driver eq "" || ![llength $loads]} continue
+    lassign [$driver getAvgXY] - dx dy
+    set far 0
+    set sx 0
+    set sy 0
+    foreach load $loads {
+      lassign [$load getAvgXY] - lx ly
+      set far [expr {max($far, abs($lx - $dx) + abs($ly - $dy))}]
+      incr sx $lx
+      incr sy $ly
+    }
+    if {$far < $span} continue
+    set slew 0
+    set slack 1e9
+    foreach load $loads {
+      set pin [get_pins [$load getName]]
+      set slew [expr {max($slew, [get_property $pin slew_max])}]
+      set slack [expr {min($slack, [get_property $pin slack_max])}]
+    }
+    if {$slew <= $slew_bar && $slack >= $slack_bar} continue
+    set cx [expr {$sx / [llength $loads]}]
+    set cy [expr {$sy / [llength $loads]}]
+    lappend chosen [list $net $driver $loads $dx $dy $cx $cy $slew $slack]
+  }
+
+  # Lay a chain of repeaters on the leg of the L that lies on rows
+  set master $::env(BAND_REPEATER)
+  set added 0
+  set unplanned {}
+  foreach entry $chosen {
+    lassign $entry net driver loads dx dy cx cy slew slack
+    set best ""
+    set best_share -1
+    foreach corner [list [list $cx $dy] [list $dx $cy]] {
+      set points [l_path_points $dx $dy {*}$corner $cx $cy $step]
+      set on 0
+      foreach point $points {
+        incr on [expr {[llength [row_site $rows {*}$point $reach]] > 0}]
+      }
+      set share [expr {double($on) / [llength $points]}]
+      if {$share > $best_share} {
+        set best_share $share
+        set best $points
+      }
+    }
+    if {$best_share < 0.9} {
+      if {[eco_env BAND_REPEATER_DEBUG 0]} {
+        utl::info FLW 974 [format "%s: no path on rows from (%.1f, %.1f) to (%.1f, %.1f), best share %.2f, slew %.0f ps, slack %.1f ps" \
+          [$net getName] [expr {$dx / double($dbu)}] [expr {$dy / double($dbu)}] [expr {$cx / double($dbu)}] \
+          [expr {$cy / double($dbu)}] $best_share $slew $slack]
+      }
+      lappend unplanned [$net getName]
+      continue
+    }
+    # Sites every pitch from the driver, the last at least half a pitch
+    # short of the loads, each on the nearest point of the path on a row
+    set sites {}
+    set count [llength $best]
+    set every [expr {$pitch / $step}]
+    for {set i $every} {$i < $count - $every / 2} {incr i $every} {
+      for {set j 0} {$j < $every / 2} {incr j} {
+        set k [expr {$i + (($j % 2) ? -($j + 1) / 2 : $j / 2)}]
+        if {$k >= 0 && $k < $count} {
+          set site [row_site $rows {*}[lindex $best $k] $reach]
+          if {[llength $site]} {
+            lappend sites $site
+            break
+          }
+        }
+      }
+    }
+    if {![llength $sites]} continue
+    # Insert from the loads back to the driver, each repeater driving the
+    # next; insert_buffer names each new cell from the name it is given, so the
+    # new cell is found as the driver of the first load's new net
+    set targets {}
+    foreach load $loads {
+      lappend targets [get_pins [$load getName]]
+    }
+    set first [lindex $loads 0]
+    set name [$net getName]
+    for {set i [expr {[llength $sites] - 1}]} {$i >= 0} {incr i -1} {
+      lassign [lindex $sites $i] x y
+      insert_buffer -buffer_cell $master -net $name -load_pins $targets \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+        -buffer_name band_repeater -net_name band_repeater_net
+      set buffer ""
+      foreach iterm [[$first getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set buffer [$iterm getInst]
+        }
+      }
+      if {$buffer eq "" || ![string match band_repeater* [$buffer getName]]} {
+        utl::error FLW 972 "no repeater found on [$first getName] after insert_buffer on $name"
+      }
+      set first [$buffer findITerm A]
+      set targets [get_pins [$first getName]]
+      incr added
+    }
+    if {[eco_env BAND_REPEATER_DEBUG 0]} {
+      utl::info FLW 973 [format "%s: %d sites from (%.1f, %.1f) to (%.1f, %.1f), slew %.0f ps, slack %.1f ps" $name \
+        [llength $sites] [expr {$dx / double($dbu)}] [expr {$dy / double($dbu)}] [expr {$cx / double($dbu)}] \
+        [expr {$cy / double($dbu)}] $slew $slack]
+    }
+  }
+  utl::info FLW 971 "[llength $chosen] long nets near a slew or setup limit, $added repeaters at band sites on BAND_REPEATER_PITCH um, [llength $unplanned] without a path on rows: $unplanned"
+  return [list $added $unplanned]
+}

@@ -1,0 +1,65 @@
+#!/bin/bash
+# ECO stage of the top: rounds of repair on the routed database
+#
+# Called by make (level-eco in config.mk) with the flow's variables in the
+# environment. Each step runs in an OpenROAD session of one corner, on
+# parasitics extracted afresh from the round's input:
+#   0  clock balance on the routed wires (first round only, eco_clock.tcl)
+#   1  extraction at SS (eco_extract.tcl)
+#   2  band repeaters, slew, capacitance, setup and hold at SS (eco_setup.tcl)
+#   3  hold at FF, legalization and routing (eco_hold.tcl), and the route again
+#      in a fresh session after a pin without access point (eco_reroute.tcl)
+# and after the last round an extraction and a look at SS and FF.
+# ECO_FIRST_ROUND > 1 starts from the result and router report of the round
+# before it, which an earlier run left in ECO_DIR.
+set -euo pipefail
+
+slow() { ECO_CORNER=SS ECO_LIBS="$SLOW_LIB_FILES" "$@"; }
+fast() { ECO_CORNER=FF ECO_LIBS="$FAST_LIB_FILES" "$@"; }
+step() {  # step LOG_STEM SCRIPT: one OpenROAD session, logged
+  local stem=$1 script=$2
+  $OPENROAD_CMD "$script" 2>&1 | tee "$LOG_DIR/$stem.log"
+}
+
+first=${ECO_FIRST_ROUND:-1}
+if [ "$first" -gt 1 ]; then
+  odb=$ECO_DIR/round$((first - 1)).odb
+  drc=$ECO_DIR/round$((first - 1))_drc.rpt
+else
+  odb=$RESULTS_DIR/5_route.odb
+  drc=$REPORTS_DIR/5_route_drc.rpt
+fi
+[ -f "$odb" ] || { echo "eco_stage: no input database $odb" >&2; exit 1; }
+
+for round in $(seq "$first" "$ECO_ROUNDS"); do
+  at=$ECO_DIR/round$round
+  rm -f "$at.odb" "$at"_retry*.odb
+  ECO_ODB=$odb ECO_SPEF=$at.spef slow step 5_4_eco_${round}_1_extract "$COMMON_DIR/eco_extract.tcl"
+  if [ "$round" = 1 ]; then
+    ECO_ODB=$odb ECO_SPEF=$at.spef ECO_OUT=${at}_clock.odb slow step 5_4_eco_${round}_0_clock "$LEVEL_DIR/eco_clock.tcl"
+    odb=${at}_clock.odb
+  fi
+  ECO_ODB=$odb ECO_SPEF=$at.spef ECO_DRC_IN=$drc ECO_OUT=${at}_setup.odb ECO_ROUND=$round ECO_FIRST_ROUND=$first \
+    slow step 5_4_eco_${round}_2_setup "$LEVEL_DIR/eco_setup.tcl"
+  ECO_ODB=${at}_setup.odb ECO_SPEF=$at.spef ECO_DRC_IN=$drc ECO_DRC_OUT=${at}_drc.rpt \
+    ECO_LOG=$LOG_DIR/5_4_eco_${round}_3_hold.log ECO_OUT=$at.odb ECO_RETRY_OUT=${at}_retry1.odb \
+    fast step 5_4_eco_${round}_3_hold "$COMMON_DIR/eco_hold.tcl"
+  attempt=1
+  while [ ! -f "$at.odb" ]; do
+    if [ ! -f "${at}_retry$attempt.odb" ] || [ "$attempt" -gt "$ECO_ACCESS_RETRIES" ]; then
+      echo "eco_stage: round $round ended without a routed database" >&2
+      exit 1
+    fi
+    ECO_ODB=${at}_retry$attempt.odb ECO_DRC_OUT=${at}_drc.rpt ECO_LOG=$LOG_DIR/5_4_eco_${round}_3_reroute$attempt.log \
+      ECO_OUT=$at.odb ECO_RETRY_OUT=${at}_retry$((attempt + 1)).odb \
+      fast step 5_4_eco_${round}_3_reroute$attempt "$COMMON_DIR/eco_reroute.tcl"
+    attempt=$((attempt + 1))
+  done
+  odb=$at.odb
+  drc=${at}_drc.rpt
+done
+
+ECO_ODB=$odb ECO_SPEF=$ECO_DIR/eco.spef slow step 5_4_eco_4_extract "$COMMON_DIR/eco_extract.tcl"
+ECO_ODB=$odb ECO_SPEF=$ECO_DIR/eco.spef slow step 5_4_eco_5_check_slow "$COMMON_DIR/eco_check.tcl"
+ECO_ODB=$odb ECO_SPEF=$ECO_DIR/eco.spef fast step 5_4_eco_6_check_fast "$COMMON_DIR/eco_check.tcl"
+cp "$odb" "$RESULTS_DIR/5_4_eco.odb"
