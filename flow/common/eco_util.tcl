@@ -170,6 +170,10 @@ proc eco_slack {label} {
 # (eco_reroute.tcl), as often as ECO_ACCESS_RETRIES allows.
 proc eco_route {} {
   source $::env(FASTROUTE_TCL)
+  # A level's own settings for the ECO's global route
+  if {[eco_env ECO_ROUTE_TCL ""] ne ""} {
+    source $::env(ECO_ROUTE_TCL)
+  }
   global_route {*}$::env(ECO_GLOBAL_ROUTE_ARGS)
   if {[catch {detailed_route -output_drc [eco_env ECO_DRC_OUT $::env(ECO_DIR)/eco_drc.rpt] \
         -droute_end_iter $::env(ECO_DROUTE_END_ITER) -verbose 1} message]} {

@@ -213,6 +213,9 @@ export ECO_SETUP_MARGIN = 5
 export ECO_SLOW_HOLD_MARGIN = 2
 export ECO_SETUP_BUFFER_PERCENT = 10
 export ECO_GLOBAL_ROUTE_ARGS = $(GLOBAL_ROUTE_ARGS)
+# The ECO's global route keeps the nets that it routes again off M2 and M3 in
+# the channels (eco_channels.tcl)
+export ECO_ROUTE_TCL = $(LEVEL_DIR)/eco_channels.tcl
 export ECO_DROUTE_END_ITER = 10
 # Resized cells in the port regions may have to move far to a free site
 export ECO_LEGALIZE_ARGS = $(DETAIL_PLACEMENT_ARGS)

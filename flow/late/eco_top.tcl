@@ -1,6 +1,7 @@
 # Top late change: coded pins on the east edge
 
 source $::env(FLOW_COMMON)/eco_util.tcl
+source [file join [file dirname [info script]] clock_freeze.tcl]
 
 # Read the finished base at the slow corner under the revision's constraints
 set ::env(ECO_LIBS) $::env(SLOW_LIB_FILES)
@@ -187,7 +188,10 @@ foreach pattern [eco_env LATE_FREE_CELLS ""] {
 
 # Route the open nets, keeping every other wire
 # A pin without access point (DRT-1231) stops the router: its cell's signal
-# nets lose their wires and the route runs again. Clock nets are never freed.
+# nets lose their wires and the route runs again. Clock nets are never freed,
+# and their wires are held as special wires while the router works
+# (clock_freeze.tcl).
+set held [freeze_clock_wires]
 source $::env(FASTROUTE_TCL)
 global_route {*}$::env(ECO_GLOBAL_ROUTE_ARGS)
 for {set attempt 0} {1} {incr attempt} {
@@ -208,6 +212,7 @@ for {set attempt 0} {1} {incr attempt} {
   }
   utl::warn FLW 987 "Detailed route stopped on pins without access point ($pins), routing again"
 }
+thaw_clock_wires $held
 
 # Fill the gaps and connect the supplies again
 if {$changed > 0} {

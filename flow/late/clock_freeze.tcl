@@ -1,0 +1,60 @@
+# Clock wires held through an ECO's detailed routing
+#
+# The late change freezes the clock tree, its wires included, but the
+# detailed router rips up what lies in each window it repairs, clock nets
+# too: the first trial of the top's revision rerouted 22 clock nets (run
+# record *Top level: late change trial*). While the changed nets are routed,
+# each clock net's wire is set aside whole and the net is made special, with
+# the wire's shapes as special wires, which the router keeps as they are and
+# routes around. Afterwards the special shapes go and the very same wire is
+# put back on its net.
+
+# Set aside the wire of every routed clock net; return {net wire ...}
+proc freeze_clock_wires {} {
+  set block [ord::get_db_block]
+  set held {}
+  set shapes 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [$net isSpecial]} continue
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    set swire [odb::dbSWire_create $net ROUTED]
+    set paths [odb::dbWirePathItr]
+    $paths begin $wire
+    set path [odb::dbWirePath]
+    set item [odb::dbWirePathShape]
+    while {[$paths getNextPath $path]} {
+      while {[$paths getNextShape $item]} {
+        set shape [odb::dbWirePathShape_shape_get $item]
+        if {[$shape isVia]} {
+          set point [odb::dbWirePathShape_point_get $item]
+          set via [$shape getTechVia]
+          if {$via eq "NULL"} {
+            set via [$shape getVia]
+          }
+          odb::dbSBox_create $swire $via [$point getX] [$point getY] NONE
+        } else {
+          odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+        }
+        incr shapes
+      }
+    }
+    $wire detach
+    $net setSpecial
+    lappend held $net $wire
+  }
+  utl::info FLW 995 "[expr {[llength $held] / 2}] clock nets held with $shapes shapes as special wires"
+  return $held
+}
+
+# Put each held wire back on its net, as it was
+proc thaw_clock_wires {held} {
+  foreach {net wire} $held {
+    foreach swire [$net getSWires] {
+      odb::dbSWire_destroy $swire
+    }
+    $net clearSpecial
+    $wire attach $net
+  }
+  utl::info FLW 996 "[expr {[llength $held] / 2}] clock nets given back their own wires"
+}
