@@ -24,6 +24,11 @@ source $::env(FLOW_COMMON)/eco_util.tcl
 source [file join [file dirname [info script]] repeater_util.tcl]
 set before [eco_snapshot]
 # Long nets near the slew or setup limit get repeaters at band sites first
+# insert_buffer legalizes each new buffer with the detailed placer, whose
+# grid only a legalization builds: without one in the session it stopped on a
+# division by zero (SIGFPE in pointOffMacro, run top_route_10). The placement
+# is legal already, so this one moves nothing.
+detailed_placement {*}$::env(CLOCK_LEGALIZE_ARGS)
 lassign [band_repeaters] repeaters unplanned
 repair_design_helper
 repair_timing_helper -max_buffer_percent 60
