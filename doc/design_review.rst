@@ -198,16 +198,20 @@ A finding marked open is not fixed in this revision.
        mean clock arrival, against 47.1 ps for registers at ports. Padded at placement,
        the south band's registers still came 76.1 ps early once routed (run
        top_route_7), and the north band's client and pass_out registers up to 58 ps late.
-     - minor, open
+     - minor
      - The first ECO round starts with a clock balance on the extracted wires
        (``eco_clock.tcl``): each leaf whose earliest register at a port leads the mean by
        more than 30 ps gets delay buffers at its head, and each leaf whose latest one
        trails it by more is fed from the net above its parent buffer. After that the tree
        is left as it is. On run top_route_7's database it took the registers at ports from
        76.1 to 33.3 ps of the mean at SS, before rerouting.
-     - The top's sign-off clocks check on run top_route_9c: registers at ports within
-       47.1 ps at SS (42.9) and TT (45.5), 48.0 ps at FF on 9 of 2,103 coded registers.
-       Open until it passes at every corner.
+     - The top's sign-off clocks check on run top_route_9d: registers at ports within
+       47.1 ps of the mean at SS, TT and FF (it passes). The FF miss of run top_route_9c
+       (48.0 ps on 9 coded registers) came from the lift, which hung nine leaf buffers on a
+       delay buffer (BUFx4); the balance now gives such a buffer its parent's master
+       (``eco_clock.tcl``), and run top_route_9d made that change as a hand edit
+       (``eco_edits.tcl``). Closed for the port skew; one clock pin at 66.4 ps of slew at
+       TT (a leaf cut by count, not width) remains open under the clocks row.
    * - IM-9
      - One read index register selects all 512 bits of the FIFO's head, so its nets span
        the north band and the row registers' setup misses by 28.6 ps at SS (run
@@ -223,15 +227,20 @@ A finding marked open is not fixed in this revision.
      - Repair puts a repeater on a wire's Steiner tree, which over a partition has no
        row, and the legalizer carries it to the nearest band: a BUFx2 so carried drove
        200 um across S3 at 860 ps of slew, one of 119 slew misses (run top_route_7).
+       Moved to its driver as a BUFx16f, such a buffer still left 74 misses up to 1,220 ps
+       and a setup miss of 102.7 ps (run top_route_9c), because the global router had put
+       those nets 180 to 220 um on M2 and M3: in the channels, and in the 1 um strip along
+       each slice's side that its abstract leaves unobstructed.
      - serious, open
-     - After each repair on a global route and in the ECO stage, a new buffer left off
-       the rows is moved next to its driver and made a BUFx16f, which drives the whole
-       crossing. Hold buffers are left as they are. Open: this moves the buffer back to
-       the band, but a strong driver does not cut the wire's own RC, and 74 pins still
-       broke the limit in run top_route_9c (up to 1,220 ps, on nets from the north band
-       to the payload delay line), where one such path also misses setup by 102.7 ps.
-       Such nets need repeaters at planned sites along their path in the bands.
-     - The top's sign-off electrical and slack checks on run top_route_9c (open).
+     - Long nets near the slew or setup limit get a BUFx6f every 60 um along the leg of an
+       L that lies on rows (``band_repeaters``); every global route assigns layers by
+       resistance; the ECO's global route closes M2, M3 and M5 in the channels and the
+       strips, so that the crossings go to M7. In run top_route_9d the setup miss is gone
+       (+25.2 ps at SS) and 7 slew misses remain, up to 440 ps: pass-through crossings of
+       S1 on M7, where no row lies under the path. Open until the electrical check passes.
+     - The top's sign-off electrical and slack checks on run top_route_9d (slack passes,
+       electrical open), and the ECO stage's checks per round (run record *Top level:
+       repeaters at band sites and the layers of long nets*).
    * - IM-11
      - The die area of at most 83,500 um2 taken from the south band alone (17.28 um in
        place of 25.92 um) leaves the coded strip no rows above it, and the first global

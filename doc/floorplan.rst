@@ -387,8 +387,19 @@ changed nets with their neighbours' (``ECO_ROUNDS``, two by default).
 A repair buffer that lands off the rows, over a partition, a channel or the column below
 SEQ, would be legalized into the nearest band, up to 200 um from the wire it was meant
 to cut. After each repair on a global route and in the ECO stage such a buffer is moved
-next to its driver and made a BUFx16f, which drives the whole crossing
-(``repeater_util.tcl``, design review IM-10).
+next to its driver and made a BUFx16f (``repeater_util.tcl``, design review IM-10). A
+strong driver does not cut a long wire's own RC, so three more rules plan the long nets:
+
+- Repeaters at band sites (``band_repeaters``): after the first global route and in each
+  ECO round, a net longer than 120 um whose loads come within 25% of the slew limit or
+  20 ps of setup gets a BUFx6f every 60 um along the leg of an L from its driver to its
+  loads that lies on rows, such as the north band and then the east column for the
+  payload nets.
+- Every global route assigns layers by resistance (``-resistance_aware``).
+- The ECO's global route closes M2, M3 and M5 in the channels, from one partition's M3
+  obstruction to the next and 2 um into it (``eco_channels.tcl``), because each slice's
+  abstract leaves a strip about 1 um wide along its sides unobstructed, and crossings from
+  band to band otherwise ran 190 um on M3 there. Those nets then go to M7.
 
 In run top_route_7 the global route reports 18,086 overflows, 4,991 of them on M4 and
 7,288 on M5, which detailed routing clears, and 17,911 in run top_route_9c, whose

@@ -1,17 +1,17 @@
 name,figure,value
 dunlin_fec,bench_coded_bits_per_cycle,512
-dunlin_fec,cell_area_um2,6651.06
+dunlin_fec,cell_area_um2,6701.19
 dunlin_fec,core_area_um2,84955
 dunlin_fec,die_area_um2,86250.1
 dunlin_fec,excepted_endpoints,0
 dunlin_fec,exceptions,4
-dunlin_fec,hold_slack_ns,-0.008182
+dunlin_fec,hold_slack_ns,0.003956
 dunlin_fec,period_ns,0.941
-dunlin_fec,power_mw,220.254
-dunlin_fec,setup_slack_ns,-0.10271
+dunlin_fec,power_mw,220.318
+dunlin_fec,setup_slack_ns,0.025205
 dunlin_fec,synth_cells,23106
 dunlin_fec,timed_endpoints,41274
-dunlin_fec,wire_length_um,867189
+dunlin_fec,wire_length_um,868178
 fec_seq,bench_coded_bits_per_cycle,512
 fec_seq,cell_area_um2,2421.4
 fec_seq,core_area_um2,4259.01

@@ -95,3 +95,20 @@ TT and 36.8 ps at FF.
 The 21 nets left had run in the slices' unobstructed side strips (x = 132.5 um at S1's
 east side, inside its outline) and two on M5 in a channel (356 and 427 ps). A trial
 global route with the present closure put all 21 on M7.
+
+Round 5
+-------
+
+Channels closed as now (M2, M3 and M5, from one partition's M3 obstruction to the next,
+2 um into it). 42 long nets near a limit, 4 repeaters, 37 nets routed again; hold at FF
+from +3.5 to +4.0 ps. Route: 1,098, 147, 47, 0 violations. Check: setup +25.2 ps and
+hold +7.5 ps at SS, setup +275.1 ps and hold +4.0 ps at FF; 7 slew pins over at SS,
+worst 440 ps (``wire3396/A``).
+
+The seven nets left are pass-through crossings of S1, now on M7 for 184 to 215 um of
+their 240 to 305 um: at the layer's default width of 32 nm their wire alone still
+reads 332 to 440 ps of slew, and no row lies under their path for a repeater.
+
+The stage's result was finished with ORFS's ``do-6_final.sdc do-6_report do-gds``, since
+``make final-dunlin_fec`` would have started over from synthesis in a working copy whose
+configuration had changed after the run began.

@@ -205,8 +205,11 @@ export BAND_REPEATER_PITCH = 60
 export BAND_REPEATER_SLEW = 240
 export BAND_REPEATER_SLACK = 20
 # A register clock pin farther than this from its leaf buffer moves to the
-# nearest leaf of its tree (clock_sinks_in_reach in clock_util.tcl)
-export CLOCK_SINK_REACH = 40
+# nearest leaf of its tree (clock_sinks_in_reach in clock_util.tcl). At 40 um
+# a row register 31 um from its leaf buffer, on a leaf cut by count, kept
+# 66.4 ps of clock slew at TT against 60 (run top_route_9d); the slice holds
+# its flops to 30 um.
+export CLOCK_SINK_REACH = 25
 export ECO_HOLD_MARGIN = 4
 export ECO_HOLD_BUFFER_PERCENT = 20
 export ECO_SETUP_MARGIN = 5
