@@ -58,3 +58,15 @@ proc thaw_clock_wires {held} {
   }
   utl::info FLW 996 "[expr {[llength $held] / 2}] clock nets given back their own wires"
 }
+
+# Drop the global route's guides of the held nets
+# The global router routes a special net too, and the detailed router then
+# stopped on the guides of the held clock nets, which no longer reach their
+# pins (DRT-0218 on clk, run top_late_9d). Without guides the detailed router
+# leaves the special nets as they are.
+proc drop_clock_guides {held} {
+  foreach {net wire} $held {
+    $net clearGuides
+  }
+  utl::info FLW 997 "route guides of [expr {[llength $held] / 2}] held clock nets dropped"
+}

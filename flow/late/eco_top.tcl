@@ -194,6 +194,7 @@ foreach pattern [eco_env LATE_FREE_CELLS ""] {
 set held [freeze_clock_wires]
 source $::env(FASTROUTE_TCL)
 global_route {*}$::env(ECO_GLOBAL_ROUTE_ARGS)
+drop_clock_guides $held
 for {set attempt 0} {1} {incr attempt} {
   if {![catch {detailed_route -output_drc $::env(LATE_DRC_OUT) -droute_end_iter $::env(ECO_DROUTE_END_ITER) -verbose 1} message]} {
     break
