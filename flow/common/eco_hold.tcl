@@ -8,6 +8,25 @@ eco_read $::env(ECO_ODB) $::env(ECO_SPEF)
 eco_slack "before hold repair"
 set before [eco_snapshot]
 
+# Paths launched in a partition read hold worse in flat timing than on the
+# partition's timing view: -3.3 ps flat against +4.0 ps on the view at FF for
+# u_output.check[403] (run top_route_9d). A level with partitions gives their
+# arcs an early derate in this session only (ECO_PARTITION_EARLY_DERATE), so
+# that the repair leaves such paths that margin; sign-off's constraints are
+# not changed.
+set derate [eco_env ECO_PARTITION_EARLY_DERATE 1.0]
+if {$derate != 1.0} {
+  set blocks {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock] && ![string match fakeram* [[$inst getMaster] getName]]} {
+      lappend blocks [$inst getName]
+    }
+  }
+  set_timing_derate -early -cell_delay $derate [get_cells $blocks]
+  utl::info FLW 954 "partition arcs derated by $derate early for the hold repair: $blocks"
+  eco_slack "with the partitions derated"
+}
+
 # Repair hold to ECO_HOLD_MARGIN
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent $::env(ECO_HOLD_BUFFER_PERCENT) -verbose
 eco_slack "after hold repair"

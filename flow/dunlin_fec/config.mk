@@ -211,6 +211,11 @@ export BAND_REPEATER_SLACK = 20
 # its flops to 30 um.
 export CLOCK_SINK_REACH = 25
 export ECO_HOLD_MARGIN = 4
+# The partitions' arcs count 5% early in the hold repair at FF (eco_hold.tcl):
+# flat timing read a check register's hold 7.2 ps worse than sign-off did on
+# the partitions' views (run top_route_9d), and 5% of a slice's clock-to-output
+# arc is about 10 ps at FF
+export ECO_PARTITION_EARLY_DERATE = 0.95
 export ECO_HOLD_BUFFER_PERCENT = 20
 export ECO_SETUP_MARGIN = 5
 export ECO_SLOW_HOLD_MARGIN = 2
