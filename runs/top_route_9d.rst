@@ -112,3 +112,50 @@ reads 332 to 440 ps of slew, and no row lies under their path for a repeater.
 The stage's result was finished with ORFS's ``do-6_final.sdc do-6_report do-gds``, since
 ``make final-dunlin_fec`` would have started over from synthesis in a working copy whose
 configuration had changed after the run began.
+
+Sign-off of run top_route_9d
+----------------------------
+
+The database after round 5, finished as above, was linked to ``build/dunlin_fec`` and
+signed off in full (``signoff run signoff/dunlin_fec.toml --record -j 8``, signoff 1.6d,
+run so9d)::
+
+    SIGNOFF FAIL dunlin_fec (not signed off): 25 passed; failed: slack; open: ir, clocks, electrical, goals; not applicable: frozen, antenna, rebuilt, record
+
+``slack`` fails only on its pending row, which now has nothing to cover: setup is +25.2
+ps and hold +4.0 ps at the worst corner, in both modes. The other items:
+
+====================================  ==========================  ==========================
+Item                                  run top_route_9c            run top_route_9d
+====================================  ==========================  ==========================
+Setup, worst corner                   -102.7 ps (1 endpoint)      +25.2 ps
+Hold, worst corner                    -8.2 ps (17)                +4.0 ps
+Registers at ports from the mean      48.0 ps at FF (9 over)      within 47.1 ps at SS, TT, FF
+Clock slew at TT                      79.6 ps (3 pins)            66.4 ps (1 pin)
+Slew over 320 ps, SS / TT / FF        74 / 73 / 75 pins,          7 / 10 / 14 pins, 440 ps
+                                      1,220 ps
+IR (sign-off, tool row)               4.19% / 3.95%               open, same premise
+Die area                              86,250.1 um2                86,250.1 um2
+====================================  ==========================  ==========================
+
+The clock slew pin is ``u_row.row_data[132]``, 31 um from its leaf buffer on a leaf that
+the tree stage cut by count (the stage now cuts by width); the ECO stage's reach for
+clock pins is now 25 um. The slew pins are the seven pass-through crossings of S1
+described under round 5.
+
+Own checks on run top_route_9d: scan shift through all 8 chains, the floorplan check and
+the placement check pass; SLVT 348 of the top's 42,248 cells (0.8%); 123,273 cells as
+placed over the hierarchy (+1.9% against 121,000); the top's own IR drop 0.890% on VDD
+and 0.865% on VSS, 1.648% and 1.538% with the slice's; all pass. Flat timing fails on one
+endpoint: hold at FF on ``u_output.check[403]``, -3.3 ps flat against +4.0 ps on the
+partitions' views, a path launched in a slice. The ECO's hold repair now counts the
+partitions' arcs 5% early (about 10 ps at FF) to leave that margin.
+
+A wide wire for the crossings (tried, not kept)
+-----------------------------------------------
+
+A sixth round on a copy (run top_route_9e) gave the 22 nets with no leg on rows a
+non-default rule of 160 nm on M7, the next width that the layer's width table allows.
+The detailed route did not converge: 2,672, 1,673, 1,579, 1,351 violations, almost all
+on M7 (418 of them "rect only", 431 spacing, 402 shorts), so the round was stopped and
+the rule taken out of the flow.
