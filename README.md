@@ -15,35 +15,41 @@ This revision is **not signed off**. Both partitions pass every sign-off check a
 level (SIGNOFF PASS in both modes: the slice in run slice_rebuild, the sequencer in run
 seq_pins_slew10), and so do their late revisions, which are the same databases signed
 off again under configurations that freeze everything (runs slice_late_record and
-seq_late_record). The top level's latest build is run top_route_9c (record *Top level: clock balance on
-the routed wires*): the flow of commit 56d94a4 with the south band at 25.92 um, its ECO
-stage's second round taken through a fresh session. Its full sign-off ends SIGNOFF OPEN,
-not signed off: 25 checks pass, among them function, equivalence, coverage, mutants,
+seq_late_record). The top level's latest signed-off database is run top_route_9d (record
+*Top level: repeaters at band sites and the layers of long nets*): run top_route_9c's
+routed database taken through three more rounds of the top's ECO stage (rounds 3 to 5,
+flow commits b8de521 to 883972a). Its full sign-off (run so9d) passes 25 checks, among
+them timing in both modes at SS, TT and FF (setup +25.2 ps, hold +4.0 ps), the skew of
+the registers at ports at every corner, function, equivalence, coverage, mutants,
 gate-level simulation, crossings, constraints, exceptions, placement, the grid, power,
-routing, DRC (on the deck's 178 sampled windows), LVS and levels. Timing on a few
-endpoints, slew on 74 pins, clock skew at FF and clock slew at 3 FIFO registers, the die
-area and sign-off's IR figure are open, each listed below and in `signoff/pending`
-(run so9c_record2; an earlier full run failed `levels` only because the partitions'
-reports predated the FIFO's RTL change, and passed it once they were renewed).
+routing, DRC (on the deck's 178 sampled windows), LVS and levels. Open are slew on 7
+pins (pass-through crossings of a slice, up to 440 ps), one clock pin at 66.4 ps of
+slew at TT, the die area and sign-off's IR figure, each listed below and in
+`signoff/pending`. The run's verdict reads FAIL only because the pending row for slack,
+which it no longer needed, was still listed; the row is now removed.
 
 The RTL was frozen at commit a825fbc. One change followed, for the reason given in design
 review IM-9: the FIFO keeps its read index once for every 64 bits of its head (commit
 923d0d3, with the bench, mutants and coverage passing on it). The figures below come from
 the runs named beside them (`runs/runs.csv`), made from commits 8c3784a (slice),
-4665995 (sequencer) and, for the top, run top_route_7: its stages up to detailed routing
-ran on the flow files of commit 300d225 and its ECO stage on those of commit 136aa77.
+4665995 (sequencer) and, for the top, run top_route_9d: its stages up to detailed
+routing ran on the flow files of commit 56d94a4 (run top_route_9), its first two ECO
+rounds on those of commits 9f509ab and 246b69f (runs top_route_9b and top_route_9c) and
+its rounds 3 to 5 on those of commits b8de521, 434781d and 883972a.
+
+![Routed top level, run top_route_9d](doc/images/dunlin_fec_top_route_9d.png)
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock, slow corner with 5% OCV | 941 ps | slice +0.05 ps setup, +5.9 ps hold; sequencer +29.0 ps setup, +7.4 ps hold (both at sign-off); top -102.7 ps setup at SS on 1 payload path, hold -8.2 ps at FF on 17 endpoints, 74 slew misses (open) | slice_rebuild, seq_pins_slew10, top_route_9c |
+| Clock, slow corner with 5% OCV | 941 ps | slice +0.05 ps setup, +5.9 ps hold; sequencer +29.0 ps setup, +7.4 ps hold; top +25.2 ps setup, +4.0 ps hold at the worst corner (all at sign-off); top 7 slew misses at SS, up to 440 ps (open) | slice_rebuild, seq_pins_slew10, top_route_9d |
 | Coded bits a cycle (workload) | at least 512 | 512 | bench, workload run |
-| Cells | about 121,000 as placed in all, within 25% | 122,904 as placed (+1.6%): slice 15,426 x 4, sequencer 19,321, top 41,879 own | slice_rebuild, seq_pins_slew10, top_route_9c |
-| SLVT share | at most 25% a level | slice 0.7%, sequencer 4 of 19,321 cells, top 0.8% | slice_rebuild, seq_pins_slew10, top_route_9c |
+| Cells | about 121,000 as placed in all, within 25% | 123,273 as placed (+1.9%): slice 15,426 x 4, sequencer 19,321, top 42,248 own | slice_rebuild, seq_pins_slew10, top_route_9d |
+| SLVT share | at most 25% a level | slice 0.7%, sequencer 4 of 19,321 cells, top 0.8% | slice_rebuild, seq_pins_slew10, top_route_9d |
 | Starting utilization | 52% in slices and sequencer | sequencer 51.8%; slice 45.8%, the highest at which it routes (open) | seq_pins_slew10, slice_util46, slice_rebuild |
-| Channels | at most 12 um | 10.0 to 10.5 um | top_route_9c |
-| Outline | about 1.6:1, long sides north and south, at most 83,500 um2 | 366.3 x 235.4 um, 1.56:1, 86,250.1 um2 (open: the slices at 52% would give 83,402 um2; a 17.28 um south band gave 83,085 um2 but did not route, design review IM-11) | top_route_9c, top_route_8 |
-| Static IR drop | 3% a rail (2% a partition, 1% top) | slice 0.76%, sequencer 0.32% (sign-off); top 0.92% VDD and 0.90% VSS by the project's own check, which spreads each partition's power along its pins (1.68% and 1.57% with the slice's own); sign-off reads 4.19%, a figure set by how it feeds the partitions (open, `tool:` row) | slice_rebuild, seq_pins_slew10, top_route_9c |
-| Routing | no overflow, no router violation | slice and sequencer 0 and 0; top 17,911 overflows at global route (in the north band and the channels, most within the router's reserve), no router violation after detailed routing and after the ECO rounds | slice_rebuild, seq_pins_slew10, top_route_9c |
+| Channels | at most 12 um | 10.0 to 10.5 um | top_route_9d |
+| Outline | about 1.6:1, long sides north and south, at most 83,500 um2 | 366.3 x 235.4 um, 1.56:1, 86,250.1 um2 (open: the slices at 52% would give 83,402 um2; a 17.28 um south band gave 83,085 um2 but did not route, design review IM-11) | top_route_9d, top_route_8 |
+| Static IR drop | 3% a rail (2% a partition, 1% top) | slice 0.76%, sequencer 0.32% (sign-off); top 0.89% VDD and 0.87% VSS by the project's own check, which spreads each partition's power along its pins (1.65% and 1.54% with the slice's own); sign-off reads 4.19%, a figure set by how it feeds the partitions (open, `tool:` row) | slice_rebuild, seq_pins_slew10, top_route_9d |
+| Routing | no overflow, no router violation | slice and sequencer 0 and 0; top 17,911 overflows at global route (in the north band and the channels, most within the router's reserve), no router violation after detailed routing and after each ECO round | slice_rebuild, seq_pins_slew10, top_route_9d |
 
 The slice signs off with +0.05 ps of setup at SS (run slice_rebuild). This is a very
 thin margin, and any change to the slice or its constraints can use it up. The slice
@@ -139,23 +145,22 @@ Closed in this revision:
 
 Open:
 
-- The top (run top_route_9c) misses setup by 102.7 ps at SS on one payload path
-  (``u_row.row_data[44]`` to ``u_output.payload_delay[44]``) and hold by 8.2 ps at FF on
-  17 FIFO entry endpoints, and 74 pins break the slew limit, all on long nets from the
-  north band to the east column and across the partitions. Repair buffers that land
-  off the rows are moved to their drivers as BUFx16f, which ends the 200 um legalization
-  detours of run top_route_7 but does not cut the wire's own delay; such nets need
-  repeaters at planned sites in the bands (design review IM-10). The replicated FIFO
-  read select removed run top_route_7's setup miss (IM-9).
-- The clock balance on the routed wires brought the registers at ports within the 47.1
-  ps bar at SS and TT (from 76.1 ps), but at FF the coded registers come 48.0 ps after
-  the mean, and 3 FIFO clock pins stay over the 60 ps clock slew bar at TT (79.6 ps,
-  from 79 pins at 111.9 ps), design review IM-8.
-- The ECO stage's retry after a pin without access point runs the router again in the
-  same session, and both routes that did so stalled (6,321 and 6,787 violations, runs
-  top_route_9 and top_route_9b). Run top_route_9c was finished by running that step in a
-  fresh session with the cells' nets freed (``ECO_FREE_CELLS``); the stage itself still
-  retries in the session.
+- Slew on the top (run top_route_9d): 7 pins over the 320 ps limit at SS (14 at FF), up
+  to 440 ps, all on pass-through nets that cross slice S1 from the south band to the north
+  band on M7, where no row lies under the path for a repeater. The ECO stage now gives
+  long nets repeaters at band sites, assigns layers by resistance and keeps the channels
+  and the slices' unobstructed side strips off M2, M3 and M5, which took the top from 74
+  misses up to 1,220 ps and a 102.7 ps setup miss to these 7; a 160 nm wire on M7 did not
+  route (design review IM-10, open).
+- One clock pin at 66.4 ps of slew at TT against 60 (``u_row.row_data[132]``, 31 um from
+  its leaf buffer on a leaf cut by count). The tree stage now cuts leaves by width and the
+  ECO stage holds clock pins to 25 um of their leaf buffer; neither has run on the top's
+  signed-off database yet. The registers at ports are within 47.1 ps of the mean at every
+  corner (design review IM-8, closed).
+- Flat timing of the whole hierarchy (`scripts/flat_timing.py`, run top_route_9d) fails on
+  one endpoint: hold at FF on ``u_output.check[403]``, -3.3 ps, against +4.0 ps on the
+  partitions' timing views. The ECO's hold repair now counts the partitions' arcs 5% early
+  (about 10 ps at FF); that has not run on the signed-off database yet.
 - The die area: 86,250.1 um2 against at most 83,500. The slice does not route at 52%
   in three attempts (run record *Slice: three attempts at 52%*), and a south band of
   17.28 um crowds the coded strip (run top_route_8, design review IM-11).
@@ -173,9 +178,6 @@ Open:
   not allow, so it is not signed off. It has not been made from run top_route_9.
 - The `scan_out` buffers are moved back beside their pins by the ECO stage; the stitch
   script leaves them where global placement put them.
-- Flat timing of the whole hierarchy (`scripts/flat_timing.py`, run top_route_9c) fails
-  only on the top's own misses, the same as sign-off's. Inside the partitions it passes:
-  hold inside the slices reads +6.1 ps at FF.
 - Sign-off's IR check feeds each slice's current into one node row at the centre of its
   supply pins and reads 4.19% at the top, whatever the grid. The item stays open as a
   `tool:` row in `signoff/pending`; the project's own check `make ir-dunlin_fec`
