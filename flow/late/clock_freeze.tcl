@@ -9,7 +9,10 @@
 # routes around. Afterwards the special shapes go and the very same wire is
 # put back on its net.
 
-# Set aside the wire of every routed clock net; return {net wire ...}
+# Set aside the wire of every routed clock net; return {net wire pins ...}
+# The net's pins are disconnected too while it is held: with them on a
+# special net, the router's write-back of the pins' access points crashed
+# after a clean route (SIGSEGV in dbITerm::setAccessPoint, run top_late_9d).
 proc freeze_clock_wires {} {
   set block [ord::get_db_block]
   set held {}
@@ -40,23 +43,31 @@ proc freeze_clock_wires {} {
       }
     }
     $wire detach
+    set pins {}
+    foreach iterm [$net getITerms] {
+      lappend pins $iterm
+      $iterm disconnect
+    }
     $net setSpecial
-    lappend held $net $wire
+    lappend held $net $wire $pins
   }
-  utl::info FLW 995 "[expr {[llength $held] / 2}] clock nets held with $shapes shapes as special wires"
+  utl::info FLW 995 "[expr {[llength $held] / 3}] clock nets held with $shapes shapes as special wires"
   return $held
 }
 
 # Put each held wire back on its net, as it was
 proc thaw_clock_wires {held} {
-  foreach {net wire} $held {
+  foreach {net wire pins} $held {
     foreach swire [$net getSWires] {
       odb::dbSWire_destroy $swire
     }
     $net clearSpecial
+    foreach iterm $pins {
+      $iterm connect $net
+    }
     $wire attach $net
   }
-  utl::info FLW 996 "[expr {[llength $held] / 2}] clock nets given back their own wires"
+  utl::info FLW 996 "[expr {[llength $held] / 3}] clock nets given back their pins and their own wires"
 }
 
 # Drop the global route's guides of the held nets
@@ -65,8 +76,8 @@ proc thaw_clock_wires {held} {
 # pins (DRT-0218 on clk, run top_late_9d). Without guides the detailed router
 # leaves the special nets as they are.
 proc drop_clock_guides {held} {
-  foreach {net wire} $held {
+  foreach {net wire pins} $held {
     $net clearGuides
   }
-  utl::info FLW 997 "route guides of [expr {[llength $held] / 2}] held clock nets dropped"
+  utl::info FLW 997 "route guides of [expr {[llength $held] / 3}] held clock nets dropped"
 }

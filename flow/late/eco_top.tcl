@@ -191,17 +191,12 @@ foreach pattern [eco_env LATE_FREE_CELLS ""] {
 # nets lose their wires and the route runs again. Clock nets are never freed,
 # and their wires are held as special wires while the router works
 # (clock_freeze.tcl).
-# With the clock nets special, the detailed router's write-back of the pins'
-# access points crashed after a clean route (SIGSEGV in
-# dbITerm::setAccessPoint, run top_late_9d), so it routes on the access points
-# that the base's routing left in the database (-no_pin_access): the late change
-# adds no cell.
 set held [freeze_clock_wires]
 source $::env(FASTROUTE_TCL)
 global_route {*}$::env(ECO_GLOBAL_ROUTE_ARGS)
 drop_clock_guides $held
 for {set attempt 0} {1} {incr attempt} {
-  if {![catch {detailed_route -output_drc $::env(LATE_DRC_OUT) -droute_end_iter $::env(ECO_DROUTE_END_ITER) -verbose 1 -no_pin_access} message]} {
+  if {![catch {detailed_route -output_drc $::env(LATE_DRC_OUT) -droute_end_iter $::env(ECO_DROUTE_END_ITER) -verbose 1} message]} {
     break
   }
   set pins [eco_access_failures $::env(LATE_LOG)]
