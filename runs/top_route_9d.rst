@@ -159,3 +159,16 @@ non-default rule of 160 nm on M7, the next width that the layer's width table al
 The detailed route did not converge: 2,672, 1,673, 1,579, 1,351 violations, almost all
 on M7 (418 of them "rect only", 431 spacing, 402 shorts), so the round was stopped and
 the rule taken out of the flow.
+
+Run top_route_9e: a sixth round with the clock reach at 25 um and the partition derate
+--------------------------------------------------------------------------------------
+
+On a copy of run top_route_9d's folder, round 6 ran again on commit acfd258: clock pins
+held to 25 um of their leaf buffer (37 pins moved, 55 leaf nets changed, 11 of them
+registers at ports), the partitions' arcs 5% early in the hold repair at FF, 26 long nets
+near a limit (2 band repeaters, 22 routed again). Hold at FF went from -31.8 ps (after the
+clock moves) to +4.1 ps before routing. Route: 1,452, then 68, 14, 14, 0 violations. The
+stage's check: setup +26.3 ps and hold +7.8 ps at SS, setup +275.0 ps and hold -2.8 ps at
+FF on one endpoint (``u_output.check[400]/SI``, a scan path whose clock pins moved); 3
+slew pins over at SS, worst 487 ps. The earlier attempt at this round on the same copy
+was killed by the kernel for memory while three detailed routes ran side by side.
