@@ -63,6 +63,21 @@ def tcl_list(text):
     return words
 
 
+def normalized_route(text):
+    """A net's pins as a sorted set, then its wiring as written.
+
+    The order in which a DEF lists a net's pins follows the database's
+    connection order, which a late ECO that holds a clock net by disconnecting
+    and reconnecting its pins changes without changing the net (run
+    top_late_9d). The pins are compared as a set; the wiring from + ROUTED on
+    is compared as it is.
+    """
+    start = text.find("+ ")
+    head, wiring = (text[:start], text[start:]) if start >= 0 else (text, "")
+    pins = sorted(re.findall(r"\(\s*(\S+\s+\S+)\s*\)", head))
+    return "PINS " + " | ".join(pins) + " WIRING " + wiring
+
+
 def def_routes(path, names):
     """Routing text of the named nets in a DEF's NETS section."""
     routes, inside, current, text = {}, False, None, []
@@ -83,7 +98,7 @@ def def_routes(path, names):
                 text.append(stripped)
             if stripped.endswith(";") and current is not None:
                 if current in names:
-                    routes[current] = " ".join(text)
+                    routes[current] = normalized_route(" ".join(text))
                 current = None
     if not inside:
         sys.exit(f"late report: {path} has no NETS section")
