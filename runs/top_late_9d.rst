@@ -1,0 +1,74 @@
+Top level: late revision with the clock wires held
+===================================================
+
+Run top_late_9d builds the top's late revision (coded pins on the east edge, client and
+coded budgets at 470 ps) from run top_route_9d's finished database with ``make
+eco-late-dunlin_fec LATE_THREADS=6`` on commit 6275eed, its report on commit 383efa5. The first
+trial of the late revision (run top_late_trial, on run top_route_7) routed clean but let
+the detailed router reroute 22 clock nets, which the late change forbids.
+
+Holding the clock wires
+-----------------------
+
+While the changed nets are routed (``flow/late/clock_freeze.tcl``), each of the 1,593
+routed clock nets has its wire set aside whole, its pins disconnected, and its shapes
+(87,589) copied as special wires, which the router keeps and routes around. The global
+route's guides of those nets are dropped. Afterwards the special shapes go, the pins are
+connected again and the very same wire is put back. A round trip without routing on run
+top_route_9c's database left all 1,593 wires as they were.
+
+Three attempts were needed:
+
+- With the clock nets special but their pins connected, the router stopped at once on
+  the guides that the global router had made for them (DRT-0218), and, once those were
+  dropped, crashed after a clean route while writing the pins' access points back
+  (SIGSEGV in ``dbITerm::setAccessPoint``).
+- Routing on the base's access points (``-no_pin_access``) stopped on the moved coded
+  pins, which need new ones (DRT-0218).
+- With the pins disconnected while the nets are held, the route converged (6,395, 6,140,
+  then down to 0 violations) and the wires went back.
+
+Result
+------
+
+The revision's own timing look (``scripts/late_change_trial.tcl`` at SS on the extracted
+revision): client inputs +21.2 ps at 470 ps, coded outputs +27.7 ps at 470 ps, coded port
+drivers at most 89.5 um from the east edge. No cell was added or resized.
+
+``make eco-late-report-dunlin_fec`` (with the DEF comparison that reads a net's pins as
+a set, see below)::
+
+    disturbed, any of these          0  0.00% (at most 10%)
+    registers added or removed       0
+    Pins moved: 516 of 2115, coded_data 512, coded_mode 2, coded_sof 1, coded_valid 1
+    cells 1704 (base 1704), nets 1593 (base 1593), sinks 8942
+    cells or nets changed            0
+    nets with other wires            0
+    SS  late  8937  428.4  528.0  613.7  185.3  3.41
+    LATE REPORT PASS dunlin_fec
+
+The report's first run failed with all 1,593 clock nets "rerouted": the DEF lists a
+net's pins in connection order, which the hold changed. A comparison of the pins as a
+set and of the wiring as written shows every clock net's pins and wiring unchanged; the
+report now compares that way, and still fails on a DEF with one clock route shifted.
+
+Sign-off (``signoff run signoff/dunlin_fec_late.toml --record -j 6``, run so_late9d,
+before the revision's pending rows were written) passes frozen (the clock tree, pins,
+outline and logic against the base), placement, equivalence, rtl, bench, coverage,
+slack (both buses), LVS, gate-level simulation and the rest, and fails:
+
+- routing: 66 corner-spacing violations on M3 and 3 end-of-line keep-out violations on
+  M4, each between a newly routed signal wire and a held clock wire (for example
+  ``coded_data[42]`` beside ``clkbuf_4_1__f_clock_east_skew1_net``). The router checks
+  special wires with fewer rules than ordinary ones, so the clock wires held as special
+  wires did not keep the new wires far enough from their corners and line ends;
+- electrical: 15 slew pins at SS, the base's 7 and coded output drivers that now reach
+  the east edge (``output1055/Y`` at 364 ps), which the revision's ECO resizes for
+  timing only;
+- clocks: the base's one clock pin at 66.4 ps of slew at TT;
+- ir: the base's ``tool:`` row, the same figure;
+- the die area, the base's outline.
+
+These are listed in ``signoff/pending`` under ``dunlin_fec_late``. The routing misses
+need the held wires to be seen with the full rule set (for example as ordinary wires of
+nets the router may not change), which was not found in this session.
