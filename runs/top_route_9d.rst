@@ -172,3 +172,10 @@ stage's check: setup +26.3 ps and hold +7.8 ps at SS, setup +275.0 ps and hold -
 FF on one endpoint (``u_output.check[400]/SI``, a scan path whose clock pins moved); 3
 slew pins over at SS, worst 487 ps. The earlier attempt at this round on the same copy
 was killed by the kernel for memory while three detailed routes ran side by side.
+
+A seventh round on the same copy (run top_route_9f in the session's notes, same folder as
+top_route_9e) repaired hold at FF from -2.8 to +4.1 ps before routing; after its route
+(712, 97, 43, 8, 8, 8, 0 violations) the check read setup +26.3 ps and hold +7.6 ps at
+SS, hold -2.5 ps at FF, and 2 slew pins over at SS (367 ps). The hold at FF does not
+close round by round on this copy: each round's route moves it again. The copy was not
+signed off, and run top_route_9d stays the top's signed-off database.

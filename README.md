@@ -171,11 +171,19 @@ Open:
   and in the channels on M5 and M7 where the crossbar runs down beside SEQ, while
   detailed routing ends clean. Most of it on M4 and M5 lies within the router's reserve
   (run record *Top level: where the global route overflows*). Neither place is relieved.
-- The top's late revision (`make eco-late-dunlin_fec`, run top_late_trial on run
-  top_route_7's database) routes the 516 coded nets to the east edge clean with 71.7 ps
-  of slack on the coded outputs and 103.6 ps on the client inputs at SS and no cell
-  disturbed, but the detailed router rerouted 22 clock nets, which the late change does
-  not allow, so it is not signed off. It has not been made from run top_route_9.
+- The top's late revision (`make eco-late-dunlin_fec`, run top_late_9d on run
+  top_route_9d) moves the 516 coded pins to the east edge with no cell disturbed and the
+  clock tree and its wires unchanged (late report PASS): the clock wires are held as
+  special wires while the router works. Both buses meet 470 ps at SS (+21.2 and +27.7
+  ps). Its sign-off fails routing: 69 spacing violations between new signal wires and the
+  held clock wires, which the router checked with fewer rules; it also carries the base's
+  open items and 8 more slew pins on the coded output drivers (rows `dunlin_fec_late:*`
+  in `signoff/pending`, run record *Top level: late revision with the clock wires held*).
+- The top's signed-off database is run top_route_9c's routed database taken through more
+  ECO rounds, not one `make` from a clean checkout. A rebuild with the present flow (run
+  top_route_10) reached its first ECO round and was stopped for memory; a copy of run
+  top_route_9d taken through two more rounds with the 25 um clock reach and the partition
+  derate (runs top_route_9e/9f) left hold at -2.5 ps at FF and was not signed off.
 - The `scan_out` buffers are moved back beside their pins by the ECO stage; the stitch
   script leaves them where global placement put them.
 - Sign-off's IR check feeds each slice's current into one node row at the centre of its
