@@ -53,12 +53,16 @@ set and of the wiring as written shows every clock net's pins and wiring unchang
 report now compares that way, and still fails on a DEF with one clock route shifted.
 
 Sign-off (``signoff run signoff/dunlin_fec_late.toml --record -j 6``, run so_late9d,
-before the revision's pending rows were written) passes frozen (the clock tree, pins,
-outline and logic against the base), placement, equivalence, rtl, bench, coverage,
-slack (both buses), LVS, gate-level simulation and the rest, and fails:
+before the revision's pending rows were written) ends::
 
-- routing: 66 corner-spacing violations on M3 and 3 end-of-line keep-out violations on
-  M4, each between a newly routed signal wire and a held clock wire (for example
+    SIGNOFF FAIL dunlin_fec_late (not signed off): 25 passed; failed: routing, ir, drc, clocks, electrical, goals; not applicable: antenna, rebuilt, record
+
+It passes frozen (the clock tree, pins, outline and logic against the base), placement,
+equivalence, rtl, bench, coverage, slack (both buses, setup +21.2 ps and hold +4.0 ps at
+the worst corner), LVS, gate-level simulation and the rest, and fails:
+
+- routing and drc: 66 corner-spacing violations on M3 and 3 end-of-line keep-out
+  violations on M4 (and 57 M3.S.6 corner-to-corner markers in the deck's sampled windows), each between a newly routed signal wire and a held clock wire (for example
   ``coded_data[42]`` beside ``clkbuf_4_1__f_clock_east_skew1_net``). The router checks
   special wires with fewer rules than ordinary ones, so the clock wires held as special
   wires did not keep the new wires far enough from their corners and line ends;
@@ -69,6 +73,8 @@ slack (both buses), LVS, gate-level simulation and the rest, and fails:
 - ir: the base's ``tool:`` row, the same figure;
 - the die area, the base's outline.
 
-These are listed in ``signoff/pending`` under ``dunlin_fec_late``. The routing misses
+These are listed in ``signoff/pending`` under ``dunlin_fec_late``. A second run with
+those rows (``--out build/signoff/dunlin_fec_late_rows``) was started before the drc
+row was written and had not ended when this record was written. The routing misses
 need the held wires to be seen with the full rule set (for example as ordinary wires of
 nets the router may not change), which was not found in this session.
