@@ -175,7 +175,7 @@ Open:
   top_route_9d) moves the 516 coded pins to the east edge with no cell disturbed and the
   clock tree and its wires unchanged (late report PASS): the clock wires are held as
   special wires while the router works. Both buses meet 470 ps at SS (+21.2 and +27.7
-  ps). Its sign-off fails routing: 69 spacing violations between new signal wires and the
+  ps). Its sign-off (SIGNOFF FAIL, 25 passed) fails routing and DRC: 69 spacing violations between new signal wires and the
   held clock wires, which the router checked with fewer rules; it also carries the base's
   open items and 8 more slew pins on the coded output drivers (rows `dunlin_fec_late:*`
   in `signoff/pending`, run record *Top level: late revision with the clock wires held*).
