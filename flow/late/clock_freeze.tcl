@@ -3,81 +3,89 @@
 # The late change freezes the clock tree, its wires included, but the
 # detailed router rips up what lies in each window it repairs, clock nets
 # too: the first trial of the top's revision rerouted 22 clock nets (run
-# record *Top level: late change trial*). While the changed nets are routed,
-# each clock net's wire is set aside whole and the net is made special, with
-# the wire's shapes as special wires, which the router keeps as they are and
-# routes around. Afterwards the special shapes go and the very same wire is
-# put back on its net.
+# record *Top level: late change trial*).
+#
+# The detailed router reroutes a net only inside that net's global-route
+# guides. A clock net that keeps its pins and its wire but has no guides is
+# therefore left as it is, while it stays an ordinary routed net that the
+# router checks new wires against under the full rule set. On the sequencer's
+# finished database, with the guides of its 195 routed clock nets dropped and
+# the wires of 100 signal nets beside its registers destroyed, three rounds of
+# detailed routing left every clock net's wire point for point as it was
+# (run record *Late revision: clock nets held by withholding their guides*).
+#
+# An earlier hold made each clock net special, its shapes special wires and
+# its pins disconnected (run top_late_9d). The router checks special wires
+# with fewer rules than ordinary ones (no corner spacing, no end-of-line
+# keep-out), and 69 such violations between new signal wires and held clock
+# wires were left at sign-off.
 
-# Set aside the wire of every routed clock net; return {net wire pins ...}
-# The net's pins are disconnected too while it is held: with them on a
-# special net, the router's write-back of the pins' access points crashed
-# after a clean route (SIGSEGV in dbITerm::setAccessPoint, run top_late_9d).
-proc freeze_clock_wires {} {
-  set block [ord::get_db_block]
-  set held {}
-  set shapes 0
-  foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK" || [$net isSpecial]} continue
-    set wire [$net getWire]
-    if {$wire eq "NULL"} continue
-    set swire [odb::dbSWire_create $net ROUTED]
-    set paths [odb::dbWirePathItr]
-    $paths begin $wire
-    set path [odb::dbWirePath]
-    set item [odb::dbWirePathShape]
-    while {[$paths getNextPath $path]} {
-      while {[$paths getNextShape $item]} {
-        set shape [odb::dbWirePathShape_shape_get $item]
-        if {[$shape isVia]} {
-          set point [odb::dbWirePathShape_point_get $item]
-          set via [$shape getTechVia]
-          if {$via eq "NULL"} {
-            set via [$shape getVia]
-          }
-          odb::dbSBox_create $swire $via [$point getX] [$point getY] NONE
-        } else {
-          odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
-        }
-        incr shapes
-      }
+# Routed clock nets, whose wires the revision keeps
+proc routed_clock_nets {} {
+  set nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] eq "CLOCK" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+      lappend nets $net
     }
-    $wire detach
-    set pins {}
-    foreach iterm [$net getITerms] {
-      lappend pins $iterm
-      $iterm disconnect
-    }
-    $net setSpecial
-    lappend held $net $wire $pins
   }
-  utl::info FLW 995 "[expr {[llength $held] / 3}] clock nets held with $shapes shapes as special wires"
+  return $nets
+}
+
+# A signature of a net's wire: its points and vias in the order written
+proc wire_signature {net} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return ""
+  }
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set signature {}
+  while {1} {
+    set op [$decoder next]
+    if {$op == $odb::dbWireDecoder_END_DECODE} {
+      break
+    }
+    if {$op == $odb::dbWireDecoder_POINT || $op == $odb::dbWireDecoder_POINT_EXT} {
+      lappend signature [$decoder getPoint]
+    } elseif {$op == $odb::dbWireDecoder_VIA || $op == $odb::dbWireDecoder_TECH_VIA} {
+      lappend signature via
+    } elseif {$op == $odb::dbWireDecoder_PATH || $op == $odb::dbWireDecoder_JUNCTION
+              || $op == $odb::dbWireDecoder_SHORT} {
+      lappend signature path
+    }
+  }
+  return $signature
+}
+
+# Record each routed clock net's wire; return {net signature ...}
+proc freeze_clock_wires {} {
+  set held {}
+  foreach net [routed_clock_nets] {
+    lappend held $net [wire_signature $net]
+  }
+  utl::info FLW 995 "[expr {[llength $held] / 2}] routed clock nets held with their pins and wires"
   return $held
 }
 
-# Put each held wire back on its net, as it was
-proc thaw_clock_wires {held} {
-  foreach {net wire pins} $held {
-    foreach swire [$net getSWires] {
-      odb::dbSWire_destroy $swire
-    }
-    $net clearSpecial
-    foreach iterm $pins {
-      $iterm connect $net
-    }
-    $wire attach $net
-  }
-  utl::info FLW 996 "[expr {[llength $held] / 3}] clock nets given back their pins and their own wires"
-}
-
-# Drop the global route's guides of the held nets
-# The global router routes a special net too, and the detailed router then
-# stopped on the guides of the held clock nets, which no longer reach their
-# pins (DRT-0218 on clk, run top_late_9d). Without guides the detailed router
-# leaves the special nets as they are.
+# Drop the global route's guides of the held nets, after the global route
+# and before the detailed route
 proc drop_clock_guides {held} {
-  foreach {net wire pins} $held {
+  foreach {net signature} $held {
     $net clearGuides
   }
-  utl::info FLW 997 "route guides of [expr {[llength $held] / 3}] held clock nets dropped"
+  utl::info FLW 997 "route guides of [expr {[llength $held] / 2}] held clock nets dropped"
+}
+
+# Stop if any held clock net's wire changed
+proc check_clock_wires {held} {
+  set changed {}
+  foreach {net signature} $held {
+    if {[wire_signature $net] ne $signature} {
+      lappend changed [$net getName]
+    }
+  }
+  if {[llength $changed]} {
+    utl::error FLW 996 "[llength $changed] clock nets rerouted: [lrange $changed 0 9]"
+  }
+  utl::info FLW 996 "[expr {[llength $held] / 2}] clock nets with their wires unchanged"
 }

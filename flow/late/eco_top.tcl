@@ -189,8 +189,8 @@ foreach pattern [eco_env LATE_FREE_CELLS ""] {
 # Route the open nets, keeping every other wire
 # A pin without access point (DRT-1231) stops the router: its cell's signal
 # nets lose their wires and the route runs again. Clock nets are never freed,
-# and their wires are held as special wires while the router works
-# (clock_freeze.tcl).
+# and the detailed router gets no guides for them, so that it leaves their
+# wires as they are (clock_freeze.tcl).
 set held [freeze_clock_wires]
 source $::env(FASTROUTE_TCL)
 global_route {*}$::env(ECO_GLOBAL_ROUTE_ARGS)
@@ -213,7 +213,7 @@ for {set attempt 0} {1} {incr attempt} {
   }
   utl::warn FLW 987 "Detailed route stopped on pins without access point ($pins), routing again"
 }
-thaw_clock_wires $held
+check_clock_wires $held
 
 # Fill the gaps and connect the supplies again
 if {$changed > 0} {
