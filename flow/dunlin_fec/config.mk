@@ -60,16 +60,28 @@ export PASS_OUT_STRIP = 5.4
 # top_route_4), while M6 over the slices carried 1 to 3 of its 14 tracks a
 # micrometre.
 export NORTH_BAND = 26
-# The south band holds the pass_in strip (7.56 um) and the coded strip (15.12
-# um) with the check chunks' wires, and its cells filled 14% of it at 25.92 um
-# (run top_route_7). At 17.28 um the die would meet the 83,500 um2 outline of
-# the specification with the slices as they are, but the coded strip then had
-# no room and the route did not converge (run top_route_8), so it stays at
-# 25 um (25.92 once snapped).
-export SOUTH_BAND = 25
-export EAST_COLUMN = 25
+# The die is held to the specification's 83,500 um2 (Dunlin-FEC floorplan
+# and clocking, Top level, Size) at an outline of 1.52 to 1.68:1, with the
+# slices as they are. At the bands and channels of run top_route_9d (366.336 x
+# 235.440 um, 86,250.1 um2) that needs one row step off the height and about
+# 8.6 um off the width:
+# - The south band holds the pass_in strip (7.56 um) under S0 and S1 and the
+#   coded strip (15.12 um) under S3 and the east column, side by side, with
+#   the check chunks' wires; its cells filled 14% of it at 25.92 um (run
+#   top_route_7). At 17.28 um the coded strip had no room and the route did
+#   not converge (run top_route_8); at 23.76 um it keeps 8.6 um above the
+#   coded strip.
+# - The channels carry no rows. Crossings from band to band go to M7 over the
+#   slices (-resistance_aware, eco_channels.tcl), so the channels need room
+#   only for the halos and for the crossbar's drop to SEQ's M4 pins; 8 um
+#   snaps to 8.32 to 8.69 um, 4.3 um between the halos.
+# - The east column loses 1.7 um (23.87 um once snapped), 8.7 um beside the
+#   payload strip.
+# The die is then 357.696 x 233.280 um, 83,443.3 um2, 1.533:1.
+export SOUTH_BAND = 23
+export EAST_COLUMN = 23
 export WEST_MARGIN = 5
-export CHANNEL_WIDTH = 10
+export CHANNEL_WIDTH = 8
 export PARTITION_HALO = 2
 
 # Routing M2 to M7, supply pins on M7
