@@ -71,6 +71,27 @@ for level in $levels; do
   step "signoff-$level" signoff run -j "$threads" signoff/$level.toml --out build/signoff/$level
 done
 
+# Late revision of every level, built by ECO from its finished base, signed
+# off under its own configuration, with its report of the cells and clock
+# nets that it changed
+for level in $levels; do
+  if [ -n "${broken[$level]:-}" ]; then
+    skip "build-${level}_late" "build-$level"
+    broken[${level}_late]=1
+    continue
+  fi
+  step "build-${level}_late" make --no-print-directory eco-late-$level NUM_CORES="$threads" || broken[${level}_late]=1
+done
+for level in $levels; do
+  if [ -n "${broken[${level}_late]:-}" ]; then
+    skip "signoff-${level}_late" "build-${level}_late"
+    skip "late-report-$level" "build-${level}_late"
+    continue
+  fi
+  step "signoff-${level}_late" signoff run -j "$threads" signoff/${level}_late.toml --out build/signoff/${level}_late
+  step "late-report-$level" make --no-print-directory eco-late-report-$level NUM_CORES="$threads"
+done
+
 # Own checks of every level
 for level in $levels; do
   step "scan-shift-$level" scripts/scan_shift.sh "$level"
@@ -87,6 +108,16 @@ step flat-timing python3 scripts/flat_timing.py --top "$top"
 
 # Planted faults of the own layout checks
 step planted-faults env NUM_CORES="$threads" FLAT_TOP="$top" tests/signoff_faults/run_faults.sh
+
+# Release bars at every level and revision, with SIGNOFF_RELEASE=1: nothing may
+# be open
+if [ "${SIGNOFF_RELEASE:-0}" = 1 ]; then
+  for level in $levels; do
+    for config in $level ${level}_late; do
+      step "release-$config" signoff run -j "$threads" signoff/$config.toml --release --out build/signoff/${config}_release
+    done
+  done
+fi
 
 echo
 cat "$summary"

@@ -88,9 +88,12 @@ through global placement with its floorplan check, and the early constraint chec
 every level, and ends with a count of passed and failed steps.
 
 `make signoff` rebuilds every level from a clean checkout to GDS, runs the sign-off tool
-in full at every level and then the project's own checks (scan shift, four-state reset,
-floorplan, SLVT share, cells against the plan, IR drop added over the levels, flat
-timing), and ends with a summary. It takes hours and runs outside CI.
+in full at every level, builds each level's late revision from it and signs that off
+too with its report of changed cells and clock nets, then runs the project's own checks
+(scan shift, four-state reset, floorplan, SLVT share, cells against the plan, IR drop
+added over the levels, flat timing), and ends with a summary. With `SIGNOFF_RELEASE=1`
+it also runs `signoff run --release` for both revisions of every level. It takes hours
+and runs outside CI.
 `make handoff-LEVEL` writes a finished level's GDS, abstract LEF, one Liberty view a
 corner, netlist, SPEF, each mode's SDC and a manifest under `build/handoff/base/LEVEL`,
 and `make handoff-LEVEL REVISION=late` does the same for the late revision
