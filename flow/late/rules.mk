@@ -47,8 +47,11 @@ LATE_SDC = $(PROJECT_DIR)/constraints/dunlin_fec_late_func.sdc
 LATE_SETUP_MARGIN ?= 20
 # The router found no access point at the scan input of coded register 393 in
 # the base's ECO round and again in the first late trial, after two rounds,
-# and started over (DRT-1231): its nets are routed again from the start.
-LATE_FREE_CELLS ?= u_output.coded_data*393*_SDFF_*
+# and started over (DRT-1231): its nets are routed again from the start. So
+# are those of coded register 221, whose D pin stopped the late route of run
+# top_route_9d and the first ECO round of run top_route_10 (DRT-1231); the
+# route run again in the same session then stalled at 237 violations.
+LATE_FREE_CELLS ?= u_output.coded_data*393*_SDFF_* u_output.coded_data*221*_SDFF_*
 LATE_PARTITIONS = SLICE_ABSTRACT=$(call late_views,fec_slice) SEQ_ABSTRACT=$(call late_views,fec_seq) \
 	ADDITIONAL_GDS='$(call late_results,fec_slice)/6_final.gds $(call late_results,fec_seq)/6_final.gds'
 
