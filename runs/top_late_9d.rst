@@ -78,3 +78,48 @@ those rows (``--out build/signoff/dunlin_fec_late_rows``) was started before the
 row was written and had not ended when this record was written. The routing misses
 need the held wires to be seen with the full rule set (for example as ordinary wires of
 nets the router may not change), which was not found in this session.
+
+The second run with the rows was cut off by the end of the session after 25 of its
+checks (routing open with the same 69 violations; drc had not ended).
+
+Clock nets held by withholding their guides (runs top_late_9d_guides and top_late_9d_guides2)
+-------------------------------------------------------------------------------------------
+
+The hold was changed so that every routed clock net keeps its pins and wire as an
+ordinary net and only loses its global-route guides (run record *Late revision: clock
+nets held by withholding their guides*). ``make eco-late-dunlin_fec LATE_THREADS=6`` on
+run top_route_9d's database again, commit f81cdef (run top_late_9d_guides):
+
+- the route stopped on a pin without access point (``u_output.coded_data[221]/D``,
+  DRT-1231) after its first two rounds (5,705 and 284 violations); run again in the
+  same session with that cell's nets freed it went 5,997, 508, 348, 251, 250 and then
+  stayed at 237 for six rounds, 194 of them between signal nets in the south band where
+  the coded nets turn east, 43 with a clock net;
+- every one of the 1,593 clock nets kept its wire point for point (FLW-0996);
+- the late change's timing look: client inputs +22.4 ps and coded outputs +51.2 ps at
+  470 ps.
+
+A route run again in the same session had stalled the same way at the top before (run
+top_route_9, 6,321 violations), so coded register 221's nets are now freed before the
+first route, like register 393's (``LATE_FREE_CELLS``), and the revision was built again
+on commit e74d0e7 (run top_late_9d_guides2).
+
+Run top_late_9d_guides2 (commit e74d0e7): with register 221's nets freed from the start
+the route went 5,499, 228, 131, 42, 20, then 19 for four rounds; all 19 are metal
+spacing between a clock net with a non-default rule and VDD or VSS, which the router
+cannot mend since it may not move the clock wire. The late change's timing look: client
+inputs +21.7 ps and coded outputs +14.7 ps at 470 ps.
+
+- Sign-off's routing check alone on this revision (``signoff run
+  signoff/dunlin_fec_late.toml --only routing,drc -j 4``, a partial run that signs
+  nothing off) found no violation: its only failing item was the pending row for
+  routing, which then had nothing to cover.
+- The revision's report (``make eco-late-report-dunlin_fec``) failed on 11 clock nets
+  "rerouted": every one had the same points and vias as in the base, but the router had
+  written the wires of the nets with a non-default rule back without the TAPER marks of
+  their paths at the pins, which is also what made it read those 19 spacing violations
+  (the rule's widths equal the layers' own, so the shapes are the same). The hold now
+  sets each clock net's own wire aside, detached, lets a copy of it stand in while the
+  router works, and puts the net's own wire back afterwards; on the sequencer's trial
+  (20 nets freed, one round) the DEF text of all 195 clock nets was then the same as the
+  base's, TAPER marks included.

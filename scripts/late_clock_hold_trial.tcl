@@ -17,7 +17,7 @@ set held [freeze_clock_wires]
 
 # Free signal nets on the clocked cells, one cell after the other
 set freed 0
-foreach {net signature} $held {
+foreach {net signature wire} $held {
   foreach sink [$net getITerms] {
     foreach iterm [[$sink getInst] getITerms] {
       set other [$iterm getNet]
@@ -39,7 +39,7 @@ if {[info exists ::env(TRIAL_BREAK)] && $::env(TRIAL_BREAK)} {
   # database, so the router routes it again
   set victim [lindex $held 0]
   odb::dbWire_destroy [$victim getWire]
-  drop_clock_guides [lrange $held 2 end]
+  drop_clock_guides [lrange $held 3 end]
   utl::info FLW 998 "[$victim getName] freed with its guides, to be routed again"
 } else {
   drop_clock_guides $held

@@ -57,29 +57,43 @@ proc wire_signature {net} {
   return $signature
 }
 
-# Record each routed clock net's wire; return {net signature ...}
+# Record each routed clock net's wire; return {net signature wire ...}
+# The router writes every net that it read back into the database, and a
+# clock net with a non-default rule then lost the TAPER marks of its paths at
+# the pins (11 nets in the first run, whose points and vias stayed the same,
+# run top_late_9d_guides2). So the net's own wire is set aside, detached,
+# while a copy of it stands in for the router, and is put back afterwards.
 proc freeze_clock_wires {} {
   set held {}
   foreach net [routed_clock_nets] {
-    lappend held $net [wire_signature $net]
+    set signature [wire_signature $net]
+    set wire [$net getWire]
+    $wire detach
+    set copy [odb::dbWire_create $net]
+    $copy append $wire
+    if {[wire_signature $net] ne $signature} {
+      utl::error FLW 994 "the copy of [$net getName]'s wire differs from it"
+    }
+    lappend held $net $signature $wire
   }
-  utl::info FLW 995 "[expr {[llength $held] / 2}] routed clock nets held with their pins and wires"
+  utl::info FLW 995 "[expr {[llength $held] / 3}] routed clock nets held with their pins, their wires copied"
   return $held
 }
 
 # Drop the global route's guides of the held nets, after the global route
 # and before the detailed route
 proc drop_clock_guides {held} {
-  foreach {net signature} $held {
+  foreach {net signature wire} $held {
     $net clearGuides
   }
-  utl::info FLW 997 "route guides of [expr {[llength $held] / 2}] held clock nets dropped"
+  utl::info FLW 997 "route guides of [expr {[llength $held] / 3}] held clock nets dropped"
 }
 
-# Stop if any held clock net's wire changed
+# Stop if the router changed any held clock net's wire, else put each net's
+# own wire back in place of its copy
 proc check_clock_wires {held} {
   set changed {}
-  foreach {net signature} $held {
+  foreach {net signature wire} $held {
     if {[wire_signature $net] ne $signature} {
       lappend changed [$net getName]
     }
@@ -87,5 +101,9 @@ proc check_clock_wires {held} {
   if {[llength $changed]} {
     utl::error FLW 996 "[llength $changed] clock nets rerouted: [lrange $changed 0 9]"
   }
-  utl::info FLW 996 "[expr {[llength $held] / 2}] clock nets with their wires unchanged"
+  foreach {net signature wire} $held {
+    odb::dbWire_destroy [$net getWire]
+    $wire attach $net
+  }
+  utl::info FLW 996 "[expr {[llength $held] / 3}] clock nets with their wires unchanged, their own wires put back"
 }
