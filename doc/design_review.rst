@@ -247,8 +247,15 @@ A finding marked open is not fixed in this revision.
        route overflows 24,845 times against 17,428, with -136 ps of hold at the coded
        registers (run top_route_8).
      - serious, open
-     - Open in this revision. The south band stays at 25.92 um and the die at 86,250.1
-       um2. The area has to come from the slices' outline at 52% or from the east
-       column.
+     - Open in this revision. The signed-off top (run top_route_9d) keeps the die at
+       86,250.1 um2. The flow now takes the area from three places at once: the south
+       band to 23.76 um, the channels to 8.32 um and the east column to 23.9 um (357.696
+       x 233.280 um, 83,443.3 um2, 1.533:1). That outline routes with overflow like the
+       old one, but 176 router violations stay in the corner where the coded strip meets
+       the channel between S2 and S3, whose patch of band lost 24% of its area and holds
+       the strip's feeding logic and hold buffers (run top_route_11). It needs room
+       there, for example a wider channel between S2 and S3 paid for by the others, or
+       the strip starting a few micrometres further east.
      - Run top_route_8 and its congestion maps (run record *Top level: a south band of
-       17.28 um*); the die area row in ``signoff/pending``.
+       17.28 um*); run top_route_11 and its router reports (run record *Top level: the
+       die at the specification's area*); the die area row in ``signoff/pending``.

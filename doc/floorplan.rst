@@ -235,17 +235,18 @@ reads each partition's outline from its abstract and lays the five partitions ou
 row, west to east S0, S1, SEQ, S2, S3, between the bands that hold the top's own logic.
 A partition without an abstract is read from a port-only stub (``partition_stub.py``), on
 which synthesis and the early sign-off checks run and the floorplan stops (FLW-0930).
-The top's settings and figures below are those of runs top_route_7 and top_route_9c,
-which share the floorplan.
+The top's settings and figures below are those of run top_route_11.
 
 ====================  ==========  ==========================================================
 Setting               Value (um)  Holds
 ====================  ==========  ==========================================================
 ``WEST_MARGIN``       5           the status and scan pins' wiring
-``CHANNEL_WIDTH``     10          the partition halos and the wires between partitions
-``SOUTH_BAND``        25          the pass_in registers and the check chunks' path east
+``CHANNEL_WIDTH``     8           the partition halos and the crossbar's drop to SEQ's M4 pins
+``SOUTH_BAND``        23          the pass_in strip under S0 and S1 and the coded strip under
+                                  S3 and the east column, side by side, and the check
+                                  chunks' path east
 ``NORTH_BAND``        26          client inputs, FIFO, reset, row, slot and pass_out registers
-``EAST_COLUMN``       25          payload delay line, output merge, parity and coded registers
+``EAST_COLUMN``       23          payload delay line, output merge, parity and coded registers
 ``PARTITION_HALO``    2           keep-out around every partition, with no rows
 ====================  ==========  ==========================================================
 
@@ -253,34 +254,44 @@ The north band is 26 um high in place of the plan's 20, because at 20 um its eas
 wires overflowed M4 and M6 (runs top_grt_probe_4 and top_grt_probe_5, design review
 IM-4). Each partition's origin is snapped to 1.728 um in x and 2.16 um in y, whole
 numbers of sites, rows and M4 to M7 tracks, so that the abstracts' pins stay on the top's
-tracks. Snapping widens each channel to between 10.04 and 10.46 um, inside the plan's
+tracks. Snapping widens each channel to between 8.32 and 8.73 um, inside the plan's
 12 um. The die is then
 
-    width = 5.184 + 4 x slice width + SEQ width + 4 channels + 25, rounded up to 1.728 um
-    height = 25.92 + slice height + north band, rounded up to 2.16 um
+    width = 5.184 + 4 x slice width + SEQ width + 4 channels + east column, rounded up to 1.728 um
+    height = south band + slice height + north band, rounded up to 2.16 um
 
-which gives 366.336 x 235.440 um (1.56:1), 86,250.1 um2, with the slice at 59.076 x
+which gives 357.696 x 233.280 um (1.533:1), 83,443.3 um2, with the slice at 59.076 x
 182.520 um and the sequencer at 58.698 x 77.490 um.
 
-The specification holds the die to at most 83,500 um2 from the RTL freeze on. That is
-the die that its 52% starting utilization gives. The slice's 2,130.5 um2 of scan cells
-at 52%, with its core height of 180.36 um held, need a core of 2,130.5 / 0.52 + 5,617.9
-= 9,715 um2 (the second term is the four SRAMs), which is 53.86 um wide, 3.05 um
-narrower than now. Four such slices take 12.2 um off the die, which gives 354.24 x
-235.44 um, 83,402 um2. The slice does not route at that width yet (run record *Slice:
-three attempts at 52%*), and taking the area from the south band instead (17.28 um,
-83,085 um2) left the coded strip no room (run record *Top level: a south band of 17.28
-um*), so the die stays at 86,250.1 um2 and the miss is listed in ``signoff/pending``. The core is inset by 1.08 um on every side, so that no
-grid strap reaches a pin. In run top_route_7 the partitions' lower-left corners are:
+The specification holds the die to at most 83,500 um2 from the RTL freeze on, the die
+that its 52% starting utilization gives: the slice's 2,130.5 um2 of scan cells at 52%,
+with its core height of 180.36 um held, need a core of 2,130.5 / 0.52 + 5,617.9 = 9,715
+um2 (the second term is the four SRAMs), 53.86 um wide, 3.05 um narrower than now. The
+slice does not route at that width (run record *Slice: three attempts at 52%*), so the
+area comes from the top's bands and channels instead. The floorplan check also holds the
+outline to 1.52 to 1.68:1, and at the earlier height of 235.44 um no width meets both
+(83,500 um2 allows 354.65 um, 1.506:1). The height therefore drops one row step, taken
+from the south band (25.92 to 23.76 um, whose cells filled 14% of it), and the width
+8.6 um, from the channels (10.04 to 8.32 um) and the east column (25.6 to 23.9 um). The
+south band at 17.28 um had left the coded strip no room (run top_route_8). The earlier
+outline, 366.336 x 235.440 um (86,250.1 um2), is that of runs top_route_7 to
+top_route_10, and the signed-off top (run top_route_9d) is built on it. On the new
+outline run top_route_11 leaves 176 router violations in the corner where the coded
+strip meets the channel between S2 and S3: the strip's feeding logic and hold buffers,
+which the placer keeps out of the strip, gather in the patch of band under that channel,
+which is 24% smaller than before (run record *Top level: the die at the specification's
+area*; open, design review IM-11). The core
+is inset by 1.08 um on every side, so that no grid strap reaches a pin. The partitions'
+lower-left corners are:
 
 =========  ==========  ==================  ===========
 Partition  Instance    Corner (um)         Orientation
 =========  ==========  ==================  ===========
-S0         u_slice0    5.184, 25.920       R0
-S1         u_slice1    74.304, 25.920      R0
-SEQ        u_seq       143.424, 129.600    R0
-S2         u_slice2    212.580, 25.920     MY
-S3         u_slice3    281.700, 25.920     MY
+S0         u_slice0    5.184, 23.760       R0
+S1         u_slice1    72.576, 23.760      R0
+SEQ        u_seq       139.968, 127.440    R0
+S2         u_slice2    207.360, 23.760     MY
+S3         u_slice3    274.752, 23.760     MY
 =========  ==========  ==================  ===========
 
 The channels and the column below SEQ have no rows, because logic there sends its nets

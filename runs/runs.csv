@@ -99,3 +99,10 @@ top_route_8,dunlin_fec,detailed routing (stopped after its first pass with 65849
 top_route_9,dunlin_fec,final after one ECO round whose route stalled at 6321 violations (slack clocks electrical signed off only),3.6,,-38.9,17911,6321,
 top_route_9b,dunlin_fec,ECO stage again (stopped: its second round stalled at 6787 router violations after a retry),,,,,6787,
 top_route_9c,dunlin_fec,final after two ECO rounds (second round hold step in a fresh session),-102.7,,-8.2,17911,0,
+top_route_9d,dunlin_fec,final after ECO rounds 3 to 5 on run top_route_9c's routed database (sign-off so9d: 25 passed; open electrical 7 pins; clocks 1 pin; ir; die area),25.2,,4.0,17911,0,
+top_route_9e,dunlin_fec,ECO rounds 6 and 7 on a copy of run top_route_9d (not signed off: hold -2.5 ps at FF after each route; 2 slew pins),26.3,,-2.5,,0,
+top_route_10,dunlin_fec,ECO round 1 on a full rebuild of the old outline (stopped to give the machine to run top_route_11; global route -25.3 ps setup),-25.3,,-15.4,20246,3,
+top_route_11,dunlin_fec,final from ECO round 2 on the specification's area (357.696 x 233.280 um; 176 router violations in the corner at the coded strip's west end),46.4,,4.0,19218,176,
+late_clock_hold,fec_seq,trial of the late revision's clock hold (guides dropped): 0 of 195 clock nets changed; 1 changed when freed with its guides (check fails as it should),,,,,51,
+top_late_9d_guides,dunlin_fec,late revision of run top_route_9d with the clock nets unguided (route stalled at 237 after an in-session retry; clock wires unchanged),,,,,237,
+top_late_9d_guides2,dunlin_fec,late revision with coded register 221 freed first (19 router reads of clock-to-supply spacing; sign-off routing check clean; late report flags 11 clock nets for lost TAPER marks),14.7,,,,19,

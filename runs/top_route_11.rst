@@ -62,3 +62,44 @@ repairs on extracted parasitics: ``scan_out[2]`` (-90.2 ps; its output buffer st
 away from the pin until the ECO moves it back) and 14 coded registers, -32 to -74 ps,
 behind ``u_output.control[22]``, whose select fans out through BUFx2 cells that drive ten
 loads each at 130 to 270 ps of slew.
+
+Detailed route and ECO rounds
+-----------------------------
+
+=====================================  ========================================================
+Step                                   Result
+=====================================  ========================================================
+Detailed route (5 rounds)              32,217, 7,792, 5,868, 1,073, 551, then 468 violations
+                                       (run top_route_10: 31,284 to 3)
+ECO round 1                            clock balance; setup -82.8 to -5.8 ps and hold -34.7 to
+                                       +2.0 ps at SS, hold -25.3 to +4.0 ps at FF (estimates);
+                                       route stopped on a pin without access point
+                                       (``u_fifo.g_entry[1].data[119]/SE``, DRT-1231) and ran
+                                       again in a fresh session: 30,506 to 131 violations
+ECO round 2                            after its route setup +31.0 ps, hold -17.1 ps at SS;
+                                       repaired to +46.4 / +2.2 ps at SS and +4.0 ps hold at
+                                       FF (estimates); route 11,781 to 166, ending at 176
+=====================================  ========================================================
+
+Every violation after the detailed route and after each ECO round lies in one corner,
+x 270 to 280 um and y 0 to 20 um: the south band at the west end of the coded strip,
+where the strip meets the channel between S2 and S3. In the round-2 database that 10 x
+20 um window holds 754 cells: 134 coded registers inside the strip, and west of it 326
+BUFx2 (hold buffers and the coded registers' input buffers), 184 inverters (the
+registers' QN outputs), 34 NAND2 and 46 OA211 of the output multiplexer, and 12 clock
+leaf buffers and loads of the east tree. The placer keeps every other cell out of the
+coded strip, so the logic that feeds the strip and the hold buffers of its scan chain
+gather at its west edge, in the patch of band under the channel. That patch is 8.35 x
+23.76 um here against 10.04 x 25.92 um on the old outline, 24% less area, and run
+top_route_10 routed it clean. The nets at fault are the coded registers' inputs and
+scan chain (``_09351_``, ``_00696_``, ``_09458_``), the scan enable's buffer tree
+(``net5002``, 60 loads) and two long nets that pass through the corner.
+
+Rounds 3 and 4 would have met the same crowding, so the stage was stopped in round 3
+and the database finished from round 2 (``make eco-dunlin_fec ECO_ROUNDS=2
+ECO_FIRST_ROUND=3`` writes the stage's last look and result from round 2, then ``make
+final-dunlin_fec ECO_ROUNDS=2``), to read its sign-off figures. The outline stays in the
+flow's settings, since it meets the specification's area; the corner needs room for the
+strip's feeding logic before the top's next build, for example a wider channel between
+S2 and S3 paid for by the others, or the coded strip starting a few micrometres east of
+S3's west edge.
