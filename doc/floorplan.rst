@@ -393,7 +393,7 @@ runs its own (``global_route.tcl``, ten rounds), after a first route on which
 part of ``make final-dunlin_fec``) works on extracted parasitics. Its first round starts
 with the clock balance (Clocks, step 4). Each round then repairs slew, setup and hold at
 SS and hold at FF, moves stray ``scan_out`` buffers back to their pins, and reroutes the
-changed nets with their neighbours' (``ECO_ROUNDS``, two by default).
+changed nets with their neighbours' (``ECO_ROUNDS``, four by default).
 
 A repair buffer that lands off the rows, over a partition, a channel or the column below
 SEQ, would be legalized into the nearest band, up to 200 um from the wire it was meant
