@@ -103,3 +103,22 @@ flow's settings, since it meets the specification's area; the corner needs room 
 strip's feeding logic before the top's next build, for example a wider channel between
 S2 and S3 paid for by the others, or the coded strip starting a few micrometres east of
 S3's west edge.
+
+Sign-off figures (run so11, not a sign-off)
+-------------------------------------------
+
+The finished database was read by ``signoff run signoff/dunlin_fec.toml -j 4`` in a
+scratch working copy whose ``build/dunlin_fec`` pointed at this run (without the lock,
+which that copy could not reach, and with the die area's pending row taken out). It
+is a reading of the run's figures, not a sign-off:
+
+- clocks: every item passes (registers at ports within 47.1 ps of the mean at SS, TT and
+  FF, and no clock pin over the slew limit): the 66.4 ps pin of run top_route_9d is gone
+  with clock pins held to 25 um of their leaf buffer;
+- slack: setup passes; hold misses at FF by 7.2 ps on 37 endpoints and at TT by 0.4 ps
+  on 3, all FIFO scan inputs (``u_fifo.g_entry[1].data[188]/SI``), which the round's
+  route moved after the hold repair;
+- electrical: 17 pins over the slew limit at SS, up to 529 ps (``wire3463/A``);
+- ir: the ``tool:`` row's figure again, 4.16% (VDD) and 4.18% (VSS) at u_slice1, with
+  the partition's current fed into one node row;
+- routing, and LVS by its shorts (15), fail in the corner described above.
