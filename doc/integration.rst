@@ -4,22 +4,23 @@ Dunlin-FEC integration notes
 Dunlin-FEC reaches your chip as one hard macro, ``dunlin_fec``, with four encoder slices
 (``fec_slice``) and the sequencer (``fec_seq``) hardened inside it. You place it as one
 block, clock it from one pin, feed it from its M7 supply pins and read its timing from
-the hand-off views described below. In run top_route_7 the block is 366.336 x 235.440 um.
+the hand-off views described below. In run top_route_9d the block is 366.336 x 235.440 um.
 What the ports carry is described in *Dunlin-FEC interface*, and the behaviour behind them
 in *Dunlin-FEC specification*.
 
 The block comes in two revisions. The base revision is the block as ``make`` builds it. The
 late revision is an ECO of the finished base that moves the coded bus to the east edge
 and changes two budgets (Revisions, below). Every figure of the top level in these notes
-comes from run top_route_7, which is not signed off (Open items), and will change with
-the next top run. Take the figures of the run that you integrate from its own views and
-sign-off report.
+comes from run top_route_9d, the top's signed-off database, unless another run is named;
+it is not signed off in full (Open items), and the figures will change with the next top
+run. Take the figures of the run that you integrate from its own views and sign-off
+report.
 
 Pins and budgets
 ----------------
 
 Every port is synchronous to ``clk`` and sampled on its rising edge. Positions are the
-span of a group along its edge in run top_route_7, in um from the west end of the north
+span of a group along its edge in run top_route_9d (``scripts/pin_spans.py`` on its DEF), in um from the west end of the north
 and south edges and from the south end of the west and east edges.
 
 .. list-table::
@@ -108,18 +109,19 @@ much earlier than to your own registers at the interface.
      - TT
      - FF
    * - At sign-off, with a BUFx4 on ``clk`` (``clock_arrival_core_clk_func_*_ns``)
-     - 488.2
-     - 371.8
-     - 304.3
+     - 496.0
+     - 377.3
+     - 308.5
    * - From the ``clk`` pin, as in the hand-off views (``dunlin_fec_*.insertion``)
      - 476.9
      - 363.8
      - 298.4
 
-Both rows come from run top_route_7, the first from its sign-off report and the second
-from the hand-off trial on its database (run record *Hand-off views: trial*). The
-registers at the block's ports are not yet within the specification's 47.1 ps of the mean
-(Open items).
+The first row comes from run top_route_9d's sign-off report (run so9d). The second comes
+from the hand-off trial on run top_route_7's database, whose tree the ECO stage has since
+balanced again (run record *Hand-off views: trial*): it is an estimate for run
+top_route_9d until its views are written. The registers at the block's ports are within
+the specification's 47.1 ps of the mean at SS, TT and FF (run so9d).
 
 Reset
 -----
@@ -149,24 +151,24 @@ S1, SEQ, S2 and S3, in that order, and then through the top's own flip-flops to
 ``scan_out[c]`` (*Dunlin-FEC floorplan and clocking*, Scan). To shift, hold ``scan_en``
 high and clock ``clk`` at 10 ns or slower. ``scan_en`` is also the test enable of every
 clock gate, and it must stay static in each mode. The lengths below come from the scan
-shift simulation of run top_route_7's netlists, which shifted 2,671 bits through every
-chain intact. An inverting chain shows the complement of the bits at ``scan_in``.
+shift simulation of run top_route_9d's netlists (``scripts/scan_shift.sh``), which shifted
+2,674 bits through every chain intact. An inverting chain shows the complement of the bits at ``scan_in``.
 
 =====  =====  =========
 Chain  Flops  Inverting
 =====  =====  =========
-0      2,537  yes
-1      2,539  yes
-2      2,537  yes
-3      2,543  yes
-4      2,538  no
-5      2,538  no
-6      2,538  no
-7      2,543  yes
+0      2,540  no
+1      2,541  yes
+2      2,540  no
+3      2,545  yes
+4      2,541  yes
+5      2,540  no
+6      2,541  yes
+7      2,546  no
 =====  =====  =========
 
 Each chain holds 266 or 267 flip-flops of each slice, 359 or 360 of the sequencer and
-1,114 or 1,115 of the top. The chains are cut after placement, so their lengths and
+1,117 or 1,118 of the top (run top_route_9d). The chains are cut after placement, so their lengths and
 inversions change with every top run.
 
 Power and routing
@@ -188,9 +190,9 @@ dunlin_fec  M2 to M7         M7 straps     your M8 and M9
 The specification gives the block 3% of each rail as static IR drop, 2% inside a
 partition and 1% in the top's grid. The block is analysed with every M7 supply pin held
 at the rail, as a bump grid over every strap would hold it, so the drop in your grid up
-to those pins is yours to budget on top of the block's share. In run top_route_7 the
+to those pins is yours to budget on top of the block's share. In run top_route_9d the
 worst partition (the slice, 0.76% on VDD and 0.67% on VSS, run slice_rebuild) and the
-top's grid (0.825% on VDD and 0.778% on VSS) add up to 1.58% on VDD and 1.45% on VSS.
+top's grid (0.890% on VDD and 0.865% on VSS) add up to 1.65% on VDD and 1.54% on VSS.
 The top's figure is an estimate of the project's own check, which spreads each
 partition's power along its supply pins. Sign-off's own figure for the top is 4.19% (Open items).
 

@@ -28,6 +28,16 @@ slew at TT, the die area and sign-off's IR figure, each listed below and in
 `signoff/pending`. The run's verdict reads FAIL only because the pending row for slack,
 which it no longer needed, was still listed; the row is now removed.
 
+The flow's settings have moved on since run top_route_9d, so `make` no longer rebuilds
+that database. The top's outline in the flow is now the specification's area (357.696 x
+233.280 um, 83,443.3 um2, 1.533:1: a south band of 23.76 um, channels of 8.32 um and an
+east column of 23.9 um). The first build on it (run top_route_11, on the flow of commit
+ec9cf75, finished after two ECO rounds) routes with the same global overflow as
+the old outline but keeps 176 router violations in the corner where the coded strip
+meets the channel between S2 and S3, 16 slew pins and -7.2 ps of hold at FF, and is not
+signed off; the coded strip now starts 4 um further east to give that corner room, and
+the ECO stage runs four rounds (commits c04b057 and 2e2c28f, not yet built to the end).
+
 The RTL was frozen at commit a825fbc. One change followed, for the reason given in design
 review IM-9: the FIFO keeps its read index once for every 64 bits of its head (commit
 923d0d3, with the bench, mutants and coverage passing on it). The figures below come from
@@ -46,8 +56,8 @@ its rounds 3 to 5 on those of commits b8de521, 434781d and 883972a.
 | Cells | about 121,000 as placed in all, within 25% | 123,273 as placed (+1.9%): slice 15,426 x 4, sequencer 19,321, top 42,248 own | slice_rebuild, seq_pins_slew10, top_route_9d |
 | SLVT share | at most 25% a level | slice 0.7%, sequencer 4 of 19,321 cells, top 0.8% | slice_rebuild, seq_pins_slew10, top_route_9d |
 | Starting utilization | 52% in slices and sequencer | sequencer 51.8%; slice 45.8%, the highest at which it routes (open) | seq_pins_slew10, slice_util46, slice_rebuild |
-| Channels | at most 12 um | 10.0 to 10.5 um | top_route_9d |
-| Outline | about 1.6:1, long sides north and south, at most 83,500 um2 | 366.3 x 235.4 um, 1.56:1, 86,250.1 um2 (open: the slices at 52% would give 83,402 um2; a 17.28 um south band gave 83,085 um2 but did not route, design review IM-11) | top_route_9d, top_route_8 |
+| Channels | at most 12 um | 10.0 to 10.5 um (signed-off top); 8.3 to 8.7 um on the flow's present outline | top_route_9d, top_route_11 |
+| Outline | about 1.6:1, long sides north and south, at most 83,500 um2 | signed-off top 366.3 x 235.4 um, 1.56:1, 86,250.1 um2 (open); the flow's present outline 357.7 x 233.3 um, 1.53:1, 83,443.3 um2, whose first build keeps 176 router violations in one corner (design review IM-11) | top_route_9d, top_route_11 |
 | Static IR drop | 3% a rail (2% a partition, 1% top) | slice 0.76%, sequencer 0.32% (sign-off); top 0.89% VDD and 0.87% VSS by the project's own check, which spreads each partition's power along its pins (1.65% and 1.54% with the slice's own); sign-off reads 4.19%, a figure set by how it feeds the partitions (open, `tool:` row) | slice_rebuild, seq_pins_slew10, top_route_9d |
 | Routing | no overflow, no router violation | slice and sequencer 0 and 0; top 17,911 overflows at global route (in the north band and the channels, most within the router's reserve), no router violation after detailed routing and after each ECO round | slice_rebuild, seq_pins_slew10, top_route_9d |
 
@@ -164,9 +174,14 @@ Open:
   one endpoint: hold at FF on ``u_output.check[403]``, -3.3 ps, against +4.0 ps on the
   partitions' timing views. The ECO's hold repair now counts the partitions' arcs 5% early
   (about 10 ps at FF); that has not run on the signed-off database yet.
-- The die area: 86,250.1 um2 against at most 83,500. The slice does not route at 52%
-  in three attempts (run record *Slice: three attempts at 52%*), and a south band of
-  17.28 um crowds the coded strip (run top_route_8, design review IM-11).
+- The die area: the signed-off top has 86,250.1 um2 against at most 83,500. Three
+  attempts: the slice does not route at 52% (run record *Slice: three attempts at
+  52%*); a south band of 17.28 um crowds the coded strip (run top_route_8); the flow's
+  present outline (83,443.3 um2, run top_route_11) leaves 176 router violations where the
+  coded strip's feeding logic and hold buffers gather at its west end, which the 4 um
+  offset of the strip (commit c04b057) is meant to relieve (run top_route_12, started
+  on that commit, had not reached detailed routing when this was written; design review
+  IM-11).
 - The slice misses the 52% starting utilization: three attempts at 52.1% with the core
   height held, the best of which converges at global route and stops in the flow's
   repair (`signoff/pending`).
@@ -183,10 +198,9 @@ Open:
   open items and 8 more slew pins on the coded output drivers (rows `dunlin_fec_late:*`
   in `signoff/pending`, run record *Top level: late revision with the clock wires held*).
 - The top's signed-off database is run top_route_9c's routed database taken through more
-  ECO rounds, not one `make` from a clean checkout. A rebuild with the present flow (run
-  top_route_10) reached its first ECO round and was stopped for memory; a copy of run
-  top_route_9d taken through two more rounds with the 25 um clock reach and the partition
-  derate (runs top_route_9e/9f) left hold at -2.5 ps at FF and was not signed off.
+  ECO rounds, not one `make` from a clean checkout. The rebuild on the old outline (run
+  top_route_10) was stopped in its first ECO round to give the machine to the first
+  build on the specification's area (run top_route_11, not signed off, see above).
 - The `scan_out` buffers are moved back beside their pins by the ECO stage; the stitch
   script leaves them where global placement put them.
 - Sign-off's IR check feeds each slice's current into one node row at the centre of its
