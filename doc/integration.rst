@@ -285,22 +285,25 @@ top's two buses.
      - as signed off
      - unchanged
 
-The late top is built on run top_route_7's database but not yet signed off. Its netlist
-is the base's, since no cell was added or resized, and its insertion delays from the
-``clk`` pin are 477.1, 364.0 and 298.5 ps at SS, TT and FF (run handoff_trial). Before
-it was built, its budgets were timed on the base's routing (``make late-trial``, run
-top_route_7), where the client inputs keep 104.2 ps and the coded outputs 238.5 ps of
-setup at SS with the late budgets. These are estimates until the revision is signed
-off.
+The late top is built on run top_route_9d's database (run top_late_9d_guides3). No cell
+was added, resized or moved, and every clock net, its cells and its wiring are as in the
+base (``make eco-late-report-dunlin_fec``), so its netlist is the base's. Its mean clock
+arrival at the registers moves by at most 2.8 ps at any corner, through the coupling of
+the rerouted coded nets. With the late budgets the client inputs keep +21.7 ps and the
+coded outputs +14.7 ps of setup at SS on its own extracted wiring (an estimate of the
+revision's ECO stage; sign-off's slack check of the revision passes). Its coded output
+drivers now reach up to 89.5 um to the east edge, and some exceed the slew limit (Open
+items).
 
 Open items
 ----------
 
-- The block is not signed off. Run top_route_7 ends SIGNOFF OPEN: setup misses by 28.6 ps
-  at SS on one endpoint and hold by 7.9 ps at SS (two pass-through paths) and by 5.2 ps
-  at FF, 119 pins exceed the slew limit, and sign-off's IR figure for the top is 4.19%.
-- The registers at the block's ports reach 76.1 ps from the mean clock arrival at SS,
-  against the specification's 47.1 ps (*Dunlin-FEC design review*, IM-8).
-- The die of run top_route_7 (86,250 um2) is larger than the specification's 83,500 um2.
-  A top run that closes this will change the outline and can move the pins of the west
-  edge.
+- The block is not signed off. Run top_route_9d ends SIGNOFF OPEN in the base revision
+  (run so9d): 7 pins exceed the 320 ps slew limit at SS (up to 440 ps, on the
+  pass-through's crossings of slice S1), one clock pin has 66.4 ps of slew at TT against
+  60, and sign-off's IR figure for the top is 4.19%. The late revision adds 13 slew pins
+  on the coded output drivers and the nets beside them (20 at SS).
+- The die of run top_route_9d (86,250 um2) is larger than the specification's 83,500
+  um2. The flow's present outline (357.696 x 233.280 um) meets it but has not yet given a
+  signed-off top; a top run that closes it changes the outline and moves the pins of
+  the south, north and east edges.

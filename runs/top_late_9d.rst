@@ -123,3 +123,20 @@ inputs +21.7 ps and coded outputs +14.7 ps at 470 ps.
   router works, and puts the net's own wire back afterwards; on the sequencer's trial
   (20 nets freed, one round) the DEF text of all 195 clock nets was then the same as the
   base's, TAPER marks included.
+
+Run top_late_9d_guides3 (commit 2d7b456, own wires put back) is the late revision now
+under ``build/dunlin_fec``. Its route read 5,499, 228, 131, 42, 20 and then the same 19
+clock-to-supply spacing reads to the tenth round; every clock net's wire was unchanged
+and was replaced by the net's own (FLW-0996). ``make eco-late-report-dunlin_fec``::
+
+    disturbed, any of these          0  0.00% (at most 10%)
+    registers added or removed       0
+    Pins moved: 516 of 2115, coded_data 512, coded_mode 2, coded_sof 1, coded_valid 1
+    cells 1704 (base 1704), nets 1593 (base 1593), sinks 8942
+    cells or nets changed            0
+    nets with other wires            0
+    SS      late       8937   428.9   528.1   613.5   184.6      2.83
+    LATE REPORT PASS dunlin_fec
+
+(the largest change of a sink's clock arrival, 2.83 ps at SS, comes from the rerouted
+signal wires' coupling to the unchanged clock wires.)
