@@ -19,13 +19,13 @@ dunlin_fec_late,die_area_um2,86250.1
 dunlin_fec_late,disturbed_share,0
 dunlin_fec_late,excepted_endpoints,0
 dunlin_fec_late,exceptions,4
-dunlin_fec_late,hold_slack_ns,0.003976
+dunlin_fec_late,hold_slack_ns,0.00321
 dunlin_fec_late,period_ns,0.941
-dunlin_fec_late,power_mw,221.365
-dunlin_fec_late,setup_slack_ns,0.021208
+dunlin_fec_late,power_mw,221.379
+dunlin_fec_late,setup_slack_ns,0.014078
 dunlin_fec_late,synth_cells,23106
 dunlin_fec_late,timed_endpoints,41274
-dunlin_fec_late,wire_length_um,906239
+dunlin_fec_late,wire_length_um,906136
 fec_seq,bench_coded_bits_per_cycle,512
 fec_seq,cell_area_um2,2421.4
 fec_seq,core_area_um2,4259.01

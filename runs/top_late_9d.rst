@@ -140,3 +140,14 @@ and was replaced by the net's own (FLW-0996). ``make eco-late-report-dunlin_fec`
 
 (the largest change of a sink's clock arrival, 2.83 ps at SS, comes from the rerouted
 signal wires' coupling to the unchanged clock wires.)
+
+Sign-off of run top_late_9d_guides3 (``signoff run signoff/dunlin_fec_late.toml
+--record -j 8``, signoff 1.6d, run so_late9d_g3)::
+
+    SIGNOFF OPEN dunlin_fec_late (not signed off): 27 passed; open: ir, clocks, electrical, goals; not applicable: antenna, rebuilt, record
+
+Routing (6 of 6) and DRC (178 sampled windows) pass, and so do frozen, slack (both
+buses at 470 ps), equivalence, LVS, gate-level simulation, mutants and the rest. Open,
+each on its row in ``signoff/pending``: electrical (20 pins at SS, worst ``wire3396/A``
+at 440 ps), clocks (the base's one pin at 66.4 ps at TT), ir (the ``tool:`` row, 4.19%)
+and the die area.

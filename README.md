@@ -189,14 +189,18 @@ Open:
   and in the channels on M5 and M7 where the crossbar runs down beside SEQ, while
   detailed routing ends clean. Most of it on M4 and M5 lies within the router's reserve
   (run record *Top level: where the global route overflows*). Neither place is relieved.
-- The top's late revision (`make eco-late-dunlin_fec`, run top_late_9d on run
-  top_route_9d) moves the 516 coded pins to the east edge with no cell disturbed and the
-  clock tree and its wires unchanged (late report PASS): the clock wires are held as
-  special wires while the router works. Both buses meet 470 ps at SS (+21.2 and +27.7
-  ps). Its sign-off (SIGNOFF FAIL, 25 passed) fails routing and DRC: 69 spacing violations between new signal wires and the
-  held clock wires, which the router checked with fewer rules; it also carries the base's
-  open items and 8 more slew pins on the coded output drivers (rows `dunlin_fec_late:*`
-  in `signoff/pending`, run record *Top level: late revision with the clock wires held*).
+- The top's late revision (`make eco-late-dunlin_fec`, run top_late_9d_guides3 on run
+  top_route_9d, commit 2d7b456) moves the 516 coded pins to the east edge with no cell
+  disturbed. The clock nets are held by withholding their global-route guides, so the
+  router checks new wires against them under the full rule set and leaves them as they
+  are, and each net's own wire is put back afterwards: the late report finds every clock
+  net, its cells and its wiring unchanged (LATE REPORT PASS), and sign-off's routing and
+  DRC checks find nothing on it (the 69 spacing violations of the earlier hold with
+  special wires are gone). Both buses meet 470 ps at SS. It carries the base's open items
+  and 20 slew pins at SS (the base's 7 and coded output drivers that now reach the east
+  edge); rows `dunlin_fec_late:*` in `signoff/pending`, run record *Top level: late
+  revision with the clock wires held*. Its sign-off (run so_late9d_g3, `--record`):
+  SIGNOFF OPEN, 27 passed, open only on listed rows: ir, clocks, electrical, goals.
 - The top's signed-off database is run top_route_9c's routed database taken through more
   ECO rounds, not one `make` from a clean checkout. The rebuild on the old outline (run
   top_route_10) was stopped in its first ECO round to give the machine to the first
