@@ -106,4 +106,4 @@ top_route_11,dunlin_fec,final from ECO round 2 on the specification's area (357.
 late_clock_hold,fec_seq,trial of the late revision's clock hold (guides dropped): 0 of 195 clock nets changed; 1 changed when freed with its guides (check fails as it should),,,,,51,
 top_late_9d_guides,dunlin_fec,late revision of run top_route_9d with the clock nets unguided (route stalled at 237 after an in-session retry; clock wires unchanged),,,,,237,
 top_late_9d_guides2,dunlin_fec,late revision with coded register 221 freed first (19 router reads of clock-to-supply spacing; sign-off routing check clean; late report flags 11 clock nets for lost TAPER marks),14.7,,,,19,
-top_late_9d_guides3,dunlin_fec,late revision with each clock net's own wire put back (late report PASS; sign-off so_late9d_g3: SIGNOFF OPEN 27 passed; open ir clocks electrical goals),14.7,,4.0,,19,
+top_late_9d_guides3,dunlin_fec,late revision with each clock net's own wire put back (late report PASS; sign-off so_late9d_g3: SIGNOFF OPEN 27 passed; open ir clocks electrical goals),14.1,,3.2,,19,

@@ -146,8 +146,8 @@ Sign-off of run top_late_9d_guides3 (``signoff run signoff/dunlin_fec_late.toml
 
     SIGNOFF OPEN dunlin_fec_late (not signed off): 27 passed; open: ir, clocks, electrical, goals; not applicable: antenna, rebuilt, record
 
-Routing (6 of 6) and DRC (178 sampled windows) pass, and so do frozen, slack (both
-buses at 470 ps), equivalence, LVS, gate-level simulation, mutants and the rest. Open,
+Routing (6 of 6) and DRC (178 sampled windows) pass, and so do frozen, slack (setup
++14.1 ps and hold +3.2 ps at the worst corner, both buses at 470 ps), equivalence, LVS, gate-level simulation, mutants and the rest. Open,
 each on its row in ``signoff/pending``: electrical (20 pins at SS, worst ``wire3396/A``
 at 440 ps), clocks (the base's one pin at 66.4 ps at TT), ir (the ``tool:`` row, 4.19%)
 and the die area.
