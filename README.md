@@ -28,6 +28,11 @@ slew at TT, the die area and sign-off's IR figure, each listed below and in
 `signoff/pending`. The run's verdict reads FAIL only because the pending row for slack,
 which it no longer needed, was still listed; the row is now removed.
 
+The top's late revision, built from run top_route_9d by `make eco-late-dunlin_fec` with
+no cell disturbed and every clock net unchanged, signs off OPEN (run so_late9d_g3, 27
+passed): routing and DRC pass, and what stays open is the base's items and 13 more slew
+pins on the coded output drivers, each on a `dunlin_fec_late:*` row.
+
 The flow's settings have moved on since run top_route_9d, so `make` no longer rebuilds
 that database. The top's outline in the flow is now the specification's area (357.696 x
 233.280 um, 83,443.3 um2, 1.533:1: a south band of 23.76 um, channels of 8.32 um and an
