@@ -113,14 +113,12 @@ much earlier than to your own registers at the interface.
      - 377.3
      - 308.5
    * - From the ``clk`` pin, as in the hand-off views (``dunlin_fec_*.insertion``)
-     - 476.9
-     - 363.8
-     - 298.4
+     - 484.3
+     - 369.1
+     - 302.5
 
-The first row comes from run top_route_9d's sign-off report (run so9d). The second comes
-from the hand-off trial on run top_route_7's database, whose tree the ECO stage has since
-balanced again (run record *Hand-off views: trial*): it is an estimate for run
-top_route_9d until its views are written. The registers at the block's ports are within
+The first row comes from run top_route_9d's sign-off report (run so9d), the second from
+its hand-off views (``make handoff-dunlin_fec``, run handoff_9d). The registers at the block's ports are within
 the specification's 47.1 ps of the mean at SS, TT and FF (run so9d).
 
 Reset
@@ -287,9 +285,10 @@ top's two buses.
 
 The late top is built on run top_route_9d's database (run top_late_9d_guides3). No cell
 was added, resized or moved, and every clock net, its cells and its wiring are as in the
-base (``make eco-late-report-dunlin_fec``), so its netlist is the base's. Its mean clock
-arrival at the registers moves by at most 2.8 ps at any corner, through the coupling of
-the rerouted coded nets. With the late budgets the client inputs keep +21.7 ps and the
+base (``make eco-late-report-dunlin_fec``), so its netlist is the base's. The arrival of a
+single register's clock moves by at most 2.8 ps at any corner, through the coupling of
+the rerouted coded nets, and the insertion delays from the ``clk`` pin are 484.4, 369.2
+and 302.6 ps at SS, TT and FF, 0.1 ps over the base's (run handoff_9d). With the late budgets the client inputs keep +21.7 ps and the
 coded outputs +14.7 ps of setup at SS on its own extracted wiring (an estimate of the
 revision's ECO stage; sign-off's slack check of the revision passes). Its coded output
 drivers now reach up to 89.5 um to the east edge, and some exceed the slew limit (Open

@@ -138,3 +138,22 @@ Not done
 - The slice's views at SS and FF rest on the SRAM's typical model, derated 10% each way,
   and are estimates.
 - The hand-off is not part of ``make test``.
+
+Views of the signed-off top and its late revision (run handoff_9d)
+-------------------------------------------------------------------
+
+``make handoff-dunlin_fec NUM_CORES=4`` and ``make handoff-dunlin_fec REVISION=late
+NUM_CORES=4`` on runs top_route_9d and top_late_9d_guides3 wrote every view into
+``build/handoff/base/dunlin_fec`` and ``build/handoff/late/dunlin_fec`` (both exit 0,
+each with its manifest). Mean clock arrival at the registers from the ``clk`` pin
+(``dunlin_fec_*.insertion``):
+
+==========  =====  =====  =====
+Revision    SS     TT     FF
+==========  =====  =====  =====
+base        484.3  369.1  302.5
+late        484.4  369.2  302.6
+==========  =====  =====  =====
+
+The late revision's arrivals differ from the base's by 0.1 ps, with the same clock tree
+and wires (its late report). The views were not read back at a higher level, as above.
