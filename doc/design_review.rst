@@ -251,11 +251,13 @@ A finding marked open is not fixed in this revision.
        86,250.1 um2. The flow now takes the area from three places at once: the south
        band to 23.76 um, the channels to 8.32 um and the east column to 23.9 um (357.696
        x 233.280 um, 83,443.3 um2, 1.533:1). That outline routes with overflow like the
-       old one, but 176 router violations stay in the corner where the coded strip meets
-       the channel between S2 and S3, whose patch of band lost 24% of its area and holds
-       the strip's feeding logic and hold buffers (run top_route_11). It needs room
-       there, for example a wider channel between S2 and S3 paid for by the others, or
-       the strip starting a few micrometres further east.
+       old one, but 176 router violations stay at the coded strip's west end, where the
+       strip's feeding logic and hold buffers gather (run top_route_11); with the strip
+       started 4 um further east the crowding moved with it (957 violations after the
+       detailed route, run top_route_12). The band above the strip (8.6 um in place of
+       10.8 um) is the remaining suspect: a shallower strip, or the height taken from the
+       north band, are the next attempts.
      - Run top_route_8 and its congestion maps (run record *Top level: a south band of
        17.28 um*); run top_route_11 and its router reports (run record *Top level: the
-       die at the specification's area*); the die area row in ``signoff/pending``.
+       die at the specification's area*) and run top_route_12; the die area row in
+       ``signoff/pending``.

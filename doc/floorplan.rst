@@ -276,11 +276,12 @@ from the south band (25.92 to 23.76 um, whose cells filled 14% of it), and the w
 south band at 17.28 um had left the coded strip no room (run top_route_8). The earlier
 outline, 366.336 x 235.440 um (86,250.1 um2), is that of runs top_route_7 to
 top_route_10, and the signed-off top (run top_route_9d) is built on it. On the new
-outline run top_route_11 leaves 176 router violations in the corner where the coded
-strip meets the channel between S2 and S3: the strip's feeding logic and hold buffers,
-which the placer keeps out of the strip, gather in the patch of band under that channel,
-which is 24% smaller than before (run record *Top level: the die at the specification's
-area*; open, design review IM-11). The core
+outline run top_route_11 leaves 176 router violations at the coded strip's west end,
+where the strip's feeding logic and hold buffers, which the placer keeps out of the
+strip, gather; with the strip started 4 um further east the crowding moved with it (run
+top_route_12). The band above the strip, 8.6 um in place of 10.8 um, is the remaining
+suspect (run records *Top level: the die at the specification's area* and *Top level:
+the coded strip 4 um east of S3's edge*; open, design review IM-11). The core
 is inset by 1.08 um on every side, so that no grid strap reaches a pin. The partitions'
 lower-left corners are:
 

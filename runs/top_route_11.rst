@@ -93,7 +93,9 @@ gather at its west edge, in the patch of band under the channel. That patch is 8
 23.76 um here against 10.04 x 25.92 um on the old outline, 24% less area, and run
 top_route_10 routed it clean. The nets at fault are the coded registers' inputs and
 scan chain (``_09351_``, ``_00696_``, ``_09458_``), the scan enable's buffer tree
-(``net5002``, 60 loads) and two long nets that pass through the corner.
+(``net5002``, 60 loads) and two long nets that pass through the corner. (Run
+top_route_12 then started the strip 4 um further east and the crowding moved with it,
+so the smaller patch is not the cause: see its record.)
 
 Rounds 3 and 4 would have met the same crowding, so the stage was stopped in round 3
 and the database finished from round 2 (``make eco-dunlin_fec ECO_ROUNDS=2

@@ -28,3 +28,20 @@ Global route, slack (estimate)         -90.2 ps setup,       -152.9 ps setup,
 
 Overflow by layer at the final global route: M2 247, M4 5,196, M5 7,269, M6 4,162, M7
 3,163.
+
+Detailed route
+--------------
+
+The detailed route read 33,380, 8,605, 6,849, 1,460, 1,051 and 957 violations (run
+top_route_11: 32,217 to 468). All but 29 lie at the strip's new west end, x 278 to 282
+um and y 0 to 16 um, on the supply rails (129), the coded registers' scan enable tree
+(``net4969`` to ``net4971``, 82), the east tree's first leaf and the coded nets there.
+The crowding moved east with the strip: the patch of band west of the strip is not its
+cause. The run was stopped after its detailed route and the offset set back to 0.
+
+What differs from run top_route_10, which routed that end clean (3 violations left by
+the detailed route), is above all the band over the strip: the strip is 15.12 um deep in
+both, so the south band's 2.16 um less height leaves the strip's feeding logic 8.6 um
+above it in place of 10.8 um, and the logic spills to the strip's west end. A shallower
+coded strip, or the height taken from the north band instead, are the next attempts;
+neither has run.

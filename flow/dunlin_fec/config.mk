@@ -83,14 +83,14 @@ export EAST_COLUMN = 23
 export WEST_MARGIN = 5
 export CHANNEL_WIDTH = 8
 export PARTITION_HALO = 2
-# The coded pins and strip start this far east of S3's west edge. With the
-# strip flush with S3's edge, its feeding logic and hold buffers filled the
-# patch of south band under the channel between S2 and S3 (8.35 x 23.76 um,
-# 754 cells in 10 x 20 um) and 176 router violations stayed there after two
-# ECO rounds (run top_route_11). 4 um gives that patch 12.35 um, more than the
-# 10.04 um of the old outline, which routed clean there, and leaves the strip
-# 78.9 um for its 516 registers.
-export CODED_PIN_OFFSET = 4
+# The coded pins and strip can start this far east of S3's west edge. With
+# the strip flush with S3's edge, 176 router violations stayed at the strip's
+# west end after two ECO rounds (run top_route_11). Started 4 um east, the
+# strip took the crowding with it: 957 violations after the detailed route,
+# all at its new west end (x 278 to 282 um, y 0 to 16 um), against 468 there
+# in run top_route_11 (run top_route_12). So the patch of band west of the
+# strip is not the cause, and the offset stays at 0.
+export CODED_PIN_OFFSET = 0
 
 # Routing M2 to M7, supply pins on M7
 export MIN_ROUTING_LAYER = M2

@@ -109,10 +109,8 @@ place_edge_pins south M7 [bus_bits pass_in 0 519] $pass_from $pass_to
 place_edge_pins north M7 [bus_bits pass_out 0 519] $pass_from $pass_to
 
 # Place the coded bus at the east end of the south edge, under S3 and the east column
-# It starts CODED_PIN_OFFSET um east of S3's west edge, and so does the coded
-# strip above it (post_floorplan.tcl), so that the logic that feeds the strip
-# and its hold buffers, which the placer keeps out of the strip, have room at
-# its west end (run top_route_11).
+# It starts CODED_PIN_OFFSET um east of S3's west edge (0 by default, see the
+# level's config.mk), and so does the coded strip above it (post_floorplan.tcl).
 set coded [concat [bus_bits coded_data 0 511] coded_valid coded_sof [bus_bits coded_mode 0 1]]
 place_edge_pins south M5 $coded [expr {[lindex [dict get $extent S3] 0] + $::env(CODED_PIN_OFFSET)}] [expr {$die_w - $core_inset}]
 

@@ -40,8 +40,9 @@ east column of 23.9 um). The first build on it (run top_route_11, on the flow of
 ec9cf75, finished after two ECO rounds) routes with the same global overflow as
 the old outline but keeps 176 router violations in the corner where the coded strip
 meets the channel between S2 and S3, 16 slew pins and -7.2 ps of hold at FF, and is not
-signed off; the coded strip now starts 4 um further east to give that corner room, and
-the ECO stage runs four rounds (commits c04b057 and 2e2c28f, not yet built to the end).
+signed off. Starting the coded strip 4 um further east moved that crowding with it (run
+top_route_12, stopped after its detailed route, offset back to 0); the ECO stage now
+runs four rounds (commit 2e2c28f).
 
 The RTL was frozen at commit a825fbc. One change followed, for the reason given in design
 review IM-9: the FIFO keeps its read index once for every 64 bits of its head (commit
@@ -183,10 +184,9 @@ Open:
   attempts: the slice does not route at 52% (run record *Slice: three attempts at
   52%*); a south band of 17.28 um crowds the coded strip (run top_route_8); the flow's
   present outline (83,443.3 um2, run top_route_11) leaves 176 router violations where the
-  coded strip's feeding logic and hold buffers gather at its west end, which the 4 um
-  offset of the strip (commit c04b057) is meant to relieve (run top_route_12, started
-  on that commit, had not reached detailed routing when this was written; design review
-  IM-11).
+  coded strip's feeding logic and hold buffers gather at its west end, and a strip
+  started 4 um further east took the crowding with it (run top_route_12). The shallower
+  band above the strip is the remaining suspect (design review IM-11).
 - The slice misses the 52% starting utilization: three attempts at 52.1% with the core
   height held, the best of which converges at global route and stops in the flow's
   repair (`signoff/pending`).
