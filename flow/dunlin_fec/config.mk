@@ -203,7 +203,7 @@ export SETUP_SLACK_MARGIN = 20
 # the first's result and router report (in run top_route_5 one round left
 # setup at -173 ps on a rerouted net and hold at -7.4 ps, which only the final
 # look showed). Run top_route_7 ran one round, which left its repair buffers'
-# slew and a few hold misses for a second to see. Two rounds left 16 slew pins
+# slew and a few hold misses for a second to see. Two rounds left 16 slew pins (the stage's own check)
 # up to 529 ps and hold at -7.2 ps at FF after the route (run top_route_11),
 # and the signed-off top took five (runs top_route_9c and top_route_9d).
 export ECO_ROUNDS = 4

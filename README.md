@@ -39,7 +39,7 @@ that database. The top's outline in the flow is now the specification's area (35
 east column of 23.9 um). The first build on it (run top_route_11, on the flow of commit
 ec9cf75, finished after two ECO rounds) routes with the same global overflow as
 the old outline but keeps 176 router violations in the corner where the coded strip
-meets the channel between S2 and S3, 16 slew pins and -7.2 ps of hold at FF, and is not
+meets the channel between S2 and S3, 17 slew pins at SS and -7.2 ps of hold at FF, and is not
 signed off. Starting the coded strip 4 um further east moved that crowding with it (run
 top_route_12, stopped after its detailed route, offset back to 0); the ECO stage now
 runs four rounds (commit 2e2c28f).
