@@ -45,3 +45,20 @@ both, so the south band's 2.16 um less height leaves the strip's feeding logic 8
 above it in place of 10.8 um, and the logic spills to the strip's west end. A shallower
 coded strip, or the height taken from the north band instead, are the next attempts;
 neither has run.
+
+A look at the placement after the global-route repair (``5_1_grt.odb``) of the three
+runs, in a window from 8 um west to 6 um east of the strip's first coded pin and 24 um
+up from the die's edge (cells by their centres, taps and fill left out):
+
+==============  =========  ====================  ==============================
+Run             Cells      Cell area             of which west of the strip
+==============  =========  ====================  ==============================
+top_route_10    846        109.9 um2 (33%)       572 cells, 47.7 um2 (25%)
+top_route_11    952        117.4 um2 (35%)       699 cells, 57.4 um2 (30%)
+top_route_12    962        116.8 um2 (35%)       698 cells, 56.4 um2 (29%)
+==============  =========  ====================  ==============================
+
+The runs that left violations there hold about 110 cells more in that window than the
+one that routed clean, nearly all west of the strip, whether the strip starts at S3's
+edge or 4 um east of it. Placement density alone differs by two points, so it does not
+tell such a corner apart before detailed routing.
