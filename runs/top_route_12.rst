@@ -48,7 +48,7 @@ neither has run.
 
 A look at the placement after the global-route repair (``5_1_grt.odb``) of the three
 runs, in a window from 8 um west to 6 um east of the strip's first coded pin and 24 um
-up from the die's edge (cells by their centres, taps and fill left out):
+up from the die's edge (cells by their centres, taps and fill left out; ``scripts/strip_density.tcl``):
 
 ==============  =========  ====================  ==============================
 Run             Cells      Cell area             of which west of the strip
