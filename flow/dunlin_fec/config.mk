@@ -91,6 +91,15 @@ export PARTITION_HALO = 2
 # in run top_route_11 (run top_route_12). So the patch of band west of the
 # strip is not the cause, and the offset stays at 0.
 export CODED_PIN_OFFSET = 0
+# The coded strip's depth and its cells. At 15.12 um (twice the pass_in
+# strip) the south band of 23.76 um leaves 8.64 um above the strip, against
+# 10.8 um in run top_route_10, which routed the strip's west end clean; the
+# coded registers' feeding logic and their QN inverters, which the strip kept
+# out, then gathered at its west end (runs top_route_11 and top_route_12).
+# CODED_STRIP_CELLS = 1 puts each coded register's own cells in the strip with
+# it (post_floorplan.tcl).
+export CODED_STRIP ?= 15.12
+export CODED_STRIP_CELLS ?= 0
 
 # Routing M2 to M7, supply pins on M7
 export MIN_ROUTING_LAYER = M2

@@ -61,6 +61,76 @@ proc port_registers {pattern} {
     return [dict values $found]
 }
 
+# Return the registers of a group of ports (port_registers) with their own
+# cells: the repeaters between each register and its port, and the cells that
+# drive the register's D and nothing else (repeaters and the gate ahead of
+# them)
+proc port_register_cells {pattern registers} {
+    set found {}
+    foreach inst $registers {
+        dict set found [$inst getName] $inst
+    }
+    # Repeaters between the ports and their registers
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        if {![string match $pattern [$bterm getName]] || [$bterm getNet] eq "NULL"} continue
+        set outward [expr {[$bterm getIoType] eq "OUTPUT"}]
+        set nets [list [$bterm getNet]]
+        for {set depth 0} {$depth < 8 && [llength $nets]} {incr depth} {
+            set next {}
+            foreach net $nets {
+                foreach iterm [$net getITerms] {
+                    if {[$iterm isOutputSignal] != $outward} continue
+                    set inst [$iterm getInst]
+                    if {[[$inst getMaster] isBlock] || ![is_repeater [$inst getMaster]]} continue
+                    dict set found [$inst getName] $inst
+                    foreach other [$inst getITerms] {
+                        if {[$other getNet] ne "NULL" && [$other isOutputSignal] != $outward
+                                && [$other getSigType] eq "SIGNAL"} {
+                            lappend next [$other getNet]
+                        }
+                    }
+                }
+            }
+            set nets $next
+        }
+    }
+    # The cells on each register's D that drive nothing else: a chain of
+    # repeaters and the gate ahead of it
+    set gates 0
+    foreach inst $registers {
+        set d [$inst findITerm D]
+        if {$d eq "NULL"} continue
+        set net [$d getNet]
+        while {$net ne "NULL"} {
+            set driver ""
+            set loads 0
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    set driver [$iterm getInst]
+                } else {
+                    incr loads
+                }
+            }
+            if {$driver eq "" || $loads != 1 || [llength [$net getBTerms]]} break
+            set master [$driver getMaster]
+            if {[$master isBlock] || [$master isSequential] || [dict exists $found [$driver getName]]} break
+            dict set found [$driver getName] $driver
+            incr gates
+            set net NULL
+            if {[is_repeater $master]} {
+                foreach other [$driver getITerms] {
+                    if {[$other isInputSignal] && [$other getSigType] eq "SIGNAL"} {
+                        set net [$other getNet]
+                    }
+                }
+            }
+        }
+    }
+    utl::info FLW 930 [format "Port cells %s: %d registers, %d cells with them (%d on D)" $pattern \
+        [llength $registers] [expr {[dict size $found] - [llength $registers]}] $gates]
+    return [dict values $found]
+}
+
 # Return the x extent (dbu) of a group of pins, widened to whole sites so that
 # legalized cells at its ends stay inside
 proc pin_span {pattern} {
@@ -87,7 +157,7 @@ proc fence {name x0 y0 x1 y1 insts} {
     foreach inst $insts {
         $group addInst $inst
     }
-    utl::info FLW 922 [format "Region %s: %d registers in %.2f %.2f %.2f %.2f um" $name [llength $insts] \
+    utl::info FLW 922 [format "Region %s: %d cells in %.2f %.2f %.2f %.2f um" $name [llength $insts] \
         [um $x0] [um $y0] [um $x1] [um $y1]]
 }
 
@@ -107,8 +177,17 @@ fence pass_out $pass_x0 [expr {[$core yMax] - $north_depth}] $pass_x1 [$core yMa
 # top_grt_probe_5). Above the pins the outputs run straight down. The
 # strip reaches the east edge, so the late move of coded_* to the east edge
 # keeps the same registers within 85 um of their new pins.
+# The strip is CODED_STRIP um deep. With CODED_STRIP_CELLS = 1 it also holds
+# each register's own cells (port_register_cells), which otherwise stand
+# outside it: the inverter or buffers from the register's QN to its pin, and
+# the buffer and multiplexer gate that drive its D and nothing else.
 lassign [pin_span coded_*] coded_x0 coded_x1
-fence coded_out $coded_x0 [$core yMin] [$core xMax] [expr {[$core yMin] + 2 * $depth}] [port_registers coded_*]
+set coded_depth [expr {round($::env(CODED_STRIP) * [$block getDbUnitsPerMicron])}]
+set coded_insts [port_registers coded_*]
+if {$::env(CODED_STRIP_CELLS)} {
+    set coded_insts [port_register_cells coded_* $coded_insts]
+}
+fence coded_out $coded_x0 [$core yMin] [$core xMax] [expr {[$core yMin] + $coded_depth}] $coded_insts
 
 # Hold the payload delay line along the east edge of the east column
 # Left free, the placer put it in the south band below SEQ, and its 512 inputs
