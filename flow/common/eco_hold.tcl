@@ -27,8 +27,17 @@ if {$derate != 1.0} {
   eco_slack "with the partitions derated"
 }
 
-# Repair hold to ECO_HOLD_MARGIN
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent $::env(ECO_HOLD_BUFFER_PERCENT) -verbose
+# Repair hold to ECO_HOLD_MARGIN, or to ECO_LAST_HOLD_MARGIN in the last of
+# ECO_ROUNDS rounds: that round's route moves the nets beside its new cells
+# once more, and no round follows to see it. At the top, two rounds at 4 ps
+# left 37 FIFO scan inputs 7.2 ps short at FF after the route (run
+# top_route_11).
+set margin $::env(ECO_HOLD_MARGIN)
+if {[eco_env ECO_ROUND 0] > 0 && [eco_env ECO_ROUND 0] == [eco_env ECO_ROUNDS 0]} {
+  set margin [eco_env ECO_LAST_HOLD_MARGIN $margin]
+}
+utl::info FLW 955 "hold margin $margin ps in round [eco_env ECO_ROUND -] of [eco_env ECO_ROUNDS -]"
+repair_timing -hold -hold_margin $margin -max_buffer_percent $::env(ECO_HOLD_BUFFER_PERCENT) -verbose
 eco_slack "after hold repair"
 
 # Place the new cells and free the nets that changed, and those that the

@@ -242,6 +242,11 @@ export BAND_REPEATER_SLACK = 20
 # its flops to 30 um.
 export CLOCK_SINK_REACH = 25
 export ECO_HOLD_MARGIN = 4
+# The last round's route moves the nets beside its hold buffers without a
+# round after it to see them: two rounds at 4 ps left 37 FIFO scan inputs
+# 7.2 ps short at FF, about 11 ps below the round's estimate (run
+# top_route_11), so the last round repairs to 12 ps (eco_hold.tcl)
+export ECO_LAST_HOLD_MARGIN = 12
 # The partitions' arcs count 5% early in the hold repair at FF (eco_hold.tcl):
 # flat timing read a check register's hold 7.2 ps worse than sign-off did on
 # the partitions' views (run top_route_9d), and 5% of a slice's clock-to-output

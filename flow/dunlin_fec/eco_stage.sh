@@ -41,7 +41,7 @@ for round in $(seq "$first" "$ECO_ROUNDS"); do
   fi
   ECO_ODB=$odb ECO_SPEF=$at.spef ECO_DRC_IN=$drc ECO_OUT=${at}_setup.odb ECO_ROUND=$round ECO_FIRST_ROUND=$first \
     slow step 5_4_eco_${round}_2_setup "$LEVEL_DIR/eco_setup.tcl"
-  ECO_ODB=${at}_setup.odb ECO_SPEF=$at.spef ECO_DRC_IN=$drc ECO_DRC_OUT=${at}_drc.rpt \
+  ECO_ODB=${at}_setup.odb ECO_SPEF=$at.spef ECO_DRC_IN=$drc ECO_DRC_OUT=${at}_drc.rpt ECO_ROUND=$round \
     ECO_LOG=$LOG_DIR/5_4_eco_${round}_3_hold.log ECO_OUT=$at.odb ECO_RETRY_OUT=${at}_retry1.odb \
     fast step 5_4_eco_${round}_3_hold "$COMMON_DIR/eco_hold.tcl"
   attempt=1
