@@ -92,14 +92,19 @@ export PARTITION_HALO = 2
 # strip is not the cause, and the offset stays at 0.
 export CODED_PIN_OFFSET = 0
 # The coded strip's depth and its cells. At 15.12 um (twice the pass_in
-# strip) the south band of 23.76 um leaves 8.64 um above the strip, against
-# 10.8 um in run top_route_10, which routed the strip's west end clean; the
-# coded registers' feeding logic and their QN inverters, which the strip kept
-# out, then gathered at its west end (runs top_route_11 and top_route_12).
-# CODED_STRIP_CELLS = 1 puts each coded register's own cells in the strip with
-# it (post_floorplan.tcl).
-export CODED_STRIP ?= 15.12
-export CODED_STRIP_CELLS ?= 0
+# strip) the south band of 23.76 um left 8.64 um above the strip, against
+# 10.8 um in run top_route_10, which routed the strip's west end clean, and the
+# strip kept out each coded register's QN inverter, D buffer and multiplexer
+# gate, which gathered at its west end with the hold buffers (runs
+# top_route_11 and top_route_12). With CODED_STRIP_CELLS = 1 those 1,543 cells
+# stand in the strip with their registers (post_floorplan.tcl), and at 12.96 um
+# the band above keeps 10.8 um: the window at the strip's west end held 324
+# cells after the global-route repair, against 952 in run top_route_11, and
+# the detailed route ended with 9 violations, none there (run top_route_13).
+# The depth alone (12.96 um, the cells outside) left 748 cells in that window
+# (run top_route_14).
+export CODED_STRIP ?= 12.96
+export CODED_STRIP_CELLS ?= 1
 
 # Routing M2 to M7, supply pins on M7
 export MIN_ROUTING_LAYER = M2
