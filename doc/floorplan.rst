@@ -235,7 +235,7 @@ reads each partition's outline from its abstract and lays the five partitions ou
 row, west to east S0, S1, SEQ, S2, S3, between the bands that hold the top's own logic.
 A partition without an abstract is read from a port-only stub (``partition_stub.py``), on
 which synthesis and the early sign-off checks run and the floorplan stops (FLW-0930).
-The top's settings and figures below are those of run top_route_11.
+The top's settings and figures below are those of run top_route_13.
 
 ====================  ==========  ==========================================================
 Setting               Value (um)  Holds
@@ -277,11 +277,13 @@ south band at 17.28 um had left the coded strip no room (run top_route_8). The e
 outline, 366.336 x 235.440 um (86,250.1 um2), is that of runs top_route_7 to
 top_route_10, and the signed-off top (run top_route_9d) is built on it. On the new
 outline run top_route_11 leaves 176 router violations at the coded strip's west end,
-where the strip's feeding logic and hold buffers, which the placer keeps out of the
-strip, gather; with the strip started 4 um further east the crowding moved with it (run
-top_route_12). The band above the strip, 8.6 um in place of 10.8 um, is the remaining
-suspect (run records *Top level: the die at the specification's area* and *Top level:
-the coded strip 4 um east of S3's edge*; open, design review IM-11). The core
+where each coded register's own QN inverter, D buffer and multiplexer gate, which the
+strip kept out, gathered with the hold buffers in the band beside and above it; with the
+strip started 4 um further east the crowding moved with it (run top_route_12). The strip
+now holds those cells with their registers and is 12.96 um deep, which leaves the band
+above it 10.8 um as on the earlier outline: the detailed route then ends with 9
+violations, none at the strip (run record *Top level: the coded strip with its own
+cells*, run top_route_13). The core
 is inset by 1.08 um on every side, so that no grid strap reaches a pin. The partitions'
 lower-left corners are:
 
@@ -312,14 +314,17 @@ Region       Registers                            Strip
 ===========  ===================================  ============================================
 pass_in      the first pass-through stage (520)   7.56 um, south edge, under the pass_in pins
 pass_out     the second pass-through stage (520)  5.4 um, north edge, under the pass_out pins
-coded_out    the coded output registers (516)     15.12 um, south edge, above the ``coded_*``
-                                                  pins from S3's west edge to the east edge
+coded_out    the coded output registers (516)     12.96 um (``CODED_STRIP``), south edge, above
+             with their QN inverters, D buffers   the ``coded_*`` pins from S3's west edge to
+             and multiplexer gates (1,543 more)   the east edge
 payload      the payload delay line (2,048)       15.12 um, east edge, from coded_out to the
                                                   north band
 ===========  ===================================  ============================================
 
 The placer keeps every other cell out of a region, so each is only about five times its
-registers' area. The pass_out strip (``PASS_OUT_STRIP``) is the shallowest, because a
+registers' area. The coded strip also holds each coded register's own cells
+(``CODED_STRIP_CELLS``): left outside, they gathered at the strip's west end and the
+router could not finish there (runs top_route_11 and top_route_12). The pass_out strip (``PASS_OUT_STRIP``) is the shallowest, because a
 deeper one pushed the FIFO and row registers of lanes 0 and 1 out of the north band (run
 top_place_strip54). The top uses no placement blockage, because the placer counts one
 into every region and then diverges (run top_column_blockage). Detailed placement stops

@@ -110,3 +110,4 @@ top_late_9d_guides3,dunlin_fec,late revision with each clock net's own wire put 
 handoff_9d,dunlin_fec,hand-off views of runs top_route_9d and top_late_9d_guides3 (base and late; insertion 484.3/369.1/302.5 and 484.4/369.2/302.6 ps at SS/TT/FF),,,,,,
 top_route_12,dunlin_fec,detailed route with the coded strip 4 um east of S3 (957 violations at the strip's new west end; stopped; offset set back to 0),-152.9,,-24.7,20037,957,
 so_ir_s11,dunlin_fec,sign-off ir alone on run top_route_9d again after the tool notes were revised (4.19% VDD and 3.95% VSS at the same node row of u_slice3; tool: row stands),,,,,,
+top_route_14,dunlin_fec,detailed route (stopped in its second pass) with the coded strip 12.96 um deep and its registers alone (748 cells in the window at its west end after the global-route repair),-97.3,,-18.4,19910,33081,

@@ -1,0 +1,78 @@
+Top level: the coded strip with its own cells (runs top_route_13 and top_route_14)
+==================================================================================
+
+Runs top_route_11 and top_route_12 on the specification's area (357.696 x 233.280 um)
+left every router violation at the west end of the coded strip, where 754 cells stood in
+a window of 10 x 20 um (run record *Top level: the die at the specification's area*).
+Of those, 184 were the coded registers' QN inverters, 46 the multiplexer gates on their
+D and most of the 326 BUFx2 the buffers on their D: cells that belong to one register
+each, which the strip kept out because a region keeps every cell outside its group out.
+The band above the strip was also 8.64 um deep against 10.8 um in run top_route_10,
+which routed that end clean.
+
+Two runs from the same commit (a5cde17, which brought the settings ``CODED_STRIP`` and
+``CODED_STRIP_CELLS``), built side by side with ``make grt-dunlin_fec`` and ``make
+route-dunlin_fec``, each in a working copy of its own:
+
+- run top_route_13, 8 threads: ``CODED_STRIP=12.96 CODED_STRIP_CELLS=1``. The strip is
+  48 rows deep (band above it 10.8 um) and its group holds, with the 516 coded registers,
+  516 QN inverters, 512 D buffers, 512 OA211 multiplexer gates and 3 NOR2 (1,543 cells,
+  308 um2 with the registers, about 29% of the strip);
+- run top_route_14, 4 threads: ``CODED_STRIP=12.96 CODED_STRIP_CELLS=0``, the depth alone.
+
+Both settings then became the flow's defaults (commit 2a1d4af), and run top_route_13
+went on from its routed database on that commit (below).
+
+Placement at the strip's west end
+---------------------------------
+
+``scripts/strip_density.tcl`` on each run's ``5_1_grt.odb`` (cells by their centres,
+taps and fill left out; windows in um from the strip's first coded pin and the die's
+south edge):
+
+==============  ======================  ======================  ======================
+Run             -8 to +6, 0 to 24       west of the strip       -8 to +6, 0 to 12
+==============  ======================  ======================  ======================
+top_route_10    846 cells, 33%          572 cells, 25%          (not read)
+top_route_11    952 cells, 35%          699 cells, 30%          (not read)
+top_route_13    324 cells, 12%          75 cells, 4%            216 cells, 17%
+top_route_14    748 cells, 28%          463 cells, 19%          366 cells, 32%
+==============  ======================  ======================  ======================
+
+With its own cells in the strip the window holds a third of what it held in run
+top_route_11. The depth alone takes off about a fifth.
+
+Global route
+------------
+
+=====================================  ====================  ====================  ====================
+Item                                   run top_route_11      run top_route_13      run top_route_14
+=====================================  ====================  ====================  ====================
+Synthesis to the clock tree            19 min                15 min                18 min (4 threads)
+First global route, overflow           19,091                19,801                19,770
+Repair at global route                 256 band repeaters,   330 band repeaters,   211 band repeaters,
+                                       105 nets with no leg  121 nets with no leg  96 nets with no leg
+                                       on rows               on rows               on rows
+Repair at global route, end (SS/FF)    +20.9 / +1.3 ps       +21.6 / +4.0 ps       +21.2 / +1.9 ps
+Global route, overflow                 19,218                21,928                19,910
+Global route, slack (estimate)         -90.2 ps setup,       -74.0 ps setup,       -97.3 ps setup,
+                                       -5.4 ps hold          -15.7 ps hold         -18.4 ps hold
+=====================================  ====================  ====================  ====================
+
+Overflow by layer at the final global route of run top_route_13: M2 1, M4 6,227, M5
+8,440, M6 4,431, M7 2,829. As before, the global route does not tell the strip's
+corner apart; the detailed route does.
+
+Detailed route
+--------------
+
+Run top_route_13 (8 threads, 62 minutes, 19.2 GB at its peak) read 31,306, 7,601,
+5,594, 415, 62 and 9 violations (run top_route_11: 32,217 to 468; run top_route_10:
+31,284 to 3). None of the 9 lies at the coded strip: they are shorts and one spacing
+miss in the north band at x 119 to 120 um and x 231 um (``cross_chunk[29]``, ``_16402_``
+and ``_16403_``, ``_16557_``) and on M6 over SEQ's edge (``cross_chunk[313]`` and
+``[443]``), which the ECO stage's first round routes again as the router's last
+violations.
+
+Run top_route_14 was stopped in its detailed route's second pass (33,081 violations
+after the first) once run top_route_13 had ended, to give its ECO stage the memory.
