@@ -251,13 +251,17 @@ A finding marked open is not fixed in this revision.
        86,250.1 um2. The flow now takes the area from three places at once: the south
        band to 23.76 um, the channels to 8.32 um and the east column to 23.9 um (357.696
        x 233.280 um, 83,443.3 um2, 1.533:1). That outline routes with overflow like the
-       old one, but 176 router violations stay at the coded strip's west end, where the
-       strip's feeding logic and hold buffers gather (run top_route_11); with the strip
+       old one, but 176 router violations stayed at the coded strip's west end, where the
+       strip's feeding logic and hold buffers gathered (run top_route_11); with the strip
        started 4 um further east the crowding moved with it (957 violations after the
-       detailed route, run top_route_12). The band above the strip (8.6 um in place of
-       10.8 um) is the remaining suspect: a shallower strip, or the height taken from the
-       north band, are the next attempts.
+       detailed route, run top_route_12). The cells that gathered there were largely each
+       coded register's own QN inverter, D buffer and multiplexer gate, which the strip
+       kept out. With those 1,543 cells in the strip and the strip 12.96 um deep (band
+       above it 10.8 um), run top_route_13 routed the corner clean (9 violations after the
+       detailed route, none there; 0 after each ECO round), but its shortened ECO stage
+       left setup, hold and slew misses, so the outline is not yet signed off.
      - Run top_route_8 and its congestion maps (run record *Top level: a south band of
        17.28 um*); run top_route_11 and its router reports (run record *Top level: the
-       die at the specification's area*) and run top_route_12; the die area row in
-       ``signoff/pending``.
+       die at the specification's area*) and run top_route_12; runs top_route_13 and
+       top_route_14 (run record *Top level: the coded strip with its own cells*); the die
+       area row in ``signoff/pending``.

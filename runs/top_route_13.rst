@@ -76,3 +76,65 @@ violations.
 
 Run top_route_14 was stopped in its detailed route's second pass (33,081 violations
 after the first) once run top_route_13 had ended, to give its ECO stage the memory.
+
+ECO stage
+---------
+
+Run top_route_13 went on from its routed database with ``make final-dunlin_fec`` on
+commit 2a1d4af (8 threads), whose ECO stage then ran four rounds and repaired hold at FF
+to 4 ps in each round but the last, which repairs to ``ECO_LAST_HOLD_MARGIN`` (12 ps).
+Its first round took two hours, so the stage was stopped as its second round began and
+run again from there as the last of two rounds (``make eco-dunlin_fec ECO_ROUNDS=2
+ECO_FIRST_ROUND=2``, then ``make final-dunlin_fec ECO_ROUNDS=2``); the second round
+starts from the first one's database and router report either way. The flow's setting
+stays at four rounds.
+
+Round 1:
+
+- clock balance on the routed wires: mean arrival 527.6 ps at SS, registers at ports up
+  to 69.6 ps from it (42 over 47.1 ps); 27 early leaves padded with a delay buffer each
+  and 27 late leaves fed one level higher, after which every register at a port lies
+  within 30.0 ps of the mean (placement estimate);
+- setup at SS from -100.1 ps after the route (``scan_out`` buffers away from their pins,
+  24 of them moved back) to +5.9 ps, hold at SS to +2.1 ps; 161 long nets near a slew or
+  setup limit, 88 band repeaters, 57 repair buffers off the rows moved to their drivers;
+- hold at FF from -30.1 ps to +4.0 ps (estimate); 1,780 new or resized cells, 3,599 nets
+  routed again, with the 9 nets of the detailed route's last violations;
+- the route stopped twice on a pin without access point (DRT-1231:
+  ``u_pass.pass_south[475]/SI``, then ``u_output.payload_delay[1327]/SI``) and ran again
+  each time in a fresh session with those nets freed: 24,952, 2,079, 1,034, 84, 8, 7, 7
+  and 0 violations.
+
+Round 2 read +4.8 ps of setup and +7.2 ps of hold at SS on the first round's extracted
+route, and -10.5 ps of hold at FF, which its repair to 12 ps met with 2,275 new or
+resized cells (5,636 nets routed again).
+
+The second round's route ended with no violation (25,902, 2,240, 1,323, 136, 22, 5, 5
+and 0), and the stage's last look on its extracted route read:
+
+=====================================  ================================================
+Item                                   After round 2
+=====================================  ================================================
+Setup at SS                            -64.1 ps on ``u_row.row_data[129]`` (5 endpoints
+                                       of the row register below 0, -64.1 to -6.1 ps)
+Hold at SS                             +11.2 ps
+Hold at FF                             -10.7 ps on FIFO entry data inputs
+                                       (``u_fifo.g_entry[1].data[375]``, -10.7 to
+                                       -8.3 ps for the worst five)
+Slew at SS                             41 pins over 320 ps, up to 610 ps
+                                       (``wire4918/A``: band and crossing repeaters)
+Setup at FF                            +262.0 ps
+=====================================  ================================================
+
+The 12 ps margin of the last round did the harm that it was meant to prevent: its 2,275
+new or resized cells had 5,636 nets routed again with no round after them, and the route
+moved setup by 70 ps and hold at FF by 22 ps against the round's estimates. Run
+top_route_11, whose two rounds both repaired to 4 ps, ended at -7.2 ps of hold at FF
+with setup met. So the last round's margin is back at 4 ps (``ECO_LAST_HOLD_MARGIN``),
+and the next build runs the flow's four rounds. The run's finished database was read by
+sign-off (below); it is not the signed-off top.
+
+.. image:: ../doc/images/dunlin_fec_top_route_13.png
+   :alt: Routed top of run top_route_13 on the specification's area
+
+(``make image-dunlin_fec IMAGE_STEM=6_final`` on the run's finished database.)

@@ -250,8 +250,13 @@ export ECO_HOLD_MARGIN = 4
 # The last round's route moves the nets beside its hold buffers without a
 # round after it to see them: two rounds at 4 ps left 37 FIFO scan inputs
 # 7.2 ps short at FF, about 11 ps below the round's estimate (run
-# top_route_11), so the last round repairs to 12 ps (eco_hold.tcl)
-export ECO_LAST_HOLD_MARGIN = 12
+# top_route_11). A last round at 12 ps made it worse: in the second of two
+# rounds it placed 2,275 new or resized cells and routed 5,636 nets again,
+# after which setup read -64.1 ps at SS, hold -10.7 ps at FF and 30 or more
+# pins missed the slew limit (run top_route_13). The last round's margin
+# (eco_hold.tcl) therefore stays at ECO_HOLD_MARGIN until a smaller step is
+# shown to help.
+export ECO_LAST_HOLD_MARGIN = 4
 # The partitions' arcs count 5% early in the hold repair at FF (eco_hold.tcl):
 # flat timing read a check register's hold 7.2 ps worse than sign-off did on
 # the partitions' views (run top_route_9d), and 5% of a slice's clock-to-output

@@ -36,13 +36,18 @@ pins on the coded output drivers, each on a `dunlin_fec_late:*` row.
 The flow's settings have moved on since run top_route_9d, so `make` no longer rebuilds
 that database. The top's outline in the flow is now the specification's area (357.696 x
 233.280 um, 83,443.3 um2, 1.533:1: a south band of 23.76 um, channels of 8.32 um and an
-east column of 23.9 um). The first build on it (run top_route_11, on the flow of commit
-ec9cf75, finished after two ECO rounds) routes with the same global overflow as
-the old outline but keeps 176 router violations in the corner where the coded strip
-meets the channel between S2 and S3, 17 slew pins at SS and -7.2 ps of hold at FF, and is not
-signed off. Starting the coded strip 4 um further east moved that crowding with it (run
-top_route_12, stopped after its detailed route, offset back to 0); the ECO stage now
-runs four rounds (commit 2e2c28f).
+east column of 23.9 um). Its first builds (runs top_route_11 and top_route_12) could not
+finish routing at the west end of the coded strip, where each coded register's own QN
+inverter, D buffer and multiplexer gate, kept out of the strip, gathered with the hold
+buffers. The strip now holds those cells and is 12.96 um deep (commit 2a1d4af), and the
+next build, run top_route_13, routed that corner clean: its detailed route ended with 9
+violations, none at the strip, and both ECO rounds routed to 0 (run record *Top level:
+the coded strip with its own cells*). Its stage was shortened to two rounds to fit the
+session, and the second round's hold margin of 12 ps at FF, meant to absorb the last
+route's shift, added 2,275 cells whose route left setup at -64.1 ps at SS, hold at
+-10.7 ps at FF and 41 slew pins (the stage's own last look). It is not signed off; the
+flow's last-round margin is back at 4 ps and its ECO stage at four rounds, which no
+build on this outline has yet run.
 
 The RTL was frozen at commit a825fbc. One change followed, for the reason given in design
 review IM-9: the FIFO keeps its read index once for every 64 bits of its head (commit
@@ -63,7 +68,7 @@ its rounds 3 to 5 on those of commits b8de521, 434781d and 883972a.
 | SLVT share | at most 25% a level | slice 0.7%, sequencer 4 of 19,321 cells, top 0.8% | slice_rebuild, seq_pins_slew10, top_route_9d |
 | Starting utilization | 52% in slices and sequencer | sequencer 51.8%; slice 45.8%, the highest at which it routes (open) | seq_pins_slew10, slice_util46, slice_rebuild |
 | Channels | at most 12 um | 10.0 to 10.5 um (signed-off top); 8.3 to 8.7 um on the flow's present outline | top_route_9d, top_route_11 |
-| Outline | about 1.6:1, long sides north and south, at most 83,500 um2 | signed-off top 366.3 x 235.4 um, 1.56:1, 86,250.1 um2 (open); the flow's present outline 357.7 x 233.3 um, 1.53:1, 83,443.3 um2, whose first build keeps 176 router violations in one corner (design review IM-11) | top_route_9d, top_route_11 |
+| Outline | about 1.6:1, long sides north and south, at most 83,500 um2 | signed-off top 366.3 x 235.4 um, 1.56:1, 86,250.1 um2 (open); the flow's present outline 357.7 x 233.3 um, 1.53:1, 83,443.3 um2, which routes with no violation but is not yet signed off (design review IM-11) | top_route_9d, top_route_13 |
 | Static IR drop | 3% a rail (2% a partition, 1% top) | slice 0.76%, sequencer 0.32% (sign-off); top 0.89% VDD and 0.87% VSS by the project's own check, which spreads each partition's power along its pins (1.65% and 1.54% with the slice's own); sign-off reads 4.19%, a figure set by how it feeds the partitions (open, `tool:` row) | slice_rebuild, seq_pins_slew10, top_route_9d |
 | Routing | no overflow, no router violation | slice and sequencer 0 and 0; top 17,911 overflows at global route (in the north band and the channels, most within the router's reserve), no router violation after detailed routing and after each ECO round | slice_rebuild, seq_pins_slew10, top_route_9d |
 
@@ -180,13 +185,13 @@ Open:
   one endpoint: hold at FF on ``u_output.check[403]``, -3.3 ps, against +4.0 ps on the
   partitions' timing views. The ECO's hold repair now counts the partitions' arcs 5% early
   (about 10 ps at FF); that has not run on the signed-off database yet.
-- The die area: the signed-off top has 86,250.1 um2 against at most 83,500. Three
-  attempts: the slice does not route at 52% (run record *Slice: three attempts at
-  52%*); a south band of 17.28 um crowds the coded strip (run top_route_8); the flow's
-  present outline (83,443.3 um2, run top_route_11) leaves 176 router violations where the
-  coded strip's feeding logic and hold buffers gather at its west end, and a strip
-  started 4 um further east took the crowding with it (run top_route_12). The shallower
-  band above the strip is the remaining suspect (design review IM-11).
+- The die area: the signed-off top has 86,250.1 um2 against at most 83,500. The slice
+  does not route at 52% (run record *Slice: three attempts at 52%*), and a south band of
+  17.28 um crowds the coded strip (run top_route_8). The flow's present outline
+  (83,443.3 um2) left router violations at the coded strip's west end until the strip
+  held each coded register's own cells (runs top_route_11 and top_route_12); with them,
+  run top_route_13 routes clean, but its shortened ECO stage left setup, hold and slew
+  misses, so no database on this outline is signed off yet (design review IM-11).
 - The slice misses the 52% starting utilization: three attempts at 52.1% with the core
   height held, the best of which converges at global route and stops in the flow's
   repair (`signoff/pending`).
