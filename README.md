@@ -179,7 +179,8 @@ Open:
 - One clock pin at 66.4 ps of slew at TT against 60 (``u_row.row_data[132]``, 31 um from
   its leaf buffer on a leaf cut by count). The tree stage now cuts leaves by width and the
   ECO stage holds clock pins to 25 um of their leaf buffer; neither has run on the top's
-  signed-off database yet. The registers at ports are within 47.1 ps of the mean at every
+  signed-off database yet. On run top_route_13, which has both, sign-off's reading passes
+  every clocks item at SS, TT and FF (run so13, not a sign-off). The registers at ports are within 47.1 ps of the mean at every
   corner (design review IM-8, closed).
 - Flat timing of the whole hierarchy (`scripts/flat_timing.py`, run top_route_9d) fails on
   one endpoint: hold at FF on ``u_output.check[403]``, -3.3 ps, against +4.0 ps on the
