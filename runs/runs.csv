@@ -112,3 +112,4 @@ top_route_12,dunlin_fec,detailed route with the coded strip 4 um east of S3 (957
 so_ir_s11,dunlin_fec,sign-off ir alone on run top_route_9d again after the tool notes were revised (4.19% VDD and 3.95% VSS at the same node row of u_slice3; tool: row stands),,,,,,
 top_route_14,dunlin_fec,detailed route (stopped in its second pass) with the coded strip 12.96 um deep and its registers alone (748 cells in the window at its west end after the global-route repair),-97.3,,-18.4,19910,33081,
 top_route_13,dunlin_fec,finished on the specification's area with the coded strip's own cells in it (detailed route 9 violations none at the strip; ECO 2 rounds routed to 0; last look -64.1 ps setup at SS and -10.7 ps hold at FF after a 12 ps last-round hold margin; 41 slew pins at SS),-64.1,,-10.7,21928,0,
+so13,dunlin_fec,sign-off reading of run top_route_13 (SIGNOFF FAIL 26 passed: slack -64.1 ps setup SS and -10.7 ps hold FF; clocks pass but for the stale pending row; record differs from top_route_9d; open ir and electrical 41 pins; goals die area 83443 um2 PASS; routing drc lvs PASS),-64.1,,-10.7,,0,6734.6

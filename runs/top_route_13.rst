@@ -138,3 +138,28 @@ sign-off (below); it is not the signed-off top.
    :alt: Routed top of run top_route_13 on the specification's area
 
 (``make image-dunlin_fec IMAGE_STEM=6_final`` on the run's finished database.)
+
+Sign-off reading (run so13, not a sign-off)
+-------------------------------------------
+
+``signoff run signoff/dunlin_fec.toml -j 8 --out build/so13`` read the finished
+database with ``build/dunlin_fec`` pointing at the run, without ``--record``, and with
+the die area's pending row left out for the reading. Verdict: SIGNOFF FAIL, 26 passed;
+failed slack, clocks and record; open ir and electrical.
+
+- goals: pass, die area 83,443 um2 against at most 83,500;
+- routing, LVS (traced to the cells' pins) and DRC (173 of the die's 864 windows)
+  pass, and so do placement, grid, structure, parasitics, power, constraints,
+  exceptions, function, equivalence, coverage, mutants, gate-level simulation and
+  crossings;
+- slack: setup -64.1 ps at SS, ``u_fifo.g_read[0].read_index[0]`` to
+  ``u_row.row_data[129]`` (7 endpoints, -203.8 ps in all); hold -10.7 ps at FF in both
+  modes, ``u_input.word_data[375]`` to ``u_fifo.g_entry[1].data[375]`` (22 endpoints);
+- clocks: every one of its 10 items passes at SS, TT and FF (clock slew and the skew of
+  the registers at ports); it fails only because the pending row written for run
+  top_route_9d's 66.4 ps pin has nothing left to hold;
+- electrical: 41 pins over the slew limit at SS (35 at TT and FF), up to 610 ps
+  (``wire4918/A``);
+- ir: the ``tool:`` row's figure;
+- record: the figures differ from the recorded run top_route_9d's (die, core, wire
+  length, setup), as they must on another outline.

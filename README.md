@@ -45,9 +45,12 @@ violations, none at the strip, and both ECO rounds routed to 0 (run record *Top 
 the coded strip with its own cells*). Its stage was shortened to two rounds to fit the
 session, and the second round's hold margin of 12 ps at FF, meant to absorb the last
 route's shift, added 2,275 cells whose route left setup at -64.1 ps at SS, hold at
--10.7 ps at FF and 41 slew pins (the stage's own last look). It is not signed off; the
-flow's last-round margin is back at 4 ps and its ECO stage at four rounds, which no
-build on this outline has yet run.
+-10.7 ps at FF and 41 slew pins. Sign-off's reading of it (run so13, on the flow of
+commit 2a1d4af with `ECO_ROUNDS=2` on make's command line) ends SIGNOFF FAIL with 26
+checks passed: the die area goal (83,443 um2), routing, DRC and LVS pass, every clocks
+item passes, and slack, electrical and the `tool:` IR figure do not. It is not signed
+off; the flow's last-round margin is back at 4 ps and its ECO stage at four rounds, which
+no build on this outline has yet run.
 
 The RTL was frozen at commit a825fbc. One change followed, for the reason given in design
 review IM-9: the FIFO keeps its read index once for every 64 bits of its head (commit
