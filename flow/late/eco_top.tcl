@@ -7,6 +7,15 @@ source [file join [file dirname [info script]] clock_freeze.tcl]
 set ::env(ECO_LIBS) $::env(SLOW_LIB_FILES)
 set ::env(ECO_CORNER) SS
 eco_read $::env(LATE_BASE_ODB) $::env(LATE_BASE_SPEF)
+# The global router follows every cell change from here on
+# On the finished database of run top_route_13 the first cell resized by
+# repair stopped OpenROAD with a segmentation fault in the global router's
+# database callback (grt::GlobalRouter::addDirtyNet, from dbInst::swapMaster)
+# whenever cells or nets were held as below (repair ran only with nothing
+# held). An incremental global route started at once, and ended before the
+# changed nets are routed, lets repair run with the holds (run top_late_13a).
+source $::env(FASTROUTE_TCL)
+global_route -start_incremental
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
@@ -165,6 +174,7 @@ if {$changed > 0} {
 }
 set ::env(ECO_FREE_NEIGHBOURS) 0
 eco_legalize $before $moved_nets
+global_route -end_incremental
 
 # Free the signal nets of the cells that LATE_FREE_CELLS matches
 # A register's pin that lost its access point once its neighbourhood was
