@@ -220,7 +220,12 @@ export SETUP_SLACK_MARGIN = 20
 # slew and a few hold misses for a second to see. Two rounds left 16 slew pins (the stage's own check)
 # up to 529 ps and hold at -7.2 ps at FF after the route (run top_route_11),
 # and the signed-off top took five (runs top_route_9c and top_route_9d).
-export ECO_ROUNDS = 4
+# On the specification's area four rounds at 4 ps ended with setup +8.9 ps at
+# SS but hold -9.3 ps at FF on coded registers clocked from the east band
+# (run top_route_13b): the fourth round's route took 11 fF of coupling off the
+# south band's clock trunk (net5290, 3.7 kOhm over the slices), whose tap then
+# came 30 ps earlier. A fifth round repairs what that leaves.
+export ECO_ROUNDS = 5
 # The first round starts by padding the early leaves of the registers at
 # ports on the routed wires (eco_clock.tcl), after which the tree is left as
 # it is. Sign-off holds those registers to 47.1 ps of the mean arrival (5% of
