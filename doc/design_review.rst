@@ -210,8 +210,13 @@ A finding marked open is not fixed in this revision.
        (48.0 ps on 9 coded registers) came from the lift, which hung nine leaf buffers on a
        delay buffer (BUFx4); the balance now gives such a buffer its parent's master
        (``eco_clock.tcl``), and run top_route_9d made that change as a hand edit
-       (``eco_edits.tcl``). Closed for the port skew; one clock pin at 66.4 ps of slew at
-       TT (a leaf cut by count, not width) remains open under the clocks row.
+       (``eco_edits.tcl``). On the specification's area (run top_route_13b, sign-off
+       so13b) clock slew passes everywhere and the port skew passes at TT and FF, but at
+       SS 358 of 2,103 registers at ports lie up to 64.3 ps from the mean: the south
+       band's clock trunk (about 195 um over the slices, 3.7 kOhm, no spacing rule) lost
+       11 fF of coupling when the fourth ECO round routed nets beside it again, which
+       brought that tree about 30 ps earlier after the balance of the first round. Open
+       again under the clocks row.
    * - IM-9
      - One read index register selects all 512 bits of the FIFO's head, so its nets span
        the north band and the row registers' setup misses by 28.6 ps at SS (run
@@ -237,7 +242,9 @@ A finding marked open is not fixed in this revision.
        resistance; the ECO's global route closes M2, M3 and M5 in the channels and the
        strips, so that the crossings go to M7. In run top_route_9d the setup miss is gone
        (+25.2 ps at SS) and 7 slew misses remain, up to 440 ps: pass-through crossings of
-       S1 on M7, where no row lies under the path. Open until the electrical check passes.
+       S1 on M7, where no row lies under the path. On the specification's area 13
+       remain, up to 600.5 ps (run top_route_13b, sign-off so13b). Open until the
+       electrical check passes.
      - The top's sign-off electrical and slack checks on run top_route_9d (slack passes,
        electrical open), and the ECO stage's checks per round (run record *Top level:
        repeaters at band sites and the layers of long nets*).
@@ -246,8 +253,9 @@ A finding marked open is not fixed in this revision.
        place of 25.92 um) leaves the coded strip no rows above it, and the first global
        route overflows 24,845 times against 17,428, with -136 ps of hold at the coded
        registers (run top_route_8).
-     - serious, open
-     - Open in this revision. The signed-off top (run top_route_9d) keeps the die at
+     - serious
+     - Closed by run top_route_13b (sign-off so13b: die area 83,443.3 um2, routing, DRC,
+       LVS and slack pass). The earlier top (run top_route_9d) kept the die at
        86,250.1 um2. The flow now takes the area from three places at once: the south
        band to 23.76 um, the channels to 8.32 um and the east column to 23.9 um (357.696
        x 233.280 um, 83,443.3 um2, 1.533:1). That outline routes with overflow like the
@@ -259,9 +267,11 @@ A finding marked open is not fixed in this revision.
        kept out. With those 1,543 cells in the strip and the strip 12.96 um deep (band
        above it 10.8 um), run top_route_13 routed the corner clean (9 violations after the
        detailed route, none there; 0 after each ECO round), but its shortened ECO stage
-       left setup, hold and slew misses, so the outline is not yet signed off.
+       left setup, hold and slew misses. Its first ECO round taken through four more
+       rounds at 4 ps (run top_route_13b) meets setup and hold at every corner.
      - Run top_route_8 and its congestion maps (run record *Top level: a south band of
        17.28 um*); run top_route_11 and its router reports (run record *Top level: the
        die at the specification's area*) and run top_route_12; runs top_route_13 and
-       top_route_14 (run record *Top level: the coded strip with its own cells*); the die
-       area row in ``signoff/pending``.
+       top_route_14 (run record *Top level: the coded strip with its own cells*); run
+       top_route_13b and its sign-off so13b (run record *Top level: the ECO stage at 4 ps
+       on the specification's area*).

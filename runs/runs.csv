@@ -113,3 +113,6 @@ so_ir_s11,dunlin_fec,sign-off ir alone on run top_route_9d again after the tool 
 top_route_14,dunlin_fec,detailed route (stopped in its second pass) with the coded strip 12.96 um deep and its registers alone (748 cells in the window at its west end after the global-route repair),-97.3,,-18.4,19910,33081,
 top_route_13,dunlin_fec,finished on the specification's area with the coded strip's own cells in it (detailed route 9 violations none at the strip; ECO 2 rounds routed to 0; last look -64.1 ps setup at SS and -10.7 ps hold at FF after a 12 ps last-round hold margin; 41 slew pins at SS),-64.1,,-10.7,21928,0,
 so13,dunlin_fec,sign-off reading of run top_route_13 (SIGNOFF FAIL 26 passed: slack -64.1 ps setup SS and -10.7 ps hold FF; clocks pass but for the stale pending row; record differs from top_route_9d; open ir and electrical 41 pins; goals die area 83443 um2 PASS; routing drc lvs PASS),-64.1,,-10.7,,0,6734.6
+top_late_13a,dunlin_fec,late revision trial on run top_route_13's two-round database (repair crashed OpenROAD in the global router's callback until an incremental global route was started; then 4 port-chain cells swapped and client inputs +10.9 to +23.3 ps estimated; stopped in its detailed route for memory),,,,,,
+top_route_13b,dunlin_fec,finished: run top_route_13's first ECO round taken through rounds 2 to 5 at 4 ps (route 0 violations; last look +9.4 ps setup SS +4.3 ps hold SS +3.8 ps hold FF; 13 slew pins at SS up to 600 ps; registers at ports up to 60.2 ps from the mean at SS),9.4,,3.8,21928,0,
+so13b,dunlin_fec,sign-off of run top_route_13b with --record (SIGNOFF OPEN 27 passed: open ir (tool row 4.16%/4.18%) clocks (358 of 2103 registers at ports over 47.1 ps at SS up to 64.3 ps) electrical (13 pins at SS up to 600.5 ps); slack goals routing drc lvs pass),9.4,,3.8,,0,6531.0
