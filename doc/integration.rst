@@ -4,16 +4,20 @@ Dunlin-FEC integration notes
 Dunlin-FEC reaches your chip as one hard macro, ``dunlin_fec``, with four encoder slices
 (``fec_slice``) and the sequencer (``fec_seq``) hardened inside it. You place it as one
 block, clock it from one pin, feed it from its M7 supply pins and read its timing from
-the hand-off views described below. In run top_route_9d the block is 366.336 x 235.440 um.
+the hand-off views described below. The current top, run top_route_13b, is 357.696 x
+233.280 um (83,443.3 um2); the earlier run top_route_9d was 366.336 x 235.440 um.
 What the ports carry is described in *Dunlin-FEC interface*, and the behaviour behind them
 in *Dunlin-FEC specification*.
 
 The block comes in two revisions. The base revision is the block as ``make`` builds it. The
 late revision is an ECO of the finished base that moves the coded bus to the east edge
 and changes two budgets (Revisions, below). Every figure of the top level in these notes
-comes from run top_route_9d, the top's signed-off database, unless another run is named;
-it is not signed off in full (Open items), and the figures will change with the next top
-run. Take the figures of the run that you integrate from its own views and sign-off
+comes from run top_route_9d, the top's database on the earlier outline, unless another
+run is named. The current top, run top_route_13b on the specification's area (sign-off
+run so13b, SIGNOFF OPEN on slew, the skew of registers at ports at SS and the ``tool:``
+IR row), has not been measured again for these notes: its pin spans, latencies, chain
+lengths and late revision differ from the figures below. Take the figures of the run
+that you integrate from its own views (``make handoff-dunlin_fec``) and sign-off
 report.
 
 Pins and budgets
@@ -297,12 +301,12 @@ items).
 Open items
 ----------
 
-- The block is not signed off. Run top_route_9d ends SIGNOFF OPEN in the base revision
-  (run so9d): 7 pins exceed the 320 ps slew limit at SS (up to 440 ps, on the
-  pass-through's crossings of slice S1), one clock pin has 66.4 ps of slew at TT against
-  60, and sign-off's IR figure for the top is 4.19%. The late revision adds 13 slew pins
+- The block is not signed off. Run top_route_13b, on the specification's area, ends
+  SIGNOFF OPEN in the base revision (run so13b): 13 pins exceed the 320 ps slew limit
+  at SS (up to 600.5 ps, on repeaters of the pass-through's crossings of the slices), at
+  SS 358 of the 2,103 registers at ports lie more than 47.1 ps from the mean clock
+  arrival (up to 64.3 ps), and sign-off's IR figure for the top is 4.16% (VDD) and
+  4.18% (VSS). Setup and hold pass at every corner (+9.4 ps, +3.8 ps).
+- The late revision has not been built and signed off on run top_route_13b; its
+  figures in these notes are those of run top_route_9d's late revision, which added 13 slew pins
   on the coded output drivers and the nets beside them (20 at SS).
-- The die of run top_route_9d (86,250 um2) is larger than the specification's 83,500
-  um2. The flow's present outline (357.696 x 233.280 um) meets it but has not yet given a
-  signed-off top; a top run that closes it changes the outline and moves the pins of
-  the south, north and east edges.

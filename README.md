@@ -7,7 +7,7 @@ three product-like codes chosen in-band: a staircase code (SC), a continuously
 interleaved BCH code (CI) and an oFEC-style code (OF). It is built as four hardened
 encoder slices with four 256 x 128 SRAMs each, one hardened sequencer and a top level.
 
-![Routed top level after its ECO round, with no router violation (run top_route_7)](doc/images/dunlin_fec_6_final.png)
+![Routed top level on the specification's area, run top_route_13b](doc/images/dunlin_fec_top_route_13b.png)
 
 ## Status
 
@@ -15,65 +15,64 @@ This revision is **not signed off**. Both partitions pass every sign-off check a
 level (SIGNOFF PASS in both modes: the slice in run slice_rebuild, the sequencer in run
 seq_pins_slew10), and so do their late revisions, which are the same databases signed
 off again under configurations that freeze everything (runs slice_late_record and
-seq_late_record). The top level's latest signed-off database is run top_route_9d (record
-*Top level: repeaters at band sites and the layers of long nets*): run top_route_9c's
-routed database taken through three more rounds of the top's ECO stage (rounds 3 to 5,
-flow commits b8de521 to 883972a). Its full sign-off (run so9d) passes 25 checks, among
-them timing in both modes at SS, TT and FF (setup +25.2 ps, hold +4.0 ps), the skew of
-the registers at ports at every corner, function, equivalence, coverage, mutants,
-gate-level simulation, crossings, constraints, exceptions, placement, the grid, power,
-routing, DRC (on the deck's 178 sampled windows), LVS and levels. Open are slew on 7
-pins (pass-through crossings of a slice, up to 440 ps), one clock pin at 66.4 ps of
-slew at TT, the die area and sign-off's IR figure, each listed below and in
-`signoff/pending`. The run's verdict reads FAIL only because the pending row for slack,
-which it no longer needed, was still listed; the row is now removed.
+seq_late_record).
 
-The top's late revision, built from run top_route_9d by `make eco-late-dunlin_fec` with
-no cell disturbed and every clock net unchanged, signs off OPEN (run so_late9d_g3, 27
-passed): routing and DRC pass, and what stays open is the base's items and 13 more slew
-pins on the coded output drivers, each on a `dunlin_fec_late:*` row.
+The top level's current database is run top_route_13b, on the specification's area
+(357.696 x 233.280 um, 83,443.3 um2, 1.533:1: a south band of 23.76 um, channels of
+8.32 um, an east column of 23.9 um, and the coded strip 12.96 um deep with each coded
+register's own inverter, buffer and multiplexer gate in it). It is run top_route_13's
+routed database (run record *Top level: the coded strip with its own cells*) taken
+through the flow's ECO stage at 4 ps of hold margin in every round: run top_route_13's
+first round, then rounds 2 to 4 on commit c78a971 and round 5 on commit 06abe0a, whose
+flow runs the same five rounds in one `make final-dunlin_fec` (run record *Top level: the
+ECO stage at 4 ps on the specification's area*). Its sign-off (run so13b, `--record`)
+ends SIGNOFF OPEN with 27 checks passed: setup and hold pass in both modes at SS, TT and FF (slack, 30 of 30
+items; setup +9.4 ps, hold +3.8 ps at the worst corner), and so do the die area goal
+(83,443 um2 against at most 83,500), routing, LVS, DRC (on the deck's 173 sampled
+windows), function, equivalence, coverage, mutants, gate-level simulation, crossings,
+constraints, exceptions, placement, the grid, power and parasitics. Open, each on a row
+in `signoff/pending`:
 
-The flow's settings have moved on since run top_route_9d, so `make` no longer rebuilds
-that database. The top's outline in the flow is now the specification's area (357.696 x
-233.280 um, 83,443.3 um2, 1.533:1: a south band of 23.76 um, channels of 8.32 um and an
-east column of 23.9 um). Its first builds (runs top_route_11 and top_route_12) could not
-finish routing at the west end of the coded strip, where each coded register's own QN
-inverter, D buffer and multiplexer gate, kept out of the strip, gathered with the hold
-buffers. The strip now holds those cells and is 12.96 um deep (commit 2a1d4af), and the
-next build, run top_route_13, routed that corner clean: its detailed route ended with 9
-violations, none at the strip, and both ECO rounds routed to 0 (run record *Top level:
-the coded strip with its own cells*). Its stage was shortened to two rounds to fit the
-session, and the second round's hold margin of 12 ps at FF, meant to absorb the last
-route's shift, added 2,275 cells whose route left setup at -64.1 ps at SS, hold at
--10.7 ps at FF and 41 slew pins. Sign-off's reading of it (run so13, on the flow of
-commit 2a1d4af with `ECO_ROUNDS=2` on make's command line) ends SIGNOFF FAIL with 26
-checks passed: the die area goal (83,443 um2), routing, DRC and LVS pass, every clocks
-item passes, and slack, electrical and the `tool:` IR figure do not. It is not signed
-off; the flow's last-round margin is back at 4 ps and its ECO stage at four rounds, which
-no build on this outline has yet run.
+- slew: 13 pins over the 320 ps limit at SS (11 at TT and FF), up to 600.5 ps, on
+  repeaters of nets that cross the slices between the south and north bands;
+- clocks: at SS, 358 of the 2,103 registers at ports lie more than 47.1 ps from the mean
+  arrival (up to 64.3 ps, on the south band's tree); TT and FF pass. After the third ECO
+  round they were within 38.7 ps by the stage's own measurement; the fourth round's
+  route changed the coupling on the south band's long clock trunk (3.7 kOhm, no spacing
+  rule) and brought that tree about 30 ps earlier, and the clock balance runs only in
+  the first round;
+- ir: sign-off's figure, 4.16% (VDD) and 4.18% (VSS) at the slice's centre pin row, a
+  `tool:` row; the project's own check stands in.
+
+The previous top, run top_route_9d (old outline 366.336 x 235.440 um, 86,250.1 um2,
+run so9d), is superseded; the flow no longer rebuilds it.
+
+The top's late revision (`make eco-late-dunlin_fec`) was last signed off on run
+top_route_9d (run so_late9d_g3: SIGNOFF OPEN, 27 passed, open on the base's items and 13
+more slew pins on the coded output drivers, rows `dunlin_fec_late:*`). It has not yet been built and signed off on run top_route_13b.
 
 The RTL was frozen at commit a825fbc. One change followed, for the reason given in design
 review IM-9: the FIFO keeps its read index once for every 64 bits of its head (commit
 923d0d3, with the bench, mutants and coverage passing on it). The figures below come from
 the runs named beside them (`runs/runs.csv`), made from commits 8c3784a (slice),
-4665995 (sequencer) and, for the top, run top_route_9d: its stages up to detailed
-routing ran on the flow files of commit 56d94a4 (run top_route_9), its first two ECO
-rounds on those of commits 9f509ab and 246b69f (runs top_route_9b and top_route_9c) and
-its rounds 3 to 5 on those of commits b8de521, 434781d and 883972a.
-
-![Routed top level, run top_route_9d](doc/images/dunlin_fec_top_route_9d.png)
+4665995 (sequencer) and, for the top, run top_route_13b: synthesis to detailed routing
+on the flow files of commit a5cde17 with `CODED_STRIP=12.96 CODED_STRIP_CELLS=1` (the
+defaults from commit 2a1d4af on), ECO round 1 on commit 2a1d4af, rounds 2 to 4 on commit
+c78a971 and round 5 on commit 06abe0a. Those commits differ only in the ECO stage's round
+count and last-round hold margin, and each round ran as the five-round stage of commit
+06abe0a runs it.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock, slow corner with 5% OCV | 941 ps | slice +0.05 ps setup, +5.9 ps hold; sequencer +29.0 ps setup, +7.4 ps hold; top +25.2 ps setup, +4.0 ps hold at the worst corner (all at sign-off); top 7 slew misses at SS, up to 440 ps (open) | slice_rebuild, seq_pins_slew10, top_route_9d |
+| Clock, slow corner with 5% OCV | 941 ps | slice +0.05 ps setup, +5.9 ps hold; sequencer +29.0 ps setup, +7.4 ps hold; top +9.4 ps setup, +3.8 ps hold at the worst corner (all at sign-off); top 13 slew misses at SS, up to 600.5 ps (open) | slice_rebuild, seq_pins_slew10, top_route_13b (so13b) |
 | Coded bits a cycle (workload) | at least 512 | 512 | bench, workload run |
-| Cells | about 121,000 as placed in all, within 25% | 123,273 as placed (+1.9%): slice 15,426 x 4, sequencer 19,321, top 42,248 own | slice_rebuild, seq_pins_slew10, top_route_9d |
-| SLVT share | at most 25% a level | slice 0.7%, sequencer 4 of 19,321 cells, top 0.8% | slice_rebuild, seq_pins_slew10, top_route_9d |
+| Cells | about 121,000 as placed in all, within 25% | 123,411 as placed (+2.0%): slice 15,426 x 4, sequencer 19,321, top 42,386 own | slice_rebuild, seq_pins_slew10, top_route_13b |
+| SLVT share | at most 25% a level | slice 0.7%, sequencer 4 of 19,321 cells, top 0.6% (236 of 42,386) | slice_rebuild, seq_pins_slew10, top_route_13b |
 | Starting utilization | 52% in slices and sequencer | sequencer 51.8%; slice 45.8%, the highest at which it routes (open) | seq_pins_slew10, slice_util46, slice_rebuild |
-| Channels | at most 12 um | 10.0 to 10.5 um (signed-off top); 8.3 to 8.7 um on the flow's present outline | top_route_9d, top_route_11 |
-| Outline | about 1.6:1, long sides north and south, at most 83,500 um2 | signed-off top 366.3 x 235.4 um, 1.56:1, 86,250.1 um2 (open); the flow's present outline 357.7 x 233.3 um, 1.53:1, 83,443.3 um2, which routes with no violation but is not yet signed off (design review IM-11) | top_route_9d, top_route_13 |
-| Static IR drop | 3% a rail (2% a partition, 1% top) | slice 0.76%, sequencer 0.32% (sign-off); top 0.89% VDD and 0.87% VSS by the project's own check, which spreads each partition's power along its pins (1.65% and 1.54% with the slice's own); sign-off reads 4.19%, a figure set by how it feeds the partitions (open, `tool:` row) | slice_rebuild, seq_pins_slew10, top_route_9d |
-| Routing | no overflow, no router violation | slice and sequencer 0 and 0; top 17,911 overflows at global route (in the north band and the channels, most within the router's reserve), no router violation after detailed routing and after each ECO round | slice_rebuild, seq_pins_slew10, top_route_9d |
+| Channels | at most 12 um | 8.3 to 8.7 um | top_route_11 (the same outline as top_route_13b) |
+| Outline | about 1.6:1, long sides north and south, at most 83,500 um2 | 357.7 x 233.3 um, 1.53:1, 83,443.3 um2 (design review IM-11) | top_route_13b (so13b) |
+| Static IR drop | 3% a rail (2% a partition, 1% top) | slice 0.76%, sequencer 0.32% (sign-off); top 0.71% VDD and 0.67% VSS by the project's own check, which spreads each partition's power along its pins (1.47% and 1.34% with the slice's own); sign-off reads 4.16% (VDD) and 4.18% (VSS), a figure set by how it feeds the partitions (open, `tool:` row) | slice_rebuild, seq_pins_slew10, top_route_13b |
+| Routing | no overflow, no router violation | slice and sequencer 0 and 0; top 21,928 overflows at global route (in the north band and the channels, most within the router's reserve), no router violation after detailed routing and after each ECO round | slice_rebuild, seq_pins_slew10, top_route_13 and top_route_13b |
 
 The slice signs off with +0.05 ps of setup at SS (run slice_rebuild). This is a very
 thin margin, and any change to the slice or its constraints can use it up. The slice
@@ -162,6 +161,9 @@ Closed in this revision:
   top and 1% in a partition) and a report of the cells disturbed and each clock tree
   before and after (`make eco-late-report-LEVEL`). Both partitions' revisions sign off
   (SIGNOFF PASS, no cell disturbed, clock trees unchanged).
+- The top on the specification's area (357.696 x 233.280 um, 83,443.3 um2): routing,
+  DRC and LVS pass, and setup and hold in both modes at every corner (run top_route_13b,
+  sign-off so13b; design review IM-11).
 - Hand-off views of both revisions (`make handoff-LEVEL [REVISION=late]`) and the
   integration notes for the chip team (*Dunlin-FEC integration notes*).
 - The project's own checks: four-state reset, scan shift through every chain, one
@@ -172,30 +174,27 @@ Closed in this revision:
 
 Open:
 
-- Slew on the top (run top_route_9d): 7 pins over the 320 ps limit at SS (14 at FF), up
-  to 440 ps, all on pass-through nets that cross slice S1 from the south band to the north
-  band on M7, where no row lies under the path for a repeater. The ECO stage now gives
-  long nets repeaters at band sites, assigns layers by resistance and keeps the channels
-  and the slices' unobstructed side strips off M2, M3 and M5, which took the top from 74
-  misses up to 1,220 ps and a 102.7 ps setup miss to these 7; a 160 nm wire on M7 did not
-  route (design review IM-10, open).
-- One clock pin at 66.4 ps of slew at TT against 60 (``u_row.row_data[132]``, 31 um from
-  its leaf buffer on a leaf cut by count). The tree stage now cuts leaves by width and the
-  ECO stage holds clock pins to 25 um of their leaf buffer; neither has run on the top's
-  signed-off database yet. On run top_route_13, which has both, sign-off's reading passes
-  every clocks item at SS, TT and FF (run so13, not a sign-off). The registers at ports are within 47.1 ps of the mean at every
-  corner (design review IM-8, closed).
-- Flat timing of the whole hierarchy (`scripts/flat_timing.py`, run top_route_9d) fails on
-  one endpoint: hold at FF on ``u_output.check[403]``, -3.3 ps, against +4.0 ps on the
-  partitions' timing views. The ECO's hold repair now counts the partitions' arcs 5% early
-  (about 10 ps at FF); that has not run on the signed-off database yet.
-- The die area: the signed-off top has 86,250.1 um2 against at most 83,500. The slice
-  does not route at 52% (run record *Slice: three attempts at 52%*), and a south band of
-  17.28 um crowds the coded strip (run top_route_8). The flow's present outline
-  (83,443.3 um2) left router violations at the coded strip's west end until the strip
-  held each coded register's own cells (runs top_route_11 and top_route_12); with them,
-  run top_route_13 routes clean, but its shortened ECO stage left setup, hold and slew
-  misses, so no database on this outline is signed off yet (design review IM-11).
+- Slew on the top (run top_route_13b, sign-off so13b): 13 pins over the 320 ps limit at
+  SS (11 at TT and FF), up to 600.5 ps, on repeaters of pass-through nets that cross the
+  slices between the south and north bands, where no row lies under the path for a
+  repeater. Their routes detour on M2 in the bands (run top_route_11, net3422). The ECO
+  stage gives long nets repeaters at band sites, assigns layers by resistance and keeps
+  the channels and the slices' unobstructed side strips off M2, M3 and M5; a 160 nm wire
+  on M7 did not route (design review IM-10, open). On the old outline run top_route_9d
+  had 7 such pins.
+- The skew of the registers at ports at SS (run so13b): 358 of 2,103 lie more than
+  47.1 ps from the mean arrival, up to 64.3 ps, on the south band's tree; TT and FF pass,
+  and so does clock slew everywhere. The first ECO round balances them on the routed
+  wires (within 38.7 ps after the third round by the stage's own measurement), but the
+  south band's clock trunk runs about 195 um over the slices with 3.7 kOhm of wire and
+  no spacing rule, and the fourth round's route changed its coupling by 11 fF and brought
+  that tree about 30 ps earlier. A spacing rule on the trunks, or a clock balance in the
+  last round, would answer it; neither is built (design review IM-8).
+- Flat timing of the whole hierarchy (`scripts/flat_timing.py` on run top_route_13b)
+  fails on one endpoint: hold at FF on ``u_output.check[404]``, -3.5 ps flat against
+  +3.8 ps on the partitions' timing views (run top_route_9d: -3.3 ps on
+  ``u_output.check[403]``). The ECO's hold repair counts the partitions' arcs 5% early,
+  which did not cover it. Every partition's paths pass flat.
 - The slice misses the 52% starting utilization: three attempts at 52.1% with the core
   height held, the best of which converges at global route and stops in the flow's
   repair (`signoff/pending`).
@@ -203,26 +202,23 @@ Open:
   and in the channels on M5 and M7 where the crossbar runs down beside SEQ, while
   detailed routing ends clean. Most of it on M4 and M5 lies within the router's reserve
   (run record *Top level: where the global route overflows*). Neither place is relieved.
-- The top's late revision (`make eco-late-dunlin_fec`, run top_late_9d_guides3 on run
-  top_route_9d, commit 2d7b456) moves the 516 coded pins to the east edge with no cell
-  disturbed. The clock nets are held by withholding their global-route guides, so the
-  router checks new wires against them under the full rule set and leaves them as they
-  are, and each net's own wire is put back afterwards: the late report finds every clock
-  net, its cells and its wiring unchanged (LATE REPORT PASS), and sign-off's routing and
-  DRC checks find nothing on it (the 69 spacing violations of the earlier hold with
-  special wires are gone). Both buses meet 470 ps at SS. It carries the base's open items
-  and 20 slew pins at SS (the base's 7 and coded output drivers that now reach the east
-  edge); rows `dunlin_fec_late:*` in `signoff/pending`, run record *Top level: late
-  revision with the clock wires held*. Its sign-off (run so_late9d_g3, `--record`):
-  SIGNOFF OPEN, 27 passed, open only on listed rows: ir, clocks, electrical, goals.
-- The top's signed-off database is run top_route_9c's routed database taken through more
-  ECO rounds, not one `make` from a clean checkout. The rebuild on the old outline (run
-  top_route_10) was stopped in its first ECO round to give the machine to the first
-  build on the specification's area (run top_route_11, not signed off, see above).
+- The top's late revision on run top_route_13b: not yet built and signed off. On run
+  top_route_9d (`make eco-late-dunlin_fec`, run top_late_9d_guides3, commit 2d7b456) it
+  moved the 516 coded pins to the east edge with no cell disturbed and every clock net,
+  its cells and its wiring unchanged (LATE REPORT PASS); both buses met 470 ps at SS;
+  its sign-off (run so_late9d_g3) was SIGNOFF OPEN, 27 passed, on the base's items and
+  13 more slew pins on the coded output drivers (run record *Top level: late revision
+  with the clock wires held*). On run top_route_13's database the late ECO's first
+  resize crashed OpenROAD in the global router's callback; an incremental global route
+  started after reading the base cures it (commit 4484632, run top_late_13a).
+- The top's database is run top_route_13's routed database taken through its ECO rounds
+  in steps (run top_route_13b), not one `make` from a clean checkout, though each step
+  ran as the flow's five-round stage runs it.
 - The `scan_out` buffers are moved back beside their pins by the ECO stage; the stitch
   script leaves them where global placement put them.
 - Sign-off's IR check feeds each slice's current into one node row at the centre of its
-  supply pins and reads 4.19% at the top, whatever the grid. The item stays open as a
+  supply pins and reads 4.16% (VDD) and 4.18% (VSS) at the top (run so13b; 4.19% on the old
+  outline), whatever the grid. The item stays open as a
   `tool:` row in `signoff/pending`; the project's own check `make ir-dunlin_fec`
   stands in for the top's figure.
 - The modes use standard-like component codes and interleaves, not the standards' own
