@@ -307,6 +307,7 @@ Open items
   SS 358 of the 2,103 registers at ports lie more than 47.1 ps from the mean clock
   arrival (up to 64.3 ps), and sign-off's IR figure for the top is 4.16% (VDD) and
   4.18% (VSS). Setup and hold pass at every corner (+9.4 ps, +3.8 ps).
-- The late revision has not been built and signed off on run top_route_13b; its
-  figures in these notes are those of run top_route_9d's late revision, which added 13 slew pins
-  on the coded output drivers and the nets beside them (20 at SS).
+- The late revision of run top_route_13b (run top_late_13b) ends SIGNOFF OPEN (run
+  so_late13b, 28 passed) on the base's items and 21 slew pins at SS (the base's 13 and 8
+  on coded output drivers). The late figures elsewhere in these notes are those of run
+  top_route_9d's late revision.

@@ -116,3 +116,5 @@ so13,dunlin_fec,sign-off reading of run top_route_13 (SIGNOFF FAIL 26 passed: sl
 top_late_13a,dunlin_fec,late revision trial on run top_route_13's two-round database (repair crashed OpenROAD in the global router's callback until an incremental global route was started; then 4 port-chain cells swapped and client inputs +10.9 to +23.3 ps estimated; stopped in its detailed route for memory),,,,,,
 top_route_13b,dunlin_fec,finished: run top_route_13's first ECO round taken through rounds 2 to 5 at 4 ps (route 0 violations; last look +9.4 ps setup SS +4.3 ps hold SS +3.8 ps hold FF; 13 slew pins at SS up to 600 ps; registers at ports up to 60.2 ps from the mean at SS),9.4,,3.8,21928,0,
 so13b,dunlin_fec,sign-off of run top_route_13b with --record (SIGNOFF OPEN 27 passed: open ir (tool row 4.16%/4.18%) clocks (358 of 2103 registers at ports over 47.1 ps at SS up to 64.3 ps) electrical (13 pins at SS up to 600.5 ps); slack goals routing drc lvs pass),9.4,,3.8,,0,6531.0
+top_late_13b,dunlin_fec,late revision of run top_route_13b (6 port-chain cells resized 0.01%; clock nets unchanged LATE REPORT PASS; client +23.0 ps coded +137.6 ps at 470 ps; route ended with 15 spacing violations between rails and held clock wires),,,,,,
+so_late13b,dunlin_fec_late,sign-off of run top_late_13b with --record (SIGNOFF OPEN 28 passed: open ir clocks (base's 358 port registers at SS) electrical (21 pins at SS); routing drc lvs frozen slack goals pass),,,,,0,

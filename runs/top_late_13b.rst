@@ -64,5 +64,21 @@ finished database (10:01 to 11:03):
 
 The six resized cells are the client path's port buffers and four hold buffers behind
 them, each moved to a faster threshold voltage or one size up in place; the clock tree's
-cells, nets and wiring are those of the base, and its arrivals move by at most 3.55 ps
-at SS through the resized cells' loads.
+cells, nets and wiring are those of the base, and the report reads its arrivals moved by
+at most 3.55 ps at SS (not traced further).
+
+Sign-off (run so_late13b)
+-------------------------
+
+``signoff run signoff/dunlin_fec_late.toml --record -j 8 --out build/so_late13b``, with
+the late pending rows written for this base (the die area row taken out)::
+
+    SIGNOFF OPEN dunlin_fec_late (not signed off): 28 passed; open: ir, clocks, electrical; not applicable: antenna, rebuilt, record
+
+Frozen (clock tree, pins, outline and logic against the base), slack (30 of 30), goals
+(3 of 3, the disturbed share among them), routing, DRC (173 sampled windows), LVS and the
+function checks pass; the router's 15 spacing reports at the held clock wires are not
+found by the routing check, nor by DRC on its sampled windows (the rest of the die was
+not run). Open: electrical, 21 pins at SS (the base's 13 and 8 on coded
+output drivers; 11 at TT and FF), clocks (the base's frozen tree: 358 of 2,103 registers
+at ports beyond 47.1 ps at SS, up to 64.5 ps) and the ``tool:`` IR row.

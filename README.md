@@ -49,7 +49,13 @@ run so9d), is superseded; the flow no longer rebuilds it.
 
 The top's late revision (`make eco-late-dunlin_fec`) was last signed off on run
 top_route_9d (run so_late9d_g3: SIGNOFF OPEN, 27 passed, open on the base's items and 13
-more slew pins on the coded output drivers, rows `dunlin_fec_late:*`). It has not yet been built and signed off on run top_route_13b.
+more slew pins on the coded output drivers). On run top_route_13b it is run top_late_13b
+(6 port-chain cells resized, 0.01%; every clock net unchanged, LATE REPORT PASS; client
+inputs +23.0 ps and coded outputs +137.6 ps at 470 ps), and its sign-off (run
+so_late13b, `--record`) is SIGNOFF OPEN with 28 passed, open only on the base's items
+(ir, clocks, electrical: the base's 13 slew pins and 8 on coded output drivers, 21 at
+SS), rows `dunlin_fec_late:*` (run record *Top level: late revision on the
+specification's area*).
 
 The RTL was frozen at commit a825fbc. One change followed, for the reason given in design
 review IM-9: the FIFO keeps its read index once for every 64 bits of its head (commit
@@ -202,15 +208,16 @@ Open:
   and in the channels on M5 and M7 where the crossbar runs down beside SEQ, while
   detailed routing ends clean. Most of it on M4 and M5 lies within the router's reserve
   (run record *Top level: where the global route overflows*). Neither place is relieved.
-- The top's late revision on run top_route_13b: not yet built and signed off. On run
-  top_route_9d (`make eco-late-dunlin_fec`, run top_late_9d_guides3, commit 2d7b456) it
-  moved the 516 coded pins to the east edge with no cell disturbed and every clock net,
-  its cells and its wiring unchanged (LATE REPORT PASS); both buses met 470 ps at SS;
-  its sign-off (run so_late9d_g3) was SIGNOFF OPEN, 27 passed, on the base's items and
-  13 more slew pins on the coded output drivers (run record *Top level: late revision
-  with the clock wires held*). On run top_route_13's database the late ECO's first
-  resize crashed OpenROAD in the global router's callback; an incremental global route
-  started after reading the base cures it (commit 4484632, run top_late_13a).
+- The top's late revision on run top_route_13b (run top_late_13b, sign-off
+  so_late13b): SIGNOFF OPEN, 28 passed; routing, DRC, LVS, frozen, slack and the
+  disturbed share pass; open are the base's ir and clocks items and 21 slew pins at SS
+  (the base's 13 and 8 on coded output drivers that now reach the east edge). Its
+  detailed route reported 15 spacing violations between supply rails and the held
+  clock wires, which sign-off's routing check and its DRC on 173 sampled windows do not
+  find. On run top_route_13's
+  database the late ECO's first resize crashed OpenROAD in the global router's
+  callback; an incremental global route started after reading the base cures it
+  (commit 4484632, run top_late_13a).
 - The top's database is run top_route_13's routed database taken through its ECO rounds
   in steps (run top_route_13b), not one `make` from a clean checkout, though each step
   ran as the flow's five-round stage runs it.
