@@ -136,3 +136,53 @@ proc clock_sinks_in_reach {reach} {
   }
   return [lsort -unique $changed]
 }
+
+# Return the clock trunk: the nets from the clock port down to each band's
+# tap buffer (clock_tap_*) and to each partition's clock pin, through buffers
+proc clock_trunk_nets {} {
+  set block [ord::get_db_block]
+  set root [[$block findBTerm $::env(CLOCK_PORT)] getNet]
+  set starts {}
+  foreach inst [$block getInsts] {
+    if {[string match clock_tap_* [$inst getName]]} {
+      lappend starts [[$inst findITerm A] getNet]
+    } elseif {[[$inst getMaster] isBlock]} {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {[$iterm isInputSignal] && $net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+          lappend starts $net
+        }
+      }
+    }
+  }
+  set trunk {}
+  foreach net $starts {
+    set path [path_to_root $net $root]
+    if {![llength $path]} {
+      utl::warn FLW 967 "clock net [$net getName] does not reach the clock port through buffers alone"
+      continue
+    }
+    foreach step $path {
+      dict set trunk [$step getName] $step
+    }
+  }
+  return [dict values $trunk]
+}
+
+# Give each trunk net the trunk's non-default rule, and return the names of
+# those that did not have it yet, whose wires must be routed again
+proc clock_trunk_ndr {} {
+  set block [ord::get_db_block]
+  set name $::env(CLOCK_TRUNK_NDR)
+  if {[$block findNonDefaultRule $name] eq "NULL"} {
+    create_ndr -name $name -spacing $::env(CLOCK_TRUNK_NDR_SPACING)
+  }
+  set rule [$block findNonDefaultRule $name]
+  set changed {}
+  foreach net [clock_trunk_nets] {
+    if {[$net getNonDefaultRule] ne "NULL"} continue
+    $net setNonDefaultRule $rule
+    lappend changed [$net getName]
+  }
+  return $changed
+}

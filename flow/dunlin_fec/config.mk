@@ -224,15 +224,26 @@ export SETUP_SLACK_MARGIN = 20
 # SS but hold -9.3 ps at FF on coded registers clocked from the east band
 # (run top_route_13b): the fourth round's route took 11 fF of coupling off the
 # south band's clock trunk (net5290, 3.7 kOhm over the slices), whose tap then
-# came 30 ps earlier. A fifth round repairs what that leaves.
-export ECO_ROUNDS = 5
-# The first round starts by padding the early leaves of the registers at
-# ports on the routed wires (eco_clock.tcl), after which the tree is left as
-# it is. Sign-off holds those registers to 47.1 ps of the mean arrival (5% of
-# the period); the padding aims at 30 ps, which leaves the rest for the
-# difference between the corners and for the rerouted leaves.
+# came 30 ps earlier. A fifth round repaired what that left, and sign-off
+# then read the registers at ports up to 64.3 ps off the mean arrival at SS
+# (run so13b). A sixth round gives the clock trunks a rule of double spacing
+# (CLOCK_TRUNK_NDR, eco_setup.tcl) and the nets that cross a partition a
+# repeater at their corner (crossing_site in repeater_util.tcl); a seventh
+# balances the clock again on the wires that the sixth left.
+export ECO_ROUNDS = 7
+# The first and the last round start by padding the early leaves of the
+# registers at ports on the routed wires (eco_clock.tcl). Sign-off holds those
+# registers to 47.1 ps of the mean arrival (5% of the period); the padding
+# aims at 30 ps, which leaves the rest for the difference between the corners
+# and for the rerouted leaves.
 export CLOCK_ECO_TOLERANCE = 30
 export CLOCK_PORT_SKEW = 47.1
+# The clock trunks, from the clock port to each band's tap and each
+# partition's clock pin, keep double spacing on the layers that they run on,
+# so that the nets that later rounds route beside them change their
+# capacitance little
+export CLOCK_TRUNK_NDR = clock_trunk_2s
+export CLOCK_TRUNK_NDR_SPACING = M4:M7 *2
 # Repair buffers that land off the rows go next to their driver as a strong
 # buffer that drives the whole crossing (repeater_util.tcl)
 export CROSSING_REPEATER = BUFx16f_ASAP7_75t_L

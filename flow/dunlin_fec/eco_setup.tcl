@@ -83,6 +83,17 @@ if {$edits ne "" && [eco_env ECO_ROUND 0] == [eco_env ECO_FIRST_ROUND 1]} {
 set clock_nets [clock_sinks_in_reach $::env(CLOCK_SINK_REACH)]
 utl::info FLW 964 "[llength $clock_nets] leaf clock nets changed by CLOCK_SINK_REACH"
 
+# Hold the clock trunks apart from their neighbours
+# The south band's trunk (about 195 um over the slices, 3.7 kOhm) had no rule
+# of its own: as the nets beside it were routed again in an ECO round its
+# capacitance fell from 51.3 to 40.5 fF, its tap came 30 ps earlier, and the
+# registers at ports went from 38.7 to 60.5 ps off the mean arrival at SS
+# (run top_route_13b). Each trunk net without the rule gets it here and is
+# routed again; the last round's clock balance (eco_clock.tcl) then reads
+# the new wires.
+set trunks [clock_trunk_ndr]
+utl::info FLW 968 "[llength $trunks] clock trunk nets given the rule $::env(CLOCK_TRUNK_NDR): $trunks"
+
 # Repeaters at band sites on long nets near the slew or setup limit, and
 # those without a path on rows routed again, on the layers that their
 # resistance calls for (ECO_GLOBAL_ROUTE_ARGS)
@@ -120,5 +131,5 @@ eco_slack "after the repeaters off the rows were moved to their drivers"
 # router's last violations
 set stubborn [eco_drc_nets [eco_env ECO_DRC_IN $::env(REPORTS_DIR)/5_route_drc.rpt]]
 utl::info FLW 925 "[llength $stubborn] nets at the router's last violations"
-eco_legalize $before [concat $stubborn $clock_nets $unplanned]
+eco_legalize $before [concat $stubborn $clock_nets $trunks $unplanned]
 write_db $::env(ECO_OUT)

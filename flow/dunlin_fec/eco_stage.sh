@@ -4,7 +4,7 @@
 # Called by make (level-eco in config.mk) with the flow's variables in the
 # environment. Each step runs in an OpenROAD session of one corner, on
 # parasitics extracted afresh from the round's input:
-#   0  clock balance on the routed wires (first round only, eco_clock.tcl)
+#   0  clock balance on the routed wires (first and last rounds, eco_clock.tcl)
 #   1  extraction at SS (eco_extract.tcl)
 #   2  band repeaters, slew, capacitance, setup and hold at SS (eco_setup.tcl)
 #   3  hold at FF, legalization and routing (eco_hold.tcl), and the route again
@@ -35,7 +35,7 @@ for round in $(seq "$first" "$ECO_ROUNDS"); do
   at=$ECO_DIR/round$round
   rm -f "$at.odb" "$at"_retry*.odb
   ECO_ODB=$odb ECO_SPEF=$at.spef slow step 5_4_eco_${round}_1_extract "$COMMON_DIR/eco_extract.tcl"
-  if [ "$round" = 1 ]; then
+  if [ "$round" = 1 ] || [ "$round" = "$ECO_ROUNDS" ]; then
     ECO_ODB=$odb ECO_SPEF=$at.spef ECO_OUT=${at}_clock.odb slow step 5_4_eco_${round}_0_clock "$LEVEL_DIR/eco_clock.tcl"
     odb=${at}_clock.odb
   fi

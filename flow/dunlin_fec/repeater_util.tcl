@@ -90,6 +90,31 @@ proc row_site {rows x y reach} {
   return {}
 }
 
+# Return the row site at the corner of an L from a driver at (dx, dy) to its
+# loads at (cx, cy) whose first leg lies on rows, or an empty list
+# The pass-through's nets from the north band to the south band crossed a
+# slice at 320 to 600 ps of slew (13 pins in run top_route_13b): their
+# drivers stood some 80 um west of the column that their loads lie in, and
+# the route ran that leg on M2 in the north band, then some 190 um down M7
+# over the slice, with no row under the path for band repeaters. Cut at the
+# corner, the band leg and the crossing each get a driver of their own.
+proc crossing_site {rows dx dy cx cy step reach} {
+  foreach corner [list [list $cx $dy] [list $dx $cy]] {
+    lassign $corner xc yc
+    set site [row_site $rows $xc $yc $reach]
+    if {![llength $site]} continue
+    set points [l_path_points $dx $dy $xc $yc $xc $yc $step]
+    set on 0
+    foreach point $points {
+      incr on [expr {[llength [row_site $rows {*}$point $reach]] > 0}]
+    }
+    if {$on >= 0.9 * [llength $points]} {
+      return $site
+    }
+  }
+  return {}
+}
+
 # Return the points of an L path from (x0, y0) through (xc, yc) to (x1, y1)
 # every step database units
 proc l_path_points {x0 y0 xc yc x1 y1 step} {
@@ -166,6 +191,7 @@ proc band_repeaters {} {
   # Lay a chain of repeaters on the leg of the L that lies on rows
   set master $::env(BAND_REPEATER)
   set added 0
+  set crossed 0
   set unplanned {}
   foreach entry $chosen {
     lassign $entry net driver loads dx dy cx cy slew slack
@@ -184,6 +210,26 @@ proc band_repeaters {} {
       }
     }
     if {$best_share < 0.9} {
+      # A net from one band to the other: a strong repeater at the corner of
+      # the L whose first leg runs along the driver's band drives the leg
+      # across the partition alone
+      set site [crossing_site $rows $dx $dy $cx $cy $step $reach]
+      if {[llength $site]} {
+        lassign $site x y
+        set targets {}
+        foreach load $loads {
+          lappend targets [get_pins [$load getName]]
+        }
+        insert_buffer -buffer_cell $::env(CROSSING_REPEATER) -net [$net getName] -load_pins $targets \
+          -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+          -buffer_name crossing_repeater -net_name crossing_repeater_net
+        incr crossed
+        if {[eco_env BAND_REPEATER_DEBUG 0]} {
+          utl::info FLW 975 [format "%s: crossing repeater at (%.1f, %.1f), slew %.0f ps, slack %.1f ps" [$net getName] \
+            [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] $slew $slack]
+        }
+        continue
+      }
       if {[eco_env BAND_REPEATER_DEBUG 0]} {
         utl::info FLW 974 [format "%s: no path on rows from (%.1f, %.1f) to (%.1f, %.1f), best share %.2f, slew %.0f ps, slack %.1f ps" \
           [$net getName] [expr {$dx / double($dbu)}] [expr {$dy / double($dbu)}] [expr {$cx / double($dbu)}] \
@@ -243,6 +289,6 @@ proc band_repeaters {} {
         [expr {$cy / double($dbu)}] $slew $slack]
     }
   }
-  utl::info FLW 971 "[llength $chosen] long nets near a slew or setup limit, $added repeaters at band sites on BAND_REPEATER_PITCH um, [llength $unplanned] without a path on rows: $unplanned"
-  return [list $added $unplanned]
+  utl::info FLW 971 "[llength $chosen] long nets near a slew or setup limit, $added repeaters at band sites on BAND_REPEATER_PITCH um, $crossed crossing repeaters, [llength $unplanned] without a path on rows: $unplanned"
+  return [list [expr {$added + $crossed}] $unplanned]
 }
