@@ -53,12 +53,108 @@ foreach bterm [$block getBTerms] {
 set arrival [arrivals]
 set mean [report_ports "after routing" $arrival $ports]
 
+# Balance the bands at their trunks
+# Each band's trunk carries its whole tree, and its wire alone can move the
+# band against the others: given their spacing rule and routed again, the
+# east band's trunk lost 28 fF and 47 ps at SS, the east band's registers
+# came 54 ps before the mean, and the one round of leaf padding that followed
+# left -52.9 ps of setup at SS on the row registers, which are on the east
+# band's tree but at no port (run top_route_15). Each band whose mean arrival
+# trails the latest band's by more than half a delay step gets delay buffers
+# between its trunk buffer and the chain ahead of it, beside the trunk
+# buffer, where the partitions' feeds do not hang.
+proc tap_of {net} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set driver [net_driver $net]
+    if {$driver eq ""} {
+      return ""
+    }
+    if {[string match clock_tap_* [$driver getName]]} {
+      return [string range [$driver getName] 10 end]
+    }
+    set input [$driver findITerm A]
+    if {$input eq "NULL"} {
+      set input [$driver findITerm CLK]
+    }
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+      return ""
+    }
+    set net [$input getNet]
+  }
+  return ""
+}
+proc band_means {arrival} {
+  set block [ord::get_db_block]
+  set sums {}
+  set counts {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set band ""
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set name [string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]
+      if {![dict exists $arrival $name]} continue
+      if {$band eq ""} {
+        set band [tap_of $net]
+        if {$band eq ""} break
+      }
+      dict incr counts $band
+      dict set sums $band [expr {([dict exists $sums $band] ? [dict get $sums $band] : 0.0) + [dict get $arrival $name]}]
+    }
+  }
+  set means {}
+  dict for {band count} $counts {
+    dict set means $band [expr {[dict get $sums $band] / $count}]
+    utl::info FLW 952 [format "%s band: %d registers, mean arrival %.1f ps at %s" $band $count \
+      [dict get $means $band] $::env(ECO_CORNER)]
+  }
+  return $means
+}
+set means [band_means $arrival]
+set latest -1e9
+foreach band_mean [dict values $means] {
+  set latest [expr {max($latest, $band_mean)}]
+}
+set step $::env(CLOCK_DELAY_STEP)
+set delay_master [[ord::get_db] findMaster $::env(CLOCK_DELAY_BUFFER)]
+set trunk_added 0
+set trunk_nets {}
+dict for {band band_mean} $means {
+  set stages [expr {int(round(($latest - $band_mean) / $step))}]
+  if {$stages < 1} continue
+  set trunk [$block findInst clock_trunk_$band]
+  if {$trunk eq "NULL"} {
+    utl::error FLW 953 "no trunk buffer clock_trunk_$band for the $band band"
+  }
+  set input [$trunk findITerm A]
+  set chain [$input getNet]
+  lappend trunk_nets [$chain getName]
+  $input disconnect
+  lassign [$trunk getLocation] x y
+  for {set stage 1} {$stage <= $stages} {incr stage} {
+    set inst [odb::dbInst_create $block $delay_master clock_trunk_${band}_eco$stage]
+    set next [odb::dbNet_create $block clock_trunk_${band}_eco${stage}_net]
+    $next setSigType CLOCK
+    [$inst findITerm A] connect $chain
+    [$inst findITerm Y] connect $next
+    $inst setLocation $x [expr {$y - int(0.27 * $dbu) * $stage}]
+    $inst setPlacementStatus PLACED
+    set chain $next
+  }
+  $input connect $chain
+  incr trunk_added $stages
+}
+utl::info FLW 951 "Bands balanced at their trunks with $trunk_added delay buffers"
+if {$trunk_added} {
+  set arrival [arrivals]
+  set mean [report_ports "after the bands' balance" $arrival $ports]
+  band_means $arrival
+}
+
 # Pad each leaf net whose earliest register at a port leads the mean
 # A leaf gets as many delay buffers at its head as bring that register within
 # CLOCK_ECO_TOLERANCE of the mean, and never so many that the leaf's latest
 # register passes the mean by more than the tolerance.
-set delay_master [[ord::get_db] findMaster $::env(CLOCK_DELAY_BUFFER)]
-set step $::env(CLOCK_DELAY_STEP)
 set tolerance $::env(CLOCK_ECO_TOLERANCE)
 set padded 0
 set added 0
@@ -189,6 +285,6 @@ foreach {name parent} $parents {
 utl::info FLW 963 "$removed parent buffers left without load removed"
 
 # Place the delay buffers and free the nets they touch
-eco_legalize $before [lsort -unique $freed]
+eco_legalize $before [lsort -unique [concat $freed $trunk_nets]]
 report_ports "after padding, before routing" [arrivals] $ports
 write_db $::env(ECO_OUT)
