@@ -256,6 +256,11 @@ export BAND_REPEATER_SPAN = 120
 export BAND_REPEATER_PITCH = 60
 export BAND_REPEATER_SLEW = 240
 export BAND_REPEATER_SLACK = 20
+# A long net that crosses a partition from band to band gets its corner
+# repeater from half the slew limit on: in run top_route_15 a crossing net
+# that read under 240 ps in the sixth round, and so was left alone, read
+# 336.6 ps after the route of the seventh (wire4918/A)
+export CROSSING_REPEATER_SLEW = 160
 # A register clock pin farther than this from its leaf buffer moves to the
 # nearest leaf of its tree (clock_sinks_in_reach in clock_util.tcl). At 40 um
 # a row register 31 um from its leaf buffer, on a leaf cut by count, kept

@@ -137,6 +137,7 @@ proc band_repeaters {} {
   set pitch [expr {$::env(BAND_REPEATER_PITCH) * $dbu}]
   set slew_bar $::env(BAND_REPEATER_SLEW)
   set slack_bar $::env(BAND_REPEATER_SLACK)
+  set crossing_bar [eco_env CROSSING_REPEATER_SLEW $slew_bar]
   set step [expr {$dbu}]
   set reach [expr {3 * $dbu}]
   set rows {}
@@ -182,10 +183,13 @@ proc band_repeaters {} {
       set slew [expr {max($slew, [get_property $pin slew_max])}]
       set slack [expr {min($slack, [get_property $pin slack_max])}]
     }
-    if {$slew <= $slew_bar && $slack >= $slack_bar} continue
+    # A net under both bars may still cross a partition, whose wire gets no
+    # repair after this: it is kept for a crossing repeater alone
+    set crossing_only [expr {$slew <= $slew_bar && $slack >= $slack_bar}]
+    if {$crossing_only && $slew <= $crossing_bar} continue
     set cx [expr {$sx / [llength $loads]}]
     set cy [expr {$sy / [llength $loads]}]
-    lappend chosen [list $net $driver $loads $dx $dy $cx $cy $slew $slack]
+    lappend chosen [list $net $driver $loads $dx $dy $cx $cy $slew $slack $crossing_only]
   }
 
   # Lay a chain of repeaters on the leg of the L that lies on rows
@@ -194,7 +198,7 @@ proc band_repeaters {} {
   set crossed 0
   set unplanned {}
   foreach entry $chosen {
-    lassign $entry net driver loads dx dy cx cy slew slack
+    lassign $entry net driver loads dx dy cx cy slew slack crossing_only
     set best ""
     set best_share -1
     foreach corner [list [list $cx $dy] [list $dx $cy]] {
@@ -230,6 +234,7 @@ proc band_repeaters {} {
         }
         continue
       }
+      if {$crossing_only} continue
       if {[eco_env BAND_REPEATER_DEBUG 0]} {
         utl::info FLW 974 [format "%s: no path on rows from (%.1f, %.1f) to (%.1f, %.1f), best share %.2f, slew %.0f ps, slack %.1f ps" \
           [$net getName] [expr {$dx / double($dbu)}] [expr {$dy / double($dbu)}] [expr {$cx / double($dbu)}] \
@@ -238,6 +243,7 @@ proc band_repeaters {} {
       lappend unplanned [$net getName]
       continue
     }
+    if {$crossing_only} continue
     # Sites every pitch from the driver, the last at least half a pitch
     # short of the loads, each on the nearest point of the path on a row
     set sites {}
