@@ -229,8 +229,11 @@ export SETUP_SLACK_MARGIN = 20
 # (run so13b). A sixth round gives the clock trunks a rule of double spacing
 # (CLOCK_TRUNK_NDR, eco_setup.tcl) and the nets that cross a partition a
 # repeater at their corner (crossing_site in repeater_util.tcl); a seventh
-# balances the clock again on the wires that the sixth left.
-export ECO_ROUNDS = 7
+# balances the clock again on the wires that the sixth left, first the bands at
+# their trunks (run top_route_15b: registers at ports within 47.1 ps at every
+# corner, but setup -19.9 ps at SS on five row registers and hold -4.2 ps at FF
+# on two FIFO registers). An eighth round repairs those.
+export ECO_ROUNDS = 8
 # The first and the last round start by padding the early leaves of the
 # registers at ports on the routed wires (eco_clock.tcl). Sign-off holds those
 # registers to 47.1 ps of the mean arrival (5% of the period); the padding
@@ -257,10 +260,13 @@ export BAND_REPEATER_PITCH = 60
 export BAND_REPEATER_SLEW = 240
 export BAND_REPEATER_SLACK = 20
 # A long net that crosses a partition from band to band gets its corner
-# repeater from half the slew limit on: in run top_route_15 a crossing net
-# that read under 240 ps in the sixth round, and so was left alone, read
-# 336.6 ps after the route of the seventh (wire4918/A)
-export CROSSING_REPEATER_SLEW = 160
+# repeater on the same bars (CROSSING_REPEATER_SLEW, by default
+# BAND_REPEATER_SLEW). At 160 ps, half the limit, the seventh round of run
+# top_route_15b put 109 corner repeaters in the bands, and the crossings of
+# the pass-through's second stage, now all at their loads' columns over S1,
+# found no free M7 there and ran 45 to 60 um on M2 in the bands: 16 pins read
+# 328 to 521 ps. At 240 ps one crossing was left at 336.6 ps (run
+# top_route_15).
 # A register clock pin farther than this from its leaf buffer moves to the
 # nearest leaf of its tree (clock_sinks_in_reach in clock_util.tcl). At 40 um
 # a row register 31 um from its leaf buffer, on a leaf cut by count, kept

@@ -98,9 +98,13 @@ proc row_site {rows x y reach} {
 # the route ran that leg on M2 in the north band, then some 190 um down M7
 # over the slice, with no row under the path for band repeaters. Cut at the
 # corner, the band leg and the crossing each get a driver of their own.
+# A driver that already stands at the corner gets none: the net's crossing is
+# then its whole length, and another repeater beside the driver would only
+# add a stage.
 proc crossing_site {rows dx dy cx cy step reach} {
   foreach corner [list [list $cx $dy] [list $dx $cy]] {
     lassign $corner xc yc
+    if {abs($xc - $dx) + abs($yc - $dy) < $::env(BAND_REPEATER_PITCH) * $step / 2} continue
     set site [row_site $rows $xc $yc $reach]
     if {![llength $site]} continue
     set points [l_path_points $dx $dy $xc $yc $xc $yc $step]
