@@ -396,10 +396,11 @@ the crossbar uses 43%. Four settings follow (run record *Top level: crossbar rou
 The flow's global route stage does not finish on a route that leaves overflow, so the top
 runs its own (``global_route.tcl``, ten rounds), after a first route on which
 ``grt_repair.tcl`` repairs slew, setup and hold. The ECO stage (``make eco-dunlin_fec``,
-part of ``make final-dunlin_fec``) works on extracted parasitics. Its first round starts
-with the clock balance (Clocks, step 4). Each round then repairs slew, setup and hold at
+part of ``make final-dunlin_fec``) works on extracted parasitics. Its first and last rounds
+start with the clock balance (Clocks, step 4). Each round then gives the clock trunks
+their spacing rule where they lack it (Clocks, step 5), repairs slew, setup and hold at
 SS and hold at FF, moves stray ``scan_out`` buffers back to their pins, and reroutes the
-changed nets with their neighbours' (``ECO_ROUNDS``, four by default).
+changed nets with their neighbours' (``ECO_ROUNDS``, seven by default).
 
 A repair buffer that lands off the rows, over a partition, a channel or the column below
 SEQ, would be legalized into the nearest band, up to 200 um from the wire it was meant
@@ -417,6 +418,13 @@ strong driver does not cut a long wire's own RC, so three more rules plan the lo
   obstruction to the next and 2 um into it (``eco_channels.tcl``), because each slice's
   abstract leaves a strip about 1 um wide along its sides unobstructed, and crossings from
   band to band otherwise ran 190 um on M3 there. Those nets then go to M7.
+- Crossing repeaters (``crossing_site``): a long net with no L path on rows, such as the
+  pass-through's nets from the north band to the delay line in the south band, gets a
+  BUFx16f at the corner of the L whose first leg runs along its driver's band, so that
+  the band leg and the crossing of the partition each have a driver of their own. Such
+  a net is chosen on the band repeaters' bars. At a lower bar of 160 ps the repeaters
+  put a whole bundle's crossings in the same few um of x over S1, where M7 ran short and
+  the nets took M2 in the bands (run top_route_15b; design review IM-10).
 
 In run top_route_7 the global route reports 18,086 overflows, 4,991 of them on M4 and
 7,288 on M5, which detailed routing clears, and 17,911 in run top_route_9c, whose
@@ -499,13 +507,23 @@ clock tree and partition clocks*). The tree is therefore built in three steps.
 4. The placement estimates that steps 2 and 3 work on differ from the routed wires: in
    run top_route_7 the south band's registers at ports came up to 76.1 ps before the
    mean at sign-off, and the north band's up to 58 ps after it, against the 47.1 ps
-   that the specification allows. The first ECO round therefore starts with a clock
-   balance on the extracted wires at SS (``eco_clock.tcl``). Each leaf whose earliest
-   register at a port leads the mean by more than ``CLOCK_ECO_TOLERANCE`` (30 ps) gets
-   delay buffers at its head, and each leaf whose latest one trails the mean by more is
-   fed from the net above its parent buffer, in both cases only as far as the leaf's
-   other registers stay within the tolerance. The tree is not changed after that
-   (design review IM-8).
+   that the specification allows. The first and the last ECO round therefore start
+   with a clock balance on the extracted wires at SS (``eco_clock.tcl``). First the
+   bands: each band whose mean arrival trails the latest band's by more than half a
+   delay step gets delay buffers between its trunk buffer and the chain ahead of it,
+   near ``clk``, where no partition's feed hangs. Then the leaves: each leaf whose
+   earliest register at a port leads the mean by more than ``CLOCK_ECO_TOLERANCE``
+   (30 ps) gets delay buffers at its head, and each leaf whose latest one trails the
+   mean by more is fed from the net above its parent buffer, in both cases only as far
+   as the leaf's other registers stay within the tolerance (design review IM-8).
+5. The trunks, from ``clk`` to each band's tap and each partition's clock pin, run up
+   to 200 um over the partitions. Without a rule of their own, the nets that an ECO
+   round routed beside the south band's trunk moved its capacitance by 11 fF and its
+   band by 30 ps (run top_route_13b). Each ECO round therefore gives every trunk net
+   that lacks it the rule ``clock_trunk_2s`` (``CLOCK_TRUNK_NDR``: double spacing on M4
+   to M7) and routes it again; the last round's balance then reads the trunks as they
+   stay (run record *Top level: clock trunks, crossing repeaters and the bands'
+   balance*).
 
 A partition's insertion delay is the mean clock arrival at its registers, which its
 abstract step writes beside its timing views (``NAME_CORNER.insertion``). Sign-off's

@@ -118,3 +118,8 @@ top_route_13b,dunlin_fec,finished: run top_route_13's first ECO round taken thro
 so13b,dunlin_fec,sign-off of run top_route_13b with --record (SIGNOFF OPEN 27 passed: open ir (tool row 4.16%/4.18%) clocks (358 of 2103 registers at ports over 47.1 ps at SS up to 64.3 ps) electrical (13 pins at SS up to 600.5 ps); slack goals routing drc lvs pass),9.4,,3.8,,0,6531.0
 top_late_13b,dunlin_fec,late revision of run top_route_13b (6 port-chain cells resized 0.01%; clock nets unchanged LATE REPORT PASS; client +23.0 ps coded +137.6 ps at 470 ps; route ended with 15 spacing violations between rails and held clock wires),,,,,,
 so_late13b,dunlin_fec_late,sign-off of run top_late_13b with --record (SIGNOFF OPEN 28 passed: open ir clocks (base's 358 port registers at SS) electrical (21 pins at SS); routing drc lvs frozen slack goals pass),,,,,0,
+so_ir_s13,dunlin_fec,sign-off ir check alone on run top_route_13b with signoff 1.6d after its notes were corrected (OPEN: 4.16% VDD and 4.18% VSS at u_slice1 as in so13b; tool: row kept),,,,,,
+top_route_15,dunlin_fec,finished: run top_route_13b's round 5 through ECO rounds 6 (trunk spacing rule on 27 nets; 24 crossing repeaters) and 7 (leaf clock balance) on commit 912ba69 (round 6 moved the east band 62 ps early; round 7 route 0 violations after one DRT-1231 retry),-52.9,,-45.2,,0,
+so15_quick,dunlin_fec,sign-off clocks electrical slack (--only) on run top_route_15 (clocks pass at SS TT FF; 1 slew pin 336.6 ps; setup -52.9 ps SS 31 endpoints; hold -45.2 ps FF 143 endpoints),-52.9,-515.6,-45.2,,,
+top_route_15b,dunlin_fec,finished: round 7 again from run top_route_15's round 6 on commit 8cf663e (bands balanced at their trunks with 5 buffers; 109 crossing repeaters at a 160 ps bar; route 0 violations),-19.9,,-4.2,,0,
+so15b_quick,dunlin_fec,sign-off clocks electrical slack (--only) on run top_route_15b (clocks pass at SS TT FF; 16 slew pins up to 521.0 ps; setup -19.9 ps SS 5 endpoints; hold -4.2 ps FF 2 endpoints),-19.9,-26.5,-4.2,,,
