@@ -113,7 +113,13 @@ if {[llength $unplanned]} {
 }
 repair_design -slew_margin 10 -cap_margin 10
 eco_slack "after slew and capacitance repair"
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -max_buffer_percent $::env(ECO_SETUP_BUFFER_PERCENT) -verbose
+# Buffer removal stays off: it estimates the unbuffered net from the global
+# router, which holds no routes in this session, and OpenROAD stopped on
+# signal 11 in grt::GlobalRouter::getPinGridPositions from UnbufferMove in the
+# eighth round of run top_route_15c, the first whose worst path ran through
+# a crossing repeater
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -max_buffer_percent $::env(ECO_SETUP_BUFFER_PERCENT) \
+  -skip_buffer_removal -verbose
 eco_slack "after setup repair"
 
 # Repair hold at the slow corner too
