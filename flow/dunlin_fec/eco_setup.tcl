@@ -116,8 +116,7 @@ eco_slack "after slew and capacitance repair"
 # Buffer removal stays off: it estimates the unbuffered net from the global
 # router, which holds no routes in this session, and OpenROAD stopped on
 # signal 11 in grt::GlobalRouter::getPinGridPositions from UnbufferMove in the
-# eighth round of run top_route_15c, the first whose worst path ran through
-# a crossing repeater
+# first attempt at the eighth round of run top_route_15c
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -max_buffer_percent $::env(ECO_SETUP_BUFFER_PERCENT) \
   -skip_buffer_removal -verbose
 eco_slack "after setup repair"
