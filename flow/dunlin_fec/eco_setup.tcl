@@ -8,6 +8,14 @@ source [file join [file dirname [info script]] eco_edits.tcl]
 eco_read $::env(ECO_ODB) $::env(ECO_SPEF)
 eco_slack "after routing"
 
+# An incremental global route, started at once and ended after legalization,
+# keeps the global router's database callback in step with repair: without it
+# the first resize of the eighth round of run top_route_15c stopped OpenROAD
+# on signal 11 in grt::GlobalRouter::addDirtyNet (from dbInst::swapMaster),
+# as the late revision's repair did (run top_late_13a)
+source $::env(FASTROUTE_TCL)
+global_route -start_incremental
+
 # Free the filler sites, which the hold round fills again
 remove_fillers
 set before [eco_snapshot]
@@ -137,4 +145,5 @@ eco_slack "after the repeaters off the rows were moved to their drivers"
 set stubborn [eco_drc_nets [eco_env ECO_DRC_IN $::env(REPORTS_DIR)/5_route_drc.rpt]]
 utl::info FLW 925 "[llength $stubborn] nets at the router's last violations"
 eco_legalize $before [concat $stubborn $clock_nets $trunks $unplanned]
+global_route -end_incremental
 write_db $::env(ECO_OUT)
