@@ -215,8 +215,13 @@ A finding marked open is not fixed in this revision.
        SS 358 of 2,103 registers at ports lie up to 64.3 ps from the mean: the south
        band's clock trunk (about 195 um over the slices, 3.7 kOhm, no spacing rule) lost
        11 fF of coupling when the fourth ECO round routed nets beside it again, which
-       brought that tree about 30 ps earlier after the balance of the first round. Open
-       again under the clocks row.
+       brought that tree about 30 ps earlier after the balance of the first round. The
+       ECO stage now gives each clock trunk a rule of double spacing on M4 to M7, and its
+       last round balances the bands at their trunks before the leaves (runs
+       top_route_15 and top_route_15b, run record *Top level: clock trunks, crossing
+       repeaters and the bands' balance*). On run top_route_15c the sign-off clocks check
+       passes at SS, TT and FF (run so15c), but that database fails gate-level
+       simulation and is not the top's; open on run top_route_13b.
    * - IM-9
      - One read index register selects all 512 bits of the FIFO's head, so its nets span
        the north band and the row registers' setup misses by 28.6 ps at SS (run
@@ -243,8 +248,13 @@ A finding marked open is not fixed in this revision.
        strips, so that the crossings go to M7. In run top_route_9d the setup miss is gone
        (+25.2 ps at SS) and 7 slew misses remain, up to 440 ps: pass-through crossings of
        S1 on M7, where no row lies under the path. On the specification's area 13
-       remain, up to 600.5 ps (run top_route_13b, sign-off so13b). Open until the
-       electrical check passes.
+       remain, up to 600.5 ps (run top_route_13b, sign-off so13b). A repeater at the
+       corner of the L whose first leg runs along the driver's band
+       (``crossing_site``) left 1 pin at 336.6 ps (run top_route_15); chosen at a lower
+       bar of 160 ps, such repeaters bunched the pass-through's second-stage crossings
+       over S1, which ran on M2 in the bands, and 16 pins read up to 521 ps (run
+       top_route_15b); run top_route_15c ends with 14 pins up to 428.3 ps (run so15c). Open
+       until the electrical check passes.
      - The top's sign-off electrical and slack checks on run top_route_9d (slack passes,
        electrical open), and the ECO stage's checks per round (run record *Top level:
        repeaters at band sites and the layers of long nets*).

@@ -400,7 +400,7 @@ part of ``make final-dunlin_fec``) works on extracted parasitics. Its first and 
 start with the clock balance (Clocks, step 4). Each round then gives the clock trunks
 their spacing rule where they lack it (Clocks, step 5), repairs slew, setup and hold at
 SS and hold at FF, moves stray ``scan_out`` buffers back to their pins, and reroutes the
-changed nets with their neighbours' (``ECO_ROUNDS``, seven by default).
+changed nets with their neighbours' (``ECO_ROUNDS``, eight by default).
 
 A repair buffer that lands off the rows, over a partition, a channel or the column below
 SEQ, would be legalized into the nearest band, up to 200 um from the wire it was meant

@@ -123,3 +123,7 @@ top_route_15,dunlin_fec,finished: run top_route_13b's round 5 through ECO rounds
 so15_quick,dunlin_fec,sign-off clocks electrical slack (--only) on run top_route_15 (clocks pass at SS TT FF; 1 slew pin 336.6 ps; setup -52.9 ps SS 31 endpoints; hold -45.2 ps FF 143 endpoints),-52.9,-515.6,-45.2,,,
 top_route_15b,dunlin_fec,finished: round 7 again from run top_route_15's round 6 on commit 8cf663e (bands balanced at their trunks with 5 buffers; 109 crossing repeaters at a 160 ps bar; route 0 violations),-19.9,,-4.2,,0,
 so15b_quick,dunlin_fec,sign-off clocks electrical slack (--only) on run top_route_15b (clocks pass at SS TT FF; 16 slew pins up to 521.0 ps; setup -19.9 ps SS 5 endpoints; hold -4.2 ps FF 2 endpoints),-19.9,-26.5,-4.2,,,
+top_route_15c,dunlin_fec,finished: ECO round 8 on run top_route_15b on commit d59d279 (bands within half a step; setup -19.9 to +13.7 ps SS with 5 resized cells; hold FF -4.2 to 4.0 ps; route 2107 to 0 violations; last look +4.5 ps setup SS +4.0 ps hold FF; 14 slew pins up to 428.3 ps),4.5,,4.0,,0,
+so15c,dunlin_fec,sign-off of run top_route_15c (SIGNOFF FAIL 27 passed: gatesim fails with the first of three random power-up states (assertion in u_slice1 two cycles after reset); slack clocks routing drc lvs equiv pass; open electrical (14 pins up to 428.3 ps) and ir; --record rows not kept),4.5,,4.0,,0,6577.4
+gs_attempt1,dunlin_fec,sign-off gatesim alone on run top_route_15's database (PASS 20 of 20),,,,,,
+gs_attempt2,dunlin_fec,sign-off gatesim alone on run top_route_15b's database (PASS 20 of 20),,,,,,

@@ -141,4 +141,86 @@ gets no second repeater.
 Round 8 (run top_route_15c)
 ---------------------------
 
-RESULTS_15C
+``make eco-dunlin_fec ECO_FIRST_ROUND=8`` and then ``make final-dunlin_fec`` on commit
+d59d279, from run top_route_15b's result. Two attempts before it stopped in the setup
+step's repair on signal 11 in the global router's code, which holds no routes in that
+session: first from buffer removal (``UnbufferMove``, in
+``grt::GlobalRouter::getPinGridPositions``; commit 1c9ca57), then from the first
+resize (``dbInst::swapMaster`` into ``grt::GlobalRouter::addDirtyNet``; commit
+7a4918c). The setup step now skips buffer removal and runs inside an incremental
+global route, as the late revision's repair does (commit d59d279).
+
+- Clock step: the bands within half a step of each other (north 535.8, east 527.2,
+  south 530.5 ps at SS) and the registers at ports within 28.2 ps of the mean; nothing
+  added or moved.
+- Setup step: setup -19.9 ps at SS before and +13.7 ps after repair (5 cells resized);
+  27 long nets without a path on rows, the 16 crossings of the seventh round among
+  them, routed again with the channels closed (the corner rule now leaves a driver
+  that stands at its corner alone).
+- Hold step: -4.2 ps at FF before, 4.0 ps after, with 9 new or resized cells; 36 nets
+  routed again.
+- Route: 2,107 violations to none in 7 passes (16:18 to 16:47 by the logs, 29 minutes).
+
+The stage's last look on its extraction: setup +4.5 ps and hold +12.8 ps at SS, hold
++4.0 ps at FF, and 14 slew pins at SS (13 at FF) up to 428.3 ps (``wire3932/A``), all
+on the pass-through's second-stage crossings over S1.
+
+Sign-off of run top_route_15c
+-----------------------------
+
+``signoff run signoff/dunlin_fec.toml -j 8`` (run so15c, with ``--record``, whose rows in
+``runs/signoff.csv`` were not kept, below), with the clocks pending row taken out:
+
+=========================  ===================================================================
+Check                      Run so15c on run top_route_15c
+=========================  ===================================================================
+slack                      PASS, 30 of 30 items (setup +4.5 ps, hold +4.0 ps at the worst corner)
+clocks                     PASS, 10 of 10 items: registers at ports within 47.1 ps of the mean
+                           at SS, TT and FF, clock slew within its limit
+electrical                 open: 14 slew pins at SS, 13 at TT and FF, up to 428.3 ps
+                           (``wire3932/A``), on the pass-through's second-stage crossings
+ir                         open (``tool:`` row): 4.16% and 4.18%, as on run top_route_13b
+gatesim                    FAIL, 10 of 20 items: every test of the final netlist stops in
+                           the first cycles after reset on the slice's assertion ``slot with
+                           t = 0 does not follow a check or idle slot of its parity`` in
+                           ``u_slice1``
+equiv, lvs, routing        PASS
+drc                        PASS, 3 of 3 items (the deck's sampled windows)
+verdict                    SIGNOFF FAIL, 27 passed; failed gatesim; open electrical and ir
+=========================  ===================================================================
+
+Each gate-level test runs with three random power-up states and once with every
+register at one. Only the first random state (``+verilator+seed+1`` with random reset
+values) fails, in every test, two cycles after reset; the second and third and the
+all-ones run pass. Equivalence with the RTL passes. The same gate-level check, run
+alone on runs top_route_15 and top_route_15b (``--only gatesim`` from scratch copies
+of the project with their databases; 20 of 20 items each), passes. The netlist of run
+top_route_15c differs from run top_route_15b's in 5 resized cells (among them the
+FIFO's ``read_index[0]`` register, SDFHx3 SLVT to SDFHx4 LVT, whose Liberty functions
+are the same) and 9 hold buffers, which also changes which random value each register
+draws. The assertion (*fec_slice.sv*, the bank rules) reads ``row_valid_q``,
+``row_first_q`` and ``payload_late_q`` in the slice once its checks are armed. So the
+likely cause is a register that two cycles of reset leave at its power-up value, which
+this draw sets; it was not found in this session, and it may lie in the design or in
+the slice's assertion. Run top_route_15c is therefore not taken as the top's database,
+and the rows that its ``--record`` wrote to ``runs/signoff.csv`` were put back to run
+so13b's.
+
+.. figure:: ../doc/images/dunlin_fec_top_route_15c.png
+   :width: 700px
+
+   Run top_route_15c after its final stage.
+
+What this decided
+-----------------
+
+- A clock trunk without a spacing rule moves its band by tens of picoseconds when its
+  neighbours are routed again, and giving it the rule moves it once more (47 ps on the
+  east trunk); a balance at the trunks on the routed wires brings the bands back within
+  14 ps, and with it the registers at ports within 28 ps at SS, with five buffers.
+- Leaf padding cannot stand in for the bands' balance: it moves only leaves with
+  registers at ports, and the rest of an early band keeps its lead (run top_route_15).
+- Corner repeaters cut the crossings' slew misses from 13 to 1 at the band repeaters'
+  bar; chosen more widely they crowd one column over a slice and make new ones.
+- The setup step's repair has to run inside an incremental global route, as the late
+  revision's does.

@@ -44,6 +44,23 @@ in `signoff/pending`:
 - ir: sign-off's figure, 4.16% (VDD) and 4.18% (VSS) at the slice's centre pin row, a
   `tool:` row; the project's own check stands in.
 
+Three more ECO rounds on run top_route_13b's database tried to close the clocks and slew
+items (runs top_route_15, top_route_15b and top_route_15c; run record *Top level: clock
+trunks, crossing repeaters and the bands' balance*): a rule of double spacing on the
+clock trunks, a strong repeater at the corner of each net that crosses a slice from band
+to band, and a clock balance in the last round that first balances the bands at their
+trunks. On the last of them, run top_route_15c (rounds 6 to 8 on commits 912ba69,
+8cf663e and d59d279), sign-off (run so15c) passes slack (30 of 30 items) and clocks (10
+of 10: every register at a port within 47.1 ps of the mean at SS, TT and FF), routing,
+DRC, LVS and the other checks, with 14 slew pins left at SS up to 428.3 ps, but its
+gate-level simulation fails: with the first of its three random power-up states, every
+test stops two cycles after reset on an assertion in ``u_slice1`` (``slot with t = 0
+does not follow a check or idle slot of its parity``); the other states pass, and so do
+equivalence with the RTL and the same gate-level check on runs top_route_15 and
+top_route_15b. The likely cause is a register that reset leaves at its power-up value,
+which this draw sets; it was not found. Sign-off so15c ends SIGNOFF FAIL (27 passed),
+and run top_route_15c does not replace run top_route_13b as the top's database.
+
 The previous top, run top_route_9d (old outline 366.336 x 235.440 um, 86,250.1 um2,
 run so9d), is superseded; the flow no longer rebuilds it.
 
@@ -66,7 +83,11 @@ on the flow files of commit a5cde17 with `CODED_STRIP=12.96 CODED_STRIP_CELLS=1`
 defaults from commit 2a1d4af on), ECO round 1 on commit 2a1d4af, rounds 2 to 4 on commit
 c78a971 and round 5 on commit 06abe0a. Those commits differ only in the ECO stage's round
 count and last-round hold margin, and each round ran as the five-round stage of commit
-06abe0a runs it.
+06abe0a runs it. The flow at the head of the repository runs eight ECO rounds with the
+trunk rule, crossing repeaters and the bands' balance. Run top_route_15c's rounds 6 to 8
+ran on three successive commits of it (the crossing repeaters' bar differed in round 7,
+and the setup step's crash fixes came before round 8), and it has not been run from a
+clean checkout.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -187,15 +208,22 @@ Open:
   stage gives long nets repeaters at band sites, assigns layers by resistance and keeps
   the channels and the slices' unobstructed side strips off M2, M3 and M5; a 160 nm wire
   on M7 did not route (design review IM-10, open). On the old outline run top_route_9d
-  had 7 such pins.
+  had 7 such pins. A repeater at the corner of each crossing left 1 pin at 336.6 ps (run
+  top_route_15); chosen at a lower bar, the repeaters bunched the pass-through's
+  second-stage crossings over S1, and run top_route_15c ends with 14 pins up to
+  428.3 ps (run so15c).
 - The skew of the registers at ports at SS (run so13b): 358 of 2,103 lie more than
   47.1 ps from the mean arrival, up to 64.3 ps, on the south band's tree; TT and FF pass,
-  and so does clock slew everywhere. The first ECO round balances them on the routed
-  wires (within 38.7 ps after the third round by the stage's own measurement), but the
-  south band's clock trunk runs about 195 um over the slices with 3.7 kOhm of wire and
-  no spacing rule, and the fourth round's route changed its coupling by 11 fF and brought
-  that tree about 30 ps earlier. A spacing rule on the trunks, or a clock balance in the
-  last round, would answer it; neither is built (design review IM-8).
+  and so does clock slew everywhere. The south band's clock trunk runs about 195 um over
+  the slices with 3.7 kOhm of wire and no spacing rule, and the fourth ECO round's route
+  changed its coupling by 11 fF and brought that tree about 30 ps earlier. The flow now
+  gives the trunks double spacing and balances the bands and leaves again in the last
+  round; on run top_route_15c the clocks check passes at every corner (run so15c), but
+  that database fails gate-level simulation (below), so the item stays open on the
+  top's database (design review IM-8).
+- Gate-level simulation of run top_route_15c (run so15c) fails with one of its three
+  random power-up states, two cycles after reset, on the slice's assertion in
+  ``u_slice1``, with equivalence passing; the register behind it was not found.
 - Flat timing of the whole hierarchy (`scripts/flat_timing.py` on run top_route_13b)
   fails on one endpoint: hold at FF on ``u_output.check[404]``, -3.5 ps flat against
   +3.8 ps on the partitions' timing views (run top_route_9d: -3.3 ps on
@@ -224,8 +252,9 @@ Open:
 - The `scan_out` buffers are moved back beside their pins by the ECO stage; the stitch
   script leaves them where global placement put them.
 - Sign-off's IR check feeds each slice's current into one node row at the centre of its
-  supply pins and reads 4.16% (VDD) and 4.18% (VSS) at the top (run so13b; 4.19% on the old
-  outline), whatever the grid. The item stays open as a
+  supply pins and reads 4.16% (VDD) and 4.18% (VSS) at the top (run so13b, and again with
+  the tool's corrected notes, run so_ir_s13; 4.19% on the old outline), whatever the
+  grid. The item stays open as a
   `tool:` row in `signoff/pending`; the project's own check `make ir-dunlin_fec`
   stands in for the top's figure.
 - The modes use standard-like component codes and interleaves, not the standards' own
