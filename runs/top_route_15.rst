@@ -199,10 +199,15 @@ top_route_15c differs from run top_route_15b's in 5 resized cells (among them th
 FIFO's ``read_index[0]`` register, SDFHx3 SLVT to SDFHx4 LVT, whose Liberty functions
 are the same) and 9 hold buffers, which also changes which random value each register
 draws. The assertion (*fec_slice.sv*, the bank rules) reads ``row_valid_q``,
-``row_first_q`` and ``payload_late_q`` in the slice once its checks are armed. So the
-likely cause is a register that two cycles of reset leave at its power-up value, which
-this draw sets; it was not found in this session, and it may lie in the design or in
-the slice's assertion. Run top_route_15c is therefore not taken as the top's database,
+``row_first_q`` and ``payload_late_q`` in the slice once its checks are armed. A likely
+cause, read from the RTL and not confirmed by a run: the slice arms its checks on the
+first low ``reset_n`` that it sees (``checks_armed``), and in the gate-level run the
+top's reset pipeline (``fec_top_reset``: ``reset_stage1``, then each
+``slice_rst_n``) powers up at random. A draw with ``slice_rst_n`` low and
+``reset_stage1`` high arms the checks, releases the slice's reset for a cycle before
+the bench's own reset arrives, and leaves the unreset payload delay
+(``payload_late_q``) at its power-up value under a valid first slot. If so, the
+assertion's arming, not the layout, is at fault; that was not shown in this session. Run top_route_15c is therefore not taken as the top's database,
 and the rows that its ``--record`` wrote to ``runs/signoff.csv`` were put back to run
 so13b's.
 

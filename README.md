@@ -57,8 +57,12 @@ gate-level simulation fails: with the first of its three random power-up states,
 test stops two cycles after reset on an assertion in ``u_slice1`` (``slot with t = 0
 does not follow a check or idle slot of its parity``); the other states pass, and so do
 equivalence with the RTL and the same gate-level check on runs top_route_15 and
-top_route_15b. The likely cause is a register that reset leaves at its power-up value,
-which this draw sets; it was not found. Sign-off so15c ends SIGNOFF FAIL (27 passed),
+top_route_15b. A likely cause, read from the RTL and not confirmed by a run: the
+slice's checks arm on the first low ``reset_n`` that they see, and the top's reset
+pipeline (``fec_top_reset``: ``reset_stage1``, then ``slice_rst_n``) powers up at
+random in the gate-level run, so a draw with ``slice_rst_n`` low and ``reset_stage1``
+high arms the checks one cycle before a one-cycle release, while the slice's
+unreset payload delay (``payload_late_q``) still holds its power-up value. Sign-off so15c ends SIGNOFF FAIL (27 passed),
 and run top_route_15c does not replace run top_route_13b as the top's database.
 
 The previous top, run top_route_9d (old outline 366.336 x 235.440 um, 86,250.1 um2,
