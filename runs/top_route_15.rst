@@ -199,15 +199,24 @@ top_route_15c differs from run top_route_15b's in 5 resized cells (among them th
 FIFO's ``read_index[0]`` register, SDFHx3 SLVT to SDFHx4 LVT, whose Liberty functions
 are the same) and 9 hold buffers, which also changes which random value each register
 draws. The assertion (*fec_slice.sv*, the bank rules) reads ``row_valid_q``,
-``row_first_q`` and ``payload_late_q`` in the slice once its checks are armed. A likely
-cause, read from the RTL and not confirmed by a run: the slice arms its checks on the
-first low ``reset_n`` that it sees (``checks_armed``), and in the gate-level run the
-top's reset pipeline (``fec_top_reset``: ``reset_stage1``, then each
-``slice_rst_n``) powers up at random. A draw with ``slice_rst_n`` low and
-``reset_stage1`` high arms the checks, releases the slice's reset for a cycle before
-the bench's own reset arrives, and leaves the unreset payload delay
-(``payload_late_q``) at its power-up value under a valid first slot. If so, the
-assertion's arming, not the layout, is at fault; that was not shown in this session. Run top_route_15c is therefore not taken as the top's database,
+``row_first_q`` and ``payload_late_q`` in the slice once its checks are armed. A probe run
+settles the cause: the gate-level bench built again by the same Verilator command with
+a print in a scratch copy of *fec_slice.sv*, run with seed 1, reads at ``u_slice1``::
+
+    471 ps   reset_n=0 armed=0 row_valid_q=1 row_first_q=1 payload_late_q nonzero
+    1412 ps  reset_n=1 armed=1 row_valid_q=0 row_first_q=1 payload_late_q nonzero
+    2353 ps  reset_n=1 armed=1 row_valid_q=1 row_first_q=1 payload_late_q nonzero
+
+and with seed 2 ``reset_n`` stays 0 for the first four edges. The top's reset pipeline
+(``fec_top_reset``: ``reset_stage1``, then each ``slice_rst_n``) powers up at random;
+with ``slice_rst_n`` at 0 and ``reset_stage1`` at 1 the slice sees one cycle of reset
+at power-up, arms its checks (``checks_armed``), and is released for a cycle before the
+bench's reset reaches it, with the top's unreset row registers and its own unreset
+payload delay at their power-up values. The assertion arms too early for a random
+power-up; the layout is not at fault. Arming it only after reset has held for the
+payload delay's two cycles is an RTL change after the freeze, not made here.
+
+Run top_route_15c is therefore not taken as the top's database,
 and the rows that its ``--record`` wrote to ``runs/signoff.csv`` were put back to run
 so13b's.
 

@@ -57,12 +57,15 @@ gate-level simulation fails: with the first of its three random power-up states,
 test stops two cycles after reset on an assertion in ``u_slice1`` (``slot with t = 0
 does not follow a check or idle slot of its parity``); the other states pass, and so do
 equivalence with the RTL and the same gate-level check on runs top_route_15 and
-top_route_15b. A likely cause, read from the RTL and not confirmed by a run: the
-slice's checks arm on the first low ``reset_n`` that they see, and the top's reset
-pipeline (``fec_top_reset``: ``reset_stage1``, then ``slice_rst_n``) powers up at
-random in the gate-level run, so a draw with ``slice_rst_n`` low and ``reset_stage1``
-high arms the checks one cycle before a one-cycle release, while the slice's
-unreset payload delay (``payload_late_q``) still holds its power-up value. Sign-off so15c ends SIGNOFF FAIL (27 passed),
+top_route_15b. A probe run (the gate-level bench rebuilt with a print in a scratch copy
+of the slice's RTL, seed 1) shows the cause: the top's reset pipeline
+(``fec_top_reset``) powers up at random, ``u_slice1``'s ``reset_n`` reads 0 at the
+first edge and 1 at the second, before the bench's reset has come through, so the
+slice's checks arm on that power-up low and then see a valid first slot from the top's
+unreset row registers with the slice's unreset payload delay (``payload_late_q``) not
+yet flushed. The assertion arms too early for a random power-up; the layout is not at
+fault, but the check fails until the assertion's arming is fixed (an RTL change after
+the freeze, not made in this session). Sign-off so15c ends SIGNOFF FAIL (27 passed),
 and run top_route_15c does not replace run top_route_13b as the top's database.
 
 The previous top, run top_route_9d (old outline 366.336 x 235.440 um, 86,250.1 um2,
@@ -226,8 +229,9 @@ Open:
   that database fails gate-level simulation (below), so the item stays open on the
   top's database (design review IM-8).
 - Gate-level simulation of run top_route_15c (run so15c) fails with one of its three
-  random power-up states, two cycles after reset, on the slice's assertion in
-  ``u_slice1``, with equivalence passing; the register behind it was not found.
+  random power-up states: the slice's checks arm on a power-up low of its ``reset_n``
+  from the top's reset pipeline and then read its unflushed payload delay (found by a
+  probe run; the assertion's arming is not yet changed).
 - Flat timing of the whole hierarchy (`scripts/flat_timing.py` on run top_route_13b)
   fails on one endpoint: hold at FF on ``u_output.check[404]``, -3.5 ps flat against
   +3.8 ps on the partitions' timing views (run top_route_9d: -3.3 ps on
