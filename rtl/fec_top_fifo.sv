@@ -68,13 +68,21 @@ module fec_top_fifo
     end
   end
 
-  // Arm the checks once reset has acted, since a random power-up state can break them before
+  // Arm the checks once reset has acted, since a random power-up state can break them before.
+  // Reset has acted when reset_n has been low for two cycles in a row, the minimum reset
+  // length of the Dunlin-FEC specification (Reset). One low cycle is not enough: a random
+  // power-up state of the reset registers ahead can give a single low cycle before the
+  // chip's reset arrives, which clears the registers with a reset but not the two-cycle
+  // data delays behind them.
   logic checks_armed;
+  logic reset_low_q;
 
   initial checks_armed = 1'b0;
+  initial reset_low_q = 1'b0;
 
   always @(posedge clk) begin
-    if (!reset_n) begin
+    reset_low_q <= !reset_n;
+    if (!reset_n && reset_low_q) begin
       checks_armed <= 1'b1;
     end
   end
