@@ -232,8 +232,10 @@ export SETUP_SLACK_MARGIN = 20
 # balances the clock again on the wires that the sixth left, first the bands at
 # their trunks (run top_route_15b: registers at ports within 47.1 ps at every
 # corner, but setup -19.9 ps at SS on five row registers and hold -4.2 ps at FF
-# on two FIFO registers). An eighth round repairs those.
-export ECO_ROUNDS = 8
+# on two FIFO registers). An eighth round repairs those (run top_route_15c:
+# 14 slew pins left on crossings of S1), and a ninth moves those crossings to
+# M7 columns with room (CROSSING_COLUMN_FILL below).
+export ECO_ROUNDS = 9
 # The first and the last round start by padding the early leaves of the
 # registers at ports on the routed wires (eco_clock.tcl). Sign-off holds those
 # registers to 47.1 ps of the mean arrival (5% of the period); the padding
@@ -267,6 +269,18 @@ export BAND_REPEATER_SLACK = 20
 # found no free M7 there and ran 45 to 60 um on M2 in the bands: 16 pins read
 # 328 to 521 ps. At 240 ps one crossing was left at 336.6 ps (run
 # top_route_15).
+# A crossing without a repeater site whose M7 column at the partition's edge
+# (CROSSING_COLUMN_DEPTH inside it, in buckets of CROSSING_COLUMN_BUCKET um)
+# holds more than CROSSING_COLUMN_FILL of its free tracks in routed wires
+# moves, driver and load buffer, to the nearest column within
+# CROSSING_COLUMN_REACH um that has room (crossing_columns in
+# repeater_util.tcl). In run top_route_15c the 14 slew pins were crossings of
+# S1 whose columns held 52 to 79% at its north edge; their routes took M7
+# columns at 35 to 36% after jogs on M2 to M6 in the north band.
+export CROSSING_COLUMN_FILL = 0.45
+export CROSSING_COLUMN_REACH = 60
+export CROSSING_COLUMN_DEPTH = 4
+export CROSSING_COLUMN_BUCKET = 4
 # A register clock pin farther than this from its leaf buffer moves to the
 # nearest leaf of its tree (clock_sinks_in_reach in clock_util.tcl). At 40 um
 # a row register 31 um from its leaf buffer, on a leaf cut by count, kept

@@ -108,6 +108,12 @@ utl::info FLW 968 "[llength $trunks] clock trunk nets given the rule $::env(CLOC
 set_dont_use $::env(DONT_USE_CELLS)
 lassign [band_repeaters] repeaters unplanned
 
+# Crossings without a repeater site whose M7 column at the partition's edge is
+# full move, driver and load buffer, to a column with room
+# (crossing_columns in repeater_util.tcl); they are legalized and their nets
+# routed again with the round's other changes
+set crossings [crossing_columns $unplanned]
+
 # Repair slew and capacitance, then setup
 # The routed long nets of the bands carry more wire than the estimates that
 # the repairs before routing used, so both limits and setup are repaired again
@@ -144,6 +150,9 @@ eco_slack "after the repeaters off the rows were moved to their drivers"
 # router's last violations
 set stubborn [eco_drc_nets [eco_env ECO_DRC_IN $::env(REPORTS_DIR)/5_route_drc.rpt]]
 utl::info FLW 925 "[llength $stubborn] nets at the router's last violations"
+foreach name $crossings {
+  dict unset before $name
+}
 eco_legalize $before [concat $stubborn $clock_nets $trunks $unplanned]
 global_route -end_incremental
 write_db $::env(ECO_OUT)

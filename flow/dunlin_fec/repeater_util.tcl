@@ -302,3 +302,188 @@ proc band_repeaters {} {
   utl::info FLW 971 "[llength $chosen] long nets near a slew or setup limit, $added repeaters at band sites on BAND_REPEATER_PITCH um, $crossed crossing repeaters, [llength $unplanned] without a path on rows: $unplanned"
   return [list [expr {$added + $crossed}] $unplanned]
 }
+
+# Crossings moved to M7 columns with room
+# A net that crosses a partition from band to band with its driver already at
+# the corner has no repeater site left on its path, so its wire is its whole
+# length. In run top_route_15c, 14 of the pass-through's second-stage
+# crossings of S1 read 323 to 428 ps of slew at SS: their M7 ran up to 37 um
+# west of their column and the route jogged back on M6, M4 and M2 in the north
+# band (about 5.5 kOhm and 58 fF on the worst, against about 3 kOhm for a
+# straight 193 um). At S1's north edge the columns over its east part held
+# 52 to 79% of their free M7 tracks in routed wires, those over its west part
+# 20 to 45%, and the columns that the detoured routes took 35 to 36%; a fresh
+# global route put 46 to 66 M7 guides in 4 um over the east part from about
+# 150 um up to the edge, at or over its capacity there. Each such crossing
+# whose column at the partition's edge is fuller than CROSSING_COLUMN_FILL of
+# its free M7 tracks moves, driver and single load buffer both, to the
+# nearest column within CROSSING_COLUMN_REACH that has room and runs over
+# partitions of the same height or a channel, so that its M7 runs straight and the jog falls on the short nets
+# before and after it, which the buffers drive.
+
+# Return a dict of bucket (database units) -> routed M7 wires that cross the
+# line at y, and one of bucket -> free M7 tracks
+proc m7_columns {y bucket} {
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  set layer [$tech findLayer M7]
+  set pitch [$layer getPitch]
+  set spacing [$layer getSpacing]
+  set used {}
+  set decoder [odb::dbWireDecoder]
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {SIGNAL CLOCK}} continue
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    $decoder begin $wire
+    set on 0
+    set last {}
+    while {1} {
+      set op [$decoder next]
+      if {$op == $odb::dbWireDecoder_END_DECODE} break
+      if {$op == $odb::dbWireDecoder_PATH || $op == $odb::dbWireDecoder_JUNCTION || $op == $odb::dbWireDecoder_SHORT} {
+        set on [expr {[[$decoder getLayer] getName] eq "M7"}]
+        set last {}
+      } elseif {$op == $odb::dbWireDecoder_TECH_VIA || $op == $odb::dbWireDecoder_VIA} {
+        set on 0
+        set last {}
+      } elseif {$op == $odb::dbWireDecoder_POINT || $op == $odb::dbWireDecoder_POINT_EXT} {
+        set point [lrange [$decoder getPoint] 0 1]
+        if {$on && [llength $last] && [lindex $point 0] == [lindex $last 0]} {
+          set ya [lindex $last 1]
+          set yb [lindex $point 1]
+          if {min($ya, $yb) <= $y && $y <= max($ya, $yb)} {
+            dict incr used [expr {[lindex $point 0] / $bucket * $bucket}]
+          }
+        }
+        set last $point
+      }
+    }
+  }
+  # Free tracks: the bucket's pitches less those under supply straps
+  set blocked {}
+  foreach net [$block getNets] {
+    if {![$net isSpecial]} continue
+    foreach swire [$net getSWires] {
+      foreach sbox [$swire getWires] {
+        if {[$sbox isVia] || [[$sbox getTechLayer] getName] ne "M7"} continue
+        if {[$sbox yMin] > $y || [$sbox yMax] < $y} continue
+        for {set x [expr {[$sbox xMin] - $spacing}]} {$x < [$sbox xMax] + $spacing} {incr x $pitch} {
+          dict incr blocked [expr {$x / $bucket * $bucket}]
+        }
+      }
+    }
+  }
+  set free {}
+  set tracks [expr {$bucket / $pitch}]
+  set die [$block getDieArea]
+  for {set x 0} {$x < [$die xMax]} {incr x $bucket} {
+    dict set free $x [expr {$tracks - ([dict exists $blocked $x] ? [dict get $blocked $x] : 0)}]
+  }
+  return [list $used $free]
+}
+
+# Move the crossings among nets whose columns are full; return the cells moved
+proc crossing_columns {nets} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set fill [eco_env CROSSING_COLUMN_FILL 0]
+  if {$fill <= 0} {
+    return {}
+  }
+  set reach [expr {round($::env(CROSSING_COLUMN_REACH) * $dbu)}]
+  set depth [expr {round($::env(CROSSING_COLUMN_DEPTH) * $dbu)}]
+  set bucket [expr {round($::env(CROSSING_COLUMN_BUCKET) * $dbu)}]
+  set span [expr {$::env(BAND_REPEATER_SPAN) * $dbu}]
+  set partitions {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend partitions [$inst getBBox]
+    }
+  }
+  # Nets in the order of their loads from west to east, so that the columns
+  # keep the crossings' order
+  set order {}
+  foreach name $nets {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} continue
+    set x 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        set x [lindex [[$iterm getInst] getLocation] 0]
+      }
+    }
+    lappend order [list $name $x]
+  }
+  set lines {}
+  set moved {}
+  foreach entry [lsort -integer -index 1 $order] {
+    set name [lindex $entry 0]
+    set net [$block findNet $name]
+    if {$net eq "NULL"} continue
+    set driver ""
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } elseif {[$iterm isInputSignal]} {
+        lappend loads [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || [llength $loads] != 1} continue
+    set load [lindex $loads 0]
+    if {![string match BUF* [[$driver getMaster] getName]] || ![string match BUF* [[$load getMaster] getName]]} continue
+    lassign [$driver getLocation] dx dy
+    lassign [$load getLocation] lx ly
+    if {abs($ly - $dy) < $span} continue
+    # The partition under the load's column, and its edge on the load's side
+    set edge ""
+    foreach box $partitions {
+      if {$lx < [$box xMin] || $lx > [$box xMax]} continue
+      if {$ly > [$box yMax] && $dy < [$box yMax]} {
+        set edge [expr {[$box yMax] - $depth}]
+      } elseif {$ly < [$box yMin] && $dy > [$box yMin]} {
+        set edge [expr {[$box yMin] + $depth}]
+      }
+      set crossed [list [$box yMin] [$box yMax]]
+    }
+    if {$edge eq ""} continue
+    if {![dict exists $lines $edge]} {
+      dict set lines $edge [m7_columns $edge $bucket]
+    }
+    lassign [dict get $lines $edge] used free
+    set column [expr {$lx / $bucket * $bucket}]
+    set best ""
+    for {set offset 0} {$offset <= $reach} {incr offset $bucket} {
+      foreach x [lsort -unique [list [expr {$column - $offset}] [expr {$column + $offset}]]] {
+        if {$best ne "" || ![dict exists $free $x] || [dict get $free $x] <= 0} continue
+        # The new column runs over partitions of the crossed one's height or
+        # over a channel, not over SEQ, whose outline ends inside the span
+        set over 1
+        foreach box $partitions {
+          if {[$box xMax] > $x && [$box xMin] < $x + $bucket && [list [$box yMin] [$box yMax]] ne $crossed} {
+            set over 0
+          }
+        }
+        if {!$over} continue
+        set count [expr {[dict exists $used $x] ? [dict get $used $x] : 0}]
+        if {$count + 1 <= $fill * [dict get $free $x]} {
+          set best $x
+        }
+      }
+      if {$best ne ""} break
+    }
+    if {$best eq "" || $best == $column} continue
+    dict incr used $best
+    dict set lines $edge [list $used $free]
+    set x [expr {$best + $bucket / 2}]
+    utl::info FLW 976 [format "%s: crossing moved from x %.1f to x %.1f um (M7 at the edge: %d wires of %d free tracks there, %d at the old column)" \
+      $name [expr {double($lx) / $dbu}] [expr {double($x) / $dbu}] [dict get $used $best] [dict get $free $best] \
+      [expr {[dict exists $used $column] ? [dict get $used $column] : 0}]]
+    $driver setLocation $x $dy
+    $load setLocation $x $ly
+    lappend moved [$driver getName] [$load getName]
+  }
+  utl::info FLW 977 "[expr {[llength $moved] / 2}] crossings moved to M7 columns with room"
+  return $moved
+}
