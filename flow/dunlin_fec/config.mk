@@ -234,8 +234,11 @@ export SETUP_SLACK_MARGIN = 20
 # corner, but setup -19.9 ps at SS on five row registers and hold -4.2 ps at FF
 # on two FIFO registers). An eighth round repairs those (run top_route_15c:
 # 14 slew pins left on crossings of S1), and a ninth moves those crossings to
-# M7 columns with room (CROSSING_COLUMN_FILL below).
-export ECO_ROUNDS = 9
+# M7 columns with room (CROSSING_COLUMN_FILL below): run top_route_16, 2 slew
+# pins at 322 and 326 ps, and setup -6.7 ps at SS on the FIFO's read index to
+# the row registers after the route. A tenth gives those crossings double
+# spacing and repairs setup again.
+export ECO_ROUNDS = 10
 # The first and the last round start by padding the early leaves of the
 # registers at ports on the routed wires (eco_clock.tcl). Sign-off holds those
 # registers to 47.1 ps of the mean arrival (5% of the period); the padding
@@ -281,6 +284,12 @@ export CROSSING_COLUMN_FILL = 0.45
 export CROSSING_COLUMN_REACH = 60
 export CROSSING_COLUMN_DEPTH = 4
 export CROSSING_COLUMN_BUCKET = 4
+# Those crossings also get double spacing on M6 and M7 (crossing_ndr in
+# repeater_util.tcl): moved to columns with room, they ran straight, about
+# 190 um of M7 each, and the worst still read 326.1 ps at SS (run
+# top_route_16), most of its capacitance being to the wires beside it.
+export CROSSING_NDR = crossing_2s
+export CROSSING_NDR_SPACING = M6:M7 *2
 # A register clock pin farther than this from its leaf buffer moves to the
 # nearest leaf of its tree (clock_sinks_in_reach in clock_util.tcl). At 40 um
 # a row register 31 um from its leaf buffer, on a leaf cut by count, kept

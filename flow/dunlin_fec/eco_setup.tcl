@@ -113,6 +113,8 @@ lassign [band_repeaters] repeaters unplanned
 # (crossing_columns in repeater_util.tcl); they are legalized and their nets
 # routed again with the round's other changes
 set crossings [crossing_columns $unplanned]
+# and keep double spacing to the wires beside them (crossing_ndr)
+crossing_ndr $unplanned
 
 # Repair slew and capacitance, then setup
 # The routed long nets of the bands carry more wire than the estimates that

@@ -487,3 +487,32 @@ proc crossing_columns {nets} {
   utl::info FLW 977 "[expr {[llength $moved] / 2}] crossings moved to M7 columns with room"
   return $moved
 }
+
+# Double spacing for the crossings without a repeater site
+# Moved to columns with room, the pass-through's crossings of S1 ran straight,
+# about 190 um of M7 each, and still read up to 326.1 ps of slew at SS against
+# 320 (wire3876, run top_route_16): the straight wire is at the limit, and most
+# of its capacitance is to the wires beside it on M7. Each such net gets the
+# rule CROSSING_NDR (double spacing on CROSSING_NDR_SPACING's layers) and is
+# routed again with the round's other changes; nets that already have a rule
+# keep it.
+proc crossing_ndr {nets} {
+  set name [eco_env CROSSING_NDR ""]
+  if {$name eq ""} {
+    return {}
+  }
+  set block [ord::get_db_block]
+  if {[$block findNonDefaultRule $name] eq "NULL"} {
+    create_ndr -name $name -spacing $::env(CROSSING_NDR_SPACING)
+  }
+  set rule [$block findNonDefaultRule $name]
+  set changed {}
+  foreach net_name $nets {
+    set net [$block findNet $net_name]
+    if {$net eq "NULL" || [$net getNonDefaultRule] ne "NULL"} continue
+    $net setNonDefaultRule $rule
+    lappend changed $net_name
+  }
+  utl::info FLW 978 "[llength $changed] crossings given the rule $name"
+  return $changed
+}
