@@ -219,9 +219,10 @@ A finding marked open is not fixed in this revision.
        ECO stage now gives each clock trunk a rule of double spacing on M4 to M7, and its
        last round balances the bands at their trunks before the leaves (runs
        top_route_15 and top_route_15b, run record *Top level: clock trunks, crossing
-       repeaters and the bands' balance*). On run top_route_15c the sign-off clocks check
-       passes at SS, TT and FF (run so15c), but that database fails gate-level
-       simulation and is not the top's; open on run top_route_13b.
+       repeaters and the bands' balance*). On run top_route_15c, the top's database, the
+       sign-off clocks check passes at SS, TT and FF: registers at ports within 28.2 ps
+       of the mean at SS (run so15d, SIGNOFF OPEN on electrical and the ``tool:`` IR row
+       alone). Closed.
    * - IM-9
      - One read index register selects all 512 bits of the FIFO's head, so its nets span
        the north band and the row registers' setup misses by 28.6 ps at SS (run
@@ -253,8 +254,12 @@ A finding marked open is not fixed in this revision.
        (``crossing_site``) left 1 pin at 336.6 ps (run top_route_15); chosen at a lower
        bar of 160 ps, such repeaters bunched the pass-through's second-stage crossings
        over S1, which ran on M2 in the bands, and 16 pins read up to 521 ps (run
-       top_route_15b); run top_route_15c ends with 14 pins up to 428.3 ps (run so15c). Open
-       until the electrical check passes.
+       top_route_15b); run top_route_15c, the top's database, ends with 14 pins up to
+       428.3 ps (runs so15c and so15d): their M7 columns are full at S1's north edge, and
+       the worst ran to a free column and back on M6 to M2. Moved to M7 columns with room
+       they run straight, and 2 pins are left at 326.1 and 322.2 ps (run top_route_16,
+       run record *Top level: the assertions' arming, and the crossings moved to free M7
+       columns*). Open until the electrical check passes.
      - The top's sign-off electrical and slack checks on run top_route_9d (slack passes,
        electrical open), and the ECO stage's checks per round (run record *Top level:
        repeaters at band sites and the layers of long nets*).

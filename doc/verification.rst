@@ -222,6 +222,27 @@ mode from the sequencer to the slice resets to SC. The top level therefore exclu
 ``signoff/dunlin_fec.toml``, with that reason. The slice level still counts it, because
 the slice's own ``row_mode`` port can carry any code.
 
+Assertions in the RTL
+---------------------
+
+Three modules carry immediate assertions, which the bench runs count as failures and
+synthesis drops (``chformal -remove`` in ``flow/common/synth.tcl``): the slice checks
+its bank rules (no read and payload write on one bank in a cycle, a slot with t = 0 only
+after a check or idle slot of its parity, no check word overwritten while pending), the
+sub-encoder checks that the parities alternate, and the top's FIFO checks that a push
+always finds room. Each arms only once reset has acted: ``reset_n`` low for two cycles
+in a row, the minimum reset length of *Dunlin-FEC specification* (Reset). Until
+commit 24a1157 one low cycle armed them, and in the gate-level run with the first of
+sign-off's random power-up states on run top_route_15c (sign-off so15c) the top's reset
+pipeline gave the slice one such cycle before the chip's reset arrived: the checks armed
+and read the slice's two-cycle payload delay before any reset had flushed it. A probe
+run with a print in a scratch copy of the slice found the cause; the assertion's
+condition is unchanged. The change is outside synthesis, but it moves Yosys's internal
+numbering, so a synthesis of the current RTL maps the slice to 12,408 cells and the top
+to 23,112, where the databases of record, built before it, have 12,414 and 23,106; the
+netlists are equivalent, and sign-off proves each database's netlist against the
+current RTL (``rtl`` and ``equiv``).
+
 Four-state reset check
 ----------------------
 

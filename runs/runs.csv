@@ -127,3 +127,8 @@ top_route_15c,dunlin_fec,finished: ECO round 8 on run top_route_15b on commit d5
 so15c,dunlin_fec,sign-off of run top_route_15c (SIGNOFF FAIL 27 passed: gatesim fails with the first of three random power-up states (assertion in u_slice1 two cycles after reset); slack clocks routing drc lvs equiv pass; open electrical (14 pins up to 428.3 ps) and ir; --record rows not kept),4.5,,4.0,,0,6577.4
 gs_attempt1,dunlin_fec,sign-off gatesim alone on run top_route_15's database (PASS 20 of 20),,,,,,
 gs_attempt2,dunlin_fec,sign-off gatesim alone on run top_route_15b's database (PASS 20 of 20),,,,,,
+so_slice_arm,fec_slice,sign-off of run slice_rebuild's database on commit 24a1157 (assertions armed after two reset cycles) with --record (SIGNOFF PASS 28 passed),0.05,0,5.9,0,0,2387.7
+so_seq_arm,fec_seq,sign-off of run seq_pins_slew10's database on commit 24a1157 with --record (SIGNOFF PASS 27 passed),29.0,0,7.4,0,0,2421.4
+so15d,dunlin_fec,sign-off of run top_route_15c on commit 24a1157 with --record (SIGNOFF OPEN 28 passed: open electrical (14 pins at SS up to 428.3 ps) and ir (tool row 4.16%/4.18%); slack clocks gatesim routing drc lvs levels pass),4.5,,4.0,,0,6577.4
+top_route_16,dunlin_fec,finished: ECO round 9 on run top_route_15c on commit 9da0d33 (20 crossings moved to M7 columns with room; route 1999 to 0 violations; last look setup -6.7 ps SS hold +3.7 ps FF; 2 slew pins 326.1 and 322.2 ps),-6.7,,3.7,,0,
+so16_quick,dunlin_fec,sign-off clocks electrical slack (--only) on run top_route_16 (clocks pass; 2 slew pins at SS up to 326.1 ps; setup -6.7 ps SS 3 endpoints),-6.7,-13.7,,,,

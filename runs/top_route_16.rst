@@ -1,0 +1,133 @@
+Top level: the assertions' arming, and the crossings moved to free M7 columns (runs so15d, top_route_16 and top_route_16b)
+========================================================================================================================
+
+Run top_route_15c (run record *Top level: clock trunks, crossing repeaters and the bands'
+balance*) passed slack and clocks at sign-off but failed gate-level simulation with the
+first of sign-off's random power-up states, on an assertion that armed too early
+(sign-off so15c), and kept 14 slew pins at SS up to 428.3 ps on the pass-through's
+second-stage crossings of S1.
+
+The assertions' arming
+----------------------
+
+Commit 24a1157 arms the checks of the slice, the sub-encoder and the top's FIFO only once
+``reset_n`` has been low for two cycles in a row, the minimum reset length of
+*Dunlin-FEC specification* (Reset), in place of one cycle (*Dunlin-FEC verification*,
+Assertions in the RTL). The assertions' conditions are unchanged. On that commit:
+
+=====================================  ===============================================
+Run                                    Result
+=====================================  ===============================================
+fec_slice sign-off (so_slice_arm)      SIGNOFF PASS, 28 passed, on the slice's database
+                                       of run slice_rebuild (gatesim 20 of 20, mutants,
+                                       coverage, rtl, equiv pass)
+fec_seq sign-off (so_seq_arm)          SIGNOFF PASS, 27 passed, on run seq_pins_slew10
+dunlin_fec function checks             lock, design, bench, coverage, mutants pass
+=====================================  ===============================================
+
+Synthesis drops the checks, but the change moves Yosys's internal numbering: a synthesis
+of commit 24a1157 maps the slice to 12,408 cells and the top to 23,112, against 12,414
+and 23,106 in the databases of record, which were built before it. The netlists are
+equivalent; sign-off's ``rtl`` and ``equiv`` checks prove each database against the
+current RTL. The databases are not rebuilt for it.
+
+Sign-off of run top_route_15c on the current RTL (run so15d)
+------------------------------------------------------------
+
+``signoff run signoff/dunlin_fec.toml -j 6 --record`` on commit 24a1157, with the clocks
+pending row taken out and the electrical row set to this database's figures:
+
+=========================  ===================================================================
+Check                      Run so15d on run top_route_15c
+=========================  ===================================================================
+slack                      PASS, 30 of 30 items (setup +4.5 ps at SS, hold +4.0 ps at the
+                           worst corner)
+clocks                     PASS, 10 of 10 items: registers at ports within 28.2 ps of the mean
+                           at SS (at most 47.1), clock slew at most 43.3 ps at TT (60)
+gatesim                    PASS (three random power-up states and all ones, synthesized and
+                           final netlists)
+electrical                 open: 14 slew pins at SS, 13 at TT and FF, up to 428.3 ps
+                           (``wire3932/A``), on the pass-through's second-stage crossings
+ir                         open (``tool:`` row): 4.16% (VDD) and 4.18% (VSS) at ``u_slice1``
+drc, lvs, routing, equiv   PASS
+levels                     PASS (the partitions' sign-offs above)
+verdict                    SIGNOFF OPEN, 28 passed; open ir and electrical
+=========================  ===================================================================
+
+The project's own checks on it (``SIGNOFF_DIR`` at run so15d): SLVT 238 of the top's
+42,557 cells (0.6%), 123,582 cells as placed over the hierarchy (+2.1% against 121,000),
+the top's IR drop 0.709% (VDD) and 0.667% (VSS) with the partitions' power spread along
+their pins, 1.465% and 1.339% with the slice's own; all pass. Flat timing fails on two
+endpoints at FF: hold on ``u_output.check[261]`` (-1.7 ps flat against +4.0 ps on the
+partitions' views) and on ``u_slice0/read_addr_q[2]/SI`` inside the slice (-0.4 ps flat
+against +5.9 ps in the slice alone).
+
+Run top_route_15c, signed off as run so15d, replaces run top_route_13b as the top's
+database.
+
+Where the crossings' wire went
+------------------------------
+
+A probe of run top_route_15c's routes (the routed M7 wires that cross a line, by 2 um of
+x; a fresh global route of the whole database with the ECO's layer settings) shows why
+the 14 crossings read so high:
+
+- Each is one net from a BUFx16f in the south band to a BUFx12 in the north band, with
+  the two cells in one column. The worst, ``crossing_repeater_net17789``, runs its M7 at
+  x 88.2 um, 32 um west of that column, and jogs back on M6 at y 22 um and on M6, M4, M3
+  and M2 along the north band's top edge: 223 um of M7 and about 100 um below it, about
+  5.5 kOhm and 58 fF at SS.
+- At S1's north edge (4 um inside it) the columns over its east part, x 100 to 132 um,
+  hold 52 to 79% of their free M7 tracks in routed wires, those over its west part 20
+  to 45%, and the columns that the detoured routes took 35 to 36%. At mid-height the
+  same columns hold 4 to 6 wires a um. The fresh global route puts 46 to 66 M7 guides in
+  4 um over S1's east part from about 150 um up to the edge, at or over its capacity
+  there, and routes the worst crossings' M7 30 to 57 um west as well.
+
+So the straight column was full near the partition's north edge, and the jog that the
+router made in its place ran on the thin layers.
+
+Round 9 (run top_route_16)
+--------------------------
+
+Commit 9da0d33: each crossing without a repeater site whose M7 column at the
+partition's edge is fuller than 45% of its free tracks moves, driver and load buffer
+both, to the nearest column within 60 um over partitions of the same height or a
+channel (``crossing_columns`` in ``repeater_util.tcl``, ``CROSSING_COLUMN_*``), so that
+its M7 runs straight and the jog falls on the short nets that the buffers drive.
+``ECO_ROUNDS`` = 9. ``make eco-dunlin_fec ECO_FIRST_ROUND=9`` and ``make
+final-dunlin_fec`` on a copy of run top_route_15c's folder, 8 threads.
+
+- Clock step: registers at ports within 28.2 ps at SS; nothing added or moved.
+- Setup step: 21 long nets near a limit without a path on rows; 20 crossings moved to
+  columns at x 74 to 90 um (from 94 to 130 um); setup +4.5 ps before and +35.5 ps
+  after repair; 41 new or resized cells placed, 70 nets and those of 23 neighbouring
+  cells routed again.
+- Hold step: +4.0 ps at FF, nothing to repair. Route: 1,999 violations to none in 6
+  passes.
+
+Sign-off's clocks, electrical and slack checks on the result (run so16_quick,
+``--only``): clocks PASS at every corner; 2 slew pins at SS only, ``wire3876/A`` at
+326.1 ps and ``wire5096/A`` at 322.2 ps (TT and FF pass); setup -6.7 ps at SS on 3
+endpoints (``u_fifo.g_read[0].read_index[1]`` to ``u_row.row_data[496]``, -13.7 ps in
+all); hold passes. The worst crossing before, ``crossing_repeater_net17789``, now runs
+190.6 um of M7 and 21 um below it. ``wire3876``'s crossing runs straight too (189.6 um
+of M7, 24 um below it) and still reads 326.1 ps: a straight crossing of S1 is at the
+limit. ``wire5096`` is another net, from the south band under SEQ's column to the north
+band, with 77 um of M7 and 63 um of M5, 49 um of M3 and 20 um of M2. The setup miss is
+the FIFO-to-row path that the rounds before had repaired; the setup step's estimate of
+the worst path was +35.5 ps, and the moved buffers' nets now cross the north band above
+S1 towards their registers.
+
+.. figure:: ../doc/images/dunlin_fec_top_route_16.png
+   :width: 700px
+
+   Run top_route_16 after its final stage.
+
+Round 10 (run top_route_16b)
+----------------------------
+
+Commit 16b8098: the crossings without a repeater site also get double spacing on M6
+and M7 (``crossing_ndr``, rule ``crossing_2s``), since most of a straight crossing's
+capacitance is to the wires beside it, and a tenth round repairs setup again.
+``ECO_ROUNDS`` = 10.

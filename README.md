@@ -7,106 +7,88 @@ three product-like codes chosen in-band: a staircase code (SC), a continuously
 interleaved BCH code (CI) and an oFEC-style code (OF). It is built as four hardened
 encoder slices with four 256 x 128 SRAMs each, one hardened sequencer and a top level.
 
-![Routed top level on the specification's area, run top_route_13b](doc/images/dunlin_fec_top_route_13b.png)
+![Routed top level on the specification's area, run top_route_15c](doc/images/dunlin_fec_top_route_15c.png)
 
 ## Status
 
 This revision is **not signed off**. Both partitions pass every sign-off check at their
-level (SIGNOFF PASS in both modes: the slice in run slice_rebuild, the sequencer in run
-seq_pins_slew10), and so do their late revisions, which are the same databases signed
-off again under configurations that freeze everything (runs slice_late_record and
-seq_late_record).
+level (SIGNOFF PASS in both modes: the slice's database of run slice_rebuild, the
+sequencer's of run seq_pins_slew10, signed off again on the current RTL as runs
+so_slice_arm and so_seq_arm), and so do their late revisions, which are the same
+databases signed off again under configurations that freeze everything (runs
+slice_late_record and seq_late_record).
 
-The top level's current database is run top_route_13b, on the specification's area
-(357.696 x 233.280 um, 83,443.3 um2, 1.533:1: a south band of 23.76 um, channels of
-8.32 um, an east column of 23.9 um, and the coded strip 12.96 um deep with each coded
-register's own inverter, buffer and multiplexer gate in it). It is run top_route_13's
-routed database (run record *Top level: the coded strip with its own cells*) taken
-through the flow's ECO stage at 4 ps of hold margin in every round: run top_route_13's
-first round, then rounds 2 to 4 on commit c78a971 and round 5 on commit 06abe0a, whose
-flow runs the same five rounds in one `make final-dunlin_fec` (run record *Top level: the
-ECO stage at 4 ps on the specification's area*). Its sign-off (run so13b, `--record`)
-ends SIGNOFF OPEN with 27 checks passed: setup and hold pass in both modes at SS, TT and FF (slack, 30 of 30
-items; setup +9.4 ps, hold +3.8 ps at the worst corner), and so do the die area goal
-(83,443 um2 against at most 83,500), routing, LVS, DRC (on the deck's 173 sampled
-windows), function, equivalence, coverage, mutants, gate-level simulation, crossings,
-constraints, exceptions, placement, the grid, power and parasitics. Open, each on a row
-in `signoff/pending`:
+The top level's database is run top_route_15c, on the specification's area (357.696 x
+233.280 um, 83,443.3 um2, 1.533:1). It is run top_route_13's routed database taken
+through eight ECO rounds: rounds 1 to 5 as run top_route_13b (commits 2a1d4af, c78a971
+and 06abe0a), rounds 6 to 8 on commits 912ba69, 8cf663e and d59d279 (run records *Top
+level: the ECO stage at 4 ps on the specification's area* and *Top level: clock trunks,
+crossing repeaters and the bands' balance*). Its sign-off on commit 24a1157 (run so15d,
+`--record`) ends **SIGNOFF OPEN with 28 checks passed**: setup and hold in both modes at
+SS, TT and FF (setup +4.5 ps, hold +4.0 ps at the worst corner), clocks (every register
+at a port within 28.2 ps of the mean arrival at SS against 47.1 ps; clock slew within
+its limit), gate-level simulation from sign-off's random power-up states, the die area
+goal, routing, DRC, LVS, function, equivalence, coverage, mutants, crossings,
+constraints, exceptions, placement, the grid, power, parasitics and the partitions'
+levels. Open, each on a row in `signoff/pending`:
 
-- slew: 13 pins over the 320 ps limit at SS (11 at TT and FF), up to 600.5 ps, on
-  repeaters of nets that cross the slices between the south and north bands;
-- clocks: at SS, 358 of the 2,103 registers at ports lie more than 47.1 ps from the mean
-  arrival (up to 64.3 ps, on the south band's tree); TT and FF pass. After the third ECO
-  round they were within 38.7 ps by the stage's own measurement; the fourth round's
-  route changed the coupling on the south band's long clock trunk (3.7 kOhm, no spacing
-  rule) and brought that tree about 30 ps earlier, and the clock balance runs only in
-  the first round;
+- slew: 14 pins over the 320 ps limit at SS (13 at TT and FF), up to 428.3 ps, on the
+  pass-through's second-stage crossings of S1 from the south band to the north band,
+  where no row lies under the path for a repeater;
 - ir: sign-off's figure, 4.16% (VDD) and 4.18% (VSS) at the slice's centre pin row, a
   `tool:` row; the project's own check stands in.
 
-Three more ECO rounds on run top_route_13b's database tried to close the clocks and slew
-items (runs top_route_15, top_route_15b and top_route_15c; run record *Top level: clock
-trunks, crossing repeaters and the bands' balance*): a rule of double spacing on the
-clock trunks, a strong repeater at the corner of each net that crosses a slice from band
-to band, and a clock balance in the last round that first balances the bands at their
-trunks. On the last of them, run top_route_15c (rounds 6 to 8 on commits 912ba69,
-8cf663e and d59d279), sign-off (run so15c) passes slack (30 of 30 items) and clocks (10
-of 10: every register at a port within 47.1 ps of the mean at SS, TT and FF), routing,
-DRC, LVS and the other checks, with 14 slew pins left at SS up to 428.3 ps, but its
-gate-level simulation fails: with the first of its three random power-up states, every
-test stops two cycles after reset on an assertion in ``u_slice1`` (``slot with t = 0
-does not follow a check or idle slot of its parity``); the other states pass, and so do
-equivalence with the RTL and the same gate-level check on runs top_route_15 and
-top_route_15b. A probe run (the gate-level bench rebuilt with a print in a scratch copy
-of the slice's RTL, seed 1) shows the cause: the top's reset pipeline
-(``fec_top_reset``) powers up at random, ``u_slice1``'s ``reset_n`` reads 0 at the
-first edge and 1 at the second, before the bench's reset has come through, so the
-slice's checks arm on that power-up low and then see a valid first slot from the top's
-unreset row registers with the slice's unreset payload delay (``payload_late_q``) not
-yet flushed. The assertion arms too early for a random power-up; the layout is not at
-fault, but the check fails until the assertion's arming is fixed (an RTL change after
-the freeze, not made in this session). Sign-off so15c ends SIGNOFF FAIL (27 passed),
-and run top_route_15c does not replace run top_route_13b as the top's database.
+Run so15d is the second sign-off of that database. The first (run so15c) failed
+gate-level simulation with one of its three random power-up states: the slice's
+assertions armed on a single power-up low cycle of ``reset_n`` from the top's reset
+pipeline and read the slice's unflushed payload delay. Commit 24a1157 arms the
+assertions of the slice, the sub-encoder and the FIFO only after two low cycles in a
+row, the specification's minimum reset length (*Dunlin-FEC verification*, Assertions in
+the RTL); synthesis drops the checks, so the databases stand, and sign-off proves each
+against the current RTL (run record *Top level: the assertions' arming, and the
+crossings moved to free M7 columns*).
 
-The previous top, run top_route_9d (old outline 366.336 x 235.440 um, 86,250.1 um2,
-run so9d), is superseded; the flow no longer rebuilds it.
+Two more ECO rounds on a copy of run top_route_15c work on the slew item (same run
+record): round 9 (run top_route_16, commit 9da0d33) moves each crossing whose M7 column
+is full at the partition's edge to a column with room, which took the slew pins to 2 at
+SS (326.1 and 322.2 ps) but left setup -6.7 ps at SS on the FIFO-to-row path (run
+so16_quick); round 10 (run top_route_16b, commit 16b8098) gives those crossings double
+spacing and repairs setup again.
+
+The previous top database, run top_route_13b (sign-off so13b: SIGNOFF OPEN, 27 passed,
+open on clocks, 13 slew pins up to 600.5 ps and the `tool:` IR row), and the one before
+it on the old outline, run top_route_9d, are superseded.
 
 The top's late revision (`make eco-late-dunlin_fec`) was last signed off on run
-top_route_9d (run so_late9d_g3: SIGNOFF OPEN, 27 passed, open on the base's items and 13
-more slew pins on the coded output drivers). On run top_route_13b it is run top_late_13b
-(6 port-chain cells resized, 0.01%; every clock net unchanged, LATE REPORT PASS; client
-inputs +23.0 ps and coded outputs +137.6 ps at 470 ps), and its sign-off (run
-so_late13b, `--record`) is SIGNOFF OPEN with 28 passed, open only on the base's items
+top_route_13b: run top_late_13b (6 port-chain cells resized, 0.01%; every clock net
+unchanged, LATE REPORT PASS; client inputs +23.0 ps and coded outputs +137.6 ps at
+470 ps), sign-off so_late13b, SIGNOFF OPEN with 28 passed, open only on the base's items
 (ir, clocks, electrical: the base's 13 slew pins and 8 on coded output drivers, 21 at
 SS), rows `dunlin_fec_late:*` (run record *Top level: late revision on the
 specification's area*).
 
-The RTL was frozen at commit a825fbc. One change followed, for the reason given in design
-review IM-9: the FIFO keeps its read index once for every 64 bits of its head (commit
-923d0d3, with the bench, mutants and coverage passing on it). The figures below come from
-the runs named beside them (`runs/runs.csv`), made from commits 8c3784a (slice),
-4665995 (sequencer) and, for the top, run top_route_13b: synthesis to detailed routing
-on the flow files of commit a5cde17 with `CODED_STRIP=12.96 CODED_STRIP_CELLS=1` (the
-defaults from commit 2a1d4af on), ECO round 1 on commit 2a1d4af, rounds 2 to 4 on commit
-c78a971 and round 5 on commit 06abe0a. Those commits differ only in the ECO stage's round
-count and last-round hold margin, and each round ran as the five-round stage of commit
-06abe0a runs it. The flow at the head of the repository runs eight ECO rounds with the
-trunk rule, crossing repeaters and the bands' balance. Run top_route_15c's rounds 6 to 8
-ran on three successive commits of it (the crossing repeaters' bar differed in round 7,
-and the setup step's crash fixes came before round 8), and it has not been run from a
-clean checkout.
+The RTL was frozen at commit a825fbc. Two changes followed, each for a reason on record:
+the FIFO keeps its read index once for every 64 bits of its head (commit 923d0d3,
+design review IM-9), and the assertions' arming above (commit 24a1157), each with the
+bench, mutants and coverage passing on it. The figures below come from the runs named
+beside them (`runs/runs.csv`), made from commits 8c3784a (slice), 4665995 (sequencer)
+and, for the top, run top_route_15c: synthesis to detailed routing on the flow files of
+commit a5cde17 with `CODED_STRIP=12.96 CODED_STRIP_CELLS=1`, ECO rounds 1 to 8 on the
+commits above, sign-off on commit 24a1157. The flow at the head of the repository runs
+ten ECO rounds; each round of run top_route_15c ran as the stage of its commit runs it,
+and the whole has not been run from a clean checkout.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock, slow corner with 5% OCV | 941 ps | slice +0.05 ps setup, +5.9 ps hold; sequencer +29.0 ps setup, +7.4 ps hold; top +9.4 ps setup, +3.8 ps hold at the worst corner (all at sign-off); top 13 slew misses at SS, up to 600.5 ps (open) | slice_rebuild, seq_pins_slew10, top_route_13b (so13b) |
+| Clock, slow corner with 5% OCV | 941 ps | slice +0.05 ps setup, +5.9 ps hold; sequencer +29.0 ps setup, +7.4 ps hold; top +4.5 ps setup, +4.0 ps hold at the worst corner (all at sign-off); top 14 slew misses at SS, up to 428.3 ps (open) | slice_rebuild, seq_pins_slew10, top_route_15c (so15d) |
 | Coded bits a cycle (workload) | at least 512 | 512 | bench, workload run |
-| Cells | about 121,000 as placed in all, within 25% | 123,411 as placed (+2.0%): slice 15,426 x 4, sequencer 19,321, top 42,386 own | slice_rebuild, seq_pins_slew10, top_route_13b |
-| SLVT share | at most 25% a level | slice 0.7%, sequencer 4 of 19,321 cells, top 0.6% (236 of 42,386) | slice_rebuild, seq_pins_slew10, top_route_13b |
+| Cells | about 121,000 as placed in all, within 25% | 123,582 as placed (+2.1%): slice 15,426 x 4, sequencer 19,321, top 42,557 own | slice_rebuild, seq_pins_slew10, top_route_15c (so15d) |
+| SLVT share | at most 25% a level | slice 0.7%, sequencer 4 of 19,321 cells, top 0.6% (238 of 42,557) | slice_rebuild, seq_pins_slew10, top_route_15c (so15d) |
 | Starting utilization | 52% in slices and sequencer | sequencer 51.8%; slice 45.8%, the highest at which it routes (open) | seq_pins_slew10, slice_util46, slice_rebuild |
 | Channels | at most 12 um | 8.3 to 8.7 um | top_route_11 (the same outline as top_route_13b) |
-| Outline | about 1.6:1, long sides north and south, at most 83,500 um2 | 357.7 x 233.3 um, 1.53:1, 83,443.3 um2 (design review IM-11) | top_route_13b (so13b) |
-| Static IR drop | 3% a rail (2% a partition, 1% top) | slice 0.76%, sequencer 0.32% (sign-off); top 0.71% VDD and 0.67% VSS by the project's own check, which spreads each partition's power along its pins (1.47% and 1.34% with the slice's own); sign-off reads 4.16% (VDD) and 4.18% (VSS), a figure set by how it feeds the partitions (open, `tool:` row) | slice_rebuild, seq_pins_slew10, top_route_13b |
-| Routing | no overflow, no router violation | slice and sequencer 0 and 0; top 21,928 overflows at global route (in the north band and the channels, most within the router's reserve), no router violation after detailed routing and after each ECO round | slice_rebuild, seq_pins_slew10, top_route_13 and top_route_13b |
+| Outline | about 1.6:1, long sides north and south, at most 83,500 um2 | 357.7 x 233.3 um, 1.53:1, 83,443.3 um2 (design review IM-11) | top_route_15c (so15d) |
+| Static IR drop | 3% a rail (2% a partition, 1% top) | slice 0.76%, sequencer 0.32% (sign-off); top 0.71% VDD and 0.67% VSS by the project's own check, which spreads each partition's power along its pins (1.47% and 1.34% with the slice's own); sign-off reads 4.16% (VDD) and 4.18% (VSS), a figure set by how it feeds the partitions (open, `tool:` row) | slice_rebuild, seq_pins_slew10, top_route_15c (so15d) |
+| Routing | no overflow, no router violation | slice and sequencer 0 and 0; top 21,928 overflows at global route (in the north band and the channels, most within the router's reserve), no router violation after detailed routing and after each ECO round | slice_rebuild, seq_pins_slew10, top_route_13 and top_route_15c |
 
 The slice signs off with +0.05 ps of setup at SS (run slice_rebuild). This is a very
 thin margin, and any change to the slice or its constraints can use it up. The slice
@@ -168,7 +150,7 @@ Closed in this revision:
 
 - The specification, interface notes, review table, reference model and test vectors.
 - The RTL of all three levels, one module per file, with SRAMs and clock gates behind
-  wrappers, frozen at commit a825fbc.
+  wrappers, frozen at commit a825fbc, with the two later changes named above.
 - The testbench: 10 runs, all passing at every level, with 99 to 100% of lines and
   branches covered and the mutants within their bars (the surviving mutants are
   explained in the verification guide; the top's two are equivalent at its ports).
@@ -196,8 +178,9 @@ Closed in this revision:
   before and after (`make eco-late-report-LEVEL`). Both partitions' revisions sign off
   (SIGNOFF PASS, no cell disturbed, clock trees unchanged).
 - The top on the specification's area (357.696 x 233.280 um, 83,443.3 um2): routing,
-  DRC and LVS pass, and setup and hold in both modes at every corner (run top_route_13b,
-  sign-off so13b; design review IM-11).
+  DRC and LVS pass, setup and hold in both modes at every corner, the registers at
+  ports within 47.1 ps of the mean clock arrival at every corner, and gate-level
+  simulation (run top_route_15c, sign-off so15d; design review IM-8 and IM-11).
 - Hand-off views of both revisions (`make handoff-LEVEL [REVISION=late]`) and the
   integration notes for the chip team (*Dunlin-FEC integration notes*).
 - The project's own checks: four-state reset, scan shift through every chain, one
@@ -208,35 +191,23 @@ Closed in this revision:
 
 Open:
 
-- Slew on the top (run top_route_13b, sign-off so13b): 13 pins over the 320 ps limit at
-  SS (11 at TT and FF), up to 600.5 ps, on repeaters of pass-through nets that cross the
-  slices between the south and north bands, where no row lies under the path for a
-  repeater. Their routes detour on M2 in the bands (run top_route_11, net3422). The ECO
-  stage gives long nets repeaters at band sites, assigns layers by resistance and keeps
-  the channels and the slices' unobstructed side strips off M2, M3 and M5; a 160 nm wire
-  on M7 did not route (design review IM-10, open). On the old outline run top_route_9d
-  had 7 such pins. A repeater at the corner of each crossing left 1 pin at 336.6 ps (run
-  top_route_15); chosen at a lower bar, the repeaters bunched the pass-through's
-  second-stage crossings over S1, and run top_route_15c ends with 14 pins up to
-  428.3 ps (run so15c).
-- The skew of the registers at ports at SS (run so13b): 358 of 2,103 lie more than
-  47.1 ps from the mean arrival, up to 64.3 ps, on the south band's tree; TT and FF pass,
-  and so does clock slew everywhere. The south band's clock trunk runs about 195 um over
-  the slices with 3.7 kOhm of wire and no spacing rule, and the fourth ECO round's route
-  changed its coupling by 11 fF and brought that tree about 30 ps earlier. The flow now
-  gives the trunks double spacing and balances the bands and leaves again in the last
-  round; on run top_route_15c the clocks check passes at every corner (run so15c), but
-  that database fails gate-level simulation (below), so the item stays open on the
-  top's database (design review IM-8).
-- Gate-level simulation of run top_route_15c (run so15c) fails with one of its three
-  random power-up states: the slice's checks arm on a power-up low of its ``reset_n``
-  from the top's reset pipeline and then read its unflushed payload delay (found by a
-  probe run; the assertion's arming is not yet changed).
-- Flat timing of the whole hierarchy (`scripts/flat_timing.py` on run top_route_13b)
-  fails on one endpoint: hold at FF on ``u_output.check[404]``, -3.5 ps flat against
-  +3.8 ps on the partitions' timing views (run top_route_9d: -3.3 ps on
-  ``u_output.check[403]``). The ECO's hold repair counts the partitions' arcs 5% early,
-  which did not cover it. Every partition's paths pass flat.
+- Slew on the top (run top_route_15c, sign-off so15d): 14 pins over the 320 ps limit at
+  SS (13 at TT and FF), up to 428.3 ps, on the pass-through's second-stage crossings of
+  S1, each one net of about 200 um of M7 from a BUFx16f in the south band to a BUFx12 in
+  the north band, where no row lies under the path for a repeater. Their M7 columns are
+  full at S1's north edge, and the worst ran 32 to 37 um to a free column and back on
+  M6 to M2 (run record *Top level: the assertions' arming, and the crossings moved to
+  free M7 columns*). Earlier: 13 pins up to 600.5 ps (run top_route_13b), 7 on the old
+  outline (run top_route_9d); a 160 nm wire on M7 did not route (design review IM-10,
+  open). Moving those crossings to M7 columns with room left 2 pins at 326.1 and
+  322.2 ps, but setup -6.7 ps at SS (run top_route_16); a tenth round with double
+  spacing for the crossings is run top_route_16b.
+- Flat timing of the whole hierarchy (`scripts/flat_timing.py` on run top_route_15c,
+  sign-off so15d) fails on two endpoints at FF: hold on ``u_output.check[261]``, -1.7 ps
+  flat against +4.0 ps on the partitions' timing views, and on
+  ``u_slice0/read_addr_q[2]/SI`` inside the slice, -0.4 ps flat against +5.9 ps in the
+  slice alone (run top_route_13b: -3.5 ps on ``u_output.check[404]``). The ECO's hold
+  repair counts the partitions' arcs 5% early, which did not cover it.
 - The slice misses the 52% starting utilization: three attempts at 52.1% with the core
   height held, the best of which converges at global route and stops in the flow's
   repair (`signoff/pending`).
@@ -255,13 +226,15 @@ Open:
   callback; an incremental global route started after reading the base cures it
   (commit 4484632, run top_late_13a).
 - The top's database is run top_route_13's routed database taken through its ECO rounds
-  in steps (run top_route_13b), not one `make` from a clean checkout, though each step
-  ran as the flow's five-round stage runs it.
+  in steps (runs top_route_13b and top_route_15c), not one `make` from a clean checkout,
+  though each round ran as the stage of its commit runs it. The current RTL synthesizes
+  to equivalent netlists that differ from the databases' (the assertions' arming moves
+  Yosys's numbering: 12,408 against 12,414 cells in the slice).
 - The `scan_out` buffers are moved back beside their pins by the ECO stage; the stitch
   script leaves them where global placement put them.
 - Sign-off's IR check feeds each slice's current into one node row at the centre of its
-  supply pins and reads 4.16% (VDD) and 4.18% (VSS) at the top (run so13b, and again with
-  the tool's corrected notes, run so_ir_s13; 4.19% on the old outline), whatever the
+  supply pins and reads 4.16% (VDD) and 4.18% (VSS) at the top (runs so13b and so15d,
+  and with the tool's corrected notes, run so_ir_s13; 4.19% on the old outline), whatever the
   grid. The item stays open as a
   `tool:` row in `signoff/pending`; the project's own check `make ir-dunlin_fec`
   stands in for the top's figure.
