@@ -150,7 +150,12 @@ utl::info FLW 986 "$held cells held"
 set before [eco_snapshot]
 set_dont_use $::env(DONT_USE_CELLS)
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin $::env(LATE_SETUP_MARGIN) -skip_buffer_removal -skip_pin_swap -skip_gate_cloning -verbose
+# Repair resizes only: on run top_route_16b, once resizing had the client
+# inputs at +2.8 ps, a buffer on the input buffer input1's net stopped the
+# revision (RSZ-0074, the global router's tree of that net reached one of its
+# two pins), as buffering needs that tree (run top_late_16b's first attempt)
+repair_timing -setup -setup_margin $::env(LATE_SETUP_MARGIN) -skip_buffer_removal -skip_pin_swap -skip_gate_cloning \
+  -skip_buffering -verbose
 bus_slack "after repair, estimated"
 foreach inst [$block getInsts] {
   $inst setDoNotTouch 0
