@@ -219,10 +219,10 @@ A finding marked open is not fixed in this revision.
        ECO stage now gives each clock trunk a rule of double spacing on M4 to M7, and its
        last round balances the bands at their trunks before the leaves (runs
        top_route_15 and top_route_15b, run record *Top level: clock trunks, crossing
-       repeaters and the bands' balance*). On run top_route_15c, the top's database, the
-       sign-off clocks check passes at SS, TT and FF: registers at ports within 28.2 ps
-       of the mean at SS (run so15d, SIGNOFF OPEN on electrical and the ``tool:`` IR row
-       alone). Closed.
+       repeaters and the bands' balance*). On run top_route_15c the sign-off clocks check
+       passes at SS, TT and FF: registers at ports within 28.2 ps of the mean at SS (run
+       so15d), and on the top's database, run top_route_16b, within 27.9, 28.8 and
+       38.2 ps at SS, TT and FF (run so16b). Closed.
    * - IM-9
      - One read index register selects all 512 bits of the FIFO's head, so its nets span
        the north band and the row registers' setup misses by 28.6 ps at SS (run
@@ -242,7 +242,7 @@ A finding marked open is not fixed in this revision.
        and a setup miss of 102.7 ps (run top_route_9c), because the global router had put
        those nets 180 to 220 um on M2 and M3: in the channels, and in the 1 um strip along
        each slice's side that its abstract leaves unobstructed.
-     - serious, open
+     - serious, closed
      - Long nets near the slew or setup limit get a BUFx6f every 60 um along the leg of an
        L that lies on rows (``band_repeaters``); every global route assigns layers by
        resistance; the ECO's global route closes M2, M3 and M5 in the channels and the
@@ -254,12 +254,14 @@ A finding marked open is not fixed in this revision.
        (``crossing_site``) left 1 pin at 336.6 ps (run top_route_15); chosen at a lower
        bar of 160 ps, such repeaters bunched the pass-through's second-stage crossings
        over S1, which ran on M2 in the bands, and 16 pins read up to 521 ps (run
-       top_route_15b); run top_route_15c, the top's database, ends with 14 pins up to
+       top_route_15b); run top_route_15c ends with 14 pins up to
        428.3 ps (runs so15c and so15d): their M7 columns are full at S1's north edge, and
        the worst ran to a free column and back on M6 to M2. Moved to M7 columns with room
-       they run straight, and 2 pins are left at 326.1 and 322.2 ps (run top_route_16,
-       run record *Top level: the assertions' arming, and the crossings moved to free M7
-       columns*). Open until the electrical check passes.
+       they run straight, and 2 pins are left at 326.1 and 322.2 ps (run top_route_16);
+       with double spacing on M6 and M7 for those crossings, none (run top_route_16b, run
+       record *Top level: the assertions' arming, and the crossings moved to free M7
+       columns*). Closed: sign-off's electrical check passes on run top_route_16b (run
+       so16b).
      - The top's sign-off electrical and slack checks on run top_route_9d (slack passes,
        electrical open), and the ECO stage's checks per round (run record *Top level:
        repeaters at band sites and the layers of long nets*).

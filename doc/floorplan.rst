@@ -400,7 +400,7 @@ part of ``make final-dunlin_fec``) works on extracted parasitics. Its first and 
 start with the clock balance (Clocks, step 4). Each round then gives the clock trunks
 their spacing rule where they lack it (Clocks, step 5), repairs slew, setup and hold at
 SS and hold at FF, moves stray ``scan_out`` buffers back to their pins, and reroutes the
-changed nets with their neighbours' (``ECO_ROUNDS``, eight by default).
+changed nets with their neighbours' (``ECO_ROUNDS``, ten by default).
 
 A repair buffer that lands off the rows, over a partition, a channel or the column below
 SEQ, would be legalized into the nearest band, up to 200 um from the wire it was meant
@@ -425,6 +425,16 @@ strong driver does not cut a long wire's own RC, so three more rules plan the lo
   a net is chosen on the band repeaters' bars. At a lower bar of 160 ps the repeaters
   put a whole bundle's crossings in the same few um of x over S1, where M7 ran short and
   the nets took M2 in the bands (run top_route_15b; design review IM-10).
+- Crossing columns (``crossing_columns``): a crossing whose driver already stands at its
+  corner and whose M7 column, 4 um inside the partition's edge on its load's side,
+  holds more than 45% of its free tracks in routed wires moves, driver and load buffer
+  both, to the nearest column within 60 um that has room and runs over partitions of
+  the same height or a channel, so that its M7 runs straight. Over S1's east part the
+  columns at its north edge were 52 to 79% full, and the pass-through's crossings there
+  jogged to free columns and back on M6 to M2 (run top_route_15c).
+- Crossing rule (``crossing_ndr``): those crossings also get double spacing on M6 and M7
+  (rule ``crossing_2s``), since a straight crossing of a slice, about 190 um of M7,
+  reads about 320 ps at SS with neighbours on both sides (run top_route_16).
 
 In run top_route_7 the global route reports 18,086 overflows, 4,991 of them on M4 and
 7,288 on M5, which detailed routing clears, and 17,911 in run top_route_9c, whose

@@ -132,3 +132,6 @@ so_seq_arm,fec_seq,sign-off of run seq_pins_slew10's database on commit 24a1157 
 so15d,dunlin_fec,sign-off of run top_route_15c on commit 24a1157 with --record (SIGNOFF OPEN 28 passed: open electrical (14 pins at SS up to 428.3 ps) and ir (tool row 4.16%/4.18%); slack clocks gatesim routing drc lvs levels pass),4.5,,4.0,,0,6577.4
 top_route_16,dunlin_fec,finished: ECO round 9 on run top_route_15c on commit 9da0d33 (20 crossings moved to M7 columns with room; route 1999 to 0 violations; last look setup -6.7 ps SS hold +3.7 ps FF; 2 slew pins 326.1 and 322.2 ps),-6.7,,3.7,,0,
 so16_quick,dunlin_fec,sign-off clocks electrical slack (--only) on run top_route_16 (clocks pass; 2 slew pins at SS up to 326.1 ps; setup -6.7 ps SS 3 endpoints),-6.7,-13.7,,,,
+top_route_16b,dunlin_fec,finished: ECO round 10 on run top_route_16 on commit 16b8098 (6 crossings given double spacing; setup -6.7 to +6.1 ps SS with 3 resized cells; route 915 to 0 violations; last look +10.5 ps setup SS +3.8 ps hold FF; no slew pin over),10.5,,3.8,,0,
+so16b_quick,dunlin_fec,sign-off clocks electrical slack (--only) on run top_route_16b (slack and clocks pass; electrical passes every item and fails only on its pending row),10.5,0,3.8,,,
+so16b,dunlin_fec,sign-off of run top_route_16b with --record (SIGNOFF OPEN 29 passed: open ir alone (tool row 4.16%/4.18%); slack electrical clocks gatesim routing drc lvs levels goals pass),10.5,,3.8,,0,6577.7

@@ -1,17 +1,17 @@
 name,figure,value
 dunlin_fec,bench_coded_bits_per_cycle,512
-dunlin_fec,cell_area_um2,6577.37
+dunlin_fec,cell_area_um2,6577.68
 dunlin_fec,core_area_um2,82171.5
 dunlin_fec,die_area_um2,83443.3
 dunlin_fec,excepted_endpoints,0
 dunlin_fec,exceptions,4
-dunlin_fec,hold_slack_ns,0.003999
+dunlin_fec,hold_slack_ns,0.003831
 dunlin_fec,period_ns,0.941
-dunlin_fec,power_mw,218.567
-dunlin_fec,setup_slack_ns,0.00451
+dunlin_fec,power_mw,218.466
+dunlin_fec,setup_slack_ns,0.010451
 dunlin_fec,synth_cells,23106
 dunlin_fec,timed_endpoints,41274
-dunlin_fec,wire_length_um,838526
+dunlin_fec,wire_length_um,838968
 dunlin_fec_late,bench_coded_bits_per_cycle,512
 dunlin_fec_late,cell_area_um2,6530.97
 dunlin_fec_late,core_area_um2,82171.5

@@ -131,3 +131,67 @@ Commit 16b8098: the crossings without a repeater site also get double spacing on
 and M7 (``crossing_ndr``, rule ``crossing_2s``), since most of a straight crossing's
 capacitance is to the wires beside it, and a tenth round repairs setup again.
 ``ECO_ROUNDS`` = 10.
+
+``make eco-dunlin_fec ECO_FIRST_ROUND=10`` and ``make final-dunlin_fec`` on commit
+16b8098, from round 9's result in the same folder, 8 threads (round 9's final database
+was kept aside).
+
+- Clock step: registers at ports within 28.3 ps at SS; nothing added or moved.
+- Setup step: 6 long nets near a limit without a path on rows (``net3601`` and 5
+  crossings, ``wire3876``'s and ``wire5096``'s among them); none moved, since their
+  columns had room; all 6 given the rule ``crossing_2s``; setup -6.7 ps before and
+  +6.1 ps after repair (3 cells resized); 18 nets routed again.
+- Hold step: +3.7 ps at FF before, +4.0 ps after, with 1 cell. Route: 915 violations
+  to none in 6 passes.
+
+The stage's last look: setup +10.5 ps and hold +12.7 ps at SS, hold +3.8 ps at FF, no
+slew pin over the limit. Sign-off's clocks, electrical and slack checks on the result
+(run so16b_quick, ``--only``): slack PASS, 30 of 30 items (setup +10.5 ps at SS, hold
++3.8 ps at FF); clocks PASS, 10 of 10 items (registers at ports within 27.9, 28.8 and
+38.2 ps of the mean at SS, TT and FF); electrical passes every item at every corner, and fails only on its pending
+row, which has nothing left under it. The row was taken out of ``signoff/pending``
+before the full sign-off below.
+
+Sign-off of run top_route_16b (run so16b)
+-----------------------------------------
+
+``signoff run signoff/dunlin_fec.toml -j 6 --record`` on commit 16b8098's files (the
+checkout at fb77951 differs only in the late revision's script), with the electrical
+pending row taken out:
+
+=========================  ===================================================================
+Check                      Run so16b on run top_route_16b
+=========================  ===================================================================
+slack                      PASS, 30 of 30 items (setup +10.5 ps at SS, hold +3.8 ps at FF)
+clocks                     PASS, 10 of 10 items: registers at ports within 27.9, 28.8 and
+                           38.2 ps of the mean at SS, TT and FF (at most 47.1)
+electrical                 PASS: slew, capacitance and fanout within their limits at every
+                           corner in both modes
+gatesim, bench, mutants,   PASS
+coverage, equiv, rtl
+routing, lvs               PASS: 0 opens, 0 shorts, 0 router violations of 45,145 nets
+drc                        PASS: 258 rules on 173 of the die's 864 windows (the deck's
+                           sample), 0 cells or wires missing from the GDS
+ir                         open (``tool:`` row): 4.16% (VDD) and 4.18% (VSS) at ``u_slice1``
+levels, goals              PASS (the partitions' sign-offs on the current RTL; die area
+                           83,443 um2 against at most 83,500)
+verdict                    SIGNOFF OPEN, 29 passed; open ir alone
+=========================  ===================================================================
+
+.. figure:: ../doc/images/dunlin_fec_top_route_16b.png
+   :width: 700px
+
+   Run top_route_16b after its final stage.
+
+What this decided
+-----------------
+
+- An assertion that arms on one low cycle of a pipelined reset can fire on a random
+  power-up; arming on the specification's minimum reset length fixes it without
+  touching the logic.
+- The crossings' slew came from their route, not their driver: with the column full
+  at the partition's edge, the router went round on thin layers. Chosen from the routed
+  wires, a column with room gives a straight crossing, and double spacing takes the
+  last straight ones under the limit.
+- Run top_route_16b, signed off as run so16b, is the top's database: every sign-off
+  check passes but the ``tool:`` IR row.

@@ -7,57 +7,56 @@ three product-like codes chosen in-band: a staircase code (SC), a continuously
 interleaved BCH code (CI) and an oFEC-style code (OF). It is built as four hardened
 encoder slices with four 256 x 128 SRAMs each, one hardened sequencer and a top level.
 
-![Routed top level on the specification's area, run top_route_15c](doc/images/dunlin_fec_top_route_15c.png)
+![Routed top level on the specification's area, run top_route_16b](doc/images/dunlin_fec_top_route_16b.png)
 
 ## Status
 
-This revision is **not signed off**. Both partitions pass every sign-off check at their
-level (SIGNOFF PASS in both modes: the slice's database of run slice_rebuild, the
-sequencer's of run seq_pins_slew10, signed off again on the current RTL as runs
-so_slice_arm and so_seq_arm), and so do their late revisions, which are the same
-databases signed off again under configurations that freeze everything (runs
-slice_late_record and seq_late_record).
+This revision is **not signed off**: at the top one item stays open, sign-off's static
+IR drop, on a `tool:` row. Both partitions pass every sign-off check at their level
+(SIGNOFF PASS in both modes: the slice's database of run slice_rebuild, the sequencer's
+of run seq_pins_slew10, signed off again on the current RTL as runs so_slice_arm and
+so_seq_arm), and so do their late revisions, which are the same databases signed off
+again under configurations that freeze everything (runs slice_late_record and
+seq_late_record).
 
-The top level's database is run top_route_15c, on the specification's area (357.696 x
+The top level's database is run top_route_16b, on the specification's area (357.696 x
 233.280 um, 83,443.3 um2, 1.533:1). It is run top_route_13's routed database taken
-through eight ECO rounds: rounds 1 to 5 as run top_route_13b (commits 2a1d4af, c78a971
-and 06abe0a), rounds 6 to 8 on commits 912ba69, 8cf663e and d59d279 (run records *Top
-level: the ECO stage at 4 ps on the specification's area* and *Top level: clock trunks,
-crossing repeaters and the bands' balance*). Its sign-off on commit 24a1157 (run so15d,
-`--record`) ends **SIGNOFF OPEN with 28 checks passed**: setup and hold in both modes at
-SS, TT and FF (setup +4.5 ps, hold +4.0 ps at the worst corner), clocks (every register
-at a port within 28.2 ps of the mean arrival at SS against 47.1 ps; clock slew within
-its limit), gate-level simulation from sign-off's random power-up states, the die area
-goal, routing, DRC, LVS, function, equivalence, coverage, mutants, crossings,
+through ten ECO rounds: rounds 1 to 5 as run top_route_13b (commits 2a1d4af, c78a971
+and 06abe0a), rounds 6 to 8 as run top_route_15c (commits 912ba69, 8cf663e and
+d59d279), round 9 on commit 9da0d33 and round 10 on commit 16b8098 (run records *Top
+level: the ECO stage at 4 ps on the specification's area*, *Top level: clock trunks,
+crossing repeaters and the bands' balance* and *Top level: the assertions' arming, and
+the crossings moved to free M7 columns*). Its sign-off (run so16b, `--record`) ends
+**SIGNOFF OPEN with 29 checks passed**: setup and hold in both modes at SS, TT and FF
+(setup +10.5 ps, hold +3.8 ps at the worst corner), slew, capacitance and fanout at
+every corner, clocks (every register at a port within 38.2 ps of the mean arrival
+against 47.1 ps; clock slew within its limit), gate-level simulation from sign-off's
+random power-up states, the die area goal, routing, DRC (258 rules on the deck's 173
+sampled windows), LVS, function, equivalence, coverage, mutants, crossings,
 constraints, exceptions, placement, the grid, power, parasitics and the partitions'
-levels. Open, each on a row in `signoff/pending`:
+levels. Open, on a row in `signoff/pending`:
 
-- slew: 14 pins over the 320 ps limit at SS (13 at TT and FF), up to 428.3 ps, on the
-  pass-through's second-stage crossings of S1 from the south band to the north band,
-  where no row lies under the path for a repeater;
 - ir: sign-off's figure, 4.16% (VDD) and 4.18% (VSS) at the slice's centre pin row, a
-  `tool:` row; the project's own check stands in.
+  `tool:` row: the check feeds each slice's current into one node row at the centre of
+  its supply pins, whatever the top's grid. The project's own check, which spreads each
+  partition's power along its pins, stands in: 0.71% and 0.67% at the top, 1.47% and
+  1.34% with the slice's own (against 1% and 3%).
 
-Run so15d is the second sign-off of that database. The first (run so15c) failed
-gate-level simulation with one of its three random power-up states: the slice's
-assertions armed on a single power-up low cycle of ``reset_n`` from the top's reset
-pipeline and read the slice's unflushed payload delay. Commit 24a1157 arms the
-assertions of the slice, the sub-encoder and the FIFO only after two low cycles in a
-row, the specification's minimum reset length (*Dunlin-FEC verification*, Assertions in
-the RTL); synthesis drops the checks, so the databases stand, and sign-off proves each
-against the current RTL (run record *Top level: the assertions' arming, and the
-crossings moved to free M7 columns*).
+The last two rounds closed the slew item. Round 9 (run top_route_16) moves each
+pass-through crossing of S1 whose M7 column is full at the partition's edge to a column
+with room (14 slew pins up to 428.3 ps before, 2 up to 326.1 ps after, with setup -6.7
+ps at SS); round 10 gives those crossings double spacing and repairs setup again.
 
-Two more ECO rounds on a copy of run top_route_15c work on the slew item (same run
-record): round 9 (run top_route_16, commit 9da0d33) moves each crossing whose M7 column
-is full at the partition's edge to a column with room, which took the slew pins to 2 at
-SS (326.1 and 322.2 ps) but left setup -6.7 ps at SS on the FIFO-to-row path (run
-so16_quick); round 10 (run top_route_16b, commit 16b8098) gives those crossings double
-spacing and repairs setup again.
-
-The previous top database, run top_route_13b (sign-off so13b: SIGNOFF OPEN, 27 passed,
-open on clocks, 13 slew pins up to 600.5 ps and the `tool:` IR row), and the one before
-it on the old outline, run top_route_9d, are superseded.
+Before them, run top_route_15c (sign-off so15d: SIGNOFF OPEN, 28 passed, open on 14
+slew pins and the IR row) was the first top to pass clocks and gate-level simulation.
+Its first sign-off (run so15c) had failed gate-level simulation with one of its three
+random power-up states: the slice's assertions armed on a single power-up low cycle of
+``reset_n`` from the top's reset pipeline and read the slice's unflushed payload delay.
+Commit 24a1157 arms the assertions of the slice, the sub-encoder and the FIFO only after
+two low cycles in a row, the specification's minimum reset length (*Dunlin-FEC
+verification*, Assertions in the RTL). The earlier databases, run top_route_13b (run
+so13b: open on clocks, 13 slew pins and the IR row) and run top_route_9d on the old
+outline, are superseded.
 
 The top's late revision (`make eco-late-dunlin_fec`) was last signed off on run
 top_route_13b: run top_late_13b (6 port-chain cells resized, 0.01%; every clock net
@@ -72,23 +71,23 @@ the FIFO keeps its read index once for every 64 bits of its head (commit 923d0d3
 design review IM-9), and the assertions' arming above (commit 24a1157), each with the
 bench, mutants and coverage passing on it. The figures below come from the runs named
 beside them (`runs/runs.csv`), made from commits 8c3784a (slice), 4665995 (sequencer)
-and, for the top, run top_route_15c: synthesis to detailed routing on the flow files of
-commit a5cde17 with `CODED_STRIP=12.96 CODED_STRIP_CELLS=1`, ECO rounds 1 to 8 on the
-commits above, sign-off on commit 24a1157. The flow at the head of the repository runs
-ten ECO rounds; each round of run top_route_15c ran as the stage of its commit runs it,
+and, for the top, run top_route_16b: synthesis to detailed routing on the flow files of
+commit a5cde17 with `CODED_STRIP=12.96 CODED_STRIP_CELLS=1`, ECO rounds 1 to 10 on the
+commits above, sign-off (run so16b) at commit fb77951. The flow at the head of the
+repository runs the ten ECO rounds; each round ran as the stage of its commit runs it,
 and the whole has not been run from a clean checkout.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock, slow corner with 5% OCV | 941 ps | slice +0.05 ps setup, +5.9 ps hold; sequencer +29.0 ps setup, +7.4 ps hold; top +4.5 ps setup, +4.0 ps hold at the worst corner (all at sign-off); top 14 slew misses at SS, up to 428.3 ps (open) | slice_rebuild, seq_pins_slew10, top_route_15c (so15d) |
+| Clock, slow corner with 5% OCV | 941 ps | slice +0.05 ps setup, +5.9 ps hold; sequencer +29.0 ps setup, +7.4 ps hold; top +10.5 ps setup, +3.8 ps hold at the worst corner (all at sign-off); slew within its limit at every level | slice_rebuild, seq_pins_slew10, top_route_16b (so16b) |
 | Coded bits a cycle (workload) | at least 512 | 512 | bench, workload run |
-| Cells | about 121,000 as placed in all, within 25% | 123,582 as placed (+2.1%): slice 15,426 x 4, sequencer 19,321, top 42,557 own | slice_rebuild, seq_pins_slew10, top_route_15c (so15d) |
-| SLVT share | at most 25% a level | slice 0.7%, sequencer 4 of 19,321 cells, top 0.6% (238 of 42,557) | slice_rebuild, seq_pins_slew10, top_route_15c (so15d) |
+| Cells | about 121,000 as placed in all, within 25% | 123,584 as placed (+2.1%): slice 15,426 x 4, sequencer 19,321, top 42,559 own | slice_rebuild, seq_pins_slew10, top_route_16b (so16b) |
+| SLVT share | at most 25% a level | slice 0.7%, sequencer 4 of 19,321 cells, top 0.6% (240 of 42,559) | slice_rebuild, seq_pins_slew10, top_route_16b (so16b) |
 | Starting utilization | 52% in slices and sequencer | sequencer 51.8%; slice 45.8%, the highest at which it routes (open) | seq_pins_slew10, slice_util46, slice_rebuild |
 | Channels | at most 12 um | 8.3 to 8.7 um | top_route_11 (the same outline as top_route_13b) |
-| Outline | about 1.6:1, long sides north and south, at most 83,500 um2 | 357.7 x 233.3 um, 1.53:1, 83,443.3 um2 (design review IM-11) | top_route_15c (so15d) |
-| Static IR drop | 3% a rail (2% a partition, 1% top) | slice 0.76%, sequencer 0.32% (sign-off); top 0.71% VDD and 0.67% VSS by the project's own check, which spreads each partition's power along its pins (1.47% and 1.34% with the slice's own); sign-off reads 4.16% (VDD) and 4.18% (VSS), a figure set by how it feeds the partitions (open, `tool:` row) | slice_rebuild, seq_pins_slew10, top_route_15c (so15d) |
-| Routing | no overflow, no router violation | slice and sequencer 0 and 0; top 21,928 overflows at global route (in the north band and the channels, most within the router's reserve), no router violation after detailed routing and after each ECO round | slice_rebuild, seq_pins_slew10, top_route_13 and top_route_15c |
+| Outline | about 1.6:1, long sides north and south, at most 83,500 um2 | 357.7 x 233.3 um, 1.53:1, 83,443.3 um2 (design review IM-11) | top_route_16b (so16b) |
+| Static IR drop | 3% a rail (2% a partition, 1% top) | slice 0.76%, sequencer 0.32% (sign-off); top 0.71% VDD and 0.67% VSS by the project's own check, which spreads each partition's power along its pins (1.47% and 1.34% with the slice's own); sign-off reads 4.16% (VDD) and 4.18% (VSS), a figure set by how it feeds the partitions (open, `tool:` row) | slice_rebuild, seq_pins_slew10, top_route_16b (so16b) |
+| Routing | no overflow, no router violation | slice and sequencer 0 and 0; top 21,928 overflows at global route (in the north band and the channels, most within the router's reserve), no router violation after detailed routing and after each ECO round | slice_rebuild, seq_pins_slew10, top_route_13 and top_route_16b |
 
 The slice signs off with +0.05 ps of setup at SS (run slice_rebuild). This is a very
 thin margin, and any change to the slice or its constraints can use it up. The slice
@@ -178,9 +177,13 @@ Closed in this revision:
   before and after (`make eco-late-report-LEVEL`). Both partitions' revisions sign off
   (SIGNOFF PASS, no cell disturbed, clock trees unchanged).
 - The top on the specification's area (357.696 x 233.280 um, 83,443.3 um2): routing,
-  DRC and LVS pass, setup and hold in both modes at every corner, the registers at
-  ports within 47.1 ps of the mean clock arrival at every corner, and gate-level
-  simulation (run top_route_15c, sign-off so15d; design review IM-8 and IM-11).
+  DRC and LVS pass, setup and hold in both modes at every corner, slew, capacitance and
+  fanout at every corner, the registers at ports within 47.1 ps of the mean clock
+  arrival at every corner, and gate-level simulation (run top_route_16b, sign-off
+  so16b; design review IM-8, IM-10 and IM-11). The pass-through's crossings of S1,
+  which no row lies under, kept slew misses through every earlier top (13 pins up to
+  600.5 ps in run top_route_13b, 14 up to 428.3 ps in run top_route_15c) until the ECO
+  stage moved them to M7 columns with room and gave them double spacing.
 - Hand-off views of both revisions (`make handoff-LEVEL [REVISION=late]`) and the
   integration notes for the chip team (*Dunlin-FEC integration notes*).
 - The project's own checks: four-state reset, scan shift through every chain, one
@@ -191,17 +194,6 @@ Closed in this revision:
 
 Open:
 
-- Slew on the top (run top_route_15c, sign-off so15d): 14 pins over the 320 ps limit at
-  SS (13 at TT and FF), up to 428.3 ps, on the pass-through's second-stage crossings of
-  S1, each one net of about 200 um of M7 from a BUFx16f in the south band to a BUFx12 in
-  the north band, where no row lies under the path for a repeater. Their M7 columns are
-  full at S1's north edge, and the worst ran 32 to 37 um to a free column and back on
-  M6 to M2 (run record *Top level: the assertions' arming, and the crossings moved to
-  free M7 columns*). Earlier: 13 pins up to 600.5 ps (run top_route_13b), 7 on the old
-  outline (run top_route_9d); a 160 nm wire on M7 did not route (design review IM-10,
-  open). Moving those crossings to M7 columns with room left 2 pins at 326.1 and
-  322.2 ps, but setup -6.7 ps at SS (run top_route_16); a tenth round with double
-  spacing for the crossings is run top_route_16b.
 - Flat timing of the whole hierarchy (`scripts/flat_timing.py` on run top_route_15c,
   sign-off so15d) fails on two endpoints at FF: hold on ``u_output.check[261]``, -1.7 ps
   flat against +4.0 ps on the partitions' timing views, and on
