@@ -4,7 +4,7 @@ Dunlin-FEC integration notes
 Dunlin-FEC reaches your chip as one hard macro, ``dunlin_fec``, with four encoder slices
 (``fec_slice``) and the sequencer (``fec_seq``) hardened inside it. You place it as one
 block, clock it from one pin, feed it from its M7 supply pins and read its timing from
-the hand-off views described below. The current top, run top_route_15c, is 357.696 x
+the hand-off views described below. The current top, run top_route_16b, is 357.696 x
 233.280 um (83,443.3 um2); the earlier run top_route_9d was 366.336 x 235.440 um.
 What the ports carry is described in *Dunlin-FEC interface*, and the behaviour behind them
 in *Dunlin-FEC specification*.
@@ -13,8 +13,8 @@ The block comes in two revisions. The base revision is the block as ``make`` bui
 late revision is an ECO of the finished base that moves the coded bus to the east edge
 and changes two budgets (Revisions, below). Every figure of the top level in these notes
 comes from run top_route_9d, the top's database on the earlier outline, unless another
-run is named. The current top, run top_route_15c on the specification's area (sign-off
-run so15d, SIGNOFF OPEN on slew and the ``tool:`` IR row), has not been measured again
+run is named. The current top, run top_route_16b on the specification's area (sign-off
+run so16b, SIGNOFF OPEN on the ``tool:`` IR row alone), has not been measured again
 for these notes: its pin spans, latencies, chain lengths and late revision differ from
 the figures below. Take the figures of the run
 that you integrate from its own views (``make handoff-dunlin_fec``) and sign-off
@@ -301,13 +301,12 @@ items).
 Open items
 ----------
 
-- The block is not signed off. Run top_route_15c, on the specification's area, ends
-  SIGNOFF OPEN in the base revision (run so15d): 14 pins exceed the 320 ps slew limit
-  at SS (up to 428.3 ps, on the pass-through's second-stage crossings of S1), and
-  sign-off's IR figure for the top is 4.16% (VDD) and 4.18% (VSS), against 0.71% and
-  0.67% by the project's own check. Setup and hold pass at every corner (+4.5 ps,
-  +4.0 ps), and the registers at ports lie within 28.2 ps of the mean clock arrival
-  at SS.
+- The block is not signed off. Run top_route_16b, on the specification's area, ends
+  SIGNOFF OPEN in the base revision (run so16b) on one item: sign-off's IR figure for
+  the top is 4.16% (VDD) and 4.18% (VSS), against 0.71% and 0.67% by the project's own
+  check, which spreads each partition's power along its pins. Setup and hold pass at
+  every corner (+10.5 ps, +3.8 ps), slew passes everywhere, and the registers at ports
+  lie within 38.2 ps of the mean clock arrival.
 - The late revision of run top_route_13b (run top_late_13b) ends SIGNOFF OPEN (run
   so_late13b, 28 passed) on the base's items and 21 slew pins at SS (the base's 13 and 8
   on coded output drivers). The late figures elsewhere in these notes are those of run
