@@ -149,10 +149,7 @@ utl::info FLW 986 "$held cells held"
 # Repair slew, capacitance and setup on the port chains
 set before [eco_snapshot]
 set_dont_use $::env(DONT_USE_CELLS)
-# The slew margin covers the routed nets' excess over placement estimates: at
-# 10% a coded output buffer (output1491) read 324.3 ps after its route to the
-# east edge against 320 (run top_late_16b)
-repair_design -slew_margin $::env(LATE_SLEW_MARGIN) -cap_margin 10
+repair_design -slew_margin 10 -cap_margin 10
 # Repair resizes only: on run top_route_16b, once resizing had the client
 # inputs at +2.8 ps, a buffer on the input buffer input1's net stopped the
 # revision (RSZ-0074, the global router's tree of that net reached one of its

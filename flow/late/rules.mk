@@ -45,8 +45,6 @@ LATE_TOP = $(call late_results,dunlin_fec)
 LATE_TOP_LOGS = $(BUILD_DIR)/dunlin_fec/logs/asap7/dunlin_fec/late
 LATE_SDC = $(PROJECT_DIR)/constraints/dunlin_fec_late_func.sdc
 LATE_SETUP_MARGIN ?= 20
-# Slew margin (%) of the port chains' repair on placement estimates
-LATE_SLEW_MARGIN ?= 20
 # The router found no access point at the scan input of coded register 393 in
 # the base's ECO round and again in the first late trial, after two rounds,
 # and started over (DRT-1231): its nets are routed again from the start. So
@@ -65,7 +63,7 @@ $(LATE_TOP)/6_final.gds: $(call late_base,dunlin_fec)/6_final.odb $(call late_vi
 	mkdir -p $(LATE_TOP)/eco
 	$(call late_orfs,dunlin_fec,$(LATE_PARTITIONS) run RUN_SCRIPT=$(LATE_DIR)/eco_top.tcl RUN_LOG_NAME_STEM=6_0_late_eco \
 		LATE_BASE_ODB=$(call late_base,dunlin_fec)/6_final.odb LATE_BASE_SPEF=$(call late_base,dunlin_fec)/6_final.spef \
-		LEVEL_SDC=$(LATE_SDC) LATE_SETUP_MARGIN=$(LATE_SETUP_MARGIN) LATE_SLEW_MARGIN=$(LATE_SLEW_MARGIN) LATE_FREE_CELLS='$(LATE_FREE_CELLS)' LATE_OUT=$(LATE_TOP)/6_1_fill.odb \
+		LEVEL_SDC=$(LATE_SDC) LATE_SETUP_MARGIN=$(LATE_SETUP_MARGIN) LATE_FREE_CELLS='$(LATE_FREE_CELLS)' LATE_OUT=$(LATE_TOP)/6_1_fill.odb \
 		LATE_SDC_OUT=$(LATE_TOP)/6_1_fill.sdc LATE_DRC_OUT=$(LATE_TOP)/eco/late_drc.rpt LATE_LOG=$(LATE_TOP_LOGS)/6_0_late_eco.log)
 	cp $(LATE_TOP)/6_1_fill.sdc $(LATE_TOP)/6_final.sdc
 	$(call late_orfs,dunlin_fec,$(LATE_PARTITIONS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/common/eco_extract.tcl RUN_LOG_NAME_STEM=6_0_late_extract \
