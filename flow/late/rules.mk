@@ -45,6 +45,9 @@ LATE_TOP = $(call late_results,dunlin_fec)
 LATE_TOP_LOGS = $(BUILD_DIR)/dunlin_fec/logs/asap7/dunlin_fec/late
 LATE_SDC = $(PROJECT_DIR)/constraints/dunlin_fec_late_func.sdc
 LATE_SETUP_MARGIN ?= 20
+# Slew (ps) that each coded output driver meets on the routed revision at SS
+# (eco_slew.tcl), 90% of the specification's 320 ps
+LATE_SLEW_BAR ?= 288
 # The router found no access point at the scan input of coded register 393 in
 # the base's ECO round and again in the first late trial, after two rounds,
 # and started over (DRT-1231): its nets are routed again from the start. So
@@ -59,7 +62,7 @@ LATE_PARTITIONS = SLICE_ABSTRACT=$(call late_views,fec_slice) SEQ_ABSTRACT=$(cal
 eco-late-dunlin_fec: $(LATE_TOP)/6_final.gds
 
 $(LATE_TOP)/6_final.gds: $(call late_base,dunlin_fec)/6_final.odb $(call late_views,fec_slice)/fec_slice.lef \
-		$(call late_views,fec_seq)/fec_seq.lef $(LATE_SDC) $(LATE_DIR)/eco_top.tcl
+		$(call late_views,fec_seq)/fec_seq.lef $(LATE_SDC) $(LATE_DIR)/eco_top.tcl $(LATE_DIR)/eco_slew.tcl
 	mkdir -p $(LATE_TOP)/eco
 	$(call late_orfs,dunlin_fec,$(LATE_PARTITIONS) run RUN_SCRIPT=$(LATE_DIR)/eco_top.tcl RUN_LOG_NAME_STEM=6_0_late_eco \
 		LATE_BASE_ODB=$(call late_base,dunlin_fec)/6_final.odb LATE_BASE_SPEF=$(call late_base,dunlin_fec)/6_final.spef \
@@ -67,6 +70,12 @@ $(LATE_TOP)/6_final.gds: $(call late_base,dunlin_fec)/6_final.odb $(call late_vi
 		LATE_SDC_OUT=$(LATE_TOP)/6_1_fill.sdc LATE_DRC_OUT=$(LATE_TOP)/eco/late_drc.rpt LATE_LOG=$(LATE_TOP_LOGS)/6_0_late_eco.log)
 	cp $(LATE_TOP)/6_1_fill.sdc $(LATE_TOP)/6_final.sdc
 	$(call late_orfs,dunlin_fec,$(LATE_PARTITIONS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/common/eco_extract.tcl RUN_LOG_NAME_STEM=6_0_late_extract \
+		ECO_LIBS='$$(SLOW_LIB_FILES)' ECO_ODB=$(LATE_TOP)/6_1_fill.odb ECO_SPEF=$(LATE_TOP)/eco/late.spef)
+	$(call late_orfs,dunlin_fec,$(LATE_PARTITIONS) run RUN_SCRIPT=$(LATE_DIR)/eco_slew.tcl RUN_LOG_NAME_STEM=6_0_late_slew \
+		LEVEL_SDC=$(LATE_SDC) LATE_SLEW_BAR=$(LATE_SLEW_BAR) ECO_ODB=$(LATE_TOP)/6_1_fill.odb ECO_SPEF=$(LATE_TOP)/eco/late.spef \
+		ECO_OUT=$(LATE_TOP)/eco/late_slew.odb LATE_DRC_OUT=$(LATE_TOP)/eco/late_slew_drc.rpt)
+	cp $(LATE_TOP)/eco/late_slew.odb $(LATE_TOP)/6_1_fill.odb
+	$(call late_orfs,dunlin_fec,$(LATE_PARTITIONS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/common/eco_extract.tcl RUN_LOG_NAME_STEM=6_0_late_extract2 \
 		ECO_LIBS='$$(SLOW_LIB_FILES)' ECO_ODB=$(LATE_TOP)/6_1_fill.odb ECO_SPEF=$(LATE_TOP)/eco/late.spef)
 	$(call late_orfs,dunlin_fec,$(LATE_PARTITIONS) run RUN_SCRIPT=$(PROJECT_DIR)/scripts/late_change_trial.tcl RUN_LOG_NAME_STEM=6_0_late_trial \
 		TRIAL_ODB=$(LATE_TOP)/6_1_fill.odb TRIAL_SPEF=$(LATE_TOP)/eco/late.spef TRIAL_SDC=$(LATE_SDC))
