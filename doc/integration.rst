@@ -307,7 +307,8 @@ Open items
   check, which spreads each partition's power along its pins. Setup and hold pass at
   every corner (+10.5 ps, +3.8 ps), slew passes everywhere, and the registers at ports
   lie within 38.2 ps of the mean clock arrival.
-- The late revision of run top_route_13b (run top_late_13b) ends SIGNOFF OPEN (run
-  so_late13b, 28 passed) on the base's items and 21 slew pins at SS (the base's 13 and 8
-  on coded output drivers). The late figures elsewhere in these notes are those of run
-  top_route_9d's late revision.
+- The late revision of run top_route_16b (run top_late_16c) ends SIGNOFF OPEN (run
+  so_late16c) on the base's IR row alone: client inputs +27.8 ps and coded outputs
+  +147.8 ps at 470 ps, coded port drivers at most 84.6 um from the east edge, 18 cells
+  resized and the clock tree unchanged. The late figures elsewhere in these notes are
+  those of run top_route_9d's late revision.

@@ -135,3 +135,9 @@ so16_quick,dunlin_fec,sign-off clocks electrical slack (--only) on run top_route
 top_route_16b,dunlin_fec,finished: ECO round 10 on run top_route_16 on commit 16b8098 (6 crossings given double spacing; setup -6.7 to +6.1 ps SS with 3 resized cells; route 915 to 0 violations; last look +10.5 ps setup SS +3.8 ps hold FF; no slew pin over),10.5,,3.8,,0,
 so16b_quick,dunlin_fec,sign-off clocks electrical slack (--only) on run top_route_16b (slack and clocks pass; electrical passes every item and fails only on its pending row),10.5,0,3.8,,,
 so16b,dunlin_fec,sign-off of run top_route_16b with --record (SIGNOFF OPEN 29 passed: open ir alone (tool row 4.16%/4.18%); slack electrical clocks gatesim routing drc lvs levels goals pass),10.5,,3.8,,0,6577.7
+top_late_16b,dunlin_fec,late revision of run top_route_16b on commit fb77951 (port chains resized only: 12 cells 0.03%; clock tree unchanged; client inputs +27.8 ps coded outputs +149.9 ps at 470 ps; 17 supply-to-clock spacing markers in the router's report),,,,,17,
+so_late16b2,dunlin_fec,sign-off of run top_late_16b after the partitions' late sign-offs on the current RTL (SIGNOFF OPEN 29 passed: open ir (tool row) and electrical (output1491/Y 324.3 ps SS)),10.5,,3.8,,,
+so_slice_late_arm,fec_slice,sign-off of the slice's late revision on commit 24a1157's RTL with --record (SIGNOFF PASS 30 passed),0.05,0,5.9,0,0,2387.7
+so_seq_late_arm,fec_seq,sign-off of the sequencer's late revision on commit 24a1157's RTL with --record (SIGNOFF PASS 29 passed),29.0,0,7.4,0,0,2421.4
+top_late_16c,dunlin_fec,run top_late_16b with the slew step (eco_slew.tcl commit 6e7dc11) on a copy of its folder (6 coded output buffers BUFx2 to BUFx3; 18 cells 0.04%; clock tree unchanged; client inputs +27.8 ps coded outputs +147.8 ps; 17 spacing markers),,,,,17,
+so_late16c,dunlin_fec,sign-off of run top_late_16c with --record (SIGNOFF OPEN 30 passed: open ir alone (tool row); slack electrical clocks frozen routing drc lvs levels pass),10.5,,3.8,,,6578.1

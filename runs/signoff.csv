@@ -13,19 +13,19 @@ dunlin_fec,synth_cells,23106
 dunlin_fec,timed_endpoints,41274
 dunlin_fec,wire_length_um,838968
 dunlin_fec_late,bench_coded_bits_per_cycle,512
-dunlin_fec_late,cell_area_um2,6530.97
+dunlin_fec_late,cell_area_um2,6578.1
 dunlin_fec_late,core_area_um2,82171.5
 dunlin_fec_late,die_area_um2,83443.3
-dunlin_fec_late,disturbed_share,0.000141556
+dunlin_fec_late,disturbed_share,0.000493433
 dunlin_fec_late,excepted_endpoints,0
 dunlin_fec_late,exceptions,4
-dunlin_fec_late,hold_slack_ns,0.003133
+dunlin_fec_late,hold_slack_ns,0.003832
 dunlin_fec_late,period_ns,0.941
-dunlin_fec_late,power_mw,219.165
-dunlin_fec_late,setup_slack_ns,0.009384
+dunlin_fec_late,power_mw,219.343
+dunlin_fec_late,setup_slack_ns,0.010475
 dunlin_fec_late,synth_cells,23106
 dunlin_fec_late,timed_endpoints,41274
-dunlin_fec_late,wire_length_um,871042
+dunlin_fec_late,wire_length_um,872671
 fec_seq,bench_coded_bits_per_cycle,512
 fec_seq,cell_area_um2,2421.4
 fec_seq,core_area_um2,4259.01

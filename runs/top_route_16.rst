@@ -155,9 +155,8 @@ before the full sign-off below.
 Sign-off of run top_route_16b (run so16b)
 -----------------------------------------
 
-``signoff run signoff/dunlin_fec.toml -j 6 --record`` on commit 16b8098's files (the
-checkout at fb77951 differs only in the late revision's script), with the electrical
-pending row taken out:
+``signoff run signoff/dunlin_fec.toml -j 6 --record`` at commit a32338b, with the
+electrical pending row taken out (committed in 830e294):
 
 =========================  ===================================================================
 Check                      Run so16b on run top_route_16b
@@ -178,6 +177,14 @@ levels, goals              PASS (the partitions' sign-offs on the current RTL; d
 verdict                    SIGNOFF OPEN, 29 passed; open ir alone
 =========================  ===================================================================
 
+The project's own checks on it (``SIGNOFF_DIR`` at run so16b): SLVT 240 of the top's
+42,559 cells (0.6%), 123,584 cells as placed over the hierarchy (+2.1% against
+121,000), the top's IR drop 0.709% (VDD) and 0.667% (VSS), 1.467% and 1.340% with the
+slice's own; all pass. Flat timing fails on one endpoint at FF: hold on
+``u_output.check[261]``, -1.8 ps flat against +3.8 ps on the partitions' views, a path
+launched in a slice; ``u_slice0/read_addr_q[2]/SI`` reads 0.0 ps flat (+5.9 ps in the
+slice alone).
+
 .. figure:: ../doc/images/dunlin_fec_top_route_16b.png
    :width: 700px
 
@@ -195,3 +202,62 @@ What this decided
   last straight ones under the limit.
 - Run top_route_16b, signed off as run so16b, is the top's database: every sign-off
   check passes but the ``tool:`` IR row.
+
+Late revision on run top_route_16b (runs top_late_16b and top_late_16c)
+-----------------------------------------------------------------------
+
+``make eco-late-dunlin_fec LATE_THREADS=6`` in run top_route_16b's folder.
+
+- First attempt (commit 16b8098's late flow): under the revision's constraints the
+  base read client inputs -1.2 ps and coded outputs +220.2 ps at SS, and -19.0 and
+  +112.2 ps on placement estimates once the coded pins stood on the east edge (1.164 to
+  82.860 um from its south end). The port chains' repair resized 9 cells to +2.8 ps and
+  then stopped OpenROAD on RSZ-0074: a buffer on the client input buffer ``input1``'s
+  net needs the global router's tree of that net, which reached one of its two pins.
+- Run top_late_16b (commit fb77951): the repair resizes only (``-skip_buffering``); 24
+  resize moves (12 to a faster threshold voltage) gave the client inputs +20.1 ps
+  estimated. The route held the 1,551 routed clock nets and put every clock wire back
+  unchanged; it ended with 17 metal spacing markers, all between a supply rail and a
+  held clock wire (M1 and M2, at the FIFO entry clock nets and the south band's clock
+  tap), as on run top_late_13b. The revision's timing look: client inputs +27.8 ps and
+  coded outputs +149.9 ps at 470 ps, coded port drivers at most 84.6 um from the east
+  edge. ``make eco-late-report-dunlin_fec``: 12 cells resized, none added or moved
+  (0.03% of the top's cells, at most 10%), no register added or removed, 516 pins moved,
+  the clock tree's 1,633 cells and 1,551 nets unchanged, the mean clock arrival at SS
+  567.1 ps against 566.8 ps in the base (LATE REPORT PASS).
+
+Sign-off of the revision (run so_late16b, ``signoff/dunlin_fec_late.toml``) with the
+clocks pending row taken out (the base's clocks pass): SIGNOFF FAIL, 28 passed. Slack,
+clocks, frozen, routing, LVS, DRC and the function checks pass; open are ir (the
+``tool:`` row) and one slew pin at SS, ``output1491/Y`` at 324.3 ps, a coded output
+buffer (BUFx2) whose net now runs to the east edge; and levels fails, because the
+partitions' late revisions had last been signed off before the assertions' change.
+Both were signed off again on the current RTL (runs so_slice_late_arm, SIGNOFF PASS 30
+passed, and so_seq_late_arm, SIGNOFF PASS 29 passed).
+
+A slew margin of 20% in the port chains' repair on placement estimates found nothing to
+repair (the routed net reads longer than its estimate), and was taken back. The
+revision now ends with a slew step on its routed database (``flow/late/eco_slew.tcl``,
+commit 6e7dc11): each coded output driver over 288 ps at SS on the revision's own
+extraction steps up one buffer size at a time, is legalized with all other cells locked,
+and has its nets routed again with the clock wires held. On a copy of run top_late_16b's
+folder, by the rule's own commands from that step on (run top_late_16c), it resized 6
+BUFx2 to BUFx3 (``output1491``: 324.3 to 220.4 ps; the others from 289.6 to 310.5 ps to
+about 200 ps), and the route ended with the same 17 spacing markers.
+
+=======================================  =============================================
+Sign-off of the revision                 Result
+=======================================  =============================================
+run so_late16b2 on run top_late_16b      SIGNOFF OPEN, 29 passed; open ir (``tool:``
+(after the partitions' late sign-offs)   row) and electrical (``output1491/Y`` at
+                                         324.3 ps at SS, on a pending row)
+run so_late16c on run top_late_16c,      SIGNOFF OPEN, 30 passed, open ir alone; slack
+``--record``, the electrical row taken   (setup +10.5 ps, hold +3.8 ps), electrical,
+out                                      clocks, frozen, routing, DRC, LVS, levels and
+                                         the function checks pass
+=======================================  =============================================
+
+Run top_late_16c is the top's late revision. Its report (``make eco-late-report-dunlin_fec``
+on the copy): 18 cells resized, 3 of them moved by legalization, none added (0.04%), no
+register added or removed, 516 pins moved, the clock tree unchanged (LATE REPORT PASS);
+client inputs +27.8 ps and coded outputs +147.8 ps at 470 ps.

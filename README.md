@@ -58,13 +58,24 @@ verification*, Assertions in the RTL). The earlier databases, run top_route_13b 
 so13b: open on clocks, 13 slew pins and the IR row) and run top_route_9d on the old
 outline, are superseded.
 
-The top's late revision (`make eco-late-dunlin_fec`) was last signed off on run
-top_route_13b: run top_late_13b (6 port-chain cells resized, 0.01%; every clock net
-unchanged, LATE REPORT PASS; client inputs +23.0 ps and coded outputs +137.6 ps at
-470 ps), sign-off so_late13b, SIGNOFF OPEN with 28 passed, open only on the base's items
-(ir, clocks, electrical: the base's 13 slew pins and 8 on coded output drivers, 21 at
-SS), rows `dunlin_fec_late:*` (run record *Top level: late revision on the
-specification's area*).
+The top's late revision (`make eco-late-dunlin_fec`, coded pins on the east edge,
+client and coded budgets at 470 ps) on run top_route_16b is run top_late_16c: the port
+chains resized on placement estimates (the repair now resizes only, after a buffer move
+stopped OpenROAD in run top_late_16b's first attempt), the coded nets routed with every
+clock wire held, and a new slew step on the routed revision that upsized six coded output
+buffers (run top_late_16b had left one at 324.3 ps). Its report: 18 cells resized, 3 of
+them moved by legalization, none added (0.04% of the top's cells by the report, 0.05% by sign-off's
+disturbed share with the moves counted, at most 10%), no
+register added or removed, the clock tree's cells and nets unchanged (LATE REPORT PASS);
+client inputs +27.8 ps and coded outputs +147.8 ps at 470 ps by the revision's own look.
+Its sign-off (run so_late16c, `signoff/dunlin_fec_late.toml`, `--record`) ends
+**SIGNOFF OPEN with 30 checks passed, open on the `tool:` IR row alone**, with slack,
+electrical, clocks, frozen, routing, DRC, LVS and the function checks passing; the
+partitions' late
+revisions were signed off again on the current RTL for it (runs so_slice_late_arm and
+so_seq_late_arm, SIGNOFF PASS). The revision's steps from the slew step on ran on a copy
+of run top_late_16b's folder by the rule's own commands (run record *Top level: the
+assertions' arming, and the crossings moved to free M7 columns*).
 
 The RTL was frozen at commit a825fbc. Two changes followed, each for a reason on record:
 the FIFO keeps its read index once for every 64 bits of its head (commit 923d0d3,
@@ -73,7 +84,8 @@ bench, mutants and coverage passing on it. The figures below come from the runs 
 beside them (`runs/runs.csv`), made from commits 8c3784a (slice), 4665995 (sequencer)
 and, for the top, run top_route_16b: synthesis to detailed routing on the flow files of
 commit a5cde17 with `CODED_STRIP=12.96 CODED_STRIP_CELLS=1`, ECO rounds 1 to 10 on the
-commits above, sign-off (run so16b) at commit fb77951. The flow at the head of the
+commits above, sign-off (run so16b) at commit a32338b with the electrical row taken out
+of `signoff/pending` (committed in 830e294). The flow at the head of the
 repository runs the ten ECO rounds; each round ran as the stage of its commit runs it,
 and the whole has not been run from a clean checkout.
 
@@ -175,7 +187,9 @@ Closed in this revision:
   the revision's 470 ps budgets and the share of cells disturbed held to 10% at the
   top and 1% in a partition) and a report of the cells disturbed and each clock tree
   before and after (`make eco-late-report-LEVEL`). Both partitions' revisions sign off
-  (SIGNOFF PASS, no cell disturbed, clock trees unchanged).
+  (SIGNOFF PASS, no cell disturbed, clock trees unchanged), and the top's, run
+  top_late_16c, passes every check but the `tool:` IR row (run so_late16c; 18 cells
+  resized, 0.04%, clock tree unchanged).
 - The top on the specification's area (357.696 x 233.280 um, 83,443.3 um2): routing,
   DRC and LVS pass, setup and hold in both modes at every corner, slew, capacitance and
   fanout at every corner, the registers at ports within 47.1 ps of the mean clock
@@ -194,12 +208,12 @@ Closed in this revision:
 
 Open:
 
-- Flat timing of the whole hierarchy (`scripts/flat_timing.py` on run top_route_15c,
-  sign-off so15d) fails on two endpoints at FF: hold on ``u_output.check[261]``, -1.7 ps
-  flat against +4.0 ps on the partitions' timing views, and on
-  ``u_slice0/read_addr_q[2]/SI`` inside the slice, -0.4 ps flat against +5.9 ps in the
-  slice alone (run top_route_13b: -3.5 ps on ``u_output.check[404]``). The ECO's hold
-  repair counts the partitions' arcs 5% early, which did not cover it.
+- Flat timing of the whole hierarchy (`scripts/flat_timing.py` on run top_route_16b,
+  sign-off so16b) fails on one endpoint at FF: hold on ``u_output.check[261]``, -1.8 ps
+  flat against +3.8 ps on the partitions' timing views, a path launched in a slice;
+  ``u_slice0/read_addr_q[2]/SI`` inside the slice reads 0.0 ps flat against +5.9 ps in
+  the slice alone (run top_route_13b: -3.5 ps on ``u_output.check[404]``). The ECO's
+  hold repair counts the partitions' arcs 5% early, which did not cover it.
 - The slice misses the 52% starting utilization: three attempts at 52.1% with the core
   height held, the best of which converges at global route and stops in the flow's
   repair (`signoff/pending`).
@@ -207,18 +221,14 @@ Open:
   and in the channels on M5 and M7 where the crossbar runs down beside SEQ, while
   detailed routing ends clean. Most of it on M4 and M5 lies within the router's reserve
   (run record *Top level: where the global route overflows*). Neither place is relieved.
-- The top's late revision on run top_route_13b (run top_late_13b, sign-off
-  so_late13b): SIGNOFF OPEN, 28 passed; routing, DRC, LVS, frozen, slack and the
-  disturbed share pass; open are the base's ir and clocks items and 21 slew pins at SS
-  (the base's 13 and 8 on coded output drivers that now reach the east edge). Its
-  detailed route reported 15 spacing violations between supply rails and the held
-  clock wires, which sign-off's routing check and its DRC on 173 sampled windows do not
-  find. On run top_route_13's
-  database the late ECO's first resize crashed OpenROAD in the global router's
-  callback; an incremental global route started after reading the base cures it
-  (commit 4484632, run top_late_13a).
+- The top's late revision (run top_late_16c) leaves 17 metal spacing markers in its
+  detailed router's report, all between a supply rail and a held clock wire (M1 and M2,
+  at the FIFO entry clock nets and the south band's clock tap), because the revision may
+  not reroute a clock net; sign-off's routing check and its DRC on the deck's 173
+  sampled windows do not report them (15 such markers on run top_late_13b).
 - The top's database is run top_route_13's routed database taken through its ECO rounds
-  in steps (runs top_route_13b and top_route_15c), not one `make` from a clean checkout,
+  in steps (runs top_route_13b, top_route_15c and top_route_16b), not one `make` from a
+  clean checkout,
   though each round ran as the stage of its commit runs it. The current RTL synthesizes
   to equivalent netlists that differ from the databases' (the assertions' arming moves
   Yosys's numbering: 12,408 against 12,414 cells in the slice).
@@ -232,5 +242,7 @@ Open:
   stands in for the top's figure.
 - The modes use standard-like component codes and interleaves, not the standards' own
   formats (design review R2-1, open).
-- Release 1.0 has not been made: no `make signoff` from a clean checkout has given SIGNOFF
-  PASS at every level, and `signoff run --release` has not been run.
+- Release 1.0 has not been made: no `make signoff` from a clean checkout has run on the
+  current flow (it takes many hours), the top's database and its late revision were
+  built in steps as recorded, and `signoff run --release` has not been run. The top
+  cannot give SIGNOFF PASS while sign-off's IR check stays as it is (`tool:` row).
