@@ -113,17 +113,24 @@ much earlier than to your own registers at the interface.
      - TT
      - FF
    * - At sign-off, with a BUFx4 on ``clk`` (``clock_arrival_core_clk_func_*_ns``)
-     - 496.0
-     - 377.3
-     - 308.5
+     - 532.7
+     - 398.8
+     - 321.2
    * - From the ``clk`` pin, as in the hand-off views (``dunlin_fec_*.insertion``)
-     - 484.3
-     - 369.1
-     - 302.5
+     - 525.5
+     - 393.6
+     - 317.5
+   * - Late revision, from the ``clk`` pin (hand-off views)
+     - 525.8
+     - 393.8
+     - 317.7
 
-The first row comes from run top_route_9d's sign-off report (run so9d), the second from
-its hand-off views (``make handoff-dunlin_fec``, run handoff_9d). The registers at the block's ports are within
-the specification's 47.1 ps of the mean at SS, TT and FF (run so9d).
+The first row comes from run top_route_16b's sign-off report (run so16b), the second
+and third from the hand-off views of run top_route_16b and its late revision, run
+top_late_16c (``make handoff-dunlin_fec [REVISION=late]``, runs handoff_16b and
+handoff_16c). The registers at the block's ports are within the specification's 47.1 ps
+of the mean at SS, TT and FF: within 27.9, 28.8 and 38.2 ps (run so16b). On the earlier
+outline (run top_route_9d) the figures were 496.0, 377.3 and 308.5 ps at sign-off.
 
 Reset
 -----

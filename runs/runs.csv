@@ -141,3 +141,5 @@ so_slice_late_arm,fec_slice,sign-off of the slice's late revision on commit 24a1
 so_seq_late_arm,fec_seq,sign-off of the sequencer's late revision on commit 24a1157's RTL with --record (SIGNOFF PASS 29 passed),29.0,0,7.4,0,0,2421.4
 top_late_16c,dunlin_fec,run top_late_16b with the slew step (eco_slew.tcl commit 6e7dc11) on a copy of its folder (6 coded output buffers BUFx2 to BUFx3; 18 cells 0.04%; clock tree unchanged; client inputs +27.8 ps coded outputs +147.8 ps; 17 spacing markers),,,,,17,
 so_late16c,dunlin_fec,sign-off of run top_late_16c with --record (SIGNOFF OPEN 30 passed: open ir alone (tool row); slack electrical clocks frozen routing drc lvs levels pass),10.5,,3.8,,,6578.1
+handoff_16b,dunlin_fec,make handoff-dunlin_fec on run top_route_16b (GDS LEF Liberty SS TT FF each in its own session netlist SPEF SDC per mode and corner; insertion 525.5 393.6 317.5 ps at SS TT FF),,,,,,
+handoff_16c,dunlin_fec,make handoff-dunlin_fec REVISION=late on run top_late_16c (insertion 525.8 393.8 317.7 ps at SS TT FF),,,,,,
