@@ -1,5 +1,5 @@
-Top level: the assertions' arming, and the crossings moved to free M7 columns (runs so15d, top_route_16 and top_route_16b)
-========================================================================================================================
+Top level: the assertions' arming, and the crossings moved to free M7 columns (runs so15d, top_route_16, top_route_16b and top_late_16c)
+========================================================================================================================================
 
 Run top_route_15c (run record *Top level: clock trunks, crossing repeaters and the bands'
 balance*) passed slack and clocks at sign-off but failed gate-level simulation with the
