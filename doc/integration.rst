@@ -14,9 +14,10 @@ late revision is an ECO of the finished base that moves the coded bus to the eas
 and changes two budgets (Revisions, below). Every figure of the top level in these notes
 comes from run top_route_9d, the top's database on the earlier outline, unless another
 run is named. The current top, run top_route_16b on the specification's area (sign-off
-run so16b, SIGNOFF OPEN on the ``tool:`` IR row alone), has not been measured again
-for these notes: its pin spans, latencies, chain lengths and late revision differ from
-the figures below. Take the figures of the run
+run so16b, SIGNOFF OPEN on the ``tool:`` IR row alone), gives the pin spans and the
+clock insertion below, with its late revision (run top_late_16c); its scan chain lengths
+and the other figures of the late revision below are still those of run top_route_9d.
+Take the figures of the run
 that you integrate from its own views (``make handoff-dunlin_fec``) and sign-off
 report.
 
@@ -24,8 +25,9 @@ Pins and budgets
 ----------------
 
 Every port is synchronous to ``clk`` and sampled on its rising edge. Positions are the
-span of a group along its edge in run top_route_9d (``scripts/pin_spans.py`` on its DEF), in um from the west end of the north
-and south edges and from the south end of the west and east edges.
+span of a group along its edge in run top_route_16b and its late revision, run
+top_late_16c (``scripts/pin_spans.py`` on their DEF), in um from the west end of the
+north and south edges and from the south end of the west and east edges.
 
 .. list-table::
    :header-rows: 1
@@ -36,52 +38,52 @@ and south edges and from the south end of the west and east edges.
      - Base budget
      - Late budget
    * - ``clk``
-     - north, M5, 183.2
+     - north, M5, 178.9
      - as base
      - ``core_clk`` 941 ps, ``scan_clk`` 10 ns
      - as base
    * - ``rst_n``
-     - north, M5, 184.7
+     - north, M5, 180.3
      - as base
      - input 400 ps
      - input 400 ps
    * - ``client_data``, ``client_valid``, ``client_sof``, ``client_cfg``
-     - north, M5, 5.4 to 340.5 (lane of slice s above slice s)
+     - north, M5, 5.4 to 333.6 (lane of slice s above slice s)
      - as base
      - input 400 ps
      - input 470 ps
    * - ``client_ready``
-     - north, M5, 181.7
+     - north, M5, 177.4
      - as base
      - output 400 ps
      - output 400 ps
    * - ``coded_data``, ``coded_valid``, ``coded_sof``, ``coded_mode``
-     - south, M5, 281.8 to 365.2
-     - east, M4, 1.2 to 84.6
+     - south, M5, 274.9 to 356.6
+     - east, M4, 1.2 to 82.9
      - output 380 ps
      - output 470 ps
    * - ``pass_in``
-     - south, M7, 5.3 to 133.3
+     - south, M7, 5.3 to 131.5
      - as base
      - input 470 ps
      - input 470 ps
    * - ``pass_out``
-     - north, M7, 5.3 to 133.3
+     - north, M7, 5.3 to 131.5
      - as base
      - output 470 ps
      - output 470 ps
    * - ``status_*``
-     - west, M4, 215.1 to 233.9
+     - west, M4, 212.9 to 231.8
      - as base
      - output 400 ps
      - output 400 ps
    * - ``scan_en``
-     - west, M4, 214.2
+     - west, M4, 212.1
      - as base
      - static
      - static
    * - ``scan_in``, ``scan_out``
-     - west, M4, 199.9 to 213.3
+     - west, M4, 197.7 to 211.2
      - as base
      - 400 ps in func, 2 ns in shift
      - as base
