@@ -228,18 +228,19 @@ Open:
   sampled windows do not report them (15 such markers on run top_late_13b).
 - The top's database is run top_route_13's routed database taken through its ECO rounds
   in steps (runs top_route_13b, top_route_15c and top_route_16b), not one `make` from a
-  clean checkout,
-  though each round ran as the stage of its commit runs it. The current RTL synthesizes
-  to equivalent netlists that differ from the databases' (the assertions' arming moves
-  Yosys's numbering: 12,408 against 12,414 cells in the slice).
+  clean checkout, though each round ran as the stage of its commit runs it; its late
+  revision's last steps ran by hand on a copy of its folder, by the rule's own commands
+  (run top_late_16c). The current RTL synthesizes to equivalent netlists that differ
+  from the databases' (the assertions' arming moves Yosys's numbering: 12,408 against
+  12,414 cells in the slice).
 - The `scan_out` buffers are moved back beside their pins by the ECO stage; the stitch
   script leaves them where global placement put them.
 - Sign-off's IR check feeds each slice's current into one node row at the centre of its
-  supply pins and reads 4.16% (VDD) and 4.18% (VSS) at the top (runs so13b and so15d,
-  and with the tool's corrected notes, run so_ir_s13; 4.19% on the old outline), whatever the
-  grid. The item stays open as a
-  `tool:` row in `signoff/pending`; the project's own check `make ir-dunlin_fec`
-  stands in for the top's figure.
+  supply pins and reads 4.16% (VDD) and 4.18% (VSS) at the top (runs so13b, so15d, so16b
+  and the late revision's so_late16c, and with the tool's corrected notes, run
+  so_ir_s13; 4.19% on the old outline), whatever the grid. The item stays open as a
+  `tool:` row in `signoff/pending` for both revisions; the project's own check
+  `make ir-dunlin_fec` stands in for the top's figure.
 - The modes use standard-like component codes and interleaves, not the standards' own
   formats (design review R2-1, open).
 - Release 1.0 has not been made: no `make signoff` from a clean checkout has run on the
