@@ -47,9 +47,23 @@ skip() {
   failed=$((failed + 1))
 }
 
-# Build the partitions to GDS with their abstracts, then the top
+# Print a build that ran in the background, and return its status
+replay() {
+  cat "build/signoff_all/$1.out"
+  return "$(cat "build/signoff_all/$1.status")"
+}
+
+# Build the partitions to GDS with their abstracts, side by side (each at the
+# pinned thread count), then the top
 for level in $partitions; do
-  step "build-$level" make --no-print-directory abstract-$level NUM_CORES="$threads" || broken[$level]=1
+  ( start=$SECONDS
+    make --no-print-directory abstract-$level NUM_CORES="$threads" > build/signoff_all/build-$level.out 2>&1
+    echo $? > build/signoff_all/build-$level.status
+    echo "(built in the background in $((SECONDS - start)) s)" >> build/signoff_all/build-$level.out ) &
+done
+wait
+for level in $partitions; do
+  step "build-$level" replay "build-$level" || broken[$level]=1
 done
 blocked=""
 for level in $partitions; do

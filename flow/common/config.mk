@@ -82,14 +82,22 @@ export SKIP_REPORT_METRICS = 1
 
 # Timing views, each corner in a session of its own, and the abstract LEF
 # Written without the SDC's port drivers (TIMING_VIEW) and with scan_en free,
-# so that the shift paths keep their arcs.
+# so that the shift paths keep their arcs. They are written to a scratch
+# folder, and a view replaces the one in VIEW_DIR only when its content
+# differs: the next level's synthesis reads the views, and make judges them
+# by date.
 export VIEW_DIR = $(WORK_HOME)/abstract
 .PHONY: level-abstract
 level-abstract:
-	mkdir -p $(VIEW_DIR)
-	TIMING_VIEW=1 VIEW_CORNER=SS VIEW_LIBS="$(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)" $(OPENROAD_CMD) $(COMMON_DIR)/abstract.tcl
-	TIMING_VIEW=1 VIEW_CORNER=TT VIEW_LIBS="$(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)" $(OPENROAD_CMD) $(COMMON_DIR)/abstract.tcl
-	TIMING_VIEW=1 VIEW_CORNER=FF VIEW_LIBS="$(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)" $(OPENROAD_CMD) $(COMMON_DIR)/abstract.tcl
+	rm -rf $(VIEW_DIR).next
+	mkdir -p $(VIEW_DIR) $(VIEW_DIR).next
+	TIMING_VIEW=1 VIEW_CORNER=SS VIEW_LIBS="$(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)" VIEW_DIR=$(VIEW_DIR).next $(OPENROAD_CMD) $(COMMON_DIR)/abstract.tcl
+	TIMING_VIEW=1 VIEW_CORNER=TT VIEW_LIBS="$(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)" VIEW_DIR=$(VIEW_DIR).next $(OPENROAD_CMD) $(COMMON_DIR)/abstract.tcl
+	TIMING_VIEW=1 VIEW_CORNER=FF VIEW_LIBS="$(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)" VIEW_DIR=$(VIEW_DIR).next $(OPENROAD_CMD) $(COMMON_DIR)/abstract.tcl
+	for view in $(VIEW_DIR).next/*; do \
+	  cmp -s $$view $(VIEW_DIR)/$${view##*/} || mv $$view $(VIEW_DIR)/; \
+	done
+	rm -rf $(VIEW_DIR).next
 
 # Slack, size and worst paths of a stage (REPORT_STEM), for the run records
 export REPORT_STEM ?= 3_place

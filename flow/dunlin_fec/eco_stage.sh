@@ -12,6 +12,10 @@
 # and after the last round an extraction and a look at SS and FF.
 # ECO_FIRST_ROUND > 1 starts from the result and router report of the round
 # before it, which an earlier run left in ECO_DIR.
+# A stage that was stopped resumes after its last finished round: each round
+# leaves a marker (roundN.done), and ECO_DIR/input.md5 holds the checksum of
+# the routed database that round 1 started from. A new routed database starts
+# again from round 1.
 set -euo pipefail
 
 slow() { ECO_CORNER=SS ECO_LIBS="$SLOW_LIB_FILES" "$@"; }
@@ -22,6 +26,18 @@ step() {  # step LOG_STEM SCRIPT: one OpenROAD session, logged
 }
 
 first=${ECO_FIRST_ROUND:-1}
+if [ "$first" = 1 ]; then
+  input=$(md5sum < "$RESULTS_DIR/5_route.odb" | cut -d' ' -f1)
+  if [ "$(cat "$ECO_DIR/input.md5" 2>/dev/null)" = "$input" ]; then
+    while [ -f "$ECO_DIR/round$first.done" ] && [ "$first" -le "$ECO_ROUNDS" ]; do
+      first=$((first + 1))
+    done
+    [ "$first" = 1 ] || echo "eco_stage: rounds 1 to $((first - 1)) finished on this routed database, resuming at round $first"
+  else
+    rm -f "$ECO_DIR"/round*.done
+    echo "$input" > "$ECO_DIR/input.md5"
+  fi
+fi
 if [ "$first" -gt 1 ]; then
   odb=$ECO_DIR/round$((first - 1)).odb
   drc=$ECO_DIR/round$((first - 1))_drc.rpt
@@ -34,6 +50,7 @@ fi
 for round in $(seq "$first" "$ECO_ROUNDS"); do
   at=$ECO_DIR/round$round
   rm -f "$at.odb" "$at"_retry*.odb
+  for later in $(seq "$round" "$ECO_ROUNDS"); do rm -f "$ECO_DIR/round$later.done"; done
   ECO_ODB=$odb ECO_SPEF=$at.spef slow step 5_4_eco_${round}_1_extract "$COMMON_DIR/eco_extract.tcl"
   if [ "$round" = 1 ] || [ "$round" = "$ECO_ROUNDS" ]; then
     ECO_ODB=$odb ECO_SPEF=$at.spef ECO_OUT=${at}_clock.odb slow step 5_4_eco_${round}_0_clock "$LEVEL_DIR/eco_clock.tcl"
@@ -57,6 +74,7 @@ for round in $(seq "$first" "$ECO_ROUNDS"); do
   done
   odb=$at.odb
   drc=${at}_drc.rpt
+  touch "$at.done"
 done
 
 ECO_ODB=$odb ECO_SPEF=$ECO_DIR/eco.spef slow step 5_4_eco_4_extract "$COMMON_DIR/eco_extract.tcl"
