@@ -13,7 +13,8 @@ set before [eco_snapshot]
 # u_output.check[403] (run top_route_9d). A level with partitions gives their
 # arcs an early derate in this session only (ECO_PARTITION_EARLY_DERATE), so
 # that the repair leaves such paths that margin; sign-off's constraints are
-# not changed.
+# not changed. The derate on an instance replaces the SDC's early derate, so
+# the setting is the whole factor, not an extra one.
 set derate [eco_env ECO_PARTITION_EARLY_DERATE 1.0]
 if {$derate != 1.0} {
   set blocks {}

@@ -307,11 +307,15 @@ export ECO_HOLD_MARGIN = 4
 # (eco_hold.tcl) therefore stays at ECO_HOLD_MARGIN until a smaller step is
 # shown to help.
 export ECO_LAST_HOLD_MARGIN = 4
-# The partitions' arcs count 5% early in the hold repair at FF (eco_hold.tcl):
-# flat timing read a check register's hold 7.2 ps worse than sign-off did on
-# the partitions' views (run top_route_9d), and 5% of a slice's clock-to-output
-# arc is about 10 ps at FF
-export ECO_PARTITION_EARLY_DERATE = 0.95
+# The partitions' arcs count 5% early beyond the SDC's own early derate in the
+# hold repair at FF (eco_hold.tcl): flat timing read a check register's hold
+# 7.2 ps worse than sign-off did on the partitions' views (run top_route_9d;
+# 7.5 ps on u_output.check[261] in run top_route_16b), and 5% of a slice's
+# clock-to-output arc is about 10 ps at FF. A derate on an instance replaces
+# the SDC's 0.95 rather than multiplying it, so the setting is 0.90: at 0.95 it
+# changed nothing (worst hold 3.7 ps before and after it in run top_route_16b's
+# last round).
+export ECO_PARTITION_EARLY_DERATE = 0.90
 export ECO_HOLD_BUFFER_PERCENT = 20
 export ECO_SETUP_MARGIN = 5
 export ECO_SLOW_HOLD_MARGIN = 2
