@@ -12,11 +12,9 @@ in *Dunlin-FEC specification*.
 The block comes in two revisions. The base revision is the block as ``make`` builds it. The
 late revision is an ECO of the finished base that moves the coded bus to the east edge
 and changes two budgets (Revisions, below). Every figure of the top level in these notes
-comes from run top_route_9d, the top's database on the earlier outline, unless another
-run is named. The current top, run top_route_16b on the specification's area (sign-off
-run so16b, SIGNOFF OPEN on the ``tool:`` IR row alone), gives the pin spans and the
-clock insertion below, with its late revision (run top_late_16c); its scan chain lengths
-and the other figures of the late revision below are still those of run top_route_9d.
+comes from run top_route_16b, the current top on the specification's area (sign-off
+run so16b, SIGNOFF OPEN on the ``tool:`` IR row alone), and from its late revision, run
+top_late_16c (sign-off run so_late16c), unless another run is named.
 Take the figures of the run
 that you integrate from its own views (``make handoff-dunlin_fec``) and sign-off
 report.
@@ -162,8 +160,9 @@ S1, SEQ, S2 and S3, in that order, and then through the top's own flip-flops to
 ``scan_out[c]`` (*Dunlin-FEC floorplan and clocking*, Scan). To shift, hold ``scan_en``
 high and clock ``clk`` at 10 ns or slower. ``scan_en`` is also the test enable of every
 clock gate, and it must stay static in each mode. The lengths below come from the scan
-shift simulation of run top_route_9d's netlists (``scripts/scan_shift.sh``), which shifted
-2,674 bits through every chain intact. An inverting chain shows the complement of the bits at ``scan_in``.
+shift simulation of run top_route_16b's netlists (``scripts/scan_shift.sh``), which shifted
+2,674 bits through every chain intact; they are the same as on the earlier outline (run
+top_route_9d). An inverting chain shows the complement of the bits at ``scan_in``.
 
 =====  =====  =========
 Chain  Flops  Inverting
@@ -179,7 +178,7 @@ Chain  Flops  Inverting
 =====  =====  =========
 
 Each chain holds 266 or 267 flip-flops of each slice, 359 or 360 of the sequencer and
-1,117 or 1,118 of the top (run top_route_9d). The chains are cut after placement, so their lengths and
+1,117 or 1,118 of the top (run top_route_16b). The chains are cut after placement, so their lengths and
 inversions change with every top run.
 
 Power and routing
@@ -201,11 +200,12 @@ dunlin_fec  M2 to M7         M7 straps     your M8 and M9
 The specification gives the block 3% of each rail as static IR drop, 2% inside a
 partition and 1% in the top's grid. The block is analysed with every M7 supply pin held
 at the rail, as a bump grid over every strap would hold it, so the drop in your grid up
-to those pins is yours to budget on top of the block's share. In run top_route_9d the
+to those pins is yours to budget on top of the block's share. In run top_route_16b the
 worst partition (the slice, 0.76% on VDD and 0.67% on VSS, run slice_rebuild) and the
-top's grid (0.890% on VDD and 0.865% on VSS) add up to 1.65% on VDD and 1.54% on VSS.
+top's grid (0.709% on VDD and 0.667% on VSS) add up to 1.47% on VDD and 1.34% on VSS.
 The top's figure is an estimate of the project's own check, which spreads each
-partition's power along its supply pins. Sign-off's own figure for the top is 4.19% (Open items).
+partition's power along its supply pins. Sign-off's own figure for the top is 4.16% on
+VDD and 4.18% on VSS (Open items).
 
 Hand-off views
 --------------
@@ -296,16 +296,17 @@ top's two buses.
      - as signed off
      - unchanged
 
-The late top is built on run top_route_9d's database (run top_late_9d_guides3). No cell
-was added, resized or moved, and every clock net, its cells and its wiring are as in the
-base (``make eco-late-report-dunlin_fec``), so its netlist is the base's. The arrival of a
-single register's clock moves by at most 2.8 ps at any corner, through the coupling of
-the rerouted coded nets, and the insertion delays from the ``clk`` pin are 484.4, 369.2
-and 302.6 ps at SS, TT and FF, 0.1 ps over the base's (run handoff_9d). With the late budgets the client inputs keep +21.7 ps and the
-coded outputs +14.7 ps of setup at SS on its own extracted wiring (an estimate of the
-revision's ECO stage; sign-off's slack check of the revision passes). Its coded output
-drivers now reach up to 89.5 um to the east edge, and some exceed the slew limit (Open
-items).
+The late top is built on run top_route_16b's database (run top_late_16c). No cell was
+added or removed and no register changed; 18 cells were resized, three of them coded
+output buffers that legalization moved by less than 1 um (0.04% of the top's cells), and
+every clock net, its cells and its wiring are as in the base (``make
+eco-late-report-dunlin_fec``). The arrival of a single register's clock moves by at most
+4.1, 3.0 and 2.3 ps at SS, TT and FF, through the coupling of the rerouted coded nets,
+and the insertion delays from the ``clk`` pin are 525.8, 393.8 and 317.7 ps, 0.2 to 0.3
+ps over the base's (runs handoff_16b and handoff_16c). With the late budgets the client
+inputs keep +27.8 ps and the coded outputs +147.8 ps of setup at SS on its own extracted
+wiring (the revision's own look), and its sign-off (run so_late16c) passes slack, slew
+and clocks. The coded output drivers reach up to 84.6 um to the east edge.
 
 Open items
 ----------
@@ -319,5 +320,4 @@ Open items
 - The late revision of run top_route_16b (run top_late_16c) ends SIGNOFF OPEN (run
   so_late16c) on the base's IR row alone: client inputs +27.8 ps and coded outputs
   +147.8 ps at 470 ps, coded port drivers at most 84.6 um from the east edge, 18 cells
-  resized and the clock tree unchanged. The late figures elsewhere in these notes are
-  those of run top_route_9d's late revision.
+  resized and the clock tree unchanged.
