@@ -95,10 +95,26 @@ proc eco_legalize {before extra} {
         }
       }
     }
+    # A long net of a neighbour keeps its wires (ECO_NEIGHBOUR_SPAN, um of its
+    # pins' half perimeter; 0 for no limit). Routed again by the ECO's global
+    # route, such a net can lose the upper layers that the first route gave
+    # it: a 194 um crossing of S1 beside a new hold buffer went from M6 and M7
+    # to M2 to M4 in a channel, and its repeater's input read 345 ps of slew at
+    # SS against 320 (run top_route_17). The retries after a pin without access
+    # point still free every net of such a cell.
+    set span [expr {[eco_env ECO_NEIGHBOUR_SPAN 0] * [$block getDbUnitsPerMicron]}]
+    set kept {}
     dict for {name other} $neighbours {
-      lappend nets {*}[eco_inst_nets $other]
+      foreach net_name [eco_inst_nets $other] {
+        set box [[$block findNet $net_name] getTermBBox]
+        if {$span > 0 && [$box dx] + [$box dy] > $span} {
+          dict set kept $net_name 1
+        } else {
+          lappend nets $net_name
+        }
+      }
     }
-    utl::info FLW 927 "[dict size $neighbours] cells beside the new or moved ones have their nets routed again"
+    utl::info FLW 927 "[dict size $neighbours] cells beside the new or moved ones have their nets routed again, but for [dict size $kept] nets longer than [eco_env ECO_NEIGHBOUR_SPAN 0] um: [dict keys $kept]"
   }
 
   set rerouted 0

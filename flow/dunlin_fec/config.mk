@@ -332,6 +332,12 @@ export ECO_LEGALIZE_ARGS = $(DETAIL_PLACEMENT_ARGS)
 # nets freed, up to three times: the first ECO round of run top_route_7
 # stopped on DRT-1231 at an unchanged register beside a hold buffer.
 export ECO_FREE_NEIGHBOURS = 1
+# but a neighbour's nets whose pins span more than 50 um keep their wires: a
+# crossing of S1 routed again in round 11 of run top_route_17 went down to M2
+# to M4 in a channel and broke the slew limit (eco_util.tcl). Such a net is
+# already joined to the neighbour's pin; the short nets around the new cell,
+# where pin access is tight, are routed again as before.
+export ECO_NEIGHBOUR_SPAN = 50
 export ECO_ACCESS_RETRIES = 3
 export ECO_DIR = $(RESULTS_DIR)/eco
 .PHONY: level-eco
