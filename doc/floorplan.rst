@@ -400,7 +400,14 @@ part of ``make final-dunlin_fec``) works on extracted parasitics. Its first and 
 start with the clock balance (Clocks, step 4). Each round then gives the clock trunks
 their spacing rule where they lack it (Clocks, step 5), repairs slew, setup and hold at
 SS and hold at FF, moves stray ``scan_out`` buffers back to their pins, and reroutes the
-changed nets with their neighbours' (``ECO_ROUNDS``, ten by default).
+changed nets with their neighbours' (``ECO_ROUNDS``, ten by default). A neighbour's net
+whose pins span more than 50 um keeps its wires (``ECO_NEIGHBOUR_SPAN``): routed again,
+a crossing of S1 went from M7 to M2 to M4 in a channel and broke the slew limit (run
+top_route_17). The hold repair at FF times the partitions' arcs with an early derate of
+0.90 in place of the SDC's 0.95 (``ECO_PARTITION_EARLY_DERATE``), because flat timing
+reads a path launched in a slice about 7.5 ps worse than the slice's timing view does
+(run top_route_16b). A round that stops resumes after its last finished round when the
+stage runs again on the same routed database.
 
 A repair buffer that lands off the rows, over a partition, a channel or the column below
 SEQ, would be legalized into the nearest band, up to 200 um from the wire it was meant

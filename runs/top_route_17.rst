@@ -1,0 +1,81 @@
+Top level: the partitions' hold derate, and a crossing routed again beside a hold buffer (runs top_route_17 and so17)
+====================================================================================================================
+
+Run top_route_16b (run record *Top level: the assertions' arming, and the crossings moved
+to free M7 columns*) signed off with one open item, the ``tool:`` IR row, but the project's
+flat timing found one hold miss at FF that sign-off, on the partitions' timing views,
+does not see: ``u_output.check[261]``, launched by ``u_slice2/check_chunk[5]``, -1.8 ps
+flat against +5.7 ps on the views (sign-off so16b's own figure for that endpoint).
+
+Cause
+-----
+
+The ECO stage's hold repair at FF (``eco_hold.tcl``) gives the partitions' arcs an early
+derate of its own (``ECO_PARTITION_EARLY_DERATE``), so that paths launched in a partition
+keep the 7 to 8 ps by which flat timing reads them worse. It was set to 0.95, meant as 5%
+on top of the SDC's early derate. But a derate on an instance replaces the SDC's global
+0.95 instead of multiplying it, so the setting changed nothing. Round 10's log of run
+top_route_16b shows it::
+
+    [INFO FLW-0924] before hold repair: worst setup 265.6 ps, worst hold 3.7 ps at FF
+    [INFO FLW-0954] partition arcs derated by 0.95 early for the hold repair: u_seq u_slice0 ...
+    [INFO FLW-0924] with the partitions derated: worst setup 265.6 ps, worst hold 3.7 ps at FF
+
+Timed on sign-off so16b's database at FF (``u_output.check[261]/D``): +5.69 ps with the
+SDC alone, +5.69 ps with 0.95 on ``u_slice2``, -4.97 ps with 0.90. Commit c4d8ce3 sets
+the derate to 0.90, which leaves such paths 10.7 ps more margin in the repair than
+before, against the 7.5 ps gap.
+
+Round 11 (run top_route_17)
+---------------------------
+
+One more ECO round on run top_route_16b's last round, on commit c4d8ce3 (``make
+eco-dunlin_fec ECO_FIRST_ROUND=11 ECO_ROUNDS=11``, then ``make final-dunlin_fec``; 4
+threads, 54 minutes for the round):
+
+====================================  =================================================
+Step                                  Result
+====================================  =================================================
+clock balance                         0 delay buffers, registers at ports within 27.9 ps
+                                      of the mean at SS
+setup, slew and hold at SS            1 slew repair, no setup or hold miss; +10.5 ps
+hold at FF, partitions derated 0.90   worst hold -5.0 ps with the derate (3.8 ps
+                                      without); 132 endpoints, 132 hold buffers, then
+                                      +4.0 ps
+routing                               132 cells placed, 159 cells beside them freed,
+                                      304 nets routed again; 895 violations to 0 in 4
+                                      passes
+after the round                       setup +10.5 ps and hold +12.7 ps at SS, hold
+                                      +4.0 ps at FF (the round's own look)
+====================================  =================================================
+
+Sign-off so17 (``signoff run signoff/dunlin_fec.toml -j 4`` on commit c4d8ce3, 51
+minutes; its ``--record`` figures were not kept in ``runs/signoff.csv``, which holds run
+top_route_16b's) ended SIGNOFF FAIL with 28 checks passed: setup +10.5 ps at SS, hold
++4.0 ps at FF, registers at ports within 39.3 ps of the mean, 42,691 cells placed, DRC,
+LVS, routing, gatesim and mutants passing, the IR row open as before, and one electrical
+item failed: the input of crossing repeater ``wire3818`` read 345.1 ps
+of slew at SS (336.5 at TT, 332.9 at FF) against 320. Its net, net3819, is the 194 um
+crossing of S1 from ``wire3819`` at the slice's south edge to ``wire3818`` at its north
+edge. A hold buffer beside one of the two repeaters freed the net, and the ECO's global
+route took it from M6 and M7 (20 vias) down to M2, M3 and M4 in a channel (42 vias).
+Run top_route_16b had passed the slew limit with the same net on its first route.
+
+Commit 25723e1 keeps the wires of a neighbour's net whose pins span more than 50 um
+(``ECO_NEIGHBOUR_SPAN``). On run top_route_17's database, with a cell beside ``wire3818``
+resized, net3819 kept its wires and the four short nets of the two cells were freed.
+
+Flat timing (``scripts/flat_timing.py`` on run so17 and the partitions' sign-off runs,
+SS and FF, both modes) passed: the top's worst hold at FF is +2.9 ps flat against +4.0
+ps on the views, at ``u_pass.pass_south[454]``, and ``u_output.check[261]``, -1.8 ps
+flat in run top_route_16b, is no longer the worst. Inside ``u_slice0`` the worst hold
+reads +0.2 ps flat against +5.9 ps alone (``read_addr_q[2]/SI``)::
+
+    flat: PASS hold  top        dunlin_fec     0.0029     0.0040    -0.0011  u_pass.pass_south[454]$_DFF_P_/D
+    flat: PASS hold  u_slice0   fec_slice      0.0002     0.0059    -0.0058  u_slice0/read_addr_q[2]$_DFF_P_/SI
+    FLAT TIMING PASS
+
+Run top_route_17 does not replace run top_route_16b as the database of record: it misses
+the slew limit on one pin, and its late revision was stopped at its first detailed
+route to free memory for the clean build. Both fixes are in the flow from commit 25723e1
+on, for the next build of the top.
