@@ -4,6 +4,11 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 
 threads=${NUM_CORES:-8}
+# With SIGNOFF_RECORD=1 each level's sign-off renews its figures in
+# runs/signoff.csv (--record), as a build that moves them must; the renewed
+# file is then committed, and a later make signoff is judged against it.
+record=()
+[ "${SIGNOFF_RECORD:-0}" = 1 ] && record=(--record)
 partitions=${SIGNOFF_PARTITIONS:-"fec_slice fec_seq"}
 top=${SIGNOFF_TOP:-dunlin_fec}
 levels="$partitions $top"
@@ -82,7 +87,7 @@ for level in $levels; do
     skip "signoff-$level" "build-$level"
     continue
   fi
-  step "signoff-$level" signoff run -j "$threads" signoff/$level.toml --out build/signoff/$level
+  step "signoff-$level" signoff run -j "$threads" "${record[@]}" signoff/$level.toml --out build/signoff/$level
 done
 
 # Late revision of every level, built by ECO from its finished base, signed
@@ -102,7 +107,7 @@ for level in $levels; do
     skip "late-report-$level" "build-${level}_late"
     continue
   fi
-  step "signoff-${level}_late" signoff run -j "$threads" signoff/${level}_late.toml --out build/signoff/${level}_late
+  step "signoff-${level}_late" signoff run -j "$threads" "${record[@]}" signoff/${level}_late.toml --out build/signoff/${level}_late
   step "late-report-$level" make --no-print-directory eco-late-report-$level NUM_CORES="$threads"
 done
 

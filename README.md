@@ -142,7 +142,13 @@ in full at every level, builds each level's late revision from it and signs that
 too with its report of changed cells and clock nets, then runs the project's own checks
 (scan shift, four-state reset, floorplan, SLVT share, cells against the plan, IR drop
 added over the levels, flat timing), and ends with a summary. With `SIGNOFF_RELEASE=1`
-it also runs `signoff run --release` for both revisions of every level. It takes hours
+it also runs `signoff run --release` for both revisions of every level. With
+`SIGNOFF_RECORD=1` each level's sign-off renews its figures in `runs/signoff.csv`, which
+sign-off's `record` check compares every later run with: a build whose figures moved
+(a new flow or a first clean build) records them, the file is committed, and the next
+`make signoff` is judged against it. The partitions' builds run side by side, each at
+`NUM_CORES` threads, and a stopped `make signoff` resumes where it stopped when run
+again on the same checkout (the top's ECO stage after its last finished round). It takes hours
 and runs outside CI.
 `make handoff-LEVEL` writes a finished level's GDS, abstract LEF, one Liberty view a
 corner, netlist, SPEF, each mode's SDC and a manifest under `build/handoff/base/LEVEL`,
