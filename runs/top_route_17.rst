@@ -75,7 +75,34 @@ reads +0.2 ps flat against +5.9 ps alone (``read_addr_q[2]/SI``)::
     flat: PASS hold  u_slice0   fec_slice      0.0002     0.0059    -0.0058  u_slice0/read_addr_q[2]$_DFF_P_/SI
     FLAT TIMING PASS
 
-Run top_route_17 does not replace run top_route_16b as the database of record: it misses
-the slew limit on one pin, and its late revision was stopped at its first detailed
-route to free memory for the clean build. Both fixes are in the flow from commit 25723e1
-on, for the next build of the top.
+Run top_route_17's own late revision was stopped at its first detailed route, to free
+memory for the clean build of commit 25723e1 (run record *Release build*).
+
+Round 12 (run top_route_17b)
+----------------------------
+
+One more round on run top_route_17's round 11, on commit 25723e1 (``make eco-dunlin_fec
+ECO_FIRST_ROUND=12 ECO_ROUNDS=12``, then ``make final-dunlin_fec``; 4 threads, 53
+minutes for the round beside the clean build's routing):
+
+====================================  =================================================
+Step                                  Result
+====================================  =================================================
+clock balance                         0 delay buffers, registers at ports within 27.8 ps
+                                      of the mean at SS
+setup, slew and hold at SS            two crossings near the slew limit with no path on
+                                      rows (net3677, net3819) given the rule
+                                      ``crossing_2s`` and routed again; no setup or hold
+                                      miss
+hold at FF, partitions derated 0.90   worst hold +3.0 ps with the derate; 6 hold
+                                      buffers, then +4.0 ps
+routing                               6 cells placed, 4 cells beside them freed, one
+                                      leaf clock net kept for its span, 16 nets routed
+                                      again; 238 violations to 0 in 6 passes
+after the round                       setup +10.5 ps and hold +12.7 ps at SS, hold
+                                      +4.0 ps at FF (the round's own look)
+====================================  =================================================
+
+net3819 now runs on M6 and M7 again (167 of its 208 wire segments). Sign-off's look at
+slew, slack and clocks (run so17b_quick) passes: electrical 13 of 13, slack 30 of 30
+(setup +10.5 ps at SS, hold +4.0 ps at FF), clocks 10 of 10.

@@ -1,0 +1,80 @@
+Release build: make signoff from a clean checkout (run release_25723e1)
+=======================================================================
+
+The databases of record were built in steps over several commits (run records *Top level:
+the assertions' arming, and the crossings moved to free M7 columns* and *Top level: the
+partitions' hold derate, and a crossing routed again beside a hold buffer*). This build
+rebuilds every level from a clean checkout by one command.
+
+Set-up
+------
+
+- A clone of commit 25723e1 in a folder of its own, with its ``build/`` a link to an
+  empty folder on the cache disk and the locked limits beside the clone (so that
+  sign-off's ``lock`` check compares them; without them it reads N/A).
+- ``SIGNOFF_RELEASE=1 make signoff NUM_CORES=8``, started at 00:07 UTC. Every OpenROAD
+  step runs at 8 threads; the two partitions build side by side, each at 8.
+- Two earlier starts, at commits 790d8a9 and c4d8ce3, were stopped in their first hour,
+  each when a flow fix for the top (the partitions' hold derate, then the neighbours'
+  long nets) was committed, so that the build carries both.
+
+Partitions
+----------
+
+==========  ===================  ===========================================================
+Level       Build                Sign-off of the build (``signoff run -j 4``, beside the
+                                 build, outputs kept outside it)
+==========  ===================  ===========================================================
+fec_seq     875 s                SIGNOFF PASS, 28 passed: the same figures as run
+                                 seq_pins_slew10 (setup +29.0 ps, hold +7.4 ps, cell area
+                                 2,421.4 um2, wire length 80,809 um)
+fec_slice   2,378 s              28 passed, failed ``record`` alone: setup +14.2 ps and hold
+                                 +0.8 ps at SS (+4.5 ps at FF), slew, DRC, LVS, IR, gatesim
+                                 and mutants pass; cell area 2,329.1 um2 and wire length
+                                 162,950 um against run slice_rebuild's recorded 2,387.7 and
+                                 175,270
+==========  ===================  ===========================================================
+
+The slice's flow and RTL changed after run slice_rebuild was built at commit 8c3784a:
+its ECO scripts moved into the common flow with the top's (``eco_hold.tcl``,
+``eco_util.tcl``), the clock helpers moved out of ``post_cts.tcl``, its floorplan and
+first global route scripts changed for the utilization attempts, and the assertions'
+arming changed the RTL's synthesis numbering (12,408 cells against 12,414). A clean
+build therefore gives another slice. Its figures must be recorded (``SIGNOFF_RECORD=1``, commit
+c008376) before a sign-off of the build can pass ``record``. Its hold margin at FF
+inside the slice, +4.5 ps at ``gen_check[1].addr_q[0]/SI``, is below the 6 ps that the
+slice's ECO aims for, because the ECO's reroute after the hold repair took 1.6 ps of it;
+flat timing at the top reads hold inside a slice up to 6 ps worse than the slice alone.
+
+Top
+---
+
+==============================  ==========  =============================================
+Step                            Finished    Result
+==============================  ==========  =============================================
+synthesis to detailed placement 00:50
+clock tree                      00:56
+repair on a first global route  01:13
+global route                    01:18       22,521 overflows (as in earlier runs; the
+                                            detailed route clears them)
+detailed route                  02:04       45.7 minutes, 18.8 GB at its peak
+ECO round 1                     (running)   after routing: setup -35.1 ps and hold -45.0
+                                            ps at SS; registers at ports up to 106.4 ps
+                                            from the mean, 40.3 ps after the bands'
+                                            balance (7 delay buffers); 124 band
+                                            repeaters and 1 crossing repeater, 8
+                                            crossings moved to M7 columns with room;
+                                            hold -43.7 ps at FF with the partitions
+                                            derated, +4.0 ps after repair
+==============================  ==========  =============================================
+
+A round takes about 35 to 40 minutes at 8 threads, so the ten rounds run past the end of
+the working period in which the build started. The build is stopped there and taken up
+again by running the same command in the same clone: every finished stage is kept, and
+the ECO stage resumes after its last finished round (commit 790d8a9).
+
+Still to run: the rest of the ECO stage, the top's final report and GDS, the sign-off of
+every level (with ``SIGNOFF_RECORD=1`` for the slice and the top, whose figures move),
+the late revisions and their sign-off, the project's own checks, and ``signoff run
+--release`` at every level. Until then the databases of record are those named in the
+README.
