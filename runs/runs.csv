@@ -143,3 +143,10 @@ top_late_16c,dunlin_fec,run top_late_16b with the slew step (eco_slew.tcl commit
 so_late16c,dunlin_fec,sign-off of run top_late_16c with --record (SIGNOFF OPEN 30 passed: open ir alone (tool row); slack electrical clocks frozen routing drc lvs levels pass),10.5,,3.8,,,6578.1
 handoff_16b,dunlin_fec,make handoff-dunlin_fec on run top_route_16b (GDS LEF Liberty SS TT FF each in its own session netlist SPEF SDC per mode and corner; insertion 525.5 393.6 317.5 ps at SS TT FF),,,,,,
 handoff_16c,dunlin_fec,make handoff-dunlin_fec REVISION=late on run top_late_16c (insertion 525.8 393.8 317.7 ps at SS TT FF),,,,,,
+so_ir_s15,dunlin_fec,sign-off's ir alone on run top_route_16b after the tool's notes were revised again (4.16% VDD 4.18% VSS; tool row stays),,,,,,
+top_route_17,dunlin_fec,ECO round 11 on run top_route_16b with the partitions' hold derate at 0.90 (commit c4d8ce3; 132 hold buffers; 4 threads),10.5,0,4.0,,0,
+so17,dunlin_fec,sign-off of run top_route_17 (SIGNOFF FAIL 28 passed: one slew pin wire3818/A 345.1 ps at SS; ir open; flat timing PASS +2.9 ps hold at FF),10.5,0,4.0,,0,6591.2
+top_route_17b,dunlin_fec,ECO round 12 on run top_route_17 with ECO_NEIGHBOUR_SPAN 50 (commit 25723e1; 6 hold buffers; net3677 and net3819 given crossing_2s; 4 threads),10.5,0,4.0,,0,
+release_25723e1_fec_seq,fec_seq,clean build of commit 25723e1 by make signoff at 8 threads (875 s; figures equal to seq_pins_slew10; its sign-off SIGNOFF PASS 28 passed),29.0,0,7.4,0,0,2421.4
+release_25723e1_fec_slice,fec_slice,clean build of commit 25723e1 by make signoff at 8 threads (2378 s; its sign-off passes all but record: cell area and wire length moved from slice_rebuild),14.2,0,0.8,0,0,2329.1
+so17b,dunlin_fec,sign-off of run top_route_17b (SIGNOFF OPEN 29 passed: open ir alone; own SLVT cells IR pass; flat timing FAIL -0.8 ps hold at FF on u_slice0/read_addr_q[2]/SI from scan_in[4]),10.5,0,4.0,,0,6591.8

@@ -106,3 +106,30 @@ after the round                       setup +10.5 ps and hold +12.7 ps at SS, ho
 net3819 now runs on M6 and M7 again (167 of its 208 wire segments). Sign-off's look at
 slew, slack and clocks (run so17b_quick) passes: electrical 13 of 13, slack 30 of 30
 (setup +10.5 ps at SS, hold +4.0 ps at FF), clocks 10 of 10.
+
+Its full sign-off (run so17b, ``signoff run signoff/dunlin_fec.toml -j 4 --record`` on
+commit 25723e1; the recorded figures were not kept, since run top_route_16b stays the
+database of record) ends **SIGNOFF OPEN with 29 checks passed, open on the** ``tool:``
+**IR row alone**: setup +10.5 ps at SS, hold +4.0 ps at FF, registers at ports within
+39.2 ps of the mean, DRC, LVS, routing, gatesim and mutants passing; 42,697 cells placed
+at the top, 6,591.8 um2 of cells.
+
+The project's own checks on it: SLVT 240 of 42,697 (0.6%), 123,722 cells as placed
+(+2.2%), the top's IR drop 0.709% (VDD) and 0.667% (VSS), 1.467% and 1.340% with the
+slice's own: pass. Flat timing fails at FF in both modes on one endpoint::
+
+    flat: FAIL hold  u_slice0   fec_slice     -0.0008     0.0059    -0.0067  u_slice0/read_addr_q[2]$_DFF_P_/SI
+    flat: PASS hold  top        dunlin_fec     0.0020     0.0040    -0.0020  u_pass.pass_south[454]$_DFF_P_/D
+
+The path starts at the port ``scan_in[4]`` and runs through the top's input buffer and
+six buffers in the slice to the chain's first flop. Flat timing counts the port's
+budget from the register nearest the mean clock arrival over the whole hierarchy (296.2
+ps here, 297.2 ps in run top_route_17, where the same path read +0.2 ps), not over the
+top's own registers as sign-off does on the partitions' views; round 12's six hold
+buffers and rerouted nets moved that mean by 1.0 ps. The path has no hold buffer at the
+top. This is open: neither the ECO's partition derate, which acts on arcs launched in a
+partition, nor the top's hold margin covers a port path captured in a partition.
+
+Run top_route_17b's late revision was not built: with the clean build's ECO rounds
+(about 18.5 GB each) and a top's late route (18.6 GB) side by side the machine had 3 GB
+left, and it was stopped 20 minutes into its route.

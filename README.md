@@ -77,6 +77,34 @@ so_seq_late_arm, SIGNOFF PASS). The revision's steps from the slew step on ran o
 of run top_late_16b's folder by the rule's own commands (run record *Top level: the
 assertions' arming, and the crossings moved to free M7 columns*).
 
+Flat timing of run top_route_16b fails on one hold endpoint at FF, ``u_output.check[261]``
+(-1.8 ps flat against +5.7 ps on the partitions' timing views). The cause was the ECO
+stage's own hold derate on the partitions' arcs: set at 0.95, it replaced the SDC's early
+derate of 0.95 instead of adding to it, and changed nothing. With 0.90 (commit c4d8ce3),
+one more ECO round on run top_route_16b (run top_route_17) passes flat timing (+2.9 ps at
+FF), but it routed a 194 um crossing of S1 again beside a new hold buffer, down to M2 to
+M4 in a channel, and broke the slew limit on one pin (sign-off so17: 345.1 ps against
+320). Commit 25723e1 keeps the wires of a neighbour's nets longer than 50 um, and a
+further round (run top_route_17b) put that crossing back on M6 and M7. Its sign-off (run
+so17b) ends SIGNOFF OPEN with 29 checks passed, open on the `tool:` IR row alone (setup
++10.5 ps, hold +4.0 ps, registers at ports within 39.2 ps of the mean), and the
+project's SLVT, cell and IR checks pass on it; but flat timing fails again, by -0.8 ps at
+FF on ``u_slice0/read_addr_q[2]/SI``, the first flop of scan chain 4, whose ``scan_in``
+budget flat timing counts from the mean clock arrival over the whole hierarchy, which
+round 12 moved 1.0 ps earlier (+0.2 ps on run top_route_17). Run top_route_16b stays the
+database of record, with its late revision, until a base and its late revision are
+built and signed off together on the new flow (run record *Top
+level: the partitions' hold derate, and a crossing routed again beside a hold buffer*).
+
+A clean build of commit 25723e1 (`SIGNOFF_RELEASE=1 make signoff NUM_CORES=8` in a fresh
+clone) is under way (run record *Release build*). Its sequencer is the same as run
+seq_pins_slew10 to the figure and signs off (SIGNOFF PASS). Its slice differs from run
+slice_rebuild, since the slice's flow changed after that run: it passes every sign-off
+check but `record` (setup +14.2 ps, hold +0.8 ps at SS and +4.5 ps at FF; cell area 2.5%
+and wire length 7% below the recorded figures), so its figures must be recorded first.
+Its top had finished detailed routing and was in its first ECO round when these figures
+were written; the build resumes with the same command in the same clone.
+
 The RTL was frozen at commit a825fbc. Two changes followed, each for a reason on record:
 the FIFO keeps its read index once for every 64 bits of its head (commit 923d0d3,
 design review IM-9), and the assertions' arming above (commit 24a1157), each with the
@@ -85,9 +113,9 @@ beside them (`runs/runs.csv`), made from commits 8c3784a (slice), 4665995 (seque
 and, for the top, run top_route_16b: synthesis to detailed routing on the flow files of
 commit a5cde17 with `CODED_STRIP=12.96 CODED_STRIP_CELLS=1`, ECO rounds 1 to 10 on the
 commits above, sign-off (run so16b) at commit a32338b with the electrical row taken out
-of `signoff/pending` (committed in 830e294). The flow at the head of the
-repository runs the ten ECO rounds; each round ran as the stage of its commit runs it,
-and the whole has not been run from a clean checkout.
+of `signoff/pending` (committed in 830e294). Each of its rounds ran as the stage of its
+commit runs it; the flow at the head of the repository runs ten rounds with the two
+fixes above, and its first run from a clean checkout is the build under way.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -216,10 +244,12 @@ Open:
 
 - Flat timing of the whole hierarchy (`scripts/flat_timing.py` on run top_route_16b,
   sign-off so16b) fails on one endpoint at FF: hold on ``u_output.check[261]``, -1.8 ps
-  flat against +3.8 ps on the partitions' timing views, a path launched in a slice;
-  ``u_slice0/read_addr_q[2]/SI`` inside the slice reads 0.0 ps flat against +5.9 ps in
-  the slice alone (run top_route_13b: -3.5 ps on ``u_output.check[404]``). The ECO's
-  hold repair counts the partitions' arcs 5% early, which did not cover it.
+  flat against +5.7 ps on the partitions' timing views, a path launched in a slice. The
+  ECO's partition derate that was meant to cover it changed nothing (above); fixed in
+  the flow at commit c4d8ce3 and passing on run top_route_17 (+2.9 ps), not on the
+  database of record. ``u_slice0/read_addr_q[2]/SI``, the first flop of scan chain 4,
+  reads +0.2 ps flat against +5.9 ps in the slice alone, because flat timing counts the
+  ``scan_in`` budget from the mean clock arrival over the whole hierarchy.
 - The slice misses the 52% starting utilization: three attempts at 52.1% with the core
   height held, the best of which converges at global route and stops in the flow's
   repair (`signoff/pending`).
@@ -249,7 +279,10 @@ Open:
   `make ir-dunlin_fec` stands in for the top's figure.
 - The modes use standard-like component codes and interleaves, not the standards' own
   formats (design review R2-1, open).
-- Release 1.0 has not been made: no `make signoff` from a clean checkout has run on the
-  current flow (it takes many hours), the top's database and its late revision were
-  built in steps as recorded, and `signoff run --release` has not been run. The top
+- Release 1.0 has not been made: the first `make signoff` from a clean checkout (commit
+  25723e1, 8 threads) is under way and has not finished (run record *Release build*);
+  the top's database of record and its late revision were built in steps as recorded,
+  and `signoff run --release` has not been run. The clean build's slice needs its
+  figures recorded (`SIGNOFF_RECORD=1`) before its sign-off can pass, and its hold
+  margin at FF (+4.5 ps) is below the 6 ps that flat timing has needed inside a slice. The top
   cannot give SIGNOFF PASS while sign-off's IR check stays as it is (`tool:` row).
