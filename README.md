@@ -248,8 +248,10 @@ Open:
   ECO's partition derate that was meant to cover it changed nothing (above); fixed in
   the flow at commit c4d8ce3 and passing on run top_route_17 (+2.9 ps), not on the
   database of record. ``u_slice0/read_addr_q[2]/SI``, the first flop of scan chain 4,
-  reads +0.2 ps flat against +5.9 ps in the slice alone, because flat timing counts the
-  ``scan_in`` budget from the mean clock arrival over the whole hierarchy.
+  reads 0.0 ps flat on run top_route_16b, +0.2 ps on run top_route_17 and -0.8 ps on
+  run top_route_17b, against +5.9 ps in the slice alone: flat timing counts the
+  ``scan_in`` budget from the mean clock arrival over the whole hierarchy, and nothing in
+  the top's ECO gives a port path captured in a partition the margin it needs there.
 - The slice misses the 52% starting utilization: three attempts at 52.1% with the core
   height held, the best of which converges at global route and stops in the flow's
   repair (`signoff/pending`).
