@@ -65,7 +65,14 @@ ECO round 1                     (running)   after routing: setup -35.1 ps and ho
                                             repeaters and 1 crossing repeater, 8
                                             crossings moved to M7 columns with room;
                                             hold -43.7 ps at FF with the partitions
-                                            derated, +4.0 ps after repair
+                                            derated, +4.0 ps after repair; 1,926 cells
+                                            placed, 1,818 neighbours freed (88 long
+                                            nets of theirs kept), 2,928 nets routed
+                                            again; the route stopped on a pin without
+                                            access point
+                                            (``u_fifo.g_entry[5].data[52]/SI``,
+                                            DRT-1231) and runs again with its nets
+                                            freed, as the stage provides
 ==============================  ==========  =============================================
 
 A round takes about 35 to 40 minutes at 8 threads, so the ten rounds run past the end of
