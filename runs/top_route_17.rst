@@ -127,8 +127,14 @@ budget from the register nearest the mean clock arrival over the whole hierarchy
 ps here, 297.2 ps in run top_route_17, where the same path read +0.2 ps), not over the
 top's own registers as sign-off does on the partitions' views; round 12's six hold
 buffers and rerouted nets moved that mean by 1.0 ps. The path has no hold buffer at the
-top. This is open: neither the ECO's partition derate, which acts on arcs launched in a
-partition, nor the top's hold margin covers a port path captured in a partition.
+top. On the partitions' views, sign-off so17b reads the same port path at +16.3 ps (hold
+at ``u_slice0/scan_in[4]``, shift mode, FF), the least of the eight ``scan_in`` ports
+(+16.3 to +25.2 ps), so the ECO had nothing to repair there: flat timing reads it 17.1
+ps worse. This is open: neither the ECO's partition derate, which acts on arcs launched
+in a partition, nor the top's hold margin covers a port path captured in a partition,
+and which of the two references the port's budget should count from (the mean clock
+arrival at the top's own registers, as sign-off reads it, or over the whole hierarchy)
+is not settled by a run.
 
 Run top_route_17b's late revision was not built: with the clean build's ECO rounds
 (about 18.5 GB each) and a top's late route (18.6 GB) side by side the machine had 3 GB

@@ -251,7 +251,8 @@ Open:
   reads 0.0 ps flat on run top_route_16b, +0.2 ps on run top_route_17 and -0.8 ps on
   run top_route_17b, against +5.9 ps in the slice alone: flat timing counts the
   ``scan_in`` budget from the mean clock arrival over the whole hierarchy, and nothing in
-  the top's ECO gives a port path captured in a partition the margin it needs there.
+  the top's ECO gives a port path captured in a partition the margin it needs there
+  (sign-off reads the same path at +16.3 ps on the partitions' views, run so17b).
 - The slice misses the 52% starting utilization: three attempts at 52.1% with the core
   height held, the best of which converges at global route and stops in the flow's
   repair (`signoff/pending`).
