@@ -72,7 +72,8 @@ ECO round 1                     (running)   after routing: setup -35.1 ps and ho
                                             access point
                                             (``u_fifo.g_entry[5].data[52]/SI``,
                                             DRT-1231) and runs again with its nets
-                                            freed, as the stage provides
+                                            freed, as the stage provides; that route's
+                                            first pass left 26,585 violations (03:58)
 ==============================  ==========  =============================================
 
 A round takes about 35 to 40 minutes at 8 threads, so the ten rounds run past the end of
