@@ -15,14 +15,14 @@ set before [eco_snapshot]
 # that the repair leaves such paths that margin; sign-off's constraints are
 # not changed. The derate on an instance replaces the SDC's early derate, so
 # the setting is the whole factor, not an extra one.
+set blocks {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] isBlock] && ![string match fakeram* [[$inst getMaster] getName]]} {
+    lappend blocks [$inst getName]
+  }
+}
 set derate [eco_env ECO_PARTITION_EARLY_DERATE 1.0]
 if {$derate != 1.0} {
-  set blocks {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[[$inst getMaster] isBlock] && ![string match fakeram* [[$inst getMaster] getName]]} {
-      lappend blocks [$inst getName]
-    }
-  }
   set_timing_derate -early -cell_delay $derate [get_cells $blocks]
   utl::info FLW 954 "partition arcs derated by $derate early for the hold repair: $blocks"
   eco_slack "with the partitions derated"
@@ -33,9 +33,42 @@ if {$derate != 1.0} {
 # once more, and no round follows to see it. At the top, two rounds at 4 ps
 # left 37 FIFO scan inputs 7.2 ps short at FF after the route (run
 # top_route_11).
+set last [expr {[eco_env ECO_ROUND 0] > 0 && [eco_env ECO_ROUND 0] == [eco_env ECO_ROUNDS 0]}]
 set margin $::env(ECO_HOLD_MARGIN)
-if {[eco_env ECO_ROUND 0] > 0 && [eco_env ECO_ROUND 0] == [eco_env ECO_ROUNDS 0]} {
+if {$last} {
   set margin [eco_env ECO_LAST_HOLD_MARGIN $margin]
+}
+
+# Lower the minimum input delay of ports captured in a partition
+# Flat timing reads such paths worse than sign-off does on the partitions'
+# views: scan_in[4] into u_slice0 read -0.8 ps flat against +16.3 ps on the
+# view at FF (run top_route_17b). About 5 ps of that is the budget's reference
+# register, which flat timing takes nearest the mean clock arrival over the
+# whole hierarchy and sign-off over the top's own registers, and the rest is
+# the slice's view of its own clock and input path. The last round lowers the
+# minimum input delay of every input port that reaches a partition's pin by
+# ECO_PORT_HOLD_SHIFT, in this session only, so that the repair leaves such
+# paths that margin; sign-off's constraints are not changed. Each round's hold
+# buffers move the hierarchy's mean arrival (1.0 ps in run top_route_17b's
+# last round), so the shift is applied where no later round follows.
+set shift [eco_env ECO_PORT_HOLD_SHIFT 0]
+if {$last && $shift > 0 && [llength $blocks]} {
+  set shifted {}
+  foreach port [all_inputs -no_clocks] {
+    foreach path [find_timing_paths -from $port -path_delay min -group_path_count 100000 -endpoint_path_count 1] {
+      if {[lindex [split [get_full_name [$path pin]] /] 0] in $blocks} {
+        lappend shifted [get_full_name $port]
+        break
+      }
+    }
+  }
+  if {[llength $shifted]} {
+    foreach clock [all_clocks] {
+      set_input_delay {*}[at_mean_arrival [get_name $clock]] -min [expr {-$shift}] [get_ports $shifted]
+    }
+  }
+  utl::info FLW 949 "[llength $shifted] input ports into a partition held at -$shift ps minimum input delay for the hold repair: $shifted"
+  eco_slack "with the ports into partitions shifted"
 }
 utl::info FLW 955 "hold margin $margin ps in round [eco_env ECO_ROUND -] of [eco_env ECO_ROUNDS -]"
 repair_timing -hold -hold_margin $margin -max_buffer_percent $::env(ECO_HOLD_BUFFER_PERCENT) -verbose

@@ -316,6 +316,13 @@ export ECO_LAST_HOLD_MARGIN = 4
 # changed nothing (worst hold 3.7 ps before and after it in run top_route_16b's
 # last round).
 export ECO_PARTITION_EARLY_DERATE = 0.90
+# Input ports captured in a partition get their minimum input delay lowered
+# by 20 ps in the last round's hold repair (eco_hold.tcl): flat timing read
+# scan_in[4] into u_slice0 at -0.8 ps against +16.3 ps on the slice's view at
+# FF (run top_route_17b), and 0.0 and +0.2 ps flat in runs top_route_16b and
+# top_route_17. With the ECO's 4 ps margin on top, the shift leaves about 7 ps
+# flat.
+export ECO_PORT_HOLD_SHIFT = 20
 export ECO_HOLD_BUFFER_PERCENT = 20
 export ECO_SETUP_MARGIN = 5
 export ECO_SLOW_HOLD_MARGIN = 2
