@@ -406,8 +406,12 @@ a crossing of S1 went from M7 to M2 to M4 in a channel and broke the slew limit 
 top_route_17). The hold repair at FF times the partitions' arcs with an early derate of
 0.90 in place of the SDC's 0.95 (``ECO_PARTITION_EARLY_DERATE``), because flat timing
 reads a path launched in a slice about 7.5 ps worse than the slice's timing view does
-(run top_route_16b). A round that stops resumes after its last finished round when the
-stage runs again on the same routed database.
+(run top_route_16b). The last round's hold repair also lowers the minimum input delay of
+the eight ``scan_in`` ports, which feed the partitions' chains, by 20 ps
+(``ECO_PORT_HOLD_SHIFT``), because flat timing reads ``scan_in[4]`` into ``u_slice0``
+17 ps worse than the slice's view does (run top_route_17b). Both settings hold in the
+ECO's sessions only, and sign-off's constraints are unchanged. A stage that stops resumes
+at the session where it stopped when it runs again on the same routed database.
 
 A repair buffer that lands off the rows, over a partition, a channel or the column below
 SEQ, would be legalized into the nearest band, up to 200 um from the wire it was meant
