@@ -150,3 +150,5 @@ top_route_17b,dunlin_fec,ECO round 12 on run top_route_17 with ECO_NEIGHBOUR_SPA
 release_25723e1_fec_seq,fec_seq,clean build of commit 25723e1 by make signoff at 8 threads (875 s; figures equal to seq_pins_slew10; its sign-off SIGNOFF PASS 28 passed),29.0,0,7.4,0,0,2421.4
 release_25723e1_fec_slice,fec_slice,clean build of commit 25723e1 by make signoff at 8 threads (2378 s; its sign-off passes all but record: cell area and wire length moved from slice_rebuild),14.2,0,0.8,0,0,2329.1
 so17b,dunlin_fec,sign-off of run top_route_17b (SIGNOFF OPEN 29 passed: open ir alone; own SLVT cells IR pass; flat timing FAIL -0.8 ps hold at FF on u_slice0/read_addr_q[2]/SI from scan_in[4]),10.5,0,4.0,,0,6591.8
+top_route_17c,dunlin_fec,ECO round 13 on run top_route_17b with the scan_in ports' hold shift of 20 ps in the last round (commit 263eb19; 7 hold buffers; 4 threads),10.6,0,4.0,,0,
+so17c,dunlin_fec,sign-off of run top_route_17c (SIGNOFF OPEN 30 passed: open ir alone; own SLVT cells IR pass; flat timing PASS +3.6 ps hold at FF at the top and +6.1 ps in the slices),10.6,0,4.0,,0,6592.5

@@ -136,6 +136,64 @@ and which of the two references the port's budget should count from (the mean cl
 arrival at the top's own registers, as sign-off reads it, or over the whole hierarchy)
 is not settled by a run.
 
+Round 13 (run top_route_17c)
+----------------------------
+
+Commit 263eb19 gives such port paths their margin in the ECO's last round. Its hold
+repair at FF finds every input port whose paths reach a partition's pin and lowers the
+port's minimum input delay by 20 ps in that session (``ECO_PORT_HOLD_SHIFT``), so the
+repair buffers the path until it reads +4 ps under the shift, that is +24 ps on the
+views. The 20 ps cover the 17.1 ps gap with the ECO's 4 ps margin, and sign-off's
+constraints are not changed. Timed on run top_route_17b's database first, the shift
+found the eight ``scan_in`` ports and moved ``scan_in[4]`` into ``u_slice0`` from +16.3
+to -3.7 ps, with setup on the path unchanged (+401.6 ps).
+
+One more ECO round on run top_route_17b, on commit 263eb19 (``make eco-dunlin_fec
+ECO_FIRST_ROUND=13 ECO_ROUNDS=13``, then ``make final-dunlin_fec``; 4 threads, 55
+minutes for the round)::
+
+    [INFO FLW-0924] before hold repair: worst setup 265.4 ps, worst hold 4.0 ps at FF
+    [INFO FLW-0949] 8 input ports into a partition held at -20 ps minimum input delay for the hold repair: {scan_in[0]} ... {scan_in[7]}
+    [INFO FLW-0924] with the ports into partitions shifted: worst setup 265.4 ps, worst hold -3.7 ps at FF
+    [INFO FLW-0924] after hold repair: worst setup 265.4 ps, worst hold 4.0 ps at FF
+    [INFO FLW-0923] 7 new or resized cells placed, 10 nets to reroute
+
+The clock balance added nothing (registers at ports within 27.8 ps of the mean at SS),
+and the route went from 116 violations to 0 in four passes. The round's own look after
+it: setup +10.6 ps and hold +12.7 ps at SS, hold +4.0 ps at FF.
+
+Its sign-off (run so17c, ``signoff run signoff/dunlin_fec.toml -j 4`` on commit
+263eb19, 44 minutes) ends **SIGNOFF OPEN with 30 checks passed, open on the** ``tool:``
+**IR row alone**: setup +10.6 ps at SS, hold +4.0 ps at FF, registers at ports within
+39.1 ps of the mean, DRC, LVS, routing, gatesim, mutants and ``record`` passing (the
+figures stay within the record's tolerance of run top_route_16b's); 42,704 cells placed
+at the top, 6,592.5 um2 of cells, 839,351 um of wire.
+
+The project's own checks on it (with the partitions' sign-offs of record) all pass:
+
+==================  ==========================================================
+Check               Result
+==================  ==========================================================
+flat timing         PASS; worst hold at FF +3.6 ps at the top
+                    (``u_pass.pass_south[454]``), +6.1 ps in each slice and
+                    +7.9 ps in the sequencer; ``u_slice0`` region, which holds
+                    ``read_addr_q[2]/SI``, no longer fails (-0.8 ps in run
+                    top_route_17b)
+SLVT share          240 of 42,704 top cells (0.6%)
+cells as placed     123,729 (+2.3% against 121,000)
+top IR drop         0.709% (VDD), 0.667% (VSS); 1.467% and 1.340% with the
+                    slice's own
+==================  ==========================================================
+
+The flat timing lines at FF in the shift mode::
+
+    flat: PASS hold  top        dunlin_fec     0.0036     0.0040    -0.0004  u_pass.pass_south[454]$_DFF_P_/D
+    flat: PASS hold  u_slice0   fec_slice      0.0061     0.0059    +0.0002  u_slice0/gen_bank[0].write_data_q[22]$_DFF_P_/D
+    flat: PASS hold  u_seq      fec_seq        0.0079     0.0074    +0.0005  u_seq/u_address_of.column[1]$_SDFF_PP0_/SI
+
+The layout picture of this run is ``doc/images/dunlin_fec_top_route_17c.png``; it
+differs from run top_route_16b's only by the hold buffers of rounds 11 to 13.
+
 Run top_route_17b's late revision was not built: with the clean build's ECO rounds
 (about 18.5 GB each) and a top's late route (18.6 GB) side by side the machine had 3 GB
 left, and it was stopped 20 minutes into its route.
