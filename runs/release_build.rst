@@ -58,7 +58,7 @@ repair on a first global route  01:13
 global route                    01:18       22,521 overflows (as in earlier runs; the
                                             detailed route clears them)
 detailed route                  02:04       45.7 minutes, 18.8 GB at its peak
-ECO round 1                     (running)   after routing: setup -35.1 ps and hold -45.0
+ECO round 1                     05:38       after routing: setup -35.1 ps and hold -45.0
                                             ps at SS; registers at ports up to 106.4 ps
                                             from the mean, 40.3 ps after the bands'
                                             balance (7 delay buffers); 124 band
@@ -73,13 +73,36 @@ ECO round 1                     (running)   after routing: setup -35.1 ps and ho
                                             (``u_fifo.g_entry[5].data[52]/SI``,
                                             DRT-1231) and runs again with its nets
                                             freed, as the stage provides; that route's
-                                            first pass left 26,585 violations (03:58)
+                                            first pass left 26,585 violations (03:58);
+                                            the build was stopped there and the route
+                                            ran again from its start (below), 0
+                                            violations
+ECO round 2                     (running)   after round 1's route: setup -146.6 ps and
+                                            hold +0.2 ps at SS; +5.0 ps and +2.0 ps
+                                            after repair; 2 crossings moved to M7
+                                            columns; 51 cells placed, 155 nets routed
+                                            again
 ==============================  ==========  =============================================
 
-A round takes about 35 to 40 minutes at 8 threads, so the ten rounds run past the end of
-the working period in which the build started. The build is stopped there and taken up
-again by running the same command in the same clone: every finished stage is kept, and
-the ECO stage resumes after its last finished round (commit 790d8a9).
+Round 1 took 71 minutes to its first route and more than 2 hours with the route again,
+so the ten rounds run past the end of the working period in which the build started.
+The build is stopped there and taken up again by running the same command in the same
+clone: every finished stage is kept, and the ECO stage resumes after its last finished
+round (commit 790d8a9). The first stop came in round 1's second route. Commit 91bab57
+then made the stage resume at the session where it stopped: each finished session of a
+round leaves a marker, and the sessions are deterministic at a fixed thread count. The
+clone was brought to that commit (the only flow change since 25723e1), the markers of
+round 1's four sessions that had finished before the stop were set by hand from their
+complete logs and databases, and the build resumed at 04:27 with
+``SIGNOFF_RELEASE=1 SIGNOFF_RECORD=1 make signoff NUM_CORES=8``. Make rebuilt nothing
+before the ECO stage, which ran round 1's second route from its start.
+
+Commit 263eb19 then changed the ECO's last round (the ``scan_in`` ports' hold shift,
+run record *Top level: the partitions' hold derate, and a crossing routed again beside
+a hold buffer*). Rounds 1 to 9 run the same on it, so the clone was brought to it as
+well, and the build was stopped at 05:38, right after round 1 finished, and started
+again with the same command so that make reads the new setting. From round 2 on, the
+build runs on the flow of commit 263eb19.
 
 Still to run: the rest of the ECO stage, the top's final report and GDS, the sign-off of
 every level (with ``SIGNOFF_RECORD=1`` for the slice and the top, whose figures move),
