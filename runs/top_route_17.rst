@@ -194,6 +194,34 @@ The flat timing lines at FF in the shift mode::
 The layout picture of this run is ``doc/images/dunlin_fec_top_route_17c.png``; it
 differs from run top_route_16b's only by the hold buffers of rounds 11 to 13.
 
+Late revision on run top_route_17c (run top_late_17c)
+-----------------------------------------------------
+
+``make eco-late-dunlin_fec LATE_THREADS=4 NUM_CORES=4`` in run top_route_17c's folder on
+commit 263eb19 (2 hours 31 minutes beside the clean build), then ``make
+eco-late-report-dunlin_fec``. The port chains' repair resized 9 cells on placement
+estimates, the route held the 1,551 routed clock nets, and the slew step resized 12
+coded output drivers over 288 ps at SS (BUFx2 to BUFx3, for example ``output1435``
+from 325.9 to 221.9 ps). The route ends with 16 metal spacing markers between a supply
+rail and a held clock wire, as on run top_late_16c (17 there). The revision's own
+timing look at 470 ps: client inputs +18.5 ps and coded outputs +134.3 ps at SS, coded
+port drivers at most 84.6 um from the east edge. Its report::
+
+    resized                         21
+    moved                           10
+    disturbed, any of these         21  0.05% (at most 10%)
+    registers added or removed       0
+    cells 1633 (base 1633), nets 1551 (base 1551), sinks 8942
+    cells or nets changed            0
+    SS      late       8937   515.5   567.0   637.7   122.2      4.06
+    LATE REPORT PASS dunlin_fec
+
+The clock arrival's mean at SS moves from 566.8 to 567.0 ps, with the largest change at
+one sink 4.1 ps, from the coupling of the coded nets routed beside held clock wires.
+
+Its sign-off (run so_late17c, ``signoff run signoff/dunlin_fec_late.toml -j 6`` on commit
+263eb19) was running when this record was written.
+
 Run top_route_17b's late revision was not built: with the clean build's ECO rounds
 (about 18.5 GB each) and a top's late route (18.6 GB) side by side the machine had 3 GB
 left, and it was stopped 20 minutes into its route.

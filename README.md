@@ -7,7 +7,7 @@ three product-like codes chosen in-band: a staircase code (SC), a continuously
 interleaved BCH code (CI) and an oFEC-style code (OF). It is built as four hardened
 encoder slices with four 256 x 128 SRAMs each, one hardened sequencer and a top level.
 
-![Routed top level on the specification's area, run top_route_16b](doc/images/dunlin_fec_top_route_16b.png)
+![Routed top level on the specification's area, run top_route_17c](doc/images/dunlin_fec_top_route_17c.png)
 
 ## Status
 
@@ -19,22 +19,19 @@ so_seq_arm), and so do their late revisions, which are the same databases signed
 again under configurations that freeze everything (runs slice_late_record and
 seq_late_record).
 
-The top level's database is run top_route_16b, on the specification's area (357.696 x
-233.280 um, 83,443.3 um2, 1.533:1). It is run top_route_13's routed database taken
-through ten ECO rounds: rounds 1 to 5 as run top_route_13b (commits 2a1d4af, c78a971
-and 06abe0a), rounds 6 to 8 as run top_route_15c (commits 912ba69, 8cf663e and
-d59d279), round 9 on commit 9da0d33 and round 10 on commit 16b8098 (run records *Top
-level: the ECO stage at 4 ps on the specification's area*, *Top level: clock trunks,
-crossing repeaters and the bands' balance* and *Top level: the assertions' arming, and
-the crossings moved to free M7 columns*). Its sign-off (run so16b, `--record`) ends
-**SIGNOFF OPEN with 29 checks passed**: setup and hold in both modes at SS, TT and FF
-(setup +10.5 ps, hold +3.8 ps at the worst corner), slew, capacitance and fanout at
-every corner, clocks (every register at a port within 38.2 ps of the mean arrival
-against 47.1 ps; clock slew within its limit), gate-level simulation from sign-off's
-random power-up states, the die area goal, routing, DRC (258 rules on the deck's 173
-sampled windows), LVS, function, equivalence, coverage, mutants, crossings,
-constraints, exceptions, placement, the grid, power, parasitics and the partitions'
-levels. Open, on a row in `signoff/pending`:
+The top level's database of record is run top_route_17c, on the specification's area
+(357.696 x 233.280 um, 83,443.3 um2, 1.533:1). It is run top_route_13's routed database
+taken through thirteen ECO rounds in steps: rounds 1 to 10 as run top_route_16b, round
+11 with the partitions' hold derate at 0.90 (commit c4d8ce3), round 12 with the long
+nets of a new cell's neighbours kept (commit 25723e1) and round 13 with the `scan_in`
+ports' hold shift (commit 263eb19). Its sign-off (run so17c) ends **SIGNOFF OPEN with 30
+checks passed**: setup and hold in both modes at SS, TT and FF (setup +10.6 ps at SS,
+hold +4.0 ps at FF), slew, capacitance and fanout at every corner, clocks (every register
+at a port within 39.1 ps of the mean arrival against 47.1 ps; clock slew within its
+limit), gate-level simulation from sign-off's random power-up states, the die area goal,
+routing, DRC (on the deck's 173 sampled windows), LVS, function, equivalence, coverage,
+mutants, crossings, constraints, exceptions, placement, the grid, power, parasitics, the
+partitions' levels and `record`. Open, on a row in `signoff/pending`:
 
 - ir: sign-off's figure, 4.16% (VDD) and 4.18% (VSS) at the slice's centre pin row, a
   `tool:` row: the check feeds each slice's current into one node row at the centre of
@@ -42,92 +39,62 @@ levels. Open, on a row in `signoff/pending`:
   partition's power along its pins, stands in: 0.71% and 0.67% at the top, 1.47% and
   1.34% with the slice's own (against 1% and 3%).
 
-The last two rounds closed the slew item. Round 9 (run top_route_16) moves each
-pass-through crossing of S1 whose M7 column is full at the partition's edge to a column
-with room (14 slew pins up to 428.3 ps before, 2 up to 326.1 ps after, with setup -6.7
-ps at SS); round 10 gives those crossings double spacing and repairs setup again.
+The project's own checks pass on run top_route_17c: flat timing of the whole hierarchy
+(worst hold +3.6 ps at the top, +6.1 ps in each slice and +7.9 ps in the sequencer, at
+FF), scan shift through all eight chains, SLVT share, cells against the plan and IR drop
+added over the levels. Rounds 11 to 13 closed two flat-timing hold misses that sign-off
+does not see on the partitions' views: a path launched in a slice (-1.8 ps flat on run
+top_route_16b, because the ECO's partition derate replaced the SDC's instead of adding
+to it) and the `scan_in[4]` port path into `u_slice0` (-0.8 ps flat on run top_route_17b,
+17 ps below the slice's view; the last round now repairs such port paths with their
+minimum input delay lowered by 20 ps). Flat timing keeps counting a port's budget from
+the mean clock arrival over the whole hierarchy, the stricter of the two references
+(run record *Top level: the partitions' hold derate, and a crossing routed again beside
+a hold buffer*).
 
-Before them, run top_route_15c (sign-off so15d: SIGNOFF OPEN, 28 passed, open on 14
-slew pins and the IR row) was the first top to pass clocks and gate-level simulation.
-Its first sign-off (run so15c) had failed gate-level simulation with one of its three
-random power-up states: the slice's assertions armed on a single power-up low cycle of
-``reset_n`` from the top's reset pipeline and read the slice's unflushed payload delay.
-Commit 24a1157 arms the assertions of the slice, the sub-encoder and the FIFO only after
-two low cycles in a row, the specification's minimum reset length (*Dunlin-FEC
-verification*, Assertions in the RTL). The earlier databases, run top_route_13b (run
-so13b: open on clocks, 13 slew pins and the IR row) and run top_route_9d on the old
-outline, are superseded.
+The top's late revision (`make eco-late-dunlin_fec`: coded pins on the east edge,
+client and coded budgets at 470 ps) on run top_route_17c is run top_late_17c. Its
+report: 21 cells resized, 10 of them moved by legalization, none added (0.05% of the
+top's cells, at most 10%), no register added or removed, the clock tree's 1,633 cells
+and 1,551 nets unchanged (LATE REPORT PASS); client inputs +18.5 ps and coded outputs
++134.3 ps at 470 ps by the revision's own look. Its sign-off (run so_late17c,
+`signoff/dunlin_fec_late.toml`) was running when these figures were written. Until it
+ends, the late revision of record is run top_late_16c on run top_route_16b (run
+so_late16c: SIGNOFF OPEN with 30 checks passed, open on the `tool:` IR row alone).
 
-The top's late revision (`make eco-late-dunlin_fec`, coded pins on the east edge,
-client and coded budgets at 470 ps) on run top_route_16b is run top_late_16c: the port
-chains resized on placement estimates (the repair now resizes only, after a buffer move
-stopped OpenROAD in run top_late_16b's first attempt), the coded nets routed with every
-clock wire held, and a new slew step on the routed revision that upsized six coded output
-buffers (run top_late_16b had left one at 324.3 ps). Its report: 18 cells resized, 3 of
-them moved by legalization, none added (0.04% of the top's cells by the report, 0.05% by sign-off's
-disturbed share with the moves counted, at most 10%), no
-register added or removed, the clock tree's cells and nets unchanged (LATE REPORT PASS);
-client inputs +27.8 ps and coded outputs +147.8 ps at 470 ps by the revision's own look.
-Its sign-off (run so_late16c, `signoff/dunlin_fec_late.toml`, `--record`) ends
-**SIGNOFF OPEN with 30 checks passed, open on the `tool:` IR row alone**, with slack,
-electrical, clocks, frozen, routing, DRC, LVS and the function checks passing; the
-partitions' late
-revisions were signed off again on the current RTL for it (runs so_slice_late_arm and
-so_seq_late_arm, SIGNOFF PASS). The revision's steps from the slew step on ran on a copy
-of run top_late_16b's folder by the rule's own commands (run record *Top level: the
-assertions' arming, and the crossings moved to free M7 columns*).
-
-Flat timing of run top_route_16b fails on one hold endpoint at FF, ``u_output.check[261]``
-(-1.8 ps flat against +5.7 ps on the partitions' timing views). The cause was the ECO
-stage's own hold derate on the partitions' arcs: set at 0.95, it replaced the SDC's early
-derate of 0.95 instead of adding to it, and changed nothing. With 0.90 (commit c4d8ce3),
-one more ECO round on run top_route_16b (run top_route_17) passes flat timing (+2.9 ps at
-FF), but it routed a 194 um crossing of S1 again beside a new hold buffer, down to M2 to
-M4 in a channel, and broke the slew limit on one pin (sign-off so17: 345.1 ps against
-320). Commit 25723e1 keeps the wires of a neighbour's nets longer than 50 um, and a
-further round (run top_route_17b) put that crossing back on M6 and M7. Its sign-off (run
-so17b) ends SIGNOFF OPEN with 29 checks passed, open on the `tool:` IR row alone (setup
-+10.5 ps, hold +4.0 ps, registers at ports within 39.2 ps of the mean), and the
-project's SLVT, cell and IR checks pass on it; but flat timing fails again, by -0.8 ps at
-FF on ``u_slice0/read_addr_q[2]/SI``, the first flop of scan chain 4, whose ``scan_in``
-budget flat timing counts from the mean clock arrival over the whole hierarchy, which
-round 12 moved 1.0 ps earlier (+0.2 ps on run top_route_17). Run top_route_16b stays the
-database of record, with its late revision, until a base and its late revision are
-built and signed off together on the new flow (run record *Top
-level: the partitions' hold derate, and a crossing routed again beside a hold buffer*).
-
-A clean build of commit 25723e1 (`SIGNOFF_RELEASE=1 make signoff NUM_CORES=8` in a fresh
-clone) is under way (run record *Release build*). Its sequencer is the same as run
-seq_pins_slew10 to the figure and signs off (SIGNOFF PASS). Its slice differs from run
-slice_rebuild, since the slice's flow changed after that run: it passes every sign-off
-check but `record` (setup +14.2 ps, hold +0.8 ps at SS and +4.5 ps at FF; cell area 2.5%
-and wire length 7% below the recorded figures), so its figures must be recorded first.
-Its top had finished detailed routing and was in its first ECO round when these figures
-were written; the build resumes with the same command in the same clone.
+A clean build (`SIGNOFF_RELEASE=1 SIGNOFF_RECORD=1 make signoff NUM_CORES=8` in a fresh
+clone, run record *Release build*) is under way and resumes across working periods. Its
+sequencer is the same as run seq_pins_slew10 to the figure and signs off (SIGNOFF PASS).
+Its slice differs from run slice_rebuild, since the slice's flow changed after that run:
+it passes every sign-off check but `record` (setup +14.2 ps, hold +0.8 ps at SS and +4.5
+ps at FF; cell area 2.5% and wire length 7% below the recorded figures), so its figures
+are recorded by that build. Its top was in ECO round 4 of 10 when these figures were
+written; rounds 2 on run on the flow of commit 263eb19.
 
 The RTL was frozen at commit a825fbc. Two changes followed, each for a reason on record:
 the FIFO keeps its read index once for every 64 bits of its head (commit 923d0d3,
-design review IM-9), and the assertions' arming above (commit 24a1157), each with the
-bench, mutants and coverage passing on it. The figures below come from the runs named
-beside them (`runs/runs.csv`), made from commits 8c3784a (slice), 4665995 (sequencer)
-and, for the top, run top_route_16b: synthesis to detailed routing on the flow files of
-commit a5cde17 with `CODED_STRIP=12.96 CODED_STRIP_CELLS=1`, ECO rounds 1 to 10 on the
-commits above, sign-off (run so16b) at commit a32338b with the electrical row taken out
-of `signoff/pending` (committed in 830e294). Each of its rounds ran as the stage of its
-commit runs it; the flow at the head of the repository runs ten rounds with the two
-fixes above, and its first run from a clean checkout is the build under way.
+design review IM-9), and the assertions' arming (commit 24a1157, after gate-level
+simulation failed on one random power-up state in run so15c), each with the bench,
+mutants and coverage passing on it. The figures below come from the runs named beside
+them (`runs/runs.csv`), made from commits 8c3784a (slice), 4665995 (sequencer) and, for
+the top, run top_route_17c: synthesis to detailed routing on the flow files of commit
+a5cde17 with `CODED_STRIP=12.96 CODED_STRIP_CELLS=1`, ECO rounds 1 to 13 on the commits
+named in its run records, sign-off (run so17c) at commit 263eb19. Each of its rounds ran
+as the stage of its commit runs it; the flow at the head of the repository runs ten
+rounds with the fixes of rounds 11 to 13, and its first run from a clean checkout is
+the build under way.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock, slow corner with 5% OCV | 941 ps | slice +0.05 ps setup, +5.9 ps hold; sequencer +29.0 ps setup, +7.4 ps hold; top +10.5 ps setup, +3.8 ps hold at the worst corner (all at sign-off); slew within its limit at every level | slice_rebuild, seq_pins_slew10, top_route_16b (so16b) |
+| Clock, slow corner with 5% OCV | 941 ps | slice +0.05 ps setup, +5.9 ps hold; sequencer +29.0 ps setup, +7.4 ps hold; top +10.6 ps setup, +4.0 ps hold at the worst corner (all at sign-off); slew within its limit at every level | slice_rebuild, seq_pins_slew10, top_route_17c (so17c) |
 | Coded bits a cycle (workload) | at least 512 | 512 | bench, workload run |
-| Cells | about 121,000 as placed in all, within 25% | 123,584 as placed (+2.1%): slice 15,426 x 4, sequencer 19,321, top 42,559 own | slice_rebuild, seq_pins_slew10, top_route_16b (so16b) |
-| SLVT share | at most 25% a level | slice 0.7%, sequencer 4 of 19,321 cells, top 0.6% (240 of 42,559) | slice_rebuild, seq_pins_slew10, top_route_16b (so16b) |
+| Cells | about 121,000 as placed in all, within 25% | 123,729 as placed (+2.3%): slice 15,426 x 4, sequencer 19,321, top 42,704 own | slice_rebuild, seq_pins_slew10, top_route_17c (so17c) |
+| SLVT share | at most 25% a level | slice 0.7%, sequencer 4 of 19,321 cells, top 0.6% (240 of 42,704) | slice_rebuild, seq_pins_slew10, top_route_17c (so17c) |
 | Starting utilization | 52% in slices and sequencer | sequencer 51.8%; slice 45.8%, the highest at which it routes (open) | seq_pins_slew10, slice_util46, slice_rebuild |
 | Channels | at most 12 um | 8.3 to 8.7 um | top_route_11 (the same outline as top_route_13b) |
-| Outline | about 1.6:1, long sides north and south, at most 83,500 um2 | 357.7 x 233.3 um, 1.53:1, 83,443.3 um2 (design review IM-11) | top_route_16b (so16b) |
-| Static IR drop | 3% a rail (2% a partition, 1% top) | slice 0.76%, sequencer 0.32% (sign-off); top 0.71% VDD and 0.67% VSS by the project's own check, which spreads each partition's power along its pins (1.47% and 1.34% with the slice's own); sign-off reads 4.16% (VDD) and 4.18% (VSS), a figure set by how it feeds the partitions (open, `tool:` row) | slice_rebuild, seq_pins_slew10, top_route_16b (so16b) |
-| Routing | no overflow, no router violation | slice and sequencer 0 and 0; top 21,928 overflows at global route (in the north band and the channels, most within the router's reserve), no router violation after detailed routing and after each ECO round | slice_rebuild, seq_pins_slew10, top_route_13 and top_route_16b |
+| Outline | about 1.6:1, long sides north and south, at most 83,500 um2 | 357.7 x 233.3 um, 1.53:1, 83,443.3 um2 (design review IM-11) | top_route_17c (so17c) |
+| Static IR drop | 3% a rail (2% a partition, 1% top) | slice 0.76%, sequencer 0.32% (sign-off); top 0.71% VDD and 0.67% VSS by the project's own check, which spreads each partition's power along its pins (1.47% and 1.34% with the slice's own); sign-off reads 4.16% (VDD) and 4.18% (VSS), a figure set by how it feeds the partitions (open, `tool:` row) | slice_rebuild, seq_pins_slew10, top_route_17c (so17c) |
+| Routing | no overflow, no router violation | slice and sequencer 0 and 0; top 21,928 overflows at global route (in the north band and the channels, most within the router's reserve), no router violation after detailed routing and after each ECO round | slice_rebuild, seq_pins_slew10, top_route_13 and top_route_17c |
 
 The slice signs off with +0.05 ps of setup at SS (run slice_rebuild). This is a very
 thin margin, and any change to the slice or its constraints can use it up. The slice
@@ -227,8 +194,10 @@ Closed in this revision:
 - The top on the specification's area (357.696 x 233.280 um, 83,443.3 um2): routing,
   DRC and LVS pass, setup and hold in both modes at every corner, slew, capacitance and
   fanout at every corner, the registers at ports within 47.1 ps of the mean clock
-  arrival at every corner, and gate-level simulation (run top_route_16b, sign-off
-  so16b; design review IM-8, IM-10 and IM-11). The pass-through's crossings of S1,
+  arrival at every corner, and gate-level simulation (run top_route_17c, sign-off
+  so17c; design review IM-8, IM-10 and IM-11), with flat timing of the whole hierarchy
+  passing on it (hold misses of runs top_route_16b and top_route_17b closed in the ECO
+  stage). The pass-through's crossings of S1,
   which no row lies under, kept slew misses through every earlier top (13 pins up to
   600.5 ps in run top_route_13b, 14 up to 428.3 ps in run top_route_15c) until the ECO
   stage moved them to M7 columns with room and gave them double spacing.
@@ -242,17 +211,6 @@ Closed in this revision:
 
 Open:
 
-- Flat timing of the whole hierarchy (`scripts/flat_timing.py` on run top_route_16b,
-  sign-off so16b) fails on one endpoint at FF: hold on ``u_output.check[261]``, -1.8 ps
-  flat against +5.7 ps on the partitions' timing views, a path launched in a slice. The
-  ECO's partition derate that was meant to cover it changed nothing (above); fixed in
-  the flow at commit c4d8ce3 and passing on run top_route_17 (+2.9 ps), not on the
-  database of record. ``u_slice0/read_addr_q[2]/SI``, the first flop of scan chain 4,
-  reads 0.0 ps flat on run top_route_16b, +0.2 ps on run top_route_17 and -0.8 ps on
-  run top_route_17b, against +5.9 ps in the slice alone: flat timing counts the
-  ``scan_in`` budget from the mean clock arrival over the whole hierarchy, and nothing in
-  the top's ECO gives a port path captured in a partition the margin it needs there
-  (sign-off reads the same path at +16.3 ps on the partitions' views, run so17b).
 - The slice misses the 52% starting utilization: three attempts at 52.1% with the core
   height held, the best of which converges at global route and stops in the flow's
   repair (`signoff/pending`).
@@ -260,32 +218,32 @@ Open:
   and in the channels on M5 and M7 where the crossbar runs down beside SEQ, while
   detailed routing ends clean. Most of it on M4 and M5 lies within the router's reserve
   (run record *Top level: where the global route overflows*). Neither place is relieved.
-- The top's late revision (run top_late_16c) leaves 17 metal spacing markers in its
-  detailed router's report, all between a supply rail and a held clock wire (M1 and M2,
-  at the FIFO entry clock nets and the south band's clock tap), because the revision may
-  not reroute a clock net; sign-off's routing check and its DRC on the deck's 173
-  sampled windows do not report them (15 such markers on run top_late_13b).
+- The top's late revision (run top_late_17c) leaves 16 metal spacing markers in its
+  detailed router's report (17 on run top_late_16c), all between a supply rail and a held
+  clock wire (M1 and M2, at the FIFO entry clock nets and the south band's clock tap),
+  because the revision may not reroute a clock net; sign-off's routing check and its DRC
+  on the deck's 173 sampled windows do not report them.
 - The top's database is run top_route_13's routed database taken through its ECO rounds
-  in steps (runs top_route_13b, top_route_15c and top_route_16b), not one `make` from a
-  clean checkout, though each round ran as the stage of its commit runs it; its late
-  revision's last steps ran by hand on a copy of its folder, by the rule's own commands
-  (run top_late_16c). The current RTL synthesizes to equivalent netlists that differ
-  from the databases' (the assertions' arming moves Yosys's numbering: 12,408 against
-  12,414 cells in the slice).
+  in steps (runs top_route_13b, top_route_15c, top_route_16b, top_route_17,
+  top_route_17b and top_route_17c), not one `make` from a clean checkout, though each
+  round ran as the stage of its commit runs it. The current RTL synthesizes to
+  equivalent netlists that differ from the databases' (the assertions' arming moves
+  Yosys's numbering: 12,408 against 12,414 cells in the slice).
 - The `scan_out` buffers are moved back beside their pins by the ECO stage; the stitch
   script leaves them where global placement put them.
 - Sign-off's IR check feeds each slice's current into one node row at the centre of its
-  supply pins and reads 4.16% (VDD) and 4.18% (VSS) at the top (runs so13b, so15d, so16b
+  supply pins and reads 4.16% (VDD) and 4.18% (VSS) at the top (runs so13b, so15d, so16b, so17c
   and the late revision's so_late16c, and with the tool's corrected notes, run
   so_ir_s13; 4.19% on the old outline), whatever the grid. The item stays open as a
   `tool:` row in `signoff/pending` for both revisions; the project's own check
   `make ir-dunlin_fec` stands in for the top's figure.
 - The modes use standard-like component codes and interleaves, not the standards' own
   formats (design review R2-1, open).
-- Release 1.0 has not been made: the first `make signoff` from a clean checkout (commit
-  25723e1, 8 threads) is under way and has not finished (run record *Release build*);
-  the top's database of record and its late revision were built in steps as recorded,
-  and `signoff run --release` has not been run. The clean build's slice needs its
-  figures recorded (`SIGNOFF_RECORD=1`) before its sign-off can pass, and its hold
-  margin at FF (+4.5 ps) is below the 6 ps that flat timing has needed inside a slice. The top
-  cannot give SIGNOFF PASS while sign-off's IR check stays as it is (`tool:` row).
+- Release 1.0 has not been made. The first `make signoff` from a clean checkout (a clone
+  of commit 25723e1 brought to commit 263eb19 before its second ECO round, 8 threads) is
+  under way and resumes across working periods (run record *Release build*); its top was
+  in ECO round 4 of 10 when these figures were written. `signoff run --release` has not
+  been run. The clean build's slice needs its figures recorded (`SIGNOFF_RECORD=1`)
+  before its sign-off can pass, and its hold margin at FF (+4.5 ps) is below the 6 ps
+  that flat timing has needed inside a slice. The top cannot give SIGNOFF PASS while
+  sign-off's IR check stays as it is (`tool:` row).
