@@ -220,7 +220,15 @@ The clock arrival's mean at SS moves from 566.8 to 567.0 ps, with the largest ch
 one sink 4.1 ps, from the coupling of the coded nets routed beside held clock wires.
 
 Its sign-off (run so_late17c, ``signoff run signoff/dunlin_fec_late.toml -j 6`` on commit
-263eb19) was running when this record was written.
+263eb19) fails the electrical check on slew at SS in both modes::
+
+    fail slew/func/SS: 2 pins over; worst _24818_/A 0.3287 ns (at most 0.32), _25218_/A 0.3227 ns (at most 0.32)
+
+Slack (30 of 30), clocks, frozen, routing, LVS, gate-level simulation and the function
+checks pass, and the IR row is open as on the base. The revision's slew step
+(``eco_slew.tcl``) looks only at the coded output drivers, so these two pins were not
+repaired; their nets were not traced in this run. The late revision of record stays run
+top_late_16c on run top_route_16b.
 
 Run top_route_17b's late revision was not built: with the clean build's ECO rounds
 (about 18.5 GB each) and a top's late route (18.6 GB) side by side the machine had 3 GB

@@ -58,9 +58,13 @@ report: 21 cells resized, 10 of them moved by legalization, none added (0.05% of
 top's cells, at most 10%), no register added or removed, the clock tree's 1,633 cells
 and 1,551 nets unchanged (LATE REPORT PASS); client inputs +18.5 ps and coded outputs
 +134.3 ps at 470 ps by the revision's own look. Its sign-off (run so_late17c,
-`signoff/dunlin_fec_late.toml`) was running when these figures were written. Until it
-ends, the late revision of record is run top_late_16c on run top_route_16b (run
-so_late16c: SIGNOFF OPEN with 30 checks passed, open on the `tool:` IR row alone).
+`signoff/dunlin_fec_late.toml`) fails on slew: two input pins at SS read 328.7 ps
+(`_24818_/A`) and 322.7 ps (`_25218_/A`) against 320 ps, while slack, clocks, frozen,
+routing, LVS and the function checks pass. The revision's slew step repairs only the
+coded output drivers, so these two pins, not yet traced to their nets, are open. The
+late revision of record therefore stays run top_late_16c, built on run top_route_16b,
+which lacks rounds 11 to 13's 145 hold buffers (run so_late16c: SIGNOFF OPEN with 30
+checks passed, open on the `tool:` IR row alone).
 
 A clean build (`SIGNOFF_RELEASE=1 SIGNOFF_RECORD=1 make signoff NUM_CORES=8` in a fresh
 clone, run record *Release build*) is under way and resumes across working periods. Its
@@ -237,6 +241,10 @@ Open:
   so_ir_s13; 4.19% on the old outline), whatever the grid. The item stays open as a
   `tool:` row in `signoff/pending` for both revisions; the project's own check
   `make ir-dunlin_fec` stands in for the top's figure.
+- The late revision of the top of record (run top_late_17c on run top_route_17c) fails
+  sign-off's slew check on two pins at SS (328.7 and 322.7 ps against 320, run
+  so_late17c); the late revision of record is run top_late_16c on the earlier base run
+  top_route_16b.
 - The modes use standard-like component codes and interleaves, not the standards' own
   formats (design review R2-1, open).
 - Release 1.0 has not been made. The first `make signoff` from a clean checkout (a clone
