@@ -153,4 +153,4 @@ so17b,dunlin_fec,sign-off of run top_route_17b (SIGNOFF OPEN 29 passed: open ir 
 top_route_17c,dunlin_fec,ECO round 13 on run top_route_17b with the scan_in ports' hold shift of 20 ps in the last round (commit 263eb19; 7 hold buffers; 4 threads),10.6,0,4.0,,0,
 so17c,dunlin_fec,sign-off of run top_route_17c (SIGNOFF OPEN 30 passed: open ir alone; own SLVT cells IR pass; flat timing PASS +3.6 ps hold at FF at the top and +6.1 ps in the slices),10.6,0,4.0,,0,6592.5
 top_late_17c,dunlin_fec,make eco-late-dunlin_fec on run top_route_17c (commit 263eb19; 9 port-chain cells resized; 12 coded output drivers BUFx2 to BUFx3 by the slew step; 21 cells 0.05%; clock tree unchanged; client inputs +18.5 ps coded outputs +134.3 ps; 16 spacing markers at held clock wires; 4 threads),,,,,16,
-so_late17c,dunlin_fec,sign-off of run top_late_17c (SIGNOFF FAIL: electrical slew 2 pins at SS _24818_/A 328.7 ps and _25218_/A 322.7 ps; ir open; slack clocks frozen routing lvs gatesim pass),,,,,,
+so_late17c,dunlin_fec,sign-off of run top_late_17c (SIGNOFF FAIL 29 passed: record against top_late_16c's figures; electrical slew 2 pins at SS _24818_/A 328.7 ps and _25218_/A 322.7 ps; ir open; slack clocks frozen routing lvs gatesim pass),,,,,,

@@ -220,7 +220,9 @@ The clock arrival's mean at SS moves from 566.8 to 567.0 ps, with the largest ch
 one sink 4.1 ps, from the coupling of the coded nets routed beside held clock wires.
 
 Its sign-off (run so_late17c, ``signoff run signoff/dunlin_fec_late.toml -j 6`` on commit
-263eb19) fails the electrical check on slew at SS in both modes::
+263eb19) ends SIGNOFF FAIL with 29 checks passed. It fails ``record``, since it was run
+without ``--record`` against run top_late_16c's figures (wire length 875,940 um), and
+the electrical check on slew at SS in both modes::
 
     fail slew/func/SS: 2 pins over; worst _24818_/A 0.3287 ns (at most 0.32), _25218_/A 0.3227 ns (at most 0.32)
 
