@@ -139,8 +139,10 @@ Reset
 is timed like a data input (400 ps). Hold it low for at least two cycles of ``core_clk``.
 The block registers it in stages, so that every level leaves reset on the same edge
 (*Dunlin-FEC specification*, Reset). ``client_ready`` falls in the second cycle after
-``rst_n`` is first sampled low and rises again in the cycle after the last stage is
-released, so no transfer is accepted while the logic behind the client port is in reset.
+``rst_n`` is first sampled low and rises again in the fourth cycle after ``rst_n`` is first
+sampled high, so no transfer is accepted while the logic behind the client port is in
+reset. ``coded_valid`` rises with slot 0 of the first frame in the 26th cycle after
+``rst_n`` is first sampled high.
 The pass-through has no reset. No flip-flop in the block has an asynchronous reset.
 
 Pass-through

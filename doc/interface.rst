@@ -158,9 +158,29 @@ Top level: dunlin_fec
      - output 2 ns of scan_clk in shift
      - scan chain outputs
 
-The sticky status bits are cleared only by reset. ``status_frame``, ``status_pending`` and
-the sticky bits follow the event that sets them by a few cycles. In the functional mode
-``scan_in`` and ``scan_out`` are timed against ``core_clk`` at 400 ps.
+The sticky status bits are cleared only by reset. The status outputs change in the cycles
+below, where T is the cycle in which the slot is in the sequencer's slot register
+(*Dunlin-FEC specification*, Slot timing) and c is the cycle in which the packet is
+accepted.
+
+.. list-table:: Status timing
+   :header-rows: 1
+
+   * - Output
+     - Changes in cycle
+   * - ``status_underflow``, ``status_sof_error``
+     - T + 2 of the slot that finds the fault
+   * - ``status_sync``
+     - T + 3 of the slot that takes the ``client_sof`` word or finds the fault
+   * - ``status_frame``
+     - T + 6 of the slot 0 that takes a ``client_sof`` word
+   * - ``status_cfg_error``, ``status_cfg_overrun``, ``status_pending`` rising
+     - c + 6 (the packet is judged in c + 3)
+   * - ``status_pending`` falling
+     - T + 2 of slot 0 of the first frame in the new mode
+
+In the functional mode ``scan_in`` and ``scan_out`` are timed against ``core_clk`` at
+400 ps.
 
 Partition: fec_slice
 --------------------
@@ -403,7 +423,8 @@ Requests that meet on one resource
    * - client_sof in a payload slot other than slot 0
      - word left in the FIFO, zero payload, status_sof_error, hunting
    * - reset and a transfer
-     - client_ready is low from the second cycle after reset is sampled until the cycle
-       after the last stage 3 is released; words accepted earlier are discarded
+     - client_ready is low from the second cycle after rst_n is first sampled low and
+       rises in the fourth cycle after rst_n is first sampled high; words accepted earlier
+       are discarded
    * - client_cfg together with client_sof
      - a packet; client_sof is ignored

@@ -7,7 +7,8 @@ sends 512 coded bits in every cycle of a 1.0625 GHz clock (544 Gb/s). It encodes
 three product-like codes, selected in-band for each frame: a staircase code (SC), a
 continuously interleaved BCH code (CI) and an oFEC-style code (OF). Every coded bit lies
 in exactly two component codewords, one along its row and one along a column or diagonal
-of the frame that follows. The encoder therefore keeps the previous frame in SRAM and
+of the frame that follows, except the bits of a closing frame and of the last frame before
+a reset, which lie in their row codewords only. The encoder therefore keeps the previous frame in SRAM and
 reads it back in column or diagonal order while the current frame streams in.
 
 The block is built in ASAP7 as four hardened encoder slices (``fec_slice``) and one
@@ -353,8 +354,9 @@ of a coded frame takes only a word with ``client_sof``, so every client frame st
 the start of a coded frame. The top is either in sync or hunting, and it is hunting after
 reset.
 
-* Hunting: a FIFO head word without ``client_sof`` is discarded, one a cycle, whatever the
-  slot. In payload slot 0 of a normal frame, a head word with ``client_sof`` is taken, and
+* Hunting: a FIFO head word without ``client_sof`` is discarded, one a cycle, in every
+  cycle except those of a closing frame, including the cycles before the first frame
+  after reset. In payload slot 0 of a normal frame, a head word with ``client_sof`` is taken, and
   the top is then in sync. Otherwise the frame is sent with zero payload.
 * In sync: each payload slot of a normal frame takes the FIFO head. If the FIFO is empty,
   the slot is sent as zero, ``status_underflow`` is set, and the top goes hunting, so the
@@ -403,7 +405,9 @@ the earliest, so it is never counted before the packet is judged. Let D = (N - n
    * - otherwise
      - accepted, pending until the first frame in the new mode begins
 
-The checks are made in the order of the table. A packet that comes before the first word
+The checks are made in the order of the table. The change stops pending in cycle T of
+slot 0 of the first frame in the new mode, so a packet judged in that cycle finds nothing
+pending. A packet that comes before the first word
 of client frame N - 1 in the client stream always has D >= 1. A packet inside frame N - 1
 may be rejected as too near.
 
@@ -469,8 +473,8 @@ logic from that register, and the top's own logic is reset from a stage-3 regist
 own, so every level leaves reset on the same clock edge.
 
 ``client_ready`` is cleared from stage 1. It falls in the second cycle after ``rst_n`` is
-first sampled low, before stage 3 takes effect anywhere, and it rises again only in the
-cycle after every stage 3 has been released. No transfer is therefore accepted while the
+first sampled low, before stage 3 takes effect anywhere, and it rises again in the fourth
+cycle after ``rst_n`` is first sampled high, once every stage 3 has been released. No transfer is therefore accepted while the
 logic behind the client port is in reset. Words accepted before reset takes effect are
 discarded by it.
 
@@ -483,8 +487,11 @@ enable of its gate, since a closed gate would hide a synchronous reset.
 
 The minimum length of a reset is two cycles of ``rst_n`` low. It clears every pipeline,
 since each reset stage is held for at least one clock edge and every stage is a register
-on the one clock. After the release, ``coded_valid`` rises at a fixed cycle, and the first
-frame is an SC frame with zero payload unless a client frame is already waiting.
+on the one clock. ``coded_valid`` and ``coded_sof`` rise with slot 0 of the first frame in
+the 26th cycle after ``rst_n`` is first sampled high, whatever the length of the reset and
+the state before it. The first frame is an SC frame. It carries client frame 0 if that
+frame's first word is accepted by the 18th cycle after ``rst_n`` is first sampled high,
+and has zero payload otherwise.
 
 Clocks, modes and test
 ----------------------
@@ -493,8 +500,9 @@ There is one clock port, ``clk``. In the functional mode (func) it carries ``cor
 941 ps with ``scan_en`` held at 0, and in the shift mode (shift) it carries ``scan_clk`` at
 10 ns with ``scan_en`` at 1. The two never run together.
 
-Scan is full. Every level has eight chains. Top-level chain c runs through the top's own
-flip-flops and then chain c of each partition in floorplan order (S0, S1, SEQ, S2, S3).
+Scan is full. Every level has eight chains. Top-level chain c runs from ``scan_in[c]``
+through chain c of each partition in floorplan order (S0, S1, SEQ, S2, S3) and then
+through the top's own flip-flops to ``scan_out[c]``.
 Every register bank with an enable is gated by an ICG behind the wrapper
 ``fec_clock_gate``, whose test enable is ``scan_en``. ``scan_en`` is a static, buffered
 net at every level and is never registered, since a registered scan enable would itself

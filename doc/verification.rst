@@ -68,8 +68,8 @@ sequence that follows must match it. If neither outcome shows, the run fails.
 Timing rules and margins
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-The specification fixes some delays and leaves others as "a few cycles". The bench uses
-these rules:
+The bench checks the delays that the interface notes give for the status outputs and
+the first frame after reset within these windows, not at their exact cycles:
 
 .. list-table::
    :header-rows: 1
