@@ -274,6 +274,8 @@ is seen to fail on a planted fault. The floorplan and placed checks read the flo
 databases. The SLVT, cell, IR drop and flat timing checks read each level's sign-off run
 under ``build/signoff/LEVEL`` (``report.json``, ``layout/final.odb``, ``layout/final.v``
 and ``parasitics/CORNER.spef``), and ``SIGNOFF_DIR`` points them to another folder.
+``make signoff`` runs the scan shift on both revisions of every level and flat timing on
+both revisions of the top, each on that revision's own netlists and sign-off runs.
 
 .. list-table::
    :header-rows: 1
@@ -285,7 +287,7 @@ and ``parasitics/CORNER.spef``), and ``SIGNOFF_DIR`` points them to another fold
    * - ``scripts/xcheck_reset.sh``
      - no control output unknown after the minimum reset (above)
      - ``tests/faults/xcheck_lost_reset.patch``
-   * - ``scripts/scan_shift.sh LEVEL``
+   * - ``scripts/scan_shift.sh [--revision late] LEVEL``
      - every chain traced from ``scan_in[c]`` to ``scan_out[c]``, every SE pin fed from
        ``scan_en`` through buffers only, the top's chains through the partitions in
        floorplan order, and a shift of an LFSR stream through all eight chains in Icarus
@@ -326,13 +328,14 @@ and ``parasitics/CORNER.spef``), and ``SIGNOFF_DIR`` points them to another fold
      - ``tests/signoff_faults/cut_straps.tcl``: the M6 straps and their vias removed
        over the slices' north half; ``drop_power.py``: the sequencer's ``power_mw``
        removed from a copy of its report
-   * - ``scripts/flat_timing.py``
+   * - ``scripts/flat_timing.py [--revision late]``
      - no negative setup or hold slack in the flat hierarchy at the slow and the fast
-       corner in every mode, and every driven net with its parasitics
+       corner in every mode, every driven net with its parasitics, and every level's
+       sign-off run made from that revision's configuration
      - the sequencer's layout netlist with every LVT cell swapped to RVT (-208.9 ps of
-       setup)
+       setup); the base's sign-off runs given as the late revision's
 
-``tests/signoff_faults/run_faults.sh`` makes each of the ten faults in that folder under
+``tests/signoff_faults/run_faults.sh`` makes each of the eleven faults in that folder under
 ``build/signoff_faults``, from the placed sequencer and top and from the present sign-off
 runs, and expects its check to fail with the line given there. It prints ``N faults seen
 to fail, M not`` and fails if any check passes its fault or a fault cannot be made. Set
@@ -408,8 +411,13 @@ own figure in ``report.json``:
    scripts/flat_timing.py
    scripts/flat_timing.py --top fec_seq --corners SS --modes func
 
-The run fails on negative slack, on a session that stops, and on any driven net without
-its full parasitics. A net that crosses into a partition is joined at the partition's
+With ``--revision late`` it reads ``signoff/dunlin_fec_late.toml`` and the runs
+``build/signoff/LEVEL_late`` of every level, and writes to ``build/flat/dunlin_fec_late``.
+The scan shift takes the same option and then simulates the late revision's final
+netlists under ``build/scan/LEVEL_late``.
+
+The run fails on negative slack, on a session that stops, on any driven net without
+its full parasitics, and on a sign-off run whose configuration is not the revision's. A net that crosses into a partition is joined at the partition's
 pin only if the top's SPEF reaches that pin, so a missing piece shows up only as a driver
 without parasitics. Note that the port budgets then count from the mean clock arrival
 at every register of the hierarchy, not at the top's own registers only. The SEQ

@@ -154,3 +154,6 @@ top_route_17c,dunlin_fec,ECO round 13 on run top_route_17b with the scan_in port
 so17c,dunlin_fec,sign-off of run top_route_17c (SIGNOFF OPEN 30 passed: open ir alone; own SLVT cells IR pass; flat timing PASS +3.6 ps hold at FF at the top and +6.1 ps in the slices),10.6,0,4.0,,0,6592.5
 top_late_17c,dunlin_fec,make eco-late-dunlin_fec on run top_route_17c (commit 263eb19; 9 port-chain cells resized; 12 coded output drivers BUFx2 to BUFx3 by the slew step; 21 cells 0.05%; clock tree unchanged; client inputs +18.5 ps coded outputs +134.3 ps; 16 spacing markers at held clock wires; 4 threads),,,,,16,
 so_late17c,dunlin_fec,sign-off of run top_late_17c (SIGNOFF FAIL 29 passed: record against top_late_16c's figures; electrical slew 2 pins at SS _24818_/A 328.7 ps and _25218_/A 322.7 ps; ir open; slack clocks frozen routing lvs gatesim pass),,,,,,
+so_seq_rel,fec_seq,sign-off of the clean build's sequencer (SIGNOFF PASS 28 passed; the same figures as run seq_pins_slew10),29.0,0,7.4,,0,2421.4
+slewtest2,fec_seq,late slew step trial on the sequencer at a 100 ps bar (257 drivers resized; route stopped twice on DRT-1231 and stalled at 338 violations; stopped),,,,,338,
+slewtest3,fec_seq,late slew step trial on the sequencer at a 240 ps bar (6 drivers resized; route stalled at 51 M1/M2 spacing violations; stopped in its eleventh iteration),,,,,51,

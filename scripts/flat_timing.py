@@ -25,7 +25,9 @@ def fail(text):
 # Parse the command line
 parser = argparse.ArgumentParser(description="Flat timing of a level and the levels below it")
 parser.add_argument("--top", default="dunlin_fec")
-parser.add_argument("--config", help="sign-off configuration (default signoff/TOP.toml)")
+parser.add_argument("--revision", default="base", choices=["base", "late"],
+                    help="revision of every level: base, or late (the sign-off runs LEVEL_late)")
+parser.add_argument("--config", help="sign-off configuration (default signoff/TOP.toml, or TOP_late.toml)")
 parser.add_argument("--signoff", default=os.environ.get("SIGNOFF_DIR", "build/signoff"),
                     help="folder that holds each level's sign-off run")
 parser.add_argument("--corners", nargs="+", default=list(CORNERS), choices=list(CORNERS))
@@ -34,11 +36,18 @@ parser.add_argument("--out", default="build/flat")
 args = parser.parse_args()
 os.chdir(ROOT)
 signoff = Path(args.signoff)
-out = Path(args.out) / args.top
+suffix = "" if args.revision == "base" else f"_{args.revision}"
+out = Path(args.out) / f"{args.top}{suffix}"
 out.mkdir(parents=True, exist_ok=True)
 
+
+# Sign-off run of a level in the chosen revision
+def run_of(level):
+    return signoff / f"{level}{suffix}"
+
+
 # Read the modes and the hardened blocks from the configuration
-config_file = Path(args.config or f"signoff/{args.top}.toml")
+config_file = Path(args.config or f"signoff/{args.top}{suffix}.toml")
 if not config_file.exists():
     fail(f"{config_file} does not exist")
 config = tomllib.loads(config_file.read_text())
@@ -51,13 +60,14 @@ if args.modes:
 if not modes:
     fail(f"{config_file} lists no mode")
 blocks = [macro["name"] for macro in config.get("macro", []) if "lef" in macro]
-print(f"flat: {args.top} with blocks {' '.join(blocks) or 'none'}, modes {' '.join(modes)}, "
-      f"corners {' '.join(args.corners)}, runs under {signoff}")
+print(f"flat: {args.top} ({args.revision} revision, {config_file}) with blocks {' '.join(blocks) or 'none'}, "
+      f"modes {' '.join(modes)}, corners {' '.join(args.corners)}, runs "
+      + " ".join(str(run_of(level)) for level in [args.top] + blocks))
 
 # Check that every level's sign-off outputs are there
 missing = []
 for level in [args.top] + blocks:
-    run = signoff / level
+    run = run_of(level)
     for name in ["layout/final.v", "report.json"] + [f"parasitics/{corner}.spef" for corner in args.corners]:
         if not (run / name).exists():
             missing.append(str(run / name))
@@ -69,22 +79,25 @@ if missing:
     fail(f"{len(missing)} files are missing; run the sign-off of every level first")
 
 # Find the copies of each block in the top's netlist
-top_netlist = (signoff / args.top / "layout/final.v").read_text()
+top_netlist = (run_of(args.top) / "layout/final.v").read_text()
 instances = {}
 for block in blocks:
     for name in re.findall(rf"^\s*{block}\s+\\?(\S+)\s*\(", top_netlist, re.M):
         instances[name] = block
 for block in blocks:
     if block not in instances.values():
-        fail(f"no instance of {block} in {signoff / args.top / 'layout/final.v'}")
+        fail(f"no instance of {block} in {run_of(args.top) / 'layout/final.v'}")
 print("flat: instances " + ", ".join(f"{name} ({block})" for name, block in sorted(instances.items())))
 
 # Own figures of every level
 reports = {}
 for level in [args.top] + blocks:
-    report = json.loads((signoff / level / "report.json").read_text())
+    report = json.loads((run_of(level) / "report.json").read_text())
     if report.get("top") != level:
-        fail(f"{signoff / level / 'report.json'} is a run of {report.get('top')}, not {level}")
+        fail(f"{run_of(level) / 'report.json'} is a run of {report.get('top')}, not {level}")
+    if report.get("name") != f"{level}{suffix}":
+        fail(f"{run_of(level) / 'report.json'} is a run of configuration {report.get('name')}, "
+             f"not {level}{suffix}")
     reports[level] = report
     print(f"flat: {level} sign-off verdict {report.get('verdict')}")
 
@@ -116,14 +129,14 @@ def libraries(corner):
 
 
 # Time every mode at every corner, each in a session of its own
-netlists = [str(signoff / level / "layout/final.v") for level in blocks + [args.top]]
+netlists = [str(run_of(level) / "layout/final.v") for level in blocks + [args.top]]
 failed = 0
 env = {key: value for key, value in os.environ.items() if key not in ("SCAN_EN_FREE", "TIMING_VIEW")}
 for corner in args.corners:
     libs = libraries(corner)
-    spefs = [str(signoff / args.top / f"parasitics/{corner}.spef"), ""]
+    spefs = [str(run_of(args.top) / f"parasitics/{corner}.spef"), ""]
     for name, block in sorted(instances.items()):
-        spefs += [str(signoff / block / f"parasitics/{corner}.spef"), name]
+        spefs += [str(run_of(block) / f"parasitics/{corner}.spef"), name]
     for mode, sdcs in modes.items():
         session = out / f"{mode}_{corner}"
         print(f"flat: timing mode {mode} at the {CORNERS[corner]} corner ({corner}), log {session}.log")

@@ -3,29 +3,41 @@
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
+revision=base
+if [ "${1:-}" = --revision ]; then
+  revision=${2:-}
+  shift 2 || true
+fi
 level=${1:-}
 given=("${@:2}")
 fail() {
   echo "scan: ERROR $*"
-  echo "SCAN SHIFT FAIL $level"
+  echo "SCAN SHIFT FAIL $level ($revision)"
   exit 1
 }
 trap 'fail "command failed at line $LINENO"' ERR
 
+usage="usage: scripts/scan_shift.sh [--revision base|late] fec_seq|fec_slice|dunlin_fec [NETLIST...]"
 case "$level" in
   fec_seq | fec_slice | dunlin_fec) ;;
-  *) fail "usage: scripts/scan_shift.sh fec_seq|fec_slice|dunlin_fec [NETLIST...]" ;;
+  *) fail "$usage" ;;
+esac
+case "$revision" in
+  base | late) ;;
+  *) fail "$usage" ;;
 esac
 for tool in yosys iverilog vvp python3 timeout; do
   command -v "$tool" > /dev/null || fail "$tool not found"
 done
 
 out=build/scan/$level
+[ "$revision" = base ] || out=build/scan/${level}_$revision
 rm -rf "$out"
 mkdir -p "$out/lib"
 final() {
-  echo "build/$1/results/asap7/$1/base/6_final.v"
+  echo "build/$1/results/asap7/$1/$revision/6_final.v"
 }
+echo "scan: $level, $revision revision"
 
 # Pick the netlists: the level's own, then those of its partitions
 netlists=()
@@ -38,7 +50,7 @@ if [ ${#given[@]} -gt 0 ]; then
   netlists=("${given[@]}")
 elif [ -f "$(final "$level")" ]; then
   netlists+=("$(final "$level")")
-elif [ "$level" = dunlin_fec ]; then
+elif [ "$level" = dunlin_fec ] && [ "$revision" = base ]; then
   # The top is checked on its placed netlist until it is routed.
   base=build/dunlin_fec/results/asap7/dunlin_fec/base
   placed=$base/3_place.odb
@@ -105,7 +117,7 @@ timeout 5400 vvp -n "$out/scan.vvp" $(cat "$out/chains.args") 2>&1 |
 result=$(grep -E '^scan: [0-9]+ passed, [0-9]+ failed$' "$out/sim.log" | tail -n 1 || true)
 [ -n "$result" ] || fail "the simulation printed no result"
 if [ "$result" != "scan: 8 passed, 0 failed" ] || [ "$(cat "$out/scan_enable.ok")" != 1 ]; then
-  echo "SCAN SHIFT FAIL $level"
+  echo "SCAN SHIFT FAIL $level ($revision)"
   exit 1
 fi
-echo "SCAN SHIFT PASS $level"
+echo "SCAN SHIFT PASS $level ($revision)"

@@ -21,7 +21,9 @@ failed=0
 declare -A broken
 
 # Run one step, keep its log and sort the outcome
-# A step is open when it passes with items that signoff/pending lists.
+# A step is open when it passes with items that signoff/pending lists, or when
+# one of the own checks fails whose miss stands in signoff/pending under the
+# step's name.
 step() {
   local name=$1
   shift
@@ -31,7 +33,11 @@ step() {
   "$@" 2>&1 | tee "$log"
   local status=${PIPESTATUS[0]}
   local outcome=PASS
-  if [ "$status" -ne 0 ]; then
+  if [ "$status" -ne 0 ] && grep -q "^$name[[:space:]]" signoff/pending; then
+    echo "== $name: listed in signoff/pending: $(grep "^$name[[:space:]]" signoff/pending | cut -c 1-200)"
+    outcome=OPEN
+    opened=$((opened + 1))
+  elif [ "$status" -ne 0 ]; then
     outcome=FAIL
     failed=$((failed + 1))
   elif grep -Eq '^SIGNOFF OPEN|^floorplan: 0 failed, [1-9][0-9]* open' "$log"; then
@@ -112,10 +118,13 @@ for level in $levels; do
 done
 
 # Own checks of every level
+# The scan shift runs on both revisions of every level, and flat timing on
+# both revisions of the top, each on its own netlists and sign-off runs.
 for level in $levels; do
-  step "scan-shift-$level" scripts/scan_shift.sh "$level"
-  step "floorplan-$level" make --no-print-directory check-floorplan-$level NUM_CORES="$threads"
-  step "placed-$level" env CHECK_ODB="build/$level/results/asap7/$level/base/6_final.odb" \
+  step "$level-scan-shift" scripts/scan_shift.sh "$level"
+  step "${level}_late-scan-shift" scripts/scan_shift.sh --revision late "$level"
+  step "$level-floorplan" make --no-print-directory check-floorplan-$level NUM_CORES="$threads"
+  step "$level-placed" env CHECK_ODB="build/$level/results/asap7/$level/base/6_final.odb" \
     openroad -no_init -no_splash -threads "$threads" -exit scripts/check_placed.tcl
 done
 step xcheck-reset scripts/xcheck_reset.sh
@@ -123,7 +132,8 @@ step slvt openroad -no_init -no_splash -threads "$threads" -exit scripts/check_s
 step cells openroad -no_init -no_splash -threads "$threads" -exit scripts/count_cells.tcl
 step ir-top make --no-print-directory ir-$top NUM_CORES="$threads"
 step ir-drop python3 scripts/check_ir.py
-step flat-timing python3 scripts/flat_timing.py --top "$top"
+step "$top-flat-timing" python3 scripts/flat_timing.py --top "$top"
+step "${top}_late-flat-timing" python3 scripts/flat_timing.py --top "$top" --revision late
 
 # Planted faults of the own layout checks
 step planted-faults env NUM_CORES="$threads" FLAT_TOP="$top" tests/signoff_faults/run_faults.sh

@@ -107,3 +107,33 @@ proc check_clock_wires {held} {
   }
   utl::info FLW 996 "[expr {[llength $held] / 3}] clock nets with their wires unchanged, their own wires put back"
 }
+
+# Route the open nets with every clock wire held
+# A pin without access point (DRT-1231) stops the router: its cell's signal
+# nets lose their wires and the route runs again, up to ECO_ACCESS_RETRIES
+# times. The pins are read from the session's log (log).
+proc late_route {drc_out log} {
+  set block [ord::get_db_block]
+  set held [freeze_clock_wires]
+  global_route {*}$::env(ECO_GLOBAL_ROUTE_ARGS)
+  drop_clock_guides $held
+  for {set attempt 0} {1} {incr attempt} {
+    if {![catch {detailed_route -output_drc $drc_out -droute_end_iter $::env(ECO_DROUTE_END_ITER) -verbose 1} message]} {
+      break
+    }
+    set pins [eco_access_failures $log]
+    if {$attempt >= [eco_env ECO_ACCESS_RETRIES 0] || ![llength $pins]} {
+      error $message
+    }
+    foreach pin $pins {
+      foreach iterm [[$block findInst [file dirname $pin]] getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+        }
+      }
+    }
+    utl::warn FLW 987 "Detailed route stopped on pins without access point ($pins), routing again"
+  }
+  check_clock_wires $held
+}

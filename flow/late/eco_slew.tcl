@@ -1,14 +1,18 @@
-# Top late change: slew of the coded output drivers on the routed revision
+# Top late change: slew on the routed revision
 #
 # The port chains' repair in eco_top.tcl works on placement estimates, before
-# the coded nets are routed to the east edge. On run top_route_16b's revision
-# the coded output buffer output1491, a BUFx2, read 324.3 ps of slew at SS
-# after its route against 320, although its estimate was under 256 ps: a
-# slew margin of 20% found nothing to repair (run top_late_16b). This step
-# reads the routed revision on its own extraction at SS, upsizes each coded
-# output driver whose slew exceeds LATE_SLEW_BAR (ps) one buffer size at a
-# time until it meets the bar, legalizes the resized cells with all others
-# locked and routes their nets again, with every clock wire held as it is.
+# the rerouted nets have their wires. On run top_route_16b's revision the
+# coded output buffer output1491, a BUFx2, read 324.3 ps of slew at SS after
+# its route against 320, although its estimate was under 256 ps (run
+# top_late_16b). On run top_route_17c's revision, whose step upsized only the
+# coded output drivers, sign-off read 328.7 ps at _24818_/A and 322.7 ps at
+# _25218_/A (run so_late17c). This step reads the routed revision on its own
+# extraction at SS and upsizes the driver of every signal net that has a pin
+# over LATE_SLEW_BAR (ps), one size at a time within its cell family, until
+# the net meets the bar. Registers, clock cells and partitions keep their
+# masters, since the clock tree is frozen. The resized cells are legalized
+# with all others locked and their nets routed again, with every clock wire
+# held as it is.
 
 source $::env(FLOW_COMMON)/eco_util.tcl
 source [file join [file dirname [info script]] clock_freeze.tcl]
@@ -21,65 +25,149 @@ global_route -start_incremental
 set block [ord::get_db_block]
 set bar $::env(LATE_SLEW_BAR)
 
-# The buffer sizes in order of strength; a driver steps up within its own
-# threshold voltage, to a master that the flow may use
-set sizes {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24}
-proc usable {name} {
-  foreach pattern $::env(DONT_USE_CELLS) {
-    if {[string match $pattern $name]} {
-      return 0
+# Group the usable masters into families by function and threshold voltage
+# An ASAP7 name is FUNCTIONxDRIVE_ASAP7_75t_VT, with the drive written as
+# p33, p5, p67, 1, 1p5, 2 and so on, and an f for the fast variants.
+proc drive_of {size} {
+  return [expr {[string map {p .} [string trimright $size f]] + 0.0}]
+}
+set families {}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    set name [$master getName]
+    if {![regexp {^([A-Za-z0-9]+?)x(p?[0-9]+(?:p[0-9]+)?f?)_(ASAP7_75t_[A-Z]+)$} $name - function size vt]} continue
+    set usable 1
+    foreach pattern $::env(DONT_USE_CELLS) {
+      if {[string match $pattern $name]} {
+        set usable 0
+      }
+    }
+    if {$usable} {
+      dict lappend families ${function}_$vt [list [drive_of $size] $name]
     }
   }
-  return [expr {[[ord::get_db] findMaster $name] ne "NULL"}]
 }
+
+# Return the next stronger usable master of a cell's family, or nothing
 proc next_size {master} {
-  if {![regexp {^(BUFx[0-9]+f?)_(ASAP7_75t_[A-Z]+)$} $master - size suffix]} {
+  if {![regexp {^([A-Za-z0-9]+?)x(p?[0-9]+(?:p[0-9]+)?f?)_(ASAP7_75t_[A-Z]+)$} $master - function size vt]} {
     return ""
   }
-  set index [lsearch -exact $::sizes $size]
-  if {$index < 0} {
+  if {![dict exists $::families ${function}_$vt]} {
     return ""
   }
-  foreach bigger [lrange $::sizes [expr {$index + 1}] end] {
-    if {[usable ${bigger}_$suffix]} {
-      return ${bigger}_$suffix
+  set drive [drive_of $size]
+  foreach entry [lsort -real -index 0 [dict get $::families ${function}_$vt]] {
+    lassign $entry other name
+    if {$other > $drive || ($other == $drive && [string match *f_* $name] && ![string match *f_* $master])} {
+      return $name
     }
   }
   return ""
 }
 
-set before [eco_snapshot]
-set resized {}
-foreach bterm [$block getBTerms] {
-  if {![string match coded_* [$bterm getName]] || [$bterm getIoType] ne "OUTPUT"} continue
+# Return the worst slew (ps) over a net's load pins
+proc net_slew {net} {
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      set slew [get_property [get_pins [$iterm getName]] slew_max]
+      if {$slew > $worst} {
+        set worst $slew
+      }
+    }
+  }
+  return $worst
+}
+
+# Return the signal nets among a list whose worst pin is over the bar
+proc nets_over {nets} {
+  set over {}
+  foreach net [lsort -unique $nets] {
+    if {[$net getSigType] ne "SIGNAL" || [$net isSpecial]} continue
+    set slew [net_slew $net]
+    if {$slew > $::bar} {
+      lappend over [list $net $slew]
+    }
+  }
+  return $over
+}
+
+# Upsize a net's driver until the net meets the bar; return the resized cell
+# or nothing, and warn where the net stays over it
+proc repair_net {net start} {
   set driver ""
-  foreach iterm [[$bterm getNet] getITerms] {
+  foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
       set driver $iterm
     }
   }
-  if {$driver eq ""} continue
-  set inst [$driver getInst]
-  set pin [get_pins [$driver getName]]
-  set start [get_property $pin slew_max]
+  set reason ""
+  if {$driver eq ""} {
+    set reason "no driving cell"
+  } else {
+    set inst [$driver getInst]
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+      set reason "driven by partition [$inst getName]"
+    } elseif {[$master isSequential]} {
+      set reason "driven by register [$inst getName]"
+    } else {
+      foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+          set reason "driven by clock cell [$inst getName]"
+        }
+      }
+    }
+  }
   set slew $start
-  while {$slew > $bar} {
-    set master [next_size [[$inst getMaster] getName]]
-    if {$master eq ""} break
-    replace_cell [$inst getName] $master
-    set slew [get_property $pin slew_max]
+  set resized ""
+  if {$reason eq ""} {
+    while {$slew > $::bar} {
+      set stronger [next_size [[$inst getMaster] getName]]
+      if {$stronger eq ""} break
+      replace_cell [$inst getName] $stronger
+      set slew [net_slew $net]
+    }
+    if {$slew != $start} {
+      set resized $inst
+      utl::info FLW 991 [format "%s (%s): %.1f ps -> %.1f ps as %s" [$inst getName] [$net getName] $start $slew \
+        [[$inst getMaster] getName]]
+    }
+    if {$slew > $::bar} {
+      set reason "no stronger master than [[$inst getMaster] getName]"
+    }
   }
-  if {$slew != $start} {
-    lappend resized [$inst getName]
-    utl::info FLW 991 [format "%s (%s): %.1f ps -> %.1f ps as %s" [$inst getName] [$bterm getName] $start $slew \
-      [[$inst getMaster] getName]]
+  if {$reason ne ""} {
+    utl::warn FLW 992 [format "%s still at %.1f ps: %s" [$net getName] $slew $reason]
   }
-  if {$slew > $bar} {
-    utl::warn FLW 992 [format "%s (%s) still at %.1f ps as %s" [$inst getName] [$bterm getName] $slew \
-      [[$inst getMaster] getName]]
+  return $resized
+}
+
+# Repair every signal net over the bar, then the nets into the resized cells
+# A stronger cell loads its input net more, so up to two more passes look at
+# the nets that feed the cells resized in the pass before.
+set before [eco_snapshot]
+set candidates [$block getNets]
+set resized {}
+for {set pass 1} {$pass <= 3 && [llength $candidates]} {incr pass} {
+  set over [nets_over $candidates]
+  utl::info FLW 979 "pass $pass: [llength $over] signal nets with a pin over $bar ps of slew at SS"
+  set candidates {}
+  foreach entry $over {
+    set inst [repair_net {*}$entry]
+    if {$inst eq ""} continue
+    dict set resized [$inst getName] 1
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend candidates [$iterm getNet]
+      }
+    }
   }
 }
-utl::info FLW 993 "[llength $resized] coded output drivers resized for slew over $bar ps"
+set left [llength [nets_over [$block getNets]]]
+set resized [dict keys $resized]
+utl::info FLW 993 "[llength $resized] drivers resized for slew over $bar ps, $left signal nets left over it"
 
 if {[llength $resized]} {
   # Place them with all others locked, and route their nets again
@@ -87,11 +175,7 @@ if {[llength $resized]} {
   set ::env(ECO_FREE_NEIGHBOURS) 0
   eco_legalize $before {}
   global_route -end_incremental
-  set held [freeze_clock_wires]
-  global_route {*}$::env(ECO_GLOBAL_ROUTE_ARGS)
-  drop_clock_guides $held
-  detailed_route -output_drc $::env(LATE_DRC_OUT) -droute_end_iter $::env(ECO_DROUTE_END_ITER) -verbose 1
-  check_clock_wires $held
+  late_route $::env(LATE_DRC_OUT) $::env(LATE_LOG)
   filler_placement $::env(FILL_CELLS)
   global_connect
   check_placement

@@ -202,33 +202,10 @@ foreach pattern [eco_env LATE_FREE_CELLS ""] {
 }
 
 # Route the open nets, keeping every other wire
-# A pin without access point (DRT-1231) stops the router: its cell's signal
-# nets lose their wires and the route runs again. Clock nets are never freed,
-# and the detailed router gets no guides for them, so that it leaves their
-# wires as they are (clock_freeze.tcl).
-set held [freeze_clock_wires]
+# Clock nets are never freed, and the detailed router gets no guides for
+# them, so that it leaves their wires as they are (clock_freeze.tcl).
 source $::env(FASTROUTE_TCL)
-global_route {*}$::env(ECO_GLOBAL_ROUTE_ARGS)
-drop_clock_guides $held
-for {set attempt 0} {1} {incr attempt} {
-  if {![catch {detailed_route -output_drc $::env(LATE_DRC_OUT) -droute_end_iter $::env(ECO_DROUTE_END_ITER) -verbose 1} message]} {
-    break
-  }
-  set pins [eco_access_failures $::env(LATE_LOG)]
-  if {$attempt >= [eco_env ECO_ACCESS_RETRIES 0] || ![llength $pins]} {
-    error $message
-  }
-  foreach pin $pins {
-    foreach iterm [[$block findInst [file dirname $pin]] getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-    }
-  }
-  utl::warn FLW 987 "Detailed route stopped on pins without access point ($pins), routing again"
-}
-check_clock_wires $held
+late_route $::env(LATE_DRC_OUT) $::env(LATE_LOG)
 
 # Fill the gaps and connect the supplies again
 if {$changed > 0} {

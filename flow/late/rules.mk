@@ -45,8 +45,9 @@ LATE_TOP = $(call late_results,dunlin_fec)
 LATE_TOP_LOGS = $(BUILD_DIR)/dunlin_fec/logs/asap7/dunlin_fec/late
 LATE_SDC = $(PROJECT_DIR)/constraints/dunlin_fec_late_func.sdc
 LATE_SETUP_MARGIN ?= 20
-# Slew (ps) that each coded output driver meets on the routed revision at SS
-# (eco_slew.tcl), 90% of the specification's 320 ps
+# Slew (ps) that every signal net meets on the routed revision at SS, where
+# its driver can be upsized (eco_slew.tcl): 90% of the specification's 320 ps,
+# as the base's ECO repairs to
 LATE_SLEW_BAR ?= 288
 # The router found no access point at the scan input of coded register 393 in
 # the base's ECO round and again in the first late trial, after two rounds,
@@ -73,7 +74,8 @@ $(LATE_TOP)/6_final.gds: $(call late_base,dunlin_fec)/6_final.odb $(call late_vi
 		ECO_LIBS='$$(SLOW_LIB_FILES)' ECO_ODB=$(LATE_TOP)/6_1_fill.odb ECO_SPEF=$(LATE_TOP)/eco/late.spef)
 	$(call late_orfs,dunlin_fec,$(LATE_PARTITIONS) run RUN_SCRIPT=$(LATE_DIR)/eco_slew.tcl RUN_LOG_NAME_STEM=6_0_late_slew \
 		LEVEL_SDC=$(LATE_SDC) LATE_SLEW_BAR=$(LATE_SLEW_BAR) ECO_ODB=$(LATE_TOP)/6_1_fill.odb ECO_SPEF=$(LATE_TOP)/eco/late.spef \
-		ECO_OUT=$(LATE_TOP)/eco/late_slew.odb LATE_DRC_OUT=$(LATE_TOP)/eco/late_slew_drc.rpt)
+		ECO_OUT=$(LATE_TOP)/eco/late_slew.odb LATE_DRC_OUT=$(LATE_TOP)/eco/late_slew_drc.rpt \
+		LATE_LOG=$(LATE_TOP_LOGS)/6_0_late_slew.log)
 	cp $(LATE_TOP)/eco/late_slew.odb $(LATE_TOP)/6_1_fill.odb
 	$(call late_orfs,dunlin_fec,$(LATE_PARTITIONS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/common/eco_extract.tcl RUN_LOG_NAME_STEM=6_0_late_extract2 \
 		ECO_LIBS='$$(SLOW_LIB_FILES)' ECO_ODB=$(LATE_TOP)/6_1_fill.odb ECO_SPEF=$(LATE_TOP)/eco/late.spef)

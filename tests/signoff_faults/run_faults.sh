@@ -151,5 +151,13 @@ else
   missed=$((missed + 1))
 fi
 
+# Flat timing of the late revision: the base's sign-off runs in place of the late ones
+mkdir -p "$out/flat-late"
+for level in fec_slice fec_seq dunlin_fec; do
+  ln -sfn "$PWD/$runs/$level" "$out/flat-late/${level}_late"
+done
+expect_failure flat-late "is a run of configuration" python3 scripts/flat_timing.py --top "$flat_top" \
+  --revision late --signoff "$out/flat-late" --corners SS --modes func --out "$out/flat_timing_late"
+
 echo "$seen faults seen to fail, $missed not"
 [ "$missed" -eq 0 ]

@@ -1,0 +1,87 @@
+Late revision: the slew step on every signal net
+=================================================
+
+Cause
+-----
+
+The top's late revision on run top_route_17c (run top_late_17c) failed sign-off's slew
+check at SS on two input pins (run so_late17c)::
+
+    _24818_/A  328.7 ps  (limit 320 ps)
+    _25218_/A  322.7 ps
+
+The base passed the same check (run so17c), so the revision raised these slews: the
+coded nets routed again to the east edge add coupling to the nets beside them, and the
+revision's slew step looked only at the coded output drivers. The nets behind the two
+pins were not traced before the databases were lost with the machine that held them.
+
+Fix
+---
+
+The slew step (``flow/late/eco_slew.tcl``) now reads every signal net of the routed
+revision on its own extraction at SS. The driver of each net with a pin over
+``LATE_SLEW_BAR`` (288 ps, the margin that the base's ECO repairs to) is upsized one size
+at a time within its family (same function and threshold voltage, no cell of
+``DONT_USE_CELLS``) until the net meets the bar. Registers, clock cells and partitions
+keep their masters, since the clock tree is frozen, and such a net is reported. Two
+more passes look at the nets that feed the resized cells, which a stronger cell loads
+more. The route that follows runs again after a pin without access point (DRT-1231),
+as the revision's first route does (``late_route`` in ``flow/late/clock_freeze.tcl``,
+shared by both).
+
+Trials on the sequencer
+-----------------------
+
+No routed top existed when the step was rewritten, so it was run on the finished
+sequencer of this period's clean build (the same database as run seq_pins_slew10,
+sign-off run so_seq_rel: SIGNOFF PASS, 28 passed, setup +29.0 ps, hold +7.4 ps), with
+bars far below the limit so that it finds work. Four threads, outside the build.
+
+At 100 ps (run slewtest2)::
+
+    [INFO FLW-0979] pass 1: 322 signal nets with a pin over 100 ps of slew at SS
+    [INFO FLW-0979] pass 2: 58 signal nets with a pin over 100 ps of slew at SS
+    [INFO FLW-0979] pass 3: 6 signal nets with a pin over 100 ps of slew at SS
+    [INFO FLW-0993] 257 drivers resized for slew over 100 ps, 141 signal nets left over it
+    [WARNING FLW-0987] Detailed route stopped on pins without access point ({u_crossbar.cross_chunk\[331\]$_DFF_P_/SI}), routing again
+
+The first trial, before the retry was shared, stopped on that DRT-1231. With the retry
+the route ran again, stopped once more on two pins, and then stalled at 338
+violations. It was stopped there.
+
+At 240 ps (run slewtest3)::
+
+    [INFO FLW-0979] pass 1: 6 signal nets with a pin over 240 ps of slew at SS
+    [INFO FLW-0991] place1816 (net1815): 284.5 ps -> 257.5 ps as BUFx24_ASAP7_75t_L
+    [WARNING FLW-0992] net1815 still at 257.5 ps: no stronger master than BUFx24_ASAP7_75t_L
+    [INFO FLW-0979] pass 2: 0 signal nets with a pin over 240 ps of slew at SS
+    [INFO FLW-0993] 6 drivers resized for slew over 240 ps, 2 signal nets left over it
+    [INFO FLW-0923] 6 new or resized cells placed, 11 nets to reroute
+
+The detailed route of those 11 nets, with the sequencer's 195 clock nets held, stood at
+51 spacing violations on M1 (19) and M2 (32) from its third iteration on, and its
+stubborn-tile iterations took 16 minutes each at 15 GB. It was stopped in the eleventh,
+so no trial has reached the step's clock-wire check or written a database.
+
+==========================  ===============  ===============
+Trial (sequencer)           100 ps bar       240 ps bar
+==========================  ===============  ===============
+nets over the bar           322              6
+drivers resized             257              6
+nets left over the bar      141              2
+detailed route              stalled at 338   stalled at 51
+==========================  ===============  ===============
+
+What stands
+-----------
+
+- The search, the sizing and the passes work as intended. The reroute after the resizing
+  has not converged in either trial, so the step is not shown to finish on a routed
+  database. The M1 and M2 spacing markers resemble the 16 that run top_late_17c left
+  beside held clock wires. They were not traced.
+- A net whose slew comes from its wire (net1815, 257.5 ps with BUFx24) needs a repeater,
+  which the step does not add. The step reports such a net, and sign-off fails on it if it
+  is over 320 ps.
+- Upsizing a driver speeds its paths, so the revision's hold at FF can drop. The late
+  revision gets no hold repair (its clock tree and logic are frozen), and flat timing of
+  the late revision (``make signoff``) is the check that shows it.
