@@ -104,6 +104,31 @@ well, and the build was stopped at 05:38, right after round 1 finished, and star
 again with the same command so that make reads the new setting. From round 2 on, the
 build runs on the flow of commit 263eb19.
 
+The build was lost with its machine during ECO round 5: the cache disk that held the
+clone and its build did not carry over, so rounds 2 to 4 left no figures here beyond
+round 2's start above.
+
+Second build
+------------
+
+A fresh clone of commit 0f0541a on the new machine, with the same command and 8
+threads, started at 16:20 UTC on the next working day. Commit 8b880c3, which changes the
+late revision's slew step and the checks after the build and nothing that the partitions
+or the top's base use, was pulled into the clone during the top's first detailed route.
+
+==========  ===================  ===========================================================
+Level       Build                Result
+==========  ===================  ===========================================================
+fec_seq     1,030 s              signed off beside the build (run so_seq_rel, ``-j 4``):
+                                 SIGNOFF PASS, 28 passed, the same figures as run
+                                 seq_pins_slew10 (setup +29.0 ps, hold +7.4 ps, cell area
+                                 2,421.4 um2, wire length 80,809 um)
+fec_slice   3,096 s              not yet signed off; built side by side with the
+                                 sequencer's sign-off and the slew step trials
+dunlin_fec  (running)            clock tree 17:26, repair on a first global route 17:55,
+                                 global route 18:02, detailed route running at 18:35
+==========  ===================  ===========================================================
+
 Still to run: the rest of the ECO stage, the top's final report and GDS, the sign-off of
 every level (with ``SIGNOFF_RECORD=1`` for the slice and the top, whose figures move),
 the late revisions and their sign-off, the project's own checks, and ``signoff run

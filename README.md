@@ -60,20 +60,29 @@ and 1,551 nets unchanged (LATE REPORT PASS); client inputs +18.5 ps and coded ou
 +134.3 ps at 470 ps by the revision's own look. Its sign-off (run so_late17c,
 `signoff/dunlin_fec_late.toml`) fails on slew: two input pins at SS read 328.7 ps
 (`_24818_/A`) and 322.7 ps (`_25218_/A`) against 320 ps, while slack, clocks, frozen,
-routing, LVS and the function checks pass. The revision's slew step repairs only the
-coded output drivers, so these two pins, not yet traced to their nets, are open. The
-late revision of record therefore stays run top_late_16c, built on run top_route_16b,
-which lacks rounds 11 to 13's 145 hold buffers (run so_late16c: SIGNOFF OPEN with 30
-checks passed, open on the `tool:` IR row alone).
+routing, LVS and the function checks pass. That revision's slew step looked only at the
+coded output drivers, and the two pins were not traced to their nets. The late revision
+of record therefore stays run top_late_16c, built on run top_route_16b, which lacks
+rounds 11 to 13's 145 hold buffers (run so_late16c: SIGNOFF OPEN with 30 checks passed,
+open on the `tool:` IR row alone). Flat timing has not been run on it. Its base reads
+-1.8 ps of hold at FF flat on `u_output.check[261]`, and the revision keeps that path's
+cells and wires, so the miss most likely stands in the revision too. It is listed in
+`signoff/pending` (`dunlin_fec_late-flat-timing`). The late slew step now upsizes the
+driver of every signal net over 288 ps, and `make signoff` runs flat timing and the
+scan shift on both revisions (commit 8b880c3). Neither has yet run on a routed top (run
+record *Late revision: the slew step on every signal net*).
 
 A clean build (`SIGNOFF_RELEASE=1 SIGNOFF_RECORD=1 make signoff NUM_CORES=8` in a fresh
-clone, run record *Release build*) is under way and resumes across working periods. Its
-sequencer is the same as run seq_pins_slew10 to the figure and signs off (SIGNOFF PASS).
-Its slice differs from run slice_rebuild, since the slice's flow changed after that run:
-it passes every sign-off check but `record` (setup +14.2 ps, hold +0.8 ps at SS and +4.5
-ps at FF; cell area 2.5% and wire length 7% below the recorded figures), so its figures
-are recorded by that build. Its top was in ECO round 4 of 10 when these figures were
-written; rounds 2 on run on the flow of commit 263eb19.
+clone, run record *Release build*) builds both revisions of every level from one
+checkout. The first such build was lost in its fifth ECO round with the machine that
+held it, and a second one started from commit 0f0541a (brought to commit 8b880c3, whose
+changes touch only the late revision and the checks after the build). Its sequencer is
+the same as run seq_pins_slew10 to the figure and signs off (run so_seq_rel, SIGNOFF
+PASS). Its slice differs from run slice_rebuild, since the slice's flow changed after
+that run: in the first clean build it passed every sign-off check but `record` (setup
++14.2 ps, hold +0.8 ps at SS and +4.5 ps at FF; cell area 2.5% and wire length 7% below
+the recorded figures), so its figures are recorded by that build. Its top was in its
+first detailed route when these figures were written.
 
 The RTL was frozen at commit a825fbc. Two changes followed, each for a reason on record:
 the FIFO keeps its read index once for every 64 bits of its head (commit 923d0d3,
@@ -139,8 +148,9 @@ every level, and ends with a count of passed and failed steps.
 `make signoff` rebuilds every level from a clean checkout to GDS, runs the sign-off tool
 in full at every level, builds each level's late revision from it and signs that off
 too with its report of changed cells and clock nets, then runs the project's own checks
-(scan shift, four-state reset, floorplan, SLVT share, cells against the plan, IR drop
-added over the levels, flat timing), and ends with a summary. With `SIGNOFF_RELEASE=1`
+(scan shift on both revisions, four-state reset, floorplan, SLVT share, cells against the
+plan, IR drop added over the levels, flat timing on both revisions of the top), and ends
+with a summary. With `SIGNOFF_RELEASE=1`
 it also runs `signoff run --release` for both revisions of every level. With
 `SIGNOFF_RECORD=1` each level's sign-off renews its figures in `runs/signoff.csv`, which
 sign-off's `record` check compares every later run with: a build whose figures moved
@@ -211,7 +221,9 @@ Closed in this revision:
   floorplan check (utilization, keep-outs, pins, outline, channels, layers, chains),
   supplies and macros, SLVT share, cells against the plan, the top's IR drop with the
   partitions' power spread along their pins, IR drop added over the levels and flat
-  timing in sta, each seen to fail on a planted fault, and `make signoff`.
+  timing in sta, each seen to fail on a planted fault, and `make signoff`, which runs
+  the scan shift on both revisions of every level and flat timing on both revisions of
+  the top, and counts an own check whose miss stands in `signoff/pending` as open.
 
 Open:
 
@@ -244,13 +256,21 @@ Open:
 - The late revision of the top of record (run top_late_17c on run top_route_17c) fails
   sign-off's slew check on two pins at SS (328.7 and 322.7 ps against 320, run
   so_late17c); the late revision of record is run top_late_16c on the earlier base run
-  top_route_16b.
+  top_route_16b, whose flat timing misses hold at FF by 1.8 ps and was never run on the
+  revision (`signoff/pending`, `dunlin_fec_late-flat-timing`).
+- The late slew step that repairs every signal net over 288 ps was tried only on the
+  sequencer with bars far below the limit: it found and resized the drivers, but the
+  reroute that follows stalled at 51 and 338 router violations and was stopped, so it
+  is not shown to finish on a routed database. It adds no repeater, so a net whose slew
+  comes from its wire stays over the bar and is reported. Upsized drivers can lower the
+  revision's hold at FF, which only flat timing of the revision would show.
 - The modes use standard-like component codes and interleaves, not the standards' own
   formats (design review R2-1, open).
-- Release 1.0 has not been made. The first `make signoff` from a clean checkout (a clone
-  of commit 25723e1 brought to commit 263eb19 before its second ECO round, 8 threads) is
-  under way and resumes across working periods (run record *Release build*); its top was
-  in ECO round 4 of 10 when these figures were written. `signoff run --release` has not
+- Release 1.0 has not been made. The first `make signoff` from a clean checkout was lost
+  with its machine in the top's fifth ECO round. A second one (a clone of commit
+  0f0541a brought to commit 8b880c3, 8 threads) is under way and resumes across working
+  periods on the same machine (run record *Release build*); its top was in its first
+  detailed route when these figures were written. `signoff run --release` has not
   been run. The clean build's slice needs its figures recorded (`SIGNOFF_RECORD=1`)
   before its sign-off can pass, and its hold margin at FF (+4.5 ps) is below the 6 ps
   that flat timing has needed inside a slice. The top cannot give SIGNOFF PASS while
