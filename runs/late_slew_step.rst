@@ -63,22 +63,41 @@ The detailed route of those 11 nets, with the sequencer's 195 clock nets held, s
 stubborn-tile iterations took 16 minutes each at 15 GB. It was stopped in the eleventh,
 so no trial has reached the step's clock-wire check or written a database.
 
-==========================  ===============  ===============
-Trial (sequencer)           100 ps bar       240 ps bar
-==========================  ===============  ===============
-nets over the bar           322              6
-drivers resized             257              6
-nets left over the bar      141              2
-detailed route              stalled at 338   stalled at 51
-==========================  ===============  ===============
+The same 240 ps trial was run again with the route cut at four iterations
+(``ECO_DROUTE_END_ITER=4``, run slewtest4), so that it writes its report. It ended in
+about ten minutes with 51 markers, and the step's own check found every clock wire
+unchanged::
+
+    [INFO DRT-0199]   Number of violations = 324.  (then 54, 52, 51, 51)
+    [INFO FLW-0996] 195 clock nets with their wires unchanged, their own wires put back
+
+All 51 markers are metal spacing on M1 and M2 between a held clock wire and a supply
+rail or a cell (``clknet_0_clk_regs`` 7, ``clknet_0_u_crossbar.tile_clk`` 5, the clock
+gates' and delay lines' nets the rest). None lies on a net that the step rerouted. They
+are of the kind that run top_late_17c left (16 markers): the router may not move a
+held clock wire, so it cannot mend them, and its further iterations only spend time on
+them. Whether they come from the copy of the wire that stands in for the router, or
+from the base's own wires, was not found.
+
+==========================  ===============  ===============  ===============
+Trial (sequencer)           100 ps bar       240 ps bar       240 ps, 4 iter.
+==========================  ===============  ===============  ===============
+nets over the bar           322              6                6
+drivers resized             257              6                6
+nets left over the bar      141              2                2
+detailed route              stalled at 338   stalled at 51    51, all at held
+                                                              clock wires
+clock wires                 not reached      not reached      unchanged
+==========================  ===============  ===============  ===============
 
 What stands
 -----------
 
-- The search, the sizing and the passes work as intended. The reroute after the resizing
-  has not converged in either trial, so the step is not shown to finish on a routed
-  database. The M1 and M2 spacing markers resemble the 16 that run top_late_17c left
-  beside held clock wires. They were not traced.
+- The search, the sizing and the passes work as intended, and at a bar that finds six
+  nets the step finishes with its clock check passed. Its route leaves the held clock
+  wires' spacing markers, which a route of the late revision leaves anyway (the top's
+  late route runs at most ``ECO_DROUTE_END_ITER`` = 10 iterations). The 100 ps trial,
+  with 257 cells resized, was not run to its end.
 - A net whose slew comes from its wire (net1815, 257.5 ps with BUFx24) needs a repeater,
   which the step does not add. The step reports such a net, and sign-off fails on it if it
   is over 320 ps.

@@ -157,3 +157,4 @@ so_late17c,dunlin_fec,sign-off of run top_late_17c (SIGNOFF FAIL 29 passed: reco
 so_seq_rel,fec_seq,sign-off of the clean build's sequencer (SIGNOFF PASS 28 passed; the same figures as run seq_pins_slew10),29.0,0,7.4,,0,2421.4
 slewtest2,fec_seq,late slew step trial on the sequencer at a 100 ps bar (257 drivers resized; route stopped twice on DRT-1231 and stalled at 338 violations; stopped),,,,,338,
 slewtest3,fec_seq,late slew step trial on the sequencer at a 240 ps bar (6 drivers resized; route stalled at 51 M1/M2 spacing violations; stopped in its eleventh iteration),,,,,51,
+slewtest4,fec_seq,late slew step trial on the sequencer at a 240 ps bar with the route cut at 4 iterations (6 drivers resized; 51 M1/M2 spacing markers all between held clock wires and supply rails or cells; clock wires unchanged),,,,,51,
