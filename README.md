@@ -259,9 +259,11 @@ Open:
   top_route_16b, whose flat timing misses hold at FF by 1.8 ps and was never run on the
   revision (`signoff/pending`, `dunlin_fec_late-flat-timing`).
 - The late slew step that repairs every signal net over 288 ps was tried only on the
-  sequencer with bars far below the limit: it found and resized the drivers, but the
-  reroute that follows stalled at 51 and 338 router violations and was stopped, so it
-  is not shown to finish on a routed database. It adds no repeater, so a net whose slew
+  sequencer, with bars far below the limit. At 240 ps it resized six drivers and
+  finished with the clock wires unchanged, leaving 51 router markers, all between held
+  clock wires and supply rails, as the top's late route leaves too; at 100 ps (257
+  cells) its route was stopped unfinished. It has not run on a routed top. It adds no
+  repeater, so a net whose slew
   comes from its wire stays over the bar and is reported. Upsized drivers can lower the
   revision's hold at FF, which only flat timing of the revision would show.
 - The modes use standard-like component codes and interleaves, not the standards' own
