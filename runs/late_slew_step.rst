@@ -76,8 +76,17 @@ rail or a cell (``clknet_0_clk_regs`` 7, ``clknet_0_u_crossbar.tile_clk`` 5, the
 gates' and delay lines' nets the rest). None lies on a net that the step rerouted. They
 are of the kind that run top_late_17c left (16 markers): the router may not move a
 held clock wire, so it cannot mend them, and its further iterations only spend time on
-them. Whether they come from the copy of the wire that stands in for the router, or
-from the base's own wires, was not found.
+them.
+
+To see whether they come from the copy of each clock wire that stands in for the
+router (``clock_freeze.tcl``), OpenROAD's stand-alone checker (``drt::check_drc``) was
+run on the written revision, whose clock nets have their own wires back, and on the
+base. It reads neither database as clean: 150 markers on the base, which the router
+finished with none and sign-off passes, and 155 on the revision. The clock nets carry
+18 of them in both, and none of the router's 51. The five more on the revision lie on
+three of the rerouted nets (net1723, net1819 and net1815). So the 51 markers belong to
+the stand-in copies and not to the written wires, as far as a checker that disagrees with
+the router on the base can show.
 
 ==========================  ===============  ===============  ===============
 Trial (sequencer)           100 ps bar       240 ps bar       240 ps, 4 iter.
