@@ -123,11 +123,23 @@ fec_seq     1,030 s              signed off beside the build (run so_seq_rel, ``
                                  SIGNOFF PASS, 28 passed, the same figures as run
                                  seq_pins_slew10 (setup +29.0 ps, hold +7.4 ps, cell area
                                  2,421.4 um2, wire length 80,809 um)
-fec_slice   3,096 s              not yet signed off; built side by side with the
-                                 sequencer's sign-off and the slew step trials
+fec_slice   3,096 s              signed off by the build with ``--record`` (311 s):
+                                 SIGNOFF PASS, 28 passed, the same figures as the first
+                                 clean build's slice (setup +14.2 ps, hold +0.8 ps at SS
+                                 and +4.5 ps at FF, cell area 2,329.1 um2, wire length
+                                 162,946 um)
 dunlin_fec  (running)            clock tree 17:26, repair on a first global route 17:55,
-                                 global route 18:02, detailed route running at 18:35
+                                 global route 18:02; the detailed route was killed for
+                                 want of memory at 18:51 (below), and runs again from
+                                 19:02
 ==========  ===================  ===========================================================
+
+The top's first detailed route had reached its third iteration (6,834 violations, 18.6
+GB) when the kernel killed it for want of memory. Beside it ran two stand-alone DRC
+checks of the sequencer (``drt::check_drc``, run record *Late revision: the slew step on
+every signal net*), which took about 15 GB each. The build went on to the partitions'
+sign-off, was stopped, and was started again with the same command, which ran the
+route again from its start. Nothing else that big runs beside the top's routes.
 
 Still to run: the rest of the ECO stage, the top's final report and GDS, the sign-off of
 every level (with ``SIGNOFF_RECORD=1`` for the slice and the top, whose figures move),

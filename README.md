@@ -79,10 +79,10 @@ held it, and a second one started from commit 0f0541a (brought to commit 8b880c3
 changes touch only the late revision and the checks after the build). Its sequencer is
 the same as run seq_pins_slew10 to the figure and signs off (run so_seq_rel, SIGNOFF
 PASS). Its slice differs from run slice_rebuild, since the slice's flow changed after
-that run: in the first clean build it passed every sign-off check but `record` (setup
-+14.2 ps, hold +0.8 ps at SS and +4.5 ps at FF; cell area 2.5% and wire length 7% below
-the recorded figures), so its figures are recorded by that build. Its top was in its
-first detailed route when these figures were written.
+that run: it passes every sign-off check (setup +14.2 ps, hold +0.8 ps at SS and +4.5 ps
+at FF; cell area 2.5% and wire length 7% below run slice_rebuild's figures), the same
+figures in both clean builds, and the build records them. Its top was in its first
+detailed route when these figures were written.
 
 The RTL was frozen at commit a825fbc. Two changes followed, each for a reason on record:
 the FIFO keeps its read index once for every 64 bits of its head (commit 923d0d3,
