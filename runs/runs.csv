@@ -158,3 +158,4 @@ so_seq_rel,fec_seq,sign-off of the clean build's sequencer (SIGNOFF PASS 28 pass
 slewtest2,fec_seq,late slew step trial on the sequencer at a 100 ps bar (257 drivers resized; route stopped twice on DRT-1231 and stalled at 338 violations; stopped),,,,,338,
 slewtest3,fec_seq,late slew step trial on the sequencer at a 240 ps bar (6 drivers resized; route stalled at 51 M1/M2 spacing violations; stopped in its eleventh iteration),,,,,51,
 slewtest4,fec_seq,late slew step trial on the sequencer at a 240 ps bar with the route cut at 4 iterations (6 drivers resized; 51 M1/M2 spacing markers all between held clock wires and supply rails or cells; clock wires unchanged),,,,,51,
+scan_seq_late,fec_seq,scripts/scan_shift.sh --revision late fec_seq on the late revision of the second clean build's sequencer (SCAN SHIFT PASS: 8 chains of 359 or 360 flops),,,,,,
