@@ -414,7 +414,8 @@ may be rejected as too near.
 At each commit point, if a change to mode M for frame N is pending and next = N, the next
 frame is a closing frame in the old mode, and the frame after it is the first frame in
 mode M. Client frame N is then sent in the first frame in mode M (if it has arrived by
-then), and ``status_pending`` falls when that frame begins. A packet judged in the cycle
+then), and ``status_pending`` falls as that frame begins, in the cycle that the status
+timing table of *Dunlin-FEC interface* gives. A packet judged in the cycle
 of a commit point counts from the next commit point.
 
 The closing frame is a normal frame of the old mode with all-zero payload. It makes the
