@@ -143,8 +143,7 @@ route again from its start. Nothing else that big runs beside the top's routes.
 
 The route run again took 61 minutes (18.7 GB at its peak) and ended with 88
 violations, 37 of them shorts, on M2 to M6 (``5_route_drc.rpt``; nets such as
-``mem_word[501]`` and ``cross_chunk[473]``), where the first clean build's route had
-left none to its ECO stage's notice. ECO round 1 then started at 20:06 and read its
+``mem_word[501]`` and ``cross_chunk[473]``). ECO round 1 then started at 20:06 and read its
 input as::
 
     [INFO FLW-0924] after routing: worst setup -31.6 ps, worst hold -39.1 ps at SS
@@ -152,9 +151,11 @@ input as::
     [INFO FLW-0951] Bands balanced at their trunks with 8 delay buffers
 
 against -35.1 ps, -45.0 ps, 106.4 ps and 7 delay buffers in the first clean build. The
-two builds ran the same flow files for the top's base at 8 threads on two machines, so
-the detailed router's result is not the same from one machine to the next, and the
-rounds' figures will differ from the first build's. The cause was not looked for.
+two builds ran the same flow files for the top's base at 8 threads, with partitions
+equal to the figure, yet they differ already at global route (23,207 overflows against
+22,521). So the top's flow does not repeat exactly from one machine to the next, and
+the rounds' figures will differ from the first build's. Where the two first part was
+not looked for.
 
 Still to run: the rest of the ECO stage, the top's final report and GDS, the sign-off of
 every level (with ``SIGNOFF_RECORD=1`` for the slice and the top, whose figures move),
