@@ -157,6 +157,23 @@ equal to the figure, yet they differ already at global route (23,207 overflows a
 the rounds' figures will differ from the first build's. Where the two first part was
 not looked for.
 
+Round 1 in the second build, from its sessions' logs:
+
+=========================================  =================================================
+Session                                    Result
+=========================================  =================================================
+setup at SS                                setup -23.5 ps and hold -48.4 ps after the
+                                           clock padding; +6.4 ps and +2.0 ps after repair;
+                                           1,342 cells placed, 2,158 nets to reroute
+hold at FF                                 hold -34.1 ps, -43.1 ps with the partitions
+                                           derated, +4.0 ps after repair; 1,770 cells
+                                           placed, 2,713 nets to reroute; the route stopped
+                                           on ``u_fifo.g_entry[1].data[0]/SE`` (DRT-1231)
+route again (first)                        stopped on ``u_output.coded_data[241]/SE``
+                                           (DRT-1231)
+route again (second)                       running at 21:00
+=========================================  =================================================
+
 Still to run: the rest of the ECO stage, the top's final report and GDS, the sign-off of
 every level (with ``SIGNOFF_RECORD=1`` for the slice and the top, whose figures move),
 the late revisions and their sign-off, the project's own checks, and ``signoff run

@@ -81,8 +81,9 @@ the same as run seq_pins_slew10 to the figure and signs off (run so_seq_rel, SIG
 PASS). Its slice differs from run slice_rebuild, since the slice's flow changed after
 that run: it passes every sign-off check (setup +14.2 ps, hold +0.8 ps at SS and +4.5 ps
 at FF; cell area 2.5% and wire length 7% below run slice_rebuild's figures), the same
-figures in both clean builds, and the build records them. Its top was in its first
-detailed route when these figures were written.
+figures in both clean builds, and the build records them. Its top was in ECO round 1 of
+10 when these figures were written, routing the round again after two pins without
+access point.
 
 The RTL was frozen at commit a825fbc. Two changes followed, each for a reason on record:
 the FIFO keeps its read index once for every 64 bits of its head (commit 923d0d3,
@@ -271,9 +272,11 @@ Open:
 - Release 1.0 has not been made. The first `make signoff` from a clean checkout was lost
   with its machine in the top's fifth ECO round. A second one (a clone of commit
   0f0541a brought to commit 8b880c3, 8 threads) is under way and resumes across working
-  periods on the same machine (run record *Release build*); its top was in its first
-  detailed route when these figures were written. `signoff run --release` has not
-  been run. The clean build's slice needs its figures recorded (`SIGNOFF_RECORD=1`)
-  before its sign-off can pass, and its hold margin at FF (+4.5 ps) is below the 6 ps
-  that flat timing has needed inside a slice. The top cannot give SIGNOFF PASS while
+  periods on the same machine (run record *Release build*); its top was in ECO round 1
+  of 10 when these figures were written, and the whole build takes longer than one
+  working period, so a machine that does not carry its cache over restarts it. Its top
+  differs from the first clean build's already at global route. `signoff run
+  --release` has not been run. The clean build's slice signs off with its figures
+  recorded (`SIGNOFF_RECORD=1`, not yet committed), and its hold margin at FF (+4.5 ps)
+  is below the 6 ps that flat timing has needed inside a slice. The top cannot give SIGNOFF PASS while
   sign-off's IR check stays as it is (`tool:` row).
