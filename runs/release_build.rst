@@ -154,8 +154,19 @@ against -35.1 ps, -45.0 ps, 106.4 ps and 7 delay buffers in the first clean buil
 two builds ran the same flow files for the top's base at 8 threads, with partitions
 equal to the figure, yet they differ already at global route (23,207 overflows against
 22,521). So the top's flow does not repeat exactly from one machine to the next, and
-the rounds' figures will differ from the first build's. Where the two first part was
-not looked for.
+the rounds' figures will differ from the first build's. The first build's databases
+were lost with its machine, so where the two first part cannot be found.
+
+On this machine the top's flow does repeat exactly. A second clone of the same commit
+(run top_det_check), given copies of this build's two partition abstracts, ran the
+top's synthesis, floorplan, placement, clock tree, repair on a first global route and
+global route at 8 threads beside the ECO stage. Every database and file that it wrote
+equals this build's byte for byte (``md5sum`` of ``1_2_yosys.v``, ``1_synth.v``, each
+``2_*`` and ``3_*`` database, ``4_1_cts.odb``, ``4_cts.odb``, ``5_1_grt.odb`` and their
+SDCs), except ``5_0_grt_repair.odb``, whose log matches this build's line for line but
+for the run times and whose successor ``5_1_grt.odb`` is equal. The difference between
+the two builds therefore lies in the machines, not in the flow's files; the first
+machine's processor was not recorded.
 
 Round 1 in the second build, from its sessions' logs:
 
