@@ -182,8 +182,33 @@ hold at FF                                 hold -34.1 ps, -43.1 ps with the part
                                            on ``u_fifo.g_entry[1].data[0]/SE`` (DRT-1231)
 route again (first)                        stopped on ``u_output.coded_data[241]/SE``
                                            (DRT-1231)
-route again (second)                       running at 21:00
+route again (second)                       stopped by the end of the working period in its
+                                           first iteration; run again from its start in
+                                           the next (22:09): 28,666 violations after the
+                                           first iteration (28 minutes), then stopped on
+                                           ``u_input.word_data[410]/SE`` (DRT-1231) in
+                                           the third, 82 minutes in
+route again (third)                        23:31 to 01:07: 28,354 violations after the
+                                           first iteration, 0 after the eighth (19.7 GB
+                                           at its peak)
 =========================================  =================================================
+
+Each of the three stops came on the scan enable pin of an unchanged scan flop
+(``SDFH``), as the first build's stop did on a scan input pin, and each cost the round
+a whole route again: the stage writes the database as it was before the route, with
+the stopped cell's nets freed, and routes every changed net again in a fresh session.
+The stage allows three such routes a round (``ECO_ACCESS_RETRIES``), and this round
+used all three. Round 1 took five hours of route and repair in all.
+
+Round 2 (from 01:08), from its sessions' logs::
+
+    [INFO FLW-0924] after routing: worst setup -41.4 ps, worst hold 2.4 ps at SS
+    [INFO FLW-0924] after the repeaters off the rows were moved to their drivers: worst setup 8.0 ps, worst hold 2.4 ps at SS
+    [INFO FLW-0924] before hold repair: worst setup 265.0 ps, worst hold -30.5 ps at FF
+    [INFO FLW-0924] after hold repair: worst setup 265.0 ps, worst hold 4.0 ps at FF
+    [INFO FLW-0923] 804 new or resized cells placed, 1339 nets to reroute
+
+against setup -146.6 ps after the first build's round 1 route.
 
 Still to run: the rest of the ECO stage, the top's final report and GDS, the sign-off of
 every level (with ``SIGNOFF_RECORD=1`` for the slice and the top, whose figures move),
