@@ -197,8 +197,11 @@ Each of the three stops came on the scan enable pin of an unchanged scan flop
 (``SDFH``), as the first build's stop did on a scan input pin, and each cost the round
 a whole route again: the stage writes the database as it was before the route, with
 the stopped cell's nets freed, and routes every changed net again in a fresh session.
-The stage allows three such routes a round (``ECO_ACCESS_RETRIES``), and this round
-used all three. Round 1 took five hours of route and repair in all.
+The stage allowed three such routes a round (``ECO_ACCESS_RETRIES``), and this round
+used all three; a fourth stop would have ended the build. The flow now allows six, and
+the clone took that change during round 2 (it reaches the stage's shell only when the
+stage starts again, and the late revision's route, which reads the same setting).
+Round 1 took five hours of route and repair in all.
 
 Round 2 (from 01:08), from its sessions' logs::
 

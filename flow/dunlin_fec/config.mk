@@ -336,8 +336,11 @@ export ECO_DROUTE_END_ITER = 10
 export ECO_LEGALIZE_ARGS = $(DETAIL_PLACEMENT_ARGS)
 # The cells beside each new or moved cell have their nets routed again, and a
 # route that stops on a pin without access point runs again with that cell's
-# nets freed, up to three times: the first ECO round of run top_route_7
-# stopped on DRT-1231 at an unchanged register beside a hold buffer.
+# nets freed, up to six times: the first ECO round of run top_route_7
+# stopped on DRT-1231 at an unchanged register beside a hold buffer, and the
+# first round of the second clean build (run record *Release build*) stopped
+# three times, each at the scan pin of another unchanged flop, and routed
+# clean on its third route again.
 export ECO_FREE_NEIGHBOURS = 1
 # but a neighbour's nets whose pins span more than 50 um keep their wires: a
 # crossing of S1 routed again in round 11 of run top_route_17 went down to M2
@@ -345,7 +348,7 @@ export ECO_FREE_NEIGHBOURS = 1
 # already joined to the neighbour's pin; the short nets around the new cell,
 # where pin access is tight, are routed again as before.
 export ECO_NEIGHBOUR_SPAN = 50
-export ECO_ACCESS_RETRIES = 3
+export ECO_ACCESS_RETRIES = 6
 export ECO_DIR = $(RESULTS_DIR)/eco
 .PHONY: level-eco
 # The stage (eco_stage.sh) runs when the routed database is newer than its
