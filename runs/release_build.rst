@@ -211,7 +211,20 @@ Round 2 (from 01:08), from its sessions' logs::
     [INFO FLW-0924] after hold repair: worst setup 265.0 ps, worst hold 4.0 ps at FF
     [INFO FLW-0923] 804 new or resized cells placed, 1339 nets to reroute
 
-against setup -146.6 ps after the first build's round 1 route.
+against setup -146.6 ps after the first build's round 1 route. Round 2's route took 57
+minutes (20.0 GB at its peak) and ended with 0 violations, without a stop.
+
+Round 3 (from 02:09)::
+
+    [INFO FLW-0924] after routing: worst setup -47.6 ps, worst hold 9.1 ps at SS
+    [INFO FLW-0924] after setup repair: worst setup 22.3 ps, worst hold 9.1 ps at SS
+    [INFO FLW-0924] before hold repair: worst setup 264.5 ps, worst hold 2.8 ps at FF
+    [INFO FLW-0924] after hold repair: worst setup 264.5 ps, worst hold 4.0 ps at FF
+    [INFO FLW-0923] 37 new or resized cells placed, 89 nets to reroute
+
+Each route so far has taken 40 to 50 ps of setup at SS from the round's estimate
+(round 1: +6.4 to -41.4 ps; round 2: +8.0 to -47.6 ps), which the next round's
+repair wins back.
 
 Still to run: the rest of the ECO stage, the top's final report and GDS, the sign-off of
 every level (with ``SIGNOFF_RECORD=1`` for the slice and the top, whose figures move),
