@@ -81,9 +81,12 @@ the same as run seq_pins_slew10 to the figure and signs off (run so_seq_rel, SIG
 PASS). Its slice differs from run slice_rebuild, since the slice's flow changed after
 that run: it passes every sign-off check (setup +14.2 ps, hold +0.8 ps at SS and +4.5 ps
 at FF; cell area 2.5% and wire length 7% below run slice_rebuild's figures), the same
-figures in both clean builds, and the build records them. Its top was in ECO round 1 of
-10 when these figures were written, routing the round again after two pins without
-access point.
+figures in both clean builds, and the build records them. Its top repeats the first
+build's flow byte for byte on this machine through global route (run top_det_check),
+but differs from the first build's, made on another machine, from global route on. Its
+ECO round 1 stopped three times on a scan flop's pin without access point and routed
+clean on its third route again (the stage now allows six, commit f75456c); rounds 2 and
+3 followed, and the build was in round 3's route when these figures were written.
 
 The RTL was frozen at commit a825fbc. Two changes followed, each for a reason on record:
 the FIFO keeps its read index once for every 64 bits of its head (commit 923d0d3,
