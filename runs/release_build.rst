@@ -222,9 +222,25 @@ Round 3 (from 02:09)::
     [INFO FLW-0924] after hold repair: worst setup 264.5 ps, worst hold 4.0 ps at FF
     [INFO FLW-0923] 37 new or resized cells placed, 89 nets to reroute
 
-Each route so far has taken 40 to 50 ps of setup at SS from the round's estimate
-(round 1: +6.4 to -41.4 ps; round 2: +8.0 to -47.6 ps), which the next round's
-repair wins back.
+Round 3's route took 61 minutes for its 89 nets (21.3 GB at its peak), with 0
+violations. Round 4 (from 03:15)::
+
+    [INFO FLW-0924] after routing: worst setup -58.3 ps, worst hold 9.2 ps at SS
+    [INFO FLW-0924] after setup repair: worst setup 20.3 ps, worst hold 9.2 ps at SS
+    [INFO FLW-0924] after hold repair: worst setup 265.1 ps, worst hold 4.0 ps at FF
+    [INFO FLW-0923] 1 new or resized cells placed, 1 nets to reroute
+
+Every route so far has taken 50 to 80 ps of setup at SS from the round's figure after
+repair (round 1: +6.4 to -41.4 ps; round 2: +8.0 to -47.6 ps; round 3: +22.3 to -58.3
+ps), and the worst endpoint after each route is one of the same registers,
+``u_row.row_data[481]`` to ``[488]``. Each repair wins it back with few changes: round 4
+reports +78.6 ps from one cell given an SLVT twin and pins swapped on four cells. That
+is more than such changes give, so the repair's own figure is likely too kind. Not yet
+checked: whether a net whose pins the repair swapped keeps its extracted parasitics in
+that session (if it loses them, the net is timed with no wire until the next
+extraction). The build's last round has no repair after its route, so if this holds,
+the top's sign-off reads the route's figure, not the repair's. Round 5's figure after
+round 4's route (two nets routed again) will show it.
 
 Still to run: the rest of the ECO stage, the top's final report and GDS, the sign-off of
 every level (with ``SIGNOFF_RECORD=1`` for the slice and the top, whose figures move),
