@@ -86,7 +86,11 @@ build's flow byte for byte on this machine through global route (run top_det_che
 but differs from the first build's, made on another machine, from global route on. Its
 ECO round 1 stopped three times on a scan flop's pin without access point and routed
 clean on its third route again (the stage now allows six, commit f75456c); rounds 2 and
-3 followed, and the build was in round 3's route when these figures were written.
+3 followed, and the build was in round 4's route when these figures were written. After
+every route so far the same row registers miss setup at SS by 41 to 58 ps, which the
+next repair reports won back with a few resized cells and swapped pins, more than such
+changes give; whether the repair's figure is too kind is not yet checked (run record
+*Release build*).
 
 The RTL was frozen at commit a825fbc. Two changes followed, each for a reason on record:
 the FIFO keeps its read index once for every 64 bits of its head (commit 923d0d3,
