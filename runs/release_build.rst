@@ -242,6 +242,24 @@ extraction). The build's last round has no repair after its route, so if this ho
 the top's sign-off reads the route's figure, not the repair's. Round 5's figure after
 round 4's route (two nets routed again) will show it.
 
+Run swap_check then tested it on the clean build's sequencer: an OpenROAD session at SS
+read its ``6_final.odb`` and ``6_final.spef``, started an incremental global route as the
+ECO does, ran ``repair_timing -setup -setup_margin 150`` with resizing and pin swaps
+alone (7,100 cells upsized, pins swapped on 2 cells), and reported the four nets whose
+pins were swapped, against the same nets in a fresh session::
+
+    net        wire capacitance (fF) before   after the swap
+    _10967_    0.7991                         0.0999 (min) / 0.0000 (max)
+    _10993_    0.5721                         0.0000
+    net1860    1.3141                         1.0035 / 0.8659
+    net1861    1.0988                         0.7728 / 0.6472
+
+So a swap drops or cuts the extracted wire of the nets that it touches, and the repair
+times them too kindly. The ECO's setup repair now runs with ``-skip_pin_swap``, as the
+late revision's repair already did (commit below). The clone took the change during
+round 4's route, so rounds 5 to 10 of this build run with it; rounds 1 to 4 swapped
+pins on 7, 4 and 4 cells (rounds 2 to 4; round 1 none).
+
 Still to run: the rest of the ECO stage, the top's final report and GDS, the sign-off of
 every level (with ``SIGNOFF_RECORD=1`` for the slice and the top, whose figures move),
 the late revisions and their sign-off, the project's own checks, and ``signoff run

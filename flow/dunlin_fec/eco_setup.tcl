@@ -132,9 +132,14 @@ eco_slack "after slew and capacitance repair"
 # Buffer removal stays off: it estimates the unbuffered net from the global
 # router, which holds no routes in this session, and OpenROAD stopped on
 # signal 11 in grt::GlobalRouter::getPinGridPositions from UnbufferMove in the
-# first attempt at the eighth round of run top_route_15c
+# first attempt at the eighth round of run top_route_15c.
+# Pin swaps stay off too: a net whose pins repair_timing swaps loses its
+# extracted wire capacitance in the session (0.57 fF to none on a net of the
+# sequencer, run swap_check), so the swap is timed with almost no wire, and
+# the route after it gave back 50 to 80 ps at the same row registers in every
+# round of the second clean build (run record *Release build*)
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -max_buffer_percent $::env(ECO_SETUP_BUFFER_PERCENT) \
-  -skip_buffer_removal -verbose
+  -skip_buffer_removal -skip_pin_swap -verbose
 eco_slack "after setup repair"
 
 # Repair hold at the slow corner too
