@@ -256,7 +256,7 @@ pins were swapped, against the same nets in a fresh session::
 
 So a swap drops or cuts the extracted wire of the nets that it touches, and the repair
 times them too kindly. The ECO's setup repair now runs with ``-skip_pin_swap``, as the
-late revision's repair already did (commit below). The clone took the change during
+late revision's repair already did (commit 4fed34a). The clone took the change during
 round 4's route, so rounds 5 to 10 of this build run with it; rounds 1 to 4 swapped
 pins on 7, 4 and 4 cells (rounds 2 to 4; round 1 none).
 

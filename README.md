@@ -88,9 +88,10 @@ ECO round 1 stopped three times on a scan flop's pin without access point and ro
 clean on its third route again (the stage now allows six, commit f75456c); rounds 2 and
 3 followed, and the build was in round 4's route when these figures were written. After
 every route so far the same row registers miss setup at SS by 41 to 58 ps, which the
-next repair reports won back with a few resized cells and swapped pins, more than such
-changes give; whether the repair's figure is too kind is not yet checked (run record
-*Release build*).
+next repair reported won back with a few resized cells and swapped pins. A swap drops
+the swapped nets' extracted wires in the repair's session (run swap_check), so those
+figures were too kind; the ECO's setup repair now leaves pins unswapped (commit
+4fed34a), and the build runs rounds 5 to 10 with it (run record *Release build*).
 
 The RTL was frozen at commit a825fbc. Two changes followed, each for a reason on record:
 the FIFO keeps its read index once for every 64 bits of its head (commit 923d0d3,
