@@ -255,7 +255,10 @@ pins were swapped, against the same nets in a fresh session::
     net1861    1.0988                         0.7728 / 0.6472
 
 So a swap drops or cuts the extracted wire of the nets that it touches, and the repair
-times them too kindly. The ECO's setup repair now runs with ``-skip_pin_swap``, as the
+times them too kindly. Resizing does not: in run resize_check, the same session with pin
+swaps off resized 9,764 cells (3,276 of them to their other Vt), and all 2,184 nets on
+those cells among the first 4,000 nets of the block kept their wire capacitance to the
+figure. The ECO's setup repair now runs with ``-skip_pin_swap``, as the
 late revision's repair already did (commit 4fed34a). The clone took the change during
 round 4's route, so rounds 5 to 10 of this build run with it; rounds 1 to 4 swapped
 pins on 7, 4 and 4 cells (rounds 2 to 4; round 1 none).

@@ -161,3 +161,4 @@ slewtest4,fec_seq,late slew step trial on the sequencer at a 240 ps bar with the
 scan_seq_late,fec_seq,scripts/scan_shift.sh --revision late fec_seq on the late revision of the second clean build's sequencer (SCAN SHIFT PASS: 8 chains of 359 or 360 flops),,,,,,
 top_det_check,dunlin_fec,"global route in a second clone of the release build's commit with its partition abstracts, 8 threads: every database equal to the build's byte for byte (5_0_grt_repair.odb aside, its log and successor equal)",,,,23207,,
 swap_check,fec_seq,"repair_timing -setup with resizing and pin swaps on the clean build's sequencer with its SPEF read: the 4 nets on swapped pins lost their extracted wire capacitance (0.57 fF to 0, 0.80 to 0.10/0)",,,,,,
+resize_check,fec_seq,"repair_timing -setup with resizing alone (-skip_pin_swap) on the clean build's sequencer with its SPEF read: 9,764 cells resized, all 2,184 sampled nets on them kept their extracted wire capacitance",,,,,,
