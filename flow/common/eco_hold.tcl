@@ -84,8 +84,14 @@ utl::info FLW 925 "[llength $stubborn] nets at the router's last violations: $st
 # A retry after a pin without access point (DRT-1231) runs the router a second time
 # in the same session, and at the top that second run stalled at 6,321 violations
 # (run top_route_9): the nets of a cell known to stop the router are better freed
-# before the first run.
-foreach pattern [eco_env ECO_FREE_CELLS {}] {
+# before the first run. A cell is known to stop the router on one database, the
+# routed level that the first round starts from, so the list applies to the
+# first round alone; later rounds rely on the stage's retries.
+set free_cells {}
+if {[eco_env ECO_ROUND 0] == 1} {
+  set free_cells [eco_env ECO_FREE_CELLS {}]
+}
+foreach pattern $free_cells {
   set matched 0
   foreach inst [[ord::get_db_block] getInsts] {
     if {[string match $pattern [string map {\\ {}} [$inst getName]]]} {

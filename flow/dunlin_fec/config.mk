@@ -348,6 +348,19 @@ export ECO_FREE_NEIGHBOURS = 1
 # already joined to the neighbour's pin; the short nets around the new cell,
 # where pin access is tight, are routed again as before.
 export ECO_NEIGHBOUR_SPAN = 50
+# The first round frees the nets of the three flops whose scan pins stopped
+# its route in the second clean build (run record *Release build*), before its
+# first route (eco_hold.tcl). That build's round 1 stopped on each in turn
+# (DRT-1231) and routed clean on its third route again, with all three cells'
+# nets freed, after about three and a half hours of routes that stopped. The
+# top's flow repeats exactly on the machines of the second and third clean
+# builds (23,207 overflows at global route in both), so round 1 meets the same
+# pins there. In each pattern ? stands for a bracket of the bus index and for
+# the $ of Yosys's suffix, which * then takes; each matches one cell of the
+# clock tree's database. On a database made elsewhere the same flops exist and
+# round 1 routes their few nets again for nothing; a pattern that matches no
+# cell stops the round (FLW-0929).
+export ECO_FREE_CELLS = u_fifo.g_entry?1?.data?0??_* u_output.coded_data?241??_* u_input.word_data?410??_*
 export ECO_ACCESS_RETRIES = 6
 export ECO_DIR = $(RESULTS_DIR)/eco
 .PHONY: level-eco
