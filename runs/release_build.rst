@@ -263,8 +263,44 @@ late revision's repair already did (commit 4fed34a). The clone took the change d
 round 4's route, so rounds 5 to 10 of this build run with it; rounds 1 to 4 swapped
 pins on 7, 4 and 4 cells (rounds 2 to 4; round 1 none).
 
-Still to run: the rest of the ECO stage, the top's final report and GDS, the sign-off of
-every level (with ``SIGNOFF_RECORD=1`` for the slice and the top, whose figures move),
-the late revisions and their sign-off, the project's own checks, and ``signoff run
---release`` at every level. Until then the databases of record are those named in the
-README.
+The second build was lost with its machine in round 4's route: the next working period
+began on a new machine whose cache disk held neither the clone nor its build. No figure
+of it after round 4's repair exists beyond those above. Left unrun: the rest of the ECO
+stage, the top's final report and GDS, the sign-off of every level, the late revisions
+and their sign-off, the project's own checks, and ``signoff run --release``.
+
+Third build
+-----------
+
+A fresh clone of commit 1426613 on the new machine (AMD EPYC, 15 cores, 47 GB), with
+the locked limits beside it and the same command at 8 threads, started at 04:52 UTC.
+
+==========  ===================  ===========================================================
+Level       Build                Result
+==========  ===================  ===========================================================
+fec_seq     1,282 s              signed off beside the build (run so_seq_rel3, ``-j 4``):
+                                 SIGNOFF PASS, 28 passed, the same figures as run
+                                 seq_pins_slew10 (setup +29.0 ps, hold +7.4 ps, cell area
+                                 2,421.4 um2, wire length 80,809 um)
+fec_slice   3,296 s              signed off beside the build without ``--record`` (run
+                                 so_slice_rel3): 28 passed, failed ``record`` alone, with
+                                 the figures of both earlier clean builds' slice (setup
+                                 +14.2 ps, hold +0.8 ps at SS, cell area 2,329.1 um2, wire
+                                 length 162,950 um against run slice_rebuild's recorded
+                                 2,387.7 and 175,270); the build records them
+dunlin_fec  (running)            clock tree 06:02, repair on a first global route 06:36,
+                                 global route 06:45 with 23,207 overflows, as in the
+                                 second build; detailed route from 06:47
+==========  ===================  ===========================================================
+
+The top's global route ends with the second build's overflow count to the unit, so on
+this machine the top repeats the second build's, and the second machine's, flow. Its
+ECO round 1 would then stop on the same three scan pins and spend about three and a
+half hours on routes that stop before the one that finishes. Commit 5ac0f76 names the
+three flops in the top's ``ECO_FREE_CELLS``, whose nets round 1 now frees before its
+first route (the setting applies to round 1 alone). That route starts from the same
+database as the second build's third route again, which routed clean, but in the
+hold session rather than in a fresh one. The clone took the commit during the top's
+detailed route; since make reads the top's configuration when the stage starts, the
+build is stopped once round 1's setup session has finished (its marker kept) and
+started again with the same command, so that the hold session reads the new setting.

@@ -162,3 +162,5 @@ scan_seq_late,fec_seq,scripts/scan_shift.sh --revision late fec_seq on the late 
 top_det_check,dunlin_fec,"global route in a second clone of the release build's commit with its partition abstracts, 8 threads: every database equal to the build's byte for byte (5_0_grt_repair.odb aside, its log and successor equal)",,,,23207,,
 swap_check,fec_seq,"repair_timing -setup with resizing and pin swaps on the clean build's sequencer with its SPEF read: the 4 nets on swapped pins lost their extracted wire capacitance (0.57 fF to 0, 0.80 to 0.10/0)",,,,,,
 resize_check,fec_seq,"repair_timing -setup with resizing alone (-skip_pin_swap) on the clean build's sequencer with its SPEF read: 9,764 cells resized, all 2,184 sampled nets on them kept their extracted wire capacitance",,,,,,
+so_seq_rel3,fec_seq,sign-off of the third clean build's sequencer (commit 1426613; SIGNOFF PASS 28 passed; the same figures as run seq_pins_slew10),29.0,0,7.4,,0,2421.4
+so_slice_rel3,fec_slice,sign-off of the third clean build's slice without --record (commit 1426613; 28 passed and record failed on cell area and wire length against slice_rebuild; figures equal to the earlier clean builds' slice),14.2,0,0.8,,0,2329.1

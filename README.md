@@ -74,24 +74,23 @@ record *Late revision: the slew step on every signal net*).
 
 A clean build (`SIGNOFF_RELEASE=1 SIGNOFF_RECORD=1 make signoff NUM_CORES=8` in a fresh
 clone, run record *Release build*) builds both revisions of every level from one
-checkout. The first such build was lost in its fifth ECO round with the machine that
-held it, and a second one started from commit 0f0541a (brought to commit 8b880c3, whose
-changes touch only the late revision and the checks after the build). Its sequencer is
-the same as run seq_pins_slew10 to the figure and signs off (run so_seq_rel, SIGNOFF
-PASS). Its slice differs from run slice_rebuild, since the slice's flow changed after
-that run: it passes every sign-off check (setup +14.2 ps, hold +0.8 ps at SS and +4.5 ps
-at FF; cell area 2.5% and wire length 7% below run slice_rebuild's figures), the same
-figures in both clean builds, and the build records them. Its top repeats the first
-build's flow byte for byte on this machine through global route (run top_det_check),
-but differs from the first build's, made on another machine, from global route on. Its
-ECO round 1 stopped three times on a scan flop's pin without access point and routed
-clean on its third route again (the stage now allows six, commit f75456c); rounds 2 and
-3 followed, and the build was in round 4's route when these figures were written. After
-every route so far the same row registers miss setup at SS by 41 to 58 ps, which the
-next repair reported won back with a few resized cells and swapped pins. A swap drops
-the swapped nets' extracted wires in the repair's session (run swap_check), so those
-figures were too kind; the ECO's setup repair now leaves pins unswapped (commit
-4fed34a), and the build runs rounds 5 to 10 with it (run record *Release build*).
+checkout. It takes about fifteen hours at 8 threads, longer than one working period, and
+resumes where it stopped only on a machine that keeps its cache disk. The first two
+such builds were lost with their machines, in the top's fifth and fourth ECO rounds. A
+third started from commit 1426613. Its sequencer and slice repeat the earlier clean
+builds' to the figure: the sequencer signs off (run so_seq_rel3, SIGNOFF PASS, the
+figures of run seq_pins_slew10), and the slice passes every sign-off check (setup +14.2
+ps, hold +0.8 ps at SS and +4.5 ps at FF) but `record`, since its cell area and wire
+length lie 2.5% and 7% below run slice_rebuild's recorded figures; the build records
+them. Its top repeats the second build's through global route (23,207 overflows in
+both), so its first ECO round would stop on the same three scan pins without access
+point as that build's did, at about three and a half hours of routes. The round now
+frees those flops' nets before its first route (commit 5ac0f76). The ECO's setup repair
+leaves pins unswapped (commit 4fed34a): a swap drops the swapped nets' extracted wires in
+the repair's session (run swap_check). Every earlier round's route took 50 to 80 ps of
+setup at SS from its repair's figure, on the same row registers; this build's second
+round, the first whose input was repaired without swaps, shows whether the swaps alone
+explain it.
 
 The RTL was frozen at commit a825fbc. Two changes followed, each for a reason on record:
 the FIFO keeps its read index once for every 64 bits of its head (commit 923d0d3,
@@ -277,14 +276,11 @@ Open:
   revision's hold at FF, which only flat timing of the revision would show.
 - The modes use standard-like component codes and interleaves, not the standards' own
   formats (design review R2-1, open).
-- Release 1.0 has not been made. The first `make signoff` from a clean checkout was lost
-  with its machine in the top's fifth ECO round. A second one (a clone of commit
-  0f0541a brought to commit 8b880c3, 8 threads) is under way and resumes across working
-  periods on the same machine (run record *Release build*); its top was in ECO round 1
-  of 10 when these figures were written, and the whole build takes longer than one
-  working period, so a machine that does not carry its cache over restarts it. Its top
-  differs from the first clean build's already at global route. `signoff run
-  --release` has not been run. The clean build's slice signs off with its figures
-  recorded (`SIGNOFF_RECORD=1`, not yet committed), and its hold margin at FF (+4.5 ps)
-  is below the 6 ps that flat timing has needed inside a slice. The top cannot give SIGNOFF PASS while
-  sign-off's IR check stays as it is (`tool:` row).
+- Release 1.0 has not been made. Two `make signoff` runs from a clean checkout were lost
+  with their machines in the top's ECO stage; a third (commit 1426613 brought to
+  5ac0f76, 8 threads) is under way (run record *Release build*) and was in the top's
+  build when these figures were written. `signoff run --release` has not been run. The
+  clean build's slice figures are not yet recorded in `runs/signoff.csv`, and its hold
+  margin at FF (+4.5 ps) is below the 6 ps that flat timing has needed inside a slice.
+  The top cannot give SIGNOFF PASS while sign-off's IR check stays as it is (`tool:`
+  row).
