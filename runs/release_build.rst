@@ -304,3 +304,76 @@ hold session rather than in a fresh one. The clone took the commit during the to
 detailed route; since make reads the top's configuration when the stage starts, the
 build is stopped once round 1's setup session has finished (its marker kept) and
 started again with the same command, so that the hold session reads the new setting.
+
+The build was stopped at 07:45, when round 1's setup session had finished, and started
+again at once with the same command. Make rebuilt nothing before the ECO stage, which
+kept round 1's first three sessions by their markers and ran the hold session with the
+new setting. Round 1, from its sessions' logs::
+
+    [INFO FLW-0924] after routing: worst setup -31.6 ps, worst hold -39.1 ps at SS
+    [INFO FLW-0924] after routing: worst setup -23.5 ps, worst hold -48.4 ps at SS
+    [INFO FLW-0924] after setup repair: worst setup 6.4 ps, worst hold -48.4 ps at SS
+    [INFO FLW-0923] 1342 new or resized cells placed, 2158 nets to reroute
+    [INFO FLW-0924] with the partitions derated: worst setup 93.0 ps, worst hold -43.1 ps at FF
+    [INFO FLW-0924] after hold repair: worst setup 93.0 ps, worst hold 4.0 ps at FF
+    [INFO FLW-0930] ECO_FREE_CELLS: 1 cells match u_fifo.g_entry?1?.data?0??_*, their nets routed again
+    [INFO FLW-0930] ECO_FREE_CELLS: 1 cells match u_output.coded_data?241??_*, their nets routed again
+    [INFO FLW-0930] ECO_FREE_CELLS: 1 cells match u_input.word_data?410??_*, their nets routed again
+    [INFO FLW-0923] 1770 new or resized cells placed, 2727 nets to reroute
+    [INFO DRT-0267] cpu time = 08:51:15, elapsed time = 01:13:06, memory = 17664.93 (MB), peak = 20355.98 (MB)
+
+Every figure before the route equals the second build's (the first line is the routed
+input, the second the same after the clock session's band balance; the second build's
+hold session placed the same 1,770 cells, with 14 fewer nets to reroute, those of the
+three flops). The route ran without a stop: 27,960 violations after its first
+iteration, 0 after its last, in 73 minutes. Round 1 took 2 hours 29 minutes, from the
+end of the base's detailed route (07:41) to 09:10, against about five hours in the
+second build.
+
+Round 2 (from 09:11)::
+
+    [INFO FLW-0924] after routing: worst setup -39.3 ps, worst hold 4.1 ps at SS
+    [INFO FLW-0924] after setup repair: worst setup 14.3 ps, worst hold 4.1 ps at SS
+    [INFO FLW-0924] after the repeaters off the rows were moved to their drivers: worst setup 9.2 ps, worst hold 4.1 ps at SS
+    [INFO FLW-0923] 78 new or resized cells placed, 238 nets to reroute
+    [INFO FLW-0924] before hold repair: worst setup 265.4 ps, worst hold -24.9 ps at FF
+    [INFO FLW-0924] after hold repair: worst setup 265.4 ps, worst hold 4.0 ps at FF
+    [INFO FLW-0923] 603 new or resized cells placed, 1128 nets to reroute
+
+The worst endpoint after round 1's route is again a row register,
+``u_row.row_data[488]``, as after every route of the second build, although round 1
+swapped no pin. Run row_check traced its worst path (``scripts/path_trace.tcl`` at SS)
+in three states: round 1's database after its setup repair on round 1's parasitics
+(what that repair saw), round 1's routed database on the same parasitics, and the
+routed database on its own extraction (what round 2 read)::
+
+    state                          slack    hold15848  clock_tap_east  capture clock
+    after setup repair              86.3 ps  -          115.2 ps        1461.8 ps
+    after hold repair and route      9.8 ps  78.5 ps    115.2 ps        1461.8 ps
+      (round 1's parasitics)
+    after route, own extraction    -39.3 ps  90.3 ps     73.2 ps        1404.7 ps
+
+Two changes take the 126 ps:
+
+- The hold repair at FF put a hold buffer (``hold15848``, HB4xp67) on the register's D
+  input, 78.5 ps at SS. The hold session times FF alone, where the path has 265 ps of
+  setup, so it cannot see that the buffer takes most of the path's setup at SS. Each
+  round's setup repair at SS then wins it back elsewhere on the path.
+- The east band's clock came 57 ps earlier at the register. Round 1's clock session
+  balanced the bands on the routed wires (three delay buffers on the east trunk); the
+  setup session after it gave the 34 clock trunk nets their double spacing rule
+  (``CLOCK_TRUNK_NDR``), among them ``clock_trunk_east_net`` and ``net5315``, and the
+  route laid them again with it. Their capacitance fell from 24.5 to 15.5 fF and from
+  47.9 to 25.8 fF, and the east tap's delay from 115.2 to 73.2 ps. The launch clock (north
+  band) came 10 ps earlier. So the balance that round 1 made is undone by its own route,
+  on the trunks that it balanced, and paths from the north band into the east band's
+  registers lose about as much (47 ps on this one) until the last round balances the
+  bands again.
+
+Both are in the flow as it stands, not in this build alone. They explain round 1's loss
+without pin swaps. The first would be mended by giving the trunks their rule before the
+base's detailed route, so that round 1 balances on the wires that stay, and the second
+by timing SS beside FF in the hold session; neither is changed in this build, which
+runs the flow of its commit to the end. The states before the route read round 1's
+parasitics on a netlist that the repairs changed (OpenROAD's SPEF reader warns of pins
+no longer on their nets, over 1,000 times), as the ECO's own sessions do.

@@ -164,3 +164,4 @@ swap_check,fec_seq,"repair_timing -setup with resizing and pin swaps on the clea
 resize_check,fec_seq,"repair_timing -setup with resizing alone (-skip_pin_swap) on the clean build's sequencer with its SPEF read: 9,764 cells resized, all 2,184 sampled nets on them kept their extracted wire capacitance",,,,,,
 so_seq_rel3,fec_seq,sign-off of the third clean build's sequencer (commit 1426613; SIGNOFF PASS 28 passed; the same figures as run seq_pins_slew10),29.0,0,7.4,,0,2421.4
 so_slice_rel3,fec_slice,sign-off of the third clean build's slice without --record (commit 1426613; 28 passed and record failed on cell area and wire length against slice_rebuild; figures equal to the earlier clean builds' slice),14.2,0,0.8,,0,2329.1
+row_check,dunlin_fec,"scripts/path_trace.tcl at SS on the third clean build's ECO round 1: u_row.row_data[488] from +86.3 ps after the setup repair to +9.8 ps after the FF hold repair's buffer (78.5 ps at SS) and to -39.3 ps on the route's own wires, the east clock tap 42 ps faster once its trunk took the double spacing rule after the band balance",-39.3,,,,,
