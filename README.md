@@ -85,12 +85,17 @@ length lie 2.5% and 7% below run slice_rebuild's recorded figures; the build rec
 them. Its top repeats the second build's through global route (23,207 overflows in
 both), so its first ECO round would stop on the same three scan pins without access
 point as that build's did, at about three and a half hours of routes. The round now
-frees those flops' nets before its first route (commit 5ac0f76). The ECO's setup repair
-leaves pins unswapped (commit 4fed34a): a swap drops the swapped nets' extracted wires in
-the repair's session (run swap_check). Every earlier round's route took 50 to 80 ps of
-setup at SS from its repair's figure, on the same row registers; this build's second
-round, the first whose input was repaired without swaps, shows whether the swaps alone
-explain it.
+frees those flops' nets before its first route (commit 5ac0f76), and it routed clean at
+the first attempt in 73 minutes (round 1 in 2.5 hours against about 5). The ECO's setup
+repair leaves pins unswapped (commit 4fed34a): a swap drops the swapped nets' extracted
+wires in the repair's session (run swap_check). Swaps are not the whole cause of the
+setup that every route takes from its repair's figure on the row registers: round 1
+swapped no pin and its route still took `u_row.row_data[488]` from +86.3 ps to -39.3
+ps at SS (run row_check). The FF-only hold repair put a hold buffer of 78.5 ps at SS on
+its D input, and the east band's clock came 57 ps earlier once the route laid the
+clock trunks again with the double spacing rule that round 1 gives them after it has
+balanced the bands. Both stand in the flow (listed under Open below); this build runs
+its commit's flow to the end.
 
 The RTL was frozen at commit a825fbc. Two changes followed, each for a reason on record:
 the FIFO keeps its read index once for every 64 bits of its head (commit 923d0d3,
@@ -274,6 +279,14 @@ Open:
   repeater, so a net whose slew
   comes from its wire stays over the bar and is reported. Upsized drivers can lower the
   revision's hold at FF, which only flat timing of the revision would show.
+- The top's ECO stage repairs hold at FF in a session that times FF alone, so a hold
+  buffer can take a path's setup at SS (78.5 ps on `u_row.row_data[488]` in the third
+  clean build's round 1, run row_check); the next round's setup repair wins it back, but
+  the last round's route is followed by no repair. Its first round gives the clock
+  trunks their double spacing rule after balancing the bands, so the route that follows
+  moves the east band's clock 57 ps earlier, until the last round balances the bands
+  again. Neither is mended: the trunks' rule would go before the base's detailed route,
+  and the hold session would time SS beside FF.
 - The modes use standard-like component codes and interleaves, not the standards' own
   formats (design review R2-1, open).
 - Release 1.0 has not been made. Two `make signoff` runs from a clean checkout were lost
