@@ -58,24 +58,101 @@ skip() {
   failed=$((failed + 1))
 }
 
-# Print a build that ran in the background, and return its status
+# Print a step that ran in the background, and return its status
 replay() {
   cat "build/signoff_all/$1.out"
   return "$(cat "build/signoff_all/$1.status")"
 }
 
+# Run a step in the background's chain: its output and status are kept for
+# replay, and it returns its status
+background() {
+  local name=$1
+  shift
+  local start=$SECONDS
+  "$@" > "build/signoff_all/$name.out" 2>&1
+  local status=$?
+  echo "(ran in the background in $((SECONDS - start)) s)" >> "build/signoff_all/$name.out"
+  echo "$status" > "build/signoff_all/$name.status"
+  return "$status"
+}
+
+# Mark a step of the background's chain as not run, for the replay
+background_skip() {
+  echo "$2" > "build/signoff_all/$1.skipped"
+  rm -f "build/signoff_all/$1.status"
+}
+
+# Sort the outcomes of a background chain's steps, in their order
+collect() {
+  local name
+  for name in "$@"; do
+    if [ -f "build/signoff_all/$name.skipped" ]; then
+      skip "$name" "$(cat "build/signoff_all/$name.skipped")"
+    elif [ -f "build/signoff_all/$name.status" ]; then
+      step "$name" replay "$name"
+    else
+      skip "$name" "its background chain, which left no status"
+    fi
+  done
+}
+
+rm -f build/signoff_all/*.status build/signoff_all/*.skipped build/signoff_all/*.out
+
 # Build the partitions to GDS with their abstracts, side by side (each at the
 # pinned thread count), then the top
 for level in $partitions; do
-  ( start=$SECONDS
-    make --no-print-directory abstract-$level NUM_CORES="$threads" > build/signoff_all/build-$level.out 2>&1
-    echo $? > build/signoff_all/build-$level.status
-    echo "(built in the background in $((SECONDS - start)) s)" >> build/signoff_all/build-$level.out ) &
+  ( background "build-$level" make --no-print-directory abstract-$level NUM_CORES="$threads" ) &
 done
 wait
+collect $(for level in $partitions; do echo "build-$level"; done)
 for level in $partitions; do
-  step "build-$level" replay "build-$level" || broken[$level]=1
+  [ "$(cat "build/signoff_all/build-$level.status")" = 0 ] || broken[$level]=1
 done
+
+# Each partition's sign-off, late revision, the revision's sign-off and
+# report, scan shift of both revisions and layout checks run in a chain of
+# their own beside the top's build, at SIGNOFF_SIDE_THREADS threads, the
+# partitions side by side: the top's build has the other cores. Neither chain
+# writes what the top's build reads (the partitions' base abstracts and
+# netlists), and the top's late revision waits for both.
+side=${SIGNOFF_SIDE_THREADS:-4}
+partition_steps() {
+  local level=$1
+  echo "signoff-$level build-${level}_late signoff-${level}_late late-report-$level"
+  echo "$level-scan-shift ${level}_late-scan-shift $level-floorplan $level-placed"
+}
+partition_chain() {
+  local level=$1
+  if [ -n "${broken[$level]:-}" ]; then
+    for name in $(partition_steps "$level"); do
+      background_skip "$name" "build-$level"
+    done
+    return
+  fi
+  background "signoff-$level" signoff run -j "$side" "${record[@]}" signoff/$level.toml --out build/signoff/$level
+  if background "build-${level}_late" make --no-print-directory eco-late-$level NUM_CORES="$side"; then
+    background "signoff-${level}_late" signoff run -j "$side" "${record[@]}" signoff/${level}_late.toml \
+      --out build/signoff/${level}_late
+    background "late-report-$level" make --no-print-directory eco-late-report-$level NUM_CORES="$side"
+  else
+    background_skip "signoff-${level}_late" "build-${level}_late"
+    background_skip "late-report-$level" "build-${level}_late"
+  fi
+  background "$level-scan-shift" scripts/scan_shift.sh "$level"
+  if [ "$(cat "build/signoff_all/build-${level}_late.status" 2>/dev/null)" = 0 ]; then
+    background "${level}_late-scan-shift" scripts/scan_shift.sh --revision late "$level"
+  else
+    background_skip "${level}_late-scan-shift" "build-${level}_late"
+  fi
+  background "$level-floorplan" make --no-print-directory check-floorplan-$level NUM_CORES="$side"
+  background "$level-placed" env CHECK_ODB="build/$level/results/asap7/$level/base/6_final.odb" \
+    openroad -no_init -no_splash -threads "$side" -exit scripts/check_placed.tcl
+}
+for level in $partitions; do
+  partition_chain "$level" &
+done
+
 blocked=""
 for level in $partitions; do
   [ -z "${broken[$level]:-}" ] || blocked="${blocked:+$blocked, }build-$level"
@@ -86,47 +163,47 @@ else
   skip "build-$top" "$blocked"
   broken[$top]=1
 fi
-
-# Sign off every level in full, the partitions first
-for level in $levels; do
-  if [ -n "${broken[$level]:-}" ]; then
-    skip "signoff-$level" "build-$level"
-    continue
-  fi
-  step "signoff-$level" signoff run -j "$threads" "${record[@]}" signoff/$level.toml --out build/signoff/$level
+wait
+for level in $partitions; do
+  collect $(partition_steps "$level")
+  [ "$(cat "build/signoff_all/build-${level}_late.status" 2>/dev/null)" = 0 ] || broken[${level}_late]=1
 done
 
-# Late revision of every level, built by ECO from its finished base, signed
-# off under its own configuration, with its report of the cells and clock
-# nets that it changed
-for level in $levels; do
-  if [ -n "${broken[$level]:-}" ]; then
-    skip "build-${level}_late" "build-$level"
-    broken[${level}_late]=1
-    continue
-  fi
-  step "build-${level}_late" make --no-print-directory eco-late-$level NUM_CORES="$threads" || broken[${level}_late]=1
+# The top's sign-off beside its late revision's build, which takes its
+# finished base and the partitions' late revisions
+late_blocked=""
+for level in $partitions; do
+  [ -z "${broken[${level}_late]:-}" ] || late_blocked="${late_blocked:+$late_blocked, }build-${level}_late"
 done
-for level in $levels; do
-  if [ -n "${broken[${level}_late]:-}" ]; then
-    skip "signoff-${level}_late" "build-${level}_late"
-    skip "late-report-$level" "build-${level}_late"
-    continue
-  fi
-  step "signoff-${level}_late" signoff run -j "$threads" "${record[@]}" signoff/${level}_late.toml --out build/signoff/${level}_late
-  step "late-report-$level" make --no-print-directory eco-late-report-$level NUM_CORES="$threads"
-done
+if [ -n "${broken[$top]:-}" ]; then
+  skip "signoff-$top" "build-$top"
+  background_skip "build-${top}_late" "build-$top"
+elif [ -n "$late_blocked" ]; then
+  step "signoff-$top" signoff run -j "$threads" "${record[@]}" signoff/$top.toml --out build/signoff/$top
+  background_skip "build-${top}_late" "$late_blocked"
+else
+  ( background "build-${top}_late" make --no-print-directory eco-late-$top NUM_CORES="$threads" ) &
+  step "signoff-$top" signoff run -j "$side" "${record[@]}" signoff/$top.toml --out build/signoff/$top
+  wait
+fi
+collect "build-${top}_late"
+[ "$(cat "build/signoff_all/build-${top}_late.status" 2>/dev/null)" = 0 ] || broken[${top}_late]=1
+if [ -n "${broken[${top}_late]:-}" ]; then
+  skip "signoff-${top}_late" "build-${top}_late"
+  skip "late-report-$top" "build-${top}_late"
+else
+  step "signoff-${top}_late" signoff run -j "$threads" "${record[@]}" signoff/${top}_late.toml --out build/signoff/${top}_late
+  step "late-report-$top" make --no-print-directory eco-late-report-$top NUM_CORES="$threads"
+fi
 
-# Own checks of every level
+# Own checks of the top
 # The scan shift runs on both revisions of every level, and flat timing on
 # both revisions of the top, each on its own netlists and sign-off runs.
-for level in $levels; do
-  step "$level-scan-shift" scripts/scan_shift.sh "$level"
-  step "${level}_late-scan-shift" scripts/scan_shift.sh --revision late "$level"
-  step "$level-floorplan" make --no-print-directory check-floorplan-$level NUM_CORES="$threads"
-  step "$level-placed" env CHECK_ODB="build/$level/results/asap7/$level/base/6_final.odb" \
-    openroad -no_init -no_splash -threads "$threads" -exit scripts/check_placed.tcl
-done
+step "$top-scan-shift" scripts/scan_shift.sh "$top"
+step "${top}_late-scan-shift" scripts/scan_shift.sh --revision late "$top"
+step "$top-floorplan" make --no-print-directory check-floorplan-$top NUM_CORES="$threads"
+step "$top-placed" env CHECK_ODB="build/$top/results/asap7/$top/base/6_final.odb" \
+  openroad -no_init -no_splash -threads "$threads" -exit scripts/check_placed.tcl
 step xcheck-reset scripts/xcheck_reset.sh
 step slvt openroad -no_init -no_splash -threads "$threads" -exit scripts/check_slvt.tcl
 step cells openroad -no_init -no_splash -threads "$threads" -exit scripts/count_cells.tcl

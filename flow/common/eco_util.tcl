@@ -128,6 +128,20 @@ proc eco_legalize {before extra} {
   utl::info FLW 923 "[llength $changed] new or resized cells placed, $rerouted nets to reroute"
 }
 
+# Return the signal and clock nets of two pins or more that have no wires
+proc eco_open_nets {} {
+  set open {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ni {SIGNAL CLOCK} || [$net isSpecial] || [$net getWire] ne "NULL"} {
+      continue
+    }
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2} {
+      lappend open [$net getName]
+    }
+  }
+  return $open
+}
+
 # Return an environment variable's value, or a default where it is unset
 # A level that runs one ECO round leaves the router reports at their defaults.
 proc eco_env {name default} {
@@ -185,6 +199,23 @@ proc eco_slack {label} {
 # is written to ECO_RETRY_OUT, and the stage starts a new session on it
 # (eco_reroute.tcl), as often as ECO_ACCESS_RETRIES allows.
 proc eco_route {} {
+  # A round whose sessions changed no cell and freed no wire, on a database
+  # that the router left clean, has nothing to route: the router would take an
+  # hour at the top and give back the same wires (round 6 of the third clean
+  # build, run record *Release build*). Its database is written as it stands,
+  # with the clean report of the route before it.
+  set drc_in [eco_env ECO_DRC_IN ""]
+  set open [eco_open_nets]
+  utl::info FLW 934 "[llength $open] signal or clock nets without wires: [lrange $open 0 19]"
+  if {![llength $open] && $drc_in ne "" && [file exists $drc_in] && [file size $drc_in] == 0} {
+    utl::info FLW 935 "no net to route and no violation in $drc_in: detailed route skipped"
+    file copy -force $drc_in [eco_env ECO_DRC_OUT $::env(ECO_DIR)/eco_drc.rpt]
+    filler_placement $::env(FILL_CELLS)
+    global_connect
+    check_placement
+    write_db $::env(ECO_OUT)
+    return
+  }
   source $::env(FASTROUTE_TCL)
   # A level's own settings for the ECO's global route
   if {[eco_env ECO_ROUTE_TCL ""] ne ""} {
