@@ -377,3 +377,38 @@ by timing SS beside FF in the hold session; neither is changed in this build, wh
 runs the flow of its commit to the end. The states before the route read round 1's
 parasitics on a netlist that the repairs changed (OpenROAD's SPEF reader warns of pins
 no longer on their nets, over 1,000 times), as the ECO's own sessions do.
+
+Rounds 3 to 5, each from the routed result of the round before it::
+
+    round 3  after routing: worst setup -19.1 ps, worst hold 9.9 ps at SS
+             after setup repair: worst setup 5.2 ps; 28 new or resized cells, 118 nets to reroute
+             before hold repair: worst hold 2.0 ps at FF; after it 4.0 ps; 21 cells, 63 nets
+    round 4  after routing: worst setup -9.2 ps, worst hold 9.8 ps at SS
+             after setup repair: worst setup 26.0 ps; 3 cells, 2 nets
+             before hold repair: worst hold 4.0 ps at FF; 1 cell, 5 nets
+    round 5  after routing: worst setup 32.1 ps, worst hold 9.4 ps at SS
+             no setup repair; 0 cells, 0 nets
+             before hold repair: worst hold -1.7 ps at FF; after it 4.0 ps; 9 cells, 16 nets
+
+Each route took about an hour however few nets it had (round 5's, 16 nets: 62 minutes),
+since the detailed router works over the whole die. Round 6 read the same figures as
+round 5 (+32.1 ps setup, +9.4 ps hold at SS, +4.0 ps hold at FF) and changed nothing in
+either session (0 new or resized cells, 0 nets to reroute), and its route was running
+when the build stopped with the session (13:32).
+
+A round that changes nothing leaves the next round the same database, and only the
+last round differs (its clock session and the port shift of its hold repair). Commit
+102b8a9 lets such a round skip the router: where no signal or clock net of two pins
+or more is without wires and the router's report from the round before is empty, the
+hold session writes the database as it stands (FLW-0934, FLW-0935). The same commit
+runs each partition's sign-off chain beside the top's build in ``make signoff``. The
+clone took the commit, and the build started again at 14:39 with ``SIGNOFF_RECORD=1``
+and without ``SIGNOFF_RELEASE``, since the release bars cannot pass while
+``signoff/pending`` has rows. Make rebuilt nothing before the ECO stage, which resumed
+at round 6's hold session::
+
+    [INFO FLW-0923] 0 new or resized cells placed, 0 nets to reroute
+    [INFO FLW-0934] 0 signal or clock nets without wires:
+    [INFO FLW-0935] no net to route and no violation in .../eco/round6_drc.rpt: detailed route skipped
+
+Round 7 read and did the same.

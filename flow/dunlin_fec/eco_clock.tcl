@@ -111,6 +111,18 @@ proc band_means {arrival} {
   return $means
 }
 set means [band_means $arrival]
+
+# Return the first name STEM<n> that no cell and no net (STEM<n>_net) has yet
+# The first and the last round both add delay buffers, and a name that the
+# first round gave stops the last round's dbInst_create (it returns NULL):
+# round 10 of the third clean build ended so on clock_trunk_east_eco1.
+proc unused_name {block stem} {
+  set n 1
+  while {[$block findInst $stem$n] ne "NULL" || [$block findNet ${stem}${n}_net] ne "NULL"} {
+    incr n
+  }
+  return $stem$n
+}
 set latest -1e9
 foreach band_mean [dict values $means] {
   set latest [expr {max($latest, $band_mean)}]
@@ -132,8 +144,9 @@ dict for {band band_mean} $means {
   $input disconnect
   lassign [$trunk getLocation] x y
   for {set stage 1} {$stage <= $stages} {incr stage} {
-    set inst [odb::dbInst_create $block $delay_master clock_trunk_${band}_eco$stage]
-    set next [odb::dbNet_create $block clock_trunk_${band}_eco${stage}_net]
+    set name [unused_name $block clock_trunk_${band}_eco]
+    set inst [odb::dbInst_create $block $delay_master $name]
+    set next [odb::dbNet_create $block ${name}_net]
     $next setSigType CLOCK
     [$inst findITerm A] connect $chain
     [$inst findITerm Y] connect $next
@@ -185,8 +198,9 @@ foreach net [$block getNets] {
   set stem [string map {\\ {} . _ / _ \[ _ \] _} [$net getName]]_eco
   set chain $net
   for {set stage 1} {$stage <= $stages} {incr stage} {
-    set inst [odb::dbInst_create $block $delay_master ${stem}$stage]
-    set next [odb::dbNet_create $block ${stem}${stage}_net]
+    set name [unused_name $block $stem]
+    set inst [odb::dbInst_create $block $delay_master $name]
+    set next [odb::dbNet_create $block ${name}_net]
     $next setSigType CLOCK
     [$inst findITerm A] connect $chain
     [$inst findITerm Y] connect $next
