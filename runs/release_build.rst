@@ -412,3 +412,40 @@ at round 6's hold session::
     [INFO FLW-0935] no net to route and no violation in .../eco/round6_drc.rpt: detailed route skipped
 
 Round 7 read and did the same.
+So did rounds 8 and 9, and the ten-round stage reached its last round at 14:45, where
+the rounds would otherwise have routed until about 19:30.
+
+Round 10 stopped in its clock session, which balances the three clock bands again on
+the routed wires::
+
+    [INFO FLW-0952] north band: 5306 registers, mean arrival 543.5 ps at SS
+    [INFO FLW-0952] east band: 2629 registers, mean arrival 503.3 ps at SS
+    [INFO FLW-0952] south band: 1002 registers, mean arrival 571.8 ps at SS
+    Error: eco_clock.tcl, 146 invalid command name "NULL"
+
+Round 1 had named the east trunk's delay buffers ``clock_trunk_east_eco1`` to ``3``, and
+the last round asked for the same names, for which ``dbInst_create`` returns NULL. The
+band means show why the last round had to add buffers to the east band: the east band, which round 1
+delayed by three buffers, arrives 40 ps before the north band and 68 ps before the
+south one after the route laid its trunk again with the double spacing rule (run
+row_check). Commit 1b46414 gives each delay buffer the first name that no cell or net
+has yet. The build ran on meanwhile through the partitions' chains (both SIGNOFF PASS,
+their late revisions SIGNOFF PASS, scan shift of both revisions PASS) and the top's own
+checks on no top, and was stopped at 15:25 and started again at 15:27 with the same
+command. Round 10 then resumed at its clock session::
+
+    [INFO FLW-0951] Bands balanced at their trunks with 4 delay buffers
+    [INFO FLW-0960] after the bands' balance: mean arrival 569.9 ps at SS, registers at ports up to 25.8 ps from it, 0 over 47.1 ps
+    [INFO FLW-0952] north band: 5306 registers, mean arrival 567.0 ps at SS
+    [INFO FLW-0952] east band: 2629 registers, mean arrival 574.8 ps at SS
+    [INFO FLW-0952] south band: 1002 registers, mean arrival 571.8 ps at SS
+    [INFO FLW-0924] after routing: worst setup 27.3 ps, worst hold 9.4 ps at SS
+    [INFO FLW-0968] 4 clock trunk nets given the rule clock_trunk_2s: clock_trunk_north_eco1_net clock_trunk_east_eco6_net clock_trunk_east_eco5_net clock_trunk_east_eco4_net
+    [INFO FLW-0949] 8 input ports into a partition held at -20 ps minimum input delay for the hold repair: {scan_in[0]} ... {scan_in[7]}
+    [INFO FLW-0924] with the ports into partitions shifted: worst setup 251.9 ps, worst hold -8.0 ps at FF
+    [INFO FLW-0924] after hold repair: worst setup 251.9 ps, worst hold 4.0 ps at FF
+    [INFO FLW-0923] 8 new or resized cells placed, 22 nets to reroute
+    [INFO FLW-0934] 39 signal or clock nets without wires: ...
+
+(The second line of ``after routing`` is the setup session's, on the balanced bands
+before any repair.)
