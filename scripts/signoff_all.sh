@@ -169,8 +169,9 @@ for level in $partitions; do
   [ "$(cat "build/signoff_all/build-${level}_late.status" 2>/dev/null)" = 0 ] || broken[${level}_late]=1
 done
 
-# The top's sign-off beside its late revision's build, which takes its
-# finished base and the partitions' late revisions
+# The top's sign-off and its base's own checks beside its late revision's
+# build, which takes its finished base and the partitions' late revisions; the
+# steps beside the build run at SIGNOFF_SIDE_THREADS threads
 late_blocked=""
 for level in $partitions; do
   [ -z "${broken[${level}_late]:-}" ] || late_blocked="${late_blocked:+$late_blocked, }build-${level}_late"
@@ -184,33 +185,37 @@ elif [ -n "$late_blocked" ]; then
 else
   ( background "build-${top}_late" make --no-print-directory eco-late-$top NUM_CORES="$threads" ) &
   step "signoff-$top" signoff run -j "$side" "${record[@]}" signoff/$top.toml --out build/signoff/$top
-  wait
 fi
+
+# Own checks of the top's base
+# The scan shift runs on both revisions of every level, and flat timing on
+# both revisions of the top, each on its own netlists and sign-off runs.
+step "$top-scan-shift" scripts/scan_shift.sh "$top"
+step "$top-floorplan" make --no-print-directory check-floorplan-$top NUM_CORES="$side"
+step "$top-placed" env CHECK_ODB="build/$top/results/asap7/$top/base/6_final.odb" \
+  openroad -no_init -no_splash -threads "$side" -exit scripts/check_placed.tcl
+step xcheck-reset scripts/xcheck_reset.sh
+step slvt openroad -no_init -no_splash -threads "$side" -exit scripts/check_slvt.tcl
+step cells openroad -no_init -no_splash -threads "$side" -exit scripts/count_cells.tcl
+step ir-top make --no-print-directory ir-$top NUM_CORES="$side"
+step ir-drop python3 scripts/check_ir.py
+step "$top-flat-timing" python3 scripts/flat_timing.py --top "$top"
+
+# The top's late revision: its sign-off, flat timing, scan shift and report
+wait
 collect "build-${top}_late"
 [ "$(cat "build/signoff_all/build-${top}_late.status" 2>/dev/null)" = 0 ] || broken[${top}_late]=1
 if [ -n "${broken[${top}_late]:-}" ]; then
   skip "signoff-${top}_late" "build-${top}_late"
+  skip "${top}_late-flat-timing" "build-${top}_late"
+  skip "${top}_late-scan-shift" "build-${top}_late"
   skip "late-report-$top" "build-${top}_late"
 else
   step "signoff-${top}_late" signoff run -j "$threads" "${record[@]}" signoff/${top}_late.toml --out build/signoff/${top}_late
+  step "${top}_late-flat-timing" python3 scripts/flat_timing.py --top "$top" --revision late
+  step "${top}_late-scan-shift" scripts/scan_shift.sh --revision late "$top"
   step "late-report-$top" make --no-print-directory eco-late-report-$top NUM_CORES="$threads"
 fi
-
-# Own checks of the top
-# The scan shift runs on both revisions of every level, and flat timing on
-# both revisions of the top, each on its own netlists and sign-off runs.
-step "$top-scan-shift" scripts/scan_shift.sh "$top"
-step "${top}_late-scan-shift" scripts/scan_shift.sh --revision late "$top"
-step "$top-floorplan" make --no-print-directory check-floorplan-$top NUM_CORES="$threads"
-step "$top-placed" env CHECK_ODB="build/$top/results/asap7/$top/base/6_final.odb" \
-  openroad -no_init -no_splash -threads "$threads" -exit scripts/check_placed.tcl
-step xcheck-reset scripts/xcheck_reset.sh
-step slvt openroad -no_init -no_splash -threads "$threads" -exit scripts/check_slvt.tcl
-step cells openroad -no_init -no_splash -threads "$threads" -exit scripts/count_cells.tcl
-step ir-top make --no-print-directory ir-$top NUM_CORES="$threads"
-step ir-drop python3 scripts/check_ir.py
-step "$top-flat-timing" python3 scripts/flat_timing.py --top "$top"
-step "${top}_late-flat-timing" python3 scripts/flat_timing.py --top "$top" --revision late
 
 # Planted faults of the own layout checks
 step planted-faults env NUM_CORES="$threads" FLAT_TOP="$top" tests/signoff_faults/run_faults.sh
