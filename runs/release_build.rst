@@ -449,3 +449,24 @@ command. Round 10 then resumed at its clock session::
 
 (The second line of ``after routing`` is the setup session's, on the balanced bands
 before any repair.)
+
+Round 10's route ran clean in 65 minutes (78 violations after its first iteration, 0
+after its last; 20.2 GB peak), at 16:40. The stage's look after the last round, on a
+fresh extraction::
+
+    [INFO FLW-0924] after the ECO rounds: worst setup 30.6 ps, worst hold 9.4 ps at SS
+    [INFO FLW-0924] after the ECO rounds: worst setup 253.2 ps, worst hold 4.0 ps at FF
+
+The worst setup endpoint is ``u_pass.pass_south[514]`` (+30.6 ps), the worst hold at FF
+``u_fifo.g_entry[2].data[280]`` (+4.0 ps). The build was stopped at 16:44, in the final
+report, and started again with commit 3c0cf48, which runs the top's base checks beside
+its late revision's build. The final report's session had written ``6_final.odb``,
+``.def``, ``.v`` and ``.spef`` (16:41) and was cut in its closing reports, after its IR
+look (0.35% on VSS); make took its outputs as made and streamed the GDS (16:45). The
+final report's text reports of this build are therefore incomplete; sign-off reads the
+database, the netlist and the GDS, not those reports. The partitions' chains ran again
+from the start of the restarted build.
+
+.. image:: ../doc/images/dunlin_fec_release3.png
+
+The top after the ECO stage (``make image-dunlin_fec IMAGE_STEM=6_final``).
