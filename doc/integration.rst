@@ -5,23 +5,27 @@ Dunlin-FEC reaches your chip as one hard macro, ``dunlin_fec``, with four encode
 (``fec_slice``) and the sequencer (``fec_seq``) hardened inside it. You place it as one
 block, clock it from one pin, feed it from its M7 supply pins and read its timing from
 the hand-off views described below. The top is 357.696 x 233.280 um (83,443.3 um2) in
-runs top_route_16b and top_route_17c; the earlier run top_route_9d was 366.336 x
+runs top_route_16b, top_route_17c and top_rel3; the earlier run top_route_9d was 366.336 x
 235.440 um.
 What the ports carry is described in *Dunlin-FEC interface*, and the behaviour behind them
 in *Dunlin-FEC specification*.
 
 The block comes in two revisions. The base revision is the block as ``make`` builds it. The
 late revision is an ECO of the finished base that moves the coded bus to the east edge
-and changes two budgets (Revisions, below). Every figure of the top level in these notes
-comes from run top_route_16b, the current top on the specification's area (sign-off
-run so16b, SIGNOFF OPEN on the ``tool:`` IR row alone), and from its late revision, run
-top_late_16c (sign-off run so_late16c), unless another run is named. These are the runs
-whose hand-off views were built. The top's base of record is run top_route_17c, run
-top_route_16b with three more ECO rounds of hold repair on the same outline and pins
-(Open items, below). Its hand-off views have not been built.
-Take the figures of the run
-that you integrate from its own views (``make handoff-dunlin_fec``) and sign-off
-report.
+and changes two budgets (Revisions, below).
+
+The base to integrate is the top of the third clean build of ``make signoff`` (run
+top_rel3, sign-off run so_top_rel3: SIGNOFF OPEN on the ``tool:`` IR row alone, setup
++30.6 ps at SS, hold +4.0 ps at FF, registers at ports within 31.5 ps of the mean clock
+arrival; flat timing of the whole hierarchy passes with hold +4.0 ps at the top at FF).
+Its hand-off views were written by ``make handoff-dunlin_fec`` (run handoff_rel3): mean
+clock insertion from ``clk`` 563.0, 421.5 and 339.4 ps at SS, TT and FF. The late
+revision built on it was still being made when these notes were written, and has no
+result of record (Open items, below). Other figures of the top level in these notes
+come from run top_route_16b, on the same outline and pins (sign-off run so16b), and
+from its late revision, run top_late_16c (sign-off run so_late16c), where no other run is
+named; they describe an earlier database. Take the figures of the run that you
+integrate from its own views and sign-off report.
 
 Pins and budgets
 ----------------
@@ -317,25 +321,18 @@ and clocks. The coded output drivers reach up to 84.6 um to the east edge.
 Open items
 ----------
 
-- The block is not signed off. Run top_route_16b, on the specification's area, ends
-  SIGNOFF OPEN in the base revision (run so16b) on one item: sign-off's IR figure for
-  the top is 4.16% (VDD) and 4.18% (VSS), against 0.71% and 0.67% by the project's own
-  check, which spreads each partition's power along its pins. Sign-off, which times the
-  partitions by their views, passes setup and hold at every corner (+10.5 ps, +3.8 ps)
-  and slew everywhere, and the registers at ports lie within 38.2 ps of the mean clock
-  arrival.
-- Flat timing of run top_route_16b, which times the partitions' own netlists and
-  parasitics, misses hold at FF by 1.8 ps at ``u_output.check[261]``, launched by
-  ``u_slice2/check_chunk[5]``. Where this margin is used up, the register captures the
-  check chunk that the slice launches on the same edge, and one coded check bit is
-  wrong. Run top_route_17c repairs it and passes flat timing (worst hold +3.6 ps at FF at
-  the top, +6.1 ps in the slices, +7.9 ps in the sequencer), with sign-off OPEN on the
-  same IR row alone (run so17c: setup +10.6 ps, hold +4.0 ps).
-- The late revision of record is run top_late_16c, built on run top_route_16b. It ends
-  SIGNOFF OPEN (run so_late16c) on the base's IR row alone: client inputs +27.8 ps and
-  coded outputs +147.8 ps at 470 ps, coded port drivers at most 84.6 um from the east
-  edge, 18 cells resized and the clock tree unchanged. Flat timing has not been run on
-  it. The revision keeps the cells and wires of the path above, so its hold miss is
-  most likely there too, and it stands in ``signoff/pending``. The late revision of run
-  top_route_17c (run top_late_17c) fails sign-off's slew check at SS on two pins (328.7
-  and 322.7 ps against 320, run so_late17c).
+- The block is not signed off. The base of run top_rel3 ends SIGNOFF OPEN (run
+  so_top_rel3) on one item: sign-off's IR figure for the top is 4.10% (VDD) and 4.12%
+  (VSS), against 0.789% and 0.725% by the project's own check, which spreads each
+  partition's power along its pins. Sign-off, which times the partitions by their views,
+  passes setup and hold at every corner (+30.6 ps, +4.0 ps) and slew everywhere. Flat
+  timing, which times the partitions' own netlists and parasitics, passes in both modes
+  at SS and FF (worst hold at FF +4.0 ps at the top, +5.3 ps in the slices, +7.9 ps in
+  the sequencer).
+- The late revision of run top_rel3 has no result of record yet: its sign-off, flat
+  timing and scan shift had not run when these notes were written, and the row
+  ``dunlin_fec_late-flat-timing`` stands in ``signoff/pending``. The earlier late
+  revisions are not to be integrated: run top_late_16c is built on a base whose flat
+  timing misses hold at FF by 1.8 ps at ``u_output.check[261]``, and run top_late_17c
+  fails sign-off's slew check at SS on two pins (328.7 and 322.7 ps against 320, run
+  so_late17c).

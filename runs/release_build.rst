@@ -470,3 +470,38 @@ from the start of the restarted build.
 .. image:: ../doc/images/dunlin_fec_release3.png
 
 The top after the ECO stage (``make image-dunlin_fec IMAGE_STEM=6_final``).
+
+The build's results, in its order (``build/signoff_all/summary.txt``), up to the top's
+late revision:
+
+==============================  =======  ==============================================
+Step                            Outcome  Figures
+==============================  =======  ==============================================
+signoff-fec_slice               PASS     28 passed, figures recorded (run so_slice_rel3b)
+signoff-fec_slice_late          PASS     30 passed
+signoff-fec_seq                 PASS     27 passed, figures recorded (run so_seq_rel3b)
+signoff-fec_seq_late            PASS     29 passed
+partitions' scan shift          PASS     both revisions of both partitions
+signoff-dunlin_fec              OPEN     29 passed, open on ``ir`` alone: 4.10% (VDD)
+                                         and 4.12% (VSS) at u_slice1, the ``tool:`` row;
+                                         setup +30.6 ps SS, hold +4.0 ps FF, port skew
+                                         31.5 ps, 0 DRC (run so_top_rel3, 3,900 s at
+                                         ``-j 4``)
+dunlin_fec-scan-shift           PASS     8 chains of 2,540 to 2,546 flops
+xcheck-reset, slvt, cells       PASS     SLVT 0.6% at the top; 120,973 cells as placed
+ir-top, ir-drop                 PASS     top 0.789% (VDD), 0.725% (VSS); with the slice
+                                         1.544% and 1.352%
+dunlin_fec-flat-timing          PASS     worst hold at FF: top +4.0 ps, slices +5.3 ps,
+                                         sequencer +7.9 ps; worst setup at SS +47.6 ps
+                                         flat at the top
+==============================  =======  ==============================================
+
+The top's late revision was built beside the top's sign-off. Its first route (the coded
+pins on the east edge, 17:17 to 18:45) ended clean; its slew step resized 9 drivers and
+left 394 signal nets over its 288 ps bar, each driven by a partition or a register,
+which the step may not change::
+
+    [INFO FLW-0993] 9 drivers resized for slew over 288 ps, 394 signal nets left over it
+
+Its route was in progress when this record was written (0th iteration: 388 violations).
+The revision's sign-off, flat timing, scan shift and report follow in the same build.

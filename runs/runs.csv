@@ -165,3 +165,8 @@ resize_check,fec_seq,"repair_timing -setup with resizing alone (-skip_pin_swap) 
 so_seq_rel3,fec_seq,sign-off of the third clean build's sequencer (commit 1426613; SIGNOFF PASS 28 passed; the same figures as run seq_pins_slew10),29.0,0,7.4,,0,2421.4
 so_slice_rel3,fec_slice,sign-off of the third clean build's slice without --record (commit 1426613; 28 passed and record failed on cell area and wire length against slice_rebuild; figures equal to the earlier clean builds' slice),14.2,0,0.8,,0,2329.1
 row_check,dunlin_fec,"scripts/path_trace.tcl at SS on the third clean build's ECO round 1: u_row.row_data[488] from +86.3 ps after the setup repair to +9.8 ps after the FF hold repair's buffer (78.5 ps at SS) and to -39.3 ps on the route's own wires, the east clock tap 42 ps faster once its trunk took the double spacing rule after the band balance",-39.3,,,,,
+top_rel3,dunlin_fec,third clean build by make signoff (clone of 1426613 brought to 3c0cf48; 8 threads): ten ECO rounds with rounds 6 to 9 unrouted; after the rounds +30.6 ps setup SS and +4.0 ps hold FF,30.6,0,4.0,23207,0,6535.5
+so_seq_rel3b,fec_seq,sign-off of the third clean build's sequencer in make signoff with --record (SIGNOFF PASS 27 passed; late revision SIGNOFF PASS 29 passed; scan shift of both revisions PASS),29.0,0,7.4,,0,2421.4
+so_slice_rel3b,fec_slice,sign-off of the third clean build's slice in make signoff with --record (SIGNOFF PASS 28 passed; late revision SIGNOFF PASS 30 passed; scan shift of both revisions PASS),14.2,0,0.8,,0,2329.1
+so_top_rel3,dunlin_fec,sign-off of run top_rel3 in make signoff with --record (SIGNOFF OPEN 29 passed: open ir alone at 4.10% VDD and 4.12% VSS; own checks PASS: flat timing hold +4.0 ps FF at the top and +5.3 ps in the slices; scan shift 8 chains; IR 0.789%/0.725%; cells 120973),30.6,0,4.0,,0,6535.5
+handoff_rel3,dunlin_fec,make handoff-dunlin_fec on run top_rel3 (insertion 563.0 / 421.5 / 339.4 ps at SS / TT / FF),,,,,,

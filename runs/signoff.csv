@@ -1,17 +1,17 @@
 name,figure,value
 dunlin_fec,bench_coded_bits_per_cycle,512
-dunlin_fec,cell_area_um2,6577.68
+dunlin_fec,cell_area_um2,6535.54
 dunlin_fec,core_area_um2,82171.5
 dunlin_fec,die_area_um2,83443.3
 dunlin_fec,excepted_endpoints,0
 dunlin_fec,exceptions,4
-dunlin_fec,hold_slack_ns,0.003831
+dunlin_fec,hold_slack_ns,0.003974
 dunlin_fec,period_ns,0.941
-dunlin_fec,power_mw,218.466
-dunlin_fec,setup_slack_ns,0.010451
-dunlin_fec,synth_cells,23106
+dunlin_fec,power_mw,215.721
+dunlin_fec,setup_slack_ns,0.030599
+dunlin_fec,synth_cells,23112
 dunlin_fec,timed_endpoints,41274
-dunlin_fec,wire_length_um,838968
+dunlin_fec,wire_length_um,847132
 dunlin_fec_late,bench_coded_bits_per_cycle,512
 dunlin_fec_late,cell_area_um2,6578.1
 dunlin_fec_late,core_area_um2,82171.5
@@ -54,29 +54,29 @@ fec_seq_late,synth_cells,16788
 fec_seq_late,timed_endpoints,12654
 fec_seq_late,wire_length_um,80809.3
 fec_slice,bench_coded_bits_per_cycle,512
-fec_slice,cell_area_um2,2387.72
+fec_slice,cell_area_um2,2329.05
 fec_slice,core_area_um2,10265.4
 fec_slice,die_area_um2,10782.6
 fec_slice,excepted_endpoints,0
 fec_slice,exceptions,2
-fec_slice,hold_slack_ns,0.005935
+fec_slice,hold_slack_ns,0.000778
 fec_slice,period_ns,0.941
-fec_slice,power_mw,40.4574
-fec_slice,setup_slack_ns,5.4e-05
-fec_slice,synth_cells,12414
+fec_slice,power_mw,39.9293
+fec_slice,setup_slack_ns,0.014186
+fec_slice,synth_cells,12408
 fec_slice,timed_endpoints,10166
-fec_slice,wire_length_um,175267
+fec_slice,wire_length_um,162946
 fec_slice_late,bench_coded_bits_per_cycle,512
-fec_slice_late,cell_area_um2,2387.72
+fec_slice_late,cell_area_um2,2329.05
 fec_slice_late,core_area_um2,10265.4
 fec_slice_late,die_area_um2,10782.6
 fec_slice_late,disturbed_share,0
 fec_slice_late,excepted_endpoints,0
 fec_slice_late,exceptions,2
-fec_slice_late,hold_slack_ns,0.005935
+fec_slice_late,hold_slack_ns,0.000778
 fec_slice_late,period_ns,0.941
-fec_slice_late,power_mw,40.4574
-fec_slice_late,setup_slack_ns,5.4e-05
-fec_slice_late,synth_cells,12414
+fec_slice_late,power_mw,39.9293
+fec_slice_late,setup_slack_ns,0.014186
+fec_slice_late,synth_cells,12408
 fec_slice_late,timed_endpoints,10166
-fec_slice_late,wire_length_um,175267
+fec_slice_late,wire_length_um,162946
