@@ -20,8 +20,9 @@ top_rel3, sign-off run so_top_rel3: SIGNOFF OPEN on the ``tool:`` IR row alone, 
 arrival; flat timing of the whole hierarchy passes with hold +4.0 ps at the top at FF).
 Its hand-off views were written by ``make handoff-dunlin_fec`` (run handoff_rel3): mean
 clock insertion from ``clk`` 563.0, 421.5 and 339.4 ps at SS, TT and FF. The late
-revision built on it was still being made when these notes were written, and has no
-result of record (Open items, below). Other figures of the top level in these notes
+revision of record is the one built on it in the same build (run top_late_rel3): flat
+timing passes on it at SS and FF in both modes, but its sign-off fails on the slew of one
+net (Open items, below). Other figures of the top level in these notes
 come from run top_route_16b, on the same outline and pins (sign-off run so16b), and
 from its late revision, run top_late_16c (sign-off run so_late16c), where no other run is
 named; they describe an earlier database. Take the figures of the run that you
@@ -329,10 +330,17 @@ Open items
   timing, which times the partitions' own netlists and parasitics, passes in both modes
   at SS and FF (worst hold at FF +4.0 ps at the top, +5.3 ps in the slices, +7.9 ps in
   the sequencer).
-- The late revision of run top_rel3 has no result of record yet: its sign-off, flat
-  timing and scan shift had not run when these notes were written, and the row
-  ``dunlin_fec_late-flat-timing`` stands in ``signoff/pending``. The earlier late
-  revisions are not to be integrated: run top_late_16c is built on a base whose flat
-  timing misses hold at FF by 1.8 ps at ``u_output.check[261]``, and run top_late_17c
-  fails sign-off's slew check at SS on two pins (328.7 and 322.7 ps against 320, run
-  so_late17c).
+- The late revision of record, run top_late_rel3, fails sign-off (run so_top_late_rel3,
+  SIGNOFF FAIL with 29 checks passed) on slew at SS at three pins of one net that
+  register ``u_output.payload_delay[1681]`` drives: 330.3 ps at ``_24820_/A`` and
+  322.4 ps at ``u_output.payload_delay[8]/SI`` and at the register's QN, against 320 ps.
+  Setup (+21.0 ps at SS), hold (+3.95 ps), the frozen items, clocks, DRC, LVS and
+  routing pass, and IR is open on its ``tool:`` row. Flat timing passes on it at SS and
+  FF in both modes (run flat_late_rel3): worst hold at FF +4.0 ps at the top
+  (``u_output.check[315]/SI``), +5.3 ps in the slices and +7.9 ps in the sequencer;
+  worst setup at SS +36.9 ps flat at ``u_fifo.client_ready``. Its scan shift and its
+  report of changed cells and clock nets have no result, and no hand-off views were
+  written for it. The earlier late revisions are not to be integrated: run top_late_16c
+  is built on a base whose flat timing misses hold at FF by 1.8 ps at
+  ``u_output.check[261]``, and run top_late_17c fails sign-off's slew check at SS on two
+  pins (328.7 and 322.7 ps against 320, run so_late17c).

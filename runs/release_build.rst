@@ -503,5 +503,52 @@ which the step may not change::
 
     [INFO FLW-0993] 9 drivers resized for slew over 288 ps, 394 signal nets left over it
 
-Its route was in progress when this record was written (0th iteration: 388 violations).
-The revision's sign-off, flat timing, scan shift and report follow in the same build.
+Its route then ended with 11 markers in the router's report (at most
+``ECO_DROUTE_END_ITER`` = 10 iterations), and the revision was extracted, reported and
+streamed (run top_late_rel3, 17:17 to 20:24, 11,209 s). Its steps in the same build:
+
+==============================  =======  ==============================================
+Step                            Outcome  Figures
+==============================  =======  ==============================================
+signoff-dunlin_fec_late         FAIL     29 passed; ``slew`` failed at SS on three pins
+                                         of one net (below); setup +21.0 ps, hold
+                                         +3.95 ps; frozen items unchanged, clocks, DRC,
+                                         LVS and routing pass; ``ir`` open on its
+                                         ``tool:`` row, 4.10% (VDD) and 4.12% (VSS)
+                                         (run so_top_late_rel3, ``-j 8``)
+dunlin_fec_late-flat-timing     PASS     SS and FF in both modes: worst hold at FF
+                                         +4.0 ps at the top (``u_output.check[315]/SI``),
+                                         +5.3 ps in the slices, +7.9 ps in the
+                                         sequencer; worst setup at SS +36.9 ps flat
+                                         (+21.0 ps on the partitions' views) at
+                                         ``u_fifo.client_ready`` (run flat_late_rel3)
+dunlin_fec_late-scan-shift      none     running when the machine stopped
+late-report-dunlin_fec          none     not started
+planted faults, summary         none     not started
+==============================  =======  ==============================================
+
+Sign-off's slew items (run so_top_late_rel3), against the limit of 320 ps::
+
+    _24820_/A                                 330.3 ps
+    u_output.payload_delay[8]$_DFF_P_/SI      322.4 ps
+    u_output.payload_delay[1681]$_DFF_P_/QN   322.4 ps
+
+All three lie on one net, which register ``u_output.payload_delay[1681]`` drives to the
+scan input of ``payload_delay[8]`` and to ``_24820_``. The slew step had read the same
+330.3 ps on its own extraction and could only report it, since a register keeps its
+master::
+
+    [WARNING FLW-0992] _05151_ still at 330.3 ps: driven by register u_output.payload_delay[1681]$_DFF_P_
+
+So the step's extraction and sign-off read this net alike; what the step lacked was a way
+to mend a net whose driver it may not resize. The base passes the same check (run
+so_top_rel3), so the revision's routes raised the net's slew.
+
+The machine that held the build was replaced while the late scan shift ran (about
+21:10). Its folders went with it: the databases, logs and reports of every level, and
+the late top's sign-off figures that ``--record`` had written into the clone's
+``runs/signoff.csv`` (the rows ``dunlin_fec_late`` in the repository are still those of
+an earlier revision; the partitions' rows and the base top's came from this build). The
+figures of this record were copied from the build's reports
+while it ran; the late revision's scan shift, its report of changed cells and clock
+nets and the planted-fault checks have no result.

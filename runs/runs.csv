@@ -170,3 +170,6 @@ so_seq_rel3b,fec_seq,sign-off of the third clean build's sequencer in make signo
 so_slice_rel3b,fec_slice,sign-off of the third clean build's slice in make signoff with --record (SIGNOFF PASS 28 passed; late revision SIGNOFF PASS 30 passed; scan shift of both revisions PASS),14.2,0,0.8,,0,2329.1
 so_top_rel3,dunlin_fec,sign-off of run top_rel3 in make signoff with --record (SIGNOFF OPEN 29 passed: open ir alone at 4.10% VDD and 4.12% VSS; own checks PASS: flat timing hold +4.0 ps FF at the top and +5.3 ps in the slices; scan shift 8 chains; IR 0.789%/0.725%; cells 120973),30.6,0,4.0,,0,6535.5
 handoff_rel3,dunlin_fec,make handoff-dunlin_fec on run top_rel3 (insertion 563.0 / 421.5 / 339.4 ps at SS / TT / FF),,,,,,
+top_late_rel3,dunlin_fec,late revision of run top_rel3 in the third clean build (flow of commit 3c0cf48): port chains repaired; slew step resized 9 drivers and left 394 nets over 288 ps (register or partition driven); last route ended with 11 markers; build folder lost with the machine,21.0,,3.95,,11,
+so_top_late_rel3,dunlin_fec,sign-off of run top_late_rel3 in make signoff (SIGNOFF FAIL 29 passed: slew at SS 330.3 ps at _24820_/A and 322.4 ps at u_output.payload_delay[8]/SI and payload_delay[1681]/QN against 320; ir open on its tool: row at 4.10%/4.12%; its --record figures lost with the machine),21.0,,3.95,,0,
+flat_late_rel3,dunlin_fec,flat timing of run top_late_rel3 (FLAT TIMING PASS at SS and FF in both modes: hold FF +4.0 ps top at u_output.check[315]/SI; +5.3 ps slices; +7.9 ps sequencer; setup SS +36.9 ps flat at u_fifo.client_ready),36.9,,4.0,,,

@@ -41,13 +41,24 @@ build unless a run is named.
   late revisions), floorplan, placement and supplies, four-state reset, SLVT share
   (0.6% at the top), cells against the plan (120,973 as placed against 121,000) and IR
   drop added over the levels.
-- The top's late revision (`make eco-late-dunlin_fec`: coded pins on the east edge,
-  client and coded budgets at 470 ps, and a slew step that upsizes the driver of every
-  signal net over 288 ps) was built from this base for the first time in this build,
-  and was in its slew step's route when this section was written. Its sign-off, flat
-  timing, scan shift and report follow it in the same `make signoff`; until they have
-  run, the late revision of the top has no result of record, and the row
-  `dunlin_fec_late-flat-timing` stays in `signoff/pending`.
+- The top's late revision (run top_late_rel3: `make eco-late-dunlin_fec` on run
+  top_rel3, with the coded pins on the east edge, client and coded budgets at 470 ps,
+  and the slew step of commit 3c0cf48, which upsizes the driver of every signal net over
+  288 ps) is the late revision of record. Flat timing of the whole hierarchy passes on it
+  at SS and FF in both modes (run flat_late_rel3): worst hold at FF +4.0 ps at the top,
+  +5.3 ps in the slices and +7.9 ps in the sequencer; worst setup at SS +36.9 ps flat,
+  +21.0 ps on the partitions' views. Its sign-off **fails** (run so_top_late_rel3,
+  SIGNOFF FAIL with 29 checks passed) on slew at SS at three pins of one net that a
+  register drives: 330.3 ps at `_24820_/A` and 322.4 ps at `u_output.payload_delay[8]/SI`
+  and at the QN of its driver `u_output.payload_delay[1681]`, against 320 ps. Setup
+  +21.0 ps, hold +3.95 ps, the frozen items, clocks, DRC, LVS and routing pass, and IR
+  is open on its `tool:` row. That slew step left 394 nets over its bar, each driven by
+  a register or a partition, which it could not resize.
+- The late revision's scan shift, its report of changed cells and clock nets, and the
+  planted-fault checks of the third clean build have no result: the machine that held
+  the build was replaced while the scan shift ran, and the build's databases, logs and
+  the late top's sign-off record went with it. The figures above were copied from the
+  build's reports while it ran (run record *Release build*).
 
 The top's ECO stage ran its ten rounds: rounds 6 to 9 changed nothing and skipped the
 router (commit 102b8a9), and the last round balanced the clock bands again once its
@@ -200,11 +211,12 @@ Open:
   and in the channels on M5 and M7 where the crossbar runs down beside SEQ, while
   detailed routing ends clean. Most of it on M4 and M5 lies within the router's reserve
   (run record *Top level: where the global route overflows*). Neither place is relieved.
-- The top's earlier late revision (run top_late_17c) left 16 metal spacing markers in its
-  detailed router's report (17 on run top_late_16c), all between a supply rail and a held
-  clock wire (M1 and M2, at the FIFO entry clock nets and the south band's clock tap),
-  because the revision may not reroute a clock net; sign-off's routing check and its DRC
-  on the deck's 173 sampled windows do not report them.
+- The late revision of record (run top_late_rel3) ended its last route with 11 markers
+  in the detailed router's report; they were not examined before the build was lost. The
+  earlier late revisions' (16 on run top_late_17c, 17 on run top_late_16c) all lay
+  between a supply rail and a held clock wire (M1 and M2, at the FIFO entry clock nets
+  and the south band's clock tap), because the revision may not reroute a clock net;
+  sign-off's routing check and its DRC on the deck's sampled windows passed on all three.
 - The `scan_out` buffers are moved back beside their pins by the ECO stage; the stitch
   script leaves them where global placement put them.
 - Sign-off's IR check feeds each slice's current into one node row at the centre of its
@@ -212,15 +224,14 @@ Open:
   and 4.18% on the earlier tops), whatever the grid. The item stays open as a `tool:`
   row in `signoff/pending` for both revisions; the project's own check
   `make ir-dunlin_fec` stands in for the top's figure.
-- The top's late revision has no result of record yet. The third clean build made it
-  from its base for the first time, slew step included, and was in the slew step's route
-  when this was written; its sign-off, flat timing and scan shift follow in the same
-  `make signoff`. The row `dunlin_fec_late-flat-timing` in `signoff/pending` stands until
-  they pass. The earlier revisions are not of record: run top_late_16c's base missed
-  flat hold at FF by 1.8 ps, and run top_late_17c failed sign-off's slew on two pins.
-- The late slew step upsizes drivers only. In the third clean build it resized 9 drivers
-  and left 394 signal nets over its 288 ps bar, driven by partitions or registers, which
-  it may not change; sign-off's slew limit is 320 ps.
+- The late revision of record fails sign-off on slew at SS (run so_top_late_rel3, above):
+  330.3 ps on one net that a register drives, against 320 ps. Its slew step upsized
+  drivers only, and left 394 nets over its 288 ps bar, each driven by a register or a
+  partition, which it may not resize.
+- The late revision's scan shift and its report of changed cells and clock nets have no
+  result, and its hand-off views were not written (the build was lost, above). The
+  earlier late revisions are not of record: run top_late_16c's base missed flat hold at
+  FF by 1.8 ps, and run top_late_17c failed sign-off's slew on two pins.
 - The top's ECO stage repairs hold at FF in a session that times FF alone, so a hold
   buffer can take a path's setup at SS (78.5 ps on `u_row.row_data[488]` in the third
   clean build's round 1, run row_check); the next round's setup repair wins it back, but
