@@ -113,3 +113,68 @@ What stands
 - Upsizing a driver speeds its paths, so the revision's hold at FF can drop. The late
   revision gets no hold repair (its clock tree and logic are frozen), and flat timing of
   the late revision (``make signoff``) is the check that shows it.
+
+Repeaters at register and partition drivers
+-------------------------------------------
+
+The third clean build's late revision (run top_late_rel3) failed sign-off on one net
+that the step had read at the same figure and could only report (run record *Release
+build*)::
+
+    [WARNING FLW-0992] _05151_ still at 330.3 ps: driven by register u_output.payload_delay[1681]$_DFF_P_
+    sign-off, slew at SS: _24820_/A 330.3 ps, u_output.payload_delay[8]$_DFF_P_/SI 322.4 ps,
+                          u_output.payload_delay[1681]$_DFF_P_/QN 322.4 ps (limit 320 ps)
+
+The register's own output reads 322.4 ps, so the net's slew comes from its driver, which
+keeps its master. The step now splits such a net at its driver: where a register or a
+partition drives a net that stays over ``LATE_SLEW_BUFFER_BAR`` (304 ps, 95% of the
+limit), a repeater (``LATE_SLEW_BUFFER``, BUFx6f, the top's band repeater) is placed on
+the driver's pin, the driver drives it alone through a new net, and the repeater drives
+the net with its name and loads. The repeater is legalized with the resized cells and
+both nets are routed with theirs (``FLW-0903``, ``FLW-0917``). The bar is above the
+resizing bar of 288 ps because a repeater is a new cell on the rows and both of its nets
+are routed anew, where a resized driver keeps its net's wires; the step's extraction
+reads as sign-off does (330.3 ps in both on that net), so 304 ps leaves 16 ps for the
+routes that follow. The timer has no parasitics for the new nets in the step's own
+session, so the step does not read their result; the extraction after its route and
+sign-off do.
+
+Trial on the sequencer (run slewtest5)
+--------------------------------------
+
+The finished sequencer of the fourth clean build (commit c8c38c4, its ``6_final.odb``
+copied out), with both bars lowered to 180 ps so that registers drive some nets over
+them, four threads and the route cut at four iterations as in run slewtest4. Each step
+ran through the flow's ``run`` target with the sequencer's configuration,
+``FLOW_VARIANT=trial`` and a ``WORK_HOME`` of its own: ``eco_extract.tcl``, then
+``eco_slew.tcl`` with ``LATE_SLEW_BAR=180 LATE_SLEW_BUFFER_BAR=180
+LATE_SLEW_BUFFER=BUFx6f_ASAP7_75t_L ECO_DROUTE_END_ITER=4
+ECO_GLOBAL_ROUTE_ARGS='-congestion_iterations 60'``, then ``eco_extract.tcl`` on its
+output::
+
+    [INFO FLW-0993] 88 drivers resized for slew over 180 ps, 14 signal nets left over it
+    [INFO FLW-0903] _00278_ (216.9 ps, driven by register u_control.slot_rotation\[1\]$_SDFF_PN0_) buffered at its driver by slew_buffer1
+    [INFO FLW-0903] _00015_ (189.6 ps, driven by register u_control.slot_rotation\[3\]$_SDFF_PN0_) buffered at its driver by slew_buffer2
+    [INFO FLW-0903] _02766_ (180.4 ps, driven by register u_control.packet_frame\[8\]$_DFF_P_) buffered at its driver by slew_buffer3
+    [INFO FLW-0903] _02822_ (182.1 ps, driven by register u_crossbar.select_parity$_SDFF_PN0_) buffered at its driver by slew_buffer4
+    [INFO FLW-0903] _00279_ (211.9 ps, driven by register u_control.slot_rotation\[2\]$_SDFF_PN0_) buffered at its driver by slew_buffer5
+    [INFO FLW-0917] 5 nets over 180 ps buffered at a register or partition driver as BUFx6f_ASAP7_75t_L
+    [INFO FLW-0923] 93 new or resized cells placed, 122 nets to reroute
+    [INFO DRT-0199]   Number of violations = 2339.  (then 163, 110, 51, 51)
+    [INFO FLW-0996] 195 clock nets with their wires unchanged, their own wires put back
+
+The written database, extracted again, read at SS (worst pin of each net, in ps)::
+
+    net       before  after   repeater's input net
+    _00278_   216.9   184.7   19.3
+    _00015_   189.6   131.6   19.3
+    _02766_   180.4    39.0   29.9
+    _02822_   182.1   123.1   19.4
+    _00279_   211.9   134.6   19.4
+
+Every buffered net fell, four of the five under the trial's bar; ``_00278_`` stays over
+it at 184.7 ps, its slew then set by its wire, which one repeater at the driver does not
+mend. The route ended with the same 51 markers at held clock wires as run slewtest4, and
+the clock wires were unchanged. No top has been built with the repeaters: the net that
+failed on run top_late_rel3 reads its slew at the register's own pin, the case that
+the trial shows mended.

@@ -38,7 +38,7 @@ lib = { slow = "$seq/abstract/fec_seq_SS.lib", typical = "$seq/abstract/fec_seq_
 start = "$base/6_final.odb"
 keep = ["ports", "logic", "clock_tree", "pins", "outline"]
 except = ["coded_*"]
-reason = "the late change moves the coded pins to the east edge; their nets are routed again, the port chains of the coded and client buses may be resized or buffered, and the driver of a net over the late slew bar may be resized"
+reason = "the late change moves the coded pins to the east edge; their nets are routed again, the port chains of the coded and client buses may be resized or buffered, and the driver of a net over the late slew bar may be resized, or the net buffered at its driver where a register or a partition drives it"
 
 # Share of the top's own cells that the revision may disturb
 [[goal]]

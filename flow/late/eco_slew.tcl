@@ -10,7 +10,9 @@
 # extraction at SS and upsizes the driver of every signal net that has a pin
 # over LATE_SLEW_BAR (ps), one size at a time within its cell family, until
 # the net meets the bar. Registers, clock cells and partitions keep their
-# masters, since the clock tree is frozen. The resized cells are legalized
+# masters, since the clock tree is frozen. A net that a register or a
+# partition drives, and which stays over LATE_SLEW_BUFFER_BAR (ps), gets a
+# repeater at its driver instead. The new and resized cells are legalized
 # with all others locked and their nets routed again, with every clock wire
 # held as it is.
 
@@ -24,6 +26,11 @@ source $::env(FASTROUTE_TCL)
 global_route -start_incremental
 set block [ord::get_db_block]
 set bar $::env(LATE_SLEW_BAR)
+set buffer_bar $::env(LATE_SLEW_BUFFER_BAR)
+set buffer_master [[ord::get_db] findMaster $::env(LATE_SLEW_BUFFER)]
+if {$buffer_master eq "NULL"} {
+  utl::error FLW 900 "LATE_SLEW_BUFFER $::env(LATE_SLEW_BUFFER) is not a master of the loaded libraries"
+}
 
 # Group the usable masters into families by function and threshold voltage
 # An ASAP7 name is FUNCTIONxDRIVE_ASAP7_75t_VT, with the drive written as
@@ -139,9 +146,54 @@ proc repair_net {net start} {
     }
   }
   if {$reason ne ""} {
-    utl::warn FLW 992 [format "%s still at %.1f ps: %s" [$net getName] $slew $reason]
+    if {$driver ne "" && [string match "driven by *" $reason] && ![string match "driven by clock*" $reason]
+        && $slew > $::buffer_bar} {
+      # Buffered after the passes (buffer_at_driver)
+      dict set ::to_buffer [$net getName] [list $driver $slew $reason]
+    } else {
+      utl::warn FLW 992 [format "%s still at %.1f ps: %s" [$net getName] $slew $reason]
+    }
   }
   return $resized
+}
+
+# Return a cell name with a number that no cell has yet
+proc unused_name {stem} {
+  set block [ord::get_db_block]
+  set n 1
+  while {[$block findInst $stem$n] ne "NULL" || [$block findNet ${stem}${n}_in] ne "NULL"} {
+    incr n
+  }
+  return $stem$n
+}
+
+# Split a net at its driver with a repeater beside the driver's pin
+# The driver, a register or a partition, keeps its master and drives only
+# the repeater through a new net; the repeater drives the net, which keeps
+# its name and loads. Its place is legalized with the resized cells, and both
+# nets are routed again.
+proc buffer_at_driver {net driver} {
+  set block [ord::get_db_block]
+  set name [unused_name slew_buffer]
+  set inst [odb::dbInst_create $block $::buffer_master $name]
+  set input [odb::dbNet_create $block ${name}_in]
+  $input setSigType SIGNAL
+  $driver disconnect
+  $driver connect $input
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm connect $input
+    } elseif {[$iterm isOutputSignal]} {
+      $iterm connect $net
+    }
+  }
+  lassign [$driver getAvgXY] found x y
+  if {!$found} {
+    lassign [[$driver getInst] getLocation] x y
+  }
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  return $inst
 }
 
 # Repair every signal net over the bar, then the nets into the resized cells
@@ -150,6 +202,7 @@ proc repair_net {net start} {
 set before [eco_snapshot]
 set candidates [$block getNets]
 set resized {}
+set to_buffer {}
 for {set pass 1} {$pass <= 3 && [llength $candidates]} {incr pass} {
   set over [nets_over $candidates]
   utl::info FLW 979 "pass $pass: [llength $over] signal nets with a pin over $bar ps of slew at SS"
@@ -165,11 +218,31 @@ for {set pass 1} {$pass <= 3 && [llength $candidates]} {incr pass} {
     }
   }
 }
-set left [llength [nets_over [$block getNets]]]
 set resized [dict keys $resized]
+set left [llength [nets_over [$block getNets]]]
 utl::info FLW 993 "[llength $resized] drivers resized for slew over $bar ps, $left signal nets left over it"
 
-if {[llength $resized]} {
+# Repeaters on the nets that a register or a partition drives over the
+# buffer bar
+# Upsizing keeps a net's wires and topology, so it works at LATE_SLEW_BAR; a
+# repeater puts a new cell on the rows and both nets are routed anew, so the
+# revision keeps it to the nets nearer the limit. Sign-off read 330.3 ps at
+# _24820_/A and 322.4 ps at the QN of its driver, register
+# u_output.payload_delay[1681], on the third clean build's revision, whose
+# step could only report that net (run so_top_late_rel3). The timer has no
+# parasitics for the new nets in this session, so the result is read on the
+# extraction after the route (late_change_trial.tcl) and by sign-off.
+set buffered {}
+dict for {name entry} $to_buffer {
+  lassign $entry driver slew reason
+  set net [$block findNet $name]
+  set inst [buffer_at_driver $net $driver]
+  lappend buffered [$inst getName]
+  utl::info FLW 903 [format "%s (%.1f ps, %s) buffered at its driver by %s" $name $slew $reason [$inst getName]]
+}
+utl::info FLW 917 "[llength $buffered] nets over $buffer_bar ps buffered at a register or partition driver as [$buffer_master getName]"
+
+if {[llength $resized] || [llength $buffered]} {
   # Place them with all others locked, and route their nets again
   remove_fillers
   set ::env(ECO_FREE_NEIGHBOURS) 0

@@ -49,6 +49,13 @@ LATE_SETUP_MARGIN ?= 20
 # its driver can be upsized (eco_slew.tcl): 90% of the specification's 320 ps,
 # as the base's ECO repairs to
 LATE_SLEW_BAR ?= 288
+# Slew (ps) over which a net that a register or a partition drives, whose
+# driver keeps its master, gets a repeater at the driver (eco_slew.tcl): 95%
+# of the limit, since a repeater is a new cell and both its nets are routed
+# anew, and the step's extraction reads as sign-off does (330.3 ps at
+# _24820_/A on the third clean build's revision, in both). The band repeater.
+LATE_SLEW_BUFFER_BAR ?= 304
+LATE_SLEW_BUFFER ?= BUFx6f_ASAP7_75t_L
 # The router found no access point at the scan input of coded register 393 in
 # the base's ECO round and again in the first late trial, after two rounds,
 # and started over (DRT-1231): its nets are routed again from the start. So
@@ -73,7 +80,8 @@ $(LATE_TOP)/6_final.gds: $(call late_base,dunlin_fec)/6_final.odb $(call late_vi
 	$(call late_orfs,dunlin_fec,$(LATE_PARTITIONS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/common/eco_extract.tcl RUN_LOG_NAME_STEM=6_0_late_extract \
 		ECO_LIBS='$$(SLOW_LIB_FILES)' ECO_ODB=$(LATE_TOP)/6_1_fill.odb ECO_SPEF=$(LATE_TOP)/eco/late.spef)
 	$(call late_orfs,dunlin_fec,$(LATE_PARTITIONS) run RUN_SCRIPT=$(LATE_DIR)/eco_slew.tcl RUN_LOG_NAME_STEM=6_0_late_slew \
-		LEVEL_SDC=$(LATE_SDC) LATE_SLEW_BAR=$(LATE_SLEW_BAR) ECO_ODB=$(LATE_TOP)/6_1_fill.odb ECO_SPEF=$(LATE_TOP)/eco/late.spef \
+		LEVEL_SDC=$(LATE_SDC) LATE_SLEW_BAR=$(LATE_SLEW_BAR) LATE_SLEW_BUFFER_BAR=$(LATE_SLEW_BUFFER_BAR) \
+		LATE_SLEW_BUFFER=$(LATE_SLEW_BUFFER) ECO_ODB=$(LATE_TOP)/6_1_fill.odb ECO_SPEF=$(LATE_TOP)/eco/late.spef \
 		ECO_OUT=$(LATE_TOP)/eco/late_slew.odb LATE_DRC_OUT=$(LATE_TOP)/eco/late_slew_drc.rpt \
 		LATE_LOG=$(LATE_TOP_LOGS)/6_0_late_slew.log)
 	cp $(LATE_TOP)/eco/late_slew.odb $(LATE_TOP)/6_1_fill.odb
