@@ -297,8 +297,11 @@ top's two buses.
    * - Top level
      - as built
      - the coded nets routed again, and only the cells between the client and coded
-       ports and their registers resized or buffered; clock tree, registers, outline and
-       the other pins unchanged; at most 10% of the top's cells touched
+       ports and their registers resized or buffered; then the driver of each signal net
+       over 288 ps of slew at SS upsized, and a net that a register or a partition drives
+       and that stays over 304 ps given a repeater at its driver (the repeaters from
+       commit 1945048 on, after run top_late_rel3 was built); clock tree, registers,
+       outline and the other pins unchanged; at most 10% of the top's cells touched
    * - Partitions
      - as built
      - the base databases, reported and streamed again; their timing views, abstracts,

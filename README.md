@@ -16,7 +16,11 @@ build of `make signoff` (run record *Release build*): a fresh clone of commit 14
 brought during the build to commit 3c0cf48, whose flow files are those of the head of
 the repository, built at 8 threads with `SIGNOFF_RECORD=1` and without
 `SIGNOFF_RELEASE`. Every figure in this section and the table below comes from that
-build unless a run is named.
+build unless a run is named. The build's folders were lost when its machine was
+replaced; its databases rebuild from commit 3c0cf48. A fourth clean build (a fresh clone
+of commit c8c38c4 at 8 threads with `SIGNOFF_RECORD=1`, taking the late slew step of
+commit 1945048 before the top's late revision) was started on the new machine; no
+figure of it is in this README.
 
 - Sequencer (run so_seq_rel3b): SIGNOFF PASS, 27 checks passed; setup +29.0 ps at SS,
   hold +7.4 ps. Its late revision: SIGNOFF PASS, 29 passed.
@@ -227,7 +231,11 @@ Open:
 - The late revision of record fails sign-off on slew at SS (run so_top_late_rel3, above):
   330.3 ps on one net that a register drives, against 320 ps. Its slew step upsized
   drivers only, and left 394 nets over its 288 ps bar, each driven by a register or a
-  partition, which it may not resize.
+  partition, which it may not resize. The step now also puts a repeater at the driver
+  of such a net over 304 ps (`LATE_SLEW_BUFFER_BAR`, commit 1945048). It has run on the
+  finished sequencer with lowered bars (run slewtest5, run record *Late revision: the
+  slew step on every signal net*: five register-driven nets buffered, each fell), and on
+  no top: the late top stays failed until one is built with it and signed off.
 - The late revision's scan shift and its report of changed cells and clock nets have no
   result, and its hand-off views were not written (the build was lost, above). The
   earlier late revisions are not of record: run top_late_16c's base missed flat hold at
