@@ -14,7 +14,7 @@ encoder slices with four 256 x 128 SRAMs each, one hardened sequencer and a top 
 This revision is **not signed off**. Its databases of record come from the third clean
 build of `make signoff` (run record *Release build*): a fresh clone of commit 1426613,
 brought during the build to commit 3c0cf48, whose flow files are those of the head of
-the repository, built at 8 threads with `SIGNOFF_RECORD=1` and without
+the repository but for the late revision's slew step (commit 1945048, below), built at 8 threads with `SIGNOFF_RECORD=1` and without
 `SIGNOFF_RELEASE`. Every figure in this section and the table below comes from that
 build unless a run is named. The build's folders were lost when its machine was
 replaced; its databases rebuild from commit 3c0cf48. A fourth clean build (a fresh clone
