@@ -552,3 +552,35 @@ an earlier revision; the partitions' rows and the base top's came from this buil
 figures of this record were copied from the build's reports
 while it ran; the late revision's scan shift, its report of changed cells and clock
 nets and the planted-fault checks have no result.
+
+Fourth build
+------------
+
+A fresh clone of commit c8c38c4 on the machine that replaced the third build's (AMD
+EPYC, 15 cores, 47 GB), with the locked limits beside it, started at 21:22 UTC with
+``SIGNOFF_RECORD=1 make signoff NUM_CORES=8``. The clone took commits up to 2237c40
+while the partitions were being built; of them only the late revision's slew step
+(commit 1945048) changes a flow file, and the top's late revision is the first step to
+read it.
+
+==========================  =======  ==================================================
+Step                        Outcome  Figures
+==========================  =======  ==================================================
+build-fec_seq               PASS     written at 21:39
+build-fec_slice             PASS     written at 22:11
+signoff-fec_seq             PASS     27 passed; setup +29.0 ps, hold +7.4 ps, cell area
+                                     2,421.4 um2, wire length 80,809 um (744 s, ``-j 4``)
+signoff-fec_seq_late        PASS     29 passed, disturbed share 0
+signoff-fec_slice           PASS     28 passed; setup +14.2 ps, hold +0.8 ps, cell area
+                                     2,329.1 um2, wire length 162,950 um (679 s)
+signoff-fec_slice_late      PASS     30 passed, disturbed share 0
+scan shift, both levels     PASS     base and late revision of each
+late reports, both levels   PASS
+floorplan, placed           PASS     the slice's floorplan open on its utilization row
+==========================  =======  ==================================================
+
+Both partitions give the third build's figures to the digit, so ``--record`` left
+``runs/signoff.csv`` unchanged. The top does not repeat the third build: its global
+route ends with 22,393 overflows (M4 5,590, M5 8,995, M6 4,798, M7 3,010) against the
+third build's 23,207 and the first build's 22,521, so its ECO rounds will not repeat the
+third build's either. The repair on the first global route read 20,045.
