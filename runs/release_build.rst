@@ -584,3 +584,28 @@ Both partitions give the third build's figures to the digit, so ``--record`` lef
 route ends with 22,393 overflows (M4 5,590, M5 8,995, M6 4,798, M7 3,010) against the
 third build's 23,207 and the first build's 22,521, so its ECO rounds will not repeat the
 third build's either. The repair on the first global route read 20,045.
+
+The top's base, from its build log (``build/signoff_all/build-dunlin_fec.log``): clock
+tree written at 22:30, global route at 23:09, detailed route ended at 00:24 after 72
+minutes with 64 violations (peak 19.5 GB). ECO round 1::
+
+    [INFO FLW-0924] after routing: worst setup -113.8 ps, worst hold -48.8 ps at SS
+    [INFO FLW-0960] after routing: mean arrival 519.2 ps at SS, registers at ports up to 101.6 ps from it, 1097 over 47.1 ps
+    [INFO FLW-0951] Bands balanced at their trunks with 8 delay buffers
+    [INFO FLW-0960] after padding, before routing: mean arrival 548.9 ps at SS, registers at ports up to 29.6 ps from it, 0 over 47.1 ps
+    [INFO FLW-0924] after slew and capacitance repair: worst setup -75.8 ps, worst hold -53.3 ps at SS
+    [INFO FLW-0924] after setup repair: worst setup 4.0 ps, worst hold -53.3 ps at SS
+    [INFO FLW-0924] after hold repair at the slow corner: worst setup 4.0 ps, worst hold 2.0 ps at SS
+    [INFO FLW-0923] 1460 new or resized cells placed, 2202 nets to reroute
+    [INFO FLW-0924] with the partitions derated: worst setup 74.5 ps, worst hold -46.0 ps at FF
+    [INFO FLW-0924] after hold repair: worst setup 74.5 ps, worst hold 4.0 ps at FF
+    [INFO FLW-0923] 1842 new or resized cells placed, 2792 nets to reroute
+    [ERROR DRT-1231] Pin u_pass.pass_south\[392\]$_DFF_P_/SE does not have access point
+    [WARNING FLW-0928] Detailed route stopped on pins without access point (...): 5 nets freed, written to .../eco/round1_retry1.odb for a fresh session
+    [ERROR DRT-1231] Pin u_pass.pass_out\[195\]$_DFF_P_/SI does not have access point
+    [WARNING FLW-0928] Detailed route stopped on pins without access point (...): 5 nets freed, written to .../eco/round1_retry2.odb for a fresh session
+
+The three flops that ``ECO_FREE_CELLS`` names are the third build's, so on this
+machine round 1 again stops on other pins without access point, as the second build
+did, and each stop costs a route of about half an hour before the fresh session. The
+build was in round 1's third route at 02:05.
