@@ -4,6 +4,11 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 
 threads=${NUM_CORES:-8}
+# The top's build, its late revision and their sign-off alone run at
+# SIGNOFF_TOP_THREADS (NUM_CORES unless set): the partitions, whose recorded
+# figures come from builds at NUM_CORES, build side by side before the top, and
+# the top's routes have the machine to themselves.
+top_threads=${SIGNOFF_TOP_THREADS:-$threads}
 # With SIGNOFF_RECORD=1 each level's sign-off renews its figures in
 # runs/signoff.csv (--record), as a build that moves them must; the renewed
 # file is then committed, and a later make signoff is judged against it.
@@ -158,7 +163,7 @@ for level in $partitions; do
   [ -z "${broken[$level]:-}" ] || blocked="${blocked:+$blocked, }build-$level"
 done
 if [ -z "$blocked" ]; then
-  step "build-$top" make --no-print-directory final-$top NUM_CORES="$threads" || broken[$top]=1
+  step "build-$top" make --no-print-directory final-$top NUM_CORES="$top_threads" || broken[$top]=1
 else
   skip "build-$top" "$blocked"
   broken[$top]=1
@@ -180,10 +185,10 @@ if [ -n "${broken[$top]:-}" ]; then
   skip "signoff-$top" "build-$top"
   background_skip "build-${top}_late" "build-$top"
 elif [ -n "$late_blocked" ]; then
-  step "signoff-$top" signoff run -j "$threads" "${record[@]}" signoff/$top.toml --out build/signoff/$top
+  step "signoff-$top" signoff run -j "$top_threads" "${record[@]}" signoff/$top.toml --out build/signoff/$top
   background_skip "build-${top}_late" "$late_blocked"
 else
-  ( background "build-${top}_late" make --no-print-directory eco-late-$top NUM_CORES="$threads" ) &
+  ( background "build-${top}_late" make --no-print-directory eco-late-$top NUM_CORES="$top_threads" ) &
   step "signoff-$top" signoff run -j "$side" "${record[@]}" signoff/$top.toml --out build/signoff/$top
 fi
 
@@ -211,10 +216,22 @@ if [ -n "${broken[${top}_late]:-}" ]; then
   skip "${top}_late-scan-shift" "build-${top}_late"
   skip "late-report-$top" "build-${top}_late"
 else
-  step "signoff-${top}_late" signoff run -j "$threads" "${record[@]}" signoff/${top}_late.toml --out build/signoff/${top}_late
+  step "signoff-${top}_late" signoff run -j "$top_threads" "${record[@]}" signoff/${top}_late.toml --out build/signoff/${top}_late
   step "${top}_late-flat-timing" python3 scripts/flat_timing.py --top "$top" --revision late
   step "${top}_late-scan-shift" scripts/scan_shift.sh --revision late "$top"
-  step "late-report-$top" make --no-print-directory eco-late-report-$top NUM_CORES="$threads"
+  step "late-report-$top" make --no-print-directory eco-late-report-$top NUM_CORES="$top_threads"
+fi
+
+# Hand-off views of both revisions of the top, from their finished databases
+if [ -n "${broken[$top]:-}" ]; then
+  skip "handoff-$top" "build-$top"
+else
+  step "handoff-$top" make --no-print-directory handoff-$top NUM_CORES="$top_threads"
+fi
+if [ -n "${broken[${top}_late]:-}" ]; then
+  skip "handoff-${top}_late" "build-${top}_late"
+else
+  step "handoff-${top}_late" make --no-print-directory handoff-$top REVISION=late NUM_CORES="$top_threads"
 fi
 
 # Planted faults of the own layout checks

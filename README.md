@@ -131,14 +131,15 @@ every level, and ends with a count of passed and failed steps.
 in full at every level, builds each level's late revision from it and signs that off
 too with its report of changed cells and clock nets, then runs the project's own checks
 (scan shift on both revisions, four-state reset, floorplan, SLVT share, cells against the
-plan, IR drop added over the levels, flat timing on both revisions of the top), and ends
-with a summary. With `SIGNOFF_RELEASE=1`
+plan, IR drop added over the levels, flat timing on both revisions of the top), writes
+the hand-off views of both revisions of the top, and ends with a summary. With `SIGNOFF_RELEASE=1`
 it also runs `signoff run --release` for both revisions of every level. With
 `SIGNOFF_RECORD=1` each level's sign-off renews its figures in `runs/signoff.csv`, which
 sign-off's `record` check compares every later run with: a build whose figures moved
 (a new flow or a first clean build) records them, the file is committed, and the next
 `make signoff` is judged against it. The partitions' builds run side by side, each at
-`NUM_CORES` threads, and a stopped `make signoff` resumes where it stopped when run
+`NUM_CORES` threads; the top's build, its late revision and their sign-off run at
+`SIGNOFF_TOP_THREADS` threads (`NUM_CORES` unless set), and a stopped `make signoff` resumes where it stopped when run
 again on the same checkout (the top's ECO stage after its last finished round). Each
 partition's sign-off, late revision and own checks run beside the top's build, and the
 top's sign-off and base checks beside its late revision's build, at
