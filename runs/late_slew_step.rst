@@ -178,3 +178,49 @@ mend. The route ended with the same 51 markers at held clock wires as run slewte
 the clock wires were unchanged. No top has been built with the repeaters: the net that
 failed on run top_late_rel3 reads its slew at the register's own pin, the case that
 the trial shows mended.
+
+Second pass (run slewtest6)
+---------------------------
+
+The step reads each net as its own input was routed, so the nets that its route lays,
+a repeater's among them, are first timed on the extraction after it, and ``_00278_``
+stayed over the trial's bar there in run slewtest5. The late top's build now runs the
+step twice (``late_slew_pass`` in ``flow/late/rules.mk``): the second pass reads the
+first pass's result on a fresh extraction and mends any net still over a bar, a
+repeater by upsizing it, since it is no register; with nothing over a bar it routes
+nothing and writes the database as it stands. Each pass is followed by an extraction,
+and the revision's report reads the last.
+
+Trial on the fifth clean build's finished sequencer (its ``6_final.odb`` copied out),
+as run slewtest5: both bars at 180 ps, four threads, the route cut at four iterations.
+Pass 1 gave run slewtest5's lines to the figure (88 drivers resized, the same five
+nets buffered, 93 cells placed, 122 nets to reroute; violations 2,347, 156, 114, 51,
+51; clock wires unchanged). Pass 2, on the extraction after pass 1's route::
+
+    [INFO FLW-0979] pass 1: 17 signal nets with a pin over 180 ps of slew at SS
+    [INFO FLW-0991] slew_buffer1 (_00278_): 184.8 ps -> 171.4 ps as BUFx8_ASAP7_75t_L
+    [INFO FLW-0993] 8 drivers resized for slew over 180 ps, 10 signal nets left over it
+    [INFO FLW-0917] 0 nets over 180 ps buffered at a register or partition driver as BUFx6f_ASAP7_75t_L
+    [INFO FLW-0923] 8 new or resized cells placed, 14 nets to reroute
+    [INFO DRT-0199]   Number of violations = 336.  (then 78, 53, 51, 51)
+    [INFO FLW-0996] 195 clock nets with their wires unchanged, their own wires put back
+
+The repeaters' nets, worst pin at SS on the extraction after each pass (in ps)::
+
+    net       after pass 1            after pass 2
+    _00278_   184.8 (BUFx6f)          173.8 (BUFx8)
+    _02766_    39.0                    39.0
+    _00015_   132.1                   132.0
+    _00279_   133.9                   133.9
+    _02822_   127.1                   126.9
+
+Signal nets over 180 ps: 17 after pass 1, 10 after pass 2. Every one of the ten is
+driven by a BUFx24, the largest buffer, and is reported by the step
+(``FLW-0992 ... no stronger master than BUFx24``, 180.4 to 296.7 ps): their slew is set
+by their wire, which neither pass mends, since the step puts repeaters only at register
+and partition drivers. On the late top such a net fails sign-off only if it is over
+320 ps; none was on the third clean build's revision, whose one failing net was driven
+by a register. The route again ended on the 51 markers at held clock wires.
+
+The second pass costs an extraction and a session where it finds nothing, and a route
+where it does. It has run on no top.

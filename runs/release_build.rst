@@ -608,4 +608,21 @@ minutes with 64 violations (peak 19.5 GB). ECO round 1::
 The three flops that ``ECO_FREE_CELLS`` names are the third build's, so on this
 machine round 1 again stops on other pins without access point, as the second build
 did, and each stop costs a route of about half an hour before the fresh session. The
-build was in round 1's third route at 02:05.
+build was in round 1's third route at 02:05. It was lost there with its machine: the
+next working period began on a new machine whose cache disk held neither the clone nor
+its build. No figure of its top after round 1's second stop exists, and its late
+revisions of the top, the repeater step among them, never ran.
+
+Fifth build
+-----------
+
+A fresh clone of commit e93b4cc on the machine that replaced the fourth build's (Intel
+Xeon at 2.0 GHz, 15 cores, 47 GB), with the locked limits beside it, started at 14:27
+UTC with ``SIGNOFF_RECORD=1 SIGNOFF_TOP_THREADS=12 make signoff NUM_CORES=8``. Commit
+e93b4cc lets the top's build, its late revision and their sign-off run at a thread
+count of their own, and the partitions keep the 8 threads of their recorded figures:
+each of the top's routes took about an hour at 8 threads in the earlier builds, and
+the partitions free the other cores once they are built. It also writes the hand-off
+views of both revisions of the top as steps of the build. The clone took commit
+e2abb8d (the late slew miss in ``signoff/pending``) at 14:29.
+

@@ -66,6 +66,24 @@ LATE_FREE_CELLS ?= u_output.coded_data*393*_SDFF_* u_output.coded_data*221*_SDFF
 LATE_PARTITIONS = SLICE_ABSTRACT=$(call late_views,fec_slice) SEQ_ABSTRACT=$(call late_views,fec_seq) \
 	ADDITIONAL_GDS='$(call late_results,fec_slice)/6_final.gds $(call late_results,fec_seq)/6_final.gds'
 
+# One pass of the slew step (eco_slew.tcl) on the revision's latest
+# extraction, and a fresh extraction of its result: pass $(1), extraction
+# $(2). The step reads each net only as its own input was routed: the nets
+# that its route lays, a repeater's among them, are first timed on the
+# extraction after it. So a second pass reads them there and mends any net
+# still over a bar, a repeater too small for its wire by upsizing it; where
+# none is, it routes nothing and writes the database as it stands.
+define late_slew_pass
+	$(call late_orfs,dunlin_fec,$(LATE_PARTITIONS) run RUN_SCRIPT=$(LATE_DIR)/eco_slew.tcl RUN_LOG_NAME_STEM=6_0_late_slew$(1) \
+		LEVEL_SDC=$(LATE_SDC) LATE_SLEW_BAR=$(LATE_SLEW_BAR) LATE_SLEW_BUFFER_BAR=$(LATE_SLEW_BUFFER_BAR) \
+		LATE_SLEW_BUFFER=$(LATE_SLEW_BUFFER) ECO_ODB=$(LATE_TOP)/6_1_fill.odb ECO_SPEF=$(LATE_TOP)/eco/late.spef \
+		ECO_OUT=$(LATE_TOP)/eco/late_slew$(1).odb LATE_DRC_OUT=$(LATE_TOP)/eco/late_slew$(1)_drc.rpt \
+		LATE_LOG=$(LATE_TOP_LOGS)/6_0_late_slew$(1).log)
+	cp $(LATE_TOP)/eco/late_slew$(1).odb $(LATE_TOP)/6_1_fill.odb
+	$(call late_orfs,dunlin_fec,$(LATE_PARTITIONS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/common/eco_extract.tcl RUN_LOG_NAME_STEM=6_0_late_extract$(2) \
+		ECO_LIBS='$$(SLOW_LIB_FILES)' ECO_ODB=$(LATE_TOP)/6_1_fill.odb ECO_SPEF=$(LATE_TOP)/eco/late.spef)
+endef
+
 .PHONY: eco-late-dunlin_fec
 eco-late-dunlin_fec: $(LATE_TOP)/6_final.gds
 
@@ -79,14 +97,8 @@ $(LATE_TOP)/6_final.gds: $(call late_base,dunlin_fec)/6_final.odb $(call late_vi
 	cp $(LATE_TOP)/6_1_fill.sdc $(LATE_TOP)/6_final.sdc
 	$(call late_orfs,dunlin_fec,$(LATE_PARTITIONS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/common/eco_extract.tcl RUN_LOG_NAME_STEM=6_0_late_extract \
 		ECO_LIBS='$$(SLOW_LIB_FILES)' ECO_ODB=$(LATE_TOP)/6_1_fill.odb ECO_SPEF=$(LATE_TOP)/eco/late.spef)
-	$(call late_orfs,dunlin_fec,$(LATE_PARTITIONS) run RUN_SCRIPT=$(LATE_DIR)/eco_slew.tcl RUN_LOG_NAME_STEM=6_0_late_slew \
-		LEVEL_SDC=$(LATE_SDC) LATE_SLEW_BAR=$(LATE_SLEW_BAR) LATE_SLEW_BUFFER_BAR=$(LATE_SLEW_BUFFER_BAR) \
-		LATE_SLEW_BUFFER=$(LATE_SLEW_BUFFER) ECO_ODB=$(LATE_TOP)/6_1_fill.odb ECO_SPEF=$(LATE_TOP)/eco/late.spef \
-		ECO_OUT=$(LATE_TOP)/eco/late_slew.odb LATE_DRC_OUT=$(LATE_TOP)/eco/late_slew_drc.rpt \
-		LATE_LOG=$(LATE_TOP_LOGS)/6_0_late_slew.log)
-	cp $(LATE_TOP)/eco/late_slew.odb $(LATE_TOP)/6_1_fill.odb
-	$(call late_orfs,dunlin_fec,$(LATE_PARTITIONS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/common/eco_extract.tcl RUN_LOG_NAME_STEM=6_0_late_extract2 \
-		ECO_LIBS='$$(SLOW_LIB_FILES)' ECO_ODB=$(LATE_TOP)/6_1_fill.odb ECO_SPEF=$(LATE_TOP)/eco/late.spef)
+	$(call late_slew_pass,,2)
+	$(call late_slew_pass,2,3)
 	$(call late_orfs,dunlin_fec,$(LATE_PARTITIONS) run RUN_SCRIPT=$(PROJECT_DIR)/scripts/late_change_trial.tcl RUN_LOG_NAME_STEM=6_0_late_trial \
 		TRIAL_ODB=$(LATE_TOP)/6_1_fill.odb TRIAL_SPEF=$(LATE_TOP)/eco/late.spef TRIAL_SDC=$(LATE_SDC))
 	$(call late_orfs,dunlin_fec,$(LATE_PARTITIONS) do-6_report do-gds)
