@@ -173,3 +173,4 @@ handoff_rel3,dunlin_fec,make handoff-dunlin_fec on run top_rel3 (insertion 563.0
 top_late_rel3,dunlin_fec,late revision of run top_rel3 in the third clean build (flow of commit 3c0cf48): port chains repaired; slew step resized 9 drivers and left 394 nets over 288 ps (register or partition driven); last route ended with 11 markers; build folder lost with the machine,21.0,,3.95,,11,
 so_top_late_rel3,dunlin_fec,sign-off of run top_late_rel3 in make signoff (SIGNOFF FAIL 29 passed: slew at SS 330.3 ps at _24820_/A and 322.4 ps at u_output.payload_delay[8]/SI and payload_delay[1681]/QN against 320; ir open on its tool: row at 4.10%/4.12%; its --record figures lost with the machine),21.0,,3.95,,0,
 flat_late_rel3,dunlin_fec,flat timing of run top_late_rel3 (FLAT TIMING PASS at SS and FF in both modes: hold FF +4.0 ps top at u_output.check[315]/SI; +5.3 ps slices; +7.9 ps sequencer; setup SS +36.9 ps flat at u_fifo.client_ready),36.9,,4.0,,,
+slewtest6,fec_seq,late slew step run twice on the fifth clean build's finished sequencer with both bars at 180 ps (trial; route cut at 4 iterations): pass 1 as run slewtest5; pass 2 upsized repeater slew_buffer1 to BUFx8 (_00278_ 184.8 to 173.8 ps after its route); 17 then 10 nets over 180 ps; clock wires unchanged,,,,,51,
