@@ -17,10 +17,13 @@ brought during the build to commit 3c0cf48, whose flow files are those of the he
 the repository but for the late revision's slew step (commit 1945048, below), built at 8 threads with `SIGNOFF_RECORD=1` and without
 `SIGNOFF_RELEASE`. Every figure in this section and the table below comes from that
 build unless a run is named. The build's folders were lost when its machine was
-replaced; its databases rebuild from commit 3c0cf48. A fourth clean build (a fresh clone
-of commit c8c38c4 at 8 threads with `SIGNOFF_RECORD=1`, taking the late slew step of
-commit 1945048 before the top's late revision) was started on the new machine; no
-figure of it is in this README.
+replaced; its databases rebuild from commit 3c0cf48. A fourth clean build was lost with
+its machine in its top's first ECO round, before any figure of its top. A fifth (a fresh
+clone of commit e93b4cc, `SIGNOFF_RECORD=1 SIGNOFF_TOP_THREADS=12 make signoff
+NUM_CORES=8`, taking the late slew step's second pass of commit b5a9ff8) was started at
+14:27 UTC on the machine that replaced it; its partitions signed off with the third
+build's figures to the digit, and no figure of its top is in this README (run record
+*Release build*, Fifth build).
 
 - Sequencer (run so_seq_rel3b): SIGNOFF PASS, 27 checks passed; setup +29.0 ps at SS,
   hold +7.4 ps. Its late revision: SIGNOFF PASS, 29 passed.
@@ -233,12 +236,20 @@ Open:
   330.3 ps on one net that a register drives, against 320 ps. Its slew step upsized
   drivers only, and left 394 nets over its 288 ps bar, each driven by a register or a
   partition, which it may not resize. The step now also puts a repeater at the driver
-  of such a net over 304 ps (`LATE_SLEW_BUFFER_BAR`, commit 1945048). It has run on the
-  finished sequencer with lowered bars (run slewtest5, run record *Late revision: the
-  slew step on every signal net*: five register-driven nets buffered, each fell), and on
-  no top: the late top stays failed until one is built with it and signed off.
-- The late revision's scan shift and its report of changed cells and clock nets have no
-  result, and its hand-off views were not written (the build was lost, above). The
+  of such a net over 304 ps (`LATE_SLEW_BUFFER_BAR`, commit 1945048), and runs twice,
+  the second pass on the extraction after the first pass's route, so that a repeater
+  still over a bar is upsized (commit b5a9ff8). Both have run on the finished sequencer
+  with lowered bars (runs slewtest5 and slewtest6, run record *Late revision: the slew
+  step on every signal net*: five register-driven nets buffered, each fell, and the one
+  left over the trial's bar fell under it in the second pass), and on no top. A net whose
+  slew its wire sets, behind the largest buffer, is still only reported by the step. The
+  miss stands in `signoff/pending` with its figure, and the late top stays failed until
+  one is built with the step and signed off.
+- The late revision's scan shift, its report of changed cells and clock nets, its flat
+  timing on its own build's databases and the planted-fault checks of that build have
+  no result, and its hand-off views were not written (the build was lost, above).
+  `make signoff` now writes the hand-off views of both revisions of the top as its
+  steps (commit e93b4cc). The
   earlier late revisions are not of record: run top_late_16c's base missed flat hold at
   FF by 1.8 ps, and run top_late_17c failed sign-off's slew on two pins.
 - The top's ECO stage repairs hold at FF in a session that times FF alone, so a hold
