@@ -299,8 +299,10 @@ top's two buses.
      - the coded nets routed again, and only the cells between the client and coded
        ports and their registers resized or buffered; then the driver of each signal net
        over 288 ps of slew at SS upsized, and a net that a register or a partition drives
-       and that stays over 304 ps given a repeater at its driver (the repeaters from
-       commit 1945048 on, after run top_late_rel3 was built); clock tree, registers,
+       and that stays over 304 ps given a repeater at its driver, in two passes, the
+       second on the extraction after the first's route (the repeaters from commit
+       1945048 on and the second pass from commit b5a9ff8 on, after run top_late_rel3
+       was built); clock tree, registers,
        outline and the other pins unchanged; at most 10% of the top's cells touched
    * - Partitions
      - as built
@@ -343,7 +345,8 @@ Open items
   (``u_output.check[315]/SI``), +5.3 ps in the slices and +7.9 ps in the sequencer;
   worst setup at SS +36.9 ps flat at ``u_fifo.client_ready``. Its scan shift and its
   report of changed cells and clock nets have no result, and no hand-off views were
-  written for it. The earlier late revisions are not to be integrated: run top_late_16c
+  written for it. The revision's flow now puts a repeater at the driver of such a net
+  (Revisions, above); no late revision built with it has finished. The earlier late revisions are not to be integrated: run top_late_16c
   is built on a base whose flat timing misses hold at FF by 1.8 ps at
   ``u_output.check[261]``, and run top_late_17c fails sign-off's slew check at SS on two
   pins (328.7 and 322.7 ps against 320, run so_late17c).
