@@ -626,3 +626,39 @@ the partitions free the other cores once they are built. It also writes the hand
 views of both revisions of the top as steps of the build. The clone took commit
 e2abb8d (the late slew miss in ``signoff/pending``) at 14:29.
 
+
+==========================  =======  ==================================================
+Step                        Outcome  Figures
+==========================  =======  ==================================================
+build-fec_seq               PASS     2,251 s, side by side with the slice at 8 threads
+build-fec_slice             PASS     6,487 s
+signoff-fec_seq             PASS     27 passed; setup +29.0 ps, hold +7.4 ps, cell area
+                                     2,421.4 um2, wire length 80,809 um (1,309 s,
+                                     ``-j 4``)
+signoff-fec_seq_late        PASS     29 passed, disturbed share 0
+signoff-fec_slice           PASS     28 passed; setup +14.2 ps, hold +0.8 ps, cell area
+                                     2,329.1 um2, wire length 162,950 um (1,207 s)
+signoff-fec_slice_late      PASS     30 passed, disturbed share 0
+scan shift, both levels     PASS     base and late revision of each, 8 chains each
+late reports, both levels   PASS     0 cells disturbed (at most 1%)
+floorplan, placed           PASS     the slice's floorplan open on its utilization row
+==========================  =======  ==================================================
+
+Both partitions give the third and fourth builds' figures to the digit, so
+``--record`` left ``runs/signoff.csv`` unchanged. The builds took about twice as long as
+on the third and fourth builds' machine (1,282 s and 3,296 s there).
+
+The top's base, from its build log: clock tree written at 16:46, repair on the first
+global route at 17:30 (20,877 overflows), global route at 17:42::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M4              974764        278431           28.56%             7 /  0 / 6457
+    M5              871047        222567           25.55%             2 / 10 / 9015
+    M6             1054883        223148           21.15%             6 /  0 / 4709
+    M7             1631357        197115           12.08%             1 /  6 / 3026
+    Total          6838500       1452570           21.24%            16 / 16 / 23207
+
+23,207 overflows, the second and third builds' count to the unit (the fourth build's
+machine gave 22,393), at 12 threads where the third build ran 8. So this machine
+repeats the third build's top up to its global route; its detailed route ran from
+17:42.
