@@ -662,3 +662,25 @@ global route at 17:30 (20,877 overflows), global route at 17:42::
 machine gave 22,393), at 12 threads where the third build ran 8. So this machine
 repeats the third build's top up to its global route; its detailed route ran from
 17:42.
+
+The detailed route ended at 19:32 after 110 minutes at 12 threads with 88 violations
+(34,146, 8,159, 6,573, 690, 192, 88 over its iterations), the second build's count.
+ECO round 1 then read and did what the third build's round 1 did, line for line::
+
+    [INFO FLW-0924] after routing: worst setup -31.6 ps, worst hold -39.1 ps at SS
+    [INFO FLW-0960] after routing: mean arrival 518.0 ps at SS, registers at ports up to 107.5 ps from it, 719 over 47.1 ps
+    [INFO FLW-0951] Bands balanced at their trunks with 8 delay buffers
+    [INFO FLW-0924] after routing: worst setup -23.5 ps, worst hold -48.4 ps at SS
+    [INFO FLW-0924] after setup repair: worst setup 6.4 ps, worst hold -48.4 ps at SS
+    [INFO FLW-0923] 1342 new or resized cells placed, 2158 nets to reroute
+    [INFO FLW-0924] with the partitions derated: worst setup 93.0 ps, worst hold -43.1 ps at FF
+    [INFO FLW-0924] after hold repair: worst setup 93.0 ps, worst hold 4.0 ps at FF
+    [INFO FLW-0930] ECO_FREE_CELLS: 1 cells match u_fifo.g_entry?1?.data?0??_*, their nets routed again
+    [INFO FLW-0923] 1770 new or resized cells placed, 2727 nets to reroute
+
+So the top's flow at 12 threads gives the third build's databases on this machine as
+far as they can be compared, and the three flops that ``ECO_FREE_CELLS`` names apply
+here. Round 1's route started at 19:47. No figure of this build's top after that point
+is in this record: the working period ended during the route, and the build stops
+with it. It resumes at round 1's route by the stage's markers if its folders survive;
+its late top, with both passes of the slew step, has not run.
