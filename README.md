@@ -22,8 +22,10 @@ its machine in its top's first ECO round, before any figure of its top. A fifth 
 clone of commit e93b4cc, `SIGNOFF_RECORD=1 SIGNOFF_TOP_THREADS=12 make signoff
 NUM_CORES=8`, taking the late slew step's second pass of commit b5a9ff8) was started at
 14:27 UTC on the machine that replaced it; its partitions signed off with the third
-build's figures to the digit, and no figure of its top is in this README (run record
-*Release build*, Fifth build).
+build's figures to the digit, and its top repeated the third build's line for line
+through the repair of the first ECO round, where the working period ended during that
+round's route (run record *Release build*, Fifth build). No figure of its finished top
+or late top exists.
 
 - Sequencer (run so_seq_rel3b): SIGNOFF PASS, 27 checks passed; setup +29.0 ps at SS,
   hold +7.4 ps. Its late revision: SIGNOFF PASS, 29 passed.
